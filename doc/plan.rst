@@ -1,0 +1,134 @@
+Deinterlacer block plan
+=======================
+
+The block is the motion-compensated deinterlacer of the 1080i transcoder companion chip. For each MB it takes the decoder's side information, fetches windows of the two opposite-parity reference fields and of the current field over AXI4, refines each coded vector over nine half-pel candidates, and writes a progressive frame MB to the encoder. It is closed flat on sky130hd at 80 MHz with eight OpenRAM macros, from the approved subset of sky130_fd_sc_hd. The ports, registers and formats are in the interface note.
+
+Throughput is one MB per 128 cycles sustained for zero and smooth vectors. A 1080i field has 120 x 68 MBs of 16x8 samples, so 60 fields a second need 489,600 MBs a second, 163 cycles per MB at 80 MHz. The margin is 1.28.
+
+Algorithm
+---------
+
+All arithmetic is on unsigned 8-bit components. Vectors are in half-pixel (horizontal) and half-line (vertical) units of the field. ``>>`` is an arithmetic shift, so ``-1 >> 1`` is ``-1``.
+
+Edge rule
+  A component at field line ``y``, word ``w`` is read from line ``clamp(y, 0, NL-1)`` and word ``clamp(w, 0, NW-1)``, where NW = 8 x width and NL = 8 x height. Luma of pixel ``p`` is byte 0 of word ``p >> 1`` if ``p`` is even and byte 2 if odd, with the word clamped as above.
+
+Half-pel prediction
+  For a vector (hx, hy), the luma prediction at block pixel (i, j), i = 0..15, j = 0..7, of MB (mx, my) uses X = 32 mx + 2 i + hx and Y = 16 my + 2 j + hy, px = X >> 1, fx = X & 1, py = Y >> 1, fy = Y & 1, and the four luma values a = R(px, py), b = R(px+1, py), c = R(px, py+1), d = R(px+1, py+1) of the reference:
+
+  ========  ========  ===========================
+  fx        fy        prediction
+  ========  ========  ===========================
+  0         0         a
+  1         0         (a + b + 1) >> 1
+  0         1         (a + c + 1) >> 1
+  1         1         (a + b + c + d + 2) >> 2
+  ========  ========  ===========================
+
+  Chroma of word u (0..7) uses Xc = 2 (8 mx + u) + (hx >> 1), the word pair pw = Xc >> 1 and pw + 1, fraction Xc & 1, and the same lines and vertical fraction as luma, with Cb and Cr each interpolated like luma.
+
+Refinement search
+  For each reference r (0 backward, 1 forward) with coded vector (vx, vy), candidate k = 0..8 has the vector (vx + dx, vy + dy) with (dx, dy) in the order (0,0), (-1,-1), (0,-1), (1,-1), (-1,0), (1,0), (-1,1), (0,1), (1,1). SAD_k is the sum over the 128 luma pixels of the MB of the absolute difference between the current field's luma and the prediction. The best candidate of a reference has the least SAD, and the lowest k on a tie. The chosen reference is the backward one unless the forward one's best SAD is strictly smaller. Its best candidate's vector is the final vector (hx, hy).
+
+Missing lines
+  Missing line m = 0..7 of the MB lies between current field lines a and b: a = 8 my + m and b = a + 1 in a top field, a = 8 my + m - 1 and b = 8 my + m in a bottom field, each clamped to the picture. The reference fields have opposite parity, so the motion-compensated sample (MC) of missing line m is the prediction of block row j = m with the final vector.
+
+Intra estimate
+  For each byte z of word w = 8 mx + u of a missing line, A(d) is byte z of word clamp(w + d) of line a and B(d) the same of line b. With diff(d) = \|A(d) - B(-d)\| for d in {-1, 0, 1}, the direction is d = 0 if diff(0) is not above diff(-1) or diff(1), else d = -1 if diff(-1) is not above diff(1), else d = 1. The estimate is (A(d) + B(-d) + 1) >> 1.
+
+Blend
+  With D = \|MC - intra\| and E the MB's residual energy, the weight is k = min(16, (frame ? 0 : E >> 6) + (D >> 3)), and the output component is (MC (16 - k) + intra k + 8) >> 4. A low residual and agreement between the two estimates keep the motion-compensated sample. A large difference moves the output to the intra estimate.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - macros
+   * - side_intake
+     - accepts side beats into a ring of 240 vector-cache entries (rows A at 0 to 119, B at 128 to 247), discarding unmarked beats after a core reset
+     - VC0, VC1 port 0
+   * - vector_cache
+     - two 256x32 wrappers used as one 256x64 memory
+     - VC0, VC1
+   * - mb_sequencer
+     - field start and end, descriptor capture, MB tokens in raster order with a context each, tag invalidation
+     - VC0, VC1 port 1
+   * - ref_fetch
+     - tile lookups for each MB, bursts, burst tracker of 48, beat writes into the banks
+     -
+   * - tile_tags
+     - 64 entries, one-cycle compare and victim choice, lock masks and fill state
+     -
+   * - window_cache
+     - four 512x32 banks, the read arbiter for three clients, tile map, bank addressing, edge handling and realignment
+     - WC0 to WC3
+   * - refine_search
+     - nine half-pel candidates for each reference, SAD_LANES absolute differences a cycle
+     -
+   * - interpolator
+     - one word (four 8-bit components) a cycle: MC sample, intra estimate, blend
+     -
+   * - line_store
+     - the current field line above the MB row and the boundary word for the next MB
+     - LS0, LS1
+   * - out_stream
+     - frame MB assembly and the 64-bit stream
+     -
+   * - csr
+     - registers on reg_clk, descriptor handshake, status
+     -
+
+MBs move through the pipeline as tokens. Each token holds a context (0 to 3), so up to four MBs are in flight between the fetch and the output. A context is taken by the sequencer and given back when the interpolator has finished the MB.
+
+Tile cache
+~~~~~~~~~~
+
+The window cache holds 64 tile slots. A tile is 8 words (two beats) wide and 4 field lines tall, so it holds 32 words, 8 in each bank. Word w of line y lies in bank (w + 2y) mod 4 at address 8 slot + 2 (y mod 4) + ((w mod 8) >> 2), so a beat on an odd line is rotated by two words as it is written. A window row is read as 10 words, and with this skew any four consecutive words of a window, packed across row ends, come from four different banks.
+
+Each tag holds the kind (backward, forward or current), the tile column (7 bits) and the tile row (8 bits), with valid, filled and a lock mask with a bit per context. A lookup sets its context's lock bit. A miss takes, in the same cycle, the first entry at or after a replacement pointer whose lock mask is zero and which is not filling, and the pointer moves past it. Each tile row is one 2-beat burst, so a miss issues four bursts. The search releases the reference that it did not choose, and the interpolator releases the rest of the context when it has finished. All tags are invalidated at each field start, when no MB is in flight and no burst is outstanding.
+
+For each MB the fetch looks up the tiles of three windows, each clamped to the picture:
+
+- reference r: words W0 to W0 + 9 and lines L0 to L0 + 9, with W0 = 8 mx + (vx >> 2) - 1 and L0 = 8 my + (vy >> 1) - 1, at most 3 x 4 tiles. Every candidate's samples lie in this window, and so do the final vector's chroma samples.
+- current: words 8 mx - 1 to 8 mx + 8 and lines 8 my to 8 my + 8 (top field) or 8 my + 7 (bottom field), at most 3 x 3 tiles.
+
+One MB needs at most 33 tiles, fewer than 64, so the fetch always progresses once older MBs release theirs.
+
+Window reads
+~~~~~~~~~~~~
+
+Clients ask the window cache for a window by context, kind, first word, first line, width (8 or 10 words) and number of rows. The cache returns it as beats of four words in row order, packed across row ends, with the last beat partly filled. Coordinates outside the picture are clamped before the banks are read. Where clamping puts two words of one beat in the same bank at different addresses, the beat takes a second read cycle. A client waits while a tile of its window is still filling.
+
+======================  ===============  ==========  =========  =======
+request                 client           width       rows       beats
+======================  ===============  ==========  =========  =======
+current block           search           8           8          16
+backward window         search           10          10         25
+forward window          search           10          10         25
+current lines           interpolator     10          9 or 8     23 or 20
+MC lines                interpolator     10          9          23
+======================  ===============  ==========  =========  =======
+
+The current lines start at word 8 mx - 1, line 8 my. The MC lines start at the chosen reference's W0 and at line 8 my + (hy >> 1). In a bottom field the line above the MB comes from the line store, except in MB row 0, where it is clamped to line 0.
+
+Line store
+~~~~~~~~~~
+
+The line store holds the current field's line 8 my - 1 for the MB row. LS0 holds its even words and LS1 its odd words. Each MB m reads words 8m to 8m + 9 of the old line as five pairs, takes word 8m - 1 from the register that MB m - 1 loaded, and keeps word 8m + 7 of the old line in that register for MB m + 1. It then writes its own line 8 my + 7 over words 8m to 8m + 7 as four pairs. The read comes before the write, so the old line is never read after it is overwritten.
+
+Memories
+--------
+
+======================================  ==========================  =====================================================
+macro                                   use                         ports used
+======================================  ==========================  =====================================================
+sky130_sram_1kbyte_1rw1r_32x256_8       VC0, VC1: vector cache      port 0 write (side_intake), port 1 read (sequencer)
+sky130_sram_2kbyte_1rw1r_32x512_8       WC0 to WC3: window banks    port 0 write (ref_fetch), port 1 read (window cache)
+sky130_sram_2kbyte_1rw1r_32x512_8       LS0, LS1: line store        port 0 only, read before write
+======================================  ==========================  =====================================================
+
+Every macro is behind a wrapper. The macro registers its inputs at a rising edge and drives read data after the next falling edge. The wrapper captures it at the following rising edge in a register beside the macro's pins, so a read has half a cycle, 6.25 ns including wire, and the data reaches the logic one cycle after the request.
