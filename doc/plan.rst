@@ -31,7 +31,7 @@ Refinement search
   For each reference r (0 backward, 1 forward) with coded vector (vx, vy), candidate k = 0..8 has the vector (vx + dx, vy + dy) with (dx, dy) in the order (0,0), (-1,-1), (0,-1), (1,-1), (-1,0), (1,0), (-1,1), (0,1), (1,1). SAD_k is the sum over the 128 luma pixels of the MB of the absolute difference between the current field's luma and the prediction. The best candidate of a reference has the least SAD, and the lowest k on a tie. The chosen reference is the backward one unless the forward one's best SAD is strictly smaller. Its best candidate's vector is the final vector (hx, hy).
 
 Missing lines
-  Missing line m = 0..7 of the MB lies between current field lines a and b: a = 8 my + m and b = a + 1 in a top field, a = 8 my + m - 1 and b = 8 my + m in a bottom field, each clamped to the picture. The reference fields have opposite parity, so the motion-compensated sample (MC) of missing line m is the prediction of block row j = m with the final vector.
+  Missing line m = 0..7 of the MB lies between current field lines a and b: a = 8 my + m and b = a + 1 in a top field, a = 8 my + m - 1 and b = 8 my + m in a bottom field, each clamped to the picture. The search matched the current lines, and the missing line lies one frame line below them in a top field and one above in a bottom field. One frame line is one half-line unit of the field, so the motion-compensated sample (MC) of missing line m is the prediction of block row j = m with the vector (hx, hy + s), where s = 1 in a top field and s = -1 in a bottom field.
 
 Intra estimate
   For each byte z of word w = 8 mx + u of a missing line, A(d) is byte z of word clamp(w + d) of line a and B(d) the same of line b. With diff(d) = \|A(d) - B(-d)\| for d in {-1, 0, 1}, the direction is d = 0 if diff(0) is not above diff(-1) or diff(1), else d = -1 if diff(-1) is not above diff(1), else d = 1. The estimate is (A(d) + B(-d) + 1) >> 1.
@@ -93,7 +93,7 @@ Each tag holds the kind (backward, forward or current), the tile column (7 bits)
 
 For each MB the fetch looks up the tiles of three windows, each clamped to the picture:
 
-- reference r: words W0 to W0 + 9 and lines L0 to L0 + 9, with W0 = 8 mx + (vx >> 2) - 1 and L0 = 8 my + (vy >> 1) - 1, at most 3 x 4 tiles. Every candidate's samples lie in this window, and so do the final vector's chroma samples.
+- reference r: words W0 to W0 + 9 and lines L0 to L0 + 9 (L0 + 10 in a top field), with W0 = 8 mx + (vx >> 2) - 1 and L0 = 8 my + (vy >> 1) - 1, at most 3 x 4 tiles. Every candidate's samples lie in the first ten lines, and the MC lines of a top field can need the eleventh.
 - current: words 8 mx - 1 to 8 mx + 8 and lines 8 my to 8 my + 8 (top field) or 8 my + 7 (bottom field), at most 3 x 3 tiles.
 
 One MB needs at most 33 tiles, fewer than 64, so the fetch always progresses once older MBs release theirs.
@@ -113,7 +113,7 @@ current lines           interpolator     10          9 or 8     23 or 20
 MC lines                interpolator     10          9          23
 ======================  ===============  ==========  =========  =======
 
-The current lines start at word 8 mx - 1, line 8 my. The MC lines start at the chosen reference's W0 and at line 8 my + (hy >> 1). In a bottom field the line above the MB comes from the line store, except in MB row 0, where it is clamped to line 0.
+The current lines start at word 8 mx - 1, line 8 my. The MC lines start at the chosen reference's W0 and at line 8 my + ((hy + s) >> 1). In a bottom field the line above the MB comes from the line store, except in MB row 0, where it is clamped to line 0.
 
 Line store
 ~~~~~~~~~~
@@ -132,3 +132,59 @@ sky130_sram_2kbyte_1rw1r_32x512_8       LS0, LS1: line store        port 0 only,
 ======================================  ==========================  =====================================================
 
 Every macro is behind a wrapper. The macro registers its inputs at a rising edge and drives read data after the next falling edge. The wrapper captures it at the following rising edge in a register beside the macro's pins, so a read has half a cycle, 6.25 ns including wire, and the data reaches the logic one cycle after the request.
+
+Budgets per MB
+--------------
+
+We budget for a steady MB in the middle of a row with zero or smooth vectors. Its windows overlap those of the MB before, so each reference needs one new tile column of 4 tiles (32 beats), and the current field needs the column to the right (2 tiles, or 3 in a top field).
+
+==================================  =====================================================
+item                                figure
+==================================  =====================================================
+AXI beats                           2 x 32 + 16 = 80 (88 in a top field), in 40 to 44 bursts
+bursts in flight                    48, which sustains 44 bursts per 128 cycles up to about 135 cycles of read latency
+tile slots                          three MBs in flight hold 5 columns of 4 + 4 + 3 tiles, 55 of 64
+window read port                    16 + 25 + 25 + 23 + 23 = 112 of 128 cycles (109 in a bottom field)
+search                              2 x 9 x 128 = 2,304 differences, 72 cycles at 32 lanes, 96 at 24
+interpolator                        64 words, 64 cycles
+output                              64 beats of 64 bits
+vector cache                        240 entries, two MB rows of 120
+==================================  =====================================================
+
+The first MB of each row finds none of its tiles and fetches all 33, which is 264 beats. Over a 120-MB row this adds about 1.5 cycles per MB.
+
+Scattered vectors are the hard case. When successive MBs point at distant areas, every window can touch 3 x 4 tiles and reuse none, so a top-field MB fetches 2 x 12 x 8 + 24 = 216 beats and takes at least 216 cycles on the read bus. A 1080i field then takes 22 ms, which is 45 fields a second. The block meets 128 cycles per MB only for correlated vectors, and we list scattered vectors as a miss of the throughput target.
+
+Clocks, resets and test
+-----------------------
+
+clk and reg_clk are unrelated. Every crossing is bounded by set_max_delay with the hold check removed. Control crosses through two-flop synchronizers: the field request into the core, the acknowledge, BUSY and the three error bits back to the register clock. The descriptor crosses as held data, captured by the core while the synchronized request is high. Writes to the descriptor are ignored while the request is pending, so it is stable for the whole handshake. Each domain has its own reset synchronizer with asynchronous assertion and release on the second edge.
+
+The clock gates are sky130_fd_sc_hd__sdlclkp behind the clock_gate wrapper, with scan_en on the test enable. In test mode the clock_mux wrapper puts the register-port flops on clk and both synchronized resets are held inactive, so every flop shifts on one clock and no lockup latch is needed. The eight chains are balanced to within one flop and stitched by placement, with scan_in and scan_out on the south edge. No chain ends on the first stage of a synchronizer.
+
+Timing plan
+-----------
+
+==========================================  ===============================================================
+path                                        budget
+==========================================  ===============================================================
+SRAM read data to capture register          half a cycle, 6.25 ns from the falling-edge launch, with the register beside the macro
+macro inputs                                straight from flops, no logic in front of a macro pin
+tag compare and victim choice               one cycle over 64 entries, about 7 ns at the slow corner
+AXI inputs and outputs                      12.5 - 6.8 - 0.375 = 5.3 ns inside the block
+side information                            12.5 - 5.0 - 0.375 = 7.1 ns
+output stream                               12.5 - 5.6 - 0.375 = 6.5 ns
+register port                               40 - 16 - 0.375 = 23.6 ns
+==========================================  ===============================================================
+
+Every port is registered at the pin edge, so each budget holds one flop and its wire. Sign-off reads func.sdc (test_mode 0, scan_en 0) and shift.sdc (test_mode 1, scan_en free, clk 50 ns, no crossing exceptions). The flow's SDC leaves both free, so repair covers shift and capture paths too. The SRAM address and mask pins' 0.04 ns slew limit is met by no cell, so they are listed as macro pins held to the SDC's limit. The SRAM views are typical only, so their timing is an estimate with a 10% derate.
+
+Power
+-----
+
+The grid has met1 rails, met4 vertical straps and met5 horizontal straps. Met5 straps cross each macro and connect to its met4 rings. A ring on met4 and met5 carries the supply pins, and the chip feeds it on all four sides. The static drop is judged at 3% of each rail with 6 mW for each SRAM.
+
+Verification
+------------
+
+The specification and the Python reference model (model/deint_model.py) come first. The model writes the bench's cases (tests/cases). The self-checking testbench is written from the specification and reads those cases. Its memory model has latency and stalls and fails any burst that crosses 4 KB. Two Murphi models check the tile protocol (make model). The project's own scripts cover the scan shift simulation, a four-state reset simulation, the approved-list proof, utilization by the plan's definition, the hold-buffer share and the clock skew at port registers.

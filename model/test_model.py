@@ -1,0 +1,271 @@
+import sys
+import traceback
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import deint_model as dm  # noqa: E402
+
+
+# HAND-MADE FIELDS
+
+def one_mb_desc(parity=0, width=1, height=1):
+    fmt = width | (height << 8) | (parity << 16)
+    return dm.Descriptor.from_registers(0x1000, 0x2000, 0x3000, 32 * width, fmt)
+
+
+def numbered_field(lines=8, words=8):
+    """Luma of pixel p on line y is 10y + p, Cb of word w is 100 + 10y + w, Cr is 200 + y."""
+    field = np.zeros((lines, words, 4), dtype=np.int32)
+    for y in range(lines):
+        for w in range(words):
+            field[y, w] = (10 * y + 2 * w, 100 + 10 * y + w, 10 * y + 2 * w + 1, 200 + y)
+    return field
+
+
+def flat_field(value=100):
+    return np.full((8, 8, 4), value, dtype=np.int32)
+
+
+def side(back=(0, 0), fwd=(0, 0), frame=1, energy=0):
+    return dm.Side(back=back, fwd=fwd, frame=frame, energy=energy, first=1)
+
+
+# CANDIDATES AND TIES
+
+def test_candidate_order():
+    assert dm.CANDIDATES == ((0, 0), (-1, -1), (0, -1), (1, -1), (-1, 0), (1, 0), (-1, 1), (0, 1), (1, 1))
+
+
+def test_flat_picture_keeps_candidate_zero():
+    cur = flat_field()
+    sads = dm.candidate_sads(dm.current_luma(cur, 0, 0), flat_field(), 0, 0, (5, -3))
+    assert sads == [0] * 9
+    assert dm.best_candidate(sads) == 0
+
+
+def test_tie_takes_lowest_candidate():
+    # Reference lines are flat across, so the three dy = -1 candidates tie at SAD 0.
+    ref = np.zeros((8, 8, 4), dtype=np.int32)
+    for y in range(8):
+        ref[y, :, 0] = ref[y, :, 2] = 10 * y
+    cur = np.zeros((8, 8, 4), dtype=np.int32)
+    for j in range(1, 8):
+        cur[j, :, 0] = cur[j, :, 2] = (10 * (j - 1) + 10 * j + 1) >> 1
+    sads = dm.candidate_sads(dm.current_luma(cur, 0, 0), ref, 0, 0, (0, 0))
+    assert sads[1] == sads[2] == sads[3] == 0
+    assert min(sads[0], sads[4], sads[5], sads[6], sads[7], sads[8]) > 0
+    assert dm.best_candidate(sads) == 1
+    assert dm.best_candidate([7, 3, 3, 9, 3, 3, 3, 3, 3]) == 1
+    assert dm.best_candidate([4, 5, 6, 7, 8, 9, 9, 9, 2]) == 8
+
+
+def test_backward_wins_equal_references():
+    assert dm.choose_reference(100, 100) == dm.BACKWARD
+    assert dm.choose_reference(100, 99) == dm.FORWARD
+    assert dm.choose_reference(99, 100) == dm.BACKWARD
+    field = numbered_field()
+    result = dm.process_mb(field, (field, field), one_mb_desc(), 0, 0, side((2, 0), (2, 0)))
+    assert result.chosen == dm.BACKWARD
+
+
+# HALF-PEL ROUNDING
+
+def corner_field(a, b, c, d):
+    field = np.zeros((8, 8, 4), dtype=np.int32)
+    field[0, 0, 0], field[0, 0, 2] = a, b
+    field[1, 0, 0], field[1, 0, 2] = c, d
+    return field
+
+
+def test_rounding_of_each_half_pel_case():
+    field = corner_field(10, 13, 20, 27)
+    assert dm.predict_luma(field, 0, 0, 0, 0)[0, 0] == 10
+    assert dm.predict_luma(field, 0, 0, 1, 0)[0, 0] == 12    # 11.5
+    assert dm.predict_luma(field, 0, 0, 0, 1)[0, 0] == 15    # 15.5
+    assert dm.predict_luma(field, 0, 0, 1, 1)[0, 0] == 18    # 17.5
+    assert dm.predict_luma(corner_field(10, 11, 10, 10), 0, 0, 1, 1)[0, 0] == 10   # 10.25
+    assert dm.predict_luma(corner_field(10, 11, 11, 11), 0, 0, 1, 1)[0, 0] == 11   # 10.75
+    assert dm.predict_luma(corner_field(255, 255, 255, 255), 0, 0, 1, 1)[0, 0] == 255
+
+
+def test_chroma_uses_half_of_the_luma_vector():
+    field = numbered_field()
+    field[0, 1, 1] = 111    # Cb of word 1, so 100 and 111 average to 105.5
+    assert dm.predict_words(field, 0, 0, 2, 0)[0, 0, 1] == 106
+    assert dm.predict_words(field, 0, 0, 1, 0)[0, 0, 1] == 100
+    assert dm.predict_words(field, 0, 0, 3, 0)[0, 0, 1] == 106
+    # -1 >> 1 is -1, so word 0 reads the clamped pair (0, 0) and word 1 the pair (0, 1)
+    assert dm.predict_words(field, 0, 0, -1, 0)[0, 0, 1] == 100
+    assert dm.predict_words(field, 0, 0, -1, 0)[0, 1, 1] == 106
+    # vertical half line, Cr of lines 0 and 1 is 200 and 201
+    assert dm.predict_words(field, 0, 0, 0, 1)[0, 0, 3] == 201
+
+
+# EDGE CLAMPING
+
+def test_clamping_at_words():
+    field = numbered_field()
+    # pixel -1 is odd, so it reads byte 2 of the clamped word 0, which is pixel 1
+    assert dm.predict_luma(field, 0, 0, -2, 0)[0, 0] == 1
+    assert dm.predict_luma(field, 0, 0, -4, 0)[0, 0] == 0
+    assert dm.predict_luma(field, 0, 0, -4, 0)[0, 1] == 1
+    # pixel 16 is word 8, clamped to word 7, byte 0, which is pixel 14
+    assert dm.predict_luma(field, 0, 0, 2, 0)[0, 15] == 14
+    assert dm.predict_luma(field, 0, 0, 4, 0)[0, 15] == 15
+    assert dm.predict_luma(field, 0, 0, 1, 0)[0, 15] == 15   # pixels 15 and 16 (= 14): 14.5
+    assert dm.predict_luma(field, 0, 0, -512, 0)[3, 7] == 31
+
+
+def test_clamping_at_lines():
+    field = numbered_field()
+    assert dm.predict_luma(field, 0, 0, 0, -2)[0, 5] == 5
+    assert dm.predict_luma(field, 0, 0, 0, -1)[0, 5] == 5
+    assert dm.predict_luma(field, 0, 0, 0, 2)[7, 5] == 75
+    assert dm.predict_luma(field, 0, 0, 0, 1)[7, 5] == 75
+    assert dm.predict_luma(field, 0, 0, 0, 1)[6, 5] == 70    # 65 and 75
+    assert dm.predict_luma(field, 0, 0, 0, 255)[0, 0] == 70
+
+
+# INTRA ESTIMATE
+
+def test_direction_rule():
+    assert dm.direction(5, 5, 5) == 0
+    assert dm.direction(9, 5, 5) == 0
+    assert dm.direction(5, 5, 9) == 0
+    assert dm.direction(4, 5, 4) == -1
+    assert dm.direction(4, 5, 6) == -1
+    assert dm.direction(6, 5, 4) == 1
+    assert dm.direction(9, 5, 0) == 1
+
+
+def intra_lines(above, below):
+    cur = np.zeros((8, 8, 4), dtype=np.int32)
+    cur[0, :, 0] = above
+    cur[1, :, 0] = below
+    return dm.intra_words(cur, one_mb_desc(parity=0), 0, 0)[0, :, 0]
+
+
+def test_intra_follows_the_edge():
+    # word 3: diff(-1) = |100 - 101|, diff(0) = |50 - 200|, diff(1) = |0 - 0|
+    above = [0, 0, 100, 50, 0, 0, 0, 0]
+    below = [0, 0, 0, 200, 101, 0, 0, 0]
+    assert intra_lines(above, below)[3] == 0
+    # with diff(1) raised above diff(-1), the estimate is (100 + 101 + 1) >> 1
+    below[2] = 9
+    assert intra_lines(above, below)[3] == 101
+    # word 0 reads its own word for d = -1, word 7 for d = 1
+    above = [10, 60, 0, 0, 0, 0, 22, 20]
+    below = [70, 11, 0, 0, 0, 0, 90, 21]
+    assert intra_lines(above, below)[0] == 11     # diff(-1) = |10 - 11| is the least
+    assert intra_lines(above, below)[7] == 21     # diff(0) ties diff(-1) and wins
+
+
+# BLEND
+
+def test_blend_weight():
+    assert dm.blend_weight(100, 20, 0, 0) == 10
+    assert dm.blend(100, 20, 0, 0) == 50            # (600 + 200 + 8) >> 4
+    assert dm.blend_weight(100, 20, 448, 0) == 16   # 7 + 10, limited to 16
+    assert dm.blend(100, 20, 448, 0) == 20
+    assert dm.blend(100, 20, 448, 1) == 50          # frame MBs ignore the energy
+    assert dm.blend_weight(20, 100, 4095, 0) == 16
+    assert dm.blend(1, 0, 0, 0) == 1                # k = 0, (16 + 8) >> 4
+    assert dm.blend(9, 0, 0, 0) == 8                # k = 1, (135 + 8) >> 4
+    assert dm.blend(7, 0, 64, 0) == 7               # k = 1, (105 + 8) >> 4
+    assert dm.blend(0, 255, 2000, 0) == 255
+
+
+# FRAME LINE ORDER
+
+def beat_words(beats, line):
+    words = []
+    for q in range(4):
+        beat = beats[4 * line + q]
+        words += [beat & 0xFFFFFFFF, beat >> 32]
+    return words
+
+
+def test_missing_line_neighbours():
+    top, bottom = one_mb_desc(parity=0, height=2), one_mb_desc(parity=1, height=2)
+    assert dm.missing_line_neighbours(top, 0, 0) == (0, 1)
+    assert dm.missing_line_neighbours(top, 1, 6) == (14, 15)
+    assert dm.missing_line_neighbours(top, 1, 7) == (15, 15)
+    assert dm.missing_line_neighbours(bottom, 0, 0) == (0, 0)
+    assert dm.missing_line_neighbours(bottom, 0, 1) == (0, 1)
+    assert dm.missing_line_neighbours(bottom, 1, 0) == (7, 8)
+
+
+def test_frame_line_order_for_both_parities():
+    # Current line y holds 16y in every byte and the reference is 255, so every
+    # interpolated sample takes the intra estimate, the mean of its two lines.
+    cur = np.zeros((8, 8, 4), dtype=np.int32)
+    for y in range(8):
+        cur[y] = 16 * y
+    ref = flat_field(255)
+    expected = {
+        0: [0, 8, 16, 24, 32, 40, 48, 56, 64, 72, 80, 88, 96, 104, 112, 112],
+        1: [0, 0, 8, 16, 24, 32, 40, 48, 56, 64, 72, 80, 88, 96, 104, 112],
+    }
+    for parity in (0, 1):
+        beats = dm.process_mb(cur, (ref, ref), one_mb_desc(parity=parity), 0, 0, side()).beats
+        assert len(beats) == 64
+        for t in range(16):
+            value = expected[parity][t]
+            assert beat_words(beats, t) == [value * 0x01010101] * 8, (parity, t)
+
+
+def test_beat_packing():
+    cur = numbered_field()
+    beats = dm.process_mb(cur, (cur, cur), one_mb_desc(), 0, 0, side()).beats
+    # line 0, words 2 and 3: pixels 4 to 7, Cb 102 and 103, Cr 200
+    assert beats[1] == 0xC8_07_67_06_C8_05_66_04
+
+
+# SIDE INFORMATION
+
+def test_side_field_positions():
+    beat = (0x3FD | (0x1FE << 10) | (300 << 19) | (0x100 << 29) | (1 << 38) | (0xABC << 39)
+            | (0xFFF << 51) | (1 << 63))
+    decoded = dm.decode_side(beat)
+    assert decoded.back == (-3, -2)
+    assert decoded.fwd == (300, -256)
+    assert (decoded.frame, decoded.energy, decoded.first) == (1, 0xABC, 1)
+    assert dm.encode_side(decoded, reserved=0xFFF) == beat
+    assert dm.decode_side(511 | (255 << 10)).back == (511, 255)
+    assert dm.decode_side((0x200 << 19) | (0xFF << 29)).fwd == (-512, 255)
+
+
+def test_unmarked_side_beats_are_skipped():
+    marked = dm.encode_side(side((1, 1)))
+    loose = dm.encode_side(dm.Side((4, 4), (0, 0), 0, 0, 0))
+    sides, skipped = dm.take_side([loose, loose, marked, loose], 2)
+    assert skipped == 2
+    assert [s.back for s in sides] == [(1, 1), (4, 4)]
+
+
+def test_read_outside_the_image_is_refused():
+    image = dm.Image(0x1000, bytes(32 * 7))
+    try:
+        image.field(0x1000, 32, 8, 8)
+    except ValueError:
+        return
+    raise AssertionError("a field line past the image was read")
+
+
+# RUNNER WITHOUT PYTEST
+
+if __name__ == "__main__":
+    tests = [(name, test) for name, test in sorted(globals().items()) if name.startswith("test_")]
+    failed = 0
+    for name, test in tests:
+        try:
+            test()
+            print(f"pass {name}")
+        except Exception:
+            failed += 1
+            print(f"FAIL {name}")
+            traceback.print_exc()
+    print(f"{len(tests) - failed} of {len(tests)} tests pass")
+    sys.exit(1 if failed else 0)
