@@ -129,7 +129,7 @@ The AXI signals that would be constant (ARSIZE, ARBURST, ARID, ARCACHE, ARPROT, 
 Field descriptor and registers
 ------------------------------
 
-A register access is one transfer on ``reg_clk``. The host raises ``csr_req`` with ``csr_we``, ``csr_addr`` and ``csr_wdata`` and holds them until it sees ``csr_ack``. The transfer completes at the rising edge at which ``csr_req`` and ``csr_ack`` are both high. ``csr_ack`` is high for exactly one cycle per transfer, no earlier than the second rising edge after ``csr_req`` rises, and ``csr_rdata`` is valid while it is high. After that edge the host may drop ``csr_req`` or present the next transfer at once.
+A register access is one transfer on ``reg_clk``. The host raises ``csr_req`` with ``csr_we``, ``csr_addr`` and ``csr_wdata`` and holds them until it sees ``csr_ack``. The transfer completes at the rising edge at which ``csr_req`` and ``csr_ack`` are both high. ``csr_ack`` is high for exactly one cycle per transfer, no earlier than the second rising edge after ``csr_req`` rises, and ``csr_rdata`` is valid while it is high. For a write it returns the register's value before the write. After that edge the host may drop ``csr_req`` or present the next transfer at once.
 
 ======  ==========  ====  ==============================================================
 addr    name        kind  fields
@@ -202,9 +202,9 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset.
 
-``rst_n`` alone (core reset): while it is low, and for two clk cycles after it rises, ``side_ready``, ``m_axi_arvalid``, ``m_axi_rready`` and ``m_axis_tvalid`` are low. The field in progress is abandoned: a frame MB that was being sent is cut off without ``tlast``, and every outstanding burst is forgotten. The AXI fabric's port must be reset with ``rst_n`` (it is the port's ARESETn), so that no beat of an old burst arrives afterwards. The buffered side information is lost, and after the reset the block discards side beats until one with the first-MB mark. The register port is not affected. A request that was already acknowledged is not repeated, and BUSY falls. A request that is pending when the core leaves reset is taken as a new field with the descriptor as written.
+``rst_n`` alone (core reset): while it is low, and for two clk cycles after it rises, ``side_ready``, ``m_axi_arvalid``, ``m_axi_rready`` and ``m_axis_tvalid`` are low. The field in progress is abandoned: a frame MB that was being sent is cut off without ``tlast``, and every outstanding burst is forgotten. The AXI fabric's port must be reset with ``rst_n`` (it is the port's ARESETn), so that no beat of an old burst arrives afterwards. The buffered side information is lost, and after the reset the block discards side beats until one with the first-MB mark. The register port is not affected. BUSY falls. A request stays pending until the register port has seen its acknowledge, so a request that is pending when the core leaves reset starts a field with the descriptor as written, even if the core had taken it just before the reset. A request whose handshake has completed is not repeated.
 
-``reg_rst_n`` alone (register port reset): while it is low, and for two reg_clk cycles after it rises, ``csr_ack`` is low and requests wait. CTRL and STATUS state return to reset, the descriptor registers keep their values. The core finishes the field it holds and then idles. A request that is crossing when the reset is asserted either starts a field with the descriptor as written or does not start. It never starts from reset values.
+``reg_rst_n`` alone (register port reset): while it is low, and for four reg_clk cycles after it rises, ``csr_ack`` is low and requests wait. The two extra cycles let the acknowledge synchronizer refill, so that a START is never taken while the core still holds an old acknowledge. CTRL and STATUS state return to reset, the descriptor registers keep their values. The core finishes the field it holds and then idles. A request that is crossing when the reset is asserted either starts a field with the descriptor as written or does not start. It never starts from reset values.
 
 Test mode
 ---------

@@ -169,7 +169,7 @@ Timing plan
 path                                        budget
 ==========================================  ===============================================================
 SRAM read data to capture register          half a cycle, 6.25 ns from the falling-edge launch, with the register beside the macro
-macro inputs                                straight from flops, no logic in front of a macro pin
+macro inputs                                from flops, with at most the chip-select inverter in front of a macro pin
 tag compare and victim choice               one cycle over 64 entries, about 7 ns at the slow corner
 AXI inputs and outputs                      12.5 - 6.8 - 0.375 = 5.3 ns inside the block
 side information                            12.5 - 5.0 - 0.375 = 7.1 ns
