@@ -2,23 +2,29 @@
   "top": "deint",
   "files": [
     "rtl/deint_pkg.sv",
-    "rtl/sram_512x32.sv",
-    "rtl/sram_256x32.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
-    "rtl/synchronizer.sv",
-    "rtl/reset_sync.sv",
     "rtl/csr.sv",
-    "rtl/side_intake.sv",
-    "rtl/vector_cache.sv",
-    "rtl/mb_sequencer.sv",
-    "rtl/ref_fetch.sv",
-    "rtl/tile_tags.sv",
-    "rtl/window_cache.sv",
-    "rtl/refine_search.sv",
+    "rtl/fetch_address.sv",
+    "rtl/fetch_tracker.sv",
     "rtl/interpolator.sv",
     "rtl/line_store.sv",
+    "rtl/mb_sequencer.sv",
     "rtl/out_stream.sv",
+    "rtl/ref_fetch.sv",
+    "rtl/refine_search.sv",
+    "rtl/reset_sync.sv",
+    "rtl/search_group.sv",
+    "rtl/side_intake.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/sram_512x32.sv",
+    "rtl/synchronizer.sv",
+    "rtl/tile_first_set.sv",
+    "rtl/tile_tags.sv",
+    "rtl/vector_cache.sv",
+    "rtl/window_buffer.sv",
+    "rtl/window_cache.sv",
+    "rtl/window_stream.sv",
     "rtl/deint.sv"
   ],
   "inc": [],
@@ -49,6 +55,10 @@
   "bench": {
     "top": "deint_tb",
     "files": [
+      "tb/axi_memory.sv",
+      "tb/side_driver.sv",
+      "tb/stream_checker.sv",
+      "tb/csr_driver.sv",
       "tb/deint_tb.sv"
     ],
     "inc": [],
@@ -57,7 +67,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=stalls +seed=2",
+      "+test=random",
+      "+test=edges",
+      "+test=parity",
+      "+test=pages",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=axi_errors",
+      "+test=registers",
+      "+test=scattered"
     ]
   },
   "spec": "doc/plan.rst",

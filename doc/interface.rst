@@ -144,7 +144,7 @@ addr    name        kind  fields
 0x1C    ID          R     0x4445_0100
 ======  ==========  ====  ==============================================================
 
-Unlisted addresses read 0 and ignore writes. Bits outside the listed fields read 0. The five descriptor registers (0x04 to 0x14) have no reset and read their last written value.
+Unlisted addresses read 0 and ignore writes. Bits outside the listed fields read 0. The five descriptor registers (0x04 to 0x14) have no reset and read their last written value. CTRL and STATUS read 0 after reset.
 
 Writing START with PENDING low sets PENDING and sends the descriptor to the core. PENDING stays high until the core has taken the descriptor and the handshake has returned. While PENDING is high, writes to the descriptor registers and to START are ignored, so the descriptor that the core takes is always the one that was written before START. The core takes a descriptor only when it is idle, so the host may request the next field while one is running, and the next field starts as soon as the current one has left the block.
 
@@ -152,7 +152,7 @@ BUSY is high from the field start until the last beat of its last frame MB has l
 
 - UNEXPECTED_BEAT: an R beat arrived with no burst outstanding. The beat was accepted and dropped.
 - READ_ERROR: an R beat had a response other than OKAY, or RLAST was not on the second beat of its burst. The data of the beat is used as it came, so the samples that depend on it are not defined, but the field is completed with its full number of beats.
-- SIDE_SKIPPED: at the field start, side information beats without the first-MB mark were discarded until a marked one.
+- SIDE_SKIPPED: at the field start, side information beats without the first-MB mark were discarded until a marked one. Beats discarded by the intake after a core reset do not set it.
 
 STATUS and PENDING are synchronized from the core clock, so a read may show a change up to four reg_clk cycles late.
 
@@ -174,14 +174,14 @@ bits     field         meaning
 63       first         1 on the beat of MB 0 of a field, 0 on every other beat
 =======  ============  =================================================================
 
-The block buffers up to 240 beats, two full MB rows, so the decoder may run up to two rows ahead of the fetch. A vector may point anywhere, and samples outside the picture are taken from the nearest edge word or line.
+The block buffers up to 240 beats, two full MB rows, so the decoder may run up to two rows ahead of the fetch. Beats are accepted whenever there is room, also before START and between fields. A vector may point anywhere, and samples outside the picture are taken from the nearest edge word or line.
 
 At a field start the block expects a marked beat. Beats without the mark are discarded until one arrives, and SIDE_SKIPPED is set. The beats after the marked one are taken in order as the rest of the field, whatever their mark.
 
 Reference reads
 ---------------
 
-Every read is a two-beat burst of one aligned 32-byte row of a tile (8 words of one field line), so no burst crosses a 4 KB boundary. The block has up to 48 bursts outstanding and keeps ``m_axi_rready`` high except in reset. Which tiles are read and in which order is free, and depends on what the window cache still holds. The bursts of one field read only lines and words inside its three fields.
+Every read is a two-beat burst of one aligned 32-byte row of a tile (8 words of one field line), so no burst crosses a 4 KB boundary. The block has up to 48 bursts outstanding and keeps ``m_axi_rready`` high except in reset. It sustains its rate for read latencies up to 135 cycles. A burst ends with its second beat whatever RLAST says, and RLAST is only checked. Which tiles are read and in which order is free, and depends on what the window cache still holds. The bursts of one field read only lines and words inside its three fields.
 
 Output stream
 -------------
@@ -202,7 +202,7 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset.
 
-``rst_n`` alone (core reset): while it is low, and for two clk cycles after it rises, ``side_ready``, ``m_axi_arvalid``, ``m_axi_rready`` and ``m_axis_tvalid`` are low. The field in progress is abandoned: a frame MB that was being sent is cut off without ``tlast``, and every outstanding burst is forgotten. The AXI fabric's port must be reset with ``rst_n`` (it is the port's ARESETn), so that no beat of an old burst arrives afterwards. The buffered side information is lost, and after the reset the block discards side beats until one with the first-MB mark. The register port is not affected. BUSY falls. A request stays pending until the register port has seen its acknowledge, so a request that is pending when the core leaves reset starts a field with the descriptor as written, even if the core had taken it just before the reset. A request whose handshake has completed is not repeated.
+``rst_n`` alone (core reset): while it is low, ``side_ready``, ``m_axi_arvalid``, ``m_axi_rready`` and ``m_axis_tvalid`` are low, and they stay low until at least the third rising edge of clk after it rises. ``m_axi_rready`` is high again within eight cycles. The field in progress is abandoned: a frame MB that was being sent is cut off without ``tlast``, and every outstanding burst is forgotten. The AXI fabric's port must be reset with ``rst_n`` (it is the port's ARESETn), so that no beat of an old burst arrives afterwards. The buffered side information is lost, and after the reset the block discards side beats until one with the first-MB mark. The register port is not affected. BUSY falls. A request stays pending until the register port has seen its acknowledge, so a request that is pending when the core leaves reset starts a field with the descriptor as written, within ten reg_clk cycles, even if the core had taken it just before the reset. A request whose handshake has completed is not repeated.
 
 ``reg_rst_n`` alone (register port reset): while it is low, and for four reg_clk cycles after it rises, ``csr_ack`` is low and requests wait. The two extra cycles let the acknowledge synchronizer refill, so that a START is never taken while the core still holds an old acknowledge. CTRL and STATUS state return to reset, the descriptor registers keep their values. The core finishes the field it holds and then idles. A request that is crossing when the reset is asserted either starts a field with the descriptor as written or does not start. It never starts from reset values.
 

@@ -34,7 +34,7 @@ Missing lines
   Missing line m = 0..7 of the MB lies between current field lines a and b: a = 8 my + m and b = a + 1 in a top field, a = 8 my + m - 1 and b = 8 my + m in a bottom field, each clamped to the picture. The search matched the current lines, and the missing line lies one frame line below them in a top field and one above in a bottom field. One frame line is one half-line unit of the field, so the motion-compensated sample (MC) of missing line m is the prediction of block row j = m with the vector (hx, hy + s), where s = 1 in a top field and s = -1 in a bottom field.
 
 Intra estimate
-  For each byte z of word w = 8 mx + u of a missing line, A(d) is byte z of word clamp(w + d) of line a and B(d) the same of line b. With diff(d) = \|A(d) - B(-d)\| for d in {-1, 0, 1}, the direction is d = 0 if diff(0) is not above diff(-1) or diff(1), else d = -1 if diff(-1) is not above diff(1), else d = 1. The estimate is (A(d) + B(-d) + 1) >> 1.
+  For each byte z of word w = 8 mx + u of a missing line, A(d) is byte z of word clamp(w + d) of line a and B(d) the same of line b. With diff(d) = \|A(d) - B(-d)\| for d in {-1, 0, 1}, the direction is d = 0 if diff(0) is not above diff(-1) and not above diff(1), else d = -1 if diff(-1) is not above diff(1), else d = 1. The estimate is (A(d) + B(-d) + 1) >> 1.
 
 Blend
   With D = \|MC - intra\| and E the MB's residual energy, the weight is k = min(16, (frame ? 0 : E >> 6) + (D >> 3)), and the output component is (MC (16 - k) + intra k + 8) >> 4. A low residual and agreement between the two estimates keep the motion-compensated sample. A large difference moves the output to the intra estimate.

@@ -1,0 +1,924 @@
+// Self-checking top-level testbench of the deinterlacer.
+`timescale 1ns/1ps
+
+module deint_tb;
+
+  localparam int          MAX_CASES    = 8;
+  localparam int          SIDE_WORDS   = 1 << 14;
+  localparam int          EXPECT_WORDS = 1 << 19;
+  localparam logic [31:0] ID_VALUE     = 32'h4445_0100;
+
+  // REGISTER MAP
+  localparam logic [7:0] CTRL      = 8'h00;
+  localparam logic [7:0] BACK_BASE = 8'h04;
+  localparam logic [7:0] FWD_BASE  = 8'h08;
+  localparam logic [7:0] CUR_BASE  = 8'h0C;
+  localparam logic [7:0] STRIDE    = 8'h10;
+  localparam logic [7:0] FORMAT    = 8'h14;
+  localparam logic [7:0] STATUS    = 8'h18;
+  localparam logic [7:0] ID        = 8'h1C;
+
+  localparam logic [31:0] PENDING         = 32'h0000_0001;
+  localparam logic [31:0] BUSY            = 32'h0000_0002;
+  localparam logic [31:0] UNEXPECTED_BEAT = 32'h0000_0100;
+  localparam logic [31:0] READ_ERROR      = 32'h0000_0200;
+  localparam logic [31:0] SIDE_SKIPPED    = 32'h0000_0400;
+  localparam logic [31:0] ERROR_BITS      = UNEXPECTED_BEAT | READ_ERROR | SIDE_SKIPPED;
+
+  // CLOCKS AND RESETS
+
+  real  period_ns = 12.5;
+  logic clk       = 1'b0;
+  logic reg_clk   = 1'b0;
+  logic rst_n     = 1'b1;
+  logic reg_rst_n = 1'b1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // reg_clk starts 7.3 ns late, so its edges do not line up with clk.
+  initial begin
+    #7.3;
+    forever #20.0 reg_clk = ~reg_clk;
+  end
+
+  longint cycle = 0;
+  int     core_edges = 0;
+  int     reg_edges = 0;
+  logic   core_checking = 1'b0;
+  logic   reg_checking = 1'b0;
+  logic   core_quiet;
+  logic   reg_quiet;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Outputs must stay low while a reset is asserted and for two cycles after
+  // it is released. Checks start one edge after the first reset has acted.
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      core_edges <= 0;
+    else if (core_edges < 3)
+      core_edges <= core_edges + 1;
+
+  always @(posedge reg_clk or negedge reg_rst_n)
+    if (!reg_rst_n)
+      reg_edges <= 0;
+    else if (reg_edges < 3)
+      reg_edges <= reg_edges + 1;
+
+  assign core_quiet = !rst_n || core_edges < 3;
+  assign reg_quiet  = !reg_rst_n || reg_edges < 3;
+
+  always @(posedge clk)
+    if (!rst_n)
+      core_checking <= 1'b1;
+
+  always @(posedge reg_clk)
+    if (!reg_rst_n)
+      reg_checking <= 1'b1;
+
+  // DESIGN UNDER TEST
+
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [31:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [127:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         side_valid;
+  logic         side_ready;
+  logic [63:0]  side_data;
+  logic         csr_req;
+  logic         csr_we;
+  logic [7:0]   csr_addr;
+  logic [31:0]  csr_wdata;
+  logic         csr_ack;
+  logic [31:0]  csr_rdata;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready;
+  logic [63:0]  m_axis_tdata;
+  logic         m_axis_tlast;
+  logic         m_axis_tuser;
+  logic [7:0]   scan_out;
+
+  deint dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast),
+    .side_valid    (side_valid),
+    .side_ready    (side_ready),
+    .side_data     (side_data),
+    .csr_req       (csr_req),
+    .csr_we        (csr_we),
+    .csr_addr      (csr_addr),
+    .csr_wdata     (csr_wdata),
+    .csr_ack       (csr_ack),
+    .csr_rdata     (csr_rdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (8'd0),
+    .scan_out      (scan_out)
+  );
+
+  // BENCH MODELS
+
+  int memory_errors;
+  int side_errors;
+  int stream_errors;
+  int csr_errors;
+  int bench_errors = 0;
+
+  axi_memory u_memory (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .quiet    (core_quiet),
+    .checking (core_checking),
+    .cycle   (cycle),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .araddr  (m_axi_araddr),
+    .arlen   (m_axi_arlen),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready),
+    .rdata   (m_axi_rdata),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast),
+    .errors  (memory_errors)
+  );
+
+  side_driver u_side (
+    .clk        (clk),
+    .quiet      (core_quiet),
+    .checking   (core_checking),
+    .side_valid (side_valid),
+    .side_ready (side_ready),
+    .side_data  (side_data),
+    .errors     (side_errors)
+  );
+
+  stream_checker u_stream (
+    .clk      (clk),
+    .quiet    (core_quiet),
+    .checking (core_checking),
+    .cycle    (cycle),
+    .tvalid   (m_axis_tvalid),
+    .tready   (m_axis_tready),
+    .tdata    (m_axis_tdata),
+    .tlast    (m_axis_tlast),
+    .tuser    (m_axis_tuser),
+    .errors   (stream_errors)
+  );
+
+  csr_driver u_csr (
+    .reg_clk   (reg_clk),
+    .quiet     (reg_quiet),
+    .checking  (reg_checking),
+    .csr_req   (csr_req),
+    .csr_we    (csr_we),
+    .csr_addr  (csr_addr),
+    .csr_wdata (csr_wdata),
+    .csr_ack   (csr_ack),
+    .csr_rdata (csr_rdata),
+    .errors    (csr_errors)
+  );
+
+  // VERDICT
+
+  string test = "";
+  int    max_errors = 10;
+
+  function automatic int error_total();
+    return memory_errors + side_errors + stream_errors + csr_errors + bench_errors;
+  endfunction
+
+  task automatic flag(input string text);
+    bench_errors++;
+    $display("[%0t] bench: %s", $realtime, text);
+  endtask
+
+  task automatic finish_run();
+    $display("memory: %0d bursts, %0d beats, peak %0d outstanding, %0d dropped by reset",
+             u_memory.bursts_taken, u_memory.beats_given, u_memory.outstanding_peak, u_memory.bursts_dropped);
+    $display("stream: %0d beats, %0d data mismatches", u_stream.received, u_stream.mismatches);
+    $display("side: %0d beats taken, register port: %0d transfers", u_side.taken, u_csr.transfers);
+    if (error_total() == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL test %s: %0d errors", test, error_total());
+    $finish;
+  endtask
+
+  always @(posedge clk)
+    if (error_total() >= max_errors) begin
+      $display("[%0t] bench: stopping after %0d errors", $realtime, error_total());
+      finish_run();
+    end
+
+  initial begin
+    int watchdog_us = 2000;
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    #(1000.0 * watchdog_us);
+    flag($sformatf("watchdog: test %s still running after %0d us", test, watchdog_us));
+    finish_run();
+  end
+
+  // CASES
+
+  string       case_dir = "tests/cases";
+  int          case_count = 0;
+  string       case_name     [MAX_CASES];
+  logic [31:0] case_register [MAX_CASES][5];   // BACK_BASE to FORMAT, relocated
+  int          case_mbs      [MAX_CASES];
+  int          case_width    [MAX_CASES];
+  int          case_height   [MAX_CASES];
+  int          case_parity   [MAX_CASES];
+  bit          case_compare  [MAX_CASES];
+  int          case_side     [MAX_CASES];     // first entry in side_store
+  int          case_expect   [MAX_CASES];     // first entry in expect_store
+  logic [63:0] side_store   [SIDE_WORDS];
+  logic [63:0] expect_store [EXPECT_WORDS];
+  int          side_used = 0;
+  int          expect_used = 0;
+  logic [31:0] words [8];                     // desc.hex of the case being read
+
+  function automatic int count_lines(input string path);
+    int    fd;
+    int    lines = 0;
+    string text;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return -1;
+    while ($fgets(text, fd) != 0)
+      if (text.len() > 1 && text.substr(0, 1) != "//")
+        lines++;
+    $fclose(fd);
+    return lines;
+  endfunction
+
+  task automatic need_lines(input string path, input int lines, inout bit ok);
+    int found = count_lines(path);
+    if (found < 0) begin
+      flag($sformatf("cannot open %s", path));
+      ok = 0;
+    end else if (found != lines) begin
+      flag($sformatf("%s has %0d lines, expected %0d", path, found, lines));
+      ok = 0;
+    end
+  endtask
+
+  // Reads the case once per run and returns its index, or -1 after a failure.
+  task automatic load_case(input string name, output int index);
+    string       folder = {case_dir, "/", name};
+    logic [31:0] offset;
+    bit          ok = 1;
+    bit          loaded;
+    int          fd;
+    string       text;
+    string       key;
+    string       value;
+    int          info_width = -1;
+    int          info_height = -1;
+    int          info_parity = -1;
+    int          mbs;
+    string       kind;
+    string       note;
+
+    index = -1;
+    for (int c = 0; c < case_count; c++)
+      if (case_name[c] == name)
+        index = c;
+    if (index >= 0)
+      return;
+    if (case_count == MAX_CASES) begin
+      flag($sformatf("too many cases for %s", name));
+      return;
+    end
+
+    need_lines({folder, "/desc.hex"}, 8, ok);
+    if (!ok)
+      return;
+    $readmemh({folder, "/desc.hex"}, words);
+    mbs = int'(words[7]);
+    case_width[case_count]   = int'(words[4][6:0]);
+    case_height[case_count]  = int'(words[4][14:8]);
+    case_parity[case_count]  = int'(words[4][16]);
+    case_compare[case_count] = 1;
+    if (mbs != case_width[case_count] * case_height[case_count] || mbs == 0)
+      flag($sformatf("%s: MB_COUNT %0d does not match FORMAT 0x%08h", name, mbs, words[4]));
+    if (words[5][3:0] != 4'd0)
+      flag($sformatf("%s: MEM_BASE 0x%08h is not a multiple of 16", name, words[5]));
+
+    // info.txt
+    fd = $fopen({folder, "/info.txt"}, "r");
+    if (fd == 0) begin
+      flag($sformatf("cannot open %s/info.txt", folder));
+      return;
+    end
+    while ($fgets(text, fd) != 0)
+      if ($sscanf(text, "%s %s", key, value) == 2) begin
+        if (key == "width")
+          info_width = value.atoi();
+        else if (key == "height")
+          info_height = value.atoi();
+        else if (key == "parity")
+          info_parity = value.atoi();
+        else if (key == "compare" && value == "none")
+          case_compare[case_count] = 0;
+      end
+    $fclose(fd);
+    if (info_width != case_width[case_count] || info_height != case_height[case_count]
+        || info_parity != case_parity[case_count])
+      flag($sformatf("%s: info.txt gives %0dx%0d parity %0d, desc.hex FORMAT 0x%08h", name,
+                     info_width, info_height, info_parity, words[4]));
+
+    need_lines({folder, "/mem.hex"}, int'(words[6]), ok);
+    need_lines({folder, "/side.hex"}, mbs, ok);
+    need_lines({folder, "/expect.hex"}, 64 * mbs, ok);
+    if (side_used + mbs > SIDE_WORDS || expect_used + 64 * mbs > EXPECT_WORDS) begin
+      flag($sformatf("%s: %0d MBs do not fit the bench stores", name, mbs));
+      ok = 0;
+    end
+    if (!ok || bench_errors > 0)
+      return;
+
+    u_memory.load_image({folder, "/mem.hex"}, words[5], int'(words[6]), offset, loaded);
+    if (!loaded)
+      return;
+    $readmemh({folder, "/side.hex"}, side_store, side_used, side_used + mbs - 1);
+    $readmemh({folder, "/expect.hex"}, expect_store, expect_used, expect_used + 64 * mbs - 1);
+
+    index = case_count;
+    case_name[index]        = name;
+    case_register[index][0] = words[0] + offset;
+    case_register[index][1] = words[1] + offset;
+    case_register[index][2] = words[2] + offset;
+    case_register[index][3] = words[3];
+    case_register[index][4] = words[4];
+    case_mbs[index]         = mbs;
+    case_side[index]        = side_used;
+    case_expect[index]      = expect_used;
+    for (int k = 0; k < 3; k++)
+      u_memory.add_region(case_register[index][k], int'(words[3]), case_width[index], case_height[index]);
+    side_used   += mbs;
+    expect_used += 64 * mbs;
+    case_count++;
+    if (offset != 0)
+      $display("case %s moved up by 0x%08h to keep images apart", name, offset);
+    kind = case_parity[index] ? "bottom" : "top";
+    note = case_compare[index] ? "" : ", output not compared";
+    $display("case %s: %0dx%0d MBs, %s field%s", name, case_width[index], case_height[index], kind, note);
+  endtask
+
+  // FIELD SEQUENCING
+
+  int field_count = 0;
+
+  task automatic queue_side(input int c);
+    for (int n = 0; n < case_mbs[c]; n++)
+      u_side.push(side_store[case_side[c] + n]);
+  endtask
+
+  task automatic queue_expect(input int c, input bit compare, output int field);
+    field = field_count++;
+    for (int b = 0; b < 64 * case_mbs[c]; b++)
+      u_stream.push(compare && case_compare[c], field, case_width[c], b / 64, b % 64, expect_store[case_expect[c] + b]);
+  endtask
+
+  task automatic write_descriptor(input int c);
+    u_csr.write(BACK_BASE, case_register[c][0]);
+    u_csr.write(FWD_BASE,  case_register[c][1]);
+    u_csr.write(CUR_BASE,  case_register[c][2]);
+    u_csr.write(STRIDE,    case_register[c][3]);
+    u_csr.write(FORMAT,    case_register[c][4]);
+  endtask
+
+  task automatic start_field(input int c);
+    write_descriptor(c);
+    u_csr.write(CTRL, 32'd1);
+  endtask
+
+  task automatic wait_clk(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_reg(input int cycles);
+    repeat (cycles) @(posedge reg_clk);
+  endtask
+
+  // Polls a register until the masked value matches, and fails after tries reads.
+  task automatic poll(input logic [7:0] addr, input logic [31:0] mask, input logic [31:0] value,
+                      input int tries, input string what);
+    logic [31:0] data;
+    for (int k = 0; k < tries; k++) begin
+      u_csr.read(addr, data);
+      if ((data & mask) == (value & mask))
+        return;
+    end
+    flag($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, addr, data, value, mask));
+  endtask
+
+  // A field that misses its deadline ends the run, because every later step
+  // would only wait for it again.
+  int mb_cycles = 800;
+
+  task automatic wait_beats(input int field, input int beats, input int c);
+    longint deadline = cycle + 3000 + longint'(mb_cycles) * case_mbs[c];
+    while (u_stream.beats_of(field) < beats) begin
+      @(posedge clk);
+      if (cycle > deadline) begin
+        flag($sformatf("field %0d (%s) gave %0d of %0d beats before its deadline", field, case_name[c],
+                       u_stream.beats_of(field), beats));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_field(input int field, input int c);
+    wait_beats(field, 64 * case_mbs[c], c);
+  endtask
+
+  // Runs the cases as consecutive fields. Each request after the first is
+  // written while the field before it is still running.
+  task automatic run_fields(input int cases [$]);
+    int fields [$];
+    int field;
+    foreach (cases[k]) begin
+      queue_side(cases[k]);
+      queue_expect(cases[k], 1, field);
+      fields.push_back(field);
+    end
+    foreach (cases[k]) begin
+      if (k > 0) begin
+        poll(CTRL, PENDING, 32'd0, 400, "request before the next field");
+        if (u_stream.beats_of(fields[k - 1]) == 64 * case_mbs[cases[k - 1]])
+          flag($sformatf("%s ended before the next field was requested", case_name[cases[k - 1]]));
+      end
+      start_field(cases[k]);
+    end
+    foreach (cases[k])
+      wait_field(fields[k], cases[k]);
+  endtask
+
+  task automatic expect_idle(input logic [31:0] error_bits, input string what);
+    poll(STATUS, PENDING | BUSY, 32'd0, 8, {what, ": PENDING and BUSY fall"});
+    u_csr.expect_read(STATUS, ERROR_BITS, error_bits, {what, ": error bits"});
+  endtask
+
+  // RESET HELPERS
+  // Resets are asserted and released a few ns away from the clock edges,
+  // as an asynchronous source would.
+
+  task automatic power_on();
+    #1.0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    wait_clk(8);
+    @(posedge reg_clk);
+    #11.0;
+    reg_rst_n = 1'b1;
+    @(posedge clk);
+    #3.0;
+    rst_n = 1'b1;
+    wait_reg(4);
+  endtask
+
+  // Releases rst_n just before a reg_clk edge, so the register access that
+  // follows is presented in the first cycle after the reset.
+  task automatic release_core_before_reg_edge();
+    @(posedge reg_clk);
+    #17.0;
+    rst_n = 1'b1;
+  endtask
+
+  // TESTS
+
+  task automatic test_throughput(input string cases_text, input string figure, input int latency);
+    int cases [$];
+    real value;
+    pick_cases(cases_text, cases);
+    if (cases.size() == 0)
+      return;
+    void'($value$plusargs("latency=%d", latency));
+    u_memory.latency = latency;
+    u_stream.measuring = 1;
+    run_fields(cases);
+    expect_idle(32'd0, figure);
+    value = u_stream.cycles_per_mb();
+    if (u_stream.interval_count == 0) begin
+      flag("no MB in the steady state to measure (every MB is among the first four of its row)");
+      return;
+    end
+    $display("FIGURE %s %0.2f", figure, value);
+    $display("%0.2f clk cycles per MB over %0d steady-state MBs at %0d cycles of read latency",
+             value, u_stream.interval_count, latency);
+  endtask
+
+  task automatic test_fields(input string cases_text);
+    int cases [$];
+    pick_cases(cases_text, cases);
+    if (cases.size() == 0)
+      return;
+    run_fields(cases);
+    expect_idle(32'd0, "end of run");
+  endtask
+
+  task automatic test_core_reset(input string cases_text);
+    int          cases [$];
+    int          first;
+    int          second;
+    int          field;
+    int          next;
+    int          quarter;
+    logic [31:0] data;
+    bit          started;
+    string       outcome;
+
+    pick_cases(cases_text, cases);
+    if (cases.size() < 2) begin
+      flag("core_reset needs two cases");
+      return;
+    end
+    first = cases[0];
+    second = cases[1];
+
+    // reset in mid-traffic
+    queue_side(first);
+    queue_expect(first, 1, field);
+    start_field(first);
+    quarter = 16 * case_mbs[first];
+    wait_beats(field, quarter, first);
+    while (u_memory.outstanding() == 0 && u_stream.beats_of(field) < 64 * case_mbs[first])
+      @(posedge clk);
+    if (u_stream.beats_of(field) >= 64 * case_mbs[first] - 64) begin
+      flag("core_reset: the field ended before the reset point");
+      return;
+    end
+    $display("core reset at beat %0d of field %0d with %0d bursts outstanding", u_stream.beats_of(field), field,
+             u_memory.outstanding());
+    #3.1;
+    rst_n = 1'b0;
+    u_stream.abandon(field);
+
+    // The interrupted field's remaining side beats are driven after the
+    // reset. When the block has already taken them all, two unmarked beats of
+    // that field are sent again so that the discard is still exercised.
+    if (u_side.remaining() < 2)
+      for (int n = 1; n <= 2 && n < case_mbs[first]; n++)
+        u_side.push(side_store[case_side[first] + n] & ~(64'd1 << 63));
+    queue_side(second);
+    queue_expect(second, 1, next);
+
+    wait_reg(6);
+    u_csr.expect_read(STATUS, PENDING | BUSY, 32'd0, "STATUS in core reset");
+    release_core_before_reg_edge();
+    start_field(second);
+    wait_field(next, second);
+
+    // reset while the request crosses
+    for (int delay = 0; delay < 2; delay++) begin
+      int crossing;
+      start_field(second);
+      wait_reg(delay);
+      #5.3;
+      rst_n = 1'b0;
+      wait_clk(6);
+      #2.9;
+      rst_n = 1'b1;
+      queue_side(second);
+      queue_expect(second, 1, crossing);
+      wait_reg(30);
+      u_csr.read(STATUS, data);
+      started = (data & (PENDING | BUSY)) != 0 || u_stream.beats_of(crossing) > 0;
+      outcome = started ? "was taken after the reset" : "was dropped and is written again";
+      $display("core reset %0d reg_clk cycles after START: the request %s", delay, outcome);
+      if (!started)
+        u_csr.write(CTRL, 32'd1);
+      wait_field(crossing, second);
+    end
+    poll(STATUS, PENDING | BUSY, 32'd0, 8, "after core resets");
+    u_csr.expect_read(STATUS, UNEXPECTED_BEAT | READ_ERROR, 32'd0, "after core resets");
+  endtask
+
+  bit held_read_done = 0;
+
+  task automatic test_reg_reset(input string cases_text);
+    int          cases [$];
+    int          first;
+    int          second;
+    int          field;
+    logic [31:0] data;
+    bit          started;
+    string       outcome;
+
+    pick_cases(cases_text, cases);
+    if (cases.size() < 2) begin
+      flag("reg_reset needs two cases");
+      return;
+    end
+    first = cases[0];
+    second = cases[1];
+
+    // reset in mid-traffic, with a request that waits through it
+    queue_side(first);
+    queue_expect(first, 1, field);
+    start_field(first);
+    wait_beats(field, 16 * case_mbs[first], first);
+    @(posedge reg_clk);
+    #13.0;
+    reg_rst_n = 1'b0;
+    held_read_done = 0;
+    fork
+      begin
+        u_csr.expect_read(ID, 32'hFFFF_FFFF, ID_VALUE, "ID read held over a register reset");
+        held_read_done = 1;
+      end
+    join_none
+    wait_reg(5);
+    #24.0;
+    reg_rst_n = 1'b1;
+    wait (held_read_done);
+    u_csr.expect_read(CTRL, 32'hFFFF_FFFF, 32'd0, "CTRL after register reset");
+    u_csr.expect_read(STATUS, PENDING | ERROR_BITS, 32'd0, "STATUS after register reset");
+    for (int k = 0; k < 5; k++)
+      u_csr.expect_read(8'(4 + 4 * k), 32'hFFFF_FFFF, case_register[first][k], "descriptor kept over register reset");
+    wait_field(field, first);
+
+    // reset while the request crosses
+    for (int delay = 0; delay < 2; delay++) begin
+      int crossing;
+      queue_side(second);
+      queue_expect(second, 1, crossing);
+      start_field(second);
+      wait_reg(delay);
+      #13.0;
+      reg_rst_n = 1'b0;
+      wait_reg(4);
+      #17.0;
+      reg_rst_n = 1'b1;
+      u_csr.expect_read(ID, 32'hFFFF_FFFF, ID_VALUE, "first access after register reset");
+      wait_reg(30);
+      u_csr.read(STATUS, data);
+      started = (data & BUSY) != 0 || u_stream.beats_of(crossing) > 0;
+      outcome = started ? "started" : "did not start and is requested again";
+      $display("register reset %0d reg_clk cycles after START: the field %s", delay, outcome);
+      if (!started)
+        u_csr.write(CTRL, 32'd1);
+      wait_field(crossing, second);
+    end
+    expect_idle(32'd0, "after register resets");
+  endtask
+
+  task automatic test_axi_errors(input string cases_text);
+    int cases [$];
+    int faulty;
+    int clean;
+    int field;
+    int deadline;
+
+    pick_cases(cases_text, cases);
+    if (cases.size() < 2) begin
+      flag("axi_errors needs two cases");
+      return;
+    end
+    faulty = cases[0];
+    clean = cases[1];
+
+    // error response
+    u_memory.error_beat = int'(u_memory.beats_given) + 1;
+    queue_side(faulty);
+    queue_expect(faulty, 0, field);
+    start_field(faulty);
+    wait_field(field, faulty);
+    if (u_memory.error_beats_sent != 1)
+      flag("the error response was never sent");
+    expect_idle(READ_ERROR, "after an error response");
+    u_memory.error_beat = -1;
+
+    // misplaced RLAST
+    u_memory.rlast_burst = int'(u_memory.bursts_taken) + 1;
+    queue_side(faulty);
+    queue_expect(faulty, 0, field);
+    start_field(faulty);
+    wait_field(field, faulty);
+    if (u_memory.rlast_bursts_moved != 1)
+      flag("the misplaced RLAST was never sent");
+    poll(STATUS, PENDING | BUSY, 32'd0, 8, "after a misplaced RLAST");
+    u_csr.expect_read(STATUS, READ_ERROR | SIDE_SKIPPED, READ_ERROR, "after a misplaced RLAST");
+    u_memory.rlast_burst = -1;
+
+    // beat with no burst outstanding
+    u_memory.send_unexpected();
+    deadline = 2000;
+    while (u_memory.unexpected_given == 0 && deadline > 0) begin
+      @(posedge clk);
+      deadline--;
+    end
+    if (u_memory.unexpected_given == 0)
+      flag("the unexpected R beat was never taken");
+    poll(STATUS, UNEXPECTED_BEAT, UNEXPECTED_BEAT, 8, "after an unexpected R beat");
+    u_csr.expect_read(STATUS, ERROR_BITS, UNEXPECTED_BEAT | READ_ERROR, "after an unexpected R beat");
+
+    // clean field clears the bits
+    queue_side(clean);
+    queue_expect(clean, 1, field);
+    start_field(clean);
+    wait_field(field, clean);
+    expect_idle(32'd0, "after a clean field");
+  endtask
+
+  task automatic test_registers(input string cases_text);
+    int          cases [$];
+    int          long_case;
+    int          short_case;
+    int          field;
+    int          pending_field;
+    logic [31:0] data;
+    logic [31:0] masks [5];
+    logic [31:0] patterns [4];
+
+    masks    = '{32'hFFFF_FFE0, 32'hFFFF_FFE0, 32'hFFFF_FFE0, 32'h0000_FFE0, 32'h0001_7F7F};
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h5A5A_A5A5};
+
+    // reset values
+    u_csr.expect_read(CTRL, 32'hFFFF_FFFF, 32'd0, "CTRL reset value");
+    u_csr.expect_read(STATUS, 32'hFFFF_FFFF, 32'd0, "STATUS reset value");
+    u_csr.expect_read(ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+
+    // descriptor masks, with address bits 1:0 ignored
+    foreach (patterns[p])
+      for (int k = 0; k < 5; k++) begin
+        u_csr.write(8'(4 + 4 * k + p), patterns[p]);
+        u_csr.expect_read(8'(4 + 4 * k + 3 - p), 32'hFFFF_FFFF, patterns[p] & masks[k], "descriptor read mask");
+      end
+
+    // read-only and unlisted addresses
+    for (int k = 0; k < 5; k++)
+      u_csr.write(8'(4 + 4 * k), 32'h1357_9BDF + 32'(k));
+    u_csr.write(STATUS, 32'hFFFF_FFFF);
+    u_csr.write(ID, 32'h0000_0000);
+    for (int address = 'h20; address < 'h100; address += 4)
+      u_csr.write(8'(address), 32'hFFFF_FFFF);
+    u_csr.write(CTRL, 32'hFFFF_FFFE);
+    for (int k = 0; k < 5; k++)
+      u_csr.expect_read(8'(4 + 4 * k), 32'hFFFF_FFFF, (32'h1357_9BDF + 32'(k)) & masks[k], "descriptor after other writes");
+    for (int address = 'h20; address < 'h100; address += 4)
+      u_csr.expect_read(8'(address), 32'hFFFF_FFFF, 32'd0, "unlisted address");
+    u_csr.expect_read(ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    u_csr.expect_read(STATUS, 32'hFFFF_FFFF, 32'd0, "STATUS after writes");
+    u_csr.expect_read(CTRL, 32'hFFFF_FFFF, 32'd0, "CTRL after writes");
+
+    pick_cases(cases_text, cases);
+    if (cases.size() < 2) begin
+      flag("registers needs two cases");
+      return;
+    end
+    long_case = cases[0];
+    short_case = cases[1];
+
+    // writes while PENDING
+    queue_side(long_case);
+    queue_expect(long_case, 1, field);
+    start_field(long_case);
+    poll(STATUS, BUSY, BUSY, 8, "BUSY during a field");
+    poll(CTRL, PENDING, 32'd0, 8, "PENDING after the core took the request");
+    queue_side(short_case);
+    queue_expect(short_case, 1, pending_field);
+    start_field(short_case);
+    for (int k = 0; k < 5; k++)
+      u_csr.write(8'(4 + 4 * k), ~case_register[short_case][k]);
+    u_csr.write(CTRL, 32'd1);
+    u_csr.expect_read(CTRL, 32'hFFFF_FFFF, PENDING, "CTRL while a request waits");
+    u_csr.expect_read(STATUS, PENDING | BUSY, PENDING | BUSY, "STATUS while a request waits");
+    for (int k = 0; k < 5; k++)
+      u_csr.expect_read(8'(4 + 4 * k), 32'hFFFF_FFFF, case_register[short_case][k], "descriptor write while PENDING");
+    if (u_stream.beats_of(field) >= 64 * case_mbs[long_case])
+      flag($sformatf("%s ended before the PENDING checks were done, so they prove nothing", case_name[long_case]));
+    wait_field(field, long_case);
+    wait_field(pending_field, short_case);
+    expect_idle(32'd0, "after two fields");
+
+    // unmarked beats at a field start
+    queue_expect(short_case, 1, field);
+    start_field(short_case);
+    poll(STATUS, BUSY, BUSY, 8, "BUSY before the side beats");
+    for (int n = 1; n <= 3; n++)
+      u_side.push(side_store[case_side[short_case] + (n % case_mbs[short_case])] & ~(64'd1 << 63));
+    queue_side(short_case);
+    wait_field(field, short_case);
+    expect_idle(SIDE_SKIPPED, "after unmarked side beats");
+
+    queue_side(short_case);
+    queue_expect(short_case, 1, field);
+    start_field(short_case);
+    wait_field(field, short_case);
+    expect_idle(32'd0, "after a clean field");
+  endtask
+
+  // Turns a comma-separated list of case names into loaded cases.
+  task automatic pick_cases(input string text, output int cases [$]);
+    string name = "";
+    int    index;
+    void'($value$plusargs("cases=%s", text));
+    cases.delete();
+    for (int k = 0; k <= text.len(); k++) begin
+      if (k == text.len() || text[k] == ",") begin
+        if (name.len() > 0) begin
+          load_case(name, index);
+          if (index < 0)
+            begin
+              cases.delete();
+              return;
+            end
+          cases.push_back(index);
+        end
+        name = "";
+      end else begin
+        name = {name, string'(text[k])};
+      end
+    end
+  endtask
+
+  // MAIN
+
+  initial begin
+    int seed = 1;
+    int latency = 100;
+    int stall = 30;
+
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("case_dir=%s", case_dir));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    void'($urandom(seed));
+    void'($value$plusargs("latency=%d", latency));
+    u_memory.latency = latency;
+    if (!$value$plusargs("test=%s", test))
+      test = "";
+    $display("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
+
+    power_on();
+
+    case (test)
+      "workload":
+        test_throughput("workload_top,workload_bottom", "cycles_per_mb", 100);
+      "latency":
+        test_throughput("workload_top", "cycles_per_mb_at_latency", 135);
+      "scattered":
+        test_throughput("scattered", "cycles_per_mb_scattered", 100);
+      "stalls": begin
+        void'($value$plusargs("stall=%d", stall));
+        u_memory.ar_stall_pct = stall;
+        u_memory.r_gap_pct    = stall;
+        u_side.gap_pct        = stall;
+        u_stream.stall_pct    = stall;
+        u_csr.idle_pct        = stall;
+        mb_cycles             = 2000;
+        test_fields("random_top,workload_bottom");
+      end
+      "random":
+        test_fields("random_top,random_bottom,pressure");
+      "edges":
+        test_fields("edges,tiny,pair");
+      "parity":
+        test_fields("edges,random_bottom,pair");
+      "pages":
+        test_fields("pages");
+      "core_reset":
+        test_core_reset("random_bottom,tiny");
+      "reg_reset":
+        test_reg_reset("random_top,tiny");
+      "axi_errors":
+        test_axi_errors("tiny,pair");
+      "registers":
+        test_registers("random_top,tiny");
+      default:
+        flag($sformatf("unknown test '%s'", test));
+    endcase
+
+    wait_clk(20);
+    if (u_stream.remaining() != 0)
+      flag($sformatf("%0d expected beats never arrived", u_stream.remaining()));
+    finish_run();
+  end
+
+endmodule
