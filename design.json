@@ -7,6 +7,8 @@
     "rtl/csr.sv",
     "rtl/fetch_address.sv",
     "rtl/fetch_tracker.sv",
+    "rtl/interp_assembler.sv",
+    "rtl/interp_blend.sv",
     "rtl/interpolator.sv",
     "rtl/line_store.sv",
     "rtl/mb_sequencer.sv",

@@ -44,24 +44,505 @@ module interpolator
   output logic [2:0]     release_kinds
 );
 
-  assign result_ready = '0;
-  assign current_req_valid = '0;
-  assign current_req = '0;
-  assign current_data_ready = '0;
-  assign motion_req_valid = '0;
-  assign motion_req = '0;
-  assign motion_data_ready = '0;
-  assign ls_read_valid = '0;
-  assign ls_read_mb_x = '0;
-  assign ls_write_valid = '0;
-  assign ls_write_mb_x = '0;
-  assign ls_write_words = '0;
-  assign beat_valid = '0;
-  assign beat_data = '0;
-  assign beat_last = '0;
-  assign beat_first = '0;
-  assign release_valid = '0;
-  assign release_ctx = '0;
-  assign release_kinds = '0;
+  logic bottom;
+
+  assign bottom = fld_parity;
+
+  // LOADING MB
+  // An MB stays here from its result until every row of it has entered the
+  // row slots, so the assemblers only ever hold rows of this MB.
+  search_result_t load_mb;
+  logic           load_valid;
+  logic           load_started;
+  logic           load_clk;
+  logic           result_take;
+  logic           load_free;
+  logic [3:0]     current_pushes;
+  logic [3:0]     motion_pushes;
+
+  assign result_ready = !load_valid;
+  assign result_take = result_valid && result_ready;
+  assign load_free = load_valid && load_started && current_pushes == 4'd9 && motion_pushes == 4'd9;
+
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (result_take),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    load_mb <= result;
+  end
+
+  // REQUESTS
+  logic signed [9:0]  coded_x;
+  logic signed [11:0] block_word0;
+  logic signed [11:0] block_line0;
+  logic               current_sent;
+  logic               motion_sent;
+  logic               current_open;   // data still due
+  logic               motion_open;
+  logic               released;
+
+  assign coded_x = load_mb.chosen ? load_mb.token.fwd_x : load_mb.token.back_x;
+
+  // A missing line lies one frame line, one half-line unit of the field,
+  // below the matched current line in a top field and above it in a bottom field.
+  logic signed [10:0] motion_y;
+
+  assign motion_y = {load_mb.final_y[9], load_mb.final_y} + (bottom ? -11'sd1 : 11'sd1);
+  assign block_word0 = {2'b00, load_mb.token.mb_x, 3'b000};
+  assign block_line0 = {2'b00, load_mb.token.mb_y, 3'b000};
+
+  assign current_req_valid = load_valid && !current_sent;
+  assign current_req.ctx = load_mb.token.ctx;
+  assign current_req.kind = KIND_CURRENT;
+  assign current_req.word0 = block_word0 - 12'sd1;
+  assign current_req.line0 = block_line0;
+  assign current_req.wide = 1'b1;
+  assign current_req.rows = bottom ? 4'd8 : 4'd9;
+
+  assign motion_req_valid = load_valid && !motion_sent;
+  assign motion_req.ctx = load_mb.token.ctx;
+  assign motion_req.kind = load_mb.chosen ? KIND_FORWARD : KIND_BACK;
+  assign motion_req.word0 = block_word0 + 12'(coded_x >>> 2) - 12'sd1;
+  assign motion_req.line0 = block_line0 + 12'(motion_y >>> 1);
+  assign motion_req.wide = 1'b1;
+  assign motion_req.rows = 4'd9;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_valid <= 1'b0;
+      current_sent <= 1'b0;
+      motion_sent <= 1'b0;
+      current_open <= 1'b0;
+      motion_open <= 1'b0;
+      released <= 1'b0;
+      release_valid <= 1'b0;
+      release_ctx <= '0;
+      release_kinds <= '0;
+    end else begin
+      if (result_take) begin
+        load_valid <= 1'b1;
+        current_sent <= 1'b0;
+        motion_sent <= 1'b0;
+        released <= 1'b0;
+      end else if (load_free) begin
+        load_valid <= 1'b0;
+      end
+      if (current_req_valid && current_req_ready) begin
+        current_sent <= 1'b1;
+        current_open <= 1'b1;
+      end else if (current_data_valid && current_data_ready && current_data_last) begin
+        current_open <= 1'b0;
+      end
+      if (motion_req_valid && motion_req_ready) begin
+        motion_sent <= 1'b1;
+        motion_open <= 1'b1;
+      end else if (motion_data_valid && motion_data_ready && motion_data_last) begin
+        motion_open <= 1'b0;
+      end
+      release_valid <= 1'b0;
+      if (load_valid && current_sent && motion_sent && !current_open && !motion_open && !released) begin
+        released <= 1'b1;
+        release_valid <= 1'b1;
+        release_ctx <= load_mb.token.ctx;
+        release_kinds <= {1'b1, load_mb.chosen, !load_mb.chosen};
+      end
+    end
+  end
+
+  // ASSEMBLERS
+  logic         current_pending;
+  logic         current_start;
+  logic [383:0] current_words;
+  logic         current_emit;
+  logic         current_keep;
+  logic         current_ready_raw;
+  logic         motion_pending;
+  logic         motion_start;
+  logic [383:0] motion_words;
+  logic         motion_emit;
+  logic         motion_ready_raw;
+
+  assign current_data_ready = current_open && current_ready_raw;
+  assign motion_data_ready = motion_open && motion_ready_raw;
+
+  interp_assembler u_current_assembler (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .beat_valid  (current_data_valid && current_open),
+    .beat_ready  (current_ready_raw),
+    .beat        (current_data),
+    .beat_last   (current_data_last),
+    .emit        (current_emit),
+    .keep        (current_keep),
+    .row_pending (current_pending),
+    .row_start   (current_start),
+    .words       (current_words)
+  );
+
+  interp_assembler u_motion_assembler (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .beat_valid  (motion_data_valid && motion_open),
+    .beat_ready  (motion_ready_raw),
+    .beat        (motion_data),
+    .beat_last   (motion_data_last),
+    .emit        (motion_emit),
+    .keep        (1'b0),
+    .row_pending (motion_pending),
+    .row_start   (motion_start),
+    .words       (motion_words)
+  );
+
+  // CURRENT ROWS
+  // The first push of a bottom-field MB is the line above it: the line
+  // store's words, or in MB row 0 a copy of line 0.
+  logic [319:0] current_slot [2];
+  logic [1:0]   current_count;
+  logic [1:0]   current_pop;
+  logic [1:0]   current_fill;
+  logic         current_push;
+  logic         push_above;
+  logic         above_valid;
+  logic [319:0] current_row;
+
+  assign push_above = bottom && current_pushes == '0 && load_mb.token.mb_y != '0;
+  assign current_keep = bottom && current_pushes == '0 && load_mb.token.mb_y == '0;
+  assign current_fill = current_count - current_pop;
+  assign current_push = load_valid && current_pushes != 4'd9 && current_fill != 2'd2
+                        && (push_above ? above_valid : current_pending);
+  assign current_emit = current_push && !push_above;
+  assign current_row = push_above ? ls_line_words
+                     : current_start ? current_words[383:64] : current_words[319:0];
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_current_slot
+    logic         slot_clk;
+    logic         slot_load;
+    logic [319:0] contents;
+
+    assign slot_load = current_push && current_fill == 2'(slot);
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_load || (slot == 0 && current_pop != 2'd0)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (slot_load) contents <= current_row;
+      else contents <= current_slot[1];
+    end
+
+    assign current_slot[slot] = contents;
+  end
+
+  // MC ROWS
+  // Rows are stored from luma pixel e = 2 + (t >> 1) and chroma pair
+  // 1 + (t >> 2) of the window, t = hx - 4 (vx >> 2), so that output word u
+  // reads luma 2u to 2u+2 and pairs u and u+1 at fixed places.
+  logic [279:0] motion_slot [2];
+  logic [1:0]   motion_count;
+  logic [1:0]   motion_pop;
+  logic [1:0]   motion_fill;
+  logic         motion_push;
+  logic [3:0]   shift_t;
+  logic [2:0]   luma_offset;
+  logic [2:0]   chroma_offset;
+  logic [199:0] window_luma;
+  logic [207:0] window_chroma;
+  logic [135:0] aligned_luma;
+  logic [143:0] aligned_chroma;
+
+  assign shift_t = load_mb.final_x[3:0] - {coded_x[3:2], 2'b00};
+  assign luma_offset = 3'(signed'(shift_t) >>> 1) + 3'd2 + (motion_start ? 3'd4 : 3'd0) - 3'd1;
+  assign chroma_offset = 3'(signed'(shift_t) >>> 2) + 3'd1 + (motion_start ? 3'd2 : 3'd0);
+  assign motion_fill = motion_count - motion_pop;
+  assign motion_push = load_valid && motion_pushes != 4'd9 && motion_fill != 2'd2 && motion_pending;
+  assign motion_emit = motion_push;
+
+  // Pixel 1 of the assembler is the first that any row can start on.
+  for (genvar word = 0; word < 12; word++) begin : g_split
+    if (word > 0) begin : g_low
+      assign window_luma[16*word - 8 +: 8] = motion_words[32*word +: 8];
+    end
+    assign window_luma[16*word +: 8] = motion_words[32*word + 16 +: 8];
+    assign window_chroma[16*word +: 16] = {motion_words[32*word + 24 +: 8], motion_words[32*word + 8 +: 8]};
+  end
+  assign window_luma[199:184] = '0;
+  assign window_chroma[207:192] = '0;
+
+  always_comb begin
+    aligned_luma = window_luma[135:0];
+    for (int offset = 1; offset < 8; offset++) begin
+      if (luma_offset == 3'(offset)) aligned_luma = window_luma[8*offset +: 136];
+    end
+    aligned_chroma = window_chroma[143:0];
+    for (int offset = 1; offset < 5; offset++) begin
+      if (chroma_offset == 3'(offset)) aligned_chroma = window_chroma[16*offset +: 144];
+    end
+  end
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_motion_slot
+    logic         slot_clk;
+    logic         slot_load;
+    logic [279:0] contents;
+
+    assign slot_load = motion_push && motion_fill == 2'(slot);
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_load || (slot == 0 && motion_pop != 2'd0)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (slot_load) contents <= {aligned_chroma, aligned_luma};
+      else contents <= motion_slot[1];
+    end
+
+    assign motion_slot[slot] = contents;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_count <= '0;
+      motion_count <= '0;
+      current_pushes <= '0;
+      motion_pushes <= '0;
+      above_valid <= 1'b0;
+    end else begin
+      current_count <= current_fill + (current_push ? 2'd1 : 2'd0);
+      motion_count <= motion_fill + (motion_push ? 2'd1 : 2'd0);
+      if (result_take) begin
+        current_pushes <= '0;
+        motion_pushes <= '0;
+      end else begin
+        if (current_push) current_pushes <= current_pushes + 4'd1;
+        if (motion_push) motion_pushes <= motion_pushes + 4'd1;
+      end
+      if (ls_line_valid) above_valid <= 1'b1;
+      else if (current_push && push_above) above_valid <= 1'b0;
+    end
+  end
+
+  // LINE STORE
+  // The next MB reads the line above only after this MB has written its
+  // last line, because with one or two MBs a row the words overlap.
+  logic read_sent;
+  logic write_owed;
+
+  assign ls_read_valid = load_valid && bottom && load_mb.token.mb_y != '0 && !read_sent && !write_owed;
+  assign ls_read_mb_x = load_mb.token.mb_x;
+  assign ls_write_words = current_slot[1][287:32];
+
+  // PERIODS
+  // Each missing line m has a period of twelve steps. Steps 0 to 7 issue
+  // words 0 to 7, steps 2 to 5 send the four beats of an original line and
+  // the four missing beats leave at steps 7, 9, 11 and 13. In a bottom
+  // field the original line m goes out in period m+1, and period 8 is
+  // six steps long.
+  logic       running;
+  logic [3:0] period;
+  logic [3:0] step;
+  logic       pipe_enable;
+  logic       advance;
+  logic       period_ready;
+  logic       issue_period;
+  logic       write_hold;
+  logic       mb_end;
+  logic       orig_beat;
+  logic       issue_word;
+  logic [6:0] active_mb_x;
+  logic       active_first;
+  logic       active_half_x;     // fx
+  logic       active_half_y;     // fy
+  logic       active_half_c;     // fc
+  logic [5:0] active_weight;
+  logic       active_clk;
+  logic       start_mb;
+
+  assign pipe_enable = !beat_valid || beat_ready;
+  assign issue_period = period != 4'd8;
+  assign period_ready = issue_period ? current_count == 2'd2 && motion_count == 2'd2 : current_count != 2'd0;
+  assign start_mb = !running && load_valid && !load_started;
+  assign write_hold = bottom && period == 4'd7 && step == 4'd7 && write_owed && !ls_write_ready;
+  assign advance = pipe_enable && (running || start_mb) && (step != '0 || period_ready) && !write_hold;
+  assign mb_end = bottom ? period == 4'd8 && step == 4'd5 : period == 4'd7 && step == 4'd11;
+  assign orig_beat = advance && step >= 4'd2 && step <= 4'd5 && (bottom ? period != '0 : 1'b1);
+  assign issue_word = advance && issue_period && step <= 4'd7;
+  assign current_pop = !(advance && ((issue_period && step == 4'd7) || (!issue_period && step == 4'd5))) ? 2'd0
+                     : !bottom && period == 4'd7 ? 2'd2 : 2'd1;
+  assign motion_pop = !(advance && issue_period && step == 4'd7) ? 2'd0 : period == 4'd7 ? 2'd2 : 2'd1;
+  assign ls_write_valid = running && bottom && period == 4'd7 && current_count == 2'd2 && write_owed;
+  assign ls_write_mb_x = active_mb_x;
+
+  clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (advance && start_mb),
+    .test_enable (scan_en),
+    .gated_clk   (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
+    active_mb_x <= load_mb.token.mb_x;
+    active_first <= load_mb.token.first;
+    active_half_x <= load_mb.final_x[0];
+    active_half_y <= motion_y[0];
+    active_half_c <= shift_t[1];
+    active_weight <= load_mb.token.frame ? 6'd0 : load_mb.token.energy[11:6];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      period <= '0;
+      step <= '0;
+      load_started <= 1'b0;
+      read_sent <= 1'b0;
+      write_owed <= 1'b0;
+    end else begin
+      if (advance) begin
+        if (start_mb) running <= 1'b1;
+        if (mb_end) begin
+          running <= 1'b0;
+          period <= '0;
+          step <= '0;
+        end else if (step == 4'd11) begin
+          period <= period + 4'd1;
+          step <= '0;
+        end else begin
+          step <= step + 4'd1;
+        end
+      end
+      if (result_take) load_started <= 1'b0;
+      else if (advance && start_mb) load_started <= 1'b1;
+      if (result_take) read_sent <= 1'b0;
+      else if (ls_read_valid && ls_read_ready) read_sent <= 1'b1;
+      if (advance && start_mb) write_owed <= bottom;
+      else if (ls_write_valid && ls_write_ready) write_owed <= 1'b0;
+    end
+  end
+
+  // WORD SELECT
+  logic [95:0] above_s;
+  logic [95:0] below_s;
+  logic [23:0] luma_top_s;
+  logic [23:0] luma_bottom_s;
+  logic [31:0] chroma_top_s;
+  logic [31:0] chroma_bottom_s;
+  logic        select_clk;
+  logic [2:0]  word_index;
+  logic [279:0] motion_lower;
+
+  assign word_index = step[2:0];
+  // The first word of an MB is chosen in the cycle that loads its fy.
+  assign motion_lower = (start_mb ? motion_y[0] : active_half_y) ? motion_slot[1] : motion_slot[0];
+
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (issue_word),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    above_s <= current_slot[0][32*word_index +: 96];
+    below_s <= current_slot[1][32*word_index +: 96];
+    luma_top_s <= motion_slot[0][16*word_index +: 24];
+    luma_bottom_s <= motion_lower[16*word_index +: 24];
+    chroma_top_s <= motion_slot[0][136 + 16*word_index +: 32];
+    chroma_bottom_s <= motion_lower[136 + 16*word_index +: 32];
+  end
+
+  logic [31:0] blended;
+
+  interp_blend u_blend (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .advance       (pipe_enable),
+    .above         (above_s),
+    .below         (below_s),
+    .luma_top      (luma_top_s),
+    .luma_bottom   (luma_bottom_s),
+    .chroma_top    (chroma_top_s),
+    .chroma_bottom (chroma_bottom_s),
+    .luma_half     (active_half_x),
+    .chroma_half   (active_half_c),
+    .energy_weight (active_weight),
+    .word          (blended)
+  );
+
+  // Word tags travel beside the blend stages: valid, odd word, first, last.
+  logic [5:0] tag_valid;
+  logic [5:0] tag_odd;
+  logic [5:0] tag_first;
+  logic [5:0] tag_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_valid <= '0;
+      tag_odd <= '0;
+      tag_first <= '0;
+      tag_last <= '0;
+    end else if (pipe_enable) begin
+      tag_valid <= {tag_valid[4:0], issue_word};
+      tag_odd <= {tag_odd[4:0], step[0]};
+      tag_first <= {tag_first[4:0], bottom && active_first && period == '0 && step == 4'd1};
+      tag_last <= {tag_last[4:0], !bottom && period == 4'd7 && step == 4'd7};
+    end
+  end
+
+  // BEATS
+  logic [31:0] low_word;
+  logic        low_clk;
+  logic        beat_clk;
+  logic        pair_beat;
+  logic [1:0]  orig_index;
+  logic [63:0] orig_words;
+
+  assign pair_beat = tag_valid[5] && tag_odd[5];
+  assign orig_index = 2'(step - 4'd2);
+  assign orig_words = current_slot[0][32 + 64*orig_index +: 64];
+
+  clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (pipe_enable && tag_valid[5] && !tag_odd[5]),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_word <= blended;
+  end
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (pipe_enable && (orig_beat || pair_beat)),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= orig_beat ? orig_words : {blended, low_word};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_last <= 1'b0;
+      beat_first <= 1'b0;
+    end else if (pipe_enable) begin
+      beat_valid <= orig_beat || pair_beat;
+      beat_last <= orig_beat ? bottom && period == 4'd8 && step == 4'd5 : pair_beat && tag_last[5];
+      beat_first <= orig_beat ? !bottom && active_first && period == '0 && step == 4'd2 : pair_beat && tag_first[5];
+    end
+  end
 
 endmodule

@@ -17,11 +17,77 @@ module out_stream
   output logic        mb_sent
 );
 
-  assign beat_ready = '0;
-  assign m_axis_tvalid = '0;
-  assign m_axis_tdata = '0;
-  assign m_axis_tlast = '0;
-  assign m_axis_tuser = '0;
-  assign mb_sent = '0;
+  // BEAT FIFO
+  logic [65:0] entry [2];
+  logic [1:0]  count;
+  logic        write_slot;
+  logic        read_slot;
+  logic        push;
+  logic        pop;
+  logic        load_pins;
+  logic [1:0]  entry_clk;
+
+  assign beat_ready = count != 2'd2;
+  assign push = beat_valid && beat_ready;
+  assign load_pins = !m_axis_tvalid || m_axis_tready;
+  assign pop = load_pins && count != 2'd0;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_entry
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && write_slot == slot[0]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[slot])
+    );
+
+    logic [65:0] contents;
+
+    always_ff @(posedge entry_clk[slot]) begin
+      contents <= {beat_first, beat_last, beat_data};
+    end
+
+    assign entry[slot] = contents;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+    end else begin
+      count <= count + {1'b0, push} - {1'b0, pop};
+      if (push) write_slot <= !write_slot;
+      if (pop) read_slot <= !read_slot;
+    end
+  end
+
+  // PIN REGISTERS
+  // The sink's ready only enables this stage and the FIFO read side, so it
+  // never reaches beat_ready in the same cycle.
+  logic pin_clk;
+
+  clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    m_axis_tdata <= entry[read_slot][63:0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tvalid <= 1'b0;
+      m_axis_tlast <= 1'b0;
+      m_axis_tuser <= 1'b0;
+      mb_sent <= 1'b0;
+    end else begin
+      if (load_pins) m_axis_tvalid <= count != 2'd0;
+      if (pop) {m_axis_tuser, m_axis_tlast} <= entry[read_slot][65:64];
+      mb_sent <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
+    end
+  end
 
 endmodule

@@ -470,7 +470,8 @@ module deint_tb;
     end
     foreach (cases[k]) begin
       if (k > 0) begin
-        poll(CTRL, PENDING, 32'd0, 400, "request before the next field");
+        // A read takes about 160 ns, so this allows about 400 cycles per MB of the field before.
+        poll(CTRL, PENDING, 32'd0, 400 + 40 * case_mbs[cases[k - 1]], "request before the next field");
         if (u_stream.beats_of(fields[k - 1]) == 64 * case_mbs[cases[k - 1]])
           flag($sformatf("%s ended before the next field was requested", case_name[cases[k - 1]]));
       end

@@ -1,0 +1,50 @@
+// In-order list of the bursts that are queued or outstanding on the read port.
+module fetch_tracker
+#(
+  parameter int DEPTH = 48,
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic [WIDTH-1:0] head,
+  output logic             full,
+  output logic             empty
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  logic [WIDTH-1:0]        entries [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0]   count;
+
+  assign head = entries[read_pointer];
+  assign full = count == (POINTER_BITS+1)'(DEPTH);
+  assign empty = count == '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
+      end
+      count <= count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries[write_pointer] <= push_data;
+    end
+  end
+
+endmodule
