@@ -79,7 +79,13 @@ module window_cache
 
   always_ff @(posedge clk) begin
     if (map_write_valid) begin
-      map_slots[map_write_ctx][map_write_kind][6*(3*int'(map_write_row)+int'(map_write_col)) +: 6] <= map_write_slot;
+      // Decoded entry by entry, because a variable part-select into an array
+      // element is read differently by the synthesis front end.
+      for (int entry = 0; entry < 12; entry++) begin
+        if (entry == 3*int'(map_write_row) + int'(map_write_col)) begin
+          map_slots[map_write_ctx][map_write_kind][6*entry +: 6] <= map_write_slot;
+        end
+      end
       map_base_col[map_write_ctx][map_write_kind] <= map_write_base_col[1:0];
       map_base_row[map_write_ctx][map_write_kind] <= map_write_base_row[1:0];
     end
@@ -167,40 +173,43 @@ module window_cache
   end
 
   // READ PORT ARBITER
-  // Round robin per beat among clients with a beat ready and room for its
-  // data. A beat with a bank conflict keeps the port for a second cycle.
+  // Per beat among clients with a beat ready and room for its data. The
+  // search alternates with the two interpolator clients, which take turns
+  // between themselves, so the search keeps half the port while both
+  // interpolator windows stream. A beat with a bank conflict keeps the port
+  // for a second cycle.
   logic [CLIENTS-1:0] credit;
   logic [CLIENTS-1:0] contender;
   logic [CLIENTS-1:0] grant;
   logic [1:0]         grant_client;
-  logic [1:0]         last_client;
+  logic               last_search;          // the last beat went to the search
+  logic               last_motion;          // the last interpolator beat went to the motion client
+  logic               pick_motion;          // the motion client wins among the interpolator clients
   logic               second_due;
   logic               granted;
 
   assign contender = beat_valid & credit & {CLIENTS{!second_due}};
 
-  always_comb begin
-    grant = '0;
-    grant_client = '0;
-    for (int step = CLIENTS; step >= 1; step--) begin
-      if (contender[(int'(last_client) + step) % CLIENTS]) begin
-        grant = '0;
-        grant[(int'(last_client) + step) % CLIENTS] = 1'b1;
-        grant_client = 2'((int'(last_client) + step) % CLIENTS);
-      end
-    end
-  end
+  assign pick_motion = contender[2] && (!contender[1] || !last_motion);
+  assign grant[0] = contender[0] && (!last_search || contender[2:1] == 2'b00);
+  assign grant[1] = !grant[0] && contender[1] && !pick_motion;
+  assign grant[2] = !grant[0] && pick_motion;
+  assign grant_client = grant[2] ? 2'd2 : grant[1] ? 2'd1 : 2'd0;
 
   assign granted = |grant;
   assign beat_take = grant;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_client <= 2'd2;
+      last_search <= 1'b0;
+      last_motion <= 1'b1;
       second_due  <= 1'b0;
     end else begin
       if (granted) begin
-        last_client <= grant_client;
+        last_search <= grant_client == 2'd0;
+      end
+      if (granted && grant_client != 2'd0) begin
+        last_motion <= grant_client == 2'd2;
       end
       second_due <= granted && two_pass[grant_client];
     end
