@@ -35,15 +35,13 @@ module refine_search
   mb_token_t  load_token;
   logic       load_valid;
   logic [1:0] load_requests;   // requests sent for this MB
-  logic       outstanding;     // a request whose last beat is still due
-  logic       load_done;
+  logic       load_complete;   // last beat of the forward window taken
   logic       load_clk;
   logic       token_take;
   logic       move_token;
 
-  assign token_ready = !load_valid;
+  assign token_ready = !load_valid || move_token;
   assign token_take = token_valid && token_ready;
-  assign load_done = load_valid && load_requests == 2'd3 && !outstanding;
 
   clock_gate u_load_gate (
     .clk         (clk),
@@ -57,8 +55,17 @@ module refine_search
   end
 
   // WINDOW REQUESTS
+  // Once the loading MB has sent its three requests, the MB waiting at the
+  // token input sends its own, so that its beats queue behind the forward
+  // window instead of starting after the move.
   logic        data_take;
   logic [1:0]  data_phase;     // 0 current, 1 backward, 2 forward
+  logic        load_pending;
+  logic        request_ahead;
+  logic [1:0]  ahead_requests; // requests sent for the MB at the token input
+  logic [1:0]  request_index;
+  logic        request_take;
+  mb_token_t   request_token;
   logic signed [11:0] back_word0;
   logic signed [11:0] fwd_word0;
   logic signed [11:0] back_line0;
@@ -67,21 +74,25 @@ module refine_search
   logic signed [11:0] block_line0;
 
   assign data_take = data_valid && data_ready;
-  assign data_phase = load_requests - 2'd1;
-  assign req_valid = load_valid && load_requests != 2'd3 && !outstanding;
+  assign load_pending = load_valid && load_requests != 2'd3;
+  assign request_ahead = !load_pending && token_valid && ahead_requests != 2'd3;
+  assign req_valid = load_pending || request_ahead;
+  assign request_take = req_valid && req_ready;
+  assign request_token = load_pending ? load_token : token;
+  assign request_index = load_pending ? load_requests : ahead_requests;
 
-  assign block_word0 = {2'b00, load_token.mb_x, 3'b000};
-  assign block_line0 = {2'b00, load_token.mb_y, 3'b000};
-  assign back_word0 = block_word0 + 12'(load_token.back_x >>> 2) - 12'sd1;
-  assign fwd_word0 = block_word0 + 12'(load_token.fwd_x >>> 2) - 12'sd1;
-  assign back_line0 = block_line0 + 12'(load_token.back_y >>> 1) - 12'sd1;
-  assign fwd_line0 = block_line0 + 12'(load_token.fwd_y >>> 1) - 12'sd1;
+  assign block_word0 = {2'b00, request_token.mb_x, 3'b000};
+  assign block_line0 = {2'b00, request_token.mb_y, 3'b000};
+  assign back_word0 = block_word0 + 12'(request_token.back_x >>> 2) - 12'sd1;
+  assign fwd_word0 = block_word0 + 12'(request_token.fwd_x >>> 2) - 12'sd1;
+  assign back_line0 = block_line0 + 12'(request_token.back_y >>> 1) - 12'sd1;
+  assign fwd_line0 = block_line0 + 12'(request_token.fwd_y >>> 1) - 12'sd1;
 
   always_comb begin
-    req.ctx = load_token.ctx;
+    req.ctx = request_token.ctx;
     req.wide = 1'b1;
     req.rows = 4'd10;
-    case (load_requests)
+    case (request_index)
       2'd0: begin
         req.kind = KIND_CURRENT;
         req.word0 = block_word0;
@@ -106,19 +117,29 @@ module refine_search
     if (!rst_n) begin
       load_valid <= 1'b0;
       load_requests <= '0;
-      outstanding <= 1'b0;
+      ahead_requests <= '0;
+      load_complete <= 1'b0;
+      data_phase <= '0;
     end else begin
       if (token_take) begin
         load_valid <= 1'b1;
-        load_requests <= '0;
       end else if (move_token) begin
         load_valid <= 1'b0;
       end
-      if (req_valid && req_ready) begin
-        load_requests <= load_requests + 2'd1;
-        outstanding <= 1'b1;
-      end else if (data_take && data_last) begin
-        outstanding <= 1'b0;
+      if (token_take) begin
+        load_requests <= ahead_requests + 2'(request_take && request_ahead);
+        ahead_requests <= '0;
+      end else begin
+        if (request_take && load_pending) load_requests <= load_requests + 2'd1;
+        if (request_take && request_ahead) ahead_requests <= ahead_requests + 2'd1;
+      end
+      if (move_token) begin
+        load_complete <= 1'b0;
+      end else if (data_take && data_last && data_phase == 2'd2) begin
+        load_complete <= 1'b1;
+      end
+      if (data_take && data_last) begin
+        data_phase <= data_phase == 2'd2 ? 2'd0 : data_phase + 2'd1;
       end
     end
   end
@@ -143,6 +164,7 @@ module refine_search
   logic [2:0]   window_offset;
   logic [143:0] window_row;
   logic [127:0] block_row;
+  logic         window_open;
 
   assign window_space = window_count != 3'(WINDOW_SLOTS);
   assign block_space = block_count != 4'd8;
@@ -150,7 +172,10 @@ module refine_search
   assign emit_window = row_pending && assembly_phase != 2'd0 && window_space;
   assign emit_block = row_pending && assembly_phase == 2'd0 && block_space;
   assign emit = emit_window || emit_block;
-  assign data_ready = outstanding && (level == 4'd0 || assembly_phase == data_phase) && (!row_pending || emit);
+  // Window beats wait until their MB holds the loading register, because the
+  // row offset comes from its vector. Block beats need no vector.
+  assign window_open = data_phase == 2'd0 || (load_valid && !load_complete);
+  assign data_ready = window_open && (level == 4'd0 || assembly_phase == data_phase) && (!row_pending || emit);
 
   // Pixel 24 only pads the widest shift and is never used.
   for (genvar word = 0; word < 12; word++) begin : g_assembly_flat
@@ -523,12 +548,13 @@ module refine_search
 
   // COMPUTE TOKEN
   // The MB leaves the loading register once all three windows are in and
-  // the assembler is empty, and waits here for its result.
+  // none of its rows is left in the assembler, which may already hold block
+  // beats of the next MB. It waits here for its result.
   mb_token_t compute_token;
   logic      compute_valid;
   logic      compute_clk;
 
-  assign move_token = load_done && level == '0 && !compute_valid;
+  assign move_token = load_complete && (level == '0 || assembly_phase == 2'd0) && !compute_valid;
 
   clock_gate u_compute_gate (
     .clk         (clk),
