@@ -2,7 +2,7 @@
 module deint
   import deint_pkg::*;
 #(
-  parameter int SAD_LANES = 32
+  parameter int SAD_LANES = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,
