@@ -89,7 +89,7 @@ Tile cache
 
 The window cache holds 64 tile slots. A tile is 8 words (two beats) wide and 4 field lines tall, so it holds 32 words, 8 in each bank. Word w of line y lies in bank (w + 2y) mod 4 at address 8 slot + 2 (y mod 4) + ((w mod 8) >> 2), so a beat on an odd line is rotated by two words as it is written. A window row is read as 10 words, and with this skew any four consecutive words of a window, packed across row ends, come from four different banks.
 
-Each tag holds the kind (backward, forward or current), the tile column (7 bits) and the tile row (8 bits), with valid, filled and a lock mask with a bit per context. A lookup sets its context's lock bit. A miss takes, in the same cycle, the first entry at or after a replacement pointer whose lock mask is zero and which is not filling, and the pointer moves past it. Each tile row is one 2-beat burst, so a miss issues four bursts. The search releases the reference that it did not choose, and the interpolator releases the rest of the context when it has finished. All tags are invalidated at each field start, when no MB is in flight and no burst is outstanding.
+Each tag holds the kind (backward, forward or current), the tile column (7 bits) and the tile row (8 bits), with valid, filled and a lock mask with a bit per context. A lookup sets its context's lock bit. A miss takes, in the same cycle, the first entry at or after a replacement pointer whose lock mask is zero and which is not filling, and the pointer moves past it. Each tile row is one 2-beat burst, so a miss issues four bursts. The search releases the reference that it did not choose, and the interpolator releases the rest of the context when it has finished. All tags are invalidated and the replacement pointer returns to entry 0 at each field start, when no MB is in flight and no burst is outstanding. The fetch looks up the current window first, then the backward and the forward window, each row by row and left to right. A lookup and releases in the same cycle both apply, and the victim choice sees the locks as they were before that cycle's releases.
 
 For each MB the fetch looks up the tiles of three windows, each clamped to the picture:
 

@@ -390,9 +390,166 @@ module deint_tb;
     $display("case %s: %0dx%0d MBs, %s field%s", name, case_width[index], case_height[index], kind, note);
   endtask
 
+  // TILE TRAFFIC
+  // Every burst is one line of one tile. Keys pack the field, kind, tile
+  // column and tile row, and burst keys add the line within the tile.
+
+  localparam int TAG_ENTRIES = 64;
+
+  int          tile_watch [$];               // fields whose bursts are counted, oldest first
+  bit          tile_budget_check = 0;
+  logic [31:0] field_register [256][5];
+  int          field_mbs      [256];
+  int          field_distinct [256];
+  int          field_budget   [256];         // tiles not in the MB before
+  int          field_fetches  [256];
+  bit          field_shared   [256];         // references at one base
+  bit          tile_needed  [longint];
+  int          tile_fetches [longint];
+  int          burst_count  [longint];
+
+  function automatic longint tile_key(input int field, input int kind, input int column, input int row);
+    return (longint'(field & 255) << 20) | (longint'(kind) << 16) | (longint'(column) << 8) | longint'(row);
+  endfunction
+
+  function automatic int clamp(input int value, input int last);
+    return value < 0 ? 0 : (value > last ? last : value);
+  endfunction
+
+  task automatic add_window(input int field, input int kind, input int first_word, input int last_word,
+                            input int first_line, input int last_line, input int width, input int height,
+                            inout bit tiles [longint]);
+    int last_column = clamp(last_word, 8 * width - 1) / 8;
+    int last_row = clamp(last_line, 8 * height - 1) / 4;
+    for (int column = clamp(first_word, 8 * width - 1) / 8; column <= last_column; column++)
+      for (int row = clamp(first_line, 8 * height - 1) / 4; row <= last_row; row++)
+        tiles[tile_key(field, kind, column, row)] = 1;
+  endtask
+
+  // Works out from the side beats which tiles the field's windows touch, and
+  // starts counting the field's bursts.
+  task automatic plan_tiles(input int field, input logic [31:0] registers [5], input logic [63:0] beats [$]);
+    int width  = int'(registers[4][6:0]);
+    int height = int'(registers[4][14:8]);
+    bit top    = !registers[4][16];
+    bit previous [longint];
+
+    field_register[field & 255] = registers;
+    field_mbs[field & 255]      = beats.size();
+    field_distinct[field & 255] = 0;
+    field_budget[field & 255]   = 0;
+    field_fetches[field & 255]  = 0;
+    field_shared[field & 255]   = registers[0] == registers[1] || registers[0] == registers[2]
+                                  || registers[1] == registers[2];
+    foreach (beats[n]) begin
+      int mx = n % width;
+      int my = n / width;
+      int vx [2];
+      int vy [2];
+      bit tiles [longint];
+      vx[0] = int'($signed(beats[n][9:0]));
+      vy[0] = int'($signed(beats[n][18:10]));
+      vx[1] = int'($signed(beats[n][28:19]));
+      vy[1] = int'($signed(beats[n][37:29]));
+      for (int r = 0; r < 2; r++) begin
+        int first_word = 8 * mx + (vx[r] >>> 2) - 1;
+        int first_line = 8 * my + (vy[r] >>> 1) - 1;
+        add_window(field, r, first_word, first_word + 9, first_line, first_line + (top ? 10 : 9), width, height, tiles);
+      end
+      add_window(field, 2, 8 * mx - 1, 8 * mx + 8, 8 * my, 8 * my + (top ? 8 : 7), width, height, tiles);
+      foreach (tiles[t]) begin
+        if (!tile_needed.exists(t)) begin
+          tile_needed[t] = 1;
+          field_distinct[field & 255]++;
+        end
+        if (mx == 0 || !previous.exists(t))
+          field_budget[field & 255]++;
+      end
+      previous = tiles;
+    end
+    tile_watch.push_back(field);
+  endtask
+
+  function automatic bit field_done(input int field);
+    return u_stream.beats_of(field) >= 64 * field_mbs[field & 255];
+  endfunction
+
+  task automatic note_burst(input logic [31:0] addr);
+    int     field;
+    int     width;
+    int     height;
+    longint stride;
+    while (tile_watch.size() > 0 && field_done(tile_watch[0]))
+      void'(tile_watch.pop_front());
+    if (tile_watch.size() == 0)
+      return;
+    field  = tile_watch[0];
+    width  = int'(field_register[field & 255][4][6:0]);
+    height = int'(field_register[field & 255][4][14:8]);
+    stride = longint'(field_register[field & 255][3]);
+    for (int kind = 0; kind < 3; kind++) begin
+      longint offset = longint'(addr) - longint'(field_register[field & 255][kind]);
+      if (offset >= 0 && stride > 0 && offset / stride < 8 * height && offset % stride < 32 * width) begin
+        int     line = int'(offset / stride);
+        int     word = int'(offset % stride) / 4;
+        longint tile = tile_key(field, kind, word / 8, line / 4);
+        longint burst = (tile << 2) | longint'(line % 4);
+        if (!burst_count.exists(burst))
+          burst_count[burst] = 0;
+        if (!tile_fetches.exists(tile))
+          tile_fetches[tile] = 0;
+        burst_count[burst]++;
+        if (burst_count[burst] > tile_fetches[tile]) begin
+          tile_fetches[tile]++;
+          field_fetches[field & 255]++;
+        end
+        return;
+      end
+    end
+    flag($sformatf("field %0d: burst at 0x%08h lies in none of its three fields", field, addr));
+  endtask
+
+  always @(posedge clk)
+    if (rst_n && m_axi_arvalid && m_axi_arready)
+      note_burst(m_axi_araddr);
+
+  // A field that touches at most TAG_ENTRIES tiles never has to replace a
+  // valid tag, because the first TAG_ENTRIES misses after the field start
+  // take entries that the start invalidated. Each tile is then read once.
+  task automatic check_tiles(input int field);
+    int f = field & 255;
+    int fetched = 0;
+    foreach (tile_fetches[t])
+      if (int'(t >> 20) == f) begin
+        fetched++;
+        if (!tile_needed.exists(t))
+          flag($sformatf("field %0d: tile %0d/%0d/%0d is in none of its windows", field,
+                         int'(t >> 16) & 3, int'(t >> 8) & 255, int'(t) & 255));
+        for (int line = 0; line < 4; line++) begin
+          longint burst = (t << 2) | longint'(line);
+          if (!burst_count.exists(burst) || burst_count[burst] != tile_fetches[t]) begin
+            flag($sformatf("field %0d: tile %0d/%0d/%0d was read %0d times but not as whole tiles", field,
+                           int'(t >> 16) & 3, int'(t >> 8) & 255, int'(t) & 255, tile_fetches[t]));
+            break;
+          end
+        end
+      end
+    $display("field %0d: %0d tiles in its windows, %0d read, %0d tile reads (%0d beats), %0d beats by the MB before",
+             field, field_distinct[f], fetched, field_fetches[f], 8 * field_fetches[f], 8 * field_budget[f]);
+    if (fetched != field_distinct[f])
+      flag($sformatf("field %0d: %0d of its %0d tiles were read", field, fetched, field_distinct[f]));
+    if (!field_shared[f] && field_distinct[f] <= TAG_ENTRIES && field_fetches[f] != field_distinct[f])
+      flag($sformatf("field %0d: %0d tile reads for %0d tiles, although no tag had to be replaced", field,
+                     field_fetches[f], field_distinct[f]));
+    if (tile_budget_check && field_fetches[f] > field_budget[f])
+      flag($sformatf("field %0d: %0d beats read, over the budget of %0d for its vectors", field,
+                     8 * field_fetches[f], 8 * field_budget[f]));
+  endtask
+
   // FIELD SEQUENCING
 
-  int field_count = 0;
+  int    field_count = 0;
+  string hold_case = "";                      // case whose output is held off in long stretches
 
   task automatic queue_side(input int c);
     for (int n = 0; n < case_mbs[c]; n++)
@@ -464,8 +621,14 @@ module deint_tb;
     int fields [$];
     int field;
     foreach (cases[k]) begin
+      logic [63:0] beats [$];
+      for (int n = 0; n < case_mbs[cases[k]]; n++)
+        beats.push_back(side_store[case_side[cases[k]] + n]);
       queue_side(cases[k]);
       queue_expect(cases[k], 1, field);
+      plan_tiles(field, case_register[cases[k]], beats);
+      if (case_name[cases[k]] == hold_case)
+        u_stream.hold_field = field;
       fields.push_back(field);
     end
     foreach (cases[k]) begin
@@ -477,8 +640,10 @@ module deint_tb;
       end
       start_field(cases[k]);
     end
-    foreach (cases[k])
+    foreach (cases[k]) begin
       wait_field(fields[k], cases[k]);
+      check_tiles(fields[k]);
+    end
   endtask
 
   task automatic expect_idle(input logic [31:0] error_bits, input string what);
@@ -523,6 +688,7 @@ module deint_tb;
     void'($value$plusargs("latency=%d", latency));
     u_memory.latency = latency;
     u_stream.measuring = 1;
+    tile_budget_check = 1;
     run_fields(cases);
     expect_idle(32'd0, figure);
     value = u_stream.cycles_per_mb();
@@ -896,8 +1062,15 @@ module deint_tb;
         mb_cycles             = 2000;
         test_fields("random_top,workload_bottom");
       end
-      "random":
+      // The output of the pressure case is held off for three quarters of
+      // the time, so that MBs pile up and lookups meet fully locked tags.
+      "random": begin
+        hold_case             = "pressure";
+        u_stream.hold_period  = 2000;
+        u_stream.hold_length  = 1500;
+        mb_cycles             = 1500;
         test_fields("random_top,random_bottom,pressure");
+      end
       "edges":
         test_fields("edges,tiny,pair");
       "parity":

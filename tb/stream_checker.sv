@@ -26,6 +26,9 @@ module stream_checker (
   } expect_t;
 
   int      stall_pct = 0;
+  int      hold_period = 0;              // tready low for hold_length cycles of every period
+  int      hold_length = 0;
+  int      hold_field = -1;              // the only field held, or -1 for all
   expect_t expected[$];
   longint  received = 0;
   int      mismatches = 0;
@@ -93,6 +96,12 @@ module stream_checker (
     return interval_count > 0 ? real'(interval_sum) / real'(interval_count) : -1.0;
   endfunction
 
+  function automatic bit holding();
+    if (hold_period == 0 || cycle % hold_period >= hold_length)
+      return 0;
+    return hold_field < 0 || (expected.size() > 0 && int'(expected[0].field) == hold_field);
+  endfunction
+
   // BEAT CHECKS
 
   task automatic take_beat();
@@ -141,7 +150,7 @@ module stream_checker (
       held_last <= tlast;
       held_user <= tuser;
     end
-    tready <= ($urandom_range(99) >= stall_pct);
+    tready <= ($urandom_range(99) >= stall_pct) && !holding();
   end
 
 endmodule
