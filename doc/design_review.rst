@@ -70,6 +70,16 @@ Findings
      - Found while writing the reference model. The search finds the vector that matches the current lines, and the plan applied it unchanged to the missing lines, which lie one frame line away. A static scene then gave little more than line doubling (27.4 dB on the workload case against 31.6 dB with the offset).
      - The MC sample of a missing line uses the final vector moved by one half-line unit, down in a top field and up in a bottom field. The reference tile set of a top field takes one more line so that the MC lines stay inside it.
      - model tests; every bench run compares against the model
+   * - DR12
+     - high
+     - Found by the tile protocol models (make model). With the read data held off, an MB that misses 13 tiles in a row queues 52 bursts for a 48-entry tracker.
+     - A burst enters the tracker only when it leaves the address unit, and the address unit waits while the tracker is full, so the miss queue and then the lookups stall. No burst is lost or issued untracked.
+     - bench memory model checks at most 48 bursts outstanding in every run (the random run reaches 48); protocol models
+   * - DR13
+     - high
+     - Found by the tile protocol models. A context handed back to the fetch before its last release is applied lets a later MB lock a tile under a stale release, or leaves a lock set across a field start.
+     - The sequencer frees a context from the same interpolator release that clears its locks, in the same cycle, and the search's release of the unchosen reference always comes first. A field start waits for every context to be free.
+     - bench runs random and parity (tag pressure and back-to-back fields); protocol models
    * - SR1
      - high
      - Window reads run back to back. The macro drives read data after the falling edge and loses it soon after the next rising edge, so a register on the following falling edge captures invalid data. STA with the falling-edge launch arc alone shows a clean full cycle.

@@ -1,11 +1,46 @@
--- HEADER
+-- Message-level model of the window cache tile protocol.
+--
+-- The fetch, the memory, the search, the interpolator and the tag store's
+-- release port are separate agents. Each rule is one atomic step of one
+-- agent and the checker explores every interleaving, so a message may be
+-- delayed for any time behind the others. Memory returns beats in request
+-- order. A message that arrives in a state that does not expect it fails an
+-- assertion.
+--
+-- Sizes are the smallest at which requests still collide:
+--   * 3 slots, 2 contexts and a tracker of 2 bursts
+--   * two kinds (backward and forward reference) with 2 tiles each
+--   * up to 2 lookups per MB, in any order
+--   * one line of one single-beat burst per tile
+-- The make target also runs 2 slots with a 1-deep tracker, which is the
+-- smallest table that holds one MB.
+--
+-- Every bank word holds the tile number plus the field parity, as memory
+-- returns it. Every read and every beat is checked against the tag, and
+-- the invariants cover ownership (no duplicate tags, a held tile stays
+-- mapped and locked, tracked slots are exactly the filling ones, a free
+-- context holds no lock) and the sticky error bit. Covers must all be hit,
+-- and the pipeline must be able to drain from every reachable state.
+--
+-- Two rules are not in the plan and were added after counterexamples:
+--   * a miss also waits until the tracker has room for the tile's bursts
+--   * a context goes back to the fetch only through the release port,
+--     after its final release has been applied
+--
+-- Left out here:
+--   * current-field tiles, which behave like a reference that is never
+--     released early
+--   * lines, beats and cycle timing, which the pipeline model covers
+--   * core reset, which only returns to the start state. Modelled as a
+--     transition it would also make every liveness property trivially true.
+--   * AR handshake stalls, since a burst is requested when it is queued
 
 const
   SLOT_COUNT     : 3;
   CONTEXT_COUNT  : 2;
   POSITION_COUNT : 2;   -- tile columns per kind
   MB_TILES       : 2;   -- lookups per MB, at most
-  TRACKER_DEPTH  : 2;   -- one single-beat burst per tile
+  TRACKER_DEPTH  : 2;   -- bursts, one per tile
   TILE_COUNT     : 2 * POSITION_COUNT;
   RELEASE_DEPTH  : 2 * CONTEXT_COUNT;
 
@@ -33,7 +68,7 @@ var
   filled     : array [slot_t] of boolean;
   tag        : array [slot_t] of tile_t;        -- undefined while invalid
   lock       : array [slot_t] of array [context_t] of boolean;
-  bank       : array [slot_t] of word_t;        -- undefined until first fill
+  bank       : array [slot_t] of word_t;        -- undefined until filled
   pointer    : slot_t;
   odd_field  : boolean;
   beat_error : boolean;
@@ -43,7 +78,6 @@ var
   tracker_count : 0..TRACKER_DEPTH;
   ar_queue      : array [0..TRACKER_DEPTH-1] of word_t;
   ar_count      : 0..TRACKER_DEPTH;
-  r_beat        : word_t;                       -- undefined when the channel is empty
 
   -- FETCH
   fetch_context : context_t;                    -- undefined between MBs
@@ -147,6 +181,7 @@ procedure read_tile(c : context_t; t : tile_t);
 var s : slot_t;
 begin
   s := slot_of[c][t];
+  assert held[c][kind_of(t)] "reader reads a kind its context released";
   assert lock[s][c] "reader holds no lock on its tile";
   assert filled[s] "reader read a slot that is not filled";
   assert !isundefined(bank[s]) & bank[s] = word_of(t) "reader got data of another tile";
@@ -190,7 +225,6 @@ begin
   tracker_count := 0;
   undefine ar_queue;
   ar_count := 0;
-  undefine r_beat;
 
   undefine fetch_context;
   undefine pending;
@@ -265,6 +299,7 @@ begin
     tag[victim] := pending;
     valid[victim] := true;
     filled[victim] := false;
+    undefine bank[victim];
     lock[victim][c] := true;
     pointer := (victim + 1) % SLOT_COUNT;
     slot_of[c][pending] := victim;
@@ -298,6 +333,7 @@ begin
     valid[s] := false;
     filled[s] := false;
     undefine tag[s];
+    undefine bank[s];
   end;
   odd_field := !odd_field;
 end;
@@ -305,35 +341,30 @@ end;
 -- MEMORY AND FILL
 
 rule "memory returns a beat"
-  ar_count > 0 & isundefined(r_beat)
+  ar_count > 0
 ==>
+var beat : word_t;
+    s : slot_t;
 begin
-  r_beat := ar_queue[0];
+  beat := ar_queue[0];
   for i : 0..TRACKER_DEPTH-1 do
     if i + 1 < ar_count then ar_queue[i] := ar_queue[i+1]; else undefine ar_queue[i]; end;
   end;
   ar_count := ar_count - 1;
-end;
 
-rule "fill takes a beat"
-  !isundefined(r_beat)
-==>
-var s : slot_t;
-begin
   if tracker_count = 0 then
     beat_error := true;
   else
     s := tracker[0];
     assert filling(s) "beat for a slot that is not filling";
-    assert r_beat = word_of(tag[s]) "beat landed in the slot of another tile";
-    bank[s] := r_beat;
+    assert beat = word_of(tag[s]) "beat landed in the slot of another tile";
+    bank[s] := beat;
     filled[s] := true;
     for i : 0..TRACKER_DEPTH-1 do
       if i + 1 < tracker_count then tracker[i] := tracker[i+1]; else undefine tracker[i]; end;
     end;
     tracker_count := tracker_count - 1;
   end;
-  undefine r_beat;
 end;
 
 -- SEARCH
@@ -366,14 +397,19 @@ begin
   search_cursor := t + 1;
 end;
 
+-- The search decides after its last read or while it waits for a fill, so a
+-- reference can be released while some of its tiles are still filling.
 ruleset choice : keep_t do
   rule "search chooses"
     !isundefined(search_context)
-    & next_read(search_context, search_cursor, true, true) = TILE_COUNT
+    & (next_read(search_context, search_cursor, true, true) = TILE_COUNT
+       | !filled[slot_of[search_context][next_read(search_context, search_cursor, true, true)]])
   ==>
   var c : context_t;
   begin
     c := search_context;
+    cover "search decides while a tile is filling"
+      next_read(c, search_cursor, true, true) < TILE_COUNT;
     keep[c] := choice;
     if choice != KEEP_BOTH then
       send_release(c, choice = KEEP_FWD, choice = KEEP_BACK, false);
@@ -510,8 +546,7 @@ cover "fetch waits for tracker room"
   !isundefined(pending) & find_hit(pending) = SLOT_COUNT & find_victim() < SLOT_COUNT
   & tracker_count = TRACKER_DEPTH;
 
-liveness "a presented lookup completes"
-  isundefined(pending);
-
+-- With every context free the fetch is between MBs, so this also proves
+-- that a stalled lookup completes.
 liveness "the pipeline drains"
   (forall c : context_t do phase[c] = FREE & ready[c] end) & tracker_count = 0 & release_count = 0;

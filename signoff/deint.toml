@@ -31,3 +31,35 @@ reason = "scan chains are stitched after placement; functional mode holds scan_e
 what = "constant_output"
 names = ["m_axi_arlen"]
 reason = "every burst is one 32-byte tile row of two beats, so ARLEN is always 1"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "registers are word-addressed and the interface ignores the byte offset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.field_req"]
+reason = "field request, a level of the four-phase handshake into the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.desc_*"]
+reason = "descriptor, held while the request is pending and captured when the synchronized request is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mb_sequencer.field_ack", "u_mb_sequencer.status_*"]
+reason = "acknowledge, busy and sticky error levels back to the register clock, each bit on its own"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each through the reset synchronizer of its domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test mode holds both synchronized resets inactive, so the raw resets reach only the synchronizer flops"
