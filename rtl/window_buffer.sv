@@ -27,7 +27,10 @@ module window_buffer
   logic [128:0] entries [DEPTH];
 
   assign pop = data_valid && data_ready;
-  assign credit = free != 3'd0 || pop;
+
+  // A pop returns its credit in the next cycle, which keeps the client's
+  // ready out of the read-port grant and the stream's stall enable.
+  assign credit = free != 3'd0;
   assign data_valid = count != 3'd0;
   assign {data_last, data} = entries[read_pointer];
 
