@@ -28,7 +28,7 @@ xcheck:
 
 # CONTINUOUS INTEGRATION
 ci:
-	sh .ci/checks.sh
+	$(PYTHON) scripts/ci.py
 
 # SIGN-OFF
 signoff: flow-final flow-views

@@ -1,6 +1,3 @@
-# Port budgets of the functional interfaces, at the func periods. The clocks, case analysis and environment.sdc
-# come first, and /opt/signoff/sdc.tcl is sourced, so that the budgets count from the registers' mean arrival.
-
 set core_clock [at_mean_arrival clk]
 set register_clock [at_mean_arrival reg_clk]
 

@@ -26,9 +26,13 @@ set_output_delay {*}$tester -min 0.0 $functional_outputs
 # SCAN PORTS
 # scan_in, scan_out and scan_en share the tester's 20 ns window. The chain ends are placed beside their south
 # pins, so the 30 ns left is mostly margin, and scan_en has it for its buffer tree to every flop.
-set_input_delay {*}$tester -max 20.0 [get_ports {scan_in[*] scan_en}]
-set_input_delay {*}$tester -min 0.0 [get_ports {scan_in[*] scan_en}]
-set_output_delay {*}$tester -max 20.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$tester -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay {*}$tester -max 20.0 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$tester -min 0.0 [get_ports {scan_in* scan_en}]
+set_output_delay {*}$tester -max 20.0 [get_ports {scan_out*}]
+set_output_delay {*}$tester -min 0.0 [get_ports {scan_out*}]
+
+# reg_clk is deselected at the clock mux in test mode, so it is an ordinary tester input here.
+set_input_delay {*}$tester -max 20.0 [get_ports reg_clk]
+set_input_delay {*}$tester -min 0.0 [get_ports reg_clk]
 
 source [file join [file dirname [info script]] resets.sdc]

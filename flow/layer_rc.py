@@ -45,6 +45,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rules", required=True, help="OpenRCX rules, e.g. rules.openrcx.sky130A.max.calibre")
     parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--corner", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -60,12 +61,12 @@ def main():
         width, rows = tables[(index, "OVER", 0)]
         distance = 2 * pitches[layer] - width
         _, coupling, fringe, resistance = interpolate(rows, distance)
-        lines.append(f"set_layer_rc -layer {layer} -resistance {resistance:.6g} -capacitance {fringe + 2 * coupling:.6g}")
+        lines.append(f"set_layer_rc -corner {arguments.corner} -layer {layer} -resistance {resistance:.6g} -capacitance {fringe + 2 * coupling:.6g}")
 
     for cut in CUTS:
         if cut not in cuts:
             raise SystemExit(f"layer_rc: {arguments.tech_lef} gives no resistance for {cut}")
-        lines.append(f"set_layer_rc -via {cut} -resistance {cuts[cut] / 1000:.6g}")
+        lines.append(f"set_layer_rc -corner {arguments.corner} -via {cut} -resistance {cuts[cut] / 1000:.6g}")
     open(arguments.out, "w").write("\n".join(lines) + "\n")
 
 

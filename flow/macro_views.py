@@ -44,6 +44,7 @@ def main():
                                                       "sky130A/libs.ref/sky130_sram_macros"))
     parser.add_argument("--out", required=True)
     parser.add_argument("--gate-area", default="0.06")
+    parser.add_argument("--corners", nargs="*", default=["typical", "fast"])
     parser.add_argument("macros", nargs="+")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
@@ -54,6 +55,15 @@ def main():
             raise SystemExit(f"macro_views: expected one typical Liberty for {macro}, found {libs}")
         dropped = liberty_without_pin_slew(os.path.join(arguments.kit, "lib", libs[0]),
                                            os.path.join(arguments.out, macro + ".lib"))
+
+        # OpenSTA keeps one library of a name, so each further corner reads a copy under its own name.
+        text = open(os.path.join(arguments.out, macro + ".lib")).read()
+        for corner in arguments.corners:
+            renamed, count = re.subn(r"^library\s*\(\s*(\w+)\s*\)", rf"library (\1_{corner})", text, count=1,
+                                     flags=re.M)
+            if not count:
+                raise SystemExit(f"macro_views: no library name in {libs[0]}")
+            open(os.path.join(arguments.out, f"{macro}_{corner}.lib"), "w").write(renamed)
         gates = lef_with_gate_area(os.path.join(arguments.kit, "lef", macro + ".lef"),
                                    os.path.join(arguments.out, macro + ".lef"), arguments.gate_area)
         print(f"macro_views: {macro}: {dropped} max_transition lines dropped, {gates} input pins given a gate area")

@@ -31,9 +31,11 @@ def main():
     parser.add_argument("--inputs", nargs="*", default=[])
     parser.add_argument("--outputs", nargs="*", default=[])
     parser.add_argument("--settings", nargs="*", default=[], help="environment variables that the stage reads")
-    parser.add_argument("command", nargs=argparse.REMAINDER)
-    arguments = parser.parse_args()
-    command = arguments.command[1:] if arguments.command[:1] == ["--"] else arguments.command
+    if "--" not in sys.argv:
+        raise SystemExit("stage: no command after --")
+    split = sys.argv.index("--")
+    arguments = parser.parse_args(sys.argv[1:split])
+    command = sys.argv[split + 1:]
     if not command:
         raise SystemExit("stage: no command")
 

@@ -17,34 +17,49 @@ read_liberty -lib $cell_lib
 foreach lib $::env(MACRO_LIBS) { read_liberty -lib $lib }
 
 # ELABORATION
-read_slang --top deint {*}$::env(RTL_FILES)
+read_slang --keep-hierarchy --top deint {*}$::env(RTL_FILES)
 hierarchy -check -top deint
+
+# Keep the SRAMs and their wrappers even where a stub leaves their outputs unread.
+setattr -mod -set keep 1 =sky130_sram_*
+setattr -mod -set keep 1 t:sky130_sram_* %m
 
 # GENERIC SYNTHESIS
 synth -top deint -noabc
 opt_clean -purge
+design -save generic
+
+# CELLS BY UNIT
+# A copy is mapped with its hierarchy for the unit counts only. The netlist is mapped flat below, so that
+# constants and unused logic are swept across unit boundaries.
+dfflibmap -liberty $cell_lib {*}$dont_use
+abc -liberty $cell_lib -D $clock_ps {*}$dont_use
+opt_clean -purge
+tee -q -o $reports/synth_stat.txt stat -liberty $cell_lib -top deint -hierarchy
+tee -q -o $out/stat.json stat -liberty $cell_lib -top deint -hierarchy -json
+design -load generic
+
+# FLAT MAPPING
+flatten
+opt -full
+techmap
+opt -fast
+opt_clean -purge
 
 # Flops take the name of the register that they hold, so that the netlist's flops match the RTL's.
 splitnets
-rename -wire t:*DFF*
-
-# MAPPING
+yosys rename -wire t:*DFF*
 dfflibmap -liberty $cell_lib {*}$dont_use
 abc -liberty $cell_lib -D $clock_ps {*}$dont_use
 opt_clean -purge
 
-# CELLS BY UNIT
-tee -q -o $reports/synth_stat.txt stat -liberty $cell_lib -top deint -hierarchy
-tee -q -o $out/stat.json stat -liberty $cell_lib -top deint -hierarchy -json
-
-# FLAT NETLIST
-flatten
-opt_clean -purge
+# NETLIST
 setundef -zero
 hilomap -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
 splitnets -ports
 insbuf -buf sky130_fd_sc_hd__buf_2 A X
 opt_clean -purge
 check -assert
+select -assert-none t:$*
 tee -q -o $reports/synth_flat_stat.txt stat -liberty $cell_lib
 write_verilog -noattr -noexpr -nohex -nodec $out/deint.v

@@ -1,0 +1,97 @@
+import os
+import sys
+
+import odb
+from openroad import Design, Tech
+
+source, target, report = sys.argv[1:4]
+halo = float(os.environ["MACRO_HALO"])
+
+tech = Tech()
+design = Design(tech)
+design.readDb(source)
+block = design.getBlock()
+units = block.getDbUnitsPerMicron()
+halo_dbu = int(halo * units)
+
+# ROWS AND WHAT ALREADY STANDS IN THEM
+rows = []
+for row in block.getRows():
+    box = row.getBBox()
+    rows.append({"box": box, "site": row.getSite().getWidth(), "orient": row.getOrient(), "taken": []})
+for inst in block.getInsts():
+    if inst.isPlaced() and not inst.getMaster().isBlock():
+        box = inst.getBBox()
+        for row in rows:
+            if row["box"].yMin() == box.yMin() and row["box"].xMin() <= box.xMin() < row["box"].xMax():
+                row["taken"].append((box.xMin(), box.xMax()))
+
+
+def free_spot(row, want, width):
+    """Site-aligned x nearest want where width fits in the row, or None."""
+    origin, end, site = row["box"].xMin(), row["box"].xMax(), row["site"]
+    best = None
+    base = origin + round((want - origin) / site) * site
+    for step in range(0, 400):
+        for x in ((base + step * site, base - step * site) if step else (base,)):
+            if x < origin or x + width > end:
+                continue
+            if all(x + width <= low or x >= high for low, high in row["taken"]):
+                best = x
+                break
+        if best is not None:
+            return best
+    return None
+
+
+# CAPTURE REGISTERS
+# Each flop whose D is a memory's read data is put in the first free row beyond the halo, under its pin, and
+# held there through global placement, so that the half-cycle read path is mostly the macro's own delay.
+placed = []
+skipped = []
+for macro in block.getInsts():
+    if not macro.getMaster().isBlock():
+        continue
+    macro_box = macro.getBBox()
+    for iterm in macro.getITerms():
+        if not iterm.getMTerm().getName().startswith("dout") or iterm.getNet() is None:
+            continue
+        flops = [sink for sink in iterm.getNet().getITerms()
+                 if sink.getMTerm().getName() == "D" and sink.getInst().findITerm("SCD") is not None]
+        if len(flops) != 1:
+            continue
+        flop = flops[0].getInst()
+        pin = iterm.getBBox()
+        above = pin.yMin() > (macro_box.yMin() + macro_box.yMax()) // 2
+        candidates = [row for row in rows if row["box"].xMin() <= pin.xMin() < row["box"].xMax()]
+        if above:
+            candidates = sorted((row for row in candidates if row["box"].yMin() >= macro_box.yMax() + halo_dbu),
+                                key=lambda row: row["box"].yMin())
+        else:
+            candidates = sorted((row for row in candidates if row["box"].yMax() <= macro_box.yMin() - halo_dbu),
+                                key=lambda row: -row["box"].yMin())
+        width = flop.getMaster().getWidth()
+        for row in candidates[:6]:
+            x = free_spot(row, (pin.xMin() + pin.xMax()) // 2 - width // 2, width)
+            if x is not None:
+                flop.setOrient(row["orient"])
+                flop.setLocation(x, row["box"].yMin())
+                flop.setPlacementStatus("FIRM")
+                row["taken"].append((x, x + width))
+                distance = abs(row["box"].yMin() - (macro_box.yMax() if above else macro_box.yMin())) / units
+                placed.append((flop.getName(), macro.getName(), iterm.getMTerm().getName(), distance))
+                break
+        else:
+            skipped.append((flop.getName(), macro.getName(), iterm.getMTerm().getName()))
+
+if not placed:
+    print("capture_place: no capture register found")
+odb.write_db(tech.getDB(), target)
+with open(report, "w") as handle:
+    handle.write(f"{'register':<60} {'macro pin':<50} {'distance_um':>11}\n")
+    for flop, macro, pin, distance in sorted(placed):
+        handle.write(f"{flop:<60} {macro + '/' + pin:<50} {distance:>11.2f}\n")
+    for flop, macro, pin in sorted(skipped):
+        handle.write(f"{flop:<60} {macro + '/' + pin:<50} {'no row':>11}\n")
+print(f"capture_place: {len(placed)} capture registers placed beside their macro pins, {len(skipped)} left to "
+      f"the placer where no row lies beyond the macro edge")

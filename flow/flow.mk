@@ -1,0 +1,257 @@
+FLOW_DIR ?= build/flow
+FLOW_THREADS ?= 8
+PDK_ROOT ?= /opt/pdk
+PYTHON ?= python3
+OPENROAD ?= openroad
+YOSYS ?= yosys
+
+# KIT
+CELL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+TECH_LEF := $(CELL_DIR)/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF := $(CELL_DIR)/lef/sky130_fd_sc_hd.lef
+CELL_GDS := $(CELL_DIR)/gds/sky130_fd_sc_hd.gds
+SLOW_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TYPICAL_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+FAST_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+# RUN-TIME VIEWS
+LIB_DIR := $(FLOW_DIR)/lib
+APPROVED := $(LIB_DIR)/approved.txt
+DONT_USE := $(LIB_DIR)/dont_use.txt
+SYNTH_DONT_USE := $(LIB_DIR)/synth_dont_use.txt
+MACRO_LEFS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lef)
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+MACRO_CORNER_LIBS := $(foreach corner,typical fast,$(foreach macro,$(MACROS),$(LIB_DIR)/$(macro)_$(corner).lib))
+MACRO_GDS := $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+RC_FILES := $(LIB_DIR)/rc_slow.tcl $(LIB_DIR)/rc_typical.tcl $(LIB_DIR)/rc_fast.tcl
+
+# DESIGN
+DESIGN_JSON := design.json
+RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+FLOW_SDC := constraints/flow.sdc
+MODE_SDC := constraints/func.sdc constraints/shift.sdc
+SDC_PARTS := constraints/environment.sdc constraints/interfaces.sdc constraints/resets.sdc constraints/crossings.sdc \
+  constraints/scan_ports.sdc
+REPORT_DIR := $(FLOW_DIR)/reports
+
+# SETTINGS: SYNTHESIS
+CLOCK_PS := 12500
+
+# SETTINGS: FLOORPLAN
+# Standard-cell area over the core less the macros, at the first synthesis with scan flops.
+CORE_UTILIZATION := 48
+CORE_ASPECT := 1.25
+# Frozen outline in um (core width and height); empty to derive it from the synthesized area.
+CORE_SIZE :=
+CORE_MARGIN := 20
+MACRO_HALO := 10
+COLUMN_GAP := 20
+EDGE_GAP := 20
+SLIVER := 14
+
+# SETTINGS: PLACEMENT
+PLACE_DENSITY := 0.60
+GPL_TIMING_DRIVEN := 0
+GPL_ROUTABILITY_DRIVEN := 0
+SCAN_CHAINS := 8
+
+# SETTINGS: ROUTING
+MIN_ROUTING_LAYER := met1
+MAX_ROUTING_LAYER := met5
+MIN_CLOCK_LAYER := met3
+
+# SETTINGS: CLOCK TREE AND REPAIR
+CTS_BUFFERS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+SETUP_MARGIN := 0.05
+HOLD_MARGIN := 0.05
+
+export FLOW_DIR FLOW_THREADS TECH_LEF CELL_LEF CELL_GDS SLOW_LIB TYPICAL_LIB FAST_LIB MACROS MACRO_LEFS MACRO_LIBS \
+       MACRO_GDS APPROVED DONT_USE SYNTH_DONT_USE LIB_DIR REPORT_DIR CLOCK_PS CORE_UTILIZATION CORE_ASPECT CORE_SIZE \
+       CORE_MARGIN MACRO_HALO COLUMN_GAP EDGE_GAP SLIVER PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
+       SCAN_CHAINS MIN_ROUTING_LAYER \
+       MAX_ROUTING_LAYER MIN_CLOCK_LAYER CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN FLOW_SDC RULES_DIR
+export SYNTH_DIR := $(FLOW_DIR)/synth
+FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
+PLACE_DIR := $(FLOW_DIR)/place
+CTS_DIR := $(FLOW_DIR)/cts
+ROUTE_DIR := $(FLOW_DIR)/route
+export FINAL_DIR := $(FLOW_DIR)/final
+NETLIST := $(SYNTH_DIR)/deint.v
+LOAD := flow/load.tcl
+LIB_INPUTS := $(LOAD) $(SLOW_LIB) $(MACRO_LIBS) $(DONT_USE) $(LIB_DIR)/rc_slow.tcl
+CORNER_INPUTS := $(LIB_INPUTS) $(FAST_LIB) $(TYPICAL_LIB) $(RC_FILES) $(MACRO_CORNER_LIBS)
+SDC_INPUTS := $(FLOW_SDC) $(MODE_SDC) $(SDC_PARTS) /opt/signoff/sdc.tcl
+
+STAGE = $(PYTHON) flow/stage.py --dir $(FLOW_DIR)
+OPENROAD_RUN = $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS)
+OPENROAD_PYTHON = $(OPENROAD) -python -exit -no_splash -threads $(FLOW_THREADS)
+
+.PHONY: flow-libs flow-synth flow-scan flow-floorplan flow-pins flow-pdn flow-place flow-resize flow-detail \
+        flow-placed-report flow-ci flow-pictures flow-cts flow-route flow-droute flow-fill flow-final flow-views \
+        flow-eco flow-all flow-clean
+
+# LIBRARIES
+flow-libs:
+	@mkdir -p $(LIB_DIR)
+	@$(STAGE) libs --inputs scripts/approved_list.py flow/macro_views.py flow/layer_rc.py $(TYPICAL_LIB) $(CELL_LEF) \
+	  --outputs $(APPROVED) $(DONT_USE) $(SYNTH_DONT_USE) $(MACRO_LEFS) $(MACRO_LIBS) $(MACRO_CORNER_LIBS) $(RC_FILES) \
+	  -- sh -c '$(PYTHON) scripts/approved_list.py derive --liberty $(TYPICAL_LIB) --lef $(CELL_LEF) \
+	      --approved $(APPROVED) --dont-use $(DONT_USE) --report $(LIB_DIR)/approved_report.txt && \
+	    cp $(DONT_USE) $(SYNTH_DONT_USE) && \
+	    printf "%s  %s\n" "sky130_fd_sc_hd__edfxtp_1" "enable flop: no plain scan twin" \
+	      "sky130_fd_sc_hd__edfxbp_1" "enable flop: no plain scan twin" >> $(SYNTH_DONT_USE) && \
+	    $(PYTHON) flow/macro_views.py --out $(LIB_DIR) $(MACROS) && \
+	    $(PYTHON) flow/layer_rc.py --corner slow --rules $(RULES_DIR)/rules.openrcx.sky130A.max.calibre \
+	      --tech-lef $(TECH_LEF) --out $(LIB_DIR)/rc_slow.tcl && \
+	    $(PYTHON) flow/layer_rc.py --corner typical --rules $(RULES_DIR)/rules.openrcx.sky130A.nom.calibre \
+	      --tech-lef $(TECH_LEF) --out $(LIB_DIR)/rc_typical.tcl && \
+	    $(PYTHON) flow/layer_rc.py --corner fast --rules $(RULES_DIR)/rules.openrcx.sky130A.min.calibre \
+	      --tech-lef $(TECH_LEF) --out $(LIB_DIR)/rc_fast.tcl'
+
+# SYNTHESIS
+flow-synth: flow-libs
+	@mkdir -p $(SYNTH_DIR) $(REPORT_DIR)
+	@RTL_FILES="$(RTL_FILES)" $(STAGE) synth --inputs flow/synth.tcl scripts/unit_cells.py $(DESIGN_JSON) $(RTL_FILES) \
+	  $(SLOW_LIB) $(MACRO_LIBS) $(SYNTH_DONT_USE) --settings CLOCK_PS RTL_FILES \
+	  --outputs $(SYNTH_DIR)/deint.v $(REPORT_DIR)/synth_units.txt \
+	  -- sh -c '$(YOSYS) -c flow/synth.tcl && \
+	    $(PYTHON) scripts/unit_cells.py $(SYNTH_DIR)/stat.json $(REPORT_DIR)/synth_units.txt'
+
+# SCAN FLOPS
+flow-scan: flow-synth
+	@mkdir -p $(FLOORPLAN_DIR)
+	@$(STAGE) scan --inputs flow/scan_replace.py $(NETLIST) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	  --outputs $(FLOORPLAN_DIR)/1_scan.odb \
+	  -- $(OPENROAD_PYTHON) flow/scan_replace.py $(NETLIST) deint $(FLOORPLAN_DIR)/1_scan.odb
+
+# FLOORPLAN
+flow-floorplan: flow-scan
+	@$(STAGE) floorplan --inputs flow/floorplan.py $(FLOORPLAN_DIR)/1_scan.odb \
+	  --settings CORE_UTILIZATION CORE_ASPECT CORE_SIZE CORE_MARGIN MACRO_HALO COLUMN_GAP EDGE_GAP SLIVER \
+	  --outputs $(FLOORPLAN_DIR)/2_floorplan.odb $(FLOORPLAN_DIR)/floorplan.json \
+	  -- $(OPENROAD_PYTHON) flow/floorplan.py $(FLOORPLAN_DIR)/1_scan.odb $(FLOORPLAN_DIR)/2_floorplan.odb \
+	     $(FLOORPLAN_DIR)/floorplan.json
+
+flow-pins: flow-floorplan
+	@FLOW_INPUT=$(FLOORPLAN_DIR)/2_floorplan.odb FLOW_PLAN=$(FLOORPLAN_DIR)/floorplan.json \
+	  FLOW_OUTPUT=$(FLOORPLAN_DIR)/2_pins.odb \
+	  $(STAGE) pins --inputs flow/pins.tcl $(LOAD) $(FLOORPLAN_DIR)/2_floorplan.odb $(FLOORPLAN_DIR)/floorplan.json \
+	  --settings MACRO_HALO --outputs $(FLOORPLAN_DIR)/2_pins.odb -- $(OPENROAD_RUN) flow/pins.tcl
+
+flow-pdn: flow-pins
+	@FLOW_INPUT=$(FLOORPLAN_DIR)/2_pins.odb FLOW_OUTPUT=$(FLOORPLAN_DIR)/2_power.odb \
+	  $(STAGE) power --inputs flow/power.tcl $(LOAD) $(FLOORPLAN_DIR)/2_pins.odb --settings MACRO_HALO SLIVER \
+	  --outputs $(FLOORPLAN_DIR)/2_power.odb -- $(OPENROAD_RUN) flow/power.tcl
+
+# GLOBAL PLACEMENT AND SCAN STITCHING
+flow-place: flow-pdn
+	@mkdir -p $(PLACE_DIR) $(REPORT_DIR)
+	@FLOW_INPUT=$(PLACE_DIR)/3_capture.odb FLOW_OUTPUT=$(PLACE_DIR)/3_global_unstitched.odb \
+	  $(STAGE) place --inputs flow/capture_place.py flow/global_place.tcl flow/scan_stitch.py $(LIB_INPUTS) \
+	    $(SDC_INPUTS) $(FLOORPLAN_DIR)/2_power.odb \
+	  --settings MACRO_HALO PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_CHAINS \
+	  --outputs $(PLACE_DIR)/3_global.odb $(REPORT_DIR)/capture_registers.txt $(REPORT_DIR)/scan_chains.txt \
+	  -- sh -c '$(OPENROAD_PYTHON) flow/capture_place.py $(FLOORPLAN_DIR)/2_power.odb $(PLACE_DIR)/3_capture.odb \
+	        $(REPORT_DIR)/capture_registers.txt && \
+	      $(OPENROAD_RUN) flow/global_place.tcl && \
+	      $(OPENROAD_PYTHON) flow/scan_stitch.py $(PLACE_DIR)/3_global_unstitched.odb $(PLACE_DIR)/3_global.odb \
+	        $(REPORT_DIR)/scan_chains.txt'
+
+# CI SUBSET
+flow-ci: flow-place
+	@FLOW_THREADS=$(FLOW_THREADS) $(STAGE) ci-check --inputs flow/ci_check.py flow/ci_check.tcl $(LIB_INPUTS) \
+	    $(SDC_INPUTS) $(PLACE_DIR)/3_global.odb --outputs $(REPORT_DIR)/ci_check.txt \
+	  -- $(PYTHON) flow/ci_check.py $(PLACE_DIR)/3_global.odb $(REPORT_DIR)/ci_check.txt $(MODE_SDC)
+
+# REPAIR AND DETAILED PLACEMENT
+flow-resize: flow-place
+	@FLOW_INPUT=$(PLACE_DIR)/3_global.odb FLOW_OUTPUT=$(PLACE_DIR)/3_resized.odb \
+	  $(STAGE) resize --inputs flow/resize.tcl $(LIB_INPUTS) $(SDC_INPUTS) $(PLACE_DIR)/3_global.odb \
+	  --outputs $(PLACE_DIR)/3_resized.odb -- $(OPENROAD_RUN) flow/resize.tcl
+
+flow-detail: flow-resize
+	@FLOW_INPUT=$(PLACE_DIR)/3_resized.odb FLOW_OUTPUT=$(PLACE_DIR)/3_placed.odb \
+	  $(STAGE) detail --inputs flow/detail_place.tcl $(LIB_INPUTS) $(PLACE_DIR)/3_resized.odb \
+	  --outputs $(PLACE_DIR)/3_placed.odb -- $(OPENROAD_RUN) flow/detail_place.tcl
+
+flow-placed-report: flow-detail
+	@$(STAGE) placed-report --inputs flow/timing_report.tcl scripts/flow_figures.py $(LIB_INPUTS) $(SDC_INPUTS) \
+	    $(PLACE_DIR)/3_placed.odb $(FLOORPLAN_DIR)/floorplan.json \
+	  --outputs $(REPORT_DIR)/placed_func.txt $(REPORT_DIR)/placed_shift.txt $(REPORT_DIR)/placed_figures.txt \
+	  -- sh -c 'for mode in func shift; do \
+	      FLOW_INPUT=$(PLACE_DIR)/3_placed.odb FLOW_MODE_SDC=constraints/$$mode.sdc \
+	        FLOW_REPORT=$(REPORT_DIR)/placed_$$mode.txt $(OPENROAD_RUN) flow/timing_report.tcl || exit 1; \
+	    done && $(OPENROAD_PYTHON) scripts/flow_figures.py $(PLACE_DIR)/3_placed.odb \
+	      $(FLOORPLAN_DIR)/floorplan.json $(REPORT_DIR)/placed_figures.txt'
+
+# PICTURES AFTER GLOBAL PLACEMENT
+flow-pictures: flow-place
+	@$(STAGE) pictures --inputs flow/pictures.py $(PLACE_DIR)/3_global.odb $(FLOORPLAN_DIR)/floorplan.json \
+	  --outputs $(REPORT_DIR)/layout.png $(REPORT_DIR)/density.png $(REPORT_DIR)/congestion.png \
+	    $(REPORT_DIR)/density_by_region.txt \
+	  -- $(OPENROAD_PYTHON) flow/pictures.py $(PLACE_DIR)/3_global.odb $(FLOORPLAN_DIR)/floorplan.json $(REPORT_DIR)
+
+# CLOCK TREE AND TIMING REPAIR
+flow-cts: flow-detail
+	@mkdir -p $(CTS_DIR)
+	@FLOW_INPUT=$(PLACE_DIR)/3_placed.odb FLOW_OUTPUT=$(CTS_DIR)/4_cts.odb \
+	  $(STAGE) cts --inputs flow/cts.tcl $(CORNER_INPUTS) $(SDC_INPUTS) $(PLACE_DIR)/3_placed.odb \
+	  --settings CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN --outputs $(CTS_DIR)/4_cts.odb \
+	  -- $(OPENROAD_RUN) flow/cts.tcl
+	@FLOW_INPUT=$(CTS_DIR)/4_cts.odb FLOW_REPORT=$(REPORT_DIR)/cts_clock.txt \
+	  $(STAGE) cts-report --inputs flow/clock_report.tcl $(LIB_INPUTS) $(SDC_INPUTS) $(CTS_DIR)/4_cts.odb \
+	  --outputs $(REPORT_DIR)/cts_clock.txt -- $(OPENROAD_RUN) flow/clock_report.tcl
+
+# ROUTING
+flow-route: flow-cts
+	@mkdir -p $(ROUTE_DIR)
+	@FLOW_INPUT=$(CTS_DIR)/4_cts.odb FLOW_OUTPUT=$(ROUTE_DIR)/5_global_route.odb \
+	  $(STAGE) global-route --inputs flow/global_route.tcl $(CORNER_INPUTS) $(SDC_INPUTS) $(CTS_DIR)/4_cts.odb \
+	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER SETUP_MARGIN HOLD_MARGIN \
+	  --outputs $(ROUTE_DIR)/5_global_route.odb -- $(OPENROAD_RUN) flow/global_route.tcl
+
+flow-droute: flow-route
+	@FLOW_INPUT=$(ROUTE_DIR)/5_global_route.odb FLOW_OUTPUT=$(ROUTE_DIR)/5_route.odb \
+	  $(STAGE) detail-route --inputs flow/detail_route.tcl $(LIB_INPUTS) $(ROUTE_DIR)/5_global_route.odb \
+	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER --outputs $(ROUTE_DIR)/5_route.odb \
+	  -- $(OPENROAD_RUN) flow/detail_route.tcl
+
+# FILL, HAND-OFF FILES AND GDS
+FINAL_FILES := $(FINAL_DIR)/deint.odb $(FINAL_DIR)/deint.def $(FINAL_DIR)/deint.v $(FINAL_DIR)/deint_slow.spef \
+  $(FINAL_DIR)/deint_typical.spef $(FINAL_DIR)/deint_fast.spef
+flow-final: flow-droute
+	@mkdir -p $(FINAL_DIR)
+	@FLOW_INPUT=$(ROUTE_DIR)/5_route.odb $(STAGE) final --inputs flow/final.tcl $(LIB_INPUTS) $(ROUTE_DIR)/5_route.odb \
+	  --outputs $(FINAL_FILES) -- $(OPENROAD_RUN) flow/final.tcl
+	@$(STAGE) gds --inputs flow/stream.py $(FINAL_DIR)/deint.def $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_GDS) \
+	    $(MACRO_GDS) --outputs $(FINAL_DIR)/deint.gds \
+	  -- klayout -b -r flow/stream.py -rd def_file=$(FINAL_DIR)/deint.def -rd out=$(FINAL_DIR)/deint.gds \
+	     -rd layer_map=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map \
+	     -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds="$(CELL_GDS) $(MACRO_GDS)"
+	@$(STAGE) approved-final --inputs scripts/approved_list.py $(APPROVED) $(FINAL_DIR)/deint.odb \
+	  --outputs $(REPORT_DIR)/approved_final.txt \
+	  -- sh -c '$(PYTHON) scripts/approved_list.py check --approved $(APPROVED) $(FINAL_DIR)/deint.odb \
+	      > $(REPORT_DIR)/approved_final.txt'
+
+flow-views: flow-final
+	@$(STAGE) views --inputs flow/views.tcl $(CORNER_INPUTS) $(SDC_INPUTS) $(FINAL_FILES) \
+	  --outputs $(FINAL_DIR)/deint.lef $(FINAL_DIR)/deint_slow.lib $(FINAL_DIR)/deint_typical.lib \
+	    $(FINAL_DIR)/deint_fast.lib \
+	  -- sh -c 'for corner in slow typical fast; do \
+	      VIEW_CORNER=$$corner $(OPENROAD_RUN) flow/views.tcl || exit 1; done'
+
+# ECO ON THE ROUTED DATABASE
+# make flow-eco ECO_TCL=path/to/edits.tcl; without ECO_TCL the round is a timing repair.
+flow-eco:
+	@test -f $(FINAL_DIR)/deint.odb || { echo "flow-eco: no routed database, run make flow-final first"; exit 1; }
+	@FLOW_INPUT=$(FINAL_DIR)/deint.odb FLOW_OUTPUT=$(FINAL_DIR)/deint_eco.odb ECO_TCL=$(ECO_TCL) \
+	  $(STAGE) eco --inputs flow/eco.tcl $(CORNER_INPUTS) $(SDC_INPUTS) $(FINAL_FILES) $(ECO_TCL) \
+	  --outputs $(FINAL_DIR)/deint_eco.odb -- $(OPENROAD_RUN) flow/eco.tcl
+
+flow-all: flow-ci flow-pictures flow-placed-report flow-views
+
+flow-clean:
+	rm -rf $(FLOW_DIR)

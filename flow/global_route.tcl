@@ -1,0 +1,39 @@
+source flow/load.tcl
+set input $::env(FLOW_INPUT)
+set output $::env(FLOW_OUTPUT)
+set reports $::env(REPORT_DIR)
+load_design $input {slow fast}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTING
+# Signal routing stays on met1 to met5. Lower layers lose more of their tracks to pins and rails, which
+# halved detailed routing time on similar blocks.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3-met5 0.10
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+
+# REPAIR WITH ROUTED PARASITICS
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+# ANTENNAS
+# The SRAM inputs carry a gate area in the flow's copy of their LEF, so nets into them are protected too.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 > $reports/grt_timing.txt
+report_worst_slack -min -digits 3 >> $reports/grt_timing.txt
+report_tns -digits 3 >> $reports/grt_timing.txt
+write_db $output

@@ -1,0 +1,111 @@
+# Physical design flow
+
+The flow takes the RTL of design.json to a placed, scan-stitched database and, in its later stages, to a routed
+database, GDS and hand-off views. It is our own Tcl and Python under make, run through OpenROAD, Yosys and
+KLayout. Every stage reads one database and writes the next under build/flow, and `flow/stage.py` reruns a
+stage only when the content of its inputs, its command or its settings has changed. Settings live in
+`flow/flow.mk`, grouped by stage; each stage names the ones it reads.
+
+## Stages
+
+| target | stage | writes |
+|---|---|---|
+| flow-libs | approved list, dont-use list, run-time SRAM views, layer RC from the .calibre rules | lib/ |
+| flow-synth | Yosys: hierarchical count by unit, then flat mapping with the dont-use list | synth/deint.v |
+| flow-scan | every flop replaced by its scan twin, SCE on scan_en | floorplan/1_scan.odb |
+| flow-floorplan | outline, rows, macros, blockages | floorplan/2_floorplan.odb, floorplan.json |
+| flow-pins | ports by interface and edge | floorplan/2_pins.odb |
+| flow-pdn | taps, supply nets, ring and straps | floorplan/2_power.odb |
+| flow-place | capture registers beside the macros, global placement, scan stitching | place/3_global.odb |
+| flow-ci | the CI subset: the above plus flow/ci_check.py in both modes | reports/ci_check.txt |
+| flow-resize, flow-detail | port buffers, tie cells, repair_design, detailed placement | place/3_placed.odb |
+| flow-placed-report | timing at ss_100C_1v60 in func and shift, area and utilization | reports/placed_*.txt |
+| flow-pictures | layout picture, cell density and congestion estimate after global placement | reports/*.png |
+| flow-cts | clock tree, port budgets read again, setup and hold repair | cts/4_cts.odb |
+| flow-route, flow-droute | global routing, repair, antennas, detailed routing | route/5_route.odb |
+| flow-final | fill, database, DEF, netlist, SPEF at three corners, GDS, approved-list proof | final/ |
+| flow-views | abstract LEF, Liberty a corner (one session each), SDC | final/ |
+| flow-eco | a repair or a scripted edit on the routed database (`ECO_TCL=file`) | final/deint_eco.odb |
+
+The CI runs `make flow-ci`, then `signoff run signoff/deint.toml --early build/flow/place/3_global.odb` and
+`scripts/check_floorplan.py --odb build/flow/place/3_global.odb`. Openroad stages use 8 threads (FLOW_THREADS).
+
+## Cells
+
+The approved list is derived from the installed Liberty by `scripts/approved_list.py derive`. It removes
+latches other than the clock gates, NAND and NOR cells of four inputs and more, AND-OR-invert and OR-AND-invert
+cells of four inputs and more (counted from the Liberty function), three-input XOR and XNOR, drive 0 and 16, flops
+with both asynchronous set and reset, and the delay cells. Of 428 cells, 294 stay. The fill and tap cells have no
+Liberty and are listed as physical cells from the cell LEF.
+
+The same list, less the multi-supply and probe cells, is the dont-use list of Yosys (dfflibmap and abc) and of
+OpenROAD (repair, clock tree buffers, hold buffers, fill and taps). Synthesis also leaves out the enable flops,
+so that every flop has a plain scan twin. `approved_list.py check` proves a netlist or a database and fails on
+any other cell.
+
+## Floorplan
+
+The outline is a 1.25:1 rectangle whose standard-cell utilization is 48% at the first synthesis, counting the
+scan flops, where utilization is cell area over the core less the macros. The script derives it from the scan
+database unless CORE_SIZE freezes it.
+
+Six 512x32 macros stand in three rows of two at the west, 20 um from the west core edge and 20 um apart. The top
+row (WC0, WC1) is flipped so that its write ports face the top band and its read ports band A. The middle row
+(WC2, WC3) is upright with its read ports on band A. The line store (LS0, LS1) is flipped and flush with the core
+bottom, its port 0 facing band B. VC1 (upright) stands above VC0 (flipped) at the east edge, their write ports
+facing the gap between them, level with band B.
+
+Each band is sized from the macros' LEF: two halos of 10 um, 20 um of rows, 0.15 um for each signal pin on the
+facing edges and 0.375 um for each connected read data pin facing it, for the capture rows. That gives 109 um
+for band A and 131 um for band B; the top band takes the rest of the core and must hold at least 86 um.
+
+Every macro's top edge lies 0.8 um above a multiple of the 6.9 um gcell grid; a bottom die margin is chosen so
+that the flush row meets it too. Macro halos are hard blockages and cut rows. The channels beside the macros get
+soft blockages, so that the placer leaves their mouths to routing, and any gap under 14 um gets a hard blockage.
+
+Ports are placed by interface: the AXI read master on the north edge over the east strip, the output stream on
+the east edge above the vector cache, side information at band B, clk and rst_n at band A and the register port
+at the top band on the west edge, and the test ports on the south edge east of the line store.
+
+## Power
+
+Rails on met1, met4 straps of 1.6 um at 27.14 um, met5 straps of 1.6 um at 27.2 um and a ring of 5 um on met4 and
+met5, whose shapes are the VPWR and VGND pins. The core's met5 straps cross every memory and land on its met4
+ring verticals; a met5 grid of the memory's own was left unconnected by pdngen.
+
+## Scan
+
+Every flop is replaced by its scan twin before placement, so placement timing includes the scan mux. After
+global placement the flops are cut into eight strips of equal count; each chain runs up the west half of its
+strip and down the east half, so it starts and ends at the south edge. Falling-edge flops come first in their
+chain. A chain never ends on a flop whose only load is another flop's D, which covers every synchronizer's
+first stage. The RTL's tie on scan_out and its buffer are removed.
+
+## Constraints
+
+| file | mode | what it sets |
+|---|---|---|
+| func.sdc | func | clk 12.5 ns, reg_clk 40 ns, test_mode and scan_en 0 |
+| shift.sdc | shift | clk 50 ns, test_mode 1, scan_en free, every port at 20 ns |
+| flow.sdc | flow | the func periods with test_mode and scan_en free |
+| environment.sdc | all | buf_2 drivers, 10 fF loads, 0.75 ns slew limit, derates |
+| interfaces.sdc | func, flow | port budgets by interface, from the mean clock arrival |
+| scan_ports.sdc | func, flow | scan_in and scan_out at 5 ns |
+| resets.sdc | all | rst_n and reg_rst_n bounded to 12.5 ns, no hold check |
+| crossings.sdc | func, flow | clk and reg_clk crossings bounded to 12.5 ns, no hold check |
+
+The SRAM address and mask pins keep the design's 0.75 ns slew limit; the flow reads a copy of their Liberty
+without the 0.04 ns pin limit. Sign-off lists them as `*u_macro/addr0*`, `*u_macro/addr1*` and `*u_macro/wmask0*`.
+
+Parasitics before routing are estimated with per-layer values from the sky130A max, nominal and min .calibre
+rules (`flow/layer_rc.py`), for a wire over substrate with neighbours at two pitches.
+
+## Checks
+
+- `flow/ci_check.py` reads each mode's SDC on the placed database and fails on any warning while reading (a name
+  that matches nothing), on any check_setup finding (unconstrained endpoint, missing delay, several clocks),
+  on a macro that is not fixed, off grid, outside the core or overlapping, and on an unconnected supply.
+- `scripts/check_floorplan.py` holds a database to floorplan.json and flow.mk: outline and utilization, macro
+  orientation, rows, gaps and grid, halos and hard blockages (once cells are legalized), port edges, routing
+  layers and the eight chains traced through repair buffers.
+- `scripts/approved_list.py check` proves a netlist or database against the approved list.
