@@ -23,8 +23,8 @@ model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
 
 # OWN CHECKS
-xcheck:
-	$(PYTHON) scripts/reset_xcheck.py
+xcheck: flow-synth
+	$(PYTHON) scripts/reset_xcheck.py --netlist build/flow/synth/deint.v
 
 # CONTINUOUS INTEGRATION
 ci:

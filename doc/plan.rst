@@ -179,6 +179,41 @@ register port                               40 - 16 - 0.375 = 23.6 ns
 
 Every port is registered at the pin edge, so each budget holds one flop and its wire. Sign-off reads func.sdc (test_mode 0, scan_en 0) and shift.sdc (test_mode 1, scan_en free, clk 50 ns, no crossing exceptions). The flow's SDC leaves both free, so repair covers shift and capture paths too. The SRAM address and mask pins' 0.04 ns slew limit is met by no cell, so they are listed as macro pins held to the SDC's limit. The SRAM views are typical only, so their timing is an estimate with a 10% derate.
 
+Floorplan
+---------
+
+Utilization here is standard-cell area over the core area less the macro area. The outline is a 1.25:1 rectangle whose core holds the macros plus the synthesized and scan-replaced cells at 48%. The first synthesis at 24 lanes with scan flops gives 675,627 um2 of cells (run R02), and the eight macros take 2,088,656 um2, so the core is 2,088,656 + 675,627 / 0.48 = 3,497,323 um2, which is 2,090.7 x 1,672.8 um. The die adds 20.2 um at the sides, 32.6 um at the foot and 20.0 um at the head for the supply ring, so it is 2,130.9 x 1,725.4 um. Macros take 60% of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place (um)
+     - content
+   * - LS0, LS1 (FS)
+     - y 32.6 to 449.2, columns x 40.5 to 723.6 and 743.8 to 1,426.9
+     - line store, port 0 facing band B
+   * - band B
+     - y 449.2 to 584.8 (135.6 tall, 131.2 needed for 288 pins)
+     - WC2 and WC3 writes, line-store ports, side intake
+   * - WC2, WC3 (N)
+     - y 584.8 to 1,001.3
+     - window banks, read port facing band A
+   * - band A
+     - y 1,001.3 to 1,116.1 (114.8 tall, 109.0 needed for 140 pins)
+     - read addresses, capture registers and realignment of all four banks
+   * - WC0, WC1 (FS)
+     - y 1,116.1 to 1,532.6
+     - window banks, read port facing band A, write port facing the top band
+   * - top band
+     - y 1,532.6 to 1,705.4
+     - WC0 and WC1 writes
+   * - east strip
+     - x 1,446.9 to 2,110.9
+     - fetch under the AXI pins, search, interpolator, output; VC1 (N) at y 590.0 and VC0 (FS) at y 51.8 with their write ports facing the gap between them
+
+Band heights come from the pins each band serves, read from the LEF pin by pin (flow/floorplan.py), at one horizontal track pair per two pins plus the capture registers. Columns keep 20 um from each other and from the west core edge, where soft blockages keep the placer out of the channels. Every macro has a 10 um halo as a hard blockage.
+
 Power
 -----
 

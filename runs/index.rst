@@ -5,4 +5,5 @@ Runs
 run     what                             stage reached    WNS (ns)   TNS (ns)   hold (ns)   overflow   DRC    cell area (um2)
 ======  ===============================  ===============  =========  =========  ==========  =========  =====  ==================
 R01     first synthesis, lane count      synthesis        -          -          -           -          -      644,129 (24 lanes)
+R02     first placement                  detailed place   -0.634     -28.4      +0.296      0 bins     -      821,330 (placed)
 ======  ===============================  ===============  =========  =========  ==========  =========  =====  ==================

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import re
 import os
 import subprocess
 import sys
@@ -16,21 +17,56 @@ CELL_MODELS = [
 ]
 
 
+def bus_wrapped(netlist, out):
+    # A flat netlist has one port a bit, so it is renamed and wrapped in a
+    # module with the RTL's bus ports.
+    text = open(netlist).read()
+    header = re.search(r"^module deint\s*\((.*?)\);", text, re.S | re.M)
+    if not header:
+        sys.exit(f"xcheck: no module deint in {netlist}")
+    ports = {}
+    for kind, name in re.findall(r"^\s*(input|output)\s+(?:\[[^\]]*\]\s*)?(\\?\S+)\s*;", text[header.end():], re.M):
+        bit = re.fullmatch(r"\\?(\w+)\[(\d+)\]", name)
+        base, index = (bit.group(1), int(bit.group(2))) if bit else (name.lstrip("\\"), None)
+        entry = ports.setdefault(base, [kind, set()])
+        if index is not None:
+            entry[1].add(index)
+        if base == "endmodule":
+            break
+    renamed = os.path.join(out, "deint_netlist.v")
+    open(renamed, "w").write(text[:header.start()] + "module deint_netlist (" + header.group(1) + ");" + text[header.end():])
+    lines = ["module deint ("]
+    lines.append(",\n".join(f"  {kind} [{max(bits)}:0] {base}" if bits else f"  {kind} {base}" for base, (kind, bits) in ports.items()))
+    lines.append(");")
+    connections = []
+    for base, (kind, bits) in ports.items():
+        if bits:
+            connections += [f"    .\\{base}[{index}] ({base}[{index}])" for index in sorted(bits)]
+        else:
+            connections.append(f"    .{base} ({base})")
+    lines.append("  deint_netlist u_netlist (\n" + ",\n".join(connections) + "\n  );")
+    lines.append("endmodule")
+    wrapper = os.path.join(out, "deint_wrapper.v")
+    open(wrapper, "w").write("\n".join(lines) + "\n")
+    return [renamed, wrapper]
+
+
 def main():
     parser = argparse.ArgumentParser(description="four-state reset check of deint")
     parser.add_argument("--netlist", help="a gate-level netlist in place of the RTL")
     parser.add_argument("--out", default="build/xcheck")
     arguments = parser.parse_args()
 
+    os.makedirs(arguments.out, exist_ok=True)
     if arguments.netlist:
-        sources = [arguments.netlist]
+        if not os.path.exists(arguments.netlist):
+            sys.exit(f"xcheck: missing {arguments.netlist}")
+        sources = bus_wrapped(arguments.netlist, arguments.out)
     else:
         sources = json.load(open("design.json"))["files"]
     for path in sources + MACRO_MODELS + CELL_MODELS:
         if not os.path.exists(path):
             sys.exit(f"xcheck: missing {path}")
-
-    os.makedirs(arguments.out, exist_ok=True)
 
     # Icarus wants the macro's memory declared before its first use, so the
     # run-time copy of each kit model moves that declaration up.

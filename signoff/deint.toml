@@ -63,3 +63,22 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "test mode holds both synchronized resets inactive, so the raw resets reach only the synchronizer flops"
+
+# Ports that the specification's limits leave out: scan and test pins and the
+# clock and reset inputs in mode func, and every port in mode shift, where a
+# tester drives all pins in one 20 ns window of the 50 ns cycle.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
