@@ -2,11 +2,30 @@
 
 deint turns each coded field of 1080i 4:2:2 video into a progressive frame. It takes the decoder's vectors over a 64-bit side link, reads windows of the two opposite-parity reference fields and the current field over a 128-bit AXI4 read port, refines each vector over nine half-pel candidates by SAD, and blends a motion-compensated sample with an edge-directed intra-field estimate for every missing line. The frame leaves on a 64-bit AXI4-Stream. The block is closed flat on sky130hd at 80 MHz with eight OpenRAM macros and only the fab's approved subset of sky130_fd_sc_hd.
 
-LAYOUT_PICTURE
+![Placed layout: six 512x32 macros in three rows at the west, the two 256x32 macros at the foot of the east strip, logic in the bands and the strip](runs/r03/layout.png)
+
+The picture is the placed design of run R03. The block is **not signed off**: it has been placed, and the clock tree, routing and a whole sign-off run are still to come (signoff/pending lists what is known to miss).
 
 ## Targets and results
 
-TARGETS_TABLE
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| core clock (func, ss_100C_1v60) | 12.5 ns, 375 ps setup uncertainty, 5% OCV | WNS -0.186 ns placed, before timing repair | R03, 4eda046 |
+| scan shift (shift) | 50 ns | WNS +12.5 ns placed | R03, 4eda046 |
+| register clock | 40 ns, asynchronous | crossings bounded by set_max_delay 12.5 ns; `signoff --early` sdc, constrained and exceptions pass | CI, this commit |
+| port budgets | AXI 6.8 ns, side 5.0 ns, register port 16 ns, stream 5.6 ns | in func.sdc as the limits give them; `signoff --early` sdc passes | CI |
+| throughput | 128 cycles per MB sustained | 122.83 (workload), 123.21 at 135 cycles of latency | bench, 4eda046 |
+| throughput, scattered vectors | 128 cycles per MB | 230.44, a listed miss (review item SR3) | bench, 4eda046 |
+| size | about 36,000 cells, SAD_LANES 24 to 32 | 62,951 synthesized at SAD_LANES = 24, 70,237 placed | R01, R03 |
+| outline | 1.25:1, 48% at the first synthesis | core 2,090.7 x 1,672.8 um, 47.96% at the floorplan, 58.6% placed | R02, R03 |
+| approved cells | every instance on the list | 70,237 of 70,237 standard cells approved on the placed netlist | R03 |
+| scan | eight balanced chains | 8 chains of 1,802 to 1,803 flops | R03 |
+| layers | signals met1 to met5, grid met4 and met5 | flow settings, held by scripts/check_floorplan.py | CI |
+| hold, hold buffers | hold at ff; buffers under 8% of cell area | not run yet (after the clock tree) | - |
+| static IR drop | 3% per rail, 6 mW per SRAM | not run yet (needs the routed design) | - |
+| function | bench, coverage, mutants | 12 of 12 bench runs, coverage and mutant bars pass | signoff --only lock,design,bench,coverage,mutants (build/signoff/fn2), a6d23c7 |
+
+Figures marked placed use parasitics estimated from placement. SRAM timing rests on typical-only views with a 10% derate, so every figure through a macro is an estimate.
 
 ## Using the repository
 
