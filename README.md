@@ -19,7 +19,7 @@ The picture is the placed design of run R03. The block is **not signed off**: it
 | size | about 36,000 cells, SAD_LANES 24 to 32 | 62,951 synthesized at SAD_LANES = 24, 70,237 placed | R01, R03 |
 | outline | 1.25:1, 48% at the first synthesis | core 2,090.7 x 1,672.8 um, 47.96% at the floorplan, 58.6% placed | R02, R03 |
 | approved cells | every instance on the list | 70,237 of 70,237 standard cells approved on the placed netlist | R03 |
-| scan | eight balanced chains | 8 chains of 1,802 to 1,803 flops | R03 |
+| scan | eight balanced chains, shift at 20 MHz | 8 chains of 1,802 to 1,803 flops; scripts/scan_shift.py shifted 29,111 bits through all eight on the placed netlist | R03 |
 | layers | signals met1 to met5, grid met4 and met5 | flow settings, held by scripts/check_floorplan.py | CI |
 | hold, hold buffers | hold at ff; buffers under 8% of cell area | not run yet (after the clock tree) | - |
 | static IR drop | 3% per rail, 6 mW per SRAM | not run yet (needs the routed design) | - |
