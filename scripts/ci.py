@@ -7,7 +7,7 @@ import time
 STEPS = [
     ("cases", ["python3", "model/make_cases.py", "--check"]),
     ("model", ["python3", "model/test_model.py"]),
-    ("function", ["signoff", "run", "signoff/deint.toml", "--only", "lock,design,bench,mutants",
+    ("function", ["signoff", "run", "signoff/deint.toml", "--only", "lock,design,bench,coverage,mutants",
                   "--out", "build/signoff/ci-function"]),
     ("flow", ["make", "flow-ci"]),
     ("xcheck", ["python3", "scripts/reset_xcheck.py", "--netlist", "build/flow/synth/deint.v", "--out", "build/xcheck"]),

@@ -7,11 +7,19 @@ synth = "build/flow/synth/deint.v"
 odb = "build/flow/final/deint.odb"
 gds = "build/flow/final/deint.gds"
 
+# The layout is made with run-time copies of the macro LEFs that give every
+# input pin a gate area, so that antenna repair protects the macro pins.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the SRAM Liberty limits the address and mask pins to 0.04 ns of slew, which no cell of the kit meets; the SDC holds them to its own limit instead"
 
 [[mode]]
 name = "func"

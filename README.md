@@ -27,6 +27,10 @@ The picture is the placed design of run R03. The block is **not signed off**: it
 
 Figures marked placed use parasitics estimated from placement. SRAM timing rests on typical-only views with a 10% derate, so every figure through a macro is an estimate.
 
+## RTL freeze
+
+The RTL is frozen at commit 4eda046. The flat synthesized netlist at SAD_LANES = 24 has 60,622 cells and 585,409 um2 of standard cells, 675,627 um2 once every flop is replaced by its scan twin. By the plan's rule (48% over the core less the 2,088,656 um2 of macros, 1.25:1) the core is 2,090.7 x 1,672.8 um and the die 2,130.9 x 1,725.4 um, with 20.2 um margins at the sides, 32.6 um at the foot and 20.0 um at the head for the supply ring. The floorplan keeps that outline from now on (CORE_SIZE in flow/flow.mk), and every RTL change needs a reason from a report, a review or a failing test, written in its commit. CI checks coverage from the freeze on.
+
 ## Using the repository
 
 | command | what it does |
