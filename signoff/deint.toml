@@ -37,8 +37,8 @@ reason = "scan chains are stitched after placement; functional mode holds scan_e
 
 [[allow]]
 what = "constant_output"
-names = ["m_axi_arlen"]
-reason = "every burst is one 32-byte tile row of two beats, so ARLEN is always 1"
+names = ["m_axi_arlen", "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]"]
+reason = "every burst is one aligned 32-byte tile row of two beats, so ARLEN is always 1 and the address's five low bits are 0"
 
 [[allow]]
 what = "unread_input"
