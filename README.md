@@ -4,7 +4,7 @@ deint turns each coded field of 1080i 4:2:2 video into a progressive frame. It t
 
 ![Placed layout: six 512x32 macros in three rows at the west, the two 256x32 macros at the foot of the east strip, logic in the bands and the strip](runs/r03/layout.png)
 
-The picture is the placed design of run R03. The block is **not signed off**: it has been placed, and the clock tree, routing and a whole sign-off run are still to come (signoff/pending lists what is known to miss).
+The picture is the placed design of run R03. The block is **not signed off**: it has been placed and given a clock tree, but it does not yet route in its outline (run R05), so no GDS exists and no whole sign-off run has been made. signoff/pending lists what is known to miss.
 
 ## Targets and results
 
@@ -21,7 +21,8 @@ The picture is the placed design of run R03. The block is **not signed off**: it
 | approved cells | every instance on the list | 70,237 of 70,237 standard cells approved on the placed netlist | R03 |
 | scan | eight balanced chains, shift at 20 MHz | 8 chains of 1,802 to 1,803 flops; scripts/scan_shift.py shifted 29,111 bits through all eight on the placed netlist | R03 |
 | layers | signals met1 to met5, grid met4 and met5 | flow settings, held by scripts/check_floorplan.py | CI |
-| hold, hold buffers | hold at ff; buffers under 8% of cell area | not run yet (after the clock tree) | - |
+| hold, hold buffers | hold at ff; buffers under 8% of cell area | +0.050 ns at ff after the tree with 6,692 hold buffers, 8.5% by count (share by area not measured yet) | R04 |
+| routing | met1 to met5, no overflow | global route demand 104% of the supply, not routable at the present size | R05 |
 | static IR drop | 3% per rail, 6 mW per SRAM | not run yet (needs the routed design) | - |
 | function | bench, coverage, mutants | 12 of 12 bench runs, coverage and mutant bars pass | signoff --only lock,design,bench,coverage,mutants (build/signoff/fn2), a6d23c7 |
 
