@@ -16,5 +16,13 @@ source [file join [file dirname [info script]] scan_ports.sdc]
 set_input_delay {*}$core_clock -max 5.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_en test_mode}]
 
+# REGISTER PORT IN THE FLOW
+# With test_mode free the register port's flops also see clk through the clock mux. Their ports are timed on
+# reg_clk in func and at the tester's window in shift, so a capture or launch by clk at the func period belongs
+# to neither mode and is cut here.
+set_false_path -from [get_ports csr_* -filter "direction == input"] -to [get_clocks clk]
+# Same for the register port's outputs.
+set_false_path -from [get_clocks clk] -to [get_ports csr_* -filter "direction == output"]
+
 source [file join [file dirname [info script]] resets.sdc]
 source [file join [file dirname [info script]] crossings.sdc]

@@ -26,12 +26,12 @@ proc through_buffer {pins} {
 set port_cells {}
 foreach port [all_inputs] {
     if {[get_full_name $port] in {clk reg_clk}} continue
-    foreach pin [through_buffer [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]] {
+    foreach pin [through_buffer [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]] -filter "direction == input"]] {
         dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
     }
 }
 foreach port [all_outputs] {
-    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == output"] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]] -filter "direction == output"] {
         set cell [get_cells -of_objects $pin]
         if {[string match "*buf*" [get_property $cell ref_name]]} {
             set pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]] -filter "direction == output"]

@@ -161,9 +161,20 @@ while abs((row * row_height + wc_height) % GCELL - TOP_EDGE_OFFSET) > 0.2:
         sys.exit("floorplan: no row near the die margin puts the bottom macros on the gcell rule")
 core_y = row * row_height
 
+# Height beyond the macros and the bands' needs is shared among the bands in proportion to their needs, since
+# they are the only channels across the memory columns.
 ls_y = core_y
-wc_mid_y = snap_top(ls_y + wc_height + bands["B"][0], wc_height)
-wc_top_y = snap_top(wc_mid_y + wc_height + bands["A"][0], wc_height)
+stack = 3 * wc_height + sum(band[0] for band in bands.values())
+spare = core_height - stack
+if spare < 0:
+    sys.exit(f"floorplan: the core ({core_width:.1f} x {core_height:.1f} um, {origin}) is {-spare:.1f} um too "
+             f"short for three macro rows and bands of {', '.join(f'{b[0]:.1f}' for b in bands.values())} um. "
+             f"Raise CORE_SIZE or lower CORE_UTILIZATION.")
+share = {name: band[0] * (1 + spare / sum(b[0] for b in bands.values())) for name, band in bands.items()}
+wc_mid_y = snap_top(ls_y + wc_height + share["B"], wc_height)
+wc_top_y = snap_top(wc_mid_y + wc_height + share["A"], wc_height)
+if wc_top_y + wc_height > core_y + core_height - bands["top"][0]:
+    wc_top_y = snap_top(wc_mid_y + wc_height + bands["A"][0], wc_height)
 top_band = core_y + core_height - (wc_top_y + wc_height)
 if top_band < bands["top"][0]:
     sys.exit(f"floorplan: the core ({core_width:.1f} x {core_height:.1f} um, {origin}) leaves a top band of "

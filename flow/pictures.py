@@ -103,6 +103,8 @@ regions["east strip"] = (plan["east_strip"][0], macros["vc1"]["box"][3], core[2]
 regions["vector cache gap"] = (macros["vc0"]["box"][0], macros["vc0"]["box"][3], core[2], macros["vc1"]["box"][1])
 lines = [f"database {database}", f"bins of {BIN:.0f} um; density is cell area over the free area of a bin; "
          f"congestion is RUDY over {supply:.2f} um of track per um2",
+         "RUDY counts net bounding boxes only and reads well below routed demand; it ranks regions, and global "
+         "routing judges them",
          f"{'region':<18} {'cells_um2':>10} {'density_pct':>11} {'peak_density_pct':>16} {'mean_congestion':>15} "
          f"{'peak_congestion':>15}"]
 for name, (x0, y0, x1, y1) in regions.items():

@@ -38,11 +38,13 @@ set_io_pin_constraint -region right:[span [expr {$vc1_top + $::env(MACRO_HALO)}]
     -pin_names [ports m_axis_*]
 set_io_pin_constraint -group -order -pin_names [ports m_axis_*]
 
-# WEST: side information at band B, clocks and core reset at band A, register port at the top band
+# WEST: side information at band B, clocks and core reset at band A, register port at the top band and the
+# die margin above it
 set_io_pin_constraint -region left:[span {*}[band B]] -pin_names [ports side_*]
 set_io_pin_constraint -group -order -pin_names [ports side_*]
 set_io_pin_constraint -region left:[span {*}[band A]] -pin_names [ports clk rst_n]
-set_io_pin_constraint -region left:[span {*}[band top]] -pin_names [ports csr_* reg_clk reg_rst_n]
+set die_top [lindex [dict get $plan die] 3]
+set_io_pin_constraint -region left:[span [lindex [band top] 0] $die_top] -pin_names [ports csr_* reg_clk reg_rst_n]
 set_io_pin_constraint -group -order -pin_names [ports csr_* reg_clk reg_rst_n]
 
 # SOUTH: test ports east of the line store

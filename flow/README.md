@@ -55,9 +55,10 @@ row (WC0, WC1) is flipped so that its write ports face the top band and its read
 bottom, its port 0 facing band B. VC1 (upright) stands above VC0 (flipped) at the east edge, their write ports
 facing the gap between them, level with band B.
 
-Each band is sized from the macros' LEF: two halos of 10 um, 20 um of rows, 0.15 um for each signal pin on the
-facing edges and 0.375 um for each connected read data pin facing it, for the capture rows. That gives 109 um
-for band A and 131 um for band B; the top band takes the rest of the core and must hold at least 86 um.
+Each band needs two halos of 10 um, 20 um of rows, 0.15 um for each signal pin on the facing macro edges (from
+the LEF) and 0.375 um for each connected read data pin facing it, for the capture rows. That is 86 um for the
+top band, 109 um for band A and 131 um for band B. The core height beyond three macro rows and these needs is
+shared among the bands in proportion, since the bands are the only channels across the memory columns.
 
 Every macro's top edge lies 0.8 um above a multiple of the 6.9 um gcell grid; a bottom die margin is chosen so
 that the flush row meets it too. Macro halos are hard blockages and cut rows. The channels beside the macros get
@@ -109,3 +110,40 @@ rules (`flow/layer_rc.py`), for a wire over substrate with neighbours at two pit
   orientation, rows, gaps and grid, halos and hard blockages (once cells are legalized), port edges, routing
   layers and the eight chains traced through repair buffers.
 - `scripts/approved_list.py check` proves a netlist or database against the approved list.
+
+## First results
+
+Synthesis of the frozen RTL gives 60,622 cells and 0.585 mm2 flat (63,353 cells counted by unit before
+flattening), against the plan's 36,000 cells and 0.40 mm2. The outline follows the 48% rule and grows with it.
+
+| figure | value |
+|---|---|
+| core, die | 2,090.7 x 1,672.8 um, 2,130.9 x 1,725.4 um |
+| bands B, A, top | 177.0, 142.4, 103.8 um |
+| placed cells, cell area | 69,968, 0.820 mm2 |
+| utilization, placed | 58.2% of the core less macros (48.0% at the floorplan) |
+| scan chains | 8 of 1,802 or 1,803 flops, about 22 mm of wire each |
+| capture registers | 238 placed beside their dout pins |
+| func at ss_100C_1v60, placed | setup WNS -0.784 ns, TNS -14.2 ns, hold WNS +0.322 ns |
+| shift at ss_100C_1v60, placed | setup WNS +12.417 ns, hold WNS +0.322 ns |
+
+Global routing straight after placement does not fit, and lowering the utilization helps only in part:
+
+| placement | core | routing use | overflow | wire |
+|---|---|---|---|---|
+| 48%, spare height to the top band | 2,090.7 x 1,672.8 um | 102% | 241,243 | 8.86 m |
+| 48%, spare height shared | 2,090.7 x 1,672.8 um | 104% | 242,510 | 9.20 m |
+| 40%, spare height shared | 2,173.5 x 1,740.8 um | 80% | 141,850 | 8.36 m |
+| 48%, spare height shared, routability-driven placement | 2,090.7 x 1,672.8 um | 104% | 238,141 | 9.22 m |
+
+Routed wire is about 3.5 times the placement's half-perimeter total (2.47 m). The 3,153 nets whose pins span
+0.5 mm or more, 4.5% of the nets, carry over half of the global route's guides: they are the buses between the
+memory columns and the east strip. Most overflow lies over the memories, where only met5 is free, and in band B.
+The placer cannot spread its way out of this, so the outline, the cell count or the floorplan has to change. The first clock tree, on the placement with the spare
+height in the top band, spread the clk register latencies from 3.48 to 5.32 ns and took 6,692 hold buffers
+(8.5% of the cells); after repair at both corners setup WNS was -0.433 ns and hold WNS +0.050 ns in the flow's
+constraints.
+
+Not run yet: detailed routing, fill, GDS and views on the real design. `final.tcl`, `stream.py` and
+`views.tcl` were run on a globally routed database, where everything but the extraction (nothing routed) came
+out.
