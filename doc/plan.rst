@@ -194,25 +194,25 @@ Utilization here is standard-cell area over the core area less the macro area. T
      - y 32.6 to 449.2, columns x 40.5 to 723.6 and 743.8 to 1,426.9
      - line store, port 0 facing band B
    * - band B
-     - y 449.2 to 584.8 (135.6 tall, 131.2 needed for 288 pins)
+     - y 449.2 to 626.2 (177.0 tall, 131.2 needed for 288 pins)
      - WC2 and WC3 writes, line-store ports, side intake
    * - WC2, WC3 (N)
-     - y 584.8 to 1,001.3
+     - y 626.2 to 1,042.7
      - window banks, read port facing band A
    * - band A
-     - y 1,001.3 to 1,116.1 (114.8 tall, 109.0 needed for 140 pins)
+     - y 1,042.7 to 1,185.1 (142.4 tall, 109.0 needed for 140 pins)
      - read addresses, capture registers and realignment of all four banks
    * - WC0, WC1 (FS)
-     - y 1,116.1 to 1,532.6
+     - y 1,185.1 to 1,601.6
      - window banks, read port facing band A, write port facing the top band
    * - top band
-     - y 1,532.6 to 1,705.4
+     - y 1,601.6 to 1,705.4 (103.8 tall, 85.6 needed for 144 pins)
      - WC0 and WC1 writes
    * - east strip
      - x 1,446.9 to 2,110.9
-     - fetch under the AXI pins, search, interpolator, output; VC1 (N) at y 590.0 and VC0 (FS) at y 51.8 with their write ports facing the gap between them
+     - fetch under the AXI pins, search, interpolator, output; VC1 (N) at y 631.4 and VC0 (FS) at y 51.8 with their write ports facing the gap between them
 
-Band heights come from the pins each band serves, read from the LEF pin by pin (flow/floorplan.py), at one horizontal track pair per two pins plus the capture registers. Columns keep 20 um from each other and from the west core edge, where soft blockages keep the placer out of the channels. Every macro has a 10 um halo as a hard blockage.
+Each band's needed height comes from the pins it serves, read from the LEF pin by pin (flow/floorplan.py), and the core height left over by the three macro rows and those needs is shared among the bands in proportion, since they are the only channels across the memory columns. The first placement (R02) gave the whole spare height to the top band (172.8 um) and left band B at 135.6 um. Columns keep 20 um from each other and from the west core edge, where soft blockages keep the placer out of the channels. Every macro has a 10 um halo as a hard blockage.
 
 Power
 -----
