@@ -44,8 +44,8 @@ CLOCK_PS := 12500
 # Standard-cell area over the core less the macros, at the first synthesis with scan flops.
 CORE_UTILIZATION := 48
 CORE_ASPECT := 1.25
-# Frozen outline in um (core width and height); empty to derive it from the synthesized area.
-CORE_SIZE :=
+# Outline frozen at RTL freeze (core width and height in um), as the 48% rule gave it for the first synthesis.
+CORE_SIZE := 2090.70 1672.80
 CORE_MARGIN := 20
 MACRO_HALO := 10
 COLUMN_GAP := 20

@@ -139,10 +139,12 @@ Global routing straight after placement does not fit, and lowering the utilizati
 Routed wire is about 3.5 times the placement's half-perimeter total (2.47 m). The 3,153 nets whose pins span
 0.5 mm or more, 4.5% of the nets, carry over half of the global route's guides: they are the buses between the
 memory columns and the east strip. Most overflow lies over the memories, where only met5 is free, and in band B.
-The placer cannot spread its way out of this, so the outline, the cell count or the floorplan has to change. The first clock tree, on the placement with the spare
-height in the top band, spread the clk register latencies from 3.48 to 5.32 ns and took 6,692 hold buffers
-(8.5% of the cells); after repair at both corners setup WNS was -0.433 ns and hold WNS +0.050 ns in the flow's
-constraints.
+The placer cannot spread its way out of this, so the outline, the cell count or the floorplan has to change.
+
+The clock tree on this placement spreads the clk register latencies from 3.76 to 5.37 ns (port registers
+within 0.425 ns of the mean) and repair adds 4,813 hold buffers, 6.3% of the cells. After repair at both corners
+the flow's constraints give setup WNS -0.748 ns (TNS -83.1 ns) and hold WNS +0.050 ns. The tree builder's
+balancing of the 56 clock gates against the plain registers is the likely cause of the spread; it is still open.
 
 Not run yet: detailed routing, fill, GDS and views on the real design. `final.tcl`, `stream.py` and
 `views.tcl` were run on a globally routed database, where everything but the extraction (nothing routed) came
