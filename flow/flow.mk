@@ -57,11 +57,15 @@ PLACE_DENSITY := 0.60
 GPL_TIMING_DRIVEN := 0
 GPL_ROUTABILITY_DRIVEN := 0
 SCAN_CHAINS := 8
+FANOUT_LIMIT := 64
+LEAF_FANOUT := 24
+NODE_FANOUT := 8
 
 # SETTINGS: ROUTING
 MIN_ROUTING_LAYER := met1
 MAX_ROUTING_LAYER := met5
 MIN_CLOCK_LAYER := met3
+DRT_END_ITER := 30
 
 # SETTINGS: CLOCK TREE AND REPAIR
 CTS_BUFFERS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
@@ -71,7 +75,7 @@ HOLD_MARGIN := 0.05
 export FLOW_DIR FLOW_THREADS TECH_LEF CELL_LEF CELL_GDS SLOW_LIB TYPICAL_LIB FAST_LIB MACROS MACRO_LEFS MACRO_LIBS \
        MACRO_GDS APPROVED DONT_USE SYNTH_DONT_USE LIB_DIR REPORT_DIR CLOCK_PS CORE_UTILIZATION CORE_ASPECT CORE_SIZE \
        CORE_MARGIN MACRO_HALO COLUMN_GAP EDGE_GAP SLIVER PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
-       SCAN_CHAINS MIN_ROUTING_LAYER \
+       SCAN_CHAINS FANOUT_LIMIT LEAF_FANOUT NODE_FANOUT MIN_ROUTING_LAYER DRT_END_ITER \
        MAX_ROUTING_LAYER MIN_CLOCK_LAYER CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN FLOW_SDC RULES_DIR
 export SYNTH_DIR := $(FLOW_DIR)/synth
 FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
@@ -168,9 +172,11 @@ flow-ci: flow-place
 
 # REPAIR AND DETAILED PLACEMENT
 flow-resize: flow-place
-	@FLOW_INPUT=$(PLACE_DIR)/3_global.odb FLOW_OUTPUT=$(PLACE_DIR)/3_resized.odb \
-	  $(STAGE) resize --inputs flow/resize.tcl $(LIB_INPUTS) $(SDC_INPUTS) $(PLACE_DIR)/3_global.odb \
-	  --outputs $(PLACE_DIR)/3_resized.odb -- $(OPENROAD_RUN) flow/resize.tcl
+	@FLOW_INPUT=$(PLACE_DIR)/3_fanout.odb FLOW_OUTPUT=$(PLACE_DIR)/3_resized.odb \
+	  $(STAGE) resize --inputs flow/fanout_tree.py flow/resize.tcl $(LIB_INPUTS) $(SDC_INPUTS) $(PLACE_DIR)/3_global.odb \
+	  --settings FANOUT_LIMIT LEAF_FANOUT NODE_FANOUT --outputs $(PLACE_DIR)/3_resized.odb $(REPORT_DIR)/fanout_trees.txt \
+	  -- sh -c '$(OPENROAD_PYTHON) flow/fanout_tree.py $(PLACE_DIR)/3_global.odb $(PLACE_DIR)/3_fanout.odb \
+	        $(REPORT_DIR)/fanout_trees.txt && $(OPENROAD_RUN) flow/resize.tcl'
 
 flow-detail: flow-resize
 	@FLOW_INPUT=$(PLACE_DIR)/3_resized.odb FLOW_OUTPUT=$(PLACE_DIR)/3_placed.odb \
@@ -216,7 +222,7 @@ flow-route: flow-cts
 flow-droute: flow-route
 	@FLOW_INPUT=$(ROUTE_DIR)/5_global_route.odb FLOW_OUTPUT=$(ROUTE_DIR)/5_route.odb \
 	  $(STAGE) detail-route --inputs flow/detail_route.tcl $(LIB_INPUTS) $(ROUTE_DIR)/5_global_route.odb \
-	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER --outputs $(ROUTE_DIR)/5_route.odb \
+	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER DRT_END_ITER --outputs $(ROUTE_DIR)/5_route.odb \
 	  -- $(OPENROAD_RUN) flow/detail_route.tcl
 
 # FILL, HAND-OFF FILES AND GDS

@@ -15,7 +15,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3-met5 0.10
-global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+# Overflow that is left is reported and passed on to detailed routing, whose violations then show where it lies.
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
 
 # REPAIR WITH ROUTED PARASITICS
 estimate_parasitics -global_routing
@@ -25,7 +26,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
 detailed_placement
 check_placement
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repaired.rpt
 
 # ANTENNAS
 # The SRAM inputs carry a gate area in the flow's copy of their LEF, so nets into them are protected too.

@@ -17,7 +17,8 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 # Gain-based buffering first: without it, the scan enable and reset nets of some 10,000 pins took repair_design
-# 40 minutes instead of 6.
+# 40 minutes instead of 6. Nets of more than FANOUT_LIMIT loads already have their trees by location
+# (flow/fanout_tree.py), since gain-based buffering groups loads without regard to where they lie.
 repair_design -slew_margin 20 -cap_margin 20 -buffer_gain 4.0
 report_design_area
 
