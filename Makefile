@@ -35,5 +35,16 @@ signoff: flow-final flow-views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/deint
 	$(MAKE) own-checks
 
+# OWN CHECKS OF THE LAYOUT
+# What sign-off does not judge (Deinterlacer block plan, Verification): the approved-list proof of the netlist and
+# the database, the scan shift simulation and the four-state reset check of the netlist, utilization and the
+# hold-buffer share. Each writes own_CHECK.txt in the reports. OWN_ODB and OWN_NETLIST may name another layout.
+OWN_ODB ?= $(FINAL_DIR)/deint.odb
+OWN_NETLIST ?= $(FINAL_DIR)/deint.v
+OWN_WORK ?= $(FLOW_DIR)/own_checks
+own-checks:
+	$(PYTHON) scripts/own_checks.py --odb $(OWN_ODB) --netlist $(OWN_NETLIST) --approved $(APPROVED) \
+	  --plan $(FLOORPLAN_DIR)/floorplan.json --chains $(SCAN_CHAINS) --reports $(REPORT_DIR) --work $(OWN_WORK)
+
 clean:
 	rm -rf build/*

@@ -94,7 +94,7 @@ for index, (fanout, name, net, loads) in enumerate(candidates):
         parents = []
         for number, group in enumerate(split(items, limit)):
             inst = odb.dbInst_create(block, chosen, f"fanout_{index}_{level}_{number}")
-            out_net = odb.dbNet_create(block, f"fanout_{index}_{level}_{number}")
+            out_net = odb.dbNet_create(block, f"fanout_net_{index}_{level}_{number}")
             out_net.setSigType(net.getSigType())
             x, y = centre(group)
             inst.setLocation(x, y)

@@ -19,7 +19,9 @@ repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 # Gain-based buffering first: without it, the scan enable and reset nets of some 10,000 pins took repair_design
 # 40 minutes instead of 6. Nets of more than FANOUT_LIMIT loads already have their trees by location
 # (flow/fanout_tree.py), since gain-based buffering groups loads without regard to where they lie.
-repair_design -slew_margin 20 -cap_margin 20 -buffer_gain 4.0
+set options {}
+if {$::env(RESIZE_BUFFER_GAIN) > 0} { lappend options -buffer_gain $::env(RESIZE_BUFFER_GAIN) }
+repair_design -slew_margin 20 -cap_margin 20 {*}$options
 report_design_area
 
 write_db $output

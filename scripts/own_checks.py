@@ -1,0 +1,280 @@
+#!/usr/bin/env python3
+"""The project's own checks of a layout, for what sign-off does not judge: the approved-list proof of the netlist
+and the database, the scan shift simulation and the four-state reset check of the netlist, utilization by the
+plan's definition and the hold-buffer share of the database.
+
+Each check writes own_CHECK.txt in the report folder: the files it read, then one line for each figure with the
+file it was measured on and PASS or MISS against its target. A check that cannot run (a missing file or tool, a
+time-out, a crash or output that does not parse) fails, and any failure makes the exit status 1.
+"""
+import argparse
+import json
+import os
+import re
+import shutil
+import signal
+import subprocess
+import sys
+
+# The specification's ceiling on hold buffers, as a share of the standard-cell area (fill and taps excluded).
+HOLD_BUFFER_AREA_PCT = 8.0
+# The floorplan check allows the outline's utilization this many points from the planned figure.
+UTILIZATION_TOLERANCE = 1.0
+# Seconds for each tool run.
+TIMEOUT = {"approved": 3600, "scan": 4 * 3600, "reset": 3600, "figures": 1800}
+
+
+class Failure(Exception):
+    pass
+
+
+def require(*paths):
+    for path in paths:
+        if not os.path.isfile(path):
+            raise Failure(f"missing {path}")
+
+
+def run(command, timeout):
+    """Exit status and output of a command; a missing tool or a time-out is a failure."""
+    if shutil.which(command[0]) is None:
+        raise Failure(f"{command[0]} not found")
+    # The command runs in a process group of its own, so that a time-out also stops the simulator or openroad
+    # that it started.
+    process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.PIPE, text=True,
+                               start_new_session=True)
+    try:
+        stdout, stderr = process.communicate(timeout=timeout)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.communicate()
+        raise Failure(f"{' '.join(command[:4])} did not finish in {timeout} s")
+    return process.returncode, stdout + stderr
+
+
+def crashed(command, status, output):
+    tail = " / ".join(line.strip() for line in output.strip().splitlines()[-4:])
+    return Failure(f"{command} gave no verdict (exit {status}): {tail}")
+
+
+def figure(name, value, detail, target, source, met):
+    verdict = "no target" if met is None else "PASS" if met else "MISS"
+    target = f"; target {target}" if target else ""
+    return f"{name} {value} ({detail}{target}) {source}: {verdict}"
+
+
+# APPROVED CELLS
+def approved(arguments):
+    lines = []
+    for design in (arguments.netlist, arguments.odb):
+        require(arguments.approved, design)
+        command = [sys.executable, "scripts/approved_list.py", "check", "--approved", arguments.approved, design]
+        status, output = run(command, TIMEOUT["approved"])
+        summary = re.search(r"^approved_list: .*: (\d+) instances of \d+ cells \((\d+) approved, (\d+) physical, "
+                            r"(\d+) macros\)$", output, re.M)
+        verdicts = re.findall(r"^approved_list: (PASS|FAIL)", output, re.M)
+        if not summary or len(verdicts) != 1 or (verdicts[0] == "PASS") != (status == 0):
+            raise crashed("approved_list.py check", status, output)
+        total, listed, physical, macros = (int(value) for value in summary.groups())
+        unlisted = re.findall(r"^NOT APPROVED (\S+): (\d+) instances, e\.g\. (.*)$", output, re.M)
+        count = sum(int(number) for _, number, _ in unlisted)
+        if count != total - listed - physical - macros:
+            raise crashed("approved_list.py check", status, output)
+        lines.append(figure("unapproved_instances", count,
+                            f"{total} instances: {listed} approved, {physical} physical (fill and taps), {macros} macros",
+                            "0", design, count == 0))
+        lines += [f"  not approved: {cell}, {number} instances, e.g. {names}" for cell, number, names in unlisted]
+    return [f"netlist {arguments.netlist}", f"database {arguments.odb}", f"approved list {arguments.approved}"], lines
+
+
+# SCAN SHIFT
+def scan_shift(arguments):
+    require(arguments.netlist)
+    work = os.path.join(arguments.work, "scan_shift")
+    command = [sys.executable, "scripts/scan_shift.py", "--netlist", arguments.netlist, "--out", work,
+               "--chains", str(arguments.chains)]
+    status, output = run(command, TIMEOUT["scan"])
+    chains = [int(length) for length in re.findall(r"^\s*\d+\s+(\d+)\s+\d+\s+\S+ / \S+$", output, re.M)]
+    shifted = re.search(r"^SHIFT PASS (\d+) bits in (\d+) cycles$", output, re.M)
+    done = re.search(r"^scan_chains (\d+), longest \d+, shortest \d+, shifted OK$", output, re.M)
+    problems = re.findall(r"^(?:scan_shift: |SHIFT FAIL ).*$", output, re.M)
+    if status == 0 and not (shifted and done and len(chains) == int(done.group(1))):
+        raise crashed("scan_shift.py", status, output)
+    stopped = re.search(r"^scan_shift: FAIL (.*)$", output, re.M)
+    if status != 0 and not stopped:
+        raise crashed("scan_shift.py", status, output)
+    # With every chain traced and no bit compared, the simulator did not run: a tool failure, not a miss.
+    if status != 0 and len(problems) == 1 and len(chains) == arguments.chains:
+        log = os.path.join(work, "compile.log")
+        raise Failure(f"scan_shift.py: {stopped.group(1)} (see {log} and {os.path.join(work, 'simulation.log')})")
+
+    lengths = f"{min(chains)} to {max(chains)} flops" if chains else "no chain traced"
+    lines = [figure("scan_chains", len(chains), f"traced from scan_in to scan_out, {lengths}",
+                    str(arguments.chains), arguments.netlist, len(chains) == arguments.chains)]
+    if shifted and status == 0:
+        lines.append(figure("scan_shift_mismatches", 0, f"{shifted.group(1)} bits shifted through every chain in "
+                            f"{shifted.group(2)} cycles of the shift clock", "0", arguments.netlist, True))
+    else:
+        mismatches = re.search(r"^SHIFT FAIL (\d+) mismatches$", output, re.M)
+        value = mismatches.group(1) if mismatches else "not shifted"
+        lines.append(figure("scan_shift_mismatches", value, "shift simulation through every chain", "0",
+                            arguments.netlist, False))
+        lines += [f"  {problem}" for problem in problems[:12]]
+    return [f"netlist {arguments.netlist}", f"work folder {work}"], lines
+
+
+# RESET
+def reset_xcheck(arguments):
+    require(arguments.netlist)
+    work = os.path.join(arguments.work, "reset_xcheck")
+    command = [sys.executable, "scripts/reset_xcheck.py", "--netlist", arguments.netlist, "--out", work]
+    status, output = run(command, TIMEOUT["reset"])
+    known = re.search(r"^XCHECK PASS: control outputs known for (\d+) cycles after reset$", output, re.M)
+    unknown = re.findall(r"^XCHECK FAIL cycle (\d+): (.*)$", output, re.M)
+    if status == 0 and not (known and re.search(r"^xcheck: PASS$", output, re.M) and not unknown):
+        raise crashed("reset_xcheck.py", status, output)
+    if status != 0 and not (unknown and re.search(r"^xcheck: FAIL$", output, re.M)):
+        raise crashed("reset_xcheck.py", status, output)
+
+    if status == 0:
+        lines = [figure("reset_unknown_cycles", 0, f"control outputs known in all {known.group(1)} cycles after "
+                        "reset, data inputs unknown", "0", arguments.netlist, True)]
+    else:
+        # The script prints at most 20 failing cycles.
+        count = f"{len(unknown)}{' or more' if len(unknown) >= 20 else ''}"
+        lines = [figure("reset_unknown_cycles", count, f"cycles after reset with an unknown control output, the "
+                        f"first at cycle {unknown[0][0]}", "0", arguments.netlist, False)]
+        lines += [f"  cycle {cycle}: {values}" for cycle, values in unknown[:3]]
+    return [f"netlist {arguments.netlist}", f"work folder {work}"], lines
+
+
+# AREA FIGURES
+measured = {}
+
+
+def area_figures(arguments):
+    """The figures that scripts/flow_figures.py measures on the database, by name, measured once a run."""
+    if arguments.odb in measured:
+        return measured[arguments.odb]
+    require(arguments.odb, arguments.plan)
+    os.makedirs(arguments.work, exist_ok=True)
+    report = os.path.join(arguments.work, "figures.txt")
+    if os.path.exists(report):
+        os.remove(report)
+    command = ["openroad", "-python", "-exit", "-no_splash", "scripts/flow_figures.py", arguments.odb,
+               arguments.plan, report]
+    status, output = run(command, TIMEOUT["figures"])
+    if status != 0 or not os.path.isfile(report):
+        raise crashed("flow_figures.py", status, output)
+    text = open(report).read()
+    values = {}
+    for name in ("database", "core_area_um2", "macro_area_um2", "cell_area_um2", "placed_cells", "utilization_pct",
+                 "hold_buffers", "hold_buffer_area_um2", "hold_buffer_area_pct", "hold_buffer_count_pct"):
+        found = re.search(rf"^{name} (\S+)", text, re.M)
+        if not found:
+            raise Failure(f"no {name} in the figures of flow_figures.py ({report})")
+        values[name] = found.group(1) if name == "database" else float(found.group(1))
+    if values["database"] != arguments.odb:
+        raise Failure(f"flow_figures.py measured {values['database']}, not {arguments.odb}")
+    measured[arguments.odb] = values
+    return values
+
+
+def utilization(arguments):
+    values = area_figures(arguments)
+    plan = json.load(open(arguments.plan))
+    try:
+        target = float(plan["settings"]["CORE_UTILIZATION"])
+        synthesized = float(plan["cell_area_um2"])
+    except (KeyError, TypeError, ValueError):
+        raise Failure(f"{arguments.plan} gives no CORE_UTILIZATION setting or cell_area_um2")
+    free = values["core_area_um2"] - values["macro_area_um2"]
+    outline = 100 * synthesized / free
+    lines = [
+        figure("utilization_pct", f"{values['utilization_pct']:.2f}",
+               f"{values['cell_area_um2']:,.0f} um2 of standard cells over {free:,.0f} um2 of core less macros, "
+               f"fill and taps excluded; the plan sets its figure at synthesis, see the next line", None,
+               arguments.odb, None),
+        figure("outline_utilization_pct", f"{outline:.2f}",
+               f"{synthesized:,.0f} um2 of synthesized and scan-replaced cells, as the floorplan took them, over "
+               f"this core less macros", f"{target:g} +- {UTILIZATION_TOLERANCE:g}", arguments.odb,
+               abs(outline - target) <= UTILIZATION_TOLERANCE),
+    ]
+    return [f"database {arguments.odb}", f"floorplan {arguments.plan}"], lines
+
+
+def hold_buffers(arguments):
+    values = area_figures(arguments)
+    share = values["hold_buffer_area_pct"]
+    lines = [
+        figure("hold_buffer_area_pct", f"{share:.2f}",
+               f"{values['hold_buffer_area_um2']:,.0f} of {values['cell_area_um2']:,.0f} um2 of standard cells, fill "
+               f"and taps excluded, in the instances named hold and a number", f"under {HOLD_BUFFER_AREA_PCT:g}",
+               arguments.odb, share < HOLD_BUFFER_AREA_PCT),
+        figure("hold_buffer_count_pct", f"{values['hold_buffer_count_pct']:.2f}",
+               f"{values['hold_buffers']:,.0f} of {values['placed_cells']:,.0f} standard cells", None,
+               arguments.odb, None),
+    ]
+    return [f"database {arguments.odb}"], lines
+
+
+CHECKS = [
+    ("approved", approved),
+    ("scan_shift", scan_shift),
+    ("reset_xcheck", reset_xcheck),
+    ("utilization", utilization),
+    ("hold_buffers", hold_buffers),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="the project's own checks of a layout")
+    parser.add_argument("--odb", required=True, help="database of the layout")
+    parser.add_argument("--netlist", required=True, help="its netlist without fill and taps")
+    parser.add_argument("--approved", required=True, help="approved list")
+    parser.add_argument("--plan", required=True, help="floorplan.json of the flow")
+    parser.add_argument("--chains", type=int, required=True, help="number of scan chains")
+    parser.add_argument("--reports", required=True, help="folder for the reports")
+    parser.add_argument("--work", required=True, help="folder for the simulations and figures")
+    parser.add_argument("--only", help="comma-separated names of checks to run; the verdict is then PARTIAL")
+    arguments = parser.parse_args()
+
+    names = [name for name, _ in CHECKS]
+    chosen = arguments.only.split(",") if arguments.only else names
+    if set(chosen) - set(names):
+        sys.exit(f"own_checks: unknown check {', '.join(sorted(set(chosen) - set(names)))}; checks: {' '.join(names)}")
+    os.makedirs(arguments.reports, exist_ok=True)
+    os.makedirs(arguments.work, exist_ok=True)
+    summary = []
+    for name, check in CHECKS:
+        if name not in chosen:
+            continue
+        path = os.path.join(arguments.reports, f"own_{name}.txt")
+        if os.path.exists(path):
+            os.remove(path)
+        print(f"own_checks: {name}", flush=True)
+        try:
+            inputs, lines = check(arguments)
+            passed = all(line.endswith(("PASS", "no target")) for line in lines if not line.startswith("  "))
+            verdict = "PASS" if passed else "FAIL"
+        except Failure as failure:
+            inputs, lines = [f"database {arguments.odb}", f"netlist {arguments.netlist}"], [f"could not run: {failure}"]
+            verdict = "FAIL"
+        except Exception as error:
+            inputs, lines = [f"database {arguments.odb}", f"netlist {arguments.netlist}"], \
+                [f"crashed: {type(error).__name__}: {error}"]
+            verdict = "FAIL"
+        text = inputs + lines + [f"own_{name}: {verdict}"]
+        open(path, "w").write("\n".join(text) + "\n")
+        print("\n".join(text), flush=True)
+        summary.append(f"own_{name}: {verdict}, {path}")
+    print("\n".join(summary))
+    failed = sum(not line.split(": ")[1].startswith("PASS") for line in summary)
+    left_out = [name for name in names if name not in chosen]
+    verdict = "FAIL" if failed else "PARTIAL" if left_out else "PASS"
+    print(f"own_checks: {verdict}, {len(summary) - failed} of {len(summary)} checks passed"
+          + (f", not run: {' '.join(left_out)}" if left_out else ""))
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
