@@ -3,6 +3,8 @@ set input $::env(FLOW_INPUT)
 set output $::env(FLOW_OUTPUT)
 set reports $::env(REPORT_DIR)
 load_design $input {slow fast}
+# conb_1 beside some cells breaks npc.2: keep a site free on each side at every legalization.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -16,7 +18,9 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3-met5 0.10
 # Overflow that is left is reported and passed on to detailed routing, whose violations then show where it lies.
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
+# Ten congestion iterations: on the clock-tree database of run R07, fifty gave 55,968 overflow and 7.55 m of
+# wire against 44,699 and 6.57 m for ten, since the later iterations detour round the macros.
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
 
 # REPAIR WITH ROUTED PARASITICS
 estimate_parasitics -global_routing
