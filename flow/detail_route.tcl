@@ -3,6 +3,8 @@ set input $::env(FLOW_INPUT)
 set output $::env(FLOW_OUTPUT)
 set reports $::env(REPORT_DIR)
 load_design $input slow
+# conb_1 beside some cells breaks npc.2: keep a site free on each side at every legalization.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # DETAILED ROUTING
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

@@ -3,6 +3,7 @@ set input $::env(FLOW_INPUT)
 set output $::env(FLOW_OUTPUT)
 set final $::env(FINAL_DIR)
 load_design $input {slow fast}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 read_spef -corner slow $final/deint_slow.spef
 read_spef -corner fast $final/deint_fast.spef
 set ::clock_tree_built 1
