@@ -39,10 +39,18 @@ signoff: flow-final flow-views
 # What sign-off does not judge (Deinterlacer block plan, Verification): the approved-list proof of the netlist and
 # the database, the scan shift simulation and the four-state reset check of the netlist, utilization and the
 # hold-buffer share. Each writes own_CHECK.txt in the reports. OWN_ODB and OWN_NETLIST may name another layout.
+# Two reports come first: clock latency at the port registers with the routed parasitics, and the SRAM read and
+# write paths of both modes at each corner (estimates, since the SRAM views are typical only).
 OWN_ODB ?= $(FINAL_DIR)/deint.odb
 OWN_NETLIST ?= $(FINAL_DIR)/deint.v
 OWN_WORK ?= $(FLOW_DIR)/own_checks
 own-checks:
+	FLOW_INPUT=$(OWN_ODB) FLOW_SPEF=$(FINAL_DIR)/deint_slow.spef FLOW_REPORT=$(REPORT_DIR)/own_clock.txt \
+	  $(OPENROAD_RUN) flow/clock_report.tcl
+	for corner in slow fast; do for mode in func shift; do \
+	  FLOW_INPUT=$(OWN_ODB) FLOW_CORNER=$$corner FLOW_MODE=$$mode FLOW_SPEF=$(FINAL_DIR)/deint_$$corner.spef \
+	    FLOW_REPORT=$(REPORT_DIR)/sram_paths_$${corner}_$$mode.txt $(OPENROAD_RUN) flow/sram_paths.tcl || exit 1; \
+	done; done
 	$(PYTHON) scripts/own_checks.py --odb $(OWN_ODB) --netlist $(OWN_NETLIST) --approved $(APPROVED) \
 	  --plan $(FLOORPLAN_DIR)/floorplan.json --chains $(SCAN_CHAINS) --reports $(REPORT_DIR) --work $(OWN_WORK)
 

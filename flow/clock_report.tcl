@@ -5,7 +5,13 @@ load_design $input slow
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(FLOW_SPEF)]} {
+    read_spef $::env(FLOW_SPEF)
+    set parasitics "extracted parasitics $::env(FLOW_SPEF)"
+} else {
+    estimate_parasitics -placement
+    set parasitics "placement parasitics"
+}
 
 # PORT REGISTERS
 # A port's register sits behind at most the port buffer that repair added.
@@ -44,7 +50,7 @@ foreach port [all_outputs] {
 # REGISTER LATENCIES
 # Taken from the measure that the port budgets count from, so the port spread is the one sign-off judges.
 set report [open $out w]
-puts $report "design $input, slow corner, placement parasitics"
+puts $report "design $input, slow corner, $parasitics"
 dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     set all {}
     set ports {}
