@@ -14,12 +14,7 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
     -droute_end_iter $::env(DRT_END_ITER)
 
 # ANTENNAS AFTER ROUTING
-# A remaining violation gets one more round of diodes and a rerouting of the touched nets.
-if {[check_antennas -report_file $reports/antenna.rpt]} {
-    repair_antennas -iterations 3 -ratio_margin 30
-    detailed_placement
-    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-        -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter $::env(DRT_END_ITER)
-    check_antennas -report_file $reports/antenna.rpt
-}
+# Checked and reported only (reports/antenna.rpt). Repair would reroute through the same FastRoute search that
+# stalls in global routing (see global_route.tcl), so it waits until the design routes without overflow.
 write_db $output
+check_antennas -report_file $reports/antenna.rpt

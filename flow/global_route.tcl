@@ -33,9 +33,10 @@ global_route -start_incremental
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repaired.rpt
 
 # ANTENNAS
-# The SRAM inputs carry a gate area in the flow's copy of their LEF, so nets into them are protected too.
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement
+# Not repaired here. On this congested design the installed OpenROAD's reroute after diode insertion stalls in
+# FastRoute's search for the nets near each overflow (getCongestionNets, which compares every overflow position
+# with every net): in run R07 it inserted 4,889 diodes and had not finished rerouting after 40 minutes. The
+# routed design's antennas are checked after detailed routing instead; see detail_route.tcl.
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3 > $reports/grt_timing.txt
