@@ -9,8 +9,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # DETAILED ROUTING
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -save_guide_updates -verbose 1 \
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -save_guide_updates -verbose 1 \
     -droute_end_iter $::env(DRT_END_ITER)
 
 # ANTENNAS AFTER ROUTING

@@ -21,6 +21,8 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     $inst setPlacementStatus LOCKED
 }
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
 # EDITS
@@ -52,8 +54,7 @@ puts "eco: [dict size $touched] nets to reroute"
 global_route -end_incremental
 
 # ROUTING AND FILL
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement
