@@ -228,12 +228,55 @@ def pressure_vectors(case, rng, truths):
     return out
 
 
+def window_vector(mx, my, first_word, first_line):
+    """Vector whose reference window starts at this word and line (W0, L0)."""
+    return 4 * (first_word + 1 - 8 * mx), 2 * (first_line + 1 - 8 * my)
+
+
+def listed_vectors(case, windows):
+    """Vectors of the listed windows by MB, zero vectors for the other MBs."""
+    out = []
+    for index in range(case.width * case.height):
+        my, mx = divmod(index, case.width)
+        back, fwd = windows.get(index, ((8 * mx - 1, 8 * my - 1),) * 2)
+        out.append((window_vector(mx, my, *back), window_vector(mx, my, *fwd), 0))
+    return out
+
+
+def fill_wait_vectors(case, rng, truths):
+    # MB 0 takes 27 tiles: six current, a backward window of 3 x 3 and a
+    # forward one of 3 x 4 whose last row holds only the eleventh line. MB 1
+    # adds three current tiles, so the 31st tile of the field is the top right
+    # one of MB 1's backward window: words 24 to 31 of lines 0 to 3, beside a
+    # tile that MB 0 holds. Between MB 0's last searched tile and that one the
+    # bus carries six tiles that neither search needs, so MB 1's search
+    # reaches those lines while the tile is still filling.
+    return listed_vectors(case, {0: ((7, 0), (15, 2)), 1: ((22, 0), (15, 2))})
+
+
+def tag_capacity_vectors(case, rng, truths):
+    # MBs 0 to 3 bring exactly 64 tiles (30, 27, 3 and 4), the last one the
+    # top left tile of MB 3's backward window. The rest of that window comes
+    # from MBs 0 and 1 and MB 3's forward window is MB 0's, so right after the
+    # 64th tile MB 3 looks up MB 0's first backward and forward tiles, the
+    # oldest that no MB in flight holds. MB 1 holds MB 0's current tiles until
+    # well after that.
+    return listed_vectors(case, {
+        0: ((31, 7), (7, 3)),
+        1: ((7, 11), (31, 3)),
+        2: ((7, 11), (31, 3)),
+        3: ((23, 7), (7, 3)),
+    })
+
+
 VECTOR_KINDS = {
     "smooth": smooth_vectors,
     "random": random_vectors,
     "edges": edge_vectors,
     "scattered": scattered_vectors,
     "pressure": pressure_vectors,
+    "fill_wait": fill_wait_vectors,
+    "tag_capacity": tag_capacity_vectors,
 }
 
 
@@ -255,6 +298,8 @@ class Case:
     zero_back: bool = False
     offsets: tuple = ()         # field offsets inside one stride, instead of stacking
     info_vectors: str = ""
+    levels: tuple = ()          # flat current, backward and forward fields instead of the scene
+    residual: bool = True       # False gives every MB zero energy
 
     @property
     def row_stride(self):
@@ -278,6 +323,11 @@ CASES = [
     Case("pair", 2, 1, 0, "smooth", 602, 0x0000_2000, back_shift=(-1, 1), fwd_shift=(2, -3)),
     Case("pressure", 16, 2, 0, "pressure", 701, 0x00A0_0000, back_shift=(1, -1), fwd_shift=(-2, 1),
          info_vectors="scattered"),
+    # The backward field equals the current one and the forward field is one
+    # level above, so MB 1 keeps the backward reference only if every sample
+    # that its search reads has arrived.
+    Case("fill_wait", 4, 2, 0, "fill_wait", 801, 0x00C0_0000, levels=(96, 96, 97), residual=False),
+    Case("tag_capacity", 6, 3, 0, "tag_capacity", 802, 0x00D0_0000),
 ]
 
 
@@ -329,6 +379,8 @@ def build(case):
         "f": sample_field(scene, rng, 1 - case.parity, case.fwd_shift, lines, words),
     }
     truths = (true_vector(case.back_shift, case.parity), true_vector(case.fwd_shift, case.parity))
+    if case.levels:
+        fields = {kind: np.full((lines, words, 4), level, dtype=np.int32) for kind, level in zip("cbf", case.levels)}
 
     # memory image
     bases, image = layout(case, rng, lines)
@@ -343,6 +395,8 @@ def build(case):
     side_beats = []
     for index, (back, fwd, reserved) in enumerate(VECTOR_KINDS[case.vectors](case, rng, truths)):
         frame, energy = frame_energy(rng)
+        if not case.residual:
+            energy = 0
         side = Side(back=back, fwd=fwd, frame=frame, energy=energy, first=int(index == 0))
         side_beats.append(encode_side(side, reserved))
 

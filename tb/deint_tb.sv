@@ -499,7 +499,13 @@ module deint_tb;
         if (!tile_fetches.exists(tile))
           tile_fetches[tile] = 0;
         burst_count[burst]++;
+        // No tag is replaced before the miss that follows the first
+        // TAG_ENTRIES, so the first TAG_ENTRIES + 1 tile reads of a field are
+        // of different tiles.
         if (burst_count[burst] > tile_fetches[tile]) begin
+          if (tile_fetches[tile] > 0 && field_fetches[field & 255] <= TAG_ENTRIES && !field_shared[field & 255])
+            flag($sformatf("field %0d: tile %0d/%0d/%0d read again as tile read %0d, before any tag could be replaced",
+                           field, kind, word / 8, line / 4, field_fetches[field & 255] + 1));
           tile_fetches[tile]++;
           field_fetches[field & 255]++;
         end
@@ -1069,7 +1075,7 @@ module deint_tb;
         u_stream.hold_period  = 2000;
         u_stream.hold_length  = 1500;
         mb_cycles             = 1500;
-        test_fields("random_top,random_bottom,pressure");
+        test_fields("fill_wait,random_top,random_bottom,pressure,tag_capacity");
       end
       "edges":
         test_fields("edges,tiny,pair");
