@@ -31,9 +31,10 @@ ci:
 	$(PYTHON) scripts/ci.py
 
 # SIGN-OFF
-signoff: flow-final flow-views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/deint
-	$(MAKE) own-checks
+# The own checks run whatever the verdict; the target fails if either fails.
+signoff: flow-views flow-routed-picture
+	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/deint || status=1; \
+	  $(MAKE) own-checks || status=1; exit $$status
 
 # OWN CHECKS OF THE LAYOUT
 # What sign-off does not judge (Deinterlacer block plan, Verification): the approved-list proof of the netlist and

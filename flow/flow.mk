@@ -96,7 +96,7 @@ OPENROAD_PYTHON = $(OPENROAD) -python -exit -no_splash -threads $(FLOW_THREADS)
 
 .PHONY: flow-libs flow-synth flow-scan flow-floorplan flow-pins flow-pdn flow-place flow-resize flow-detail \
         flow-placed-report flow-ci flow-pictures flow-cts flow-route flow-droute flow-fill flow-final flow-views \
-        flow-eco flow-all flow-clean
+        flow-eco flow-routed-picture flow-all flow-clean
 
 # LIBRARIES
 flow-libs:
@@ -250,6 +250,13 @@ flow-views: flow-final
 	  -- sh -c 'for corner in slow typical fast; do \
 	      VIEW_CORNER=$$corner $(OPENROAD_RUN) flow/views.tcl || exit 1; done'
 
+# PICTURE OF THE ROUTED LAYOUT
+flow-routed-picture: flow-final
+	@$(STAGE) routed-picture --inputs flow/layout_picture.py $(FINAL_DIR)/deint.gds \
+	  --outputs $(REPORT_DIR)/routed_layout.png \
+	  -- klayout -zz -r flow/layout_picture.py -rd gds=$(FINAL_DIR)/deint.gds -rd out=$(REPORT_DIR)/routed_layout.png \
+	     -rd width=1600 -rd layers=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
+
 # ECO ON THE ROUTED DATABASE
 # make flow-eco ECO_TCL=path/to/edits.tcl; without ECO_TCL the round is a timing repair.
 flow-eco:
@@ -258,7 +265,7 @@ flow-eco:
 	  $(STAGE) eco --inputs flow/eco.tcl $(CORNER_INPUTS) $(SDC_INPUTS) $(FINAL_FILES) $(ECO_TCL) \
 	  --outputs $(FINAL_DIR)/deint_eco.odb -- $(OPENROAD_RUN) flow/eco.tcl
 
-flow-all: flow-ci flow-pictures flow-placed-report flow-views
+flow-all: flow-ci flow-pictures flow-placed-report flow-views flow-routed-picture
 
 flow-clean:
 	rm -rf $(FLOW_DIR)

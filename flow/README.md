@@ -18,17 +18,34 @@ stage only when the content of its inputs, its command or its settings has chang
 | flow-pdn | taps, supply nets, ring and straps | floorplan/2_power.odb |
 | flow-place | capture registers beside the macros, global placement, scan stitching | place/3_global.odb |
 | flow-ci | the CI subset: the above plus flow/ci_check.py in both modes | reports/ci_check.txt |
-| flow-resize, flow-detail | port buffers, tie cells, repair_design, detailed placement | place/3_placed.odb |
+| flow-resize, flow-detail | location-aware fanout trees (`fanout_tree.py`), port buffers, tie cells, repair_design, detailed placement | place/3_placed.odb |
 | flow-placed-report | timing at ss_100C_1v60 in func and shift, area and utilization | reports/placed_*.txt |
 | flow-pictures | layout picture, cell density and congestion estimate after global placement | reports/*.png |
 | flow-cts | clock tree, port budgets read again, setup and hold repair | cts/4_cts.odb |
-| flow-route, flow-droute | global routing, repair, antennas, detailed routing | route/5_route.odb |
+| flow-route, flow-droute | global routing, repair with routed parasitics, detailed routing, antenna check | route/5_route.odb |
 | flow-final | fill, database, DEF, netlist, SPEF at three corners, GDS, approved-list proof | final/ |
 | flow-views | abstract LEF, Liberty a corner (one session each), SDC | final/ |
+| flow-routed-picture | picture of the routed GDS, drawn by KLayout (`layout_picture.py`) | reports/routed_layout.png |
 | flow-eco | a repair or a scripted edit on the routed database (`ECO_TCL=file`) | final/deint_eco.odb |
 
 The CI runs `make flow-ci`, then `signoff run signoff/deint.toml --early build/flow/place/3_global.odb` and
 `scripts/check_floorplan.py --odb build/flow/place/3_global.odb`. Openroad stages use 8 threads (FLOW_THREADS).
+
+## Fanout trees
+
+Before repair, `fanout_tree.py` gives every net of more than FANOUT_LIMIT (24) loads a tree that follows where
+its loads lie: the loads are split at the median of the longer side of their bounding box until a group has at
+most LEAF_FANOUT (24) loads, each group is driven by a buf_4 at its centroid, and groups are joined by buf_8
+nodes of at most NODE_FANOUT (8). Clock nets are left to the clock tree. repair_design then runs without
+-buffer_gain (RESIZE_BUFFER_GAIN 0), whose buffering by load count ignored where the loads were and tripled the
+wire of the scan enable (run R06).
+
+## Antennas
+
+The flow copies the SRAM LEFs with a gate area on every input pin, so that the check sees the macro inputs.
+Antenna repair is not run at present: on this design, whose global route still overflows, the installed
+OpenROAD's reroute after diode insertion stalls (run R07). Detailed routing writes its database and then checks
+antennas into reports/antenna.rpt.
 
 ## Cells
 
@@ -110,8 +127,13 @@ rules (`flow/layer_rc.py`), for a wire over substrate with neighbours at two pit
   orientation, rows, gaps and grid, halos and hard blockages (once cells are legalized), port edges, routing
   layers and the eight chains traced through repair buffers.
 - `scripts/approved_list.py check` proves a netlist or database against the approved list.
+- `make own-checks` runs on the final database (or OWN_ODB and OWN_NETLIST): clock latency at the port
+  registers with the slow SPEF (`clock_report.tcl`), the SRAM read and input paths of both modes at the slow
+  and fast corners (`sram_paths.tcl`, estimates, one corner and mode a session), then `scripts/own_checks.py`:
+  the approved-list proof of netlist and database, the scan shift through all chains, the four-state reset
+  check, utilization and the hold-buffer share of cell area.
 
-## First results
+## Earlier results (runs R02 to R05)
 
 Synthesis of the frozen RTL gives 60,622 cells and 0.585 mm2 flat (63,353 cells counted by unit before
 flattening), against the plan's 36,000 cells and 0.40 mm2. The outline follows the 48% rule and grows with it.
