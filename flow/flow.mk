@@ -67,7 +67,7 @@ MIN_ROUTING_LAYER := met1
 MAX_ROUTING_LAYER := met5
 MIN_CLOCK_LAYER := met3
 # The router stops after three passes while global routing still overflows. In run R07 its first pass had
-# 140,000 violations at 60% after 11 minutes, so eight passes would take hours with the class of fault unchanged.
+# 140,000 violations at 60% after 11 minutes, so eight passes would take hours.
 DRT_END_ITER := 3
 
 # SETTINGS: CLOCK TREE AND REPAIR
