@@ -34,6 +34,14 @@ def lef_with_gate_area(source, target, area):
     text = re.sub(r"PIN (\S+)(.*?)END \1\b", add, text, flags=re.S)
     if not count:
         raise SystemExit(f"macro_views: no input pin found in {source}")
+
+    # The kit's LEF has no FOREIGN line, and KLayout then places a flipped macro's GDS one height too low.
+    name = re.search(r"^MACRO (\S+)", text, flags=re.M).group(1)
+    if "FOREIGN" not in text:
+        text, placed = re.subn(r"(^\s*CLASS BLOCK ;\n)", rf"\1   FOREIGN {name} 0 0 ;\n   ORIGIN 0 0 ;\n", text,
+                               count=1, flags=re.M)
+        if not placed:
+            raise SystemExit(f"macro_views: no CLASS BLOCK line in {source}")
     open(target, "w").write(text)
     return count
 

@@ -56,7 +56,7 @@ opt_clean -purge
 # NETLIST
 setundef -zero
 hilomap -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
-splitnets -ports
+splitnets
 insbuf -buf sky130_fd_sc_hd__buf_2 A X
 opt_clean -purge
 check -assert
