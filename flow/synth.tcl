@@ -40,15 +40,15 @@ tee -q -o $out/stat.json stat -liberty $cell_lib -top deint -hierarchy -json
 design -load generic
 
 # FLAT MAPPING
+# Flops take the name of the register that they hold before flattening, so that the netlist's flops carry the
+# RTL's hierarchical names rather than the names of the top-level wires that they drive.
+splitnets
+yosys rename -wire t:*DFF*
 flatten
 opt -full
 techmap
 opt -fast
 opt_clean -purge
-
-# Flops take the name of the register that they hold, so that the netlist's flops match the RTL's.
-splitnets
-yosys rename -wire t:*DFF*
 dfflibmap -liberty $cell_lib {*}$dont_use
 abc -liberty $cell_lib -D $clock_ps {*}$dont_use
 opt_clean -purge

@@ -47,17 +47,17 @@ reason = "registers are word-addressed and the interface ignores the byte offset
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["field_req"]
+from = ["u_csr.field_req"]
 reason = "field request, a level of the four-phase handshake into the core"
 
 [[crossing]]
 scheme = "qualified"
-from = ["desc_*"]
+from = ["u_csr.desc_*"]
 reason = "descriptor, held while the request is pending and captured when the synchronized request is seen"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["field_ack", "status_*"]
+from = ["u_mb_sequencer.field_ack", "u_mb_sequencer.status_*"]
 reason = "acknowledge, busy and sticky error levels back to the register clock, each bit on its own"
 
 [[crossing]]
