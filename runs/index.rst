@@ -1,12 +1,20 @@
 Runs
 ====
 
-======  ===============================  ===============  =========  =========  ==========  =========  =====  ==================
-run     what                             stage reached    WNS (ns)   TNS (ns)   hold (ns)   overflow   DRC    cell area (um2)
-======  ===============================  ===============  =========  =========  ==========  =========  =====  ==================
-R01     first synthesis, lane count      synthesis        -          -          -           -          -      644,129 (24 lanes)
-R02     first placement                  detailed place   -0.634     -28.4      +0.296      0 bins     -      821,330 (placed)
-R03     placement after credit fix   detailed place   -0.186     -10.8      +0.298      0 bins     -      825,383 (placed)
-R04     clock tree, first global route global route    -0.433     -22.4      +0.050      stopped    -      79,174 cells
-R05     global route, reworked bands   global route     -          -          -           104%       -      -
-======  ===============================  ===============  =========  =========  ==========  =========  =====  ==================
+===  ==============================  ==============  ========  ========  =========  ========  =======  ==================
+run  what                            stage reached   WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC      cell area (um2)
+===  ==============================  ==============  ========  ========  =========  ========  =======  ==================
+R01  first synthesis, lane count     synthesis       -         -         -          -         -        644,129 (24 lanes)
+R02  first placement                 detailed place  -0.634    -28.4     +0.296     0 bins    -        821,330 (placed)
+R03  placement after credit fix      detailed place  -0.186    -10.8     +0.298     0 bins    -        825,383 (placed)
+R04  clock tree, first global route  global route    -0.433    -22.4     +0.050     stopped   -        79,174 cells
+R05  global route, reworked bands    global route    -         -         -          104%      -        -
+R06  fanout trees before repair      global route    +0.035    0         +0.050     55,968    -        74,946 cells
+R07  first full pass, sign-off run   GDS, sign-off   -3.815    -5,253    -1.499     44,755    191,342  837,414 (routed)
+===  ==============================  ==============  ========  ========  =========  ========  =======  ==================
+
+WNS, TNS and hold are the flow's own figures (flow SDC, slow corner for setup, fast for hold) at the stage reached,
+except R07, whose figures are sign-off's worst in func (setup and hold both at ss_100C_1v60, TNS summed over
+the missing endpoints). R06 gives them after the clock tree and its overflow after fifty congestion iterations;
+R07's overflow is for ten, and its DRC column is the router's violation count.
+

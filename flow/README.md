@@ -133,6 +133,13 @@ rules (`flow/layer_rc.py`), for a wire over substrate with neighbours at two pit
   the approved-list proof of netlist and database, the scan shift through all chains, the four-state reset
   check, utilization and the hold-buffer share of cell area.
 
+## Results of run R07
+
+The first full pass reached GDS and views in about two and a half hours on eight threads, most of it in global
+route repair (34 minutes) and four detailed-routing passes (93 minutes). Global routing overflows by 44,755
+(71% of the supply used) and detailed routing ends with 191,342 violations, so the GDS is not clean. The
+record is runs/r07_first_full_pass.rst.
+
 ## Earlier results (runs R02 to R05)
 
 Synthesis of the frozen RTL gives 60,622 cells and 0.585 mm2 flat (63,353 cells counted by unit before
