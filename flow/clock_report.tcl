@@ -5,13 +5,7 @@ load_design $input slow
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-if {[info exists ::env(FLOW_SPEF)]} {
-    read_spef $::env(FLOW_SPEF)
-    set parasitics "extracted parasitics $::env(FLOW_SPEF)"
-} else {
-    estimate_parasitics -placement
-    set parasitics "placement parasitics"
-}
+set parasitics [load_parasitics]
 
 # PORT REGISTERS
 # A port's register sits behind at most the port buffer that repair added.

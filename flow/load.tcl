@@ -30,3 +30,13 @@ proc load_design {odb corners} {
     read_corner_libraries $corners
     set_dont_use [dont_use_cells]
 }
+
+# Extracted parasitics where FLOW_SPEF names them, else the placement estimate; gives which.
+proc load_parasitics {} {
+    if {[info exists ::env(FLOW_SPEF)]} {
+        read_spef $::env(FLOW_SPEF)
+        return "extracted parasitics $::env(FLOW_SPEF)"
+    }
+    estimate_parasitics -placement
+    return "placement parasitics"
+}

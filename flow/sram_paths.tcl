@@ -11,13 +11,7 @@ set out $::env(FLOW_REPORT)
 load_design $input $corner
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
-if {[info exists ::env(FLOW_SPEF)]} {
-    read_spef $::env(FLOW_SPEF)
-    set parasitics "extracted parasitics $::env(FLOW_SPEF)"
-} else {
-    estimate_parasitics -placement
-    set parasitics "placement parasitics"
-}
+set parasitics [load_parasitics]
 
 set macros [get_cells -filter "ref_name =~ sky130_sram_*" *]
 if {[llength $macros] == 0} { error "sram_paths: no SRAM instance found in $input" }
