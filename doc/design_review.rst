@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by reading only, before design work, against the requirements. The reviews worked concrete cases through it: pin and area counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below has the case that fails, the fix now in the specification, and the test or run that must show it. A second reading of the plan later added SR1 to SR4, and the architecture changes after the RTL freeze, from the bench run scattered and the layout runs R05 and R07, added AC1 to AC3. A review of the plan as changed by AC1 to AC3 added CR1 to CR16. CR7 to CR9 are resolved in the floorplan (FP2, FP3) and the clock tree, and CR10 is still open.
+The plan was reviewed by reading only, before design work, against the requirements. The reviews worked concrete cases through it: pin and area counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below has the case that fails, the fix now in the specification, and the test or run that must show it. A second reading of the plan later added SR1 to SR4, and the architecture changes after the RTL freeze, from the bench run scattered and the layout runs R05 and R07, added AC1 to AC3. A review of the plan as changed by AC1 to AC3 added CR1 to CR16. CR7 to CR9 are resolved in the floorplan (FP2, FP3) and the clock tree. A review of the third floorplan added TF1 to TF12, and that floorplan puts VC0 and VC1 together beside the sequencer (CR10).
 
 Findings
 --------
@@ -168,8 +168,8 @@ Findings
    * - CR10
      - medium
      - VC0's read port faces the die's bottom edge about 1,550 um from mb_sequencer, with 41 wires across both cuts, and its capture registers have no legal place in that strip. VC0 at the bottom and VC1 at the top west split one vector entry across the die height.
-     - Still open: VC0 reads onto the channel under it and the vector entry stays split between VC0 and VC1; turning VC0 upright made the route worse (run R11, 16,554 against 13,117 overflow).
-     - cut count of the next floorplan and legal placement of VC0's capture registers beside its read pins
+     - The third floorplan stacks VC0 (upright) and VC1 (flipped) at the spine's foot, so both read ports face the vector band between them, where the sequencer stands. VC0's write port faces a 40 um foot channel whose rows hold its write registers.
+     - run R14 (capture registers beside the pins, reports/capture_registers.txt)
    * - CR11
      - low
      - A 4096-byte stride cuts every row of a window that spans the page start, up to 62 bursts per MB, where the tracker covers about 97 cycles of latency, under 100.
@@ -210,6 +210,66 @@ Findings
      - The review of the changed plan, finding 7. The fetch units did not fit the top band seeded for them, so the tile tags spilled into the window band across the passage, and the cut-line budget counted them on the window side.
      - The tile tags are seeded in the passage beside VC1, on the window side where the budget counts them, and the top band is 124.5 um tall instead of 103.8. After global placement the top band reads 39% density (97,267 um2 of cells), with room for the planned growth of the fetch.
      - run R11 (density by region after global placement)
+   * - TF1
+     - high
+     - The third floorplan, finding 1. A line through WC2, VC1 and WC3 (y 620 to 946) is crossed vertically only in the two 107 um ways beside VC1 and the two 15 um edge channels, about 540 kept tracks, while about 2,960 nets of run R13 cross the line above it and nearly all of them must pass there too.
+     - The line is in the budget ("ways beside VC1"), and the interpolator is seeded above VC1 and in the east strip, so that only the line store, the output stream, the sequencer, the side intake and the register port stay below it. The budget still reads 425% there with R13's nets, so the frozen outline is judged by run R14's global route.
+     - doc/cut_demand.txt; run R14 (first global route after the clock tree)
+   * - TF2
+     - high
+     - The third floorplan, finding 2. The lines across the spine read 166% and 176% of their kept tracks before the floorplan is built, and 120% without scan and clock nets.
+     - Not fixed at the frozen outline: no arrangement of these macros leaves more than the spine's 682 um for vertical wires, since only met5 crosses a macro. The first global route of run R14 measures the shortfall, and the outline step is computed from it (section Outline step).
+     - run R14; run R15
+   * - TF3
+     - high
+     - The third floorplan, finding 3. At 11.76 um2 a planned cell the window cache fills 83% of the read bays and the fetch 80% of the spine head and top bands, while the lower regions stand at 49%.
+     - The read bays take half of a column's spare height and the lower bays 30%, the search takes the lower 30% of the spine above the read bays, and the interpolator moves above VC1 (TF1).
+     - run R14 (density by region)
+   * - TF4
+     - medium
+     - The third floorplan, finding 4. The Unit sizes table adds 9,619 cells to R01 (55.3% at the frozen outline), not 6,323, the fetch path is 36,800 cells, not 34,500, and the cells with AC1 and repair fill at least 70% of the free area.
+     - Figures corrected in Unit sizes and Area.
+     - next synthesis with AC1
+   * - TF5
+     - medium
+     - The third floorplan, finding 5. The side pins are met3, VC0's read address bits 4 to 7 face the foot channel and VC1's its top edge, and the address bits 7 and 8 of each window bank's read port lie on its far edge, 450 to 700 um from the read bay, unbuffered.
+     - Section Macro pins corrected. The flow's repair buffers these nets after placement (a macro input is not a flop output that must stay unbuffered), and the sign-off slew and capacitance checks judge them.
+     - sign-off electrical on the routed database
+   * - TF6
+     - medium
+     - The third floorplan, finding 6. The interpolator was seeded on both sides of the vector cache, and below VC1 only about 560 tracks run east to west.
+     - The interpolator is seeded above VC1 and in the east strip only, and a line across the vector cache is in the budget.
+     - doc/cut_demand.txt; run R14
+   * - TF7
+     - medium
+     - The third floorplan, finding 7. The IR estimate of about 35 mV is most of the 54 mV budget, and a chip top adds its own drop.
+     - The specification's limit of 3% is the block's own share, judged by sign-off at the typical corner. The estimate is 1.9%, and the power.tcl comment now says so.
+     - sign-off ir on the routed database
+   * - TF8
+     - low
+     - The third floorplan, finding 8. The line store ties its unused port 1 (csb1 high, addr1 low) and clocks clk1, and on LS0 and LS1 standing flush with the core's foot, clk1 and two address pins lie on the flush edge.
+     - LS0 and LS1 stand one gcell above the core's foot, so that a channel reaches those pins.
+     - run R15 (routing, pin access)
+   * - TF9
+     - low
+     - The third floorplan, finding 9. The die is 2,130.9 x 1,725.4 um, 1.235:1, and only the core is 1.25:1.
+     - The outline rule is applied to the core, as the plan's Floorplan section derives it. Noted in the integration notes.
+     -
+   * - TF10
+     - low
+     - The third floorplan, finding 10. The column-to-spine lines stood inside the halo, where 5,269 tracks were counted instead of the 1,630 beside the macros, and 5,751 cells had no group.
+     - The lines stand at the macro edges, and the vector cache's cells are in the vector group. The 5,400 cells left out are tie cells and cells that no unit's flops reach within a few nets.
+     - doc/cut_demand.txt
+   * - TF11
+     - low
+     - The third floorplan, finding 11. A 10% derate on typical-only SRAM views is small against the 2.0 to 2.2 times slower cells at the slow corner. The half-cycle read still leaves about 4.2 ns at a derate of 2.2.
+     - Not changed: the sign-off configuration sets the derate on the macros' typical views. The estimate is stated in the timing plan.
+     - sign-off slack at the slow corner
+   * - TF12
+     - low
+     - The third floorplan, finding 12. The rail drop is 0.017 mV, the east die margin 20.0 um, and the core area 3,496,212 um2 before the site and row snap.
+     - Text corrected.
+     -
 
 The reviews also worked these cases and found them sound. The port budgets after 375 ps of setup uncertainty (AXI 5.33 ns, side information 7.13 ns, output stream 6.53 ns, register port 23.6 ns) all meet a register at the pin edge. The static IR budget of 48 mV per rail needs about 14 um of met5 strap width per side across a 703 um column at 16 mA.
 

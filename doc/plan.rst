@@ -288,9 +288,9 @@ The planned size is the synthesis of the RTL with the bus and descriptor changes
      - about 72,600
      -
 
-The fetch path (window_cache, tile_tags and ref_fetch) grows from 28,941 to about 34,500 cells, mostly in the tag store, because beat-wide tiles need twice the tags for the same banks. The wide buses shrink. Between the read band and the clients, 387 data wires become 131, and between the line store and the interpolator, 576 become 128. Neither the plan's 7,500 cells for the window cache with its tags nor its 6,000 for the interpolator is reachable with these units.
+The fetch path (window_cache, tile_tags and ref_fetch) grows from 28,941 to about 36,800 cells, mostly in the tag store, because beat-wide tiles need twice the tags for the same banks. The wide buses shrink. Between the read band and the clients, 387 data wires become 131, and between the line store and the interpolator, 576 become 128. Neither the plan's 7,500 cells for the window cache with its tags nor its 6,000 for the interpolator is reachable with these units.
 
-The outline is frozen at the size that the 48% rule gave for run R02 (Integration notes), so the new sizes raise the floorplan utilization instead of the core. Without the search's two extra buffer entries the sizes above add 6,323 cells to R01's 62,951, and scaled by cell count that takes the utilization from 48.0% to about 52.8%, as the design review estimates. The two extra entries add about 600 cells, which gives about 53.2%. The utilization check of the floorplan must therefore compare against the frozen outline's utilization, computed from the synthesized and scan-replaced cells of the latest synthesis over the core less the macros, and no longer against 48% within one point.
+The outline is frozen at the size that the 48% rule gave for run R02 (Integration notes), so the new sizes raise the floorplan utilization instead of the core. The sizes above add 9,619 cells to R01's 62,951, and scaled by cell count that takes the utilization from 48.0% to about 55.3%. The utilization check of the floorplan must therefore compare against the frozen outline's utilization, computed from the synthesized and scan-replaced cells of the latest synthesis over the core less the macros, and no longer against 48% within one point.
 
 Clocks, resets and test
 -----------------------
@@ -335,40 +335,25 @@ Every port is registered at the pin edge, so each budget holds one flop and its 
 Floorplan
 ---------
 
-Utilization here is standard-cell area over the core area less the macro area. The outline is a 1.25:1 rectangle whose core holds the macros plus the synthesized and scan-replaced cells at 48%. The first synthesis at 24 lanes with scan flops gives 675,627 um2 of cells (run R02), and the eight macros take 2,088,656 um2, so the core is 2,088,656 + 675,627 / 0.48 = 3,497,323 um2, which is 2,090.7 x 1,672.8 um. The die adds 20.2 um at the sides, 32.6 um at the foot and 20.0 um at the head for the supply ring, so it is 2,130.9 x 1,725.4 um. Macros take 60% of the core.
+Utilization here is standard-cell area over the core area less the macro area. The outline is a 1.25:1 rectangle whose core holds the macros plus the synthesized and scan-replaced cells at 48%. The first synthesis at 24 lanes with scan flops gives 675,627 um2 of cells (run R02), and the eight macros take 2,088,656 um2, so the core is 2,088,656 + 675,627 / 0.48 = 3,496,212 um2, which is 2,090.7 x 1,672.8 um once snapped to sites and rows. The die adds 20.2 um at the west side, 20.0 um at the east side, 32.6 um at the foot and 20.0 um at the head for the supply ring, so it is 2,130.9 x 1,725.4 um. Macros take 60% of the core.
 
-Two 512x32 macros fit side by side in the core's width and three do not, since every one has pins on both side edges. The six 512x32 macros therefore stand in three tiers of two, and each tier's third place holds a 256x32 macro or is left open:
+Macro pins
+~~~~~~~~~~
 
-- The window banks are read through port 1 and written through port 0, on opposite edges. All four turn the write port up, towards the fetch. WC0 and WC1 (top tier) are written from the top band and read onto the window band, and WC2 and WC3 (middle tier) are written from the window band and read onto the line band. With WC2 and WC3 written from the line band, the fetch's beat bus ran down the middle column to both ends of the line band, and the write logic that it fed sat there, 1,367 um apart, with nets across WC2.
-- The line store uses port 0 only, so LS0 and LS1 stand flush with the core's foot, flipped, with port 0 facing the line band.
-- The middle of the middle tier is left open. The window band and the line band meet there, and the window cache, which reads WC0 and WC1 on the window band and WC2 and WC3 on the line band, stands there between them. They carry the window reads to the search and the interpolator, the widest traffic of the design.
-- VC1 stands at the west end of the top tier. The fetch sits on the top band under the AXI pins and reaches the window band through the 184 um passage between VC1 and WC0. With VC1 in the middle of the tier, nets from the fetch above it were routed straight over it.
-- VC0 stands flipped in the middle of the bottom tier, written from the line band, with its read port on a 33 um channel under it. Upright, it read onto the line band, but the logic in front of its write registers in the channel then had 38 nets across it (run R11).
+In R0 each OpenRAM macro has port 0 on its south edge (din, wmask, one or two address bits, and clk0 on the 256x32 macro) and on the lower part of its west edge (the other address bits, csb0, web0, and clk0 on the 512x32 macro). Port 1 has its read data and clk1 on the north edge. Its address is spread over three edges: on the 512x32 macro bits 0 and 1 on the north edge, bits 2 to 6 low on the east edge and bits 7 and 8 on the south edge near the east corner, with csb1 at the top of the east edge; on the 256x32 macro bit 0 on the north edge, bits 1 to 3 low on the east edge and bits 4 to 7 on the south edge. Pins on the north and south edges are met4, pins on the side edges met3. A macro that uses both ports therefore needs logic above and below it and room along both sides, and only met5 crosses it, so no vertical wire passes a macro.
 
-.. list-table::
-   :header-rows: 1
+Arrangement
+~~~~~~~~~~~
 
-   * - region
-     - place (um, die coordinates)
-     - logic seeded there
-   * - top band
-     - y 1,580.9 to 1,705.4 (124.5 tall), closed above two rows of WC1's write registers east of x 1,387.4
-     - fetch, MB sequencer, register port, write registers of WC0 and WC1
-   * - passage beside VC1
-     - x 530.3 to 694.3, y 1,164.4 to 1,590.9
-     - tile tags, the way from the top band to the window band
-   * - window band
-     - y 994.4 to 1,164.4 (170.0 tall)
-     - search, side intake, the read capture registers of WC0 and WC1 and the write registers of WC2 and WC3
-   * - middle tier
-     - x 733.6 to 1,397.6, y 577.9 to 994.4
-     - window cache (upper half), interpolator (lower half)
-   * - line band
-     - y 463.1 to 577.9 (114.8 tall)
-     - line store, output stream at the east, the capture registers of LS0, LS1, WC2 and WC3, and the write registers of VC0
-   * - beside VC0
-     - x 733.6 to 825.7 and 1,305.5 to 1,397.6, below y 473.1
-     - line store, output stream
+The third floorplan puts the six 512x32 macros in two columns of three against the west and east core edges and leaves the spine between them open from the head of the core down to the vector cache. Each column is, from the foot up, a line-store macro, a window bank, and a window bank, with three bays between them that open onto the spine:
+
+- The top band over WC0 and WC1 holds their write registers. The fetch stands at the spine's head under the AXI pins, between the two top bands.
+- WC0 and WC2 (WC1 and WC3 in the east) both read onto the read bay between them, so the window cache's bank side, with its capture registers, is one region in each column, level with the search in the spine.
+- WC2 and WC3 are written from the lower bay, and LS0 and LS1 face it with their only port. The interpolator stands in the spine's strips and the lower bays, beside the line store, and the output stream at the east end of the east lower bay.
+- VC0 and VC1 stand together at the foot of the spine. VC0 is upright over a 40 um foot channel that carries its write port, and VC1 is flipped above it, so both read ports face the vector band between them, where the sequencer stands. The side pins come in at the west lower bay.
+- Every window bank turns the side pins of its write port towards the spine. The side pins of the read port face the edge channel.
+
+The first two floorplans stood the macros in three tiers that crossed the core, with bands of 115 to 170 um between them, so the large units were smeared along 2 mm bands, and every connection from the top band down passed the 164 um passage beside VC1 (runs R10 to R13). Here the spine is 682 um wide over its whole height above the vector cache.
 
 .. list-table::
    :header-rows: 1
@@ -376,82 +361,109 @@ Two 512x32 macros fit side by side in the core's width and three do not, since e
    * - macro
      - orientation
      - lower left (um)
-     - read or only port faces
+     - ports face
    * - WC0, WC1
-     - MX (FS)
-     - (704.26, 1,164.36), (1,407.60, 1,164.36)
-     - port 1 down to the window band, port 0 up to the top band
+     - R180 (S), MX (FS)
+     - (35.42, 1,205.76), (1,412.66, 1,205.76)
+     - port 0 up to the top band, port 1 down to the read bay
    * - WC2, WC3
-     - MX (FS)
-     - (40.48, 577.86), (1,407.60, 577.86)
-     - port 1 down to the line band, port 0 up to the window band
+     - MY (FN), R0 (N)
+     - (35.42, 619.26), (1,412.66, 619.26)
+     - port 1 up to the read bay, port 0 down to the lower bay
    * - LS0, LS1
-     - MX (FS)
-     - (40.48, 32.64), (1,407.60, 32.64)
-     - port 0 up to the line band
-   * - VC1
-     - R0 (N)
-     - (40.48, 1,183.40)
-     - port 1 up to the top band (sequencer), port 0 down to the window band (side intake)
+     - R180 (S), MX (FS)
+     - (35.42, 32.64), (1,412.66, 32.64)
+     - port 0 up to the lower bay
    * - VC0
+     - R0 (N)
+     - (825.70, 79.40)
+     - port 0 down to the foot channel, port 1 up to the vector band
+   * - VC1
      - MX (FS)
-     - (825.70, 65.60)
-     - port 0 up to the line band (side intake), port 1 down to the channel under it (sequencer)
-
-The band heights share the 423.2 um that the three tiers leave: 30% to the top band, 40% to the window band and 30% to the line band, less what the gcell rule takes. The top band holds the fetch without the tile tags, and the line band the read data of WC2 and WC3 as well as the line store.
-
-Cut lines
-~~~~~~~~~
-
-Before the macros were placed, the connections between units, pins and macro ports were counted from an elaboration of the RTL (scripts/cut_lines.py, whose output is committed as a generated file in doc). The units fall into three groups: the fetch (ref_fetch, the window cache's write registers, mb_sequencer, csr) on the top band, the window group (window_cache, refine_search, tile_tags, side_intake) on the window band, the passage beside VC1 and the upper middle tier, and the line group (interpolator, line_store, out_stream) on the line band and the lower middle tier. A line between groups is crossed only on the layers that run across it, and over a macro only met5 is free. Tracks are kept at the share that global routing leaves after the flow's layer adjustments and the supply straps: 55% of met1, 65% of met2, 90% of met3, 84% of met4 and 71% of met5.
+     - (825.70, 548.60)
+     - port 1 down to the vector band, port 0 up to the spine
 
 .. list-table::
    :header-rows: 1
 
-   * - line
-     - open length (um)
-     - nets across
-     - tracks across (raw)
-     - tracks kept
-     - use
-   * - top band to window band, through the top tier
-     - 244.7 of 2,090.7
-     - 283
-     - met2 532, met4 266
-     - 568
-     - 50%
-   * - window band to line band, through the middle tier
-     - 724.5 of 2,090.7
-     - 617
-     - met2 1,575, met4 787
-     - 1,684
-     - 37%
-   * - through the west column
-     - 442.2 of 1,672.8
-     - 386
-     - met1 1,300, met3 650, met5 492
-     - 1,649
-     - 23%
-   * - through the east column
-     - 423.2 of 1,672.8
-     - 68
-     - met1 1,244, met3 622, met5 492
-     - 1,593
-     - 4%
+   * - region
+     - size (um)
+     - logic seeded there
+   * - spine head
+     - 682.1 x 303.4
+     - fetch and tile tags
+   * - top bands
+     - 704.3 x 77.1 each
+     - fetch, write registers of WC0 and WC1
+   * - spine centre and spine middle
+     - 682.1 x 202.3 and 682.1 x 247.7
+     - search
+   * - read bays
+     - 689.1 x 158.0 each
+     - window cache
+   * - lower bays
+     - 689.1 x 158.1 each
+     - line store, interpolator, output stream (east), write registers of WC2 and WC3
+   * - strips beside the vector cache
+     - 95.2 x 919.5 each
+     - interpolator
+   * - vector band and foot channel
+     - 479.8 x 59.7, 479.8 x 40.8
+     - sequencer, side intake, register port, resets
 
-The largest connections are the interpolator and the line store (604 bits, kept within the line group), the window cache to the interpolator (349) and to the search (183), the fetch to the sequencer (183) and to the AXI pins (175), and the fetch to the window cache's write registers (138). The budget counts nets between units only. The wiring inside a unit, the scan chains, the clock tree and the buffers that repair adds come on top, and run R10 shows them to be the larger share, so a line under 70% is needed but not enough.
+Halos and gaps
+~~~~~~~~~~~~~~
+
+Halos are set by what each edge needs instead of 10 um on every side with 20 um gaps, which took about 157,000 um2 (11%) of the area beside the macros:
+
+- A halo of 6 um on every edge leaves room for a via stack off each met4 pin and puts the first row of port registers right beyond it. It is a hard blockage and cuts the rows.
+- The 15 um channel between a column and the core edge carries the side pins of the read port (about ten nets a bank) to its bays. It is a hard blockage, since its rows would be too short for a tap.
+- The line-store macros stand flush with the core's foot, since their unused port 1 faces it.
+- The foot channel under VC0 keeps its rows for VC0's write registers and is a soft blockage for all other cells.
+
+Cut lines
+~~~~~~~~~
+
+The budget counts the nets of run R13's clock-tree database across every line between regions of this floorplan, with every cell at its unit's group and every macro pin where this floorplan puts it (scripts/cut_demand.py, output committed as doc/cut_demand.txt). Unlike the earlier budget from the RTL, it counts the nets that repair, the fanout trees, the hold buffers, the scan chains, the clock gates and the clock tree add. Tracks are kept at the share that global routing leaves after the flow's layer adjustments and the supply straps.
+
+With R13's netlist mapped this way, the lines across the spine read 165% above the search and 141% above VC1, and the ways beside VC1 420%. The mapping puts each unit's cells at one point and keeps R13's scan order and fanout trees, so it overstates the spine. Run R14 placed the floorplan and counted its nets at their own pins (runs/r14/cut_demand_placed.txt): the lines across the spine then stand at 49% to 59%, and the ways beside VC1 at 137%, the line across the vector cache at 91% and the line between the east column and the spine at 83%. Those three set the outline step below.
+
+Area
+~~~~
+
+The free area beside the macros, their halos and the edge channels is 1,219,000 um2 at the frozen outline (global placement of run R14). The scan netlist without the tile cache of AC1 places 680,900 um2 of cells (56% of it), and AC1 adds about 9,000 cells of about 10.7 um2. Repair and the clock tree added about 10% in runs R10 to R13, so the cells will fill at least 70% of the free area, above the 68% that routed clean on met1 to met4 in earlier sky130 work and above the 60% placement density that the flow sets, which the placer then raises to fit. The regions of the table above need all of the free area at that density, so no unit can be given a region that is both compact and sized to its cells.
+
+Outline step
+~~~~~~~~~~~~
+
+The frozen outline did not route in three floorplans (runs R07, R10 to R13 and R14). We grow it by one step computed from the nets that cross the third floorplan's cut lines in run R14, at their placed pins (scripts/cut_demand.py --placed, then scripts/outline_step.py). Every line must carry its nets on at most 70% of its kept tracks:
+
+- The ways beside VC1 carry 782 nets on 573 tracks. Met2 and met4 keep 2.35 tracks a um, so the spine must be 231.8 um wider. The macro columns keep their size, so all added width goes to the spine.
+- The line between the east column and the spine carries 1,348 nets on 1,632 tracks. Met1 and met3 keep 2.94 tracks a um, so the bays must be 99.9 um taller.
+- The line across the vector cache carries 525 nets on 578 tracks, so the vector band must be 58.5 um taller (VECTOR_BAND 129 um).
+
+At 1.25:1 the width sets the step. The core is 2,325.76 x 1,860.48 um and the die 2,366.0 x 1,913.1 um, 4,526,500 um2 against the target of 3,677,000. The global route's own overflow gives a smaller step (about 79 um of width at twice the overflow), but it is summed over the whole layer, while the overflow lies in the ways beside VC1, so the crossings decide.
 
 Placement
 ~~~~~~~~~
 
 Every cell is seeded in its unit's part of the floorplan before global placement, and global placement starts from the seeds without its initial placement. Only the flops keep their unit's name in the flat netlist, so the other cells take the unit of most of their neighbours. From the netlist alone, global placement put cells of one unit on both sides of a tier, and global routing took their nets straight over the macro. The capture registers, and the write registers that drive a macro's data pins and nothing else, are held beside their pins during global placement. The fanout trees group their loads by the gap between macro tiers before they split them, so that no tree buffer's net crosses a macro.
 
-Every macro's top edge lies 0.8 um above a multiple of the 6.9 um gcell grid, and the die margin at the foot is chosen so that the flush tier meets it too. Macro halos are 10 um hard blockages and cut the rows. The channels at the west and east core edges, between WC0 and WC1, under VC0 and over WC1 get soft blockages, so that the placer leaves them to routing, and any gap under 14 um gets a hard blockage.
+Every macro's top edge lies 0.8 um above a multiple of the 6.9 um gcell grid, and the die margin at the foot is chosen so that the flush line-store macros meet it too. Halos and channels are as in section Halos and gaps, and any gap under 14 um gets a hard blockage.
 
 Power
 -----
 
-The grid has met1 rails, met4 vertical straps and met5 horizontal straps. Met5 straps cross each macro and connect to its met4 rings. A ring on met4 and met5 carries the supply pins, and the chip feeds it on all four sides. The static drop is judged at 3% of each rail with 6 mW for each SRAM.
+The grid has met1 rails, met4 vertical straps and met5 horizontal straps, each strap 1.6 um wide. Met5 straps cross each macro and connect to its met4 rings. A ring on met4 and met5 carries the supply pins, and the chip feeds it on all four sides. The static drop must stay within 3% of each rail (54 mV) with 6 mW for each SRAM.
+
+We size the straps from that budget:
+
+- Power. The clock-tree database of run R13 reads 147 mW of logic at the typical corner with an input activity of 0.2 and placement parasitics, and the macros add 8 x 6 mW, so we take 200 mW, 111 mA on each rail.
+- Met5. A strap fed at both ends of a core of width W and height H, carrying its share of a current I spread evenly, drops I p R W / (8 H w), with pitch p, width w and the met5 sheet resistance R of 0.0285 ohm. At p = 54.4 um this is 16.8 mV. The logic draws about twice the mean current density, since the macros draw only 48 mW, which gives about 34 mV where met5 alone carries it.
+- Met4. The same formula with 0.047 ohm over the height gives 17.7 mV at a pitch of 54.28 um. Met4 straps run full height only in the spine, where they share the current with met5.
+- Rails. A met1 rail between met4 straps 54.28 um apart drops 0.02 mV.
+
+The estimate is therefore about 35 mV (1.9%) at worst, within the 54 mV budget, which is the block's own share at the typical corner where sign-off judges it, at twice the kit flow's pitch of 27.14 and 27.2 um. That pitch took a sixth of the met4 tracks and the met2 and met3 tracks under each via stack, which are the layers that overflowed in runs R10 to R13. The sign-off check of static drop, with the workload's activity and feed points on the ring every 200 um, judges the grid.
 
 Verification
 ------------

@@ -6,6 +6,9 @@ import numpy
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from units import cell_units  # noqa: E402
+
 source, target, report = sys.argv[1:4]
 halo = float(os.environ["MACRO_HALO"])
 
@@ -108,32 +111,9 @@ if not placed:
     print("capture_place: no capture or write register found")
 
 # UNITS BY CONNECTION
-# Flops keep their unit's name (u_unit.register); the rest of the netlist is flat. Each other cell takes the unit
-# that most of its neighbours on small nets hold, over a few rounds.
 cells = [inst for inst in block.getInsts()
          if inst.getMaster().getType() == "CORE" and inst.getPlacementStatus() not in ("FIRM", "LOCKED", "FIXED")]
-unit = {inst.getId(): inst.getName().split(".")[0][2:] for inst in cells if inst.getName().startswith("u_")}
-neighbours = {inst.getId(): [] for inst in cells}
-for net in block.getNets():
-    if net.getSigType() != "SIGNAL":
-        continue
-    members = [iterm.getInst().getId() for iterm in net.getITerms() if iterm.getInst().getId() in neighbours]
-    if 2 <= len(members) <= 16:
-        for member in members:
-            neighbours[member].extend(other for other in members if other != member)
-for _ in range(20):
-    votes = {}
-    for key, others in neighbours.items():
-        if key not in unit:
-            tally = {}
-            for other in others:
-                if other in unit:
-                    tally[unit[other]] = tally.get(unit[other], 0) + 1
-            if tally:
-                votes[key] = max(tally, key=tally.get)
-    if not votes:
-        break
-    unit.update(votes)
+unit = cell_units(block, cells)
 
 # SEEDS FOR GLOBAL PLACEMENT
 # Every cell starts in its unit group's region of the floorplan, spread evenly over the free rows there, and

@@ -92,21 +92,21 @@ core_width = math.ceil(core_width / site_width - 1e-6) * site_width
 core_height = math.ceil(core_height / row_height - 1e-6) * row_height
 
 
-# TIERS
-# The 512x32 macros stand in three tiers, two to a tier, and the vector cache takes the place of the third:
-# VC1 at the west end of the top tier, VC0 in the middle of the bottom tier, and the middle of the middle tier
-# is left open. All four window banks turn their write port up, so WC0 and WC1 are written from the top band and
-# WC2 and WC3 from the window band, both within reach of the fetch. With WC2 and WC3 written from the line band,
-# the beat bus ran down the middle column and their write logic sat at the far ends of the line band, whose
-# nets then crossed WC2 (90 nets at global placement, 14 with the banks flipped). WC0 and WC1 read onto the
-# window band and WC2 and WC3 onto the line band, which meet through the open middle tier, where the window
-# cache stands. The top band meets the window band through the passage between VC1 and WC0.
-ORIENT = {"wc0": "MX", "wc1": "MX", "wc2": "MX", "wc3": "MX", "ls0": "MX", "ls1": "MX", "vc0": "MX", "vc1": "R0"}
+# COLUMNS AND SPINE
+# The six 512x32 macros stand in two columns against the west and east core edges, three high, and the logic
+# fills the open spine between them and the bays between the macros of a column, which open onto it. Every
+# macro turns the side pins of its used ports towards the spine where it can. In each column the window banks
+# read onto one shared bay, the line store's port faces the lower bay, and the write ports of the window banks
+# face the top band and the lower bay. The vector cache stands at the spine's foot, VC0 upright over the foot
+# channel that carries its write port and VC1 flipped above it, so that both read ports face the band between
+# them, where the sequencer stands. The spine is open from the AXI pins at the head down to the vector cache.
+ORIENT = {"wc0": "R180", "wc2": "MY", "ls0": "R180", "wc1": "MX", "wc3": "R0", "ls1": "MX", "vc0": "R0", "vc1": "MX"}
 
-# Height left by the three tiers, shared among the bands by the logic that each one holds: the fetch on the
-# top band, the window cache and the search on the window band, the interpolator and the line store on the
-# line band. The line band also takes the read data of WC2 and WC3, and the top band the fetch without the tags.
-BAND_SHARE = {"top": 0.30, "window": 0.40, "line": 0.30}
+# Height left by the three macros of a column, shared among its bays by what they hold: the write registers of
+# WC0 and WC1 in the top band, the window cache in the read bay, the line store and the write registers of WC2
+# and WC3 in the lower bay.
+BAY_SHARE = {"top": 0.20, "read": 0.50, "lower": 0.30}
+FOOT_CHANNEL = 40.0
 
 wc_width, wc_height = size("wc0")
 vc_width, vc_height = size("vc0")
@@ -134,35 +134,32 @@ while abs((row * row_height + wc_height) % GCELL - TOP_EDGE_OFFSET) > 0.2:
 core_y = row * row_height
 core_right, core_top = core_x + core_width, core_y + core_height
 
-spare = core_height - 3 * wc_height
+spare = core_height - 3 * wc_height - GCELL
 if spare < 3 * (2 * halo + 20):
     sys.exit(f"floorplan: the core ({core_width:.1f} x {core_height:.1f} um, {origin}) leaves {spare:.1f} um "
-             f"beside three macro tiers for three bands. Raise CORE_SIZE or lower CORE_UTILIZATION.")
-ls_y = core_y
-low_y = snap_top(ls_y + wc_height + BAND_SHARE["line"] * spare, wc_height)
-high_y = snap_top(low_y + wc_height + BAND_SHARE["window"] * spare, wc_height)
+             f"beside three macros of a column for three bays. Raise CORE_SIZE or lower CORE_UTILIZATION.")
+# LS0 and LS1 tie their unused port 1 and clock it, and its clk1 and two address pins lie on the edge that faces
+# the foot, so they stand one gcell above it.
+ls_y = core_y + GCELL
+low_y = snap_top(ls_y + wc_height + BAY_SHARE["lower"] * spare, wc_height)
+high_y = snap_top(low_y + wc_height + BAY_SHARE["read"] * spare, wc_height)
 while high_y + wc_height > core_top - 2 * halo - 20:
     high_y -= GCELL
 
 west_x = core_x + math.ceil(edge_gap / site_width) * site_width
 east_x = math.floor((core_right - edge_gap - wc_width) / site_width + 1e-6) * site_width
-middle = (west_x + wc_width + east_x) / 2
-if east_x - (west_x + wc_width) < vc_width + 2 * column_gap:
-    sys.exit(f"floorplan: the middle column is {east_x - west_x - wc_width:.1f} um wide, too narrow for the "
-             f"{vc_width:.1f} um vector cache and two {column_gap:.0f} um gaps")
-vc_x = snap_site(middle - vc_width / 2)
-
-# VC0 is written from the line band and stands on a channel for its read port. Turned upright, so that it read
-# onto the line band, the logic before its write registers in the channel had 38 nets across it, against 5.
-# VC1's top is level with its tier's.
-vc0_y = snap_top(core_y + halo + column_gap, vc_height)
-vc1_y = high_y + wc_height - vc_height
-wc0_x = east_x - math.ceil(column_gap / site_width) * site_width - wc_width
+spine = (west_x + wc_width + halo, east_x - halo)
+if spine[1] - spine[0] < vc_width + 2 * column_gap + 2 * halo:
+    sys.exit(f"floorplan: the spine is {spine[1] - spine[0]:.1f} um wide, too narrow for the {vc_width:.1f} um "
+             f"vector cache and a {column_gap:.0f} um way on each side")
+vc_x = snap_site((spine[0] + spine[1]) / 2 - vc_width / 2)
+vc0_y = snap_top(core_y + FOOT_CHANNEL, vc_height)
+vc1_y = snap_top(vc0_y + vc_height + float(setting("VECTOR_BAND")), vc_height)
 
 placement = {
-    "ls0": (west_x, ls_y), "vc0": (vc_x, vc0_y), "ls1": (east_x, ls_y),
-    "wc2": (west_x, low_y), "wc3": (east_x, low_y),
-    "vc1": (west_x, vc1_y), "wc0": (wc0_x, high_y), "wc1": (east_x, high_y),
+    "ls0": (west_x, ls_y), "wc2": (west_x, low_y), "wc0": (west_x, high_y),
+    "ls1": (east_x, ls_y), "wc3": (east_x, low_y), "wc1": (east_x, high_y),
+    "vc0": (vc_x, vc0_y), "vc1": (vc_x, vc1_y),
 }
 
 # DIE, CORE AND ROWS
@@ -209,19 +206,16 @@ for key in sorted(macros):
     blockage(max(x0 - halo, core[0]), max(y0 - halo, core[1]), min(x1 + halo, core[2]), min(y1 + halo, core[3]),
              False, f"halo of {key}")
 
-# The placer would fill the channels along the core edges, and global routing then overflows at their mouths
-# on the bands, so they get soft blockages; so does the channel under VC0, which carries its south port.
-wc0_box, wc1_box, vc0_box, vc1_box = rect("wc0"), rect("wc1"), rect("vc0"), rect("vc1")
-blockage(core_x, core_y, rect("wc2")[0], wc0_box[3], True, "west channel")
-blockage(wc1_box[2], core_y, core_right, wc1_box[3], True, "east channel")
-blockage(vc0_box[0], core_y, vc0_box[2], vc0_box[1], True, "channel under VC0")
-blockage(wc0_box[2], wc0_box[1], wc1_box[0], wc0_box[3], True, "channel between WC0 and WC1")
-
-# The top band over WC1 meets the rest only through narrow channels, so it keeps two rows for WC1's write
-# registers and is closed above them: logic that the placer put there talked to the window band straight
-# over WC1.
-write_rows = wc1_box[3] + halo + 2 * row_height
-blockage(wc0_box[2], write_rows, core_right, core_top, True, "top band over WC1")
+# The channels between the columns and the core edges carry the side pins of the macros' read ports, so they are
+# kept for routing beside every macro. The foot channel under VC0 keeps its rows for VC0's write registers only.
+for key in ("ls0", "wc2", "wc0"):
+    x0, y0, x1, y1 = rect(key)
+    blockage(core_x, max(y0 - halo, core_y), x0 - halo, min(y1 + halo, core_top), False, f"edge channel beside {key}")
+for key in ("ls1", "wc3", "wc1"):
+    x0, y0, x1, y1 = rect(key)
+    blockage(x1 + halo, max(y0 - halo, core_y), core_right, min(y1 + halo, core_top), False, f"edge channel beside {key}")
+vc0_box, vc1_box = rect("vc0"), rect("vc1")
+blockage(vc0_box[0], core_y, vc0_box[2], vc0_box[1] - halo, True, "foot channel under VC0")
 
 # Gaps under SLIVER um get no tap, so nothing may be placed there.
 edges = {"left": core_x, "bottom": core_y, "right": core_right, "top": core_top}
@@ -248,63 +242,72 @@ for index, first in enumerate(keys):
             if 0.01 < gap < sliver:
                 blockage(low[2], max(a[1], b[1]), high[0], min(a[3], b[3]), False, f"sliver between {first} and {second}")
 
-middle_x = (rect("wc2")[2] + halo, rect("wc3")[0] - halo)
-
 odb.write_db(tech.getDB(), target)
 
-# PLAN FOR PINS, TAPS AND CHECKS
-ls_top = max(rect("ls0")[3], rect("vc0")[3])
-band_spans = {
-    "line": (ls_top, rect("wc2")[1]),
-    "window": (rect("wc2")[3], rect("wc0")[1]),
-    "top": (rect("wc0")[3], core_top),
+# REGIONS
+# Bays by column, from the macros' edges; the spine from the columns' halos.
+west, east = rect("wc0"), rect("wc1")
+top_band = (rect("wc0")[3] + halo, core_top)
+read_bay = (rect("wc2")[3] + halo, rect("wc0")[1] - halo)
+lower_bay = (rect("ls0")[3] + halo, rect("wc2")[1] - halo)
+spine_top = vc1_box[3] + halo
+spine_split = (read_bay[0] + read_bay[1]) / 2
+# The search needs more than the spine beside the read bays, so it takes the lower part of the head too.
+head_split = read_bay[1] + 0.3 * (core_top - read_bay[1])
+regions = {
+    "west top band": (core_x, top_band[0], spine[0], core_top),
+    "east top band": (spine[1], top_band[0], core_right, core_top),
+    "west read bay": (west_x, read_bay[0], spine[0], read_bay[1]),
+    "east read bay": (spine[1], read_bay[0], east[2], read_bay[1]),
+    "west lower bay": (west_x, lower_bay[0], spine[0], lower_bay[1]),
+    "east lower bay": (spine[1], lower_bay[0], east[2], lower_bay[1]),
+    "spine head": (spine[0], head_split, spine[1], core_top),
+    "spine centre": (spine[0], read_bay[1], spine[1], head_split),
+    "spine middle": (spine[0], spine_top, spine[1], read_bay[1]),
+    "west strip": (spine[0], core_y, vc0_box[0] - halo, spine_top),
+    "east strip": (vc0_box[2] + halo, core_y, spine[1], spine_top),
+    "vector band": (vc0_box[0], vc0_box[3] + halo, vc0_box[2], vc1_box[1] - halo),
+    "foot channel": (vc0_box[0], core_y, vc0_box[2], vc0_box[1] - halo),
 }
 
-# Seed areas of each unit for global placement (capture_place.py). The window cache and the interpolator, which
-# carry the window reads between the window band and the line band, start in the middle column; the search
-# spreads along the window band, the fetch along the top band.
-line_low = max(rect("ls0")[3], vc0_box[3]) + halo
-areas = {
-    "top band": (core_x, wc0_box[3] + halo, wc0_box[2], core_top),
-    "beside VC1": (vc1_box[2] + halo, wc0_box[1], wc0_box[0] - halo, wc0_box[3] + halo),
-    "window band": (core_x, rect("wc2")[3] + halo, core_right, wc0_box[1] - halo),
-    "window middle": (middle_x[0], (rect("wc2")[1] + rect("wc2")[3]) / 2, middle_x[1], wc0_box[1] - halo),
-    "line middle": (middle_x[0], line_low, middle_x[1], (rect("wc2")[1] + rect("wc2")[3]) / 2),
-    "line band": (core_x, line_low, core_right, rect("wc2")[1] - halo),
-    "beside VC0": (middle_x[0], core_y, middle_x[1], line_low),
-}
+# Seed regions of each unit for global placement (capture_place.py). The fetch takes the spine's head under the
+# AXI pins and the top bands, the window cache the two read bays, the search the spine between them. Only two
+# ways of about 100 um beside VC1 lead below it, so the interpolator stands above VC1 and in the east strip,
+# and only the line store and the output stream stay in the lower bays.
 seed_areas = {
-    ("ref_fetch", "mb_sequencer", "csr", "reg_reset", "reg_clock_mux"): ("top band",),
-    ("tile_tags",): ("beside VC1",),
-    ("window_cache",): ("window middle",),
-    ("refine_search", "side_intake", "core_reset"): ("window band",),
-    ("interpolator",): ("line middle",),
-    ("line_store", "out_stream"): ("line band", "beside VC0"),
+    ("ref_fetch", "tile_tags"): ("spine head", "west top band", "east top band"),
+    ("window_cache",): ("west read bay", "east read bay"),
+    ("refine_search",): ("spine centre",),
+    ("interpolator",): ("spine middle", "east strip"),
+    ("line_store",): ("west lower bay", "east lower bay"),
+    ("out_stream",): ("east lower bay",),
+    ("mb_sequencer", "side_intake", "csr", "reg_reset", "reg_clock_mux", "core_reset"): ("vector band", "west strip"),
 }
-seeds = {unit: [areas[name] for name in names] for units_, names in seed_areas.items() for unit in units_}
+seeds = {unit: [regions[name] for name in names] for units_, names in seed_areas.items() for unit in units_}
 
-# Unit groups by region, for the pins and the cut-line budget (scripts/cut_lines.py). The middle tier's open
-# column belongs to the window group above and the line group below.
-split_y = (rect("wc2")[1] + rect("wc2")[3]) / 2
+# Unit groups by region, for the pins and the cut-line budget (scripts/cut_lines.py).
 groups = {
-    "fetch": {"box": [core_x, band_spans["top"][0], wc0_box[2], core_top],
-              "units": ["ref_fetch", "window_writes", "mb_sequencer", "csr", "reg_reset", "reg_clock_mux"]},
-    "window": {"box": [core_x, split_y, core_right, band_spans["window"][1]],
-               "units": ["window_cache", "refine_search", "tile_tags", "side_intake", "core_reset"]},
-    "line": {"box": [core_x, band_spans["line"][0], core_right, split_y],
-             "units": ["interpolator", "line_store", "out_stream"]},
+    "fetch": {"box": list(regions["spine head"]), "units": ["ref_fetch", "tile_tags", "window_writes"]},
+    "window": {"box": [west_x, read_bay[0], east[2], read_bay[1]], "units": ["window_cache"]},
+    "search": {"box": list(regions["spine centre"]), "units": ["refine_search"]},
+    "interpolator": {"box": list(regions["spine middle"]), "units": ["interpolator"]},
+    "line store": {"box": [west_x, lower_bay[0], east[2], lower_bay[1]], "units": ["line_store"]},
+    "output": {"box": list(regions["east lower bay"]), "units": ["out_stream"]},
+    "vector": {"box": list(regions["vector band"]),
+               "units": ["mb_sequencer", "side_intake", "vector_cache", "csr", "reg_reset", "reg_clock_mux",
+                         "core_reset"]},
 }
 
-# Pin spans by interface: the AXI read master over the whole open top band, the register port at the top
-# band and side information at the window band on the west edge, the output stream at the line band on the
-# east edge, and the test ports under VC0.
+# Pin spans by interface: the AXI read master over the spine's head, side information at the west lower bay,
+# the register port and the clocks at the west read bay, the output stream at the east lower bay, the test ports on the
+# south edge under the strips and the vector cache.
 pin_spans = {
-    "axi": ("top", core_x, wc0_box[2]),
-    "register port": ("left", band_spans["top"][0], core_top + margin),
-    "side": ("left", band_spans["window"][0] + halo, band_spans["window"][1] - halo),
-    "clocks": ("left", band_spans["window"][0] + halo, band_spans["window"][1] - halo),
-    "stream": ("right", band_spans["line"][0], band_spans["line"][1]),
-    "test": ("bottom", vc0_box[0], vc0_box[2]),
+    "axi": ("top", spine[0], spine[1]),
+    "register port": ("left", read_bay[0], read_bay[1]),
+    "side": ("left", lower_bay[0], lower_bay[1]),
+    "clocks": ("left", read_bay[0], read_bay[1]),
+    "stream": ("right", lower_bay[0], lower_bay[1]),
+    "test": ("bottom", spine[0], spine[1]),
 }
 
 
@@ -313,13 +316,21 @@ def pin_box(edge, low, high):
             "left": [0.0, low, 0.0, high], "right": [die[2], low, die[2], high]}[edge]
 
 
+# Every line that the nets cross between regions: across the spine at each step of its height, through the
+# ways beside VC1, and along the columns' inner edges, which only horizontal layers cross beside a macro.
+vc1_middle = (vc1_box[1] + vc1_box[3]) / 2
 cut_lines = [
-    {"name": "top band to window band", "from": [core_x, split_y + wc_height], "to": [core_right, split_y + wc_height]},
-    {"name": "window band to line band", "from": [core_x, split_y], "to": [core_right, split_y]},
-    {"name": "through the west column", "from": [(rect("wc2")[0] + rect("wc2")[2]) / 2, core_y],
-     "to": [(rect("wc2")[0] + rect("wc2")[2]) / 2, core_top]},
-    {"name": "through the east column", "from": [(rect("wc3")[0] + rect("wc3")[2]) / 2, core_y],
-     "to": [(rect("wc3")[0] + rect("wc3")[2]) / 2, core_top]},
+    {"name": "spine head to the search", "from": [core_x, head_split], "to": [core_right, head_split]},
+    {"name": "search to the read bays", "from": [core_x, read_bay[1]], "to": [core_right, read_bay[1]]},
+    {"name": "read bays to the spine middle", "from": [core_x, spine_split], "to": [core_right, spine_split]},
+    {"name": "spine middle to VC1", "from": [core_x, spine_top], "to": [core_right, spine_top]},
+    {"name": "ways beside VC1", "from": [core_x, vc1_middle], "to": [core_right, vc1_middle]},
+    {"name": "through the vector band", "from": [core_x, (vc0_box[3] + vc1_box[1]) / 2],
+     "to": [core_right, (vc0_box[3] + vc1_box[1]) / 2]},
+    {"name": "west column to the spine", "from": [west[2], core_y], "to": [west[2], core_top]},
+    {"name": "east column to the spine", "from": [east[0], core_y], "to": [east[0], core_top]},
+    {"name": "across the vector cache", "from": [(vc0_box[0] + vc0_box[2]) / 2, core_y],
+     "to": [(vc0_box[0] + vc0_box[2]) / 2, spine_top]},
 ]
 
 plan = {
@@ -328,13 +339,12 @@ plan = {
     "utilization_pct": round(100 * cell_area / (core_width * core_height - macro_area), 2),
     "settings": {name: os.environ.get(name) for name in
                  ("CORE_UTILIZATION", "CORE_ASPECT", "CORE_SIZE", "CORE_MARGIN", "MACRO_HALO", "COLUMN_GAP",
-                  "EDGE_GAP", "SLIVER")},
+                  "EDGE_GAP", "VECTOR_BAND", "SLIVER")},
     "macros": {key: {"name": macros[key].getName(), "orient": ORIENT[key], "box": rect(key)} for key in macros},
-    "bands": {name: {"span": span} for name, span in band_spans.items()},
-    "middle": middle_x,
+    "regions": regions,
+    "spine": spine,
     "groups": groups,
     "seeds": seeds,
-    "areas": areas,
     "pin_spans": {name: {"edge": edge, "span": [round(low, 2), round(high, 2)]}
                   for name, (edge, low, high) in pin_spans.items()},
     "pins": {name: pin_box(*spec) for name, spec in pin_spans.items()},
@@ -346,8 +356,8 @@ with open(plan_file, "w") as handle:
     json.dump(plan, handle, indent=1)
 print(f"floorplan: core {core_width:.2f} x {core_height:.2f} um ({origin}), die {die[2]:.2f} x {die[3]:.2f} um, "
       f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, utilization {plan['utilization_pct']}%")
-for name, (low, high) in band_spans.items():
-    print(f"floorplan: {name} band: {high - low:.1f} um, y {low:.1f} to {high:.1f}")
+for name, (x0, y0, x1, y1) in regions.items():
+    print(f"floorplan: {name}: {x1 - x0:.1f} x {y1 - y0:.1f} um at ({x0:.1f}, {y0:.1f})")
 for key in sorted(macros):
     print(f"floorplan: {key} {ORIENT[key]} at {[round(v, 2) for v in rect(key)]}")
 for item in blockages:

@@ -44,12 +44,19 @@ CLOCK_PS := 12500
 # Standard-cell area over the core less the macros, at the first synthesis with scan flops.
 CORE_UTILIZATION := 48
 CORE_ASPECT := 1.25
-# Outline frozen at RTL freeze (core width and height in um), as the 48% rule gave it for the first synthesis.
-CORE_SIZE := 2090.70 1672.80
+# Core width and height in um. The outline frozen at RTL freeze, 2090.70 x 1672.80 as the 48% rule gave it for
+# the first synthesis, did not route in three floorplans (runs R07, R10 to R13, R14). This is the one step that
+# scripts/outline_step.py computes from the nets that cross the third floorplan's cut lines in run R14.
+CORE_SIZE := 2325.76 1860.48
 CORE_MARGIN := 20
-MACRO_HALO := 10
+# A halo leaves room for a via stack off each met4 pin and the first row of port registers beyond it.
+MACRO_HALO := 6
+# Least way for routing beside the vector cache in the spine.
 COLUMN_GAP := 20
-EDGE_GAP := 20
+# Channel between a column and the core edge, for the side pins of the far port (about ten nets a macro).
+EDGE_GAP := 15
+# Band between VC0 and VC1 for the sequencer, sized by the outline step with the ways beside VC1.
+VECTOR_BAND := 129
 SLIVER := 14
 
 # SETTINGS: PLACEMENT
@@ -87,7 +94,7 @@ HOLD_MARGIN := 0.05
 
 export FLOW_DIR FLOW_THREADS TECH_LEF CELL_LEF CELL_GDS SLOW_LIB TYPICAL_LIB FAST_LIB MACROS MACRO_LEFS MACRO_LIBS \
        MACRO_GDS APPROVED DONT_USE SYNTH_DONT_USE LIB_DIR REPORT_DIR CLOCK_PS CORE_UTILIZATION CORE_ASPECT CORE_SIZE \
-       CORE_MARGIN MACRO_HALO COLUMN_GAP EDGE_GAP SLIVER PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
+       CORE_MARGIN MACRO_HALO COLUMN_GAP EDGE_GAP VECTOR_BAND SLIVER PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
        SCAN_CHAINS FANOUT_LIMIT LEAF_FANOUT NODE_FANOUT RESIZE_BUFFER_GAIN MIN_ROUTING_LAYER DRT_END_ITER \
        MAX_ROUTING_LAYER MIN_CLOCK_LAYER CTS_BUFFERS GATE_SPAN GATE_GROUP SETUP_MARGIN HOLD_MARGIN FLOW_SDC RULES_DIR
 export SYNTH_DIR := $(FLOW_DIR)/synth
@@ -147,7 +154,7 @@ flow-scan: flow-synth
 # FLOORPLAN
 flow-floorplan: flow-scan
 	@$(STAGE) floorplan --inputs flow/floorplan.py $(FLOORPLAN_DIR)/1_scan.odb \
-	  --settings CORE_UTILIZATION CORE_ASPECT CORE_SIZE CORE_MARGIN MACRO_HALO COLUMN_GAP EDGE_GAP SLIVER \
+	  --settings CORE_UTILIZATION CORE_ASPECT CORE_SIZE CORE_MARGIN MACRO_HALO COLUMN_GAP EDGE_GAP VECTOR_BAND SLIVER \
 	  --outputs $(FLOORPLAN_DIR)/2_floorplan.odb $(FLOORPLAN_DIR)/floorplan.json \
 	  -- $(OPENROAD_PYTHON) flow/floorplan.py $(FLOORPLAN_DIR)/1_scan.odb $(FLOORPLAN_DIR)/2_floorplan.odb \
 	     $(FLOORPLAN_DIR)/floorplan.json
@@ -167,7 +174,7 @@ flow-pdn: flow-pins
 flow-place: flow-pdn
 	@mkdir -p $(PLACE_DIR) $(REPORT_DIR)
 	@FLOW_INPUT=$(PLACE_DIR)/3_capture.odb FLOW_OUTPUT=$(PLACE_DIR)/3_global_unstitched.odb \
-	  $(STAGE) place --inputs flow/capture_place.py flow/global_place.tcl flow/scan_stitch.py $(LIB_INPUTS) \
+	  $(STAGE) place --inputs flow/capture_place.py flow/units.py flow/global_place.tcl flow/scan_stitch.py $(LIB_INPUTS) \
 	    $(SDC_INPUTS) $(FLOORPLAN_DIR)/2_power.odb \
 	  --settings MACRO_HALO PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_CHAINS \
 	  --outputs $(PLACE_DIR)/3_global.odb $(REPORT_DIR)/capture_registers.txt $(REPORT_DIR)/scan_chains.txt \

@@ -89,18 +89,14 @@ for net in block.getNets():
 # Routing supply per um2 on met1 to met5 less what the supply straps take: tracks per um, halved for met1,
 # which the cells' own pins and rails mostly use.
 pitches = {"met1": 0.34, "met2": 0.46, "met3": 0.68, "met4": 0.92, "met5": 3.4}
-supply = sum(1 / pitch for pitch in pitches.values()) - 0.5 / pitches["met1"] - 2 * 1.6 / 27.2
+supply = sum(1 / pitch for pitch in pitches.values()) - 0.5 / pitches["met1"] - 2 * 1.6 / 54.4
 congestion = rudy / supply
 utilization = numpy.where(free > 1, density / numpy.maximum(free, 1), 0)
 
 # REGIONS
 core = plan["core"]
 macros = plan["macros"]
-regions = {}
-for name, band in plan["bands"].items():
-    regions[f"{name} band"] = (core[0], band["span"][0], core[2], band["span"][1])
-for name in ("beside VC1", "window middle", "line middle", "beside VC0"):
-    regions[name] = tuple(plan["areas"][name])
+regions = {name: tuple(box) for name, box in plan["regions"].items()}
 lines = [f"database {database}", f"bins of {BIN:.0f} um; density is cell area over the free area of a bin; "
          f"congestion is RUDY over {supply:.2f} um of track per um2",
          "RUDY counts net bounding boxes only and reads well below routed demand; it ranks regions, and global "
@@ -157,7 +153,7 @@ colours = {"wc": (60, 90, 170), "ls": (60, 140, 90), "vc": (150, 80, 150)}
 for key, macro in macros.items():
     fill(macro["box"], colours[key[:2]])
     x0, y0, x1, y1 = macro["box"]
-    port0_top = macro["orient"] == "MX"
+    port0_top = macro["orient"] in ("MX", "R180")
     fill((x0, y1 - 8, x1, y1) if port0_top else (x0, y0, x1, y0 + 8), (250, 200, 60))
     fill(macro["box"], (0, 0, 0), outline=True)
 fill(core, (0, 0, 0), outline=True)

@@ -27,23 +27,23 @@ proc region {interface} {
     return [dict get $spec edge]:[format "%.2f-%.2f" $low $high]
 }
 
-# NORTH: AXI read master over the fetch, in the middle of the top band
+# NORTH: AXI read master over the fetch, at the head of the spine
 set_io_pin_constraint -region [region axi] -pin_names [ports m_axi_*]
 set_io_pin_constraint -group -order -pin_names [ports m_axi_ar*]
 set_io_pin_constraint -group -order -pin_names [ports m_axi_r*]
 
-# EAST: output stream at the line band
+# EAST: output stream at the east lower bay
 set_io_pin_constraint -region [region stream] -pin_names [ports m_axis_*]
 set_io_pin_constraint -group -order -pin_names [ports m_axis_*]
 
-# WEST: register port at the top band, side information, clocks and core reset at the window band
+# WEST: side information at the west lower bay, register port, clocks and core reset at the read bay
 set_io_pin_constraint -region [region "register port"] -pin_names [ports csr_* reg_clk reg_rst_n]
 set_io_pin_constraint -group -order -pin_names [ports csr_* reg_clk reg_rst_n]
 set_io_pin_constraint -region [region side] -pin_names [ports side_*]
 set_io_pin_constraint -group -order -pin_names [ports side_*]
 set_io_pin_constraint -region [region clocks] -pin_names [ports clk rst_n]
 
-# SOUTH: test ports under VC0
+# SOUTH: test ports under the vector cache
 set_io_pin_constraint -region [region test] -pin_names [ports scan_en test_mode scan_in* scan_out*]
 set_io_pin_constraint -group -order -pin_names [ports scan_en test_mode scan_in* scan_out*]
 

@@ -20,8 +20,10 @@ set_voltage_domain -name CORE -power VPWR -ground VGND
 define_pdn_grid -name core -voltage_domains CORE -pins {met4 met5}
 add_pdn_ring -grid core -layers {met4 met5} -widths 5.0 -spacings 2.0 -core_offsets 2.0
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57 -extend_to_core_ring
-add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6 -extend_to_core_ring
+# Straps at twice the kit flow's pitch: the plan's section Power derives about 2% of static drop for them, and
+# the stock pitch took a sixth of met4 and of met2 under the via stacks, the layers that overflowed.
+add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 54.28 -offset 27.14 -extend_to_core_ring
+add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 54.4 -offset 27.2 -extend_to_core_ring
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 

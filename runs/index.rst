@@ -17,6 +17,7 @@ R10  floorplan from the data flow    global route    +0.053    0         +0.034 
 R11  second floorplan round          global route    +0.050    0         +0.050     13,215    -        73,496 cells
 R12  buses at macro width            global route    -0.179    -0.18     -0.002     22,907    -        60,011 (synthesized)
 R13  floorplan R11 with buses R12    global route    -0.047    -0.05     -0.044     19,696    -        60,011 (synthesized)
+R14  third floorplan, frozen outline global route    +0.040    0         -0.188     31,826    -        71,778 cells
 ===  ==============================  ==============  ========  ========  =========  ========  =======  ==================
 
 WNS, TNS and hold are the flow's own figures (flow SDC, slow corner for setup, fast for hold) at the stage reached,

@@ -14,6 +14,8 @@ STEPS = [
     ("early", ["signoff", "run", "signoff/deint.toml", "--early", "build/flow/place/3_global.odb",
                "--out", "build/signoff/ci-early"]),
     ("floorplan", ["python3", "scripts/check_floorplan.py", "--odb", "build/flow/place/3_global.odb"]),
+    ("feed points", ["python3", "scripts/power_sources.py", "--plan", "build/flow/floorplan/floorplan.json",
+                     "--toml", "signoff/deint.toml", "--check"]),
 ]
 
 

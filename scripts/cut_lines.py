@@ -23,11 +23,10 @@ INTERFACES = (("m_axi_", "axi"), ("m_axis_", "stream"), ("side_", "side"), ("csr
               ("rst_n", "clocks"))
 
 # Tracks a um of line on each layer that runs across it, and the share that global routing keeps after the
-# flow's layer adjustments and the supply straps (met4 1.6 um at 27.14 um, met5 1.6 um at 27.2 um, 29% of
-# met5 in the router's own count).
+# flow's layer adjustments and the supply straps (1.6 um on met4 every 54.28 um and on met5 every 54.4 um).
 PITCH = {"met1": 0.34, "met2": 0.46, "met3": 0.68, "met4": 0.92, "met5": 3.4}
 DIRECTION = {"met1": "h", "met2": "v", "met3": "h", "met4": "v", "met5": "h"}
-KEPT = {"met1": 0.55, "met2": 0.65, "met3": 0.90, "met4": 0.84, "met5": 0.71}
+KEPT = {"met1": 0.55, "met2": 0.65, "met3": 0.90, "met4": 0.86, "met5": 0.79}
 
 
 def elaborate(files, top, libraries):
@@ -114,9 +113,9 @@ def tracks(line, macros):
     low, high = (x0, x1) if y0 == y1 else (y0, y1)
     covered = []
     for box in macros.values():
-        if y0 == y1 and box[1] < y0 < box[3]:
+        if y0 == y1 and box[1] <= y0 <= box[3]:
             covered.append((max(low, box[0]), min(high, box[2])))
-        elif x0 == x1 and box[0] < x0 < box[2]:
+        elif x0 == x1 and box[0] <= x0 <= box[2]:
             covered.append((max(low, box[1]), min(high, box[3])))
     blocked = sum(max(0.0, b - a) for a, b in covered)
     length = high - low

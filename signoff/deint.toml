@@ -12,28 +12,30 @@ gds = "build/flow/final/deint.gds"
 # 200 um on all four sides; without them sign-off would feed every met5 strap across the block.
 [power]
 sources.VPWR = [
-    ["met5", 100.00, 21.14], ["met5", 100.00, 1716.94], ["met5", 300.00, 21.14], ["met5", 300.00, 1716.94],
-    ["met5", 500.00, 21.14], ["met5", 500.00, 1716.94], ["met5", 700.00, 21.14], ["met5", 700.00, 1716.94],
-    ["met5", 900.00, 21.14], ["met5", 900.00, 1716.94], ["met5", 1100.00, 21.14], ["met5", 1100.00, 1716.94],
-    ["met5", 1300.00, 21.14], ["met5", 1300.00, 1716.94], ["met5", 1500.00, 21.14], ["met5", 1500.00, 1716.94],
-    ["met5", 1700.00, 21.14], ["met5", 1700.00, 1716.94], ["met5", 1900.00, 21.14], ["met5", 1900.00, 1716.94],
-    ["met5", 2100.00, 21.14], ["met5", 2100.00, 1716.94], ["met4", 8.74, 100.00], ["met4", 2122.44, 100.00],
-    ["met4", 8.74, 300.00], ["met4", 2122.44, 300.00], ["met4", 8.74, 500.00], ["met4", 2122.44, 500.00],
-    ["met4", 8.74, 700.00], ["met4", 2122.44, 700.00], ["met4", 8.74, 900.00], ["met4", 2122.44, 900.00],
-    ["met4", 8.74, 1100.00], ["met4", 2122.44, 1100.00], ["met4", 8.74, 1300.00], ["met4", 2122.44, 1300.00],
-    ["met4", 8.74, 1500.00], ["met4", 2122.44, 1500.00], ["met4", 8.74, 1700.00], ["met4", 2122.44, 1700.00],
+    ["met5", 100.00, 21.14], ["met5", 100.00, 1904.62], ["met5", 300.00, 21.14], ["met5", 300.00, 1904.62],
+    ["met5", 500.00, 21.14], ["met5", 500.00, 1904.62], ["met5", 700.00, 21.14], ["met5", 700.00, 1904.62],
+    ["met5", 900.00, 21.14], ["met5", 900.00, 1904.62], ["met5", 1100.00, 21.14], ["met5", 1100.00, 1904.62],
+    ["met5", 1300.00, 21.14], ["met5", 1300.00, 1904.62], ["met5", 1500.00, 21.14], ["met5", 1500.00, 1904.62],
+    ["met5", 1700.00, 21.14], ["met5", 1700.00, 1904.62], ["met5", 1900.00, 21.14], ["met5", 1900.00, 1904.62],
+    ["met5", 2100.00, 21.14], ["met5", 2100.00, 1904.62], ["met5", 2300.00, 21.14], ["met5", 2300.00, 1904.62],
+    ["met4", 8.74, 100.00], ["met4", 2357.50, 100.00], ["met4", 8.74, 300.00], ["met4", 2357.50, 300.00],
+    ["met4", 8.74, 500.00], ["met4", 2357.50, 500.00], ["met4", 8.74, 700.00], ["met4", 2357.50, 700.00],
+    ["met4", 8.74, 900.00], ["met4", 2357.50, 900.00], ["met4", 8.74, 1100.00], ["met4", 2357.50, 1100.00],
+    ["met4", 8.74, 1300.00], ["met4", 2357.50, 1300.00], ["met4", 8.74, 1500.00], ["met4", 2357.50, 1500.00],
+    ["met4", 8.74, 1700.00], ["met4", 2357.50, 1700.00], ["met4", 8.74, 1900.00], ["met4", 2357.50, 1900.00],
 ]
 sources.VGND = [
-    ["met5", 100.00, 28.14], ["met5", 100.00, 1709.94], ["met5", 300.00, 28.14], ["met5", 300.00, 1709.94],
-    ["met5", 500.00, 28.14], ["met5", 500.00, 1709.94], ["met5", 700.00, 28.14], ["met5", 700.00, 1709.94],
-    ["met5", 900.00, 28.14], ["met5", 900.00, 1709.94], ["met5", 1100.00, 28.14], ["met5", 1100.00, 1709.94],
-    ["met5", 1300.00, 28.14], ["met5", 1300.00, 1709.94], ["met5", 1500.00, 28.14], ["met5", 1500.00, 1709.94],
-    ["met5", 1700.00, 28.14], ["met5", 1700.00, 1709.94], ["met5", 1900.00, 28.14], ["met5", 1900.00, 1709.94],
-    ["met5", 2100.00, 28.14], ["met5", 2100.00, 1709.94], ["met4", 15.74, 100.00], ["met4", 2115.44, 100.00],
-    ["met4", 15.74, 300.00], ["met4", 2115.44, 300.00], ["met4", 15.74, 500.00], ["met4", 2115.44, 500.00],
-    ["met4", 15.74, 700.00], ["met4", 2115.44, 700.00], ["met4", 15.74, 900.00], ["met4", 2115.44, 900.00],
-    ["met4", 15.74, 1100.00], ["met4", 2115.44, 1100.00], ["met4", 15.74, 1300.00], ["met4", 2115.44, 1300.00],
-    ["met4", 15.74, 1500.00], ["met4", 2115.44, 1500.00], ["met4", 15.74, 1700.00], ["met4", 2115.44, 1700.00],
+    ["met5", 100.00, 28.14], ["met5", 100.00, 1897.62], ["met5", 300.00, 28.14], ["met5", 300.00, 1897.62],
+    ["met5", 500.00, 28.14], ["met5", 500.00, 1897.62], ["met5", 700.00, 28.14], ["met5", 700.00, 1897.62],
+    ["met5", 900.00, 28.14], ["met5", 900.00, 1897.62], ["met5", 1100.00, 28.14], ["met5", 1100.00, 1897.62],
+    ["met5", 1300.00, 28.14], ["met5", 1300.00, 1897.62], ["met5", 1500.00, 28.14], ["met5", 1500.00, 1897.62],
+    ["met5", 1700.00, 28.14], ["met5", 1700.00, 1897.62], ["met5", 1900.00, 28.14], ["met5", 1900.00, 1897.62],
+    ["met5", 2100.00, 28.14], ["met5", 2100.00, 1897.62], ["met5", 2300.00, 28.14], ["met5", 2300.00, 1897.62],
+    ["met4", 15.74, 100.00], ["met4", 2350.50, 100.00], ["met4", 15.74, 300.00], ["met4", 2350.50, 300.00],
+    ["met4", 15.74, 500.00], ["met4", 2350.50, 500.00], ["met4", 15.74, 700.00], ["met4", 2350.50, 700.00],
+    ["met4", 15.74, 900.00], ["met4", 2350.50, 900.00], ["met4", 15.74, 1100.00], ["met4", 2350.50, 1100.00],
+    ["met4", 15.74, 1300.00], ["met4", 2350.50, 1300.00], ["met4", 15.74, 1500.00], ["met4", 2350.50, 1500.00],
+    ["met4", 15.74, 1700.00], ["met4", 2350.50, 1700.00], ["met4", 15.74, 1900.00], ["met4", 2350.50, 1900.00],
 ]
 
 # The layout is made with run-time copies of the macro LEFs that give every
