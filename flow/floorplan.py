@@ -271,14 +271,15 @@ regions = {
 }
 
 # Seed regions of each unit for global placement (capture_place.py). The fetch takes the spine's head under the
-# AXI pins and the top bands, the window cache the two read bays, the search the spine between them. Only two
-# ways of about 100 um beside VC1 lead below it, so the interpolator stands above VC1 and in the east strip,
-# and only the line store and the output stream stay in the lower bays.
+# AXI pins and the top bands, the window cache the two read bays, the search the spine between them. Only the
+# two ways beside VC1 lead below it, so the interpolator stands above VC1, and only the line store and the
+# output stream stay in the lower bays. Seeded in the east strip as well, its line-store side met the vector band
+# and the east lower bay in the only global-route overflow of run R15.
 seed_areas = {
     ("ref_fetch", "tile_tags"): ("spine head", "west top band", "east top band"),
     ("window_cache",): ("west read bay", "east read bay"),
     ("refine_search",): ("spine centre",),
-    ("interpolator",): ("spine middle", "east strip"),
+    ("interpolator",): ("spine middle",),
     ("line_store",): ("west lower bay", "east lower bay"),
     ("out_stream",): ("east lower bay",),
     ("mb_sequencer", "side_intake", "csr", "reg_reset", "reg_clock_mux", "core_reset"): ("vector band", "west strip"),
