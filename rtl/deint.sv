@@ -204,33 +204,33 @@ module deint
   );
 
   // REFERENCE FETCH AND TILE TAGS
-  logic        lookup_valid;
-  logic [1:0]  lookup_kind;
-  logic [6:0]  lookup_col;
-  logic [7:0]  lookup_row;
-  logic [1:0]  lookup_ctx;
-  logic        lookup_done;
-  logic        lookup_hit;
-  logic [5:0]  lookup_slot;
-  logic        fill_valid;
-  logic [5:0]  fill_slot;
-  logic [63:0] tile_filled;
-  logic        release_search_valid;
-  logic [1:0]  release_search_ctx;
-  logic [2:0]  release_search_kinds;
+  logic         lookup_valid;
+  logic [1:0]   lookup_kind;
+  logic [7:0]   lookup_col;
+  logic [7:0]   lookup_row;
+  logic [3:0]   lookup_lines;
+  logic [1:0]   lookup_ctx;
+  logic         lookup_done;
+  logic [6:0]   lookup_slot;
+  logic [3:0]   lookup_missing;
+  logic         release_search_valid;
+  logic [1:0]   release_search_ctx;
+  logic [2:0]   release_search_kinds;
   logic         bank_write_valid;
-  logic [5:0]   bank_write_slot;
+  logic [6:0]   bank_write_slot;
   logic [1:0]   bank_write_line;
-  logic         bank_write_half;
+  logic         bank_write_last;
   logic [127:0] bank_write_data;
-  logic        map_write_valid;
-  logic [1:0]  map_write_ctx;
-  logic [1:0]  map_write_kind;
-  logic [1:0]  map_write_row;
-  logic [1:0]  map_write_col;
-  logic [5:0]  map_write_slot;
-  logic [6:0]  map_write_base_col;
-  logic [7:0]  map_write_base_row;
+  logic [6:0]   completed_count;
+  logic [11:0]  window_ready;
+  logic         map_write_valid;
+  logic [1:0]   map_write_ctx;
+  logic [1:0]   map_write_kind;
+  logic [1:0]   map_write_row;
+  logic [1:0]   map_write_col;
+  logic [6:0]   map_write_slot;
+  logic [1:0]   map_write_base_col;
+  logic [1:0]   map_write_base_row;
   logic        search_token_valid;
   logic        search_token_ready;
   mb_token_t   search_token;
@@ -256,17 +256,18 @@ module deint
     .lookup_kind         (lookup_kind),
     .lookup_col          (lookup_col),
     .lookup_row          (lookup_row),
+    .lookup_lines        (lookup_lines),
     .lookup_ctx          (lookup_ctx),
     .lookup_done         (lookup_done),
-    .lookup_hit          (lookup_hit),
     .lookup_slot         (lookup_slot),
-    .fill_valid          (fill_valid),
-    .fill_slot           (fill_slot),
+    .lookup_missing      (lookup_missing),
     .bank_write_valid    (bank_write_valid),
     .bank_write_slot     (bank_write_slot),
     .bank_write_line     (bank_write_line),
-    .bank_write_half     (bank_write_half),
+    .bank_write_last     (bank_write_last),
     .bank_write_data     (bank_write_data),
+    .completed_count     (completed_count),
+    .window_ready        (window_ready),
     .map_write_valid     (map_write_valid),
     .map_write_ctx       (map_write_ctx),
     .map_write_kind      (map_write_kind),
@@ -292,24 +293,23 @@ module deint
   tile_tags u_tile_tags (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .clear                (field_start),
     .lookup_valid         (lookup_valid),
     .lookup_kind          (lookup_kind),
     .lookup_col           (lookup_col),
     .lookup_row           (lookup_row),
+    .lookup_lines         (lookup_lines),
     .lookup_ctx           (lookup_ctx),
     .lookup_done          (lookup_done),
-    .lookup_hit           (lookup_hit),
     .lookup_slot          (lookup_slot),
-    .fill_valid           (fill_valid),
-    .fill_slot            (fill_slot),
+    .lookup_missing       (lookup_missing),
     .release_search_valid (release_search_valid),
     .release_search_ctx   (release_search_ctx),
     .release_search_kinds (release_search_kinds),
     .release_interp_valid (release_interp_valid),
     .release_interp_ctx   (release_interp_ctx),
-    .release_interp_kinds (release_interp_kinds),
-    .filled               (tile_filled)
+    .release_interp_kinds (release_interp_kinds)
   );
 
   // WINDOW CACHE
@@ -337,12 +337,13 @@ module deint
     .field_start        (field_start),
     .fld_width          (fld_width),
     .fld_height         (fld_height),
-    .filled             (tile_filled),
     .bank_write_valid   (bank_write_valid),
     .bank_write_slot    (bank_write_slot),
     .bank_write_line    (bank_write_line),
-    .bank_write_half    (bank_write_half),
+    .bank_write_last    (bank_write_last),
     .bank_write_data    (bank_write_data),
+    .completed_count    (completed_count),
+    .window_ready       (window_ready),
     .map_write_valid    (map_write_valid),
     .map_write_ctx      (map_write_ctx),
     .map_write_kind     (map_write_kind),

@@ -1,4 +1,4 @@
-// Tile lookups, AXI read bursts and bank writes for each MB.
+// Tile lookups, AXI read bursts, window marks and bank writes for each MB.
 module ref_fetch
   import deint_pkg::*;
 (
@@ -20,27 +20,28 @@ module ref_fetch
   output mb_token_t    out_token,
   output logic         lookup_valid,
   output logic [1:0]   lookup_kind,
-  output logic [6:0]   lookup_col,
+  output logic [7:0]   lookup_col,
   output logic [7:0]   lookup_row,
+  output logic [3:0]   lookup_lines,
   output logic [1:0]   lookup_ctx,
   input  logic         lookup_done,
-  input  logic         lookup_hit,
-  input  logic [5:0]   lookup_slot,
-  output logic         fill_valid,
-  output logic [5:0]   fill_slot,
+  input  logic [6:0]   lookup_slot,
+  input  logic [3:0]   lookup_missing,
   output logic         bank_write_valid,
-  output logic [5:0]   bank_write_slot,
+  output logic [6:0]   bank_write_slot,
   output logic [1:0]   bank_write_line,
-  output logic         bank_write_half,
+  output logic         bank_write_last,      // last beat of its burst
   output logic [127:0] bank_write_data,
+  input  logic [6:0]   completed_count,      // bursts written into the banks
+  output logic [11:0]  window_ready,         // bit 3 ctx + kind
   output logic         map_write_valid,
   output logic [1:0]   map_write_ctx,
   output logic [1:0]   map_write_kind,
   output logic [1:0]   map_write_row,
   output logic [1:0]   map_write_col,
-  output logic [5:0]   map_write_slot,
-  output logic [6:0]   map_write_base_col,
-  output logic [7:0]   map_write_base_row,
+  output logic [6:0]   map_write_slot,
+  output logic [1:0]   map_write_base_col,
+  output logic [1:0]   map_write_base_row,
   output logic         fetch_idle,
   output logic         err_unexpected_beat,
   output logic         err_read,
@@ -56,47 +57,69 @@ module ref_fetch
 );
 
   // FIELD COPY
-  logic       bottom;
-  logic [6:0] width_last;
-  logic [6:0] height_last;
-  logic [7:0] tile_rows_last;
+  logic        bottom;
+  logic [6:0]  width_last;
+  logic [6:0]  height_last;
+  logic [7:0]  col_last;                    // last beat column
+  logic [9:0]  line_last;
+  logic [26:0] base [3];                    // by walk order: current, backward, forward
+  logic [10:0] line_stride;
+  logic [12:0] stride_times3;
 
   always_ff @(posedge clk) begin
     if (field_start) begin
-      bottom         <= fld_parity;
-      width_last     <= fld_width - 7'd1;
-      height_last    <= fld_height - 7'd1;
-      tile_rows_last <= {fld_height, 1'b0} - 8'd1;
+      bottom        <= fld_parity;
+      width_last    <= fld_width - 7'd1;
+      height_last   <= fld_height - 7'd1;
+      col_last      <= {fld_width, 1'b0} - 8'd1;
+      line_last     <= {fld_height, 3'b111};
+      base[0]       <= fld_cur_base;
+      base[1]       <= fld_back_base;
+      base[2]       <= fld_fwd_base;
+      line_stride   <= fld_stride;
+      stride_times3 <= {2'b00, fld_stride} + {1'b0, fld_stride, 1'b0};
     end
   end
 
+  function automatic logic [12:0] stride_multiple(input logic [1:0] factor, input logic [10:0] stride,
+                                                  input logic [12:0] times3);
+    case (factor)
+      2'd0:    stride_multiple = '0;
+      2'd1:    stride_multiple = {2'b00, stride};
+      2'd2:    stride_multiple = {1'b0, stride, 1'b0};
+      default: stride_multiple = times3;
+    endcase
+  endfunction
+
   // TOKEN
-  logic      held;
-  mb_token_t held_token;
-  logic [1:0] settle;                       // bound stages filled behind the token
-  logic      walk_started;
-  logic      walk_finished;
-  logic      hand_over;
+  logic       held;
+  mb_token_t  held_token;
+  logic [2:0] settle;                       // bound stages filled behind the token
+  logic       token_take;
+  logic       walk_started;
+  logic       walk_finished;
+  logic       hand_over;
 
   assign token_ready = !held;
+  assign token_take = token_valid && !held;
   assign hand_over = held && walk_finished && !out_token_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held   <= 1'b0;
       settle <= '0;
-    end else if (token_valid && !held) begin
+    end else if (token_take) begin
       held   <= 1'b1;
       settle <= '0;
     end else if (hand_over) begin
       held <= 1'b0;
-    end else if (settle != 2'd3) begin
-      settle <= settle + 2'd1;
+    end else if (settle != 3'd6) begin
+      settle <= settle + 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (token_valid && !held) begin
+    if (token_take) begin
       held_token <= token;
     end
   end
@@ -118,18 +141,20 @@ module ref_fetch
   end
 
   // WINDOW BOUNDS
-  // Three stages behind the held token: the window origin, its first and last
-  // tile, and the clamp to the picture. Index 0 is the backward window and 1
-  // the forward one. clamp(x) >> 3 equals clamp(x >> 3) because the picture
-  // is a whole number of tiles wide and tall.
+  // Six stages behind the held token: the window origin, its unclamped
+  // bounds, the clamp to the picture, and the address of the first tile
+  // row's top line as one stride product. Index 0 of the reference arrays
+  // is the backward window and 1 the forward one.
   logic signed [11:0] origin_word [2];
   logic signed [11:0] origin_line [2];
-  logic signed [8:0]  tile_col_first [2];
-  logic signed [8:0]  tile_col_last [2];
-  logic signed [9:0]  tile_row_first [2];
-  logic signed [9:0]  tile_row_last [2];
-  logic [6:0]         first_col [3];        // by walk order: current, backward, forward
-  logic [6:0]         last_col [3];
+  logic signed [9:0]  col_first [2];
+  logic signed [9:0]  col_end [2];
+  logic signed [11:0] line_first [2];
+  logic signed [11:0] line_end [2];
+  logic [7:0]         first_col [3];        // by walk order
+  logic [7:0]         last_col [3];
+  logic [9:0]         first_line [3];
+  logic [9:0]         last_line [3];
   logic [7:0]         first_row [3];
   logic [7:0]         last_row [3];
   logic signed [9:0]  vector_x [2];
@@ -140,72 +165,112 @@ module ref_fetch
   assign vector_y[0] = held_token.back_y;
   assign vector_y[1] = held_token.fwd_y;
 
-  function automatic logic [6:0] clamp_col(input logic signed [8:0] value, input logic [6:0] limit);
+  function automatic logic [7:0] clamp_col(input logic signed [9:0] value, input logic [7:0] limit);
     if (value < 0) begin
       clamp_col = '0;
     end else if (value > $signed({2'b00, limit})) begin
       clamp_col = limit;
     end else begin
-      clamp_col = value[6:0];
+      clamp_col = value[7:0];
     end
   endfunction
 
-  function automatic logic [7:0] clamp_row(input logic signed [9:0] value, input logic [7:0] limit);
+  function automatic logic [9:0] clamp_line(input logic signed [11:0] value, input logic [9:0] limit);
     if (value < 0) begin
-      clamp_row = '0;
+      clamp_line = '0;
     end else if (value > $signed({2'b00, limit})) begin
-      clamp_row = limit;
+      clamp_line = limit;
     end else begin
-      clamp_row = value[7:0];
+      clamp_line = value[9:0];
     end
   endfunction
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < 2; r++) begin
-      origin_word[r] <= $signed({2'b00, held_token.mb_x, 3'b000}) + 12'(vector_x[r] >>> 2);
-      origin_line[r] <= $signed({2'b00, held_token.mb_y, 3'b000}) + 12'(vector_y[r] >>> 1);
+      origin_word[r] <= $signed({2'b00, held_token.mb_x, 3'b000}) + 12'(vector_x[r] >>> 2) - 12'sd1;
+      origin_line[r] <= $signed({2'b00, held_token.mb_y, 3'b000}) + 12'(vector_y[r] >>> 1) - 12'sd1;
 
-      tile_col_first[r] <= 9'(origin_word[r] >>> 3) - {8'd0, origin_word[r][2:0] == 3'd0};
-      tile_col_last[r]  <= 9'(origin_word[r] >>> 3) + 9'sd1;
-      tile_row_first[r] <= 10'(origin_line[r] >>> 2) - {9'd0, origin_line[r][1:0] == 2'd0};
+      col_first[r]  <= 10'(origin_word[r] >>> 2);
+      col_end[r]    <= 10'((origin_word[r] + 12'sd9) >>> 2);
+      line_first[r] <= origin_line[r];
       // A top field's MC lines reach one line past the search window.
-      tile_row_last[r]  <= 10'(origin_line[r] >>> 2) + 10'sd2 + {9'd0, !bottom && origin_line[r][1:0] == 2'd3};
+      line_end[r]   <= origin_line[r] + (bottom ? 12'sd9 : 12'sd10);
 
-      first_col[r+1] <= clamp_col(tile_col_first[r], width_last);
-      last_col[r+1]  <= clamp_col(tile_col_last[r], width_last);
-      first_row[r+1] <= clamp_row(tile_row_first[r], tile_rows_last);
-      last_row[r+1]  <= clamp_row(tile_row_last[r], tile_rows_last);
+      first_col[r+1]  <= clamp_col(col_first[r], col_last);
+      last_col[r+1]   <= clamp_col(col_end[r], col_last);
+      first_line[r+1] <= clamp_line(line_first[r], line_last);
+      last_line[r+1]  <= clamp_line(line_end[r], line_last);
     end
 
     // Current window: words 8 mx - 1 to 8 mx + 8, lines 8 my to 8 my + 8 or + 7.
-    first_col[0] <= held_token.mb_x == 7'd0 ? 7'd0 : held_token.mb_x - 7'd1;
-    last_col[0]  <= held_token.mb_x == width_last ? width_last : held_token.mb_x + 7'd1;
-    first_row[0] <= {held_token.mb_y, 1'b0};
-    last_row[0]  <= bottom || held_token.mb_y == height_last ? {held_token.mb_y, 1'b1} : {held_token.mb_y, 1'b0} + 8'd2;
+    first_col[0]  <= held_token.mb_x == 7'd0 ? 8'd0 : {held_token.mb_x, 1'b0} - 8'd1;
+    last_col[0]   <= held_token.mb_x == width_last ? {held_token.mb_x, 1'b1} : {held_token.mb_x, 1'b0} + 8'd2;
+    first_line[0] <= {held_token.mb_y, 3'b000};
+    last_line[0]  <= bottom || held_token.mb_y == height_last ? {held_token.mb_y, 3'b111}
+                                                              : {held_token.mb_y, 3'b000} + 10'd8;
+  end
+
+  always_comb begin
+    for (int w = 0; w < 3; w++) begin
+      first_row[w] = first_line[w][9:2];
+      last_row[w] = last_line[w][9:2];
+    end
+  end
+
+  // Row x stride as four radix-4 digits in two adds, then the base.
+  logic [14:0] pair_low [3];
+  logic [14:0] pair_high [3];
+  logic [18:0] product [3];
+  logic [26:0] window_addr [3];             // line 4 first_row, 32-byte units
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 3; w++) begin
+      pair_low[w]  <= {2'b00, stride_multiple(first_row[w][1:0], line_stride, stride_times3)}
+                      + {stride_multiple(first_row[w][3:2], line_stride, stride_times3), 2'b00};
+      pair_high[w] <= {2'b00, stride_multiple(first_row[w][5:4], line_stride, stride_times3)}
+                      + {stride_multiple(first_row[w][7:6], line_stride, stride_times3), 2'b00};
+      product[w]     <= {4'd0, pair_low[w]} + {pair_high[w], 4'd0};
+      window_addr[w] <= base[w] + {6'd0, product[w], 2'b00};
+    end
   end
 
   // LOOKUP WALK
-  // Current window first, then backward and forward, row by row.
+  // Current window first, then backward and forward, row by row and each
+  // row from left to right.
+  localparam int ROWS = 4;                  // row queue entries
+
   logic [1:0]  walk_window;
-  logic [6:0]  walk_col;
+  logic [7:0]  walk_col;
   logic [7:0]  walk_row;
   logic [1:0]  walk_col_offset;
   logic [1:0]  walk_row_offset;
+  logic [26:0] walk_addr;                   // top line of the tile row
   logic        walk_start;
   logic        advance;
   logic        last_in_row;
   logic        last_in_window;
   logic        last_window;
-  logic [2:0]  miss_count;
-  logic        miss_space;
   logic        walking;
+  logic        row_push;
+  logic        row_pop;
+  logic [2:0]  row_count;
+  logic [2:0]  row_count_next;
 
-  assign walk_start = held && settle == 2'd3 && !walk_started;
+  function automatic logic [3:0] line_mask(input logic [1:0] low, input logic [1:0] high);
+    for (int y = 0; y < 4; y++) begin
+      line_mask[y] = 2'(y) >= low && 2'(y) <= high;
+    end
+  endfunction
+
+  function automatic logic [1:0] top_line(input logic [7:0] row, input logic [7:0] last, input logic [1:0] line);
+    top_line = row == last ? line : 2'd3;
+  endfunction
+
+  assign walk_start = held && settle == 3'd6 && !walk_started;
   assign advance = lookup_valid && lookup_done;
   assign last_in_row = walk_col == last_col[walk_window];
   assign last_in_window = last_in_row && walk_row == last_row[walk_window];
   assign last_window = walk_window == 2'd2;
-  assign miss_space = miss_count <= 3'd2;
   assign walking = walk_start || (walk_started && !walk_finished && !(advance && last_in_window && last_window));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -222,7 +287,7 @@ module ref_fetch
       end else if (advance && last_in_window && last_window) begin
         walk_finished <= 1'b1;
       end
-      lookup_valid <= walking && miss_space;
+      lookup_valid <= walking && row_count_next != 3'(ROWS);
     end
   end
 
@@ -234,15 +299,19 @@ module ref_fetch
       walk_row        <= first_row[0];
       walk_col_offset <= '0;
       walk_row_offset <= '0;
+      walk_addr       <= window_addr[0];
+      lookup_lines    <= line_mask(first_line[0][1:0], top_line(first_row[0], last_row[0], last_line[0][1:0]));
     end else if (advance) begin
       if (!last_in_row) begin
-        walk_col        <= walk_col + 7'd1;
+        walk_col        <= walk_col + 8'd1;
         walk_col_offset <= walk_col_offset + 2'd1;
       end else if (!last_in_window) begin
         walk_col        <= first_col[walk_window];
         walk_row        <= walk_row + 8'd1;
         walk_col_offset <= '0;
         walk_row_offset <= walk_row_offset + 2'd1;
+        walk_addr       <= walk_addr + {14'd0, line_stride, 2'b00};
+        lookup_lines    <= line_mask(2'd0, top_line(walk_row + 8'd1, last_row[walk_window], last_line[walk_window][1:0]));
       end else if (!last_window) begin
         walk_window     <= walk_window + 2'd1;
         lookup_kind     <= walk_window == 2'd0 ? KIND_BACK : KIND_FORWARD;
@@ -250,6 +319,10 @@ module ref_fetch
         walk_row        <= first_row[walk_window + 2'd1];
         walk_col_offset <= '0;
         walk_row_offset <= '0;
+        walk_addr       <= window_addr[walk_window + 2'd1];
+        lookup_lines    <= line_mask(first_line[walk_window + 2'd1][1:0],
+                                     top_line(first_row[walk_window + 2'd1], last_row[walk_window + 2'd1],
+                                              last_line[walk_window + 2'd1][1:0]));
       end
     end
   end
@@ -274,84 +347,114 @@ module ref_fetch
       map_write_row      <= walk_row_offset;
       map_write_col      <= walk_col_offset;
       map_write_slot     <= lookup_slot;
-      map_write_base_col <= first_col[walk_window];
-      map_write_base_row <= first_row[walk_window];
+      map_write_base_col <= first_col[walk_window][1:0];
+      map_write_base_row <= first_row[walk_window][1:0];
     end
   end
 
-  // MISS QUEUE
-  logic [22:0] miss_entries [4];
-  logic [1:0]  miss_write_pointer;
-  logic [1:0]  miss_read_pointer;
-  logic        miss_push;
-  logic        miss_pop;
-  logic        miss_ready;
-  logic [22:0] miss_head;
+  // ROW QUEUE
+  // Each lookup writes its slot and missing lines into the entry at the
+  // write pointer, and the row's last lookup pushes the entry. A lookup is
+  // started only while an entry is free.
+  logic [1:0]  row_ctx [ROWS];
+  logic [1:0]  row_kind [ROWS];
+  logic        row_window_end [ROWS];
+  logic [26:0] row_addr [ROWS];
+  logic [7:0]  row_first_col [ROWS];
+  logic [1:0]  row_last_offset [ROWS];
+  logic [6:0]  row_slots [ROWS][4];
+  logic [3:0]  row_missing [ROWS][4];
+  logic [1:0]  row_write_pointer;
+  logic [1:0]  row_read_pointer;
 
-  assign miss_push = advance && !lookup_hit;
-  assign miss_pop = miss_count != 3'd0 && miss_ready;
-  assign miss_head = miss_entries[miss_read_pointer];
+  assign row_push = advance && last_in_row;
+  assign row_count_next = row_count + 3'(row_push) - 3'(row_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      miss_write_pointer <= '0;
-      miss_read_pointer  <= '0;
-      miss_count         <= '0;
+      row_write_pointer <= '0;
+      row_read_pointer  <= '0;
+      row_count         <= '0;
     end else begin
-      miss_write_pointer <= miss_write_pointer + 2'(miss_push);
-      miss_read_pointer  <= miss_read_pointer + 2'(miss_pop);
-      miss_count         <= miss_count + 3'(miss_push) - 3'(miss_pop);
+      row_write_pointer <= row_write_pointer + 2'(row_push);
+      row_read_pointer  <= row_read_pointer + 2'(row_pop);
+      row_count         <= row_count_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (miss_push) begin
-      miss_entries[miss_write_pointer] <= {lookup_kind, walk_col, walk_row, lookup_slot};
+    if (advance) begin
+      row_slots[row_write_pointer][walk_col_offset]   <= lookup_slot;
+      row_missing[row_write_pointer][walk_col_offset] <= lookup_missing;
+    end
+    if (row_push) begin
+      row_ctx[row_write_pointer]         <= held_token.ctx;
+      row_kind[row_write_pointer]        <= lookup_kind;
+      row_window_end[row_write_pointer]  <= last_in_window;
+      row_addr[row_write_pointer]        <= walk_addr;
+      row_first_col[row_write_pointer]   <= first_col[walk_window];
+      row_last_offset[row_write_pointer] <= walk_col_offset;
     end
   end
 
-  // BURST ADDRESSES
+  // BURSTS
   logic        burst_valid;
   logic        burst_ready;
-  logic [26:0] burst_addr;
-  logic [5:0]  burst_slot;
+  logic        burst_empty;                 // carries only a window mark
+  logic [27:0] burst_addr;
+  logic [1:0]  burst_length;                // beats less one
+  logic [24:0] burst_slots;
   logic [1:0]  burst_line;
+  logic        burst_mark;
+  logic [1:0]  burst_ctx;
+  logic [1:0]  burst_kind;
   logic        address_idle;
   logic        tracker_full;
   logic        tracker_empty;
   logic        burst_take;
+  logic        burst_enter;
+  logic        skid_valid;
 
   fetch_address u_address (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .field_start   (field_start),
-    .fld_back_base (fld_back_base),
-    .fld_fwd_base  (fld_fwd_base),
-    .fld_cur_base  (fld_cur_base),
-    .fld_stride    (fld_stride),
-    .miss_valid    (miss_count != 3'd0),
-    .miss_ready    (miss_ready),
-    .miss_kind     (miss_head[22:21]),
-    .miss_col      (miss_head[20:14]),
-    .miss_row      (miss_head[13:6]),
-    .miss_slot     (miss_head[5:0]),
-    .burst_valid   (burst_valid),
-    .burst_ready   (burst_ready),
-    .burst_addr    (burst_addr),
-    .burst_slot    (burst_slot),
-    .burst_line    (burst_line),
-    .idle          (address_idle)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .field_start     (field_start),
+    .fld_stride      (fld_stride),
+    .row_valid       (row_count != 3'd0),
+    .row_pop         (row_pop),
+    .row_ctx         (row_ctx[row_read_pointer]),
+    .row_kind        (row_kind[row_read_pointer]),
+    .row_window_end  (row_window_end[row_read_pointer]),
+    .row_addr        (row_addr[row_read_pointer]),
+    .row_first_col   (row_first_col[row_read_pointer]),
+    .row_last_offset (row_last_offset[row_read_pointer]),
+    .row_slots       (row_slots[row_read_pointer]),
+    .row_missing     (row_missing[row_read_pointer]),
+    .burst_valid     (burst_valid),
+    .burst_ready     (burst_ready),
+    .burst_empty     (burst_empty),
+    .burst_addr      (burst_addr),
+    .burst_length    (burst_length),
+    .burst_slots     (burst_slots),
+    .burst_line      (burst_line),
+    .burst_mark      (burst_mark),
+    .burst_ctx       (burst_ctx),
+    .burst_kind      (burst_kind),
+    .idle            (address_idle)
   );
+
+  assign burst_ready = burst_empty || (!skid_valid && !tracker_full);
+  assign burst_take = burst_valid && burst_ready;
+  assign burst_enter = burst_take && !burst_empty;
 
   // AR SKID BUFFER
   // m_axi_arready reaches only these registers and the issue counter.
-  logic        skid_valid;
-  logic [26:0] skid_addr;
-  logic [26:0] request_addr;
+  logic [27:0] skid_addr;
+  logic [1:0]  skid_length;
+  logic [27:0] request_addr;
+  logic [1:0]  request_length;
   logic        request_take;
 
-  assign burst_ready = !skid_valid && !tracker_full;
-  assign burst_take = burst_valid && burst_ready;
   assign request_take = m_axi_arvalid && m_axi_arready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -359,40 +462,44 @@ module ref_fetch
       m_axi_arvalid <= 1'b0;
       skid_valid    <= 1'b0;
     end else if (!m_axi_arvalid || m_axi_arready) begin
-      m_axi_arvalid <= skid_valid || burst_take;
+      m_axi_arvalid <= skid_valid || burst_enter;
       skid_valid    <= 1'b0;
-    end else if (burst_take) begin
+    end else if (burst_enter) begin
       skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!m_axi_arvalid || m_axi_arready) begin
-      request_addr <= skid_valid ? skid_addr : burst_addr;
+      request_addr   <= skid_valid ? skid_addr : burst_addr;
+      request_length <= skid_valid ? skid_length : burst_length;
     end
-    if (burst_take) begin
-      skid_addr <= burst_addr;
+    if (burst_enter) begin
+      skid_addr   <= burst_addr;
+      skid_length <= burst_length;
     end
   end
 
-  assign m_axi_araddr = {request_addr, 5'b00000};
-  assign m_axi_arlen = 8'd1;
+  assign m_axi_araddr = {request_addr, 4'b0000};
+  assign m_axi_arlen = {6'd0, request_length};
 
   // BURST TRACKER
-  // Bursts enter the tracker when they leave the address unit, in issue order,
-  // while the issue counter tells which of them are on the bus.
-  logic [7:0] tracker_head;
-  logic       beat_pop;
-  logic [5:0] issued;
+  // Bursts enter the tracker when they leave the address unit, in issue
+  // order, while the issue counter tells which of them are on the bus. An
+  // entry keeps the slot of every beat: beats alternate between the halves,
+  // so only the first beat's half is kept.
+  logic [28:0] tracker_head;
+  logic        beat_pop;
+  logic [5:0]  issued;
 
   fetch_tracker #(
     .DEPTH (48),
-    .WIDTH (8)
+    .WIDTH (29)
   ) u_tracker (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (burst_take),
-    .push_data ({burst_slot, burst_line}),
+    .push      (burst_enter),
+    .push_data ({burst_slots, burst_line, burst_length}),
     .pop       (beat_pop),
     .head      (tracker_head),
     .full      (tracker_full),
@@ -407,16 +514,68 @@ module ref_fetch
     end
   end
 
+  // WINDOW MARKS
+  // A window's mark is the count of bursts entered once its last row has
+  // left the address unit. Rows leave in lookup order, so the mark also
+  // covers every older burst still queued when its lookups hit.
+  logic [6:0] entered;
+  logic [6:0] mark [CONTEXTS][3];
+  logic       mark_pending [CONTEXTS][3];
+  logic       mark_write;
+
+  assign mark_write = burst_take && burst_mark;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entered <= '0;
+    end else begin
+      entered <= entered + 7'(burst_enter);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mark_write) begin
+      mark[burst_ctx][burst_kind] <= entered + 7'(burst_enter);
+    end
+  end
+
+  // A pending mark is at most the tracker's depth and the write pipeline
+  // ahead of the completed count, so 7-bit counts cannot alias.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        for (int k = 0; k < 3; k++) begin
+          mark_pending[c][k]  <= 1'b0;
+          window_ready[3*c+k] <= 1'b0;
+        end
+      end
+    end else begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        for (int k = 0; k < 3; k++) begin
+          if (mark_write && burst_ctx == 2'(c) && burst_kind == 2'(k)) begin
+            mark_pending[c][k] <= 1'b1;
+          end else if (mark_pending[c][k] && mark[c][k] == completed_count) begin
+            mark_pending[c][k] <= 1'b0;
+          end
+          if (token_take && token.ctx == 2'(c)) begin
+            window_ready[3*c+k] <= 1'b0;
+          end else if (mark_pending[c][k] && mark[c][k] == completed_count) begin
+            window_ready[3*c+k] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   // READ DATA
   logic         beat_valid;
   logic [127:0] beat_data;
   logic [1:0]   beat_resp;
   logic         beat_last;
-  logic         beat_half;
   logic         beat_expected;
-  logic         write_completes;
-  logic         fill_pending;
-  logic [5:0]   fill_pending_slot;
+  logic [1:0]   beat_index;                 // beat within the head burst
+  logic         beat_final;
+  logic [5:0]   beat_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -435,45 +594,45 @@ module ref_fetch
   end
 
   assign beat_expected = beat_valid && issued != 6'd0;
-  assign beat_pop = beat_expected && beat_half;
+  assign beat_final = beat_index == tracker_head[1:0];
+  assign beat_pop = beat_expected && beat_final;
+
+  always_comb begin
+    case (beat_index)
+      2'd0:    beat_entry = tracker_head[27:22];
+      2'd1:    beat_entry = tracker_head[21:16];
+      2'd2:    beat_entry = tracker_head[15:10];
+      default: beat_entry = tracker_head[9:4];
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_half           <= 1'b0;
+      beat_index          <= '0;
       bank_write_valid    <= 1'b0;
-      write_completes     <= 1'b0;
-      fill_pending        <= 1'b0;
-      fill_valid          <= 1'b0;
       err_unexpected_beat <= 1'b0;
       err_read            <= 1'b0;
     end else begin
       if (beat_expected) begin
-        beat_half <= !beat_half;
+        beat_index <= beat_final ? 2'd0 : beat_index + 2'd1;
       end
       bank_write_valid    <= beat_expected;
-      write_completes     <= beat_pop && tracker_head[1:0] == 2'd3;
-      fill_pending        <= write_completes;
-      fill_valid          <= fill_pending;
       err_unexpected_beat <= beat_valid && issued == 6'd0;
-      err_read            <= beat_expected && (beat_resp != 2'b00 || beat_last != beat_half);
+      err_read            <= beat_expected && (beat_resp != 2'b00 || beat_last != beat_final);
     end
   end
 
-  // The fill is announced two cycles after the last bank write leaves, one
-  // cycle after the window cache has presented it to the macros.
   always_ff @(posedge clk) begin
     if (beat_expected) begin
-      bank_write_slot <= tracker_head[7:2];
-      bank_write_line <= tracker_head[1:0];
-      bank_write_half <= beat_half;
+      bank_write_slot <= {tracker_head[28] ^ beat_index[0], beat_entry};
+      bank_write_line <= tracker_head[3:2];
+      bank_write_last <= beat_final;
       bank_write_data <= beat_data;
     end
-    fill_pending_slot <= bank_write_slot;
-    fill_slot         <= fill_pending_slot;
   end
 
   // IDLE
-  assign fetch_idle = !held && !out_token_valid && miss_count == 3'd0 && address_idle && !m_axi_arvalid
-                      && !skid_valid && tracker_empty && !bank_write_valid && !fill_pending && !fill_valid;
+  assign fetch_idle = !held && !out_token_valid && row_count == 3'd0 && address_idle && !m_axi_arvalid
+                      && !skid_valid && tracker_empty && !bank_write_valid;
 
 endmodule

@@ -8,20 +8,21 @@ module window_cache
   input  logic         field_start,
   input  logic [6:0]   fld_width,
   input  logic [6:0]   fld_height,
-  input  logic [63:0]  filled,
   input  logic         bank_write_valid,
-  input  logic [5:0]   bank_write_slot,
+  input  logic [6:0]   bank_write_slot,
   input  logic [1:0]   bank_write_line,
-  input  logic         bank_write_half,
+  input  logic         bank_write_last,
   input  logic [127:0] bank_write_data,
+  output logic [6:0]   completed_count,     // bursts whose last beat the banks have registered
+  input  logic [11:0]  window_ready,        // bit 3 ctx + kind
   input  logic         map_write_valid,
   input  logic [1:0]   map_write_ctx,
   input  logic [1:0]   map_write_kind,
   input  logic [1:0]   map_write_row,
   input  logic [1:0]   map_write_col,
-  input  logic [5:0]   map_write_slot,
-  input  logic [6:0]   map_write_base_col,
-  input  logic [7:0]   map_write_base_row,
+  input  logic [6:0]   map_write_slot,
+  input  logic [1:0]   map_write_base_col,
+  input  logic [1:0]   map_write_base_row,
   input  logic         search_req_valid,
   output logic         search_req_ready,
   input  window_req_t  search_req,
@@ -43,9 +44,11 @@ module window_cache
   localparam int CLIENTS = 3;               // search, current, motion
 
   // BANK WRITES
-  // Beat half h of tile line y holds words 4h to 4h + 3, which all go to
-  // address 8 slot + 2 y + h. An odd line is rotated by two banks.
+  // Line y of a tile goes to address 4 slot + y of every bank, and word w
+  // of field line y to bank (w + 2y) mod 4, so an odd line is rotated by two
+  // banks.
   logic        write_enable;
+  logic        write_last;
   logic [8:0]  write_addr;
   logic [31:0] write_word [4];
 
@@ -59,31 +62,68 @@ module window_cache
 
   always_ff @(posedge clk) begin
     if (bank_write_valid) begin
-      write_addr <= {bank_write_slot, bank_write_line, bank_write_half};
+      write_addr <= {bank_write_slot, bank_write_line};
+      write_last <= bank_write_last;
       for (int b = 0; b < 4; b++) begin
         write_word[b] <= bank_write_data[32*((b + 4 - 2*int'(bank_write_line[0])) % 4) +: 32];
       end
     end
   end
 
-  // TILE MAP
-  // One set per context and kind: the first tile column and row of the
-  // window (low two bits are enough to find the offset) and 3 x 4 slots.
-  logic [71:0] map_slots [4][3];
-  logic [1:0]  map_base_col [4][3];
-  logic [1:0]  map_base_row [4][3];
+  // COMPLETED BURSTS
+  // The count steps at the edge at which the banks register a burst's last
+  // beat. Counting earlier would let a read of a landed word meet its write
+  // on the other port in one cycle, which the macros leave undefined.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      completed_count <= '0;
+    end else begin
+      completed_count <= completed_count + 7'(write_enable && write_last);
+    end
+  end
 
-  always_ff @(posedge clk) begin
-    if (map_write_valid) begin
-      // Decoded entry by entry, because a variable part-select into an array
-      // element is read differently by the synthesis front end.
-      for (int entry = 0; entry < 12; entry++) begin
-        if (entry == 3*int'(map_write_row) + int'(map_write_col)) begin
-          map_slots[map_write_ctx][map_write_kind][6*entry +: 6] <= map_write_slot;
+  // TILE MAP
+  // One set per context and kind: the low bits of the window's first beat
+  // column and tile row, which are enough to find a tile's offset, and its
+  // slots row by row, 4 x 4 for a reference window and 4 x 3 for the
+  // current one.
+  logic [111:0] map_slots [CONTEXTS][3];
+  logic [1:0]   map_base_col [CONTEXTS][3];
+  logic [1:0]   map_base_row [CONTEXTS][3];
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_map_context
+    for (genvar k = 0; k < 3; k++) begin : g_map_kind
+      localparam int SLOTS = k == int'(KIND_CURRENT) ? 12 : 16;
+
+      logic       selected;
+      logic [6:0] slot [SLOTS];
+      logic [1:0] base_col;
+      logic [1:0] base_row;
+
+      assign selected = map_write_valid && map_write_ctx == 2'(c) && map_write_kind == 2'(k);
+
+      always_ff @(posedge clk) begin
+        if (selected) begin
+          for (int entry = 0; entry < SLOTS; entry++) begin
+            if (entry == 4*int'(map_write_row) + int'(map_write_col)) begin
+              slot[entry] <= map_write_slot;
+            end
+          end
+          base_col <= map_write_base_col;
+          base_row <= map_write_base_row;
         end
       end
-      map_base_col[map_write_ctx][map_write_kind] <= map_write_base_col[1:0];
-      map_base_row[map_write_ctx][map_write_kind] <= map_write_base_row[1:0];
+
+      for (genvar entry = 0; entry < 16; entry++) begin : g_entry
+        if (entry < SLOTS) begin : g_kept
+          assign map_slots[c][k][7*entry +: 7] = slot[entry];
+        end else begin : g_none
+          assign map_slots[c][k][7*entry +: 7] = '0;
+        end
+      end
+
+      assign map_base_col[c][k] = base_col;
+      assign map_base_row[c][k] = base_row;
     end
   end
 
@@ -99,11 +139,13 @@ module window_cache
   end
 
   // REQUESTS
-  // One request is taken a cycle, search first. A client's stream takes a
-  // new request once the last beat of the old one has its slots, and the
-  // tile map set of the new one is copied into the stream then.
+  // One request is taken a cycle, search first, and only once its window's
+  // ready bit is set, so a stream never waits for a fill. A client's stream
+  // takes a new request once the last beat of the old one has its slots,
+  // and the tile map set of the new one is copied into the stream then.
   window_req_t        request [CLIENTS];
   logic [CLIENTS-1:0] request_valid;
+  logic [CLIENTS-1:0] request_landed;
   logic [CLIENTS-1:0] accept_ready;
   logic [CLIENTS-1:0] accept;
   window_req_t        chosen;
@@ -114,10 +156,16 @@ module window_cache
   assign request_valid = {motion_req_valid, current_req_valid, search_req_valid};
 
   always_comb begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      request_landed[c] = window_ready[4'(3 * int'(request[c].ctx)) + 4'(request[c].kind)];
+    end
+  end
+
+  always_comb begin
     accept = '0;
     chosen = search_req;
     for (int c = CLIENTS - 1; c >= 0; c--) begin
-      if (request_valid[c] && accept_ready[c]) begin
+      if (request_valid[c] && request_landed[c] && accept_ready[c]) begin
         accept = '0;
         accept[c] = 1'b1;
         chosen = request[c];
@@ -147,7 +195,6 @@ module window_cache
       .rst_n         (rst_n),
       .word_last     (word_last),
       .line_last     (line_last),
-      .filled        (filled),
       .accept_ready  (accept_ready[c]),
       .accept        (accept[c]),
       .req_word0     (chosen.word0),

@@ -5,17 +5,16 @@ module window_stream
   input  logic        rst_n,
   input  logic [9:0]  word_last,            // NW - 1
   input  logic [9:0]  line_last,            // NL - 1
-  input  logic [63:0] filled,
   output logic        accept_ready,
   input  logic        accept,
   input  logic signed [11:0] req_word0,
   input  logic signed [11:0] req_line0,
   input  logic        req_wide,
   input  logic [3:0]  req_rows,
-  input  logic [71:0] map_slots,            // 3 x 4 slots of the request's window
+  input  logic [111:0] map_slots,           // 4 x 4 slots of the request's window, row by row
   input  logic [1:0]  map_base_col,         // low bits of the window's first tile
   input  logic [1:0]  map_base_row,
-  output logic        beat_valid,           // descriptor held and its tiles filled
+  output logic        beat_valid,
   input  logic        beat_take,
   output logic [8:0]  first_addr [4],       // by bank
   output logic [3:0]  first_enable,
@@ -32,15 +31,14 @@ module window_stream
   logic stage2_valid;
   logic stage3_valid;
   logic held_valid;
-  logic held_filled;
 
   // Every stage moves together, so the only stall is the descriptor waiting
-  // for the read port or for a fill.
+  // for the read port.
   assign advance = !held_valid || beat_take;
-  assign beat_valid = held_valid && held_filled;
+  assign beat_valid = held_valid;
 
   // REQUEST
-  logic [5:0]         slots [4][3];
+  logic [6:0]         slots [4][4];
   logic [1:0]         base_col;
   logic [1:0]         base_row;
   logic               active;
@@ -75,8 +73,8 @@ module window_stream
   always_ff @(posedge clk) begin
     if (accept) begin
       for (int r = 0; r < 4; r++) begin
-        for (int c = 0; c < 3; c++) begin
-          slots[r][c] <= map_slots[6*(3*r+c) +: 6];
+        for (int c = 0; c < 4; c++) begin
+          slots[r][c] <= map_slots[7*(4*r+c) +: 7];
         end
       end
       base_col   <= map_base_col;
@@ -165,7 +163,7 @@ module window_stream
   logic [1:0] stage2_bank [4];
   logic [1:0] stage2_tile_col [4];
   logic [1:0] stage2_tile_row [4];
-  logic [2:0] stage2_offset [4];       // address bits inside the slot
+  logic [1:0] stage2_offset [4];       // line inside the slot
   logic       stage2_last;
 
   always_comb begin
@@ -181,9 +179,9 @@ module window_stream
     if (advance) begin
       for (int j = 0; j < 4; j++) begin
         stage2_bank[j]     <= clamped_word[j][1:0] + {clamped_line[j][0], 1'b0};
-        stage2_tile_col[j] <= clamped_word[j][4:3] - base_col;
+        stage2_tile_col[j] <= clamped_word[j][3:2] - base_col;
         stage2_tile_row[j] <= clamped_line[j][3:2] - base_row;
-        stage2_offset[j]   <= {clamped_line[j][1:0], clamped_word[j][2]};
+        stage2_offset[j]   <= clamped_line[j][1:0];
       end
       stage2_last <= stage1_last;
     end
@@ -213,7 +211,6 @@ module window_stream
   logic [3:0] pass1_enable;
   logic [8:0] pass2_addr [4];
   logic [3:0] pass2_enable;
-  logic [5:0] held_slot [4];
 
   always_comb begin
     conflict = '0;
@@ -254,32 +251,6 @@ module window_stream
       word_bank     <= stage3_bank;
       word_first    <= ~conflict;
       beat_last     <= stage3_last;
-      for (int j = 0; j < 4; j++) begin
-        held_slot[j] <= stage3_addr[j][8:3];
-      end
-    end
-  end
-
-  // FILL CHECK
-  // A tile's filled bit can only rise while this context holds its lock, so
-  // checking it again every cycle is enough.
-  logic entering_filled;
-  logic waiting_filled;
-
-  always_comb begin
-    entering_filled = 1'b1;
-    waiting_filled = 1'b1;
-    for (int j = 0; j < 4; j++) begin
-      entering_filled = entering_filled && filled[stage3_addr[j][8:3]];
-      waiting_filled = waiting_filled && filled[held_slot[j]];
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_filled <= 1'b0;
-    end else begin
-      held_filled <= advance ? entering_filled : waiting_filled;
     end
   end
 
