@@ -5,13 +5,15 @@ module axi_memory #(
   parameter int STORE_WORDS = 1 << 20,
   parameter int SLOTS       = 8,
   parameter int REGIONS     = 24,
-  parameter int MAX_BURSTS  = 48
+  parameter int MAX_BURSTS  = 48,
+  parameter int MAX_BEATS   = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         quiet,            // core reset window
   input  logic         checking,
   input  longint       cycle,
+  input  int           field_now,        // field whose output is due next, or -1
 
   input  logic         arvalid,
   output logic         arready,
@@ -48,6 +50,13 @@ module axi_memory #(
   int          region_bytes  [REGIONS];  // bytes per line
   int          region_lines  [REGIONS];
 
+  // FIELD DESCRIPTORS
+  bit          field_known  [256];
+  logic [31:0] field_base   [256][3];
+  int          field_stride [256];
+  int          field_bytes  [256];
+  int          field_lines  [256];
+
   // BURST QUEUE
   typedef struct packed {
     logic [31:0] addr;
@@ -69,13 +78,22 @@ module axi_memory #(
   int     bursts_dropped    = 0;
   int     error_beats_sent  = 0;
   int     rlast_bursts_moved = 0;
+  longint bursts_of_beats [1:MAX_BEATS];
+  longint bursts_in_field   = 0;         // judged against the field in progress
+  longint bursts_in_regions = 0;         // judged against every loaded field
 
   // PENDING AR FOR STABILITY
   bit          ar_waiting = 0;
   logic [31:0] ar_held_addr;
   logic [7:0]  ar_held_len;
 
-  initial errors = 0;
+  initial begin
+    errors = 0;
+    foreach (bursts_of_beats[b])
+      bursts_of_beats[b] = 0;
+    foreach (field_known[f])
+      field_known[f] = 0;
+  end
 
   task automatic flag(input string text);
     errors++;
@@ -135,6 +153,18 @@ module axi_memory #(
     region_count++;
   endtask
 
+  // Records the descriptor of a field, in the relocated addresses that the
+  // host writes.
+  task automatic describe_field(input int field, input logic [31:0] registers [5]);
+    int f = field & 255;
+    field_known[f]  = 1;
+    for (int k = 0; k < 3; k++)
+      field_base[f][k] = registers[k];
+    field_stride[f] = int'(registers[3]);
+    field_bytes[f]  = 32 * int'(registers[4][6:0]);
+    field_lines[f]  = 8 * int'(registers[4][14:8]);
+  endtask
+
   function automatic int find_word(input logic [31:0] addr);
     for (int s = 0; s < slot_count; s++)
       if (addr >= slot_base[s] && longint'(addr) < longint'(slot_base[s]) + 16 * longint'(slot_words[s]))
@@ -155,6 +185,22 @@ module axi_memory #(
     return 0;
   endfunction
 
+  // Every byte of the burst must lie on one line of one of the field's three
+  // fields, which also keeps a burst from running past a line end.
+  function automatic bit in_field(input int field, input logic [31:0] addr, input int bytes);
+    int f = field & 255;
+    for (int k = 0; k < 3; k++) begin
+      longint offset = longint'(addr) - longint'(field_base[f][k]);
+      if (offset >= 0 && field_stride[f] > 0) begin
+        longint line   = offset / field_stride[f];
+        longint column = offset % field_stride[f];
+        if (line < field_lines[f] && column + bytes <= field_bytes[f])
+          return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic int outstanding();
     return bursts.size();
   endfunction
@@ -165,21 +211,35 @@ module axi_memory #(
 
   // BURST CHECKS
 
-  task automatic check_burst(input logic [31:0] addr, input logic [7:0] len);
-    int bytes = 16 * (int'(len) + 1);
-    if (len != 8'd1)
-      flag($sformatf("ARLEN %0d at 0x%08h, expected 1", len, addr));
-    if (addr[4:0] != 5'd0)
-      flag($sformatf("ARADDR 0x%08h is not 32-byte aligned", addr));
+  task automatic check_burst(input logic [31:0] addr, input logic [7:0] len, input int field);
+    int beats = int'(len) + 1;
+    int bytes = 16 * beats;
+    if (beats > MAX_BEATS)
+      flag($sformatf("ARLEN %0d at 0x%08h, a burst of more than %0d beats", len, addr, MAX_BEATS));
+    else
+      bursts_of_beats[beats]++;
+    if (addr[3:0] != 4'd0)
+      flag($sformatf("ARADDR 0x%08h is not 16-byte aligned", addr));
     if (int'(addr[11:0]) + bytes > 4096)
       flag($sformatf("burst at 0x%08h of %0d bytes crosses a 4 KB boundary", addr, bytes));
-    for (int beat = 0; beat <= int'(len); beat++)
+    for (int beat = 0; beat < beats; beat++)
       if (find_word(addr + 32'(16 * beat)) < 0) begin
         flag($sformatf("burst at 0x%08h reads outside the image", addr));
         break;
       end
-    if (!in_region(addr, bytes))
-      flag($sformatf("burst at 0x%08h is not inside a field of a requested descriptor", addr));
+
+    // A burst before its field is queued (a request that crosses a core
+    // reset) can only be held against every loaded field.
+    if (field >= 0 && field_known[field & 255]) begin
+      bursts_in_field++;
+      if (!in_field(field, addr, bytes))
+        flag($sformatf("burst at 0x%08h of %0d beats is not on one line of the three fields of field %0d",
+                       addr, beats, field));
+    end else begin
+      bursts_in_regions++;
+      if (!in_region(addr, bytes))
+        flag($sformatf("burst at 0x%08h is not inside a field of a requested descriptor", addr));
+    end
   endtask
 
   // CHANNEL MODEL
@@ -210,7 +270,7 @@ module axi_memory #(
 
       // address channel
       if (ar_taken) begin
-        check_burst(araddr, arlen);
+        check_burst(araddr, arlen, field_now);
         entry.addr   = araddr;
         entry.len    = arlen;
         entry.due    = 64'(cycle + longint'(latency));

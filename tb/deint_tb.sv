@@ -148,6 +148,11 @@ module deint_tb;
   int stream_errors;
   int csr_errors;
   int bench_errors = 0;
+  int stream_field = -1;
+
+  // Sampled on the falling edge so that the memory sees a settled value.
+  always @(negedge clk)
+    stream_field = u_stream.current_field();
 
   axi_memory u_memory (
     .clk     (clk),
@@ -155,6 +160,7 @@ module deint_tb;
     .quiet    (core_quiet),
     .checking (core_checking),
     .cycle   (cycle),
+    .field_now (stream_field),
     .arvalid (m_axi_arvalid),
     .arready (m_axi_arready),
     .araddr  (m_axi_araddr),
@@ -220,6 +226,9 @@ module deint_tb;
   task automatic finish_run();
     $display("memory: %0d bursts, %0d beats, peak %0d outstanding, %0d dropped by reset",
              u_memory.bursts_taken, u_memory.beats_given, u_memory.outstanding_peak, u_memory.bursts_dropped);
+    $display("memory: bursts of 1, 2, 3, 4 beats: %0d, %0d, %0d, %0d; %0d judged against their field, %0d against every field",
+             u_memory.bursts_of_beats[1], u_memory.bursts_of_beats[2], u_memory.bursts_of_beats[3],
+             u_memory.bursts_of_beats[4], u_memory.bursts_in_field, u_memory.bursts_in_regions);
     $display("stream: %0d beats, %0d data mismatches", u_stream.received, u_stream.mismatches);
     $display("side: %0d beats taken, register port: %0d transfers", u_side.taken, u_csr.transfers);
     if (sram_check_pkg::writes > 0)
@@ -426,25 +435,51 @@ module deint_tb;
   endtask
 
   // TILE TRAFFIC
-  // Every burst is one line of one tile. Keys pack the field, kind, tile
-  // column and tile row, and burst keys add the line within the tile.
+  // The interface leaves the choice of lines and bursts to the design, so the
+  // traffic of each field is judged against the tile shape that it shows.
+  // Whole tiles (8 words by 4 lines, read as 2-beat lines) were the fetch
+  // before the beat-wide cache. Beat tiles (4 words by 4 lines, 128 slots in
+  // two halves by the beat column's low bit) fetch only the lines and beats
+  // of their windows. Reads are counted by beat, so any burst shape is taken.
 
-  localparam int TAG_ENTRIES = 64;
+  localparam int WHOLE_ENTRIES = 64;
+  localparam int HALF_ENTRIES  = 64;
+  localparam int ROW_HALF_TILES = 2;          // tiles of one half in one window row
 
   int          tile_watch [$];               // fields whose bursts are counted, oldest first
   bit          tile_budget_check = 0;
   logic [31:0] field_register [256][5];
   int          field_mbs      [256];
-  int          field_distinct [256];
-  int          field_budget   [256];         // tiles not in the MB before
-  int          field_fetches  [256];
   bit          field_shared   [256];         // references at one base
-  bit          tile_needed  [longint];
-  int          tile_fetches [longint];
-  int          burst_count  [longint];
+  bit          field_whole    [256];         // every burst so far is one 32-byte tile line
+
+  // whole tiles
+  int          whole_distinct [256];
+  int          whole_budget   [256];         // tiles not in the MB before
+  int          whole_fetches  [256];
+  int          whole_rereads  [256];
+  string       whole_reread_text [256];
+  bit          whole_needed   [longint];
+  int          whole_reads    [longint];
+  int          line_count     [longint];
+
+  // beat tiles
+  int          beat_distinct  [256];
+  int          beat_budget    [256];         // beats not in the MB before
+  int          beat_fetches   [256];
+  int          beat_rereads   [256];
+  string       beat_reread_text [256];
+  int          half_tiles     [256][2];
+  bit          beat_needed    [longint];
+  int          beat_reads     [longint];
+  bit          tile_seen      [longint];
 
   function automatic longint tile_key(input int field, input int kind, input int column, input int row);
     return (longint'(field & 255) << 20) | (longint'(kind) << 16) | (longint'(column) << 8) | longint'(row);
+  endfunction
+
+  function automatic longint beat_key(input int field, input int kind, input int line, input int column);
+    return (longint'(field & 255) << 24) | (longint'(kind) << 20) | (longint'(line) << 8) | longint'(column);
   endfunction
 
   function automatic int clamp(input int value, input int last);
@@ -453,35 +488,48 @@ module deint_tb;
 
   task automatic add_window(input int field, input int kind, input int first_word, input int last_word,
                             input int first_line, input int last_line, input int width, input int height,
-                            inout bit tiles [longint]);
-    int last_column = clamp(last_word, 8 * width - 1) / 8;
-    int last_row = clamp(last_line, 8 * height - 1) / 4;
-    for (int column = clamp(first_word, 8 * width - 1) / 8; column <= last_column; column++)
-      for (int row = clamp(first_line, 8 * height - 1) / 4; row <= last_row; row++)
-        tiles[tile_key(field, kind, column, row)] = 1;
+                            inout bit tiles [longint], inout bit beats [longint]);
+    int word_from = clamp(first_word, 8 * width - 1);
+    int word_to   = clamp(last_word, 8 * width - 1);
+    int line_from = clamp(first_line, 8 * height - 1);
+    int line_to   = clamp(last_line, 8 * height - 1);
+    for (int line = line_from; line <= line_to; line++)
+      for (int column = word_from / 4; column <= word_to / 4; column++) begin
+        tiles[tile_key(field, kind, column / 2, line / 4)] = 1;
+        beats[beat_key(field, kind, line, column)] = 1;
+      end
   endtask
 
-  // Works out from the side beats which tiles the field's windows touch, and
-  // starts counting the field's bursts.
+  // Works out from the side beats which tiles and beats the field's windows
+  // touch, and starts counting the field's bursts.
   task automatic plan_tiles(input int field, input logic [31:0] registers [5], input logic [63:0] beats [$]);
     int width  = int'(registers[4][6:0]);
     int height = int'(registers[4][14:8]);
+    int f      = field & 255;
     bit top    = !registers[4][16];
-    bit previous [longint];
+    bit previous_tiles [longint];
+    bit previous_beats [longint];
 
-    field_register[field & 255] = registers;
-    field_mbs[field & 255]      = beats.size();
-    field_distinct[field & 255] = 0;
-    field_budget[field & 255]   = 0;
-    field_fetches[field & 255]  = 0;
-    field_shared[field & 255]   = registers[0] == registers[1] || registers[0] == registers[2]
-                                  || registers[1] == registers[2];
+    field_register[f] = registers;
+    field_mbs[f]      = beats.size();
+    field_shared[f]   = registers[0] == registers[1] || registers[0] == registers[2] || registers[1] == registers[2];
+    field_whole[f]    = 1;
+    whole_distinct[f] = 0;
+    whole_budget[f]   = 0;
+    whole_fetches[f]  = 0;
+    whole_rereads[f]  = 0;
+    beat_distinct[f]  = 0;
+    beat_budget[f]    = 0;
+    beat_fetches[f]   = 0;
+    beat_rereads[f]   = 0;
+    half_tiles[f]     = '{0, 0};
     foreach (beats[n]) begin
       int mx = n % width;
       int my = n / width;
       int vx [2];
       int vy [2];
       bit tiles [longint];
+      bit words [longint];
       vx[0] = int'($signed(beats[n][9:0]));
       vy[0] = int'($signed(beats[n][18:10]));
       vx[1] = int'($signed(beats[n][28:19]));
@@ -489,18 +537,28 @@ module deint_tb;
       for (int r = 0; r < 2; r++) begin
         int first_word = 8 * mx + (vx[r] >>> 2) - 1;
         int first_line = 8 * my + (vy[r] >>> 1) - 1;
-        add_window(field, r, first_word, first_word + 9, first_line, first_line + (top ? 10 : 9), width, height, tiles);
+        add_window(field, r, first_word, first_word + 9, first_line, first_line + (top ? 10 : 9), width, height,
+                   tiles, words);
       end
-      add_window(field, 2, 8 * mx - 1, 8 * mx + 8, 8 * my, 8 * my + (top ? 8 : 7), width, height, tiles);
+      add_window(field, 2, 8 * mx - 1, 8 * mx + 8, 8 * my, 8 * my + (top ? 8 : 7), width, height, tiles, words);
       foreach (tiles[t]) begin
-        if (!tile_needed.exists(t)) begin
-          tile_needed[t] = 1;
-          field_distinct[field & 255]++;
+        if (!whole_needed.exists(t)) begin
+          whole_needed[t] = 1;
+          whole_distinct[f]++;
         end
-        if (mx == 0 || !previous.exists(t))
-          field_budget[field & 255]++;
+        if (mx == 0 || !previous_tiles.exists(t))
+          whole_budget[f]++;
       end
-      previous = tiles;
+      foreach (words[b]) begin
+        if (!beat_needed.exists(b)) begin
+          beat_needed[b] = 1;
+          beat_distinct[f]++;
+        end
+        if (mx == 0 || !previous_beats.exists(b))
+          beat_budget[f]++;
+      end
+      previous_tiles = tiles;
+      previous_beats = words;
     end
     tile_watch.push_back(field);
   endtask
@@ -509,82 +567,184 @@ module deint_tb;
     return u_stream.beats_of(field) >= 64 * field_mbs[field & 255];
   endfunction
 
-  task automatic note_burst(input logic [31:0] addr);
-    int     field;
-    int     width;
-    int     height;
-    longint stride;
+  // Finds the kind, line and word of an address in a field, or returns 0.
+  function automatic bit locate(input int field, input logic [31:0] addr, output int kind, output int line,
+                                output int word);
+    int     f      = field & 255;
+    int     width  = int'(field_register[f][4][6:0]);
+    int     height = int'(field_register[f][4][14:8]);
+    longint stride = longint'(field_register[f][3]);
+    kind = 0;
+    line = 0;
+    word = 0;
+    for (int k = 0; k < 3; k++) begin
+      longint offset = longint'(addr) - longint'(field_register[f][k]);
+      if (offset >= 0 && stride > 0 && offset / stride < 8 * height && offset % stride < 32 * width) begin
+        kind = k;
+        line = int'(offset / stride);
+        word = int'(offset % stride) / 4;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic note_burst(input logic [31:0] addr, input logic [7:0] len);
+    int field;
+    int f;
+    int kind;
+    int line;
+    int word;
     while (tile_watch.size() > 0 && field_done(tile_watch[0]))
       void'(tile_watch.pop_front());
     if (tile_watch.size() == 0)
       return;
-    field  = tile_watch[0];
-    width  = int'(field_register[field & 255][4][6:0]);
-    height = int'(field_register[field & 255][4][14:8]);
-    stride = longint'(field_register[field & 255][3]);
-    for (int kind = 0; kind < 3; kind++) begin
-      longint offset = longint'(addr) - longint'(field_register[field & 255][kind]);
-      if (offset >= 0 && stride > 0 && offset / stride < 8 * height && offset % stride < 32 * width) begin
-        int     line = int'(offset / stride);
-        int     word = int'(offset % stride) / 4;
-        longint tile = tile_key(field, kind, word / 8, line / 4);
-        longint burst = (tile << 2) | longint'(line % 4);
-        if (!burst_count.exists(burst))
-          burst_count[burst] = 0;
-        if (!tile_fetches.exists(tile))
-          tile_fetches[tile] = 0;
-        burst_count[burst]++;
-        // No tag is replaced before the miss that follows the first
-        // TAG_ENTRIES, so the first TAG_ENTRIES + 1 tile reads of a field are
-        // of different tiles.
-        if (burst_count[burst] > tile_fetches[tile]) begin
-          if (tile_fetches[tile] > 0 && field_fetches[field & 255] <= TAG_ENTRIES && !field_shared[field & 255])
-            flag($sformatf("field %0d: tile %0d/%0d/%0d read again as tile read %0d, before any tag could be replaced",
-                           field, kind, word / 8, line / 4, field_fetches[field & 255] + 1));
-          tile_fetches[tile]++;
-          field_fetches[field & 255]++;
+    field = tile_watch[0];
+    f = field & 255;
+    if (len != 8'd1 || addr[4:0] != 5'd0)
+      field_whole[f] = 0;
+
+    // whole tiles: a 2-beat burst is one line of one tile
+    if (field_whole[f] && locate(field, addr, kind, line, word)) begin
+      longint tile = tile_key(field, kind, word / 8, line / 4);
+      longint burst = (tile << 2) | longint'(line % 4);
+      if (!line_count.exists(burst))
+        line_count[burst] = 0;
+      if (!whole_reads.exists(tile))
+        whole_reads[tile] = 0;
+      line_count[burst]++;
+      // No tag is replaced before the miss that follows the first
+      // WHOLE_ENTRIES, so the first WHOLE_ENTRIES + 1 tile reads of a field
+      // are of different tiles.
+      if (line_count[burst] > whole_reads[tile]) begin
+        if (whole_reads[tile] > 0 && whole_fetches[f] <= WHOLE_ENTRIES && !field_shared[f]) begin
+          if (whole_rereads[f] == 0)
+            whole_reread_text[f] = $sformatf("tile %0d/%0d/%0d read again as tile read %0d", kind, word / 8,
+                                             line / 4, whole_fetches[f] + 1);
+          whole_rereads[f]++;
         end
-        return;
+        whole_reads[tile]++;
+        whole_fetches[f]++;
       end
     end
-    flag($sformatf("field %0d: burst at 0x%08h lies in none of its three fields", field, addr));
+
+    // beat tiles: each beat on its own
+    for (int beat = 0; beat <= int'(len); beat++) begin
+      longint key;
+      longint tile;
+      int     column;
+      int     half;
+      if (!locate(field, addr + 32'(16 * beat), kind, line, word)) begin
+        flag($sformatf("field %0d: beat %0d of the burst at 0x%08h lies in none of its three fields", field, beat, addr));
+        return;
+      end
+      column = word / 4;
+      half = column % 2;
+      key = beat_key(field, kind, line, column);
+      tile = tile_key(field, kind, column, line / 4);
+      if (!tile_seen.exists(tile)) begin
+        tile_seen[tile] = 1;
+        half_tiles[f][half]++;
+      end
+      if (!beat_reads.exists(key))
+        beat_reads[key] = 0;
+      beat_reads[key]++;
+      beat_fetches[f]++;
+      // A half replaces no tag before its first HALF_ENTRIES misses, and a
+      // hit never asks again for a line that it holds. Bursts leave a window
+      // row only after all its lookups, so the miss that replaces a tag can
+      // be seen up to ROW_HALF_TILES tiles late.
+      if (beat_reads[key] > 1 && !field_shared[f] && half_tiles[f][half] <= HALF_ENTRIES - ROW_HALF_TILES) begin
+        if (beat_rereads[f] == 0)
+          beat_reread_text[f] = $sformatf("beat %0d of line %0d of kind %0d read again with %0d tiles seen in half %0d",
+                                          column, line, kind, half_tiles[f][half], half);
+        beat_rereads[f]++;
+      end
+    end
   endtask
 
   always @(posedge clk)
     if (rst_n && m_axi_arvalid && m_axi_arready)
-      note_burst(m_axi_araddr);
+      note_burst(m_axi_araddr, m_axi_arlen);
 
-  // A field that touches at most TAG_ENTRIES tiles never has to replace a
-  // valid tag, because the first TAG_ENTRIES misses after the field start
-  // take entries that the start invalidated. Each tile is then read once.
-  task automatic check_tiles(input int field);
+  // Whole-tile traffic reads every line of a tile as often as the tile.
+  function automatic bit whole_traffic(input int field);
     int f = field & 255;
-    int fetched = 0;
-    foreach (tile_fetches[t])
-      if (int'(t >> 20) == f) begin
-        fetched++;
-        if (!tile_needed.exists(t))
-          flag($sformatf("field %0d: tile %0d/%0d/%0d is in none of its windows", field,
-                         int'(t >> 16) & 3, int'(t >> 8) & 255, int'(t) & 255));
+    if (!field_whole[f])
+      return 0;
+    foreach (whole_reads[t])
+      if (int'(t >> 20) == f)
         for (int line = 0; line < 4; line++) begin
           longint burst = (t << 2) | longint'(line);
-          if (!burst_count.exists(burst) || burst_count[burst] != tile_fetches[t]) begin
-            flag($sformatf("field %0d: tile %0d/%0d/%0d was read %0d times but not as whole tiles", field,
-                           int'(t >> 16) & 3, int'(t >> 8) & 255, int'(t) & 255, tile_fetches[t]));
-            break;
-          end
+          if (!line_count.exists(burst) || line_count[burst] != whole_reads[t])
+            return 0;
+        end
+    return 1;
+  endfunction
+
+  task automatic check_tiles(input int field);
+    if (whole_traffic(field))
+      check_whole_tiles(field);
+    else
+      check_beat_tiles(field);
+  endtask
+
+  // A field that touches at most WHOLE_ENTRIES tiles never has to replace a
+  // valid tag, because the first WHOLE_ENTRIES misses after the field start
+  // take entries that the start invalidated. Each tile is then read once.
+  task automatic check_whole_tiles(input int field);
+    int f = field & 255;
+    int fetched = 0;
+    foreach (whole_reads[t])
+      if (int'(t >> 20) == f) begin
+        fetched++;
+        if (!whole_needed.exists(t))
+          flag($sformatf("field %0d: tile %0d/%0d/%0d is in none of its windows", field,
+                         int'(t >> 16) & 3, int'(t >> 8) & 255, int'(t) & 255));
+      end
+    $display("field %0d: whole tiles, %0d tiles in its windows, %0d read, %0d tile reads (%0d beats), %0d beats by the MB before",
+             field, whole_distinct[f], fetched, whole_fetches[f], 8 * whole_fetches[f], 8 * whole_budget[f]);
+    if (whole_rereads[f] > 0)
+      flag($sformatf("field %0d: %s, before any tag could be replaced (%0d such reads)", field,
+                     whole_reread_text[f], whole_rereads[f]));
+    if (fetched != whole_distinct[f])
+      flag($sformatf("field %0d: %0d of its %0d tiles were read", field, fetched, whole_distinct[f]));
+    if (!field_shared[f] && whole_distinct[f] <= WHOLE_ENTRIES && whole_fetches[f] != whole_distinct[f])
+      flag($sformatf("field %0d: %0d tile reads for %0d tiles, although no tag had to be replaced", field,
+                     whole_fetches[f], whole_distinct[f]));
+    if (tile_budget_check && whole_fetches[f] > whole_budget[f])
+      flag($sformatf("field %0d: %0d beats read, over the budget of %0d for its vectors", field,
+                     8 * whole_fetches[f], 8 * whole_budget[f]));
+  endtask
+
+  // Beat tiles fetch only the lines and beats of the windows, and each beat
+  // once while neither half has had to replace a tag.
+  task automatic check_beat_tiles(input int field);
+    int f = field & 255;
+    int fetched = 0;
+    int outside = 0;
+    foreach (beat_reads[b])
+      if (int'(b >> 24) == f) begin
+        fetched++;
+        if (!beat_needed.exists(b)) begin
+          if (outside == 0)
+            flag($sformatf("field %0d: beat %0d of line %0d of kind %0d is in none of its windows", field,
+                           int'(b) & 255, int'(b >> 8) & 4095, int'(b >> 20) & 3));
+          outside++;
         end
       end
-    $display("field %0d: %0d tiles in its windows, %0d read, %0d tile reads (%0d beats), %0d beats by the MB before",
-             field, field_distinct[f], fetched, field_fetches[f], 8 * field_fetches[f], 8 * field_budget[f]);
-    if (fetched != field_distinct[f])
-      flag($sformatf("field %0d: %0d of its %0d tiles were read", field, fetched, field_distinct[f]));
-    if (!field_shared[f] && field_distinct[f] <= TAG_ENTRIES && field_fetches[f] != field_distinct[f])
-      flag($sformatf("field %0d: %0d tile reads for %0d tiles, although no tag had to be replaced", field,
-                     field_fetches[f], field_distinct[f]));
-    if (tile_budget_check && field_fetches[f] > field_budget[f])
+    $display("field %0d: beat tiles, %0d beats in its windows, %0d read, %0d beat reads, %0d by the MB before, %0d and %0d tiles in the halves",
+             field, beat_distinct[f], fetched, beat_fetches[f], beat_budget[f], half_tiles[f][0], half_tiles[f][1]);
+    if (outside > 1)
+      flag($sformatf("field %0d: %0d beats read outside its windows", field, outside));
+    if (beat_rereads[f] > 0)
+      flag($sformatf("field %0d: %s, before any tag could be replaced (%0d such reads)", field,
+                     beat_reread_text[f], beat_rereads[f]));
+    if (fetched - outside != beat_distinct[f])
+      flag($sformatf("field %0d: %0d of its %0d window beats were read", field, fetched - outside, beat_distinct[f]));
+    if (tile_budget_check && beat_fetches[f] > beat_budget[f])
       flag($sformatf("field %0d: %0d beats read, over the budget of %0d for its vectors", field,
-                     8 * field_fetches[f], 8 * field_budget[f]));
+                     beat_fetches[f], beat_budget[f]));
   endtask
 
   // FIELD SEQUENCING
@@ -602,6 +762,7 @@ module deint_tb;
   task automatic queue_expect(input int c, input bit compare, output int field);
     field = field_count++;
     field_case[field & 255] = case_name[c];
+    u_memory.describe_field(field, case_register[c]);
     for (int b = 0; b < 64 * case_mbs[c]; b++)
       u_stream.push(compare && case_compare[c], field, case_width[c], b / 64, b % 64, expect_store[case_expect[c] + b]);
   endtask

@@ -84,6 +84,11 @@ module stream_checker (
     return expected.size();
   endfunction
 
+  // The field whose output is due next, which is the one being fetched.
+  function automatic int current_field();
+    return expected.size() > 0 ? int'(expected[0].field) : -1;
+  endfunction
+
   function automatic int beats_of(input int field);
     return field_beats[field & 255];
   endfunction
