@@ -72,7 +72,7 @@ module ref_fetch
       width_last    <= fld_width - 7'd1;
       height_last   <= fld_height - 7'd1;
       col_last      <= {fld_width, 1'b0} - 8'd1;
-      line_last     <= {fld_height, 3'b111};
+      line_last     <= {fld_height - 7'd1, 3'b111};
       base[0]       <= fld_cur_base;
       base[1]       <= fld_back_base;
       base[2]       <= fld_fwd_base;

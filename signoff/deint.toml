@@ -73,8 +73,9 @@ reason = "scan chains are stitched after placement; functional mode holds scan_e
 
 [[allow]]
 what = "constant_output"
-names = ["m_axi_arlen", "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]"]
-reason = "every burst is one aligned 32-byte tile row of two beats, so ARLEN is always 1 and the address's five low bits are 0"
+names = ["m_axi_arlen[2]", "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]",
+         "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]"]
+reason = "bursts are one to four beats at 16-byte alignment, so ARLEN never exceeds 3 and the address's four low bits are 0"
 
 [[allow]]
 what = "unread_input"
