@@ -7,6 +7,7 @@ import time
 STEPS = [
     ("cases", ["python3", "model/make_cases.py", "--check"]),
     ("model", ["python3", "model/test_model.py"]),
+    ("bench-faults", ["make", "bench-faults"]),
     ("function", ["signoff", "run", "signoff/deint.toml", "--only", "lock,design,bench,coverage,mutants",
                   "--out", "build/signoff/ci-function"]),
     ("flow", ["make", "flow-ci"]),

@@ -226,7 +226,7 @@ module deint_tb;
   task automatic finish_run();
     $display("memory: %0d bursts, %0d beats, peak %0d outstanding, %0d dropped by reset",
              u_memory.bursts_taken, u_memory.beats_given, u_memory.outstanding_peak, u_memory.bursts_dropped);
-    $display("memory: bursts of 1, 2, 3, 4 beats: %0d, %0d, %0d, %0d; %0d judged against their field, %0d against every field",
+    $display("memory: bursts of 1, 2, 3, 4 beats: %0d, %0d, %0d, %0d; %0d held against their own field, %0d against every loaded field",
              u_memory.bursts_of_beats[1], u_memory.bursts_of_beats[2], u_memory.bursts_of_beats[3],
              u_memory.bursts_of_beats[4], u_memory.bursts_in_field, u_memory.bursts_in_regions);
     $display("stream: %0d beats, %0d data mismatches", u_stream.received, u_stream.mismatches);
@@ -234,6 +234,8 @@ module deint_tb;
     if (sram_check_pkg::writes > 0)
       $display("sram: %0d writes, %0d with a read on the other port, %0d of them at the same address",
                sram_check_pkg::writes, sram_check_pkg::shared_cycles, sram_check_pkg::collisions);
+    if (u_memory.bursts_taken > 0 && u_memory.bursts_in_field == 0)
+      flag("no burst was held against the three fields of its own field");
     if (error_total() == 0)
       $display("BENCH PASS");
     else
