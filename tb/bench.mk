@@ -4,10 +4,12 @@
 bench:
 	tb/run_bench.sh
 
-# FAULTS OF THE MEMORY MODEL
-# Each fault run drives one burst that breaks one rule, and must end in BENCH
-# FAIL with exactly that rule's message and one error. The run without a
-# fault drives legal bursts of one to four beats and must pass.
+# PLANTED FAULTS
+# Each memory fault run drives one burst that breaks one rule, and must end
+# in BENCH FAIL with exactly that rule's message and one error. The run
+# without a fault drives legal bursts of one to four beats and must pass.
+# The window order check must fail a bench run that reads the search's
+# context wrongly.
 FAULT_BENCH_DIR := build/memory_faults
 BENCH_FAULTS := \
   five_beats:'a burst of more than 4 beats' \
@@ -37,3 +39,10 @@ bench-faults:
 	  fi; \
 	done; exit $$status
 	@echo "bench-faults: every memory-model burst check fails on its planted fault"
+	@BENCH_DIR=$(FAULT_BENCH_DIR)/order tb/run_bench.sh "+test=edges +window_order_fault" \
+	  > $(FAULT_BENCH_DIR)/order.txt 2>&1; \
+	  cat $(FAULT_BENCH_DIR)/order.txt; grep -h 'window order' $(FAULT_BENCH_DIR)/order/logs/*.log; \
+	  grep -q '^0 passed, 1 failed' $(FAULT_BENCH_DIR)/order.txt \
+	  && grep -q 'bench: window requests out of MB order' $(FAULT_BENCH_DIR)/order/logs/*.log \
+	  || { echo "bench-faults: the window order check missed its planted fault"; exit 1; }
+	@echo "bench-faults: the window order check fails on its planted fault"
