@@ -1,6 +1,16 @@
 // Self-checking top-level testbench of the deinterlacer.
 `timescale 1ns/1ps
 
+// Window requests and those out of MB order, filled by a bind that only
+// tb/run_bench.sh compiles, since sign-off's bench may not reach inside the
+// design.
+package window_order_pkg;
+  longint mb_of_context [4] = '{-1, -1, -1, -1};
+  longint tokens = 0;
+  longint requests = 0;
+  longint out_of_order = 0;
+endpackage
+
 module deint_tb;
 
   localparam int          MAX_CASES    = 8;
@@ -226,7 +236,7 @@ module deint_tb;
   task automatic finish_run();
     $display("memory: %0d bursts, %0d beats, peak %0d outstanding, %0d dropped by reset",
              u_memory.bursts_taken, u_memory.beats_given, u_memory.outstanding_peak, u_memory.bursts_dropped);
-    $display("memory: bursts of 1, 2, 3, 4 beats: %0d, %0d, %0d, %0d; %0d judged against their field, %0d against every field",
+    $display("memory: bursts of 1, 2, 3, 4 beats: %0d, %0d, %0d, %0d; %0d held against their own field, %0d against every loaded field",
              u_memory.bursts_of_beats[1], u_memory.bursts_of_beats[2], u_memory.bursts_of_beats[3],
              u_memory.bursts_of_beats[4], u_memory.bursts_in_field, u_memory.bursts_in_regions);
     $display("stream: %0d beats, %0d data mismatches", u_stream.received, u_stream.mismatches);
@@ -234,6 +244,13 @@ module deint_tb;
     if (sram_check_pkg::writes > 0)
       $display("sram: %0d writes, %0d with a read on the other port, %0d of them at the same address",
                sram_check_pkg::writes, sram_check_pkg::shared_cycles, sram_check_pkg::collisions);
+    if (window_order_pkg::requests > 0)
+      $display("window order: %0d requests for %0d MB tokens, %0d out of MB order", window_order_pkg::requests,
+               window_order_pkg::tokens, window_order_pkg::out_of_order);
+    if (window_order_pkg::out_of_order > 0)
+      flag("window requests out of MB order");
+    if (u_memory.bursts_taken > 0 && u_memory.bursts_in_field == 0)
+      flag("no burst was held against the three fields of its own field");
     if (error_total() == 0)
       $display("BENCH PASS");
     else
