@@ -238,6 +238,7 @@ module deint
   ref_fetch u_ref_fetch (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .field_start         (field_start),
     .fld_parity          (fld_parity),
     .fld_width           (fld_width),

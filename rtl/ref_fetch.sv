@@ -4,6 +4,7 @@ module ref_fetch
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         field_start,
   input  logic         fld_parity,
   input  logic [6:0]   fld_width,
@@ -498,6 +499,7 @@ module ref_fetch
   ) u_tracker (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (burst_enter),
     .push_data ({burst_slots, burst_line, burst_length}),
     .pop       (beat_pop),
@@ -627,8 +629,12 @@ module ref_fetch
       bank_write_slot <= {tracker_head[28] ^ beat_index[0], beat_entry};
       bank_write_line <= tracker_head[3:2];
       bank_write_last <= beat_final;
-      bank_write_data <= beat_data;
     end
+  end
+
+  // The data needs no enable, since bank_write_valid qualifies it.
+  always_ff @(posedge clk) begin
+    bank_write_data <= beat_data;
   end
 
   // IDLE
