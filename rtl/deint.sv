@@ -205,14 +205,18 @@ module deint
 
   // REFERENCE FETCH AND TILE TAGS
   logic         lookup_valid;
+  logic         lookup_ready;
   logic [1:0]   lookup_kind;
   logic [7:0]   lookup_col;
   logic [7:0]   lookup_row;
   logic [3:0]   lookup_lines;
   logic [1:0]   lookup_ctx;
-  logic         lookup_done;
-  logic [6:0]   lookup_slot;
-  logic [3:0]   lookup_missing;
+  logic [7:0]   lookup_info;
+  logic         answer_valid;
+  logic [1:0]   answer_kind;
+  logic [6:0]   answer_slot;
+  logic [3:0]   answer_missing;
+  logic [7:0]   answer_info;
   logic         release_search_valid;
   logic [1:0]   release_search_ctx;
   logic [2:0]   release_search_kinds;
@@ -254,14 +258,18 @@ module deint
     .out_token_ready     (search_token_ready),
     .out_token           (search_token),
     .lookup_valid        (lookup_valid),
+    .lookup_ready        (lookup_ready),
     .lookup_kind         (lookup_kind),
     .lookup_col          (lookup_col),
     .lookup_row          (lookup_row),
     .lookup_lines        (lookup_lines),
     .lookup_ctx          (lookup_ctx),
-    .lookup_done         (lookup_done),
-    .lookup_slot         (lookup_slot),
-    .lookup_missing      (lookup_missing),
+    .lookup_info         (lookup_info),
+    .answer_valid        (answer_valid),
+    .answer_kind         (answer_kind),
+    .answer_slot         (answer_slot),
+    .answer_missing      (answer_missing),
+    .answer_info         (answer_info),
     .bank_write_valid    (bank_write_valid),
     .bank_write_slot     (bank_write_slot),
     .bank_write_line     (bank_write_line),
@@ -297,14 +305,18 @@ module deint
     .scan_en              (scan_en),
     .clear                (field_start),
     .lookup_valid         (lookup_valid),
+    .lookup_ready         (lookup_ready),
     .lookup_kind          (lookup_kind),
     .lookup_col           (lookup_col),
     .lookup_row           (lookup_row),
     .lookup_lines         (lookup_lines),
     .lookup_ctx           (lookup_ctx),
-    .lookup_done          (lookup_done),
-    .lookup_slot          (lookup_slot),
-    .lookup_missing       (lookup_missing),
+    .lookup_info          (lookup_info),
+    .answer_valid         (answer_valid),
+    .answer_kind          (answer_kind),
+    .answer_slot          (answer_slot),
+    .answer_missing       (answer_missing),
+    .answer_info          (answer_info),
     .release_search_valid (release_search_valid),
     .release_search_ctx   (release_search_ctx),
     .release_search_kinds (release_search_kinds),

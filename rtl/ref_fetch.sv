@@ -20,14 +20,18 @@ module ref_fetch
   input  logic         out_token_ready,
   output mb_token_t    out_token,
   output logic         lookup_valid,
+  input  logic         lookup_ready,
   output logic [1:0]   lookup_kind,
   output logic [7:0]   lookup_col,
   output logic [7:0]   lookup_row,
   output logic [3:0]   lookup_lines,
   output logic [1:0]   lookup_ctx,
-  input  logic         lookup_done,
-  input  logic [6:0]   lookup_slot,
-  input  logic [3:0]   lookup_missing,
+  output logic [7:0]   lookup_info,
+  input  logic         answer_valid,
+  input  logic [1:0]   answer_kind,
+  input  logic [6:0]   answer_slot,
+  input  logic [3:0]   answer_missing,
+  input  logic [7:0]   answer_info,
   output logic         bank_write_valid,
   output logic [6:0]   bank_write_slot,
   output logic [1:0]   bank_write_line,
@@ -95,7 +99,7 @@ module ref_fetch
   // TOKEN
   logic       held;
   mb_token_t  held_token;
-  logic [2:0] settle;                       // bound stages filled behind the token
+  logic [3:0] settle;                       // cycles since the token was taken
   logic       token_take;
   logic       walk_started;
   logic       walk_finished;
@@ -103,7 +107,6 @@ module ref_fetch
 
   assign token_ready = !held;
   assign token_take = token_valid && !held;
-  assign hand_over = held && walk_finished && !out_token_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,8 +117,8 @@ module ref_fetch
       settle <= '0;
     end else if (hand_over) begin
       held <= 1'b0;
-    end else if (settle != 3'd6) begin
-      settle <= settle + 3'd1;
+    end else if (settle != 4'd9) begin
+      settle <= settle + 4'd1;
     end
   end
 
@@ -142,10 +145,9 @@ module ref_fetch
   end
 
   // WINDOW BOUNDS
-  // Six stages behind the held token: the window origin, its unclamped
-  // bounds, the clamp to the picture, and the address of the first tile
-  // row's top line as one stride product. Index 0 of the reference arrays
-  // is the backward window and 1 the forward one.
+  // Three stages behind the held token: the window origin, its unclamped
+  // bounds and the clamp to the picture. Index 0 of the reference arrays is
+  // the backward window and 1 the forward one.
   logic signed [11:0] origin_word [2];
   logic signed [11:0] origin_line [2];
   logic signed [9:0]  col_first [2];
@@ -218,26 +220,53 @@ module ref_fetch
     end
   end
 
-  // Row x stride as four radix-4 digits in two adds, then the base.
-  logic [14:0] pair_low [3];
-  logic [14:0] pair_high [3];
-  logic [18:0] product [3];
-  logic [26:0] window_addr [3];             // line 4 first_row, 32-byte units
+  // WINDOW ADDRESSES
+  // The top line of each window's first tile row, base + 4 row x stride in
+  // 32-byte units. The product takes four radix-4 steps, lowest digit
+  // first, and the base is added in two halves, so no add is wider than
+  // 14 bits.
+  logic [1:0]  digit [3];
+  logic [12:0] partial [3];
+  logic [10:0] product_high [3];
+  logic [7:0]  product_low [3];
+  logic [13:0] address_low [3];             // carry and low 13 bits
+  logic [26:0] window_addr [3];
+
+  always_comb begin
+    for (int w = 0; w < 3; w++) begin
+      case (settle)
+        4'd3:    digit[w] = first_row[w][1:0];
+        4'd4:    digit[w] = first_row[w][3:2];
+        4'd5:    digit[w] = first_row[w][5:4];
+        default: digit[w] = first_row[w][7:6];
+      endcase
+      partial[w] = {2'b00, product_high[w]} + stride_multiple(digit[w], line_stride, stride_times3);
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int w = 0; w < 3; w++) begin
-      pair_low[w]  <= {2'b00, stride_multiple(first_row[w][1:0], line_stride, stride_times3)}
-                      + {stride_multiple(first_row[w][3:2], line_stride, stride_times3), 2'b00};
-      pair_high[w] <= {2'b00, stride_multiple(first_row[w][5:4], line_stride, stride_times3)}
-                      + {stride_multiple(first_row[w][7:6], line_stride, stride_times3), 2'b00};
-      product[w]     <= {4'd0, pair_low[w]} + {pair_high[w], 4'd0};
-      window_addr[w] <= base[w] + {6'd0, product[w], 2'b00};
+      if (token_take) begin
+        product_high[w] <= '0;
+      end else if (settle >= 4'd3 && settle <= 4'd6) begin
+        product_high[w] <= partial[w][12:2];
+        product_low[w]  <= {partial[w][1:0], product_low[w][7:2]};
+      end
+      if (settle == 4'd7) begin
+        address_low[w] <= {1'b0, base[w][12:0]} + {1'b0, product_high[w][2:0], product_low[w], 2'b00};
+      end
+      if (settle == 4'd8) begin
+        window_addr[w] <= {base[w][26:13] + {6'd0, product_high[w][10:3]} + {13'd0, address_low[w][13]},
+                           address_low[w][12:0]};
+      end
     end
   end
 
   // LOOKUP WALK
   // Current window first, then backward and forward, row by row and each
-  // row from left to right.
+  // row from left to right. The walk only queues lookups; their answers
+  // come back in order from the tag store. A row's first lookup claims a
+  // row queue entry, so every answer finds its entry free.
   localparam int ROWS = 4;                  // row queue entries
 
   logic [1:0]  walk_window;
@@ -245,17 +274,17 @@ module ref_fetch
   logic [7:0]  walk_row;
   logic [1:0]  walk_col_offset;
   logic [1:0]  walk_row_offset;
-  logic [26:0] walk_addr;                   // top line of the tile row
   logic        walk_start;
-  logic        advance;
+  logic        walk_active;
+  logic        walk_push;
   logic        last_in_row;
   logic        last_in_window;
   logic        last_window;
-  logic        walking;
+  logic [5:0]  lookups_open;                // queued and not yet answered
+  logic [2:0]  rows_claimed;
   logic        row_push;
   logic        row_pop;
   logic [2:0]  row_count;
-  logic [2:0]  row_count_next;
 
   function automatic logic [3:0] line_mask(input logic [1:0] low, input logic [1:0] high);
     for (int y = 0; y < 4; y++) begin
@@ -267,28 +296,32 @@ module ref_fetch
     top_line = row == last ? line : 2'd3;
   endfunction
 
-  assign walk_start = held && settle == 3'd6 && !walk_started;
-  assign advance = lookup_valid && lookup_done;
+  assign walk_start = held && settle == 4'd9 && !walk_started;
+  assign walk_active = walk_started && !walk_finished;
+  assign lookup_valid = walk_active && (walk_col_offset != 2'd0 || rows_claimed != 3'(ROWS));
+  assign walk_push = lookup_valid && lookup_ready;
   assign last_in_row = walk_col == last_col[walk_window];
   assign last_in_window = last_in_row && walk_row == last_row[walk_window];
   assign last_window = walk_window == 2'd2;
-  assign walking = walk_start || (walk_started && !walk_finished && !(advance && last_in_window && last_window));
+  assign hand_over = held && walk_finished && lookups_open == 6'd0 && !out_token_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_started  <= 1'b0;
       walk_finished <= 1'b0;
-      lookup_valid  <= 1'b0;
+      lookups_open  <= '0;
+      rows_claimed  <= '0;
     end else begin
       if (hand_over) begin
         walk_started  <= 1'b0;
         walk_finished <= 1'b0;
       end else if (walk_start) begin
         walk_started <= 1'b1;
-      end else if (advance && last_in_window && last_window) begin
+      end else if (walk_push && last_in_window && last_window) begin
         walk_finished <= 1'b1;
       end
-      lookup_valid <= walking && row_count_next != 3'(ROWS);
+      lookups_open <= lookups_open + 6'(walk_push) - 6'(answer_valid);
+      rows_claimed <= rows_claimed + 3'(walk_push && walk_col_offset == 2'd0) - 3'(row_pop);
     end
   end
 
@@ -300,9 +333,8 @@ module ref_fetch
       walk_row        <= first_row[0];
       walk_col_offset <= '0;
       walk_row_offset <= '0;
-      walk_addr       <= window_addr[0];
       lookup_lines    <= line_mask(first_line[0][1:0], top_line(first_row[0], last_row[0], last_line[0][1:0]));
-    end else if (advance) begin
+    end else if (walk_push) begin
       if (!last_in_row) begin
         walk_col        <= walk_col + 8'd1;
         walk_col_offset <= walk_col_offset + 2'd1;
@@ -311,7 +343,6 @@ module ref_fetch
         walk_row        <= walk_row + 8'd1;
         walk_col_offset <= '0;
         walk_row_offset <= walk_row_offset + 2'd1;
-        walk_addr       <= walk_addr + {14'd0, line_stride, 2'b00};
         lookup_lines    <= line_mask(2'd0, top_line(walk_row + 8'd1, last_row[walk_window], last_line[walk_window][1:0]));
       end else if (!last_window) begin
         walk_window     <= walk_window + 2'd1;
@@ -320,7 +351,6 @@ module ref_fetch
         walk_row        <= first_row[walk_window + 2'd1];
         walk_col_offset <= '0;
         walk_row_offset <= '0;
-        walk_addr       <= window_addr[walk_window + 2'd1];
         lookup_lines    <= line_mask(first_line[walk_window + 2'd1][1:0],
                                      top_line(first_row[walk_window + 2'd1], last_row[walk_window + 2'd1],
                                               last_line[walk_window + 2'd1][1:0]));
@@ -331,36 +361,46 @@ module ref_fetch
   assign lookup_col = walk_col;
   assign lookup_row = walk_row;
   assign lookup_ctx = held_token.ctx;
+  assign lookup_info = {walk_window, last_in_row, last_in_window, walk_row_offset, walk_col_offset};
+
+  // ANSWERS
+  logic [1:0] answer_window;
+  logic       answer_row_end;
+  logic       answer_window_end;
+  logic [1:0] answer_row_offset;
+  logic [1:0] answer_col_offset;
+
+  assign {answer_window, answer_row_end, answer_window_end, answer_row_offset, answer_col_offset} = answer_info;
 
   // TILE MAP WRITE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       map_write_valid <= 1'b0;
     end else begin
-      map_write_valid <= advance;
+      map_write_valid <= answer_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (answer_valid) begin
       map_write_ctx      <= held_token.ctx;
-      map_write_kind     <= lookup_kind;
-      map_write_row      <= walk_row_offset;
-      map_write_col      <= walk_col_offset;
-      map_write_slot     <= lookup_slot;
-      map_write_base_col <= first_col[walk_window][1:0];
-      map_write_base_row <= first_row[walk_window][1:0];
+      map_write_kind     <= answer_kind;
+      map_write_row      <= answer_row_offset;
+      map_write_col      <= answer_col_offset;
+      map_write_slot     <= answer_slot;
+      map_write_base_col <= first_col[answer_window][1:0];
+      map_write_base_row <= first_row[answer_window][1:0];
     end
   end
 
   // ROW QUEUE
-  // Each lookup writes its slot and missing lines into the entry at the
-  // write pointer, and the row's last lookup pushes the entry. A lookup is
-  // started only while an entry is free.
+  // Each answer writes its slot and missing lines into the entry at the
+  // write pointer, and the row's last answer pushes the entry.
   logic [1:0]  row_ctx [ROWS];
   logic [1:0]  row_kind [ROWS];
   logic        row_window_end [ROWS];
-  logic [26:0] row_addr [ROWS];
+  logic [26:0] row_window_addr [ROWS];
+  logic [1:0]  row_offset [ROWS];
   logic [7:0]  row_first_col [ROWS];
   logic [1:0]  row_last_offset [ROWS];
   logic [6:0]  row_slots [ROWS][4];
@@ -368,8 +408,7 @@ module ref_fetch
   logic [1:0]  row_write_pointer;
   logic [1:0]  row_read_pointer;
 
-  assign row_push = advance && last_in_row;
-  assign row_count_next = row_count + 3'(row_push) - 3'(row_pop);
+  assign row_push = answer_valid && answer_row_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -379,22 +418,23 @@ module ref_fetch
     end else begin
       row_write_pointer <= row_write_pointer + 2'(row_push);
       row_read_pointer  <= row_read_pointer + 2'(row_pop);
-      row_count         <= row_count_next;
+      row_count         <= row_count + 3'(row_push) - 3'(row_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      row_slots[row_write_pointer][walk_col_offset]   <= lookup_slot;
-      row_missing[row_write_pointer][walk_col_offset] <= lookup_missing;
+    if (answer_valid) begin
+      row_slots[row_write_pointer][answer_col_offset]   <= answer_slot;
+      row_missing[row_write_pointer][answer_col_offset] <= answer_missing;
     end
     if (row_push) begin
       row_ctx[row_write_pointer]         <= held_token.ctx;
-      row_kind[row_write_pointer]        <= lookup_kind;
-      row_window_end[row_write_pointer]  <= last_in_window;
-      row_addr[row_write_pointer]        <= walk_addr;
-      row_first_col[row_write_pointer]   <= first_col[walk_window];
-      row_last_offset[row_write_pointer] <= walk_col_offset;
+      row_kind[row_write_pointer]        <= answer_kind;
+      row_window_end[row_write_pointer]  <= answer_window_end;
+      row_window_addr[row_write_pointer] <= window_addr[answer_window];
+      row_offset[row_write_pointer]      <= answer_row_offset;
+      row_first_col[row_write_pointer]   <= first_col[answer_window];
+      row_last_offset[row_write_pointer] <= answer_col_offset;
     end
   end
 
@@ -426,7 +466,8 @@ module ref_fetch
     .row_ctx         (row_ctx[row_read_pointer]),
     .row_kind        (row_kind[row_read_pointer]),
     .row_window_end  (row_window_end[row_read_pointer]),
-    .row_addr        (row_addr[row_read_pointer]),
+    .row_window_addr (row_window_addr[row_read_pointer]),
+    .row_offset      (row_offset[row_read_pointer]),
     .row_first_col   (row_first_col[row_read_pointer]),
     .row_last_offset (row_last_offset[row_read_pointer]),
     .row_slots       (row_slots[row_read_pointer]),

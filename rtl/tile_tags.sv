@@ -6,14 +6,18 @@ module tile_tags
   input  logic        scan_en,
   input  logic        clear,
   input  logic        lookup_valid,
+  output logic        lookup_ready,
   input  logic [1:0]  lookup_kind,
   input  logic [7:0]  lookup_col,           // beat column
   input  logic [7:0]  lookup_row,           // tile row
   input  logic [3:0]  lookup_lines,         // lines that the window needs
   input  logic [1:0]  lookup_ctx,
-  output logic        lookup_done,
-  output logic [6:0]  lookup_slot,
-  output logic [3:0]  lookup_missing,       // lines to fetch
+  input  logic [7:0]  lookup_info,          // returned with the answer
+  output logic        answer_valid,
+  output logic [1:0]  answer_kind,
+  output logic [6:0]  answer_slot,
+  output logic [3:0]  answer_missing,       // lines to fetch
+  output logic [7:0]  answer_info,
   input  logic        release_search_valid,
   input  logic [1:0]  release_search_ctx,
   input  logic [2:0]  release_search_kinds,
@@ -24,6 +28,7 @@ module tile_tags
 
   localparam int HALVES  = 2;
   localparam int ENTRIES = 64;
+  localparam int QUEUE   = 4;
 
   // TAG STATE
   // An entry is valid while any of its requested bits is set.
@@ -34,7 +39,36 @@ module tile_tags
   logic [3:0] lock      [HALVES][ENTRIES];
   logic [5:0] pointer   [HALVES];           // replacement pointers
 
-  // COMPARE
+  // LOOKUP QUEUE
+  // A lookup stays queued until it is answered, so a compare that has to
+  // be repeated is reloaded from here.
+  logic [31:0] queue [QUEUE];               // info, ctx, lines, row, col, kind
+  logic [2:0]  write_pointer;
+  logic [2:0]  retire_pointer;
+  logic [2:0]  queued;
+
+  assign queued = write_pointer - retire_pointer;
+  assign lookup_ready = queued != 3'(QUEUE);
+
+  always_ff @(posedge clk) begin
+    if (lookup_valid && lookup_ready) begin
+      queue[write_pointer[1:0]] <= {lookup_info, lookup_ctx, lookup_lines, lookup_row, lookup_col, lookup_kind};
+    end
+  end
+
+  // COMPARE STAGE
+  // The key has a copy for each half, so that each drives only its own 64
+  // comparators.
+  logic       key_valid;
+  logic [2:0] key_index;
+  logic [1:0] key_kind [HALVES];
+  logic [6:0] key_col [HALVES];
+  logic [7:0] key_row [HALVES];
+  logic       key_half;
+  logic [3:0] key_lines;
+  logic [1:0] key_ctx;
+  logic [7:0] key_info;
+
   logic [ENTRIES-1:0] hit_vector [HALVES];
   logic [HALVES-1:0]  hit_any;
   logic [5:0]         hit_slot [HALVES];
@@ -43,8 +77,8 @@ module tile_tags
   always_comb begin
     for (int h = 0; h < HALVES; h++) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        hit_vector[h][i] = lookup_col[0] == 1'(h) && requested[h][i] != 4'd0 && kind[h][i] == lookup_kind
-                           && col[h][i] == lookup_col[7:1] && row[h][i] == lookup_row;
+        hit_vector[h][i] = requested[h][i] != 4'd0 && kind[h][i] == key_kind[h] && col[h][i] == key_col[h]
+                           && row[h][i] == key_row[h];
       end
     end
   end
@@ -62,9 +96,8 @@ module tile_tags
     end
   end
 
-  // VICTIM CHOICE
-  // The first unlocked entry at or after the pointer, with wrap. It reads
-  // only state flops, so it runs beside the compare.
+  // The victim is the first unlocked entry at or after the pointer, with
+  // wrap. It reads only state flops, so it runs beside the compare.
   logic [ENTRIES-1:0] unlocked [HALVES];
   logic [ENTRIES-1:0] upper [HALVES];
   logic [HALVES-1:0]  victim_any;
@@ -87,22 +120,101 @@ module tile_tags
     );
   end
 
-  // ANSWER
-  logic             half;
-  logic [HALVES-1:0] allocate;
-  logic [HALVES-1:0] take_hit;
+  // UPDATE STAGE
+  // The compare's result is applied one cycle later. A compare in the same
+  // half as the lookup being applied saw the entries before that update, so
+  // it is repeated. A lookup that found no victim is repeated from the
+  // queue, with the lookups behind it.
+  logic       update_valid;
+  logic [2:0] update_index;
+  logic       update_half;
+  logic       update_hit;
+  logic       update_found;
+  logic [5:0] update_slot;
+  logic [3:0] update_lines;
+  logic [3:0] update_missing;
+  logic [1:0] update_kind;
+  logic [6:0] update_col;
+  logic [7:0] update_row;
+  logic [1:0] update_ctx;
+  logic [7:0] update_info;
+  logic       update_done;
+  logic       flush;
+  logic       repeat_key;
+  logic       compare_accept;
+  logic [2:0] next_index;
+  logic       next_loaded;
+  logic [31:0] next_key;
 
-  assign half = lookup_col[0];
-  assign lookup_done = lookup_valid && (hit_any[half] || victim_any[half]);
-  assign lookup_slot = {half, hit_any[half] ? hit_slot[half] : victim_slot[half]};
-  assign lookup_missing = hit_any[half] ? lookup_lines & ~hit_lines[half] : lookup_lines;
+  assign update_done = update_valid && (update_hit || update_found);
+  assign flush = update_valid && !update_done;
+  assign repeat_key = update_done && update_half == key_half;
+  assign compare_accept = key_valid && !flush && !repeat_key;
 
   always_comb begin
-    for (int h = 0; h < HALVES; h++) begin
-      take_hit[h] = lookup_valid && half == 1'(h) && hit_any[h];
-      allocate[h] = lookup_valid && half == 1'(h) && !hit_any[h] && victim_any[h];
+    if (flush) begin
+      next_index = update_index;
+    end else if (compare_accept) begin
+      next_index = key_index + 3'd1;
+    end else begin
+      next_index = key_index;
     end
   end
+
+  assign next_loaded = next_index != write_pointer;
+  assign next_key = queue[next_index[1:0]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer  <= '0;
+      retire_pointer <= '0;
+      key_valid      <= 1'b0;
+      key_index      <= '0;
+      update_valid   <= 1'b0;
+    end else begin
+      write_pointer  <= write_pointer + 3'(lookup_valid && lookup_ready);
+      retire_pointer <= retire_pointer + 3'(update_done);
+      key_valid      <= next_loaded;
+      key_index      <= next_index;
+      update_valid   <= compare_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_loaded) begin
+      for (int h = 0; h < HALVES; h++) begin
+        key_kind[h] <= next_key[1:0];
+        key_col[h]  <= next_key[9:3];
+        key_row[h]  <= next_key[17:10];
+      end
+      key_half  <= next_key[2];
+      key_lines <= next_key[21:18];
+      key_ctx   <= next_key[23:22];
+      key_info  <= next_key[31:24];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_index   <= key_index;
+    update_half    <= key_half;
+    update_hit     <= hit_any[key_half];
+    update_found   <= victim_any[key_half];
+    update_slot    <= hit_any[key_half] ? hit_slot[key_half] : victim_slot[key_half];
+    update_lines   <= key_lines;
+    update_missing <= hit_any[key_half] ? key_lines & ~hit_lines[key_half] : key_lines;
+    update_kind    <= key_kind[0];
+    update_col     <= key_col[0];
+    update_row     <= key_row[0];
+    update_ctx     <= key_ctx;
+    update_info    <= key_info;
+  end
+
+  // ANSWER
+  assign answer_valid = update_done;
+  assign answer_kind = update_kind;
+  assign answer_slot = {update_half, update_slot};
+  assign answer_missing = update_missing;
+  assign answer_info = update_info;
 
   // RELEASES
   logic [3:0] release_mask [4];             // by kind, kind 3 unused
@@ -121,16 +233,20 @@ module tile_tags
   end
 
   // ENTRY UPDATE
-  // A lookup and releases in one cycle both apply.
+  // A lookup and releases in one cycle both apply. The victim was chosen
+  // from the locks before this cycle's releases.
   logic [3:0]         context_bit;
+  logic [ENTRIES-1:0] take_select [HALVES];
   logic [ENTRIES-1:0] victim_select [HALVES];
 
   always_comb begin
     context_bit = '0;
-    context_bit[lookup_ctx] = 1'b1;
+    context_bit[update_ctx] = 1'b1;
     for (int h = 0; h < HALVES; h++) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        victim_select[h][i] = allocate[h] && victim_slot[h] == 6'(i);
+        take_select[h][i] = update_valid && update_hit && update_half == 1'(h) && update_slot == 6'(i);
+        victim_select[h][i] = update_valid && !update_hit && update_found && update_half == 1'(h)
+                              && update_slot == 6'(i);
       end
     end
   end
@@ -156,17 +272,17 @@ module tile_tags
       for (int h = 0; h < HALVES; h++) begin
         for (int i = 0; i < ENTRIES; i++) begin
           if (victim_select[h][i]) begin
-            requested[h][i] <= lookup_lines;
+            requested[h][i] <= update_lines;
             lock[h][i]      <= context_bit;
-          end else if (take_hit[h] && hit_vector[h][i]) begin
-            requested[h][i] <= requested[h][i] | lookup_lines;
+          end else if (take_select[h][i]) begin
+            requested[h][i] <= requested[h][i] | update_lines;
             lock[h][i]      <= (lock[h][i] & ~release_mask[kind[h][i]]) | context_bit;
           end else begin
             lock[h][i] <= lock[h][i] & ~release_mask[kind[h][i]];
           end
         end
-        if (allocate[h]) begin
-          pointer[h] <= victim_slot[h] + 6'd1;
+        if (update_valid && !update_hit && update_found && update_half == 1'(h)) begin
+          pointer[h] <= update_slot + 6'd1;
         end
       end
     end
@@ -190,9 +306,9 @@ module tile_tags
       );
 
       always_ff @(posedge entry_clk) begin
-        entry_kind <= lookup_kind;
-        entry_col  <= lookup_col[7:1];
-        entry_row  <= lookup_row;
+        entry_kind <= update_kind;
+        entry_col  <= update_col;
+        entry_row  <= update_row;
       end
 
       assign kind[h][i] = entry_kind;
