@@ -33,7 +33,9 @@ module axi_memory #(
   int ar_stall_pct  = 0;
   int r_gap_pct     = 0;
   int error_beat    = -1;               // beat number that gets SLVERR
-  int rlast_burst   = -1;               // burst whose RLAST moves to beat 0
+  int rlast_burst   = -1;               // from this burst on, the first of two or more beats
+                                        // has its RLAST moved to beat 0
+  int rlast_target  = -1;
 
   // IMAGE STORE
   logic [127:0] store [STORE_WORDS];
@@ -275,6 +277,12 @@ module axi_memory #(
         entry.len    = arlen;
         entry.due    = 64'(cycle + longint'(latency));
         entry.number = 32'(bursts_taken);
+        // A one-beat burst has RLAST on beat 0 anyway, so it cannot carry
+        // the misplaced RLAST.
+        if (rlast_burst < 0)
+          rlast_target = -1;
+        else if (rlast_target < rlast_burst && int'(bursts_taken) >= rlast_burst && arlen != 8'd0)
+          rlast_target = int'(bursts_taken);
         bursts.push_back(entry);
         bursts_taken++;
         if (bursts.size() > outstanding_peak)
@@ -291,7 +299,7 @@ module axi_memory #(
         end else begin
           if (rresp != 2'd0)
             error_beats_sent++;
-          if (rlast && beat_index == 0)
+          if (rlast && beat_index == 0 && bursts[0].len != 8'd0)
             rlast_bursts_moved++;
           beats_given++;
           beat_index++;
@@ -322,7 +330,7 @@ module axi_memory #(
             rvalid <= 1'b1;
             rdata  <= (word >= 0) ? store[word] : {4{32'hDEAD_DA7A}};
             rlast  <= (beat_index == int'(head.len));
-            if (int'(head.number) == rlast_burst)
+            if (int'(head.number) == rlast_target)
               rlast <= (beat_index == 0);
             if (beat_number == error_beat)
               rresp <= 2'b10;
