@@ -110,6 +110,7 @@ class Entry:
     tile: tuple = None
     requested: int = 0          # line mask
     holders: set = field(default_factory=set)
+    requesters: dict = field(default_factory=dict)   # line to the MB that requested it
 
 
 class TagStore:
@@ -121,16 +122,23 @@ class TagStore:
 
     def lookup(self, tile, mask, holder):
         """Lock the tile's entry for holder and return the lines that must be fetched."""
+        missing, allocated, _ = self.lookup_detail(tile, mask, holder)
+        return missing, allocated
+
+    def lookup_detail(self, tile, mask, holder):
+        """As lookup, and also the MBs that had requested the named lines that the entry holds."""
         half = self.halves[tile[1] % HALVES]
         for entry in half:
             if entry.tile == tile:
                 entry.holders.add(holder)
                 missing = mask & ~entry.requested
+                earlier = {entry.requesters[y] for y in range(TILE_LINES) if (mask & ~missing) >> y & 1}
                 entry.requested |= mask
-                return missing, False
+                entry.requesters.update({y: holder for y in range(TILE_LINES) if missing >> y & 1})
+                return missing, False, earlier
         index = self.victim(tile[1] % HALVES)
-        half[index] = Entry(tile, mask, {holder})
-        return mask, True
+        half[index] = Entry(tile, mask, {holder}, {y: holder for y in range(TILE_LINES) if mask >> y & 1})
+        return mask, True, set()
 
     def victim(self, h):
         half = self.halves[h]
@@ -252,6 +260,61 @@ def fetch_contexts(desc, sides, kept, search_release=True):
                     mb.lookups += 1
                     mb.allocations += allocated
         mb.held = tuple(tags.held())
+        out.append(mb)
+    return out
+
+
+# LOOKUP STATES
+
+@dataclass
+class MbStates:
+    misses: int = 0
+    hits: int = 0               # every named line already requested
+    partial_hits: int = 0       # some named lines missing, only those fetched
+    partial_lines: int = 0
+    hits_on: set = field(default_factory=set)   # older MBs whose lines were hit
+    full_hit_windows: tuple = ()                # kinds whose lookups all hit with nothing missing
+    cut_runs: int = 0           # runs of neighbouring beats split at a page start
+    bursts: int = 0
+
+
+def lookup_states(desc, sides, held_mbs=HELD_MBS):
+    """Each MB's misses, hits and partial hits, the older MBs it hits, and its bursts cut at 4 KB."""
+    tags = TagStore()
+    bases = {BACKWARD: desc.back_base, FORWARD: desc.fwd_base, CURRENT: desc.cur_base}
+    out = []
+    for index, side in enumerate(sides):
+        my, mx = divmod(index, desc.width)
+        if index >= held_mbs:
+            tags.release(index - held_mbs)
+        mb = MbStates()
+        full_hits = []
+        for window in mb_windows(desc, mx, my, side.back, side.fwd):
+            fetched = 0
+            for row in sorted({y // TILE_LINES for y in window.lines}):
+                mask = window.line_mask(row)
+                missing = {}
+                for tile in [t for t in window.tiles() if t[2] == row]:
+                    lines, allocated, earlier = tags.lookup_detail(tile, mask, index)
+                    mb.hits_on |= earlier - {index}
+                    if allocated:
+                        mb.misses += 1
+                    elif lines:
+                        mb.partial_hits += 1
+                        mb.partial_lines += bin(lines).count("1")
+                    else:
+                        mb.hits += 1
+                    missing[tile[1]] = lines
+                    fetched |= lines
+                for y in range(TILE_LINES):
+                    columns = [col for col, lines in missing.items() if lines >> y & 1]
+                    if columns:
+                        bursts = row_bursts(bases[window.kind] + (TILE_LINES * row + y) * desc.stride, columns)
+                        mb.bursts += len(bursts)
+                        mb.cut_runs += len(bursts) - len(row_bursts(0, columns))
+            if not fetched:
+                full_hits.append(window.kind)
+        mb.full_hit_windows = tuple(full_hits)
         out.append(mb)
     return out
 
@@ -408,6 +471,8 @@ def main(argv=None):
     parser.add_argument("--worst", action="store_true", help="print the beats of each window alignment")
     parser.add_argument("--read-port", action="store_true",
                         help="print read-port cycles of clamped MBs in a 1080i field (takes minutes)")
+    parser.add_argument("--states", action="store_true",
+                        help="also print each MB's misses, hits, partial hits and page cuts")
     parser.add_argument("--contexts", action="store_true",
                         help="also replay four contexts with the references that the reference model chooses")
     args = parser.parse_args(argv)
@@ -443,6 +508,11 @@ def main(argv=None):
                             for key, value in context_summary(fetch_contexts(desc, sides, kept)).items()})
         print(f"{Path(folder).name}: " + ", ".join(
             f"{key} {value:.2f}" if isinstance(value, float) else f"{key} {value}" for key, value in figures.items()))
+        if args.states:
+            for index, mb in enumerate(lookup_states(desc, sides)):
+                print(f"  MB {index}: {mb.misses} misses, {mb.hits} hits, {mb.partial_hits} partial hits "
+                      f"({mb.partial_lines} lines), hits on MBs {sorted(mb.hits_on)}, "
+                      f"windows of only hits {list(mb.full_hit_windows)}, {mb.bursts} bursts, {mb.cut_runs} cut at 4 KB")
     return 0
 
 

@@ -269,6 +269,23 @@ def tag_capacity_vectors(case, rng, truths):
     })
 
 
+def hit_in_flight_vectors(case, rng, truths):
+    # MB 1's backward and forward windows are MB 0's, so every lookup of both
+    # hits lines that MB 0 requested a few cycles before and that are still in
+    # flight at the field start. Neither window has a burst of its own, and
+    # MB 1 keeps the backward reference only if it waited for them.
+    return listed_vectors(case, {0: ((7, 0), (15, 2)), 1: ((7, 0), (15, 2))})
+
+
+def partial_hit_vectors(case, rng, truths):
+    # MB 1's windows overlap MB 0's in the same beat columns, two lines lower
+    # (backward) and two lines higher (forward). The tile rows where they
+    # meet hit for the lines that MB 0 requested and fetch only the lines
+    # that it did not (line 11 of the backward field, lines 0 and 1 of the
+    # forward field).
+    return listed_vectors(case, {0: ((7, 0), (15, 2)), 1: ((7, 2), (15, 0))})
+
+
 def bottom_vectors(case, rng, truths):
     # Both windows of every MB lie below the picture, so each reference window
     # is clamped to the last line. W0 mod 4 = 3 is the worst alignment.
@@ -285,6 +302,8 @@ VECTOR_KINDS = {
     "fill_wait": fill_wait_vectors,
     "tag_capacity": tag_capacity_vectors,
     "bottom": bottom_vectors,
+    "hit_in_flight": hit_in_flight_vectors,
+    "partial_hit": partial_hit_vectors,
 }
 
 
@@ -346,6 +365,20 @@ CASES = [
          offsets=(0, 16 * 4096 + 128, 32 * 4096 + 256)),
     Case("bottom_rows_top", 30, 2, 0, "bottom", 901, 0x0070_0000, back_shift=(0, 1), fwd_shift=(1, -1)),
     Case("bottom_rows_bottom", 30, 2, 1, "bottom", 902, 0x0080_0000, back_shift=(1, 0), fwd_shift=(-1, 2)),
+    # Cases for the beat-wide tile cache, each checked against its state by
+    # the fetch count model (model tests). fill_wait and tag_capacity were
+    # drawn for whole tiles; with beat tiles tag_capacity fills no half.
+    Case("hit_in_flight", 4, 2, 0, "hit_in_flight", 803, 0x00C4_0000, levels=(96, 96, 97), residual=False),
+    Case("partial_hit", 4, 2, 0, "partial_hit", 804, 0x00C8_0000, levels=(96, 96, 97), residual=False),
+    # Pressure vectors on a 12-MB row, where the fetch waits for a release
+    # in a full tag half in 16 of the 24 MBs.
+    Case("half_wait", 12, 2, 0, "pressure", 711, 0x00B0_0000, back_shift=(1, -1), fwd_shift=(-2, 1)),
+    # Scattered vectors at a 4096-byte stride. Each field meets its page start
+    # in the middle of the 4-beat runs of one scattered centre (MB 8 for the
+    # backward field, MB 4 for the forward field) and in the current window
+    # of MB 9.
+    Case("page_cut_4096", 20, 2, 0, "scattered", 402, 0x0090_0E00, stride=4096, back_shift=(0, -1),
+         fwd_shift=(2, 1), offsets=(0, 16 * 4096 + 0x100, 32 * 4096 + 0xC0)),
 ]
 
 

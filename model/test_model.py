@@ -343,6 +343,43 @@ def test_burst_check_refuses_a_page_crossing():
     raise AssertionError("a burst across 4 KB passed the check")
 
 
+# TILE STATES OF THE BENCH CASES
+
+def case_states(name):
+    image, desc, side_beats = dm.load_case(Path(__file__).resolve().parent.parent / "tests" / "cases" / name)
+    sides, _ = dm.take_side(side_beats, desc.mb_count)
+    return image, desc, side_beats, sides, fm.lookup_states(desc, sides)
+
+
+def test_hit_in_flight_case_has_windows_of_hits():
+    _, _, _, _, mbs = case_states("hit_in_flight")
+    assert mbs[1].full_hit_windows == (dm.BACKWARD, dm.FORWARD)
+    assert mbs[1].hits_on == {0}
+    assert mbs[1].partial_hits == 0
+
+
+def test_partial_hit_case_fetches_missing_lines():
+    _, _, _, _, mbs = case_states("partial_hit")
+    assert mbs[1].partial_hits == 8
+    assert mbs[1].partial_lines == 12
+    assert mbs[1].hits_on == {0}
+
+
+def test_half_wait_case_fills_a_half():
+    image, desc, side_beats, sides, _ = case_states("half_wait")
+    results, _ = dm.run_field_detail(image, desc, side_beats)
+    mbs = fm.fetch_contexts(desc, sides, [result.chosen for result in results])
+    assert sum(mb.waited for mb in mbs) == 16
+    assert max(max(mb.demand) for mb in mbs) == 71
+
+
+def test_page_cut_case_splits_runs():
+    _, desc, _, _, mbs = case_states("page_cut_4096")
+    assert desc.stride == 4096
+    assert sum(mb.cut_runs for mb in mbs) == 171
+    assert max(mb.bursts for mb in mbs) == 42
+
+
 # RUNNER WITHOUT PYTEST
 
 if __name__ == "__main__":

@@ -1379,6 +1379,11 @@ module deint_tb;
         mb_cycles             = 1500;
         test_fields("fill_wait,random_top,random_bottom,pressure,tag_capacity");
       end
+      // One case for each state of the beat-wide tile cache, each reached by
+      // the fetch count model: windows of hits on lines in flight, partial
+      // hits, a full tag half, and runs cut at 4 KB with a 4096-byte stride.
+      "tile_states":
+        test_fields("hit_in_flight,partial_hit,half_wait,page_cut_4096");
       "edges":
         test_fields("edges,tiny,pair");
       "parity":

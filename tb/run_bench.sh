@@ -27,6 +27,8 @@ runs=(
   "+test=pages_4096"
   "+test=idle"
   "+test=bottom_rows"
+  "+test=tile_states"
+  "+test=tile_states +latency=135"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")
