@@ -70,28 +70,12 @@ module tile_tags
   logic [7:0] key_info;
 
   logic [ENTRIES-1:0] hit_vector [HALVES];
-  logic [HALVES-1:0]  hit_any;
-  logic [5:0]         hit_slot [HALVES];
-  logic [3:0]         hit_lines [HALVES];
 
   always_comb begin
     for (int h = 0; h < HALVES; h++) begin
       for (int i = 0; i < ENTRIES; i++) begin
         hit_vector[h][i] = requested[h][i] != 4'd0 && kind[h][i] == key_kind[h] && col[h][i] == key_col[h]
                            && row[h][i] == key_row[h];
-      end
-    end
-  end
-
-  // At most one entry hits, so its slot and lines are ORs over the entries.
-  always_comb begin
-    for (int h = 0; h < HALVES; h++) begin
-      hit_any[h] = |hit_vector[h];
-      hit_slot[h] = '0;
-      hit_lines[h] = '0;
-      for (int i = 0; i < ENTRIES; i++) begin
-        hit_slot[h] = hit_slot[h] | (hit_vector[h][i] ? 6'(i) : 6'd0);
-        hit_lines[h] = hit_lines[h] | (hit_vector[h][i] ? requested[h][i] : 4'd0);
       end
     end
   end
@@ -125,14 +109,18 @@ module tile_tags
   // half as the lookup being applied saw the entries before that update, so
   // it is repeated. A lookup that found no victim is repeated from the
   // queue, with the lookups behind it.
-  logic       update_valid;
-  logic [2:0] update_index;
-  logic       update_half;
-  logic       update_hit;
-  logic       update_found;
-  logic [5:0] update_slot;
-  logic [3:0] update_lines;
-  logic [3:0] update_missing;
+  logic               update_valid;
+  logic [2:0]         update_index;
+  logic               update_half;
+  logic [ENTRIES-1:0] update_hits;
+  logic               update_hit;
+  logic [5:0]         update_hit_slot;
+  logic [3:0]         update_hit_lines;
+  logic               update_found;
+  logic [5:0]         update_victim;
+  logic [5:0]         update_slot;
+  logic [3:0]         update_lines;
+  logic [3:0]         update_missing;
   logic [1:0] update_kind;
   logic [6:0] update_col;
   logic [7:0] update_row;
@@ -146,6 +134,19 @@ module tile_tags
   logic       next_loaded;
   logic [31:0] next_key;
 
+  // At most one entry hits, so its slot and lines are ORs over the entries.
+  always_comb begin
+    update_hit = |update_hits;
+    update_hit_slot = '0;
+    update_hit_lines = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      update_hit_slot = update_hit_slot | (update_hits[i] ? 6'(i) : 6'd0);
+      update_hit_lines = update_hit_lines | (update_hits[i] ? requested[update_half][i] : 4'd0);
+    end
+  end
+
+  assign update_slot = update_hit ? update_hit_slot : update_victim;
+  assign update_missing = update_hit ? update_lines & ~update_hit_lines : update_lines;
   assign update_done = update_valid && (update_hit || update_found);
   assign flush = update_valid && !update_done;
   assign repeat_key = update_done && update_half == key_half;
@@ -197,11 +198,10 @@ module tile_tags
   always_ff @(posedge clk) begin
     update_index   <= key_index;
     update_half    <= key_half;
-    update_hit     <= hit_any[key_half];
+    update_hits    <= hit_vector[key_half];
     update_found   <= victim_any[key_half];
-    update_slot    <= hit_any[key_half] ? hit_slot[key_half] : victim_slot[key_half];
+    update_victim  <= victim_slot[key_half];
     update_lines   <= key_lines;
-    update_missing <= hit_any[key_half] ? key_lines & ~hit_lines[key_half] : key_lines;
     update_kind    <= key_kind[0];
     update_col     <= key_col[0];
     update_row     <= key_row[0];
@@ -244,9 +244,9 @@ module tile_tags
     context_bit[update_ctx] = 1'b1;
     for (int h = 0; h < HALVES; h++) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        take_select[h][i] = update_valid && update_hit && update_half == 1'(h) && update_slot == 6'(i);
+        take_select[h][i] = update_valid && update_half == 1'(h) && update_hits[i];
         victim_select[h][i] = update_valid && !update_hit && update_found && update_half == 1'(h)
-                              && update_slot == 6'(i);
+                              && update_victim == 6'(i);
       end
     end
   end
@@ -282,7 +282,7 @@ module tile_tags
           end
         end
         if (update_valid && !update_hit && update_found && update_half == 1'(h)) begin
-          pointer[h] <= update_slot + 6'd1;
+          pointer[h] <= update_victim + 6'd1;
         end
       end
     end

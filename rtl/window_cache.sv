@@ -145,7 +145,7 @@ module window_cache
   // and the tile map set of the new one is copied into the stream then.
   window_req_t        request [CLIENTS];
   logic [CLIENTS-1:0] request_valid;
-  logic [CLIENTS-1:0] request_landed;
+  logic [CLIENTS-1:0] request_landed;       // the window of last cycle's request is ready
   logic [CLIENTS-1:0] accept_ready;
   logic [CLIENTS-1:0] accept;
   window_req_t        chosen;
@@ -155,9 +155,18 @@ module window_cache
   assign request[2] = motion_req;
   assign request_valid = {motion_req_valid, current_req_valid, search_req_valid};
 
-  always_comb begin
-    for (int c = 0; c < CLIENTS; c++) begin
-      request_landed[c] = window_ready[4'(3 * int'(request[c].ctx)) + 4'(request[c].kind)];
+  // The ready bit is looked up a cycle ahead of the accept, off the path
+  // from the clients' request logic. A client holds its request until it is
+  // taken, and a taken request's flag is dropped, so the flag always
+  // belongs to the request that it qualifies.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_landed <= '0;
+    end else begin
+      for (int c = 0; c < CLIENTS; c++) begin
+        request_landed[c] <= request_valid[c] && !accept[c]
+                             && window_ready[4'(3 * int'(request[c].ctx)) + 4'(request[c].kind)];
+      end
     end
   end
 
@@ -176,6 +185,28 @@ module window_cache
   assign search_req_ready = accept[0];
   assign current_req_ready = accept[1];
   assign motion_req_ready = accept[2];
+
+  // TILE MAP COPY
+  // The stream takes its window's slots a cycle after the accept, two
+  // cycles before its first beat needs them.
+  logic [CLIENTS-1:0] map_load;
+  logic [1:0]         map_ctx;
+  logic [1:0]         map_kind;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_load <= '0;
+    end else begin
+      map_load <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|accept) begin
+      map_ctx  <= chosen.ctx;
+      map_kind <= chosen.kind;
+    end
+  end
 
   // STREAMS
   logic [CLIENTS-1:0] beat_valid;
@@ -201,9 +232,10 @@ module window_cache
       .req_line0     (chosen.line0),
       .req_wide      (chosen.wide),
       .req_rows      (chosen.rows),
-      .map_slots     (map_slots[chosen.ctx][chosen.kind]),
-      .map_base_col  (map_base_col[chosen.ctx][chosen.kind]),
-      .map_base_row  (map_base_row[chosen.ctx][chosen.kind]),
+      .map_load      (map_load[c]),
+      .map_slots     (map_slots[map_ctx][map_kind]),
+      .map_base_col  (map_base_col[map_ctx][map_kind]),
+      .map_base_row  (map_base_row[map_ctx][map_kind]),
       .beat_valid    (beat_valid[c]),
       .beat_take     (beat_take[c]),
       .first_addr    (first_addr[c]),

@@ -11,6 +11,7 @@ module window_stream
   input  logic signed [11:0] req_line0,
   input  logic        req_wide,
   input  logic [3:0]  req_rows,
+  input  logic        map_load,             // the cycle after the accept
   input  logic [111:0] map_slots,           // 4 x 4 slots of the request's window, row by row
   input  logic [1:0]  map_base_col,         // low bits of the window's first tile
   input  logic [1:0]  map_base_row,
@@ -46,7 +47,6 @@ module window_stream
   logic [4:0]         beats_left;
   logic [3:0]         col;
   logic signed [11:0] line_now;
-  logic signed [11:0] line_below;
   logic signed [11:0] word_now;
   logic signed [11:0] word_start;
   logic [4:0]         beats_total;
@@ -71,27 +71,30 @@ module window_stream
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (map_load) begin
       for (int r = 0; r < 4; r++) begin
         for (int c = 0; c < 4; c++) begin
           slots[r][c] <= map_slots[7*(4*r+c) +: 7];
         end
       end
-      base_col   <= map_base_col;
-      base_row   <= map_base_row;
+      base_col <= map_base_col;
+      base_row <= map_base_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
       wide       <= req_wide;
       beats_left <= beats_total;
       col        <= '0;
       line_now   <= req_line0;
-      line_below <= req_line0 + 12'sd1;
       word_now   <= req_word0;
       word_start <= req_word0;
     end else if (advance && active) begin
       beats_left <= beats_left - 5'd1;
       if (wrap) begin
         col        <= 4'(col_step - {1'b0, width});
-        line_now   <= line_below;
-        line_below <= line_below + 12'sd1;
+        line_now   <= line_now + 12'sd1;
         word_now   <= word_start + 12'(col_step - {1'b0, width});
       end else begin
         col      <= col_step[3:0];
@@ -140,7 +143,7 @@ module window_stream
         end
       end
       stage1_line_top    <= line_now;
-      stage1_line_bottom <= line_below;
+      stage1_line_bottom <= line_now + 12'sd1;
       stage1_last        <= beats_left == 5'd1;
     end
   end
