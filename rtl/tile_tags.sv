@@ -210,11 +210,20 @@ module tile_tags
   end
 
   // ANSWER
-  assign answer_valid = update_done;
-  assign answer_kind = update_kind;
-  assign answer_slot = {update_half, update_slot};
-  assign answer_missing = update_missing;
-  assign answer_info = update_info;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_valid <= 1'b0;
+    end else begin
+      answer_valid <= update_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    answer_kind    <= update_kind;
+    answer_slot    <= {update_half, update_slot};
+    answer_missing <= update_missing;
+    answer_info    <= update_info;
+  end
 
   // RELEASES
   logic [3:0] release_mask [4];             // by kind, kind 3 unused
