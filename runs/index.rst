@@ -17,11 +17,13 @@ R10  floorplan from the data flow    global route    +0.053    0         +0.034 
 R11  second floorplan round          global route    +0.050    0         +0.050     13,215    -        73,496 cells
 R12  buses at macro width            global route    -0.179    -0.18     -0.002     22,907    -        60,011 (synthesized)
 R13  floorplan R11 with buses R12    global route    -0.047    -0.05     -0.044     19,696    -        60,011 (synthesized)
+R14  beat-wide tile cache (AC1)      detailed place  -1.204    -133.0    -          -         -        701,400 (synthesized)
 ===  ==============================  ==============  ========  ========  =========  ========  =======  ==================
 
 WNS, TNS and hold are the flow's own figures (flow SDC, slow corner for setup, fast for hold) at the stage reached,
 except R07, whose figures are sign-off's worst in func (setup and hold both at ss_100C_1v60, TNS summed over
 the missing endpoints). R06 gives them after the clock tree and its overflow after fifty congestion iterations;
 R07's overflow is for ten, and its DRC column is the router's violation count. R08's overflow is its first global
-route's, before repair, with ten iterations. So are R10's and R11's.
+route's, before repair, with ten iterations. So are R10's and R11's. R14's are from detailed placement with the func SDC,
+before timing repair.
 

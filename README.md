@@ -4,7 +4,7 @@ deint turns each coded field of 1080i 4:2:2 video into a progressive frame. It t
 
 ![Global placement of run R11 on the three-tier floorplan: window banks WC0 to WC3 reading onto the middle band, line store LS0 and LS1 at the foot, vector cache VC0 and VC1, logic in the bands and the open middle column](runs/r11/layout_global_place.png)
 
-The picture is the global placement of run R11 on the three-tier floorplan. The block is **not signed off**, and no layout of it has been routed since run R07. R07 took the flow through every stage to GDS on the old floorplan and failed sign-off on routing, timing, clocks, electrical limits and antennas (runs/r07_first_full_pass.rst). Runs R08 to R12 then worked on the cause at global route: the router had no met5 over the SRAMs (R08), the clk port drove the tree's trunk and the SRAMs sat on a tree of their own (R08), the final netlist did not match the RTL (R09), the floorplan split every data path across a wall of macros (R10, R11), and the buses ran wider than the macros (R12). Timing nearly meets at global route (R11 setup +0.050 ns and hold +0.050 ns; R13 -0.047 ns and -0.044 ns at one endpoint each, flow SDC) and the clock tree's port registers lie within 0.29 ns of the mean (R12), but the first global route still overflows: 13,215 on R11's floorplan with the earlier RTL, and 19,696 with the current RTL (R13), against 44,755 in R07, mostly where nets cross a macro tier, so detailed routing, which the flow starts only without overflow, has not run on the new floorplan. The scattered-vector rate (230.44 cycles per MB against 128) waits for the beat-wide tile cache that the reviewed plan describes. signoff/pending lists every open item with its figure and run.
+The picture is the global placement of run R11 on the three-tier floorplan. The block is **not signed off**, and no layout of it has been routed since run R07. R07 took the flow through every stage to GDS on the old floorplan and failed sign-off on routing, timing, clocks, electrical limits and antennas (runs/r07_first_full_pass.rst). Runs R08 to R12 then worked on the cause at global route: the router had no met5 over the SRAMs (R08), the clk port drove the tree's trunk and the SRAMs sat on a tree of their own (R08), the final netlist did not match the RTL (R09), the floorplan split every data path across a wall of macros (R10, R11), and the buses ran wider than the macros (R12). Timing nearly meets at global route (R11 setup +0.050 ns and hold +0.050 ns; R13 -0.047 ns and -0.044 ns at one endpoint each, flow SDC) and the clock tree's port registers lie within 0.29 ns of the mean (R12), but the first global route still overflows: 13,215 on R11's floorplan with the earlier RTL, and 19,696 with the current RTL (R13), against 44,755 in R07, mostly where nets cross a macro tier, so detailed routing, which the flow starts only without overflow, has not run on the new floorplan. With the beat-wide tile cache of the reviewed plan (AC1) the scattered-vector rate is 121.81 cycles per MB, against 230.44 with whole tiles. signoff/pending lists every open item with its figure and run.
 
 ## Targets and results
 
@@ -20,11 +20,11 @@ Sign-off figures are from run R07 (commit d14d77d for the layout, signoff 1.6d, 
 | clock slew | 150 ps at the registers | 756.7 ps at tt (R07, a miss); not measured on a routed tree since | R07, d14d77d |
 | slew, capacitance | 0.75 ns, Liberty limits | 9,223 pins over the slew limit at ss, worst at the unbuffered clk port (R07, a miss); the port has a root buffer since R08 | R07; R08, 837072b |
 | throughput | 128 cycles per MB sustained | 121.88 (workload), 122.38 at 135 cycles of latency | bench, bd9596c |
-| throughput, scattered vectors | 128 cycles per MB (a goal) | 230.44, a listed miss (review item SR3; the beat-wide tile cache AC1 is planned) | bench, bd9596c |
-| throughput, scattered at 135 cycles of latency | 128 cycles per MB | 307.00, a listed miss: 108 two-beat bursts per MB through 48 tracker entries (review item AC1) | bench run scattered at +latency=135, ee5e9a5 |
-| throughput, every window clamped to the last line | 128 cycles per MB | 129.59, 131.81 on the top field and 127.37 on the bottom field (a miss) | bench run bottom_rows, ee5e9a5 |
-| throughput, 4096-byte stride | 128 cycles per MB | 122.31 | bench run pages_4096, ee5e9a5 |
-| size | about 36,000 cells estimated; the limit's 72,000 is a ceiling | 60,011 cells flat after synthesis (R12); planned about 72,600 before flattening with the tile cache (doc/plan.rst, Unit sizes) | R12, bd9596c |
+| throughput, scattered vectors | 128 cycles per MB (a goal) | 121.81 with the beat-wide tile cache (230.44 with whole tiles) | bench, AC1 branch |
+| throughput, scattered at 135 cycles of latency | 128 cycles per MB | 125.84 (307.00 with whole tiles) | bench run scattered at +latency=135, AC1 branch |
+| throughput, every window clamped to the last line | 128 cycles per MB | 129.85, 130.85 on the top field and 128.85 on the bottom field (a miss, set by the read port: runs/r14_tile_cache.rst) | bench run bottom_rows, AC1 branch |
+| throughput, 4096-byte stride | 128 cycles per MB | 122.25 | bench run pages_4096, AC1 branch |
+| size | about 36,000 cells estimated; the limit's 72,000 is a ceiling | 60,011 cells flat after synthesis (R12); 73,703 before flattening with the tile cache, against about 72,600 planned (doc/plan.rst, Unit sizes) | R12, bd9596c; R14, AC1 branch |
 | outline | 2,130.9 x 1,725.4 um frozen (at most 3,677,000 um2) | die 2,130.94 x 1,725.44 um; 48.24% utilization at the floorplan | R10 |
 | approved cells | every instance on the list | 78,434 of 78,434 standard cells approved on R07's routed database and netlist | R07, own checks |
 | scan | eight balanced chains, shift at 20 MHz | 8 chains of 1,802 to 1,803 flops; 29,111 bits shifted through all eight on R07's routed netlist with no mismatch | R07, own checks |
@@ -34,7 +34,7 @@ Sign-off figures are from run R07 (commit d14d77d for the layout, signoff 1.6d, 
 | antennas | no violation | 1,311 nets over the ratio (R07); repair waits for a route without overflow | R07, d14d77d |
 | DRC, LVS | kit deck clean, layout matches | DRC: the kit's deck did not finish within run R07, and took 90 minutes on R07's GDS in a later `signoff run --only drc` whose markers were not read; LVS stopped at the cell check on R07's misplaced flipped macros (mended in 8be413d) | R07, d14d77d |
 | static IR drop, power | 3% per rail, 6 mW per SRAM | not measured: power and ir stopped on R07's split bus ports (mended in 8be413d); the IR feed points are now on the ring | R07 |
-| function | bench, coverage, mutants | bench 17 of 17 runs pass (twelve in sign-off's bench check, five more as an extra bench), coverage passes, mutants 29 of 30 and 20 of 20 caught (one survivor, below) | signoff --only, ee5e9a5 |
+| function | bench, coverage, mutants | bench 19 of 19 runs pass (twelve in sign-off's bench check, five more as an extra bench, two tile-state runs in tb/run_bench.sh only), coverage passes (99.9% of lines and branches), mutants 27 of 30 and 19 of 20 caught (survivors below) | signoff --only, AC1 branch |
 | gate-level simulation | bench on the synthesized and final netlists | 24 of 24 on the synthesized and a detailed-placement netlist; not on a routed netlist since R07 | R09, f39afc9 |
 | equivalence | final netlist equal to the synthesized one | passes (scan_en and test_mode at 0) | R07, d14d77d |
 | RTL match | final netlist against the RTL | 6,808 of 13,395 registers differed (R07); 14,941 of 14,941 registers proved on a detailed placement with the synthesis fixes | R07; R09, f39afc9 |
@@ -51,8 +51,11 @@ Changes after the freeze, each with its reason:
 |---|---|---|
 | field parity registered in the interpolator | 8c6dc91 | R07's worst setup path (-3.815 ns) ran from fld_parity across the die |
 | one 128-bit window return bus with the buffers at the clients; line-store words a 64-bit pair a cycle; descriptor copies beside each unit (AC2, AC3) | 4b5a2a2, 6aac5cf, d11d4ad | runs R05 and R07 did not route the wide buses across the die, and the descriptor fanned out from the sequencer (reviewed plan, doc/design_review.rst) |
+| beat-wide tile cache: 128 tags in two halves, bursts of one to four beats cut at 4 KB, window marks with pending and ready bits (AC1) | branch ac1 | the bench run scattered gave 230.44 cycles per MB against 128 (review item SR3, reviewed plan) |
 
 The mutant check's survivors on that RTL were field_start without its reset (rtl/mb_sequencer.sv) and a later assembler credit (owed >= 5 for >= 4, rtl/interp_assembler.sv). The bench now holds the workload rate to regression limits half a cycle over today's (122.9 top field, 121.9 bottom field), which catches the late credit; these limits are fitted to the current RTL, not taken from the specification, and a change that moves the rate must raise them with its reason. field_start without its reset still survives: it is reloaded with a 0 at the first clock edge inside reset and the reset synchronizer releases on the second, so under a reset held with the clock running, as the specification requires, nothing at the ports can tell it apart (the idle run with random and all-ones starts passes on it). It is listed here, and the design is not changed for it.
+
+On the beat-wide tile cache the mutant check's other survivors all change only which unlocked tag entry is replaced: entries 44 to 47 of half 0 never chosen after the pointer wraps (rtl/tile_first_set.sv), and a pointer bit or an entry's unlocked bit stuck in the compare that orders the victims (rtl/tile_tags.sv). The bench checks that each beat is read once before any tag could be replaced, but not which entry a replacement takes, so these wait for a test that replays the replacement order against the fetch count model.
 
 ## Using the repository
 
