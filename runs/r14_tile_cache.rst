@@ -34,7 +34,7 @@ worst slack, refine_search        -0.335 ns               -1.204 ns
 worst slack, interpolator         -1.498 ns               -1.156 ns
 ================================  ======================  ======================
 
-The fetch units now meet 12.5 ns with a margin of 1.08 ns. The failing endpoints are in the search and the interpolator, whose RTL did not change, at a utilization about 12 points higher. ref_fetch is about 2,700 cells over the plan's 8,000, most of it the tracker (48 entries of 29 bits, 2,870 cells with a clock gate per entry, 4,371 with enable muxes), the row queue and the three window products. The whole design is 1.5% over the plan's 72,600.
+The fetch units now meet 12.5 ns with a margin of 1.08 ns. The failing endpoints are in the search and the interpolator, whose RTL did not change, at a utilization about 12 points higher. ref_fetch is about 2,700 cells over the plan's 8,000. Its tracker takes 2,914 cells (48 entries of 29 bits, loaded through a clock gate per entry, against 4,371 with enable muxes) and the address unit 2,211, most of them the slots and addresses carried through its four line stages. The rest is the row queue, the marks and the three window products. The whole design is 1.5% over the plan's 72,600.
 
 ================================  ======================  ======================
 bench run (cycles per MB)         whole tiles             AC1
