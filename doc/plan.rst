@@ -228,6 +228,8 @@ The fetch no longer sets the rate. At the worst alignment the read data bus is b
 
 Clamping adds read-port cycles. Where a beat holds two clamped words of one bank (Window reads), it takes a second cycle, so a reference window clamped at the bottom takes 30 cycles instead of 25 and its MC lines 27 instead of 23. Over every vector the worst MB then keeps the read port busy 126 of 128 cycles in a top field and 123 in a bottom field, for instance MB (60, 67) with vy = +255 or MB (0, 0) with W0 = -7 and L0 = 0 (fetch count model, --read-port). Such MBs are few. A top field with vy = +255 on its last 16 MB rows averages 115.29 cycles against 112.06 with zero vectors. The bench's edges run with vy = +255 on the last 16 MB rows covers this, and the read port's count of busy cycles must stay at 126 or less for every MB.
 
+With the tile cache the bench's bottom_rows run, whose every MB is clamped at the picture's foot, still takes 129.85 cycles per MB (130.85 in the top field), so the tile cache does not fix it. A counter on the read port in that run reads 124.2 busy cycles per MB in the top field, 13.8 of them second passes for clamped beats, within the 126 above. About 6.6 cycles more are idle: 2.8 waiting for a client's credit, 2.9 while a stream starts between two requests, and 0.9 with no request. The read port is therefore the limit in this case, and fewer second passes or streams that overlap their requests would be needed to bring it under 128.
+
 The slot count leaves one limit that only the bench can settle. Four contexts are in flight. While MB n is fetched, MB n - 3 holds its current window and its chosen reference, and MBs n - 2 and n - 1 hold all three windows. In the scattered case this needs up to 71 slots in one half, so MB n's fetch waits in a full half until the search of MB n - 2 releases its unchosen reference. After that release the fuller half holds at most 63 of its 64 slots. The fetch count model gives these figures with four contexts and the references that the reference model chooses (--contexts), and the fetch waits in 37 of the case's 40 MBs. The slot margin is therefore one entry. A window that grew by one tile in the fuller half would make the fetch wait for MB n - 3 to leave.
 
 The wait ties the rate to the read latency. MB n's forward window arrives the latency plus its 44 beats after MB n - 2's release, and the search of MB n reads it last. We estimate the release at about 150 cycles before MB n's search starts, which covers 100 cycles of latency (100 + 44 = 144) but not the 135 that the interface allows (135 + 44 = 179). Beyond that the loop through the release sets the rate. It spans two MBs, and the design review estimates it at (L + 103) / 2 to (L + 115) / 2 cycles per MB for a latency of L, which is 119 to 125 cycles at 135. That is within 128 but above the workload figure, so the bench's scattered run at +latency=135 with 24 lanes must show it. If that figure misses, this wait is the first place to look.
@@ -237,7 +239,7 @@ The vector cache holds 240 entries, two MB rows of 120.
 Unit sizes
 ----------
 
-The planned size is the synthesis of the RTL with the bus and descriptor changes (run R12, commit bd9596c, cells after mapping and before flattening, buffering and scan), plus the estimated growth of the beat-wide tile cache, whose RTL is not yet written. Run R01 is the first synthesis, for comparison. The size is set by the function, so these figures replace the earlier per-unit targets.
+The planned size is the synthesis of the RTL with the bus and descriptor changes (run R12, commit bd9596c, cells after mapping and before flattening, buffering and scan), plus the estimated growth of the beat-wide tile cache. Run R16 is the synthesis with the tile cache written, and run R01 the first synthesis, for comparison. The size is set by the function, so these figures replace the earlier per-unit targets.
 
 .. list-table::
    :header-rows: 1
@@ -246,47 +248,49 @@ The planned size is the synthesis of the RTL with the bus and descriptor changes
      - R01
      - R12
      - planned
-     - still to come
+     - R16 (tile cache)
    * - refine_search
      - 15,545
      - 17,192
      - 17,192
-     - its six-beat window buffer is in
+     - 17,293
    * - interpolator
      - 14,861
      - 15,917
      - 15,917
-     - row assemblers of four beats, pair-wide line-store ports and local descriptor copies are in
+     - 15,846
    * - window_cache
      - 15,841
      - 13,952
      - about 15,300
-     - tile map of 16 slots for each window (about +1,300)
+     - 13,553
    * - tile_tags
      - 8,123
      - 8,477
      - about 13,500
-     - 128 entries of 25 bits against 64 of 24, entry loads through clock gates
+     - 13,682
    * - ref_fetch
      - 4,977
      - 5,474
      - about 8,000
-     - tracker entries of 29 bits (the slot of every beat), row assembly, 4 KB cuts, marks
+     - 10,668
    * - line_store
      - 1,430
      - 478
      - 478
-     - a pair a cycle with no line register is in
+     - 478
    * - other units
      - 2,174
      - 2,183
      - 2,183
-     -
+     - 2,183
    * - total
      - 62,951
      - 63,673
      - about 72,600
-     -
+     - 73,703
+
+The tile cache came out 1.5% over the plan in total. Its burst tracker (2,914 cells) and address unit (2,211) take ref_fetch 2,700 cells over, while the window cache came out 1,700 under. Flat, the netlist has 69,950 cells of 701,400 um2 (run R16).
 
 The fetch path (window_cache, tile_tags and ref_fetch) grows from 28,941 to about 36,800 cells, mostly in the tag store, because beat-wide tiles need twice the tags for the same banks. The wide buses shrink. Between the read band and the clients, 387 data wires become 131, and between the line store and the interpolator, 576 become 128. Neither the plan's 7,500 cells for the window cache with its tags nor its 6,000 for the interpolator is reachable with these units.
 
