@@ -20,10 +20,10 @@ Sign-off figures are from run R07 (commit d14d77d for the layout, signoff 1.6d, 
 | clock slew | 150 ps at the registers | 756.7 ps at tt (R07, a miss); not measured on a routed tree since | R07, d14d77d |
 | slew, capacitance | 0.75 ns, Liberty limits | 9,223 pins over the slew limit at ss, worst at the unbuffered clk port (R07, a miss); the port has a root buffer since R08 | R07; R08, 837072b |
 | throughput | 128 cycles per MB sustained | 121.88 (workload), 122.38 at 135 cycles of latency | bench, bd9596c |
-| throughput, scattered vectors | 128 cycles per MB (a goal) | 121.81 with the beat-wide tile cache (230.44 with whole tiles) | bench, AC1 branch |
-| throughput, scattered at 135 cycles of latency | 128 cycles per MB | 125.84 (307.00 with whole tiles) | bench run scattered at +latency=135, AC1 branch |
-| throughput, every window clamped to the last line | 128 cycles per MB | 129.85, 130.85 on the top field and 128.85 on the bottom field (a miss, set by the read port: runs/r14_tile_cache.rst) | bench run bottom_rows, AC1 branch |
-| throughput, 4096-byte stride | 128 cycles per MB | 122.25 | bench run pages_4096, AC1 branch |
+| throughput, scattered vectors | 128 cycles per MB (a goal) | 121.81 with the beat-wide tile cache (230.44 with whole tiles) | bench, f2996f8 |
+| throughput, scattered at 135 cycles of latency | 128 cycles per MB | 125.84 (307.00 with whole tiles) | bench run scattered at +latency=135, f2996f8 |
+| throughput, every window clamped to the last line | 128 cycles per MB | 129.85, 130.85 on the top field and 128.85 on the bottom field (a miss, set by the read port: runs/r16_tile_cache.rst) | bench run bottom_rows, f2996f8 |
+| throughput, 4096-byte stride | 128 cycles per MB | 122.25 | bench run pages_4096, f2996f8 |
 | size | about 36,000 cells estimated; the limit's 72,000 is a ceiling | 60,011 cells flat after synthesis (R12); 73,703 before flattening with the tile cache, against about 72,600 planned (doc/plan.rst, Unit sizes) | R12, bd9596c; R16 |
 | outline | 2,130.9 x 1,725.4 um frozen (at most 3,677,000 um2) | die 2,130.94 x 1,725.44 um; 48.24% utilization at the floorplan | R10 |
 | approved cells | every instance on the list | 78,434 of 78,434 standard cells approved on R07's routed database and netlist | R07, own checks |
@@ -34,7 +34,7 @@ Sign-off figures are from run R07 (commit d14d77d for the layout, signoff 1.6d, 
 | antennas | no violation | 1,311 nets over the ratio (R07); repair waits for a route without overflow | R07, d14d77d |
 | DRC, LVS | kit deck clean, layout matches | DRC: the kit's deck did not finish within run R07, and took 90 minutes on R07's GDS in a later `signoff run --only drc` whose markers were not read; LVS stopped at the cell check on R07's misplaced flipped macros (mended in 8be413d) | R07, d14d77d |
 | static IR drop, power | 3% per rail, 6 mW per SRAM | not measured: power and ir stopped on R07's split bus ports (mended in 8be413d); the IR feed points are now on the ring | R07 |
-| function | bench, coverage, mutants | bench 19 of 19 runs pass (twelve in sign-off's bench check, five more as an extra bench, two tile-state runs in tb/run_bench.sh only), coverage passes (99.9% of lines and branches), mutants 27 of 30 and 19 of 20 caught (survivors below) | signoff --only, AC1 branch |
+| function | bench, coverage, mutants | bench 19 of 19 runs pass (twelve in sign-off's bench check, five more as an extra bench, two tile-state runs in tb/run_bench.sh only), coverage passes (99.9% of lines and branches), mutants 27 of 30 and 19 of 20 caught (survivors below) | signoff --only, f2996f8 |
 | gate-level simulation | bench on the synthesized and final netlists | 24 of 24 on the synthesized and a detailed-placement netlist; not on a routed netlist since R07 | R09, f39afc9 |
 | equivalence | final netlist equal to the synthesized one | passes (scan_en and test_mode at 0) | R07, d14d77d |
 | RTL match | final netlist against the RTL | 6,808 of 13,395 registers differed (R07); 14,941 of 14,941 registers proved on a detailed placement with the synthesis fixes | R07; R09, f39afc9 |
@@ -51,7 +51,7 @@ Changes after the freeze, each with its reason:
 |---|---|---|
 | field parity registered in the interpolator | 8c6dc91 | R07's worst setup path (-3.815 ns) ran from fld_parity across the die |
 | one 128-bit window return bus with the buffers at the clients; line-store words a 64-bit pair a cycle; descriptor copies beside each unit (AC2, AC3) | 4b5a2a2, 6aac5cf, d11d4ad | runs R05 and R07 did not route the wide buses across the die, and the descriptor fanned out from the sequencer (reviewed plan, doc/design_review.rst) |
-| beat-wide tile cache: 128 tags in two halves, bursts of one to four beats cut at 4 KB, window marks with pending and ready bits (AC1) | branch ac1 | the bench run scattered gave 230.44 cycles per MB against 128 (review item SR3, reviewed plan) |
+| beat-wide tile cache: 128 tags in two halves, bursts of one to four beats cut at 4 KB, window marks with pending and ready bits (AC1) | bf4f6ff to 9467c8d | the bench run scattered gave 230.44 cycles per MB against 128 (review item SR3, reviewed plan) |
 
 The mutant check's survivors on that RTL were field_start without its reset (rtl/mb_sequencer.sv) and a later assembler credit (owed >= 5 for >= 4, rtl/interp_assembler.sv). The bench now holds the workload rate to regression limits half a cycle over today's (122.9 top field, 121.9 bottom field), which catches the late credit; these limits are fitted to the current RTL, not taken from the specification, and a change that moves the rate must raise them with its reason. field_start without its reset still survives: it is reloaded with a 0 at the first clock edge inside reset and the reset synchronizer releases on the second, so under a reset held with the clock running, as the specification requires, nothing at the ports can tell it apart (the idle run with random and all-ones starts passes on it). It is listed here, and the design is not changed for it.
 
