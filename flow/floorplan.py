@@ -217,6 +217,12 @@ for key in ("ls1", "wc3", "wc1"):
 vc0_box, vc1_box = rect("vc0"), rect("vc1")
 blockage(vc0_box[0], core_y, vc0_box[2], vc0_box[1] - halo, True, "foot channel under VC0")
 
+# The ways beside the vector cache are the only vertical passage from the spine to the lower bays, so they are
+# kept for wires: in run R15b the interpolator's cells that talk to the line store settled in the east way, and
+# the global route overflowed where it opens onto the spine.
+blockage(spine[0], core_y, vc0_box[0] - halo, vc1_box[3] + halo, True, "way west of the vector cache")
+blockage(vc0_box[2] + halo, core_y, spine[1], vc1_box[3] + halo, True, "way east of the vector cache")
+
 # Gaps under SLIVER um get no tap, so nothing may be placed there.
 edges = {"left": core_x, "bottom": core_y, "right": core_right, "top": core_top}
 for key in macros:
@@ -282,7 +288,7 @@ seed_areas = {
     ("interpolator",): ("spine middle",),
     ("line_store",): ("west lower bay", "east lower bay"),
     ("out_stream",): ("east lower bay",),
-    ("mb_sequencer", "side_intake", "csr", "reg_reset", "reg_clock_mux", "core_reset"): ("vector band", "west strip"),
+    ("mb_sequencer", "side_intake", "csr", "reg_reset", "reg_clock_mux", "core_reset"): ("vector band",),
 }
 seeds = {unit: [regions[name] for name in names] for units_, names in seed_areas.items() for unit in units_}
 
