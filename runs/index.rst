@@ -1,26 +1,27 @@
 Runs
 ====
 
-===  ==============================  ==============  ========  ========  =========  ========  =======  ==================
-run  what                            stage reached   WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC      cell area (um2)
-===  ==============================  ==============  ========  ========  =========  ========  =======  ==================
-R01  first synthesis, lane count     synthesis       -         -         -          -         -        644,129 (24 lanes)
-R02  first placement                 detailed place  -0.634    -28.4     +0.296     0 bins    -        821,330 (placed)
-R03  placement after credit fix      detailed place  -0.186    -10.8     +0.298     0 bins    -        825,383 (placed)
-R04  clock tree, first global route  global route    -0.433    -22.4     +0.050     stopped   -        79,174 cells
-R05  global route, reworked bands    global route    -         -         -          104%      -        -
-R06  fanout trees before repair      global route    +0.035    0         +0.050     55,968    -        74,946 cells
-R07  first full pass, sign-off run   GDS, sign-off   -3.815    -5,253    -1.499     44,755    191,342  837,414 (routed)
-R08  met5 over macros, clock tree    global route    -0.039    -0.04     -0.038     26,261    -        -
-R09  netlist matched to the RTL      detailed place  -         -         -          -         -        588,685 (synthesized)
-R10  floorplan from the data flow    global route    +0.053    0         +0.034     20,054    -        72,766 cells
-R11  second floorplan round          global route    +0.050    0         +0.050     13,215    -        73,496 cells
-R12  buses at macro width            global route    -0.179    -0.18     -0.002     22,907    -        60,011 (synthesized)
-R13  floorplan R11 with buses R12    global route    -0.047    -0.05     -0.044     19,696    -        60,011 (synthesized)
-R14  third floorplan, frozen size    global route    +0.040    0         -0.188     31,826    -        71,778 cells
-R15  outline step, R14 floorplan     global route    -0.312    -0.31     -0.010     583       -        -
-R16  beat-wide tile cache (AC1)      detailed place  -1.204    -133.0    -          -         -        701,400 (synthesized)
-===  ==============================  ==============  ========  ========  =========  ========  =======  ==================
+====  ==============================  ==============  ========  ========  =========  ========  =======  ==================
+run   what                            stage reached   WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC      cell area (um2)
+====  ==============================  ==============  ========  ========  =========  ========  =======  ==================
+R01   first synthesis, lane count     synthesis       -         -         -          -         -        644,129 (24 lanes)
+R02   first placement                 detailed place  -0.634    -28.4     +0.296     0 bins    -        821,330 (placed)
+R03   placement after credit fix      detailed place  -0.186    -10.8     +0.298     0 bins    -        825,383 (placed)
+R04   clock tree, first global route  global route    -0.433    -22.4     +0.050     stopped   -        79,174 cells
+R05   global route, reworked bands    global route    -         -         -          104%      -        -
+R06   fanout trees before repair      global route    +0.035    0         +0.050     55,968    -        74,946 cells
+R07   first full pass, sign-off run   GDS, sign-off   -3.815    -5,253    -1.499     44,755    191,342  837,414 (routed)
+R08   met5 over macros, clock tree    global route    -0.039    -0.04     -0.038     26,261    -        -
+R09   netlist matched to the RTL      detailed place  -         -         -          -         -        588,685 (synthesized)
+R10   floorplan from the data flow    global route    +0.053    0         +0.034     20,054    -        72,766 cells
+R11   second floorplan round          global route    +0.050    0         +0.050     13,215    -        73,496 cells
+R12   buses at macro width            global route    -0.179    -0.18     -0.002     22,907    -        60,011 (synthesized)
+R13   floorplan R11 with buses R12    global route    -0.047    -0.05     -0.044     19,696    -        60,011 (synthesized)
+R14   third floorplan, frozen size    global route    +0.040    0         -0.188     31,826    -        71,778 cells
+R15   outline step, R14 floorplan     global route    -0.312    -0.31     -0.010     583       -        -
+R15b  interpolator above VC1 only     global route    +0.051    0         +0.050     699       -        -
+R16   beat-wide tile cache (AC1)      detailed place  -1.204    -133.0    -          -         -        701,400 (synthesized)
+====  ==============================  ==============  ========  ========  =========  ========  =======  ==================
 
 WNS, TNS and hold are the flow's own figures (flow SDC, slow corner for setup, fast for hold) at the stage reached,
 except R07, whose figures are sign-off's worst in func (setup and hold both at ss_100C_1v60, TNS summed over

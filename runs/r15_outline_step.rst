@@ -27,3 +27,23 @@ The overflow left lies in one place, where the east strip beside the vector cach
 Two global-route trials on this run's clock-tree database (scripts/route_trial.sh, four threads) tested the flow's settings instead of the placement: thirty congestion iterations left 414 overflow, and less reserve on met1 and met2 (0.35 and 0.25) left 145. Neither reaches zero, so the flow keeps ten iterations and its reserve, and the next runs seed the interpolator above VC1 only (commit eb1ee46): run R15b on this netlist, and run R17 on the netlist with AC1.
 
 What failed or went unchecked: detailed routing did not start. Sign-off was not run.
+
+R15b: the interpolator seeded above VC1 only
+--------------------------------------------
+
+The same netlist at commit eb1ee46, with the interpolator seeded in the spine middle only, through ``make flow-final`` on six threads in a checkout of its own. The route gate stopped it again:
+
+::
+
+    route_gate: overflow 699, congestion warnings 2, setup 0.051 ns (floor -0.625 ns)
+
+==========================  ====================  ====================
+figure                      R15                   R15b
+==========================  ====================  ====================
+overflow met2, met4         76, 285               162, 410
+total overflow              583                   699
+wire                        5.49 m                5.60 m
+setup, hold after repair    -0.312, -0.010 ns     +0.051, +0.050 ns
+==========================  ====================  ====================
+
+The overflow moved up to one row of bins, y 1,000 to 1,100 um and x 1,100 to 1,800 um, where the east way beside the vector cache opens onto the spine middle, and it is vertical. The interpolator's current-row slots, their lane clocks and the line store's write pairs are again the nets most often there: the placer pulled the cells that talk to the line store into the way from above. Commit 737ebbc therefore keeps both ways for wires with soft blockages, so that only wires pass between the spine and the lower bays (run R17).
