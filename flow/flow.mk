@@ -246,9 +246,11 @@ flow-route: flow-cts
 # Detailed routing starts only from a global route without overflow and with setup at the slow corner (with
 # the SDC's derates) within ROUTE_SETUP_SHARE of the period; on an overflowing route it ran 93 minutes in R07.
 ROUTE_SETUP_SHARE := 0.05
+# Overflow let through on the command line only, for a run whose record gives the reason.
+ROUTE_MAX_OVERFLOW ?= 0
 flow-droute: flow-route
 	@$(PYTHON) scripts/route_gate.py --log $(FLOW_DIR)/logs/global-route.log --timing $(REPORT_DIR)/grt_timing.txt \
-	  --period-ps $(CLOCK_PS) --share $(ROUTE_SETUP_SHARE)
+	  --period-ps $(CLOCK_PS) --share $(ROUTE_SETUP_SHARE) --max-overflow $(ROUTE_MAX_OVERFLOW)
 	@FLOW_INPUT=$(ROUTE_DIR)/5_global_route.odb FLOW_OUTPUT=$(ROUTE_DIR)/5_route.odb \
 	  $(STAGE) detail-route --inputs flow/detail_route.tcl $(LIB_INPUTS) $(ROUTE_DIR)/5_global_route.odb \
 	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER DRT_END_ITER --outputs $(ROUTE_DIR)/5_route.odb \
