@@ -8,8 +8,10 @@ bench:
 # Each memory fault run drives one burst that breaks one rule, and must end
 # in BENCH FAIL with exactly that rule's message and one error. The run
 # without a fault drives legal bursts of one to four beats and must pass.
-# The window order check must fail a bench run that reads the search's
-# context wrongly.
+# The window order check must pass the edges run and fail it when it reads
+# the search's context wrongly or hides an MB from the interpolator's
+# current lines.
+ORDER_FAULTS := "+test=edges +window_order_fault" "+test=edges +window_order_fault=current_skip"
 FAULT_BENCH_DIR := build/memory_faults
 BENCH_FAULTS := \
   five_beats:'a burst of more than 4 beats' \
@@ -39,10 +41,20 @@ bench-faults:
 	  fi; \
 	done; exit $$status
 	@echo "bench-faults: every memory-model burst check fails on its planted fault"
-	@BENCH_DIR=$(FAULT_BENCH_DIR)/order tb/run_bench.sh "+test=edges +window_order_fault" \
+	@rm -rf $(FAULT_BENCH_DIR)/order/logs
+	@BENCH_DIR=$(FAULT_BENCH_DIR)/order tb/run_bench.sh "+test=edges" $(ORDER_FAULTS) \
 	  > $(FAULT_BENCH_DIR)/order.txt 2>&1; \
-	  cat $(FAULT_BENCH_DIR)/order.txt; grep -h 'window order' $(FAULT_BENCH_DIR)/order/logs/*.log; \
-	  grep -q '^0 passed, 1 failed' $(FAULT_BENCH_DIR)/order.txt \
-	  && grep -q 'bench: window requests out of MB order' $(FAULT_BENCH_DIR)/order/logs/*.log \
-	  || { echo "bench-faults: the window order check missed its planted fault"; exit 1; }
-	@echo "bench-faults: the window order check fails on its planted fault"
+	  cat $(FAULT_BENCH_DIR)/order.txt; logs=$(FAULT_BENCH_DIR)/order/logs; status=0; \
+	  grep -h 'window order' $$logs/test=edges.log; \
+	  grep -q '^test=edges  *PASS' $$logs/test=edges.verdict \
+	    || { echo "bench-faults: the window order check failed the run without a fault"; status=1; }; \
+	  for fault in $(ORDER_FAULTS); do \
+	    name=$$(echo "$$fault" | tr -d '+' | tr ' ' ','); \
+	    grep -h 'window order' $$logs/$$name.log; \
+	    if grep -q ' FAIL ' $$logs/$$name.verdict && grep -q 'bench: window requests out of MB order' $$logs/$$name.log; then \
+	      echo "$$name: caught"; \
+	    else \
+	      echo "$$name: NOT caught"; status=1; \
+	    fi; \
+	  done; exit $$status
+	@echo "bench-faults: the window order check passes the clean run and fails each planted fault"

@@ -1,14 +1,16 @@
 // Self-checking top-level testbench of the deinterlacer.
 `timescale 1ns/1ps
 
-// Window requests and those out of MB order, filled by a bind that only
+// Window requests against the MB sequence, filled by a bind that only
 // tb/run_bench.sh compiles, since sign-off's bench may not reach inside the
 // design.
 package window_order_pkg;
-  longint mb_of_context [4] = '{-1, -1, -1, -1};
   longint tokens = 0;
   longint requests = 0;
-  longint out_of_order = 0;
+  longint violations = 0;
+  longint search_due = 0;      // MBs of the last reset whose windows a reader has not asked for
+  longint current_due = 0;
+  longint motion_due = 0;
 endpackage
 
 module deint_tb;
@@ -245,10 +247,13 @@ module deint_tb;
       $display("sram: %0d writes, %0d with a read on the other port, %0d of them at the same address",
                sram_check_pkg::writes, sram_check_pkg::shared_cycles, sram_check_pkg::collisions);
     if (window_order_pkg::requests > 0)
-      $display("window order: %0d requests for %0d MB tokens, %0d out of MB order", window_order_pkg::requests,
-               window_order_pkg::tokens, window_order_pkg::out_of_order);
-    if (window_order_pkg::out_of_order > 0)
+      $display("window order: %0d requests for %0d MB tokens, %0d out of MB order, MBs still due: search %0d, current lines %0d, MC lines %0d",
+               window_order_pkg::requests, window_order_pkg::tokens, window_order_pkg::violations,
+               window_order_pkg::search_due, window_order_pkg::current_due, window_order_pkg::motion_due);
+    if (window_order_pkg::violations > 0)
       flag("window requests out of MB order");
+    if (window_order_pkg::search_due + window_order_pkg::current_due + window_order_pkg::motion_due > 0)
+      flag("window requests out of MB order: issued MBs whose windows were never asked for");
     if (u_memory.bursts_taken > 0 && u_memory.bursts_in_field == 0)
       flag("no burst was held against the three fields of its own field");
     if (error_total() == 0)
