@@ -468,4 +468,4 @@ The estimate is therefore about 35 mV (1.9%) at worst, within the 54 mV budget, 
 Verification
 ------------
 
-The specification and the Python reference model (model/deint_model.py) come first. The model writes the bench's cases (tests/cases). The self-checking testbench is written from the specification and reads those cases. Its memory model has latency and stalls and fails any burst that crosses 4 KB, is not 16-byte aligned or is longer than four beats. The fetch count model (model/fetch_model.py) replays the cases' vectors through the planned tag store and gives each MB's beats, bursts and slots, also with four contexts and the search's releases, and counts the read-port cycles of clamped windows. The model tests hold its worst-case figures. Two Murphi models check the tile protocol (make model). The project's own scripts cover the scan shift simulation, a four-state reset simulation, the approved-list proof, utilization by the plan's definition, the hold-buffer share and the clock skew at port registers.
+The specification and the Python reference model (model/deint_model.py) come first. The model writes the bench's cases (tests/cases). The self-checking testbench is written from the specification and reads those cases. Its memory model has latency and stalls and fails any burst that crosses 4 KB, is not 16-byte aligned or is longer than four beats. The fetch count model (model/fetch_model.py) replays the cases' vectors through the planned tag store and gives each MB's beats, bursts and slots, also with four contexts and the search's releases, and counts the read-port cycles of clamped windows. The model tests hold its worst-case figures. The bench run alone lets one MB into the block at a time, so every miss sees only its own MB's locks, and compares each MB's bursts with the fetch count model's replay of the replacement pointers. Two Murphi models check the tile protocol (make model). The project's own scripts cover the scan shift simulation, a four-state reset simulation, the approved-list proof, utilization by the plan's definition, the hold-buffer share and the clock skew at port registers.

@@ -171,11 +171,12 @@ class MbFetch:
     held: tuple = (0, 0)
     demand: tuple = (0, 0)      # slots held if the unchosen reference two MBs ahead were still locked
     waited: bool = False
+    issued: list = field(default_factory=list)   # (kind, line, beat column, beats) of each burst
 
 
-def fetch_field(desc, sides, held_mbs=HELD_MBS):
+def fetch_field(desc, sides, held_mbs=HELD_MBS, store=TagStore):
     """Beats, bursts and slots of every MB of a field, with held_mbs MBs holding locks."""
-    tags = TagStore()
+    tags = store()
     bases = {BACKWARD: desc.back_base, FORWARD: desc.fwd_base, CURRENT: desc.cur_base}
     out = []
     for index, side in enumerate(sides):
@@ -200,12 +201,23 @@ def fetch_field(desc, sides, held_mbs=HELD_MBS):
                     line_addr = bases[window.kind] + (TILE_LINES * row + y) * desc.stride
                     bursts = row_bursts(line_addr, columns)
                     runs = len(row_bursts(0, columns))
+                    mb.issued += [(window.kind, TILE_LINES * row + y, (burst.addr - line_addr) // BEAT_BYTES,
+                                   burst.beats) for burst in bursts]
                     mb.bursts += len(bursts)
                     mb.page_cuts += len(bursts) - runs
                     mb.beats += len(columns)
         mb.held = tuple(tags.held())
         out.append(mb)
     return out
+
+
+def alone_bursts(desc, sides, store=TagStore):
+    """Bursts of every MB when each is fetched only after the MB before has released all its tiles.
+
+    Each miss then sees only the locks of its own MB, so every replaced entry
+    follows from the replacement pointers alone.
+    """
+    return [mb.issued for mb in fetch_field(desc, sides, held_mbs=1, store=store)]
 
 
 # FOUR CONTEXTS

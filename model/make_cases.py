@@ -9,6 +9,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from deint_model import (  # noqa: E402
     Descriptor, Image, Side, encode_side, run_field_detail,
 )
+from fetch_model import alone_bursts  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES_DIR = ROOT / "tests" / "cases"
@@ -327,6 +328,7 @@ class Case:
     info_vectors: str = ""
     levels: tuple = ()          # flat current, backward and forward fields instead of the scene
     residual: bool = True       # False gives every MB zero energy
+    alone: bool = False         # also write the bursts of each MB fetched on its own
 
     @property
     def row_stride(self):
@@ -349,12 +351,12 @@ CASES = [
     Case("tiny", 1, 1, 1, "random", 601, 0x0000_1000, back_shift=(1, 2), fwd_shift=(0, -2)),
     Case("pair", 2, 1, 0, "smooth", 602, 0x0000_2000, back_shift=(-1, 1), fwd_shift=(2, -3)),
     Case("pressure", 16, 2, 0, "pressure", 701, 0x00A0_0000, back_shift=(1, -1), fwd_shift=(-2, 1),
-         info_vectors="scattered"),
+         info_vectors="scattered", alone=True),
     # The backward field equals the current one and the forward field is one
     # level above, so MB 1 keeps the backward reference only if every sample
     # that its search reads has arrived.
     Case("fill_wait", 4, 2, 0, "fill_wait", 801, 0x00C0_0000, levels=(96, 96, 97), residual=False),
-    Case("tag_capacity", 6, 3, 0, "tag_capacity", 802, 0x00D0_0000),
+    Case("tag_capacity", 6, 3, 0, "tag_capacity", 802, 0x00D0_0000, alone=True),
     # Bottom fields one and two MBs wide, so the line store clamps both ends
     # of a row in one MB and then in two.
     Case("single_column", 1, 3, 1, "edges", 311, 0x00E0_0000, stride=64, back_shift=(1, -1), fwd_shift=(-1, 1)),
@@ -372,7 +374,7 @@ CASES = [
     Case("partial_hit", 4, 2, 0, "partial_hit", 804, 0x00C8_0000, levels=(96, 96, 97), residual=False),
     # Pressure vectors on a 12-MB row, where the fetch waits for a release
     # in a full tag half in 16 of the 24 MBs.
-    Case("half_wait", 12, 2, 0, "pressure", 711, 0x00B0_0000, back_shift=(1, -1), fwd_shift=(-2, 1)),
+    Case("half_wait", 12, 2, 0, "pressure", 711, 0x00B0_0000, back_shift=(1, -1), fwd_shift=(-2, 1), alone=True),
     # Scattered vectors at a 4096-byte stride. Each field meets its page start
     # in the middle of the 4-beat runs of one scattered centre (MB 8 for the
     # backward field, MB 4 for the forward field) and in the current window
@@ -444,12 +446,14 @@ def build(case):
 
     # side information
     side_beats = []
+    sides = []
     for index, (back, fwd, reserved) in enumerate(VECTOR_KINDS[case.vectors](case, rng, truths)):
         frame, energy = frame_energy(rng)
         if not case.residual:
             energy = 0
         side = Side(back=back, fwd=fwd, frame=frame, energy=energy, first=int(index == 0))
         side_beats.append(encode_side(side, reserved))
+        sides.append(side)
 
     # expected stream
     results, skipped = run_field_detail(Image(case.mem_base, image), desc, side_beats)
@@ -481,7 +485,7 @@ def build(case):
             raise ValueError(f"{case.name}: 4 KB boundaries fall at fewer than three word positions")
         info["page_crossings"] = " ".join(crossings)
 
-    return {
+    files = {
         "desc.hex": header + "".join(f"{value:08x}\n" for value in desc_words),
         "mem.hex": header + "".join(
             f"{int.from_bytes(image[16 * k:16 * k + 16], 'little'):032x}\n" for k in range(mem_words)),
@@ -489,6 +493,16 @@ def build(case):
         "expect.hex": header + "".join(f"{beat:016x}\n" for beat in beats),
         "info.txt": "".join(f"{key} {value}\n" for key, value in info.items()),
     }
+
+    # Bursts of each MB with no older MB holding tiles: MB in bits 47:32,
+    # then kind, field line, beat column and beats.
+    if case.alone:
+        bursts = [(index, *burst) for index, mb in enumerate(alone_bursts(desc, sides)) for burst in mb]
+        files["bursts.hex"] = header + "".join(
+            f"{mb:04x}{kind:02x}{line:03x}{column:02x}{beats:x}\n" for mb, kind, line, column, beats in bursts)
+        info["alone_bursts"] = len(bursts)
+        files["info.txt"] = "".join(f"{key} {value}\n" for key, value in info.items())
+    return files
 
 
 # MAIN

@@ -380,6 +380,59 @@ def test_page_cut_case_splits_runs():
     assert max(mb.bursts for mb in mbs) == 42
 
 
+# ONE MB AT A TIME
+
+class SkippingStore(fm.TagStore):
+    """A victim search that passes over the given entries while it looks at or after the pointer."""
+
+    skipped = ()
+
+    def victim(self, h):
+        half = self.halves[h]
+        for index in [i for i in range(self.pointers[h], fm.HALF_ENTRIES) if i not in self.skipped] + \
+                list(range(fm.HALF_ENTRIES)):
+            if not half[index].holders:
+                self.pointers[h] = (index + 1) % fm.HALF_ENTRIES
+                return index
+        raise RuntimeError(f"no free entry in half {h}")
+
+
+class LateStore(SkippingStore):
+    """A victim search that starts at the pointer with bit 3 set."""
+
+    def victim(self, h):
+        self.skipped = tuple(range(self.pointers[h], self.pointers[h] | 8))
+        return super().victim(h)
+
+
+class Skip56Store(SkippingStore):
+    skipped = (56,)
+
+
+def test_alone_cases_replace_entries_in_both_halves():
+    for name in ("tag_capacity", "half_wait", "pressure"):
+        _, desc, _, sides, _ = case_states(name)
+        misses = [0, 0]
+
+        class CountingStore(fm.TagStore):
+            def victim(self, h):
+                misses[h] += 1
+                return super().victim(h)
+
+        fm.fetch_field(desc, sides, held_mbs=1, store=CountingStore)
+        assert min(misses) > fm.HALF_ENTRIES, (name, misses)
+
+
+def test_alone_bursts_follow_the_pointer_policy():
+    changed = {"late": 0, "skip56": 0}
+    for name in ("tag_capacity", "half_wait", "pressure"):
+        _, desc, _, sides, _ = case_states(name)
+        bursts = fm.alone_bursts(desc, sides)
+        changed["late"] += fm.alone_bursts(desc, sides, store=LateStore) != bursts
+        changed["skip56"] += fm.alone_bursts(desc, sides, store=Skip56Store) != bursts
+    assert changed == {"late": 3, "skip56": 3}
+
+
 # RUNNER WITHOUT PYTEST
 
 if __name__ == "__main__":

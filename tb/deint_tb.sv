@@ -949,6 +949,106 @@ module deint_tb;
     end
   endtask
 
+  // ONE MB AT A TIME
+  // Each side beat is sent only after the MB before it has left the stream,
+  // so every miss sees the locks of its own MB alone and each replaced entry
+  // follows from the replacement pointers. The bursts of every MB must then
+  // be those of the fetch count model's replay (bursts.hex), in any order.
+  localparam int ALONE_WORDS = 4096;
+
+  logic [47:0] alone_words [ALONE_WORDS];   // MB, kind, line, beat column, beats
+  int          alone_field = -1;
+  int          alone_mb = 0;
+  int          alone_due [longint];         // bursts still expected from alone_mb
+  int          alone_misses = 0;
+
+  function automatic longint alone_key(input int kind, input int line, input int column, input int beats);
+    return (longint'(kind) << 24) | (longint'(line) << 12) | (longint'(column) << 4) | longint'(beats);
+  endfunction
+
+  function automatic string alone_text(input longint key);
+    return $sformatf("kind %0d, line %0d, beat column %0d, %0d beats", int'(key >> 24) & 255,
+                     int'(key >> 12) & 4095, int'(key >> 4) & 255, int'(key) & 15);
+  endfunction
+
+  task automatic note_alone_burst(input logic [31:0] addr, input logic [7:0] len);
+    int     kind;
+    int     line;
+    int     word;
+    longint key;
+    if (!locate(alone_field, addr, kind, line, word))
+      return;
+    key = alone_key(kind, line, word / 4, int'(len) + 1);
+    if (alone_due.exists(key) && alone_due[key] > 0) begin
+      alone_due[key]--;
+    end else begin
+      alone_misses++;
+      if (alone_misses <= 4)
+        flag($sformatf("field %0d MB %0d: burst of %s is not in the replay of one MB at a time", alone_field,
+                       alone_mb, alone_text(key)));
+    end
+  endtask
+
+  always @(posedge clk)
+    if (rst_n && alone_field >= 0 && m_axi_arvalid && m_axi_arready)
+      note_alone_burst(m_axi_araddr, m_axi_arlen);
+
+  task automatic test_alone(input string cases_text);
+    int cases [$];
+    pick_cases(cases_text, cases);
+    if (cases.size() == 0)
+      return;
+    foreach (cases[k]) begin
+      int          c = cases[k];
+      string       path = {case_dir, "/", case_name[c], "/bursts.hex"};
+      int          count = count_lines(path);
+      int          next = 0;
+      int          field;
+      logic [63:0] beats [$];
+      if (count <= 0 || count > ALONE_WORDS) begin
+        flag($sformatf("%s: %s is missing or holds %0d bursts", case_name[c], path, count));
+        return;
+      end
+      $readmemh(path, alone_words, 0, count - 1);
+      for (int n = 0; n < case_mbs[c]; n++)
+        beats.push_back(side_store[case_side[c] + n]);
+      queue_expect(c, 1, field);
+      plan_tiles(field, case_register[c], beats);
+      alone_misses = 0;
+      start_field(c);
+
+      for (int n = 0; n < case_mbs[c]; n++) begin
+        alone_due.delete();
+        while (next < count && int'(alone_words[next][47:32]) == n) begin
+          longint key = alone_key(int'(alone_words[next][31:24]), int'(alone_words[next][23:12]),
+                                  int'(alone_words[next][11:4]), int'(alone_words[next][3:0]));
+          alone_due[key] = alone_due.exists(key) ? alone_due[key] + 1 : 1;
+          next++;
+        end
+        alone_mb = n;
+        alone_field = field;
+        u_side.push(beats[n]);
+        wait_beats(field, 64 * (n + 1), c);
+        foreach (alone_due[key])
+          if (alone_due[key] > 0) begin
+            alone_misses++;
+            if (alone_misses <= 4)
+              flag($sformatf("field %0d MB %0d: burst of %s in the replay of one MB at a time was not issued",
+                             field, n, alone_text(key)));
+          end
+      end
+      alone_field = -1;
+      if (next != count)
+        flag($sformatf("%s: %0d bursts of %s name no MB of the field", case_name[c], count - next, path));
+      if (alone_misses > 4)
+        flag($sformatf("field %0d: %0d bursts differ from the replay of one MB at a time", field, alone_misses));
+      $display("field %0d (%s): %0d bursts against the replay of one MB at a time, %0d differ", field,
+               case_name[c], count, alone_misses);
+      check_tiles(field);
+    end
+    expect_idle(32'd0, "end of run");
+  endtask
+
   task automatic test_fields(input string cases_text);
     int cases [$];
     pick_cases(cases_text, cases);
@@ -1387,6 +1487,9 @@ module deint_tb;
       // One case for each state of the beat-wide tile cache, each reached by
       // the fetch count model: windows of hits on lines in flight, partial
       // hits, a full tag half, and runs cut at 4 KB with a 4096-byte stride.
+      // The tag-replacing cases, one MB in the block at a time.
+      "alone":
+        test_alone("tag_capacity,half_wait,pressure");
       "tile_states":
         test_fields("hit_in_flight,partial_hit,half_wait,page_cut_4096");
       "edges":

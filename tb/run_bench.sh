@@ -29,6 +29,7 @@ runs=(
   "+test=bottom_rows"
   "+test=tile_states"
   "+test=tile_states +latency=135"
+  "+test=alone"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")

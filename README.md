@@ -34,7 +34,7 @@ Sign-off figures are from run R07 (commit d14d77d for the layout, signoff 1.6d, 
 | antennas | no violation | 1,311 nets over the ratio (R07); repair waits for a route without overflow | R07, d14d77d |
 | DRC, LVS | kit deck clean, layout matches | DRC: the kit's deck did not finish within run R07, and took 90 minutes on R07's GDS in a later `signoff run --only drc` whose markers were not read; LVS stopped at the cell check on R07's misplaced flipped macros (mended in 8be413d) | R07, d14d77d |
 | static IR drop, power | 3% per rail, 6 mW per SRAM | not measured: power and ir stopped on R07's split bus ports (mended in 8be413d); the IR feed points are now on the ring | R07 |
-| function | bench, coverage, mutants | bench 19 of 19 runs pass (twelve in sign-off's bench check, five more as an extra bench, two tile-state runs in tb/run_bench.sh only), coverage passes (99.9% of lines and branches), mutants 27 of 30 and 19 of 20 caught (survivors below) | signoff --only, AC1 branch |
+| function | bench, coverage, mutants | bench 20 of 20 runs pass (twelve in sign-off's bench check, six more as an extra bench, two tile-state runs in tb/run_bench.sh only), coverage passes (99.9% of lines and branches), mutants 28 of 30 and 20 of 20 caught, 27 and 19 by the twelve main runs alone (survivors below) | signoff --only |
 | gate-level simulation | bench on the synthesized and final netlists | 24 of 24 on the synthesized and a detailed-placement netlist; not on a routed netlist since R07 | R09, f39afc9 |
 | equivalence | final netlist equal to the synthesized one | passes (scan_en and test_mode at 0) | R07, d14d77d |
 | RTL match | final netlist against the RTL | 6,808 of 13,395 registers differed (R07); 14,941 of 14,941 registers proved on a detailed placement with the synthesis fixes | R07; R09, f39afc9 |
@@ -55,7 +55,9 @@ Changes after the freeze, each with its reason:
 
 The mutant check's survivors on that RTL were field_start without its reset (rtl/mb_sequencer.sv) and a later assembler credit (owed >= 5 for >= 4, rtl/interp_assembler.sv). The bench now holds the workload rate to regression limits half a cycle over today's (122.9 top field, 121.9 bottom field), which catches the late credit; these limits are fitted to the current RTL, not taken from the specification, and a change that moves the rate must raise them with its reason. field_start without its reset still survives: it is reloaded with a 0 at the first clock edge inside reset and the reset synchronizer releases on the second, so under a reset held with the clock running, as the specification requires, nothing at the ports can tell it apart (the idle run with random and all-ones starts passes on it). It is listed here, and the design is not changed for it.
 
-On the beat-wide tile cache the mutant check's other survivors all change only which unlocked tag entry is replaced: entries 44 to 47 of half 0 never chosen after the pointer wraps (rtl/tile_first_set.sv), and a pointer bit or an entry's unlocked bit stuck in the compare that orders the victims (rtl/tile_tags.sv). The bench checks that each beat is read once before any tag could be replaced, but not which entry a replacement takes, so these wait for a test that replays the replacement order against the fetch count model.
+On the beat-wide tile cache three more survivors changed only which unlocked tag entry is replaced. The bench run alone now catches two of them, pointer bit 3 stuck at 1 and entry 56's unlocked bit stuck at 0 in the compare that orders the victims (rtl/tile_tags.sv). It lets one MB into the block at a time, sending each side beat only after the MB before has left the stream, so every miss sees the locks of its own MB alone. Each MB's bursts must then be those of the fetch count model's replay of the replacement pointers (bursts.hex of the cases tag_capacity, half_wait and pressure).
+
+Entries 44 to 47 of half 0 never chosen after the pointer wraps (rtl/tile_first_set.sv) still survives. It shows only when entries 0 to 43 and every entry from the pointer to 63 are locked, at least 60 of the half, which takes three or four MBs in flight. The locks at each miss then depend on when the search and the interpolator release, which the ports do not show, so no replay from the ports can predict the victim. The run alone is an extra bench in signoff/deint.toml, so it does not count at a release.
 
 ## Using the repository
 
@@ -63,7 +65,7 @@ On the beat-wide tile cache the mutant check's other survivors all change only w
 |---|---|
 | `make ci` | the test command: cases, model tests, the bench's planted faults, sign-off function checks (lock, design, bench, mutants), four-state reset check, flow through global placement, `signoff --early` and the floorplan check; CI runs it from `.ci/run` |
 | `make cases` | regenerates the bench's cases from the reference model (`make check-cases` compares them) |
-| `bash tb/run_bench.sh` | builds the testbench with Verilator and runs its nineteen runs, with the SRAM pin checks bound into the macro models and the window order check into the sequencer and the window cache |
+| `bash tb/run_bench.sh` | builds the testbench with Verilator and runs its twenty runs, with the SRAM pin checks bound into the macro models and the window order check into the sequencer and the window cache |
 | `make bench-faults` | drives one bad burst for each burst check of the bench's memory model, then runs the edges test clean, with the search's context misread and with one current-lines request hidden from the window order check, and fails unless the clean run passes and every check fails on its fault |
 | `make flow-place` | synthesis, scan replacement, floorplan, pins, power grid, placement and scan stitching under build/flow |
 | `make signoff` | the whole flow to GDS, hand-off views and the routed picture, then `signoff run signoff/deint.toml` and the project's own checks; about three hours on eight threads (run R07) |
