@@ -21,6 +21,7 @@ R14   third floorplan, frozen size    global route    +0.040    0         -0.188
 R15   outline step, R14 floorplan     global route    -0.312    -0.31     -0.010     583       -        -
 R15b  interpolator above VC1 only     global route    +0.051    0         +0.050     699       -        -
 R16   beat-wide tile cache (AC1)      detailed place  -1.204    -133.0    -          -         -        701,400 (synthesized)
+R17   tile cache, outline step        global route    -0.182    -0.80     -0.423     6,438     -        844,560 (placed)
 ====  ==============================  ==============  ========  ========  =========  ========  =======  ==================
 
 WNS, TNS and hold are the flow's own figures (flow SDC, slow corner for setup, fast for hold) at the stage reached,

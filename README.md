@@ -2,9 +2,9 @@
 
 deint turns each coded field of 1080i 4:2:2 video into a progressive frame. It takes the decoder's vectors over a 64-bit side link, reads windows of the two opposite-parity reference fields and the current field over a 128-bit AXI4 read port, refines each vector over nine half-pel candidates by SAD, and blends a motion-compensated sample with an edge-directed intra-field estimate for every missing line. The frame leaves on a 64-bit AXI4-Stream. The block is closed flat on sky130hd at 80 MHz with eight OpenRAM macros and only the fab's approved subset of sky130_fd_sc_hd.
 
-![Global placement of run R11 on the three-tier floorplan: window banks WC0 to WC3 reading onto the middle band, line store LS0 and LS1 at the foot, vector cache VC0 and VC1, logic in the bands and the open middle column](runs/r11/layout_global_place.png)
+![Global placement of run R15b on the third floorplan: window banks WC0 to WC3 and line store LS0 and LS1 in two columns, vector cache VC0 and VC1 at the foot of the open spine, logic in the spine](runs/r15/layout_global_place.png)
 
-The picture is the global placement of run R11 on the three-tier floorplan. The block is **not signed off**, and no layout of it has been routed since run R07. R07 took the flow through every stage to GDS on the old floorplan and failed sign-off on routing, timing, clocks, electrical limits and antennas (runs/r07_first_full_pass.rst). Runs R08 to R12 then worked on the cause at global route: the router had no met5 over the SRAMs (R08), the clk port drove the tree's trunk and the SRAMs sat on a tree of their own (R08), the final netlist did not match the RTL (R09), the floorplan split every data path across a wall of macros (R10, R11), and the buses ran wider than the macros (R12). Timing nearly meets at global route (R11 setup +0.050 ns and hold +0.050 ns; R13 -0.047 ns and -0.044 ns at one endpoint each, flow SDC) and the clock tree's port registers lie within 0.29 ns of the mean (R12), but the first global route still overflows: 13,215 on R11's floorplan with the earlier RTL, and 19,696 with the current RTL (R13), against 44,755 in R07, mostly where nets cross a macro tier, so detailed routing, which the flow starts only without overflow, has not run on the new floorplan. With the beat-wide tile cache of the reviewed plan (AC1) the scattered-vector rate is 121.81 cycles per MB, against 230.44 with whole tiles. signoff/pending lists every open item with its figure and run.
+The picture is the global placement of run R15b, the third floorplan in the outline of one computed step, without the tile cache. The block is **not signed off** and **misses its outline**. The frozen outline (2,130.9 x 1,725.4 um) did not route in three floorplans: the first (R07), the three tiers (R10 to R13, 13,215 to 44,755 overflow) and the third, macro columns around an open spine (R14, 31,826). Only met5 crosses a macro, and the macros leave 40% of the core, so the die-area target stays in signoff/pending and the block is closed in the smallest 1.25:1 outline that run R14's measured crossings call for, 2,366.0 x 1,913.1 um (doc/plan.rst, Outline step). There the netlist without the tile cache leaves 583 to 699 overflow at one spot (R15, R15b), and the netlist with the tile cache 6,438 (R17), since the tile cache added 24% of cell area after the step was computed. With the tile cache (AC1) the scattered-vector rate is 121.81 cycles per MB, against 230.44 with whole tiles. No layout has gone through a whole sign-off run since R07. signoff/pending lists every open item with its figure and run.
 
 ## Targets and results
 
@@ -25,15 +25,15 @@ Sign-off figures are from run R07 (commit d14d77d for the layout, signoff 1.6d, 
 | throughput, every window clamped to the last line | 128 cycles per MB | 129.85, 130.85 on the top field and 128.85 on the bottom field (a miss, set by the read port: runs/r16_tile_cache.rst) | bench run bottom_rows, f2996f8 |
 | throughput, 4096-byte stride | 128 cycles per MB | 122.25 | bench run pages_4096, f2996f8 |
 | size | about 36,000 cells estimated; the limit's 72,000 is a ceiling | 60,011 cells flat after synthesis (R12); 73,703 before flattening with the tile cache, against about 72,600 planned (doc/plan.rst, Unit sizes) | R12, bd9596c; R16 |
-| outline | 2,130.9 x 1,725.4 um frozen (at most 3,677,000 um2) | die 2,130.94 x 1,725.44 um; 48.24% utilization at the floorplan | R10 |
+| outline | 2,130.9 x 1,725.4 um frozen (at most 3,677,000 um2) | missed: no floorplan routed at the frozen outline (R07, R10 to R13, R14); the outline step gives 2,366.0 x 1,913.1 um, 4,526,500 um2 (doc/plan.rst, Outline step) | R14, c0b005d; R15 |
 | approved cells | every instance on the list | 78,434 of 78,434 standard cells approved on R07's routed database and netlist | R07, own checks |
 | scan | eight balanced chains, shift at 20 MHz | 8 chains of 1,802 to 1,803 flops; 29,111 bits shifted through all eight on R07's routed netlist with no mismatch | R07, own checks |
 | reset | no control output unknown after reset | control outputs known in all 64 cycles after reset (Icarus, four-state, routed netlist) | R07, own checks |
 | hold buffers | under 8% of cell area | 8,551, 5.16% of cell area on R07's routed layout; 2,511 (3.5% of cells) after the clock tree of R10 | R07; R10 |
-| routing | met1 to met5, no overflow, no violation | R07: 44,755 overflow, 191,342 detailed-routing violations; first global-route overflow 26,261 (R08), 20,054 (R10), 13,215 (R11), 22,907 (R12 on R10's floorplan), 19,696 (R13, the current RTL and floorplan), a miss | R07; R08; R10; R11; R12; R13, 571780e |
+| routing | met1 to met5, no overflow, no violation | R07: 44,755 overflow, 191,342 detailed-routing violations; first global-route overflow at the frozen outline 20,054 (R10), 13,215 (R11), 19,696 (R13), 31,826 (R14, third floorplan); in the outline step 583 (R15), 699 (R15b) and, with the tile cache, 6,438 (R17), a miss | R07; R10; R11; R13; R14, c0b005d; R15; R15b, eb1ee46; R17, 737ebbc |
 | antennas | no violation | 1,311 nets over the ratio (R07); repair waits for a route without overflow | R07, d14d77d |
 | DRC, LVS | kit deck clean, layout matches | DRC: the kit's deck did not finish within run R07, and took 90 minutes on R07's GDS in a later `signoff run --only drc` whose markers were not read; LVS stopped at the cell check on R07's misplaced flipped macros (mended in 8be413d) | R07, d14d77d |
-| static IR drop, power | 3% per rail, 6 mW per SRAM | not measured: power and ir stopped on R07's split bus ports (mended in 8be413d); the IR feed points are now on the ring | R07 |
+| static IR drop, power | 3% per rail, 6 mW per SRAM | not measured by sign-off: power and ir stopped on R07's split bus ports (mended in 8be413d); the grid's straps at 54.28 and 54.4 um are sized to an estimate of 35 mV (1.9%) at 200 mW (doc/plan.rst, Power), with the feed points on the ring | R07; estimate |
 | function | bench, coverage, mutants | bench 20 of 20 runs pass (twelve in sign-off's bench check, six more as an extra bench, two tile-state runs in tb/run_bench.sh only), coverage passes (99.9% of lines and branches), mutants 28 of 30 and 20 of 20 caught, 27 and 19 by the twelve main runs alone (survivors below) | signoff --only, f33391f |
 | gate-level simulation | bench on the synthesized and final netlists | 24 of 24 on the synthesized and a detailed-placement netlist; not on a routed netlist since R07 | R09, f39afc9 |
 | equivalence | final netlist equal to the synthesized one | passes (scan_en and test_mode at 0) | R07, d14d77d |
@@ -43,7 +43,7 @@ Figures through a macro are estimates, since the SRAM timing views are typical o
 
 ## RTL freeze
 
-The RTL is frozen at commit 4eda046. The flat synthesized netlist at SAD_LANES = 24 has 60,622 cells and 585,409 um2 of standard cells, 675,627 um2 once every flop is replaced by its scan twin. By the plan's rule (48% over the core less the 2,088,656 um2 of macros, 1.25:1) the core is 2,090.7 x 1,672.8 um and the die 2,130.9 x 1,725.4 um, with 20.2 um margins at the sides, 32.6 um at the foot and 20.0 um at the head for the supply ring. The floorplan keeps that outline from now on (CORE_SIZE in flow/flow.mk), and every RTL change needs a reason from a report, a review or a failing test, written in its commit. CI checks coverage from the freeze on.
+The RTL is frozen at commit 4eda046. The flat synthesized netlist at SAD_LANES = 24 has 60,622 cells and 585,409 um2 of standard cells, 675,627 um2 once every flop is replaced by its scan twin. By the plan's rule (48% over the core less the 2,088,656 um2 of macros, 1.25:1) the core is 2,090.7 x 1,672.8 um and the die 2,130.9 x 1,725.4 um, with 20.2 um margins at the sides, 32.6 um at the foot and 20.0 um at the head for the supply ring. The floorplan kept that outline until three floorplans had failed to route in it, and now uses the outline step (CORE_SIZE in flow/flow.mk, doc/plan.rst, Outline step). Every RTL change needs a reason from a report, a review or a failing test, written in its commit. CI checks coverage from the freeze on.
 
 Changes after the freeze, each with its reason:
 
