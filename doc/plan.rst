@@ -353,11 +353,11 @@ The third floorplan puts the six 512x32 macros in two columns of three against t
 
 - The top band over WC0 and WC1 holds their write registers. The fetch stands at the spine's head under the AXI pins, between the two top bands.
 - WC0 and WC2 (WC1 and WC3 in the east) both read onto the read bay between them, so the window cache's bank side, with its capture registers, is one region in each column, level with the search in the spine.
-- WC2 and WC3 are written from the lower bay, and LS0 and LS1 face it with their only port. The interpolator stands in the spine's strips and the lower bays, beside the line store, and the output stream at the east end of the east lower bay.
+- WC2 and WC3 are written from the lower bay, and LS0 and LS1 face it with their only port. The interpolator stands in the spine above VC1, and the line store's pairs and the output stream's beats reach the lower bays as wires through the ways beside the vector cache. The output stream stands at the east end of the east lower bay.
 - VC0 and VC1 stand together at the foot of the spine. VC0 is upright over a 40 um foot channel that carries its write port, and VC1 is flipped above it, so both read ports face the vector band between them, where the sequencer stands. The side pins come in at the west lower bay.
 - Every window bank turns the side pins of its write port towards the spine. The side pins of the read port face the edge channel.
 
-The first two floorplans stood the macros in three tiers that crossed the core, with bands of 115 to 170 um between them, so the large units were smeared along 2 mm bands, and every connection from the top band down passed the 164 um passage beside VC1 (runs R10 to R13). Here the spine is 682 um wide over its whole height above the vector cache.
+The first two floorplans stood the macros in three tiers that crossed the core, with bands of 115 to 170 um between them, so the large units were smeared along 2 mm bands, and every connection from the top band down passed the 164 um passage beside VC1 (runs R10 to R13). In the outline step (section Outline step) the spine is 917 um wide over its whole height above the vector cache, and the ways beside the vector cache are 212 um wide. The tables give that outline.
 
 .. list-table::
    :header-rows: 1
@@ -368,23 +368,23 @@ The first two floorplans stood the macros in three tiers that crossed the core, 
      - ports face
    * - WC0, WC1
      - R180 (S), MX (FS)
-     - (35.42, 1,205.76), (1,412.66, 1,205.76)
+     - (35.42, 1,364.46), (1,647.72, 1,364.46)
      - port 0 up to the top band, port 1 down to the read bay
    * - WC2, WC3
      - MY (FN), R0 (N)
-     - (35.42, 619.26), (1,412.66, 619.26)
+     - (35.42, 639.96), (1,647.72, 639.96)
      - port 1 up to the read bay, port 0 down to the lower bay
    * - LS0, LS1
      - R180 (S), MX (FS)
-     - (35.42, 32.64), (1,412.66, 32.64)
+     - (35.42, 39.54), (1,647.72, 39.54)
      - port 0 up to the lower bay
    * - VC0
      - R0 (N)
-     - (825.70, 79.40)
+     - (943.00, 79.40)
      - port 0 down to the foot channel, port 1 up to the vector band
    * - VC1
      - MX (FS)
-     - (825.70, 548.60)
+     - (943.00, 610.70)
      - port 1 down to the vector band, port 0 up to the spine
 
 .. list-table::
@@ -394,25 +394,28 @@ The first two floorplans stood the macros in three tiers that crossed the core, 
      - size (um)
      - logic seeded there
    * - spine head
-     - 682.1 x 303.4
+     - 917.2 x 374.3
      - fetch and tile tags
    * - top bands
-     - 704.3 x 77.1 each
+     - 704.3 x 106.1 each
      - fetch, write registers of WC0 and WC1
-   * - spine centre and spine middle
-     - 682.1 x 202.3 and 682.1 x 247.7
+   * - spine centre
+     - 917.2 x 160.4
      - search
+   * - spine middle
+     - 917.2 x 344.3
+     - interpolator
    * - read bays
-     - 689.1 x 158.0 each
+     - 689.1 x 296.0 each
      - window cache
    * - lower bays
-     - 689.1 x 158.1 each
-     - line store, interpolator, output stream (east), write registers of WC2 and WC3
-   * - strips beside the vector cache
-     - 95.2 x 919.5 each
-     - interpolator
+     - 689.1 x 171.9 each
+     - line store, output stream (east), write registers of WC2 and WC3
+   * - ways beside the vector cache
+     - 212.5 x 981.6 each
+     - none (soft blockages, kept for wires)
    * - vector band and foot channel
-     - 479.8 x 59.7, 479.8 x 40.8
+     - 479.8 x 121.8, 479.8 x 40.8
      - sequencer, side intake, register port, resets
 
 Halos and gaps
@@ -422,7 +425,7 @@ Halos are set by what each edge needs instead of 10 um on every side with 20 um 
 
 - A halo of 6 um on every edge leaves room for a via stack off each met4 pin and puts the first row of port registers right beyond it. It is a hard blockage and cuts the rows.
 - The 15 um channel between a column and the core edge carries the side pins of the read port (about ten nets a bank) to its bays. It is a hard blockage, since its rows would be too short for a tap.
-- The line-store macros stand flush with the core's foot, since their unused port 1 faces it.
+- The line-store macros stand one gcell (6.9 um) above the core's foot, since their tied port 1 has clk1 and two address pins on that edge.
 - The foot channel under VC0 keeps its rows for VC0's write registers and is a soft blockage for all other cells.
 
 Cut lines
