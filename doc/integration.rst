@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-deint is the motion-compensated deinterlacer of the companion chip. It is closed flat on sky130hd with its eight SRAM macros inside, in a frozen outline of 2,130.9 x 1,725.4 um. These notes give the chip top what it needs to place, connect and time the block. Ports and registers are in the interface note, the design and its budgets in the block plan.
+deint is the motion-compensated deinterlacer of the companion chip. It is closed flat on sky130hd with its eight SRAM macros inside. The frozen outline of 2,130.9 x 1,725.4 um did not route in three floorplans, and the block is now laid out in an outline of 2,366.0 x 1,913.1 um (block plan, section Outline step), which the chip's floorplan must allow for. These notes give the chip top what it needs to place, connect and time the block. Ports and registers are in the interface note, the design and its budgets in the block plan.
 
-The block is not signed off. The views described here come from the routed database of run R07 (recorded at commit a5f6ea5), which does not route clean and misses timing inside the block, so they serve the top's floorplan and timing trials, not tape-out. Figures from the main build are run R07's. Figures that we made ourselves name the script and say that they come from R07's final database (checksum 5ef7b314 in the views' manifest).
+The block is not signed off. The views described here still come from the routed database of run R07, on the first floorplan and the frozen outline, since no later layout has been routed (recorded at commit a5f6ea5), which does not route clean and misses timing inside the block, so they serve the top's floorplan and timing trials, not tape-out. Figures from the main build are run R07's. Figures that we made ourselves name the script and say that they come from R07's final database (checksum 5ef7b314 in the views' manifest).
 
 The floorplan inside the outline has since changed to three tiers of macros (runs R10 and R11), which no routed run has reached yet, and it may change again. Pin edges and layers stay, positions along an edge move (the AXI read port now lies over the top band's open part). Every figure below that depends on pin positions is read from the database or the abstract by a committed script, so ``make views`` gives the new figures with the new layout.
 
