@@ -21,6 +21,6 @@ clk port registers from the mean         0.379 ns              0.249 ns
 setup, hold after repair                 +0.051, +0.050 ns     -0.182, -0.423 ns
 =======================================  ====================  ====================
 
-The tile cache adds 24% of placed cell area, not the 10% of cells that the plan's unit sizes suggest (scan flops and the tracker's and tags' registers are large), and 43% of global-route demand, and the soft blockages take 409,000 um2 of placement area. The overflow now lies in the lower third of the core, over the vector band, the foot of the spine and the lower bays (up to 253 in a 100 um bin), and the nets most often there are the interpolator's current-row slots and words, the vector cache's read data and the line store's write pairs. The outline step was computed from run R14's netlist without the tile cache, so it does not cover this growth. The next step is to recompute the step from this run's crossings (scripts/cut_demand.py --placed, scripts/outline_step.py) and to take the soft blockages out again or narrow them.
+The tile cache adds 24% of placed cell area, not the 10% of cells that the plan's unit sizes suggest (scan flops and the tracker's and tags' registers are large), and 43% of global-route demand, and the soft blockages take 409,000 um2 of placement area. The overflow now lies in the lower third of the core, over the vector band, the foot of the spine and the lower bays (up to 253 in a 100 um bin), and the nets most often there are the interpolator's current-row slots and words, the vector cache's read data and the line store's write pairs. The outline step was computed from run R14's netlist without the tile cache. Recomputed from this run's own crossings (runs/r17/cut_demand_placed.txt), every cut line stays within 70% of its kept tracks (the ways beside VC1 at 50%, the lines between the columns and the spine at 64%, with 511 to 519 repair nets each), so scripts/outline_step.py asks for no growth. The overflow is therefore local to the lower regions, where the line store, the sequencer and the repair buffers on nets to the lower bays meet, and not at a line that the budget counts. The cut-line budget does not explain this run, and the next step is to read the congestion of those regions on this run's database and to take the soft blockages out again or narrow them.
 
 What failed or went unchecked: detailed routing did not start. Sign-off was not run on this netlist.
