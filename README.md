@@ -72,7 +72,7 @@ Entries 44 to 47 of half 0 never chosen after the pointer wraps (rtl/tile_first_
 | `make views` | the hand-off views of build/flow/final under build/flow/views, with their checks (doc/integration.rst) |
 | `make own-checks` | the own checks of the routed layout: approved list, scan shift, four-state reset, utilization, hold-buffer share, port-register latency and the SRAM paths (estimates) |
 | `make model` | the Murphi models of the tile protocol (needs Debian's rumur; not in CI) |
-| `make flow-route` | the flow through the clock tree and global routing; detailed routing (`make flow-droute`) starts only from a global route without overflow and with setup within 5% of the period |
+| `make flow-route` | the flow through the clock tree and global routing; detailed routing (`make flow-droute`) starts only from a global route without overflow and with setup within 5% of the period, unless `ROUTE_MAX_OVERFLOW=N` lets a stated overflow through for a run whose record says why |
 
 Tools: the machine's `signoff` command (the project's sign-off), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Magic, Netgen and Python 3, with the sky130A kit's sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`. `build/` holds every result and is rebuilt from the committed files.
 
