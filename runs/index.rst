@@ -19,7 +19,7 @@ R12   buses at macro width            global route    -0.179    -0.18     -0.002
 R13   floorplan R11 with buses R12    global route    -0.047    -0.05     -0.044     19,696    -        60,011 (synthesized)
 R14   third floorplan, frozen size    global route    +0.040    0         -0.188     31,826    -        71,778 cells
 R15   outline step, R14 floorplan     global route    -0.312    -0.31     -0.010     583       -        -
-R15b  interpolator above VC1 only     global route    +0.051    0         +0.050     699       -        -
+R15b  interpolator above VC1 only     detailed route  +0.051    0         +0.050     699       700      -
 R16   beat-wide tile cache (AC1)      detailed place  -1.204    -133.0    -          -         -        701,400 (synthesized)
 R17   tile cache, outline step        global route    -0.182    -0.80     -0.423     6,438     -        844,560 (placed)
 ====  ==============================  ==============  ========  ========  =========  ========  =======  ==================

@@ -47,3 +47,29 @@ setup, hold after repair    -0.312, -0.010 ns     +0.051, +0.050 ns
 ==========================  ====================  ====================
 
 The overflow moved up to one row of bins, y 1,000 to 1,100 um and x 1,100 to 1,800 um, where the east way beside the vector cache opens onto the spine middle, and it is vertical. The interpolator's current-row slots, their lane clocks and the line store's write pairs are again the nets most often there: the placer pulled the cells that talk to the line store into the way from above. Commit 737ebbc therefore keeps both ways for wires with soft blockages, so that only wires pass between the spine and the lower bays (run R17).
+
+R15b routed with its overflow let through
+-----------------------------------------
+
+So that a routed database of the third floorplan exists, R15b's global route went to detailed routing with its 699 overflow let through (``ROUTE_MAX_OVERFLOW=700``, branch r15b-route at commit cb81775, netlist without the tile cache), on fourteen threads, without the ECO stage, and then through the final stage straight from the routed database. Antennas were not repaired, since the flow repairs them only on a route without overflow.
+
+::
+
+    [INFO DRT-0199]   Number of violations = 700.
+    Viol/Layer        met1   met2   met3   met4   via4   met5
+    Cut Spacing          0      0      0      0      3      0
+    Metal Spacing       54     25      1      3      0     63
+    Short              126    113    172     70      3     67
+    [INFO ANT-0002] Found 1156 net violations.
+
+==================================  ====================  ====================
+figure                              R07 (first floorplan) R15b (third, step)
+==================================  ====================  ====================
+global-route overflow               44,755                699
+violations after the last pass      191,342               700
+antenna nets over the ratio         1,311                 1,156 (not repaired)
+routed wire                         not recorded          4.20 m, 645,497 vias
+detailed routing                    93 minutes            about 85 minutes, twelve passes
+==================================  ====================  ====================
+
+The violations fell from 23,143 after the first pass to 726 after the eleventh and 700 after the twelfth, so the router had stopped converging on what the global route left over. They lie where the overflow lay. This database is not the current RTL's and is not clean, so it serves to measure the third floorplan's routed timing, clock and power, not as a hand-off.
