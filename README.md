@@ -4,7 +4,7 @@ deint turns each coded field of 1080i 4:2:2 video into a progressive frame. It t
 
 ![Global placement of run R15b on the third floorplan: window banks WC0 to WC3 and line store LS0 and LS1 in two columns, vector cache VC0 and VC1 at the foot of the open spine, logic in the spine](runs/r15/layout_global_place.png)
 
-The picture is the global placement of run R15b, the third floorplan in the outline of one computed step, without the tile cache. The block is **not signed off** and **misses its outline**. The frozen outline (2,130.9 x 1,725.4 um) did not route in three floorplans: the first (R07), the three tiers (R10 to R13, 13,215 to 44,755 overflow) and the third, macro columns around an open spine (R14, 31,826). Only met5 crosses a macro, and the macros leave 40% of the core, so the die-area target stays in signoff/pending and the block is closed in the smallest 1.25:1 outline that run R14's measured crossings call for, 2,366.0 x 1,913.1 um (doc/plan.rst, Outline step). There the netlist without the tile cache leaves 583 to 699 overflow at one spot (R15, R15b), and the netlist with the tile cache 6,438 (R17), since the tile cache added 24% of cell area after the step was computed. With the tile cache (AC1) the scattered-vector rate is 121.81 cycles per MB, against 230.44 with whole tiles. No layout has gone through a whole sign-off run since R07. signoff/pending lists every open item with its figure and run.
+The picture is the global placement of run R15b, the third floorplan in the outline of one computed step, without the tile cache. The block is **not signed off** and **misses its outline**. The frozen outline (2,130.9 x 1,725.4 um) did not route in three floorplans: the first (R07), the three tiers (R10 to R13, 13,215 to 44,755 overflow) and the third, macro columns around an open spine (R14, 31,826). Only met5 crosses a macro, and the macros leave 40% of the core, so the die-area target stays in signoff/pending and the block is closed in the smallest 1.25:1 outline that run R14's measured crossings call for, 2,366.0 x 1,913.1 um (doc/plan.rst, Outline step). There the netlist without the tile cache leaves 583 to 699 overflow at one spot (R15, R15b), and the netlist with the tile cache 6,438 (R17), since the tile cache added 24% of cell area after the step was computed. With the tile cache (AC1) the scattered-vector rate is 121.81 cycles per MB, against 230.44 with whole tiles. R15b's global route, taken through detailed routing with its overflow let through, leaves 700 violations (runs/r15_outline_step.rst). No layout has gone through a whole sign-off run since R07. signoff/pending lists every open item with its figure and run.
 
 ## Targets and results
 
@@ -30,7 +30,7 @@ Sign-off figures are from run R07 (commit d14d77d for the layout, signoff 1.6d, 
 | scan | eight balanced chains, shift at 20 MHz | 8 chains of 1,802 to 1,803 flops; 29,111 bits shifted through all eight on R07's routed netlist with no mismatch | R07, own checks |
 | reset | no control output unknown after reset | control outputs known in all 64 cycles after reset (Icarus, four-state, routed netlist) | R07, own checks |
 | hold buffers | under 8% of cell area | 8,551, 5.16% of cell area on R07's routed layout; 2,511 (3.5% of cells) after the clock tree of R10 | R07; R10 |
-| routing | met1 to met5, no overflow, no violation | R07: 44,755 overflow, 191,342 detailed-routing violations; first global-route overflow at the frozen outline 20,054 (R10), 13,215 (R11), 19,696 (R13), 31,826 (R14, third floorplan); in the outline step 583 (R15), 699 (R15b) and, with the tile cache, 6,438 (R17), a miss | R07; R10; R11; R13; R14, c0b005d; R15; R15b, eb1ee46; R17, 737ebbc |
+| routing | met1 to met5, no overflow, no violation | R07: 44,755 overflow, 191,342 detailed-routing violations; first global-route overflow at the frozen outline 20,054 (R10), 13,215 (R11), 19,696 (R13), 31,826 (R14, third floorplan); in the outline step 583 (R15), 699 (R15b) and, with the tile cache, 6,438 (R17), a miss; R15b routed in detail with its overflow let through leaves 700 violations and 1,156 antenna nets (not repaired) | R07; R10; R11; R13; R14, c0b005d; R15; R15b, eb1ee46; R17, 737ebbc |
 | antennas | no violation | 1,311 nets over the ratio (R07); repair waits for a route without overflow | R07, d14d77d |
 | DRC, LVS | kit deck clean, layout matches | DRC: the kit's deck did not finish within run R07, and took 90 minutes on R07's GDS in a later `signoff run --only drc` whose markers were not read; LVS stopped at the cell check on R07's misplaced flipped macros (mended in 8be413d) | R07, d14d77d |
 | static IR drop, power | 3% per rail, 6 mW per SRAM | not measured by sign-off: power and ir stopped on R07's split bus ports (mended in 8be413d); the grid's straps at 54.28 and 54.4 um are sized to an estimate of 35 mV (1.9%) at 200 mW (doc/plan.rst, Power), with the feed points on the ring | R07; estimate |
