@@ -1,8 +1,12 @@
+import os
+
 import pya
 
 # Run as klayout -b -r flow/stream.py with -rd def_file, lefs, gds, layer_map and out.
-lefs = lefs.split()
-sources = gds.split()
+# KLayout takes relative LEF paths from the DEF's folder, and without the macros' LEF it placed every turned or
+# mirrored SRAM beside its place (runs R07 and R15b), so every path is made absolute.
+lefs = [os.path.abspath(path) for path in lefs.split()]
+sources = [os.path.abspath(path) for path in gds.split()]
 
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
