@@ -4,21 +4,21 @@ deint turns each coded field of 1080i 4:2:2 video into a progressive frame. It t
 
 ![Global placement of run R15b on the third floorplan: window banks WC0 to WC3 and line store LS0 and LS1 in two columns, vector cache VC0 and VC1 at the foot of the open spine, logic in the spine](runs/r15/layout_global_place.png)
 
-The picture is the global placement of run R15b, the third floorplan in the outline of one computed step, without the tile cache. The block is **not signed off** and **misses its outline**. The frozen outline (2,130.9 x 1,725.4 um) did not route in three floorplans: the first (R07), the three tiers (R10 to R13, 13,215 to 44,755 overflow) and the third, macro columns around an open spine (R14, 31,826). Only met5 crosses a macro, and the macros leave 40% of the core, so the die-area target stays in signoff/pending and the block is closed in the smallest 1.25:1 outline that run R14's measured crossings call for, 2,366.0 x 1,913.1 um (doc/plan.rst, Outline step). There the netlist without the tile cache leaves 583 to 699 overflow at one spot (R15, R15b), and the netlist with the tile cache 6,438 (R17), since the tile cache added 24% of cell area after the step was computed. With the tile cache (AC1) the scattered-vector rate is 121.81 cycles per MB, against 230.44 with whole tiles. R15b's global route, taken through detailed routing with its overflow let through, leaves 700 violations (runs/r15_outline_step.rst). No layout has gone through a whole sign-off run since R07. signoff/pending lists every open item with its figure and run.
+The picture is the global placement of run R15b, the third floorplan in the outline of one computed step, without the tile cache. The block is **not signed off** and **misses its outline**. The frozen outline (2,130.9 x 1,725.4 um) did not route in three floorplans: the first (R07), the three tiers (R10 to R13, 13,215 to 44,755 overflow) and the third, macro columns around an open spine (R14, 31,826). Only met5 crosses a macro, and the macros leave 40% of the core, so the die-area target stays in signoff/pending and the block is closed in the smallest 1.25:1 outline that run R14's measured crossings call for, 2,366.0 x 1,913.1 um (doc/plan.rst, Outline step). There the netlist without the tile cache leaves 583 to 699 overflow at one spot (R15, R15b), and the netlist with the tile cache 6,438 (R17), since the tile cache added 24% of cell area after the step was computed. With the tile cache (AC1) the scattered-vector rate is 121.81 cycles per MB, against 230.44 with whole tiles. R15b's global route, taken through detailed routing with its overflow let through, leaves 700 violations (runs/r15_outline_step.rst), and its sign-off passes power (156 mW), IR (0.53%), gate-level simulation and crossings but misses routing, antennas, timing, clocks, LVS and the RTL match (runs/r15b_signoff.rst). signoff/pending lists every open item with its figure and run.
 
 ## Targets and results
 
-Sign-off figures are from run R07 (commit d14d77d for the layout, signoff 1.6d, `signoff run signoff/deint.toml --record`), the last run with a routed layout. Rows that later runs changed give the flow's own figures at the stage named (runs/index.rst), which are estimates until a routed run's sign-off.
+Sign-off figures are from run R15b (branch r15b-route, commit cb81775, signoff 1.6d, runs/r15b_signoff.rst): the third floorplan in the outline step with the RTL before the tile cache, routed with its 699 global-route overflow let through and without the ECO stage. Main's RTL has the tile cache, whose layout overflows (R17), so no figure here is of the current RTL's layout.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock (func, ss_100C_1v60) | 12.5 ns, 375 ps setup uncertainty, 5% OCV | sign-off setup WNS -3.815 ns (R07, a miss); at global route +0.053 ns on the three-tier floorplan (R10) and -0.179 ns at 3 endpoints with the bus changes (R12) | R07, d14d77d; R10, 9767e55; R12, bd9596c |
-| hold (func and shift, three corners) | not negative | sign-off WNS -1.499 ns at ss, -0.864 ns at tt, -0.491 ns at ff (R07, a miss); at global route +0.034 ns (R10) and -0.002 ns (R12), fast corner | R07; R10; R12 |
+| core clock (func, ss_100C_1v60) | 12.5 ns, 375 ps setup uncertainty, 5% OCV | sign-off setup WNS -2.551 ns on R15b's routed layout (a miss, no ECO run; 3,070 of 27,825 endpoints, at the interpolator's lane clock gates); -3.815 ns in R07 | R15b, cb81775; R07 |
+| hold (func and shift, three corners) | not negative | sign-off WNS -0.601 ns at ss and -0.196 ns at ff on R15b (a miss, no ECO run) | R15b, cb81775 |
 | scan shift (shift) | 50 ns | setup met in shift at every corner; hold misses as above | R07, d14d77d |
-| register clock | 40 ns, asynchronous | crossings bounded by set_max_delay 12.5 ns; sdc, constrained and exceptions pass; crossings pass 9 of 9 on a detailed placement with flops named inside their modules | R07, d14d77d; R09, f39afc9 |
-| port budgets and skew | AXI 6.8 ns, side 5.0 ns, register port 16 ns, stream 5.6 ns; port registers within 0.5 ns of the mean (func) | sign-off port skew 1.24 ns (R07, a miss); the clock tree's estimate puts the port registers within 0.286 ns of the mean (R12) | R07; R12, bd9596c |
-| clock slew | 150 ps at the registers | 756.7 ps at tt (R07, a miss); not measured on a routed tree since | R07, d14d77d |
-| slew, capacitance | 0.75 ns, Liberty limits | 9,223 pins over the slew limit at ss, worst at the unbuffered clk port (R07, a miss); the port has a root buffer since R08 | R07; R08, 837072b |
+| register clock | 40 ns, asynchronous | crossings pass on R15b's routed netlist; sdc, constrained and exceptions pass | R15b, cb81775 |
+| port budgets and skew | AXI 6.8 ns, side 5.0 ns, register port 16 ns, stream 5.6 ns; port registers within 0.5 ns of the mean (func) | sign-off port skew 1.464 ns at ss on R15b, at VC0's write registers in the foot channel (a miss); 1.24 ns in R07 | R15b, cb81775; R07 |
+| clock slew | 150 ps at the registers | 464.7 ps at tt on R15b, 99 of 13,558 pins over (a miss); 756.7 ps in R07 | R15b, cb81775; R07 |
+| slew, capacitance | 0.75 ns, Liberty limits | 7,068 pins over the slew limit at ss, at clock-tree leaves, and 10 over capacitance on R15b (a miss, no ECO run) | R15b, cb81775 |
 | throughput | 128 cycles per MB sustained | 121.88 (workload), 122.38 at 135 cycles of latency | bench, bd9596c |
 | throughput, scattered vectors | 128 cycles per MB (a goal) | 121.81 with the beat-wide tile cache (230.44 with whole tiles) | bench, f2996f8 |
 | throughput, scattered at 135 cycles of latency | 128 cycles per MB | 125.84 (307.00 with whole tiles) | bench run scattered at +latency=135, f2996f8 |
@@ -31,13 +31,13 @@ Sign-off figures are from run R07 (commit d14d77d for the layout, signoff 1.6d, 
 | reset | no control output unknown after reset | control outputs known in all 64 cycles after reset (Icarus, four-state, routed netlist) | R07, own checks |
 | hold buffers | under 8% of cell area | 8,551, 5.16% of cell area on R07's routed layout; 2,511 (3.5% of cells) after the clock tree of R10 | R07; R10 |
 | routing | met1 to met5, no overflow, no violation | R07: 44,755 overflow, 191,342 detailed-routing violations; first global-route overflow at the frozen outline 20,054 (R10), 13,215 (R11), 19,696 (R13), 31,826 (R14, third floorplan); in the outline step 583 (R15), 699 (R15b) and, with the tile cache, 6,438 (R17), a miss; R15b routed in detail with its overflow let through leaves 700 violations and 1,156 antenna nets (not repaired) | R07; R10; R11; R13; R14, c0b005d; R15; R15b, eb1ee46; R17, 737ebbc |
-| antennas | no violation | 1,311 nets over the ratio (R07); repair waits for a route without overflow | R07, d14d77d |
-| DRC, LVS | kit deck clean, layout matches | DRC: the kit's deck did not finish within run R07, and took 90 minutes on R07's GDS in a later `signoff run --only drc` whose markers were not read; LVS stopped at the cell check on R07's misplaced flipped macros (mended in 8be413d) | R07, d14d77d |
-| static IR drop, power | 3% per rail, 6 mW per SRAM | not measured by sign-off: power and ir stopped on R07's split bus ports (mended in 8be413d); the grid's straps at 54.28 and 54.4 um are sized to an estimate of 35 mV (1.9%) at 200 mW (doc/plan.rst, Power), with the feed points on the ring | R07; estimate |
+| antennas | no violation | 1,156 nets over the ratio on R15b (not repaired: the flow repairs only a route without overflow) | R15b, cb81775 |
+| DRC, LVS | kit deck clean, layout matches | LVS on R15b: six turned or mirrored SRAMs beside their places in the GDS, from relative LEF paths in the stream (mended in 495b932); DRC ran on that GDS, so it has no verdict on the layout | R15b, cb81775 |
+| static IR drop, power | 3% per rail, 6 mW per SRAM | 0.53% (9.5 mV VPWR, 9.6 mV VGND) at 156 mW, feed points on the ring; passes | R15b, cb81775 |
 | function | bench, coverage, mutants | bench 20 of 20 runs pass (twelve in sign-off's bench check, six more as an extra bench, two tile-state runs in tb/run_bench.sh only), coverage passes (99.9% of lines and branches), mutants 28 of 30 and 20 of 20 caught, 27 and 19 by the twelve main runs alone (survivors below) | signoff --only, f33391f |
-| gate-level simulation | bench on the synthesized and final netlists | 24 of 24 on the synthesized and a detailed-placement netlist; not on a routed netlist since R07 | R09, f39afc9 |
+| gate-level simulation | bench on the synthesized and final netlists | passes on R15b's synthesized and routed netlists | R15b, cb81775 |
 | equivalence | final netlist equal to the synthesized one | passes (scan_en and test_mode at 0) | R07, d14d77d |
-| RTL match | final netlist against the RTL | 6,808 of 13,395 registers differed (R07); 14,941 of 14,941 registers proved on a detailed placement with the synthesis fixes | R07; R09, f39afc9 |
+| RTL match | final netlist against the RTL | 88 of 14,110 registers unproved on R15b, through 7 registers that synthesis merged or recoded (a miss) | R15b, cb81775 |
 
 Figures through a macro are estimates, since the SRAM timing views are typical only and derated by 10%. The SRAM read and input paths of both modes at both corners are in the own checks' reports (sram_paths_CORNER_MODE.txt), also as estimates.
 
