@@ -24,7 +24,7 @@ Power is 156 mW at the workload's activity (typical corner, 6 mW for each SRAM),
 
 Causes, as far as this run shows them:
 
-- lvs. Six of the eight SRAMs (every one turned or mirrored) lay beside their places in the GDS. The stream read the macro LEFs by relative paths, which KLayout takes from the DEF's folder, so it missed their FOREIGN and ORIGIN and placed each GDS by its own origin. Commit 495b932 streams with absolute paths, and a GDS streamed so from this run's DEF has every SRAM on its place. The same fault explains R07's misplaced macros, which the LEF copies alone did not mend.
+- lvs. Six of the eight SRAMs (every one turned or mirrored) lay beside their places in the GDS. The stream read the macro LEFs by relative paths, which KLayout takes from the DEF's folder, so it missed their FOREIGN and ORIGIN and placed each GDS by its own origin. Commit 495b932 streams with absolute paths, and a GDS streamed so from this run's DEF has every SRAM on its place. The same fault explains R07's misplaced macros, which the LEF copies alone did not mend. ``signoff run --only lvs`` on that GDS (a checkout of commit 495b932 with this run's database, 579 s) passes 9 of 11 items, the cell positions among them, and finds 19 shorts and 38 wires that touch VC1's inner met2 at its edge, all in the east way and around VC1, where the routing violations lie.
 - drc. The deck ran inside this run on the GDS with the misplaced SRAMs, so its verdict would not judge the layout.
 - routing, antenna. The 699 global-route overflow became 700 violations, and antennas were not repaired, since the flow repairs them only after a route without overflow.
 - slack, electrical, clocks. No ECO ran. The setup miss is on clock-gate enables of the interpolator's current-row lanes, the hold misses on the side intake's paths into VC0 and on scan paths, and the port skew and the clock slew on VC0's write registers in the foot channel, whose leaf runs long.

@@ -32,7 +32,7 @@ Sign-off figures are from run R15b (branch r15b-route, commit cb81775, signoff 1
 | hold buffers | under 8% of cell area | 8,551, 5.16% of cell area on R07's routed layout; 2,511 (3.5% of cells) after the clock tree of R10 | R07; R10 |
 | routing | met1 to met5, no overflow, no violation | R07: 44,755 overflow, 191,342 detailed-routing violations; first global-route overflow at the frozen outline 20,054 (R10), 13,215 (R11), 19,696 (R13), 31,826 (R14, third floorplan); in the outline step 583 (R15), 699 (R15b) and, with the tile cache, 6,438 (R17), a miss; R15b routed in detail with its overflow let through leaves 700 violations and 1,156 antenna nets (not repaired) | R07; R10; R11; R13; R14, c0b005d; R15; R15b, eb1ee46; R17, 737ebbc |
 | antennas | no violation | 1,156 nets over the ratio on R15b (not repaired: the flow repairs only a route without overflow) | R15b, cb81775 |
-| DRC, LVS | kit deck clean, layout matches | LVS on R15b: six turned or mirrored SRAMs beside their places in the GDS, from relative LEF paths in the stream (mended in 495b932); DRC ran on that GDS, so it has no verdict on the layout | R15b, cb81775 |
+| DRC, LVS | kit deck clean, layout matches | LVS on R15b: the flow's GDS had six turned or mirrored SRAMs beside their places (relative LEF paths in the stream, mended in 495b932); streamed with absolute paths, 9 of 11 items pass and 19 shorts and 38 wires at VC1's edge remain, where routing left its violations (a miss); DRC ran on the bad GDS, so it has no verdict on the layout | R15b, cb81775 |
 | static IR drop, power | 3% per rail, 6 mW per SRAM | 0.53% (9.5 mV VPWR, 9.6 mV VGND) at 156 mW, feed points on the ring; passes | R15b, cb81775 |
 | function | bench, coverage, mutants | bench 20 of 20 runs pass (twelve in sign-off's bench check, six more as an extra bench, two tile-state runs in tb/run_bench.sh only), coverage passes (99.9% of lines and branches), mutants 28 of 30 and 20 of 20 caught, 27 and 19 by the twelve main runs alone (survivors below) | signoff --only, f33391f |
 | gate-level simulation | bench on the synthesized and final netlists | passes on R15b's synthesized and routed netlists | R15b, cb81775 |
