@@ -30,4 +30,4 @@ Causes, as far as this run shows them:
 - slack, electrical, clocks. No ECO ran. The setup miss is on clock-gate enables of the interpolator's current-row lanes, the hold misses on the side intake's paths into VC0 and on scan paths, and the port skew and the clock slew on VC0's write registers in the foot channel, whose leaf runs long.
 - rtl. Synthesis merged or recoded 7 registers of ref_fetch and the window stream, so 88 registers have no proof.
 
-What failed or went unchecked: the ECO stage, antenna repair, and the own checks (scan shift, four-state reset, approved list, utilization, hold buffers) were not run on this database. The whole run's drc had not finished when this record was written, so there is no verdict line and no runs/signoff.csv. This is not the current RTL's layout: main has the tile cache, whose layout overflows (run R17).
+What failed or went unchecked: the ECO stage, antenna repair, and the own checks (scan shift, four-state reset, approved list, utilization, hold buffers) were not run on this database. The whole run was stopped in drc after the lvs finding, since the deck was reading the GDS with the misplaced SRAMs, so there is no verdict line and no runs/signoff.csv. Its log is runs/r15b/signoff_log.txt. This is not the current RTL's layout: main has the tile cache, whose layout overflows (run R17).
