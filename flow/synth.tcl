@@ -33,9 +33,30 @@ memory_collect
 memory_map
 
 # GENERIC SYNTHESIS
-# FSM recoding is off. It made the search groups' right_a one-hot under the old bit names, which the rtl
+# synth's script is written out without FSM recoding and ABC, so that its opt passes can take options.
+# FSM recoding stays off. It made the search groups' right_a one-hot under the old bit names, which the rtl
 # check cannot pair.
-synth -top deint -noabc -nofsm
+hierarchy -check -top deint
+yosys proc
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap
+opt_clean
+opt -fast -full
+memory_map
+opt -full
+techmap
+opt -fast
+check
 opt_clean -purge
 design -save generic
 
