@@ -33,29 +33,38 @@ memory_collect
 memory_map
 
 # GENERIC SYNTHESIS
-# synth's script is written out without FSM recoding and ABC, so that its opt passes can take options.
+# synth's script is written out without FSM recoding and ABC, so that its opt passes can run with -keepdc in
+# the fetch and the window cache. Their field copies (col_last[0], line_last[2:0], word_last[2:0]) load
+# constant ones on field_start and hold otherwise. Plain opt_dff takes the undefined start for that constant
+# and removes the flops, which the rtl check cannot pair.
 # FSM recoding stays off. It made the search groups' right_a one-hot under the old bit names, which the rtl
 # check cannot pair.
+proc opt_units {args} {
+    opt {*}$args -keepdc ref_fetch* window_cache*
+    opt {*}$args * ref_fetch* %d window_cache* %d
+}
+
 hierarchy -check -top deint
 yosys proc
-opt_expr
+opt_expr -keepdc ref_fetch* window_cache*
+opt_expr * ref_fetch* %d window_cache* %d
 opt_clean
 check
-opt -nodffe -nosdff
-opt
+opt_units -nodffe -nosdff
+opt_units
 wreduce
 peepopt
 opt_clean
 alumacc
 share
-opt
+opt_units
 memory -nomap
 opt_clean
-opt -fast -full
+opt_units -fast -full
 memory_map
-opt -full
+opt_units -full
 techmap
-opt -fast
+opt_units -fast
 check
 opt_clean -purge
 design -save generic
