@@ -3,6 +3,7 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/deint.toml
+SIGNOFF_CORES := 12
 
 .PHONY: all cases check-cases model-test xcheck bench ci signoff signoff-only own-checks clean
 
@@ -33,7 +34,7 @@ ci:
 # SIGN-OFF
 # The own checks run whatever the verdict; the target fails if either fails.
 signoff: flow-views flow-routed-picture
-	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/deint || status=1; \
+	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --record --out build/signoff/deint -j $(SIGNOFF_CORES) || status=1; \
 	  $(MAKE) own-checks || status=1; exit $$status
 
 # OWN CHECKS OF THE LAYOUT

@@ -456,7 +456,16 @@ Placement
 
 Every cell is seeded in its unit's part of the floorplan before global placement, and global placement starts from the seeds without its initial placement. Only the flops keep their unit's name in the flat netlist, so the other cells take the unit of most of their neighbours. From the netlist alone, global placement put cells of one unit on both sides of a tier, and global routing took their nets straight over the macro. The capture registers, and the write registers that drive a macro's data pins and nothing else, are held beside their pins during global placement. The fanout trees group their loads by the gap between macro tiers before they split them, so that no tree buffer's net crosses a macro.
 
-Every macro's top edge lies 0.8 um above a multiple of the 6.9 um gcell grid, and the die margin at the foot is chosen so that the flush line-store macros meet it too. Halos and channels are as in section Halos and gaps, and any gap under 14 um gets a hard blockage.
+Every macro's top edge lies 0.8 um above a multiple of the 6.9 um gcell grid, and the die margin at the foot is chosen so that the flush line-store macros meet it too. Halos and channels are as in section Halos and gaps, and any gap under 14 um gets a hard blockage. The die keeps the core's ratio of 1.25:1, since the chip top places the block by its die. The margins above and below are set by the gcell rule, and the core stands centred in the width that the ratio then gives (2,391.40 x 1,913.12 um).
+
+The target density of global placement is derived from the outline step's own free area:
+
+- The netlist with the tile cache places 844,560 um2 of cells on 2,038,040 um2 of free area, which is 41% (run R17 and, without the ways' soft blockages, run R15b).
+- Repair, the clock tree and hold buffers added 23.5% in run R17 (844,560 to 1,043,099 um2 at global route).
+- The cells must leave met1 and met2 to the wires where they stand. Placed at 68% after the tree, comparable sky130 blocks routed clean on met1 to met4, and at 74% they did not. We aim at 62% after growth, so the target is 0.62 / 1.235, about 0.50.
+- At 0.50 the cells take 83% of the free area, so the placer spreads them into the bays and the ways rather than packing the spine. At 0.60 (the frozen outline's figure) the spine stood at 67 to 70% after repair in run R17, and the vector band at 77%.
+
+The interpolator is seeded in the ways beside the vector cache and in the lower bays. It writes and reads both line-store macros and feeds the output stream, and takes only its return data from the fetch and its vectors from the sequencer. Seeded above VC1 in run R17, it was pulled half down to the line store and its own nets crossed VC1 on met5, 13% of that run's overflow. The ways beside the vector cache are open for cells. Soft blockages over them took 409,000 um2 in run R17.
 
 Power
 -----

@@ -125,13 +125,21 @@ def snap_site(x):
 
 # Rows start on multiples of the row height from the die origin, so the die margin below the core is the first
 # such multiple at which the bottom row, flush with the core, meets the gcell rule within 0.2 um.
-core_x = math.ceil(margin / site_width) * site_width
 row = math.ceil(margin / row_height)
 while abs((row * row_height + wc_height) % GCELL - TOP_EDGE_OFFSET) > 0.2:
     row += 1
     if row * row_height > margin + 10 * GCELL:
         sys.exit("floorplan: no row near the die margin puts the bottom macros on the gcell rule")
 core_y = row * row_height
+# The chip top places the block by its die, so the die keeps the core's aspect ratio: its height is fixed by the
+# rows' gcell rule below and the margin above, and the core stands centred in the width that the ratio gives.
+die_height = round((core_y + core_height + margin) * 200) / 200
+die_width = round(aspect * die_height * 200) / 200
+core_x = math.floor((die_width - core_width) / 2 / site_width + 1e-6) * site_width
+if core_x < margin or die_width - core_x - core_width < margin:
+    sys.exit(f"floorplan: a {aspect}:1 die of {die_width:.2f} x {die_height:.2f} um leaves less than the "
+             f"{margin} um margin beside the core")
+die = (0.0, 0.0, die_width, die_height)
 core_right, core_top = core_x + core_width, core_y + core_height
 
 spare = core_height - 3 * wc_height - GCELL
@@ -152,7 +160,13 @@ spine = (west_x + wc_width + halo, east_x - halo)
 if spine[1] - spine[0] < vc_width + 2 * column_gap + 2 * halo:
     sys.exit(f"floorplan: the spine is {spine[1] - spine[0]:.1f} um wide, too narrow for the {vc_width:.1f} um "
              f"vector cache and a {column_gap:.0f} um way on each side")
-vc_x = snap_site((spine[0] + spine[1]) / 2 - vc_width / 2)
+# The vector cache stands off the west column by a way for wires only, so that the interpolator has one wide way
+# east of it, joined to the east lower bay and the output stream. Centred (run R18), the interpolator filled both
+# ways, and its own nets crossed the vector cache on met5 and through the vector band.
+west_way = float(setting("WEST_WAY"))
+vc_x = snap_site(spine[0] + west_way + halo)
+if spine[1] - vc_x - vc_width - halo < column_gap:
+    sys.exit(f"floorplan: a {west_way:.0f} um west way leaves no {column_gap:.0f} um way east of the vector cache")
 vc0_y = snap_top(core_y + FOOT_CHANNEL, vc_height)
 vc1_y = snap_top(vc0_y + vc_height + float(setting("VECTOR_BAND")), vc_height)
 
@@ -163,7 +177,6 @@ placement = {
 }
 
 # DIE, CORE AND ROWS
-die = (0.0, 0.0, core_x + core_width + margin, core_y + core_height + margin)
 core = (core_x, core_y, core_x + core_width, core_y + core_height)
 design.evalTclString(
     f"initialize_floorplan -site unithd -die_area {{{' '.join(f'{v:.3f}' for v in die)}}} "
@@ -217,11 +230,12 @@ for key in ("ls1", "wc3", "wc1"):
 vc0_box, vc1_box = rect("vc0"), rect("vc1")
 blockage(vc0_box[0], core_y, vc0_box[2], vc0_box[1] - halo, True, "foot channel under VC0")
 
-# The ways beside the vector cache are the only vertical passage from the spine to the lower bays, so they are
-# kept for wires: in run R15b the interpolator's cells that talk to the line store settled in the east way, and
-# the global route overflowed where it opens onto the spine.
-blockage(spine[0], core_y, vc0_box[0] - halo, vc1_box[3] + halo, True, "way west of the vector cache")
-blockage(vc0_box[2] + halo, core_y, spine[1], vc1_box[3] + halo, True, "way east of the vector cache")
+# The west way is kept for the wires to the west lower bay. Open in run R20, it took window-cache cells whose
+# nets crossed the vector cache on met5 to the east way.
+blockage(spine[0], core_y, vc0_box[0] - halo, vc1_box[3] + halo, True, "west way, for wires")
+
+# The east way stays open for cells. With both ways kept for wires (run R17), 409,000 um2 of placement area was
+# lost, and the interpolator, packed out of the spine, split across VC1 with its own nets crossing it on met5.
 
 # Gaps under SLIVER um get no tap, so nothing may be placed there.
 edges = {"left": core_x, "bottom": core_y, "right": core_right, "top": core_top}
@@ -277,18 +291,20 @@ regions = {
 }
 
 # Seed regions of each unit for global placement (capture_place.py). The fetch takes the spine's head under the
-# AXI pins and the top bands, the window cache the two read bays, the search the spine between them. Only the
-# two ways beside VC1 lead below it, so the interpolator stands above VC1, and only the line store and the
-# output stream stay in the lower bays. Seeded in the east strip as well, its line-store side met the vector band
-# and the east lower bay in the only global-route overflow of run R15.
+# AXI pins and the top bands, the window cache the two read bays, the search the spine between them. The
+# interpolator writes and reads both line-store macros and feeds the output stream, and takes from the fetch only
+# its return data and from the sequencer its vectors, so it stands in the wide way east of the vector cache and
+# in the east lower bay, with the output stream. Seeded above VC1 (run R17), the placer pulled half of it down to
+# the line store, and its own nets crossed VC1.
 seed_areas = {
     ("ref_fetch", "tile_tags"): ("spine head", "west top band", "east top band"),
     ("window_cache",): ("west read bay", "east read bay"),
     ("refine_search",): ("spine centre",),
-    ("interpolator",): ("spine middle",),
+    ("interpolator",): ("east strip", "east lower bay"),
     ("line_store",): ("west lower bay", "east lower bay"),
     ("out_stream",): ("east lower bay",),
-    ("mb_sequencer", "side_intake", "csr", "reg_reset", "reg_clock_mux", "core_reset"): ("vector band",),
+    ("side_intake",): ("west lower bay",),
+    ("mb_sequencer", "csr", "reg_reset", "reg_clock_mux", "core_reset"): ("vector band",),
 }
 seeds = {unit: [regions[name] for name in names] for units_, names in seed_areas.items() for unit in units_}
 
@@ -297,7 +313,7 @@ groups = {
     "fetch": {"box": list(regions["spine head"]), "units": ["ref_fetch", "tile_tags", "window_writes"]},
     "window": {"box": [west_x, read_bay[0], east[2], read_bay[1]], "units": ["window_cache"]},
     "search": {"box": list(regions["spine centre"]), "units": ["refine_search"]},
-    "interpolator": {"box": list(regions["spine middle"]), "units": ["interpolator"]},
+    "interpolator": {"box": list(regions["east strip"]), "units": ["interpolator"]},
     "line store": {"box": [west_x, lower_bay[0], east[2], lower_bay[1]], "units": ["line_store"]},
     "output": {"box": list(regions["east lower bay"]), "units": ["out_stream"]},
     "vector": {"box": list(regions["vector band"]),
@@ -346,7 +362,7 @@ plan = {
     "utilization_pct": round(100 * cell_area / (core_width * core_height - macro_area), 2),
     "settings": {name: os.environ.get(name) for name in
                  ("CORE_UTILIZATION", "CORE_ASPECT", "CORE_SIZE", "CORE_MARGIN", "MACRO_HALO", "COLUMN_GAP",
-                  "EDGE_GAP", "VECTOR_BAND", "SLIVER")},
+                  "WEST_WAY", "EDGE_GAP", "VECTOR_BAND", "SLIVER")},
     "macros": {key: {"name": macros[key].getName(), "orient": ORIENT[key], "box": rect(key)} for key in macros},
     "regions": regions,
     "spine": spine,

@@ -1,5 +1,7 @@
 FLOW_DIR ?= build/flow
-FLOW_THREADS ?= 8
+# Every recorded run and CI use one thread count: placement and routing results differ between counts, and the
+# stages' digests hold the command line, so a run at another count redoes every stage from scan replacement.
+override FLOW_THREADS := 8
 PDK_ROOT ?= /opt/pdk
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -53,16 +55,23 @@ CORE_MARGIN := 20
 MACRO_HALO := 6
 # Least way for routing beside the vector cache in the spine.
 COLUMN_GAP := 20
+# Way between the west column's halo and the vector cache's: for the nets from the spine to the west lower bay
+# (WC2's write port, LS0's logic and the side intake), about 235 met2 and met4 tracks. The rest of the spine's
+# width is the east way, where the interpolator stands.
+WEST_WAY := 100
 # Channel between a column and the core edge, for the side pins of the far port (about ten nets a macro).
 EDGE_GAP := 15
-# Band between VC0 and VC1 for the sequencer, sized by the outline step with the ways beside VC1.
-VECTOR_BAND := 129
+# Band between VC0 and VC1 for the sequencer. Above the outline step's 129 um: in run R20 the band also carried
+# the interpolator's nets to the line store's west half and overflowed (250 in the band, 307 over VC0).
+VECTOR_BAND := 170
 SLIVER := 14
 
 # SETTINGS: PLACEMENT
-# The scan netlist fills 54% of the core less the macros and their halos (676,000 of 1,252,000 um2), and the
-# bands leave no spare region to pack into, so the target sits a little above that.
-PLACE_DENSITY := 0.60
+# Derived in the plan (Placement): the tile-cache netlist places 844,560 um2 of cells on 2,038,040 um2 of free
+# area in the outline step (41%); repair, the clock tree and hold buffers add 23.5% (run R17, 844,560 to
+# 1,043,099 um2), and a routed density of about 0.62 to 0.65 in the occupied area leaves met1 and met2 to the
+# wires. 0.62 / 1.235 gives 0.50, and cells at 0.50 take 83% of the free area.
+PLACE_DENSITY := 0.50
 # Off: on this netlist the timing-driven placement was still in its first virtual repair after 30 minutes,
 # and the clock-tree stage repairs setup with better parasitics.
 GPL_TIMING_DRIVEN := 0
@@ -79,9 +88,10 @@ RESIZE_BUFFER_GAIN := 0
 MIN_ROUTING_LAYER := met1
 MAX_ROUTING_LAYER := met5
 MIN_CLOCK_LAYER := met3
-# Detailed routing now starts only without overflow (see flow-droute). A route that still has violations after
-# twelve passes is not converging and is stopped there, to be read rather than waited on.
-DRT_END_ITER := 12
+# Detailed routing starts only without overflow (see flow-droute) and runs the router's whole schedule of 64
+# passes: its later passes, which raise the cost of markers, are where a nearly clean route converges. A run
+# whose violations stop falling over several passes is stopped by hand and recorded.
+DRT_END_ITER := 64
 
 # SETTINGS: CLOCK TREE AND REPAIR
 CTS_BUFFERS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
@@ -94,7 +104,7 @@ HOLD_MARGIN := 0.05
 
 export FLOW_DIR FLOW_THREADS TECH_LEF CELL_LEF CELL_GDS SLOW_LIB TYPICAL_LIB FAST_LIB MACROS MACRO_LEFS MACRO_LIBS \
        MACRO_GDS APPROVED DONT_USE SYNTH_DONT_USE LIB_DIR REPORT_DIR CLOCK_PS CORE_UTILIZATION CORE_ASPECT CORE_SIZE \
-       CORE_MARGIN MACRO_HALO COLUMN_GAP EDGE_GAP VECTOR_BAND SLIVER PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
+       CORE_MARGIN MACRO_HALO COLUMN_GAP WEST_WAY EDGE_GAP VECTOR_BAND SLIVER PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
        SCAN_CHAINS FANOUT_LIMIT LEAF_FANOUT NODE_FANOUT RESIZE_BUFFER_GAIN MIN_ROUTING_LAYER DRT_END_ITER \
        MAX_ROUTING_LAYER MIN_CLOCK_LAYER CTS_BUFFERS GATE_SPAN GATE_GROUP SETUP_MARGIN HOLD_MARGIN FLOW_SDC RULES_DIR
 export SYNTH_DIR := $(FLOW_DIR)/synth
@@ -154,7 +164,7 @@ flow-scan: flow-synth
 # FLOORPLAN
 flow-floorplan: flow-scan
 	@$(STAGE) floorplan --inputs flow/floorplan.py $(FLOORPLAN_DIR)/1_scan.odb \
-	  --settings CORE_UTILIZATION CORE_ASPECT CORE_SIZE CORE_MARGIN MACRO_HALO COLUMN_GAP EDGE_GAP VECTOR_BAND SLIVER \
+	  --settings CORE_UTILIZATION CORE_ASPECT CORE_SIZE CORE_MARGIN MACRO_HALO COLUMN_GAP WEST_WAY EDGE_GAP VECTOR_BAND SLIVER \
 	  --outputs $(FLOORPLAN_DIR)/2_floorplan.odb $(FLOORPLAN_DIR)/floorplan.json \
 	  -- $(OPENROAD_PYTHON) flow/floorplan.py $(FLOORPLAN_DIR)/1_scan.odb $(FLOORPLAN_DIR)/2_floorplan.odb \
 	     $(FLOORPLAN_DIR)/floorplan.json

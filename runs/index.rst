@@ -22,6 +22,11 @@ R15   outline step, R14 floorplan     global route    -0.312    -0.31     -0.010
 R15b  interpolator above VC1 only     detailed route  +0.051    0         +0.050     699       700      -
 R16   beat-wide tile cache (AC1)      detailed place  -1.204    -133.0    -          -         -        701,400 (synthesized)
 R17   tile cache, outline step        global route    -0.182    -0.80     -0.423     6,438     -        844,560 (placed)
+R18   rtl check, field-copy flops     global place    -         -         -          -         -        703,875 (synthesized)
+R19   open ways, density 0.50         global route    +0.050    0         -0.054     5,023     -        -
+R19b  R19, routability-driven         global route    -0.101    -0.11     -0.021     5,102     -        -
+R20   vector cache off west column    global route    +0.052    0         +0.020     1,475     -        1,021,980 (GR)
+R20b  R19, interpolator above VC1     global route    +0.037    0         -0.081     4,351     -        -
 ====  ==============================  ==============  ========  ========  =========  ========  =======  ==================
 
 WNS, TNS and hold are the flow's own figures (flow SDC, slow corner for setup, fast for hold) at the stage reached,

@@ -169,6 +169,10 @@ def main():
            f"core {core} differs from the floorplan's {plan['core']}")
     width, height = core[2] - core[0], core[3] - core[1]
     target = float(settings["CORE_UTILIZATION"])
+    # The chip top places the block by its die, so the die holds the core's ratio.
+    die_ratio = (die[2] - die[0]) / (die[3] - die[1])
+    expect(abs(die_ratio - float(settings["CORE_ASPECT"])) < 0.001,
+           f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um is {die_ratio:.4f}:1, not {settings['CORE_ASPECT']}:1")
     # A frozen outline's utilization follows the RTL, so only an outline derived from the cells is held to the
     # target utilization.
     if settings["CORE_SIZE"]:

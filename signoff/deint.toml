@@ -18,11 +18,11 @@ sources.VPWR = [
     ["met5", 1300.00, 21.14], ["met5", 1300.00, 1904.62], ["met5", 1500.00, 21.14], ["met5", 1500.00, 1904.62],
     ["met5", 1700.00, 21.14], ["met5", 1700.00, 1904.62], ["met5", 1900.00, 21.14], ["met5", 1900.00, 1904.62],
     ["met5", 2100.00, 21.14], ["met5", 2100.00, 1904.62], ["met5", 2300.00, 21.14], ["met5", 2300.00, 1904.62],
-    ["met4", 8.74, 100.00], ["met4", 2357.50, 100.00], ["met4", 8.74, 300.00], ["met4", 2357.50, 300.00],
-    ["met4", 8.74, 500.00], ["met4", 2357.50, 500.00], ["met4", 8.74, 700.00], ["met4", 2357.50, 700.00],
-    ["met4", 8.74, 900.00], ["met4", 2357.50, 900.00], ["met4", 8.74, 1100.00], ["met4", 2357.50, 1100.00],
-    ["met4", 8.74, 1300.00], ["met4", 2357.50, 1300.00], ["met4", 8.74, 1500.00], ["met4", 2357.50, 1500.00],
-    ["met4", 8.74, 1700.00], ["met4", 2357.50, 1700.00], ["met4", 8.74, 1900.00], ["met4", 2357.50, 1900.00],
+    ["met4", 21.16, 100.00], ["met4", 2369.92, 100.00], ["met4", 21.16, 300.00], ["met4", 2369.92, 300.00],
+    ["met4", 21.16, 500.00], ["met4", 2369.92, 500.00], ["met4", 21.16, 700.00], ["met4", 2369.92, 700.00],
+    ["met4", 21.16, 900.00], ["met4", 2369.92, 900.00], ["met4", 21.16, 1100.00], ["met4", 2369.92, 1100.00],
+    ["met4", 21.16, 1300.00], ["met4", 2369.92, 1300.00], ["met4", 21.16, 1500.00], ["met4", 2369.92, 1500.00],
+    ["met4", 21.16, 1700.00], ["met4", 2369.92, 1700.00], ["met4", 21.16, 1900.00], ["met4", 2369.92, 1900.00],
 ]
 sources.VGND = [
     ["met5", 100.00, 28.14], ["met5", 100.00, 1897.62], ["met5", 300.00, 28.14], ["met5", 300.00, 1897.62],
@@ -31,11 +31,11 @@ sources.VGND = [
     ["met5", 1300.00, 28.14], ["met5", 1300.00, 1897.62], ["met5", 1500.00, 28.14], ["met5", 1500.00, 1897.62],
     ["met5", 1700.00, 28.14], ["met5", 1700.00, 1897.62], ["met5", 1900.00, 28.14], ["met5", 1900.00, 1897.62],
     ["met5", 2100.00, 28.14], ["met5", 2100.00, 1897.62], ["met5", 2300.00, 28.14], ["met5", 2300.00, 1897.62],
-    ["met4", 15.74, 100.00], ["met4", 2350.50, 100.00], ["met4", 15.74, 300.00], ["met4", 2350.50, 300.00],
-    ["met4", 15.74, 500.00], ["met4", 2350.50, 500.00], ["met4", 15.74, 700.00], ["met4", 2350.50, 700.00],
-    ["met4", 15.74, 900.00], ["met4", 2350.50, 900.00], ["met4", 15.74, 1100.00], ["met4", 2350.50, 1100.00],
-    ["met4", 15.74, 1300.00], ["met4", 2350.50, 1300.00], ["met4", 15.74, 1500.00], ["met4", 2350.50, 1500.00],
-    ["met4", 15.74, 1700.00], ["met4", 2350.50, 1700.00], ["met4", 15.74, 1900.00], ["met4", 2350.50, 1900.00],
+    ["met4", 28.16, 100.00], ["met4", 2362.92, 100.00], ["met4", 28.16, 300.00], ["met4", 2362.92, 300.00],
+    ["met4", 28.16, 500.00], ["met4", 2362.92, 500.00], ["met4", 28.16, 700.00], ["met4", 2362.92, 700.00],
+    ["met4", 28.16, 900.00], ["met4", 2362.92, 900.00], ["met4", 28.16, 1100.00], ["met4", 2362.92, 1100.00],
+    ["met4", 28.16, 1300.00], ["met4", 2362.92, 1300.00], ["met4", 28.16, 1500.00], ["met4", 2362.92, 1500.00],
+    ["met4", 28.16, 1700.00], ["met4", 2362.92, 1700.00], ["met4", 28.16, 1900.00], ["met4", 2362.92, 1900.00],
 ]
 
 # The layout is made with run-time copies of the macro LEFs that give every
