@@ -353,11 +353,11 @@ The third floorplan puts the six 512x32 macros in two columns of three against t
 
 - The top band over WC0 and WC1 holds their write registers. The fetch stands at the spine's head under the AXI pins, between the two top bands.
 - WC0 and WC2 (WC1 and WC3 in the east) both read onto the read bay between them, so the window cache's bank side, with its capture registers, is one region in each column, level with the search in the spine.
-- WC2 and WC3 are written from the lower bay, and LS0 and LS1 face it with their only port. The interpolator stands in the spine above VC1, and the line store's pairs and the output stream's beats reach the lower bays as wires through the ways beside the vector cache. The output stream stands at the east end of the east lower bay.
-- VC0 and VC1 stand together at the foot of the spine. VC0 is upright over a 40 um foot channel that carries its write port, and VC1 is flipped above it, so both read ports face the vector band between them, where the sequencer stands. The side pins come in at the west lower bay.
+- WC2 and WC3 are written from the lower bay, and LS0 and LS1 face it with their only port. The interpolator stands in the east way beside the vector cache and in the east lower bay, with the output stream at the east end of that bay, and its pairs reach LS0 through the vector band.
+- VC0 and VC1 stand together at the foot of the spine, 100 um off the west column. VC0 is upright over a 40 um foot channel that carries its write port, and VC1 is flipped above it, so both read ports face the vector band between them, where the sequencer stands. The side pins come in at the west lower bay, where the side intake stands. The 100 um west way is kept for wires, and the 326 um east way holds the interpolator (runs R19 to R21).
 - Every window bank turns the side pins of its write port towards the spine. The side pins of the read port face the edge channel.
 
-The first two floorplans stood the macros in three tiers that crossed the core, with bands of 115 to 170 um between them, so the large units were smeared along 2 mm bands, and every connection from the top band down passed the 164 um passage beside VC1 (runs R10 to R13). In the outline step (section Outline step) the spine is 917 um wide over its whole height above the vector cache, and the ways beside the vector cache are 212 um wide. The tables give that outline.
+The first two floorplans stood the macros in three tiers that crossed the core, with bands of 115 to 170 um between them, so the large units were smeared along 2 mm bands, and every connection from the top band down passed the 164 um passage beside VC1 (runs R10 to R13). In the outline step (section Outline step) the spine is 917 um wide over its whole height above the vector cache, and the ways beside the vector cache are 100 um (west) and 326 um (east) wide. The tables give that outline.
 
 .. list-table::
    :header-rows: 1
@@ -368,23 +368,23 @@ The first two floorplans stood the macros in three tiers that crossed the core, 
      - ports face
    * - WC0, WC1
      - R180 (S), MX (FS)
-     - (35.42, 1,364.46), (1,647.72, 1,364.46)
+     - (47.84, 1,364.46), (1,660.14, 1,364.46)
      - port 0 up to the top band, port 1 down to the read bay
    * - WC2, WC3
      - MY (FN), R0 (N)
-     - (35.42, 639.96), (1,647.72, 639.96)
+     - (47.84, 639.96), (1,660.14, 639.96)
      - port 1 up to the read bay, port 0 down to the lower bay
    * - LS0, LS1
      - R180 (S), MX (FS)
-     - (35.42, 39.54), (1,647.72, 39.54)
+     - (47.84, 39.54), (1,660.14, 39.54)
      - port 0 up to the lower bay
    * - VC0
      - R0 (N)
-     - (943.00, 79.40)
+     - (842.72, 79.40)
      - port 0 down to the foot channel, port 1 up to the vector band
    * - VC1
      - MX (FS)
-     - (943.00, 610.70)
+     - (842.72, 652.10)
      - port 1 down to the vector band, port 0 up to the spine
 
 .. list-table::
@@ -403,20 +403,23 @@ The first two floorplans stood the macros in three tiers that crossed the core, 
      - 917.2 x 160.4
      - search
    * - spine middle
-     - 917.2 x 344.3
-     - interpolator
+     - 917.2 x 302.9
+     - none (search and window cache spread into it)
    * - read bays
      - 689.1 x 296.0 each
      - window cache
    * - lower bays
      - 689.1 x 171.9 each
-     - line store, output stream (east), write registers of WC2 and WC3
-   * - ways beside the vector cache
-     - 212.5 x 981.6 each
-     - none (soft blockages, kept for wires)
+     - line store, output stream and interpolator (east), side intake (west), write registers of WC2 and WC3
+   * - west way
+     - 99.8 x 1,023.0
+     - none (soft blockage, kept for wires)
+   * - east way
+     - 325.6 x 1,023.0
+     - interpolator
    * - vector band and foot channel
-     - 479.8 x 121.8, 479.8 x 40.8
-     - sequencer, side intake, register port, resets
+     - 479.8 x 163.2, 479.8 x 40.8
+     - sequencer, register port, resets
 
 Halos and gaps
 ~~~~~~~~~~~~~~
@@ -465,7 +468,7 @@ The target density of global placement is derived from the outline step's own fr
 - The cells must leave met1 and met2 to the wires where they stand. Placed at 68% after the tree, comparable sky130 blocks routed clean on met1 to met4, and at 74% they did not. We aim at 62% after growth, so the target is 0.62 / 1.235, about 0.50.
 - At 0.50 the cells take 83% of the free area, so the placer spreads them into the bays and the ways rather than packing the spine. At 0.60 (the frozen outline's figure) the spine stood at 67 to 70% after repair in run R17, and the vector band at 77%.
 
-The interpolator is seeded in the ways beside the vector cache and in the lower bays. It writes and reads both line-store macros and feeds the output stream, and takes only its return data from the fetch and its vectors from the sequencer. Seeded above VC1 in run R17, it was pulled half down to the line store and its own nets crossed VC1 on met5, 13% of that run's overflow. The ways beside the vector cache are open for cells. Soft blockages over them took 409,000 um2 in run R17.
+The interpolator is seeded in the east way and the east lower bay. It writes and reads both line-store macros and feeds the output stream, and takes only its return data from the fetch and its vectors from the sequencer. Seeded above VC1 in run R17, it was pulled half down to the line store and its own nets crossed VC1 on met5. Seeded in both ways beside a centred vector cache (run R19), its nets crossed the vector cache between them, so the vector cache now stands off the west column and leaves one wide way east of it (runs R20 and R21).
 
 Power
 -----

@@ -15,13 +15,16 @@ set_propagated_clock [all_clocks]
 # halved detailed routing time on similar blocks.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+# Met1 and met2 keep 0.35 and 0.25 of their tracks for pin access. At 0.45 and 0.35 run R21 left 443 overflow
+# in single gcells over the lower bays, and at these 87 (run R21b).
+set_global_routing_layer_adjustment met1 0.35
+set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3-met5 0.10
 # Overflow that is left is reported and passed on to detailed routing, whose violations then show where it lies.
-# Ten congestion iterations: on the clock-tree database of run R07, fifty gave 55,968 overflow and 7.55 m of
-# wire against 44,699 and 6.57 m for ten, since the later iterations detour round the macros.
-global_route_over_macros -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
+# On the clock-tree database of run R07, fifty congestion iterations gave 55,968 overflow and 7.55 m of wire
+# against 44,699 and 6.57 m for ten, since the later iterations detour round the macros. With the overflow left in
+# single gcells (run R21b) the detours are short, so thirty are run.
+global_route_over_macros -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
 
 # REPAIR WITH ROUTED PARASITICS
 estimate_parasitics -global_routing
