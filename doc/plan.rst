@@ -452,7 +452,7 @@ The frozen outline did not route in three floorplans (runs R07, R10 to R13 and R
 - The line between the east column and the spine carries 1,348 nets on 1,632 tracks. Met1 and met3 keep 2.94 tracks a um, so the bays must be 99.9 um taller.
 - The line across the vector cache carries 525 nets on 578 tracks, so the vector band must be 58.5 um taller (VECTOR_BAND 129 um).
 
-At 1.25:1 the width sets the step. The core is 2,325.76 x 1,860.48 um and the die 2,366.0 x 1,913.1 um, 4,526,500 um2 against the target of 3,677,000. The global route's own overflow gives a smaller step (about 79 um of width at twice the overflow), but it is summed over the whole layer, while the overflow lies in the ways beside VC1, so the crossings decide.
+At 1.25:1 the width sets the step. The core is 2,325.76 x 1,860.48 um and the die, held at the same ratio, 2,391.40 x 1,913.12 um, 4,575,035 um2 against the target of 3,677,000. The global route's own overflow gives a smaller step (about 79 um of width at twice the overflow), but it is summed over the whole layer, while the overflow lies in the ways beside VC1, so the crossings decide.
 
 Placement
 ~~~~~~~~~

@@ -38,6 +38,46 @@ report_worst_slack -max -digits 3 > $reports/eco_timing.txt
 report_worst_slack -min -digits 3 >> $reports/eco_timing.txt
 report_check_types -max_slew -max_capacitance -violators >> $reports/eco_timing.txt
 
+# MACRO CLOCK WIRES
+# Each SRAM clock pin hangs on the leaf that clocks its port registers, and that leaf then ran up to 1,000 um to
+# the pin's buffer: 0.46 ns of slew at its registers' clock pins at the typical corner in run R22, against 0.15.
+# The pin's buffer is fed instead from the leaf's own input through repeaters every 400 um, which start beside
+# the leaf's buffer, so that the SRAM's clock keeps about the latency of its port registers.
+set units [$block getDbUnitsPerMicron]
+set repeater [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
+set touched {}
+set repeaters 0
+foreach buffer [$block getInsts] {
+    if {![string match "macro_clock_buffer_*" [$buffer getName]]} continue
+    set input [$buffer findITerm A]
+    set leaf [$input getNet]
+    set driver ""
+    foreach iterm [$leaf getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || [[$driver findITerm A] getNet] eq "NULL"} continue
+    lassign [$driver getLocation] x0 y0
+    lassign [$buffer getLocation] x1 y1
+    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($units)}]
+    if {$length < 200} continue
+    set net [[$driver findITerm A] getNet]
+    dict set touched [$leaf getName] $leaf
+    dict set touched [$net getName] $net
+    $input disconnect
+    set count [expr {int(ceil($length / 400.0))}]
+    for {set index 0} {$index < $count} {incr index} {
+        set step [odb::dbInst_create $block $repeater [$buffer getName]_repeater_$index]
+        set fraction [expr {double($index) / $count}]
+        $step setLocation [expr {int($x0 + ($x1 - $x0) * $fraction)}] [expr {int($y0 + ($y1 - $y0) * $fraction)}]
+        $step setPlacementStatus PLACED
+        [$step findITerm A] connect $net
+        set net [odb::dbNet_create $block [$buffer getName]_wire_$index]
+        $net setSigType CLOCK
+        [$step findITerm X] connect $net
+        incr repeaters
+    }
+    $input connect $net
+}
+puts "eco: $repeaters repeaters on SRAM clock wires"
+
 # EDITS
 # ECO_TCL names a script of edits; without one the round repairs slew, capacitance, setup and hold.
 if {[info exists ::env(ECO_TCL)] && $::env(ECO_TCL) ne ""} {
@@ -50,7 +90,6 @@ if {[info exists ::env(ECO_TCL)] && $::env(ECO_TCL) ne ""} {
 detailed_placement
 
 # NETS TO REROUTE
-set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
@@ -61,16 +100,39 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
 }
+# Signal nets that detailed routing left with a violation are routed again from a new guide. In run R22 one
+# buffer net crossed LS1 and ended in met5 shorts with the supply straps over it.
+set marked 0
+set report [open $reports/route_drc.rpt]
+set lines [split [read $report] "\n"]
+close $report
+foreach line $lines {
+    foreach name [regexp -all -inline {net:\S+} $line] {
+        set net [$block findNet [string map {"\\" ""} [string range $name 4 end]]]
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+            dict set touched [$net getName] $net
+            incr marked
+        }
+    }
+}
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "eco: [dict size $touched] nets to reroute"
+puts "eco: [dict size $touched] nets to reroute, $marked of them for routing violations"
 global_route_over_macros -end_incremental
 
 # ROUTING
+# Rerouted nets can break the antenna rule again, so repair and routing repeat while check_antennas finds any.
 # Fill goes in at the final stage.
 repair_antennas -iterations 3 -ratio_margin 30
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+for {set round 1} {$round <= 2} {incr round} {
+    set violations [check_antennas -report_file $reports/eco_antenna_$round.rpt]
+    puts "eco: antenna round $round, $violations nets"
+    if {$violations == 0} break
+    repair_antennas -iterations 3 -ratio_margin 30
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+}
 global_connect
 check_placement
 write_db $output

@@ -29,7 +29,7 @@ R20   vector cache off west column    global route    +0.052    0         +0.020
 R20b  R19, interpolator above VC1     global route    +0.037    0         -0.081     4,351     -        -
 R21   west way for wires, band 170    global route    +0.024    0         +0.050     443       -        -
 R21b  R21, thinner met1, met2 reserve global route    +0.052    0         +0.028     87        -        -
-R22   R21b, 30 congestion iterations  detailed route  -0.113    -0.21     -0.027     0         -        -
+R22   R21b, 30 congestion iterations  detailed route  -0.113    -0.21     -0.027     0         11       1,037,345 (GR)
 ====  ==============================  ==============  ========  ========  =========  ========  =======  ==================
 
 WNS, TNS and hold are the flow's own figures (flow SDC, slow corner for setup, fast for hold) at the stage reached,
