@@ -25,9 +25,12 @@ set block [ord::get_db_block]
 # find the nets to reroute.
 remove_fillers
 set before {}
+proc pin_nets {inst} {
+    lmap iterm [$inst getITerms] { set net [$iterm getNet]; expr {$net eq "NULL" ? "" : [$net getName]} }
+}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [pin_nets $inst]]
     $inst setPlacementStatus LOCKED
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -90,14 +93,30 @@ if {[info exists ::env(ECO_TCL)] && $::env(ECO_TCL) ne ""} {
 detailed_placement
 
 # NETS TO REROUTE
+# A net is routed again when a cell on it is new, resized, moved or removed, or has its pins on other nets, as
+# after pin swaps and split loads. Wires left on a swapped pin stopped the router (DRT-1010).
+set names {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    dict set names $name 1
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    set now [pin_nets $inst]
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] master location nets
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $nets eq $now} continue
+    } else {
+        set nets {}
+    }
+    foreach net_name [concat $nets $now] {
+        set net [$block findNet $net_name]
+        if {$net_name ne "" && $net ne "NULL" && ![$net isSpecial]} { dict set touched $net_name $net }
+    }
+}
+dict for {name state} $before {
+    if {[dict exists $names $name]} continue
+    foreach net_name [lindex $state 2] {
+        set net [$block findNet $net_name]
+        if {$net_name ne "" && $net ne "NULL" && ![$net isSpecial]} { dict set touched $net_name $net }
     }
 }
 # Signal nets that detailed routing left with a violation are routed again from a new guide. In run R22 one
@@ -123,14 +142,31 @@ global_route_over_macros -end_incremental
 
 # ROUTING
 # Rerouted nets can break the antenna rule again, so repair and routing repeat while check_antennas finds any.
-# Fill goes in at the final stage.
-repair_antennas -iterations 3 -ratio_margin 30
+# Diodes are added on the detailed routes, and every net that gets one is routed again from a new guide: a net
+# that repair had edited in place stopped the router at once (DRT-0310, wiring NONE). Fill goes in at the final
+# stage.
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
     set violations [check_antennas -report_file $reports/eco_antenna_$round.rpt]
     puts "eco: antenna round $round, $violations nets"
     if {$violations == 0} break
-    repair_antennas -iterations 3 -ratio_margin 30
+    set cells {}
+    foreach inst [$block getInsts] { dict set cells [$inst getName] 1 }
+    global_route_over_macros -start_incremental
+    repair_antennas -iterations 1 -ratio_margin 30 -diode_only
+    set diodes {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $cells [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set diodes [$net getName] $net }
+        }
+    }
+    foreach net [dict values $diodes] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: [dict size $diodes] nets with new diodes to reroute"
+    global_route_over_macros -end_incremental
     detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 }
 global_connect

@@ -29,11 +29,11 @@ R20   vector cache off west column    global route    +0.052    0         +0.020
 R20b  R19, interpolator above VC1     global route    +0.037    0         -0.081     4,351     -        -
 R21   west way for wires, band 170    global route    +0.024    0         +0.050     443       -        -
 R21b  R21, thinner met1, met2 reserve global route    +0.052    0         +0.028     87        -        -
-R22   R21b, 30 congestion iterations  detailed route  -0.113    -0.21     -0.027     0         11       1,037,345 (GR)
+R22   R21b, 30 congestion iterations  GDS, sign-off   -3.119    -967      -0.661     0         11       1,037,345 (GR)
 ====  ==============================  ==============  ========  ========  =========  ========  =======  ==================
 
 WNS, TNS and hold are the flow's own figures (flow SDC, slow corner for setup, fast for hold) at the stage reached,
-except R07, whose figures are sign-off's worst in func (setup and hold both at ss_100C_1v60, TNS summed over
+except R07 and R22, whose figures are sign-off's worst in func (setup and hold both at ss_100C_1v60, TNS summed over
 the missing endpoints). R06 gives them after the clock tree and its overflow after fifty congestion iterations;
 R07's overflow is for ten, and its DRC column is the router's violation count. R08's overflow is its first global
 route's, before repair, with ten iterations. So are R10's and R11's. R14's are from detailed placement with the func SDC,

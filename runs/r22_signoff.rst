@@ -1,0 +1,33 @@
+R22 sign-off: the routed tile-cache RTL before the ECO stage
+============================================================
+
+Run R22's routed database (commit 14ec63e, runs/r22_routed.rst) was taken through the final stage straight from detailed routing, without the ECO stage, and through ``signoff run signoff/deint.toml --record -j 7`` in a second checkout of the same commit, while the ECO stage ran on the same database in the main build. This is the first sign-off of a routed layout of main's RTL. The tool's lines, shortened, are in runs/r22/signoff_log.txt:
+
+::
+
+    PASS  lock, design, size, structure, bench (16 of 16), crossings (9 of 9), equiv (6 of 6), placement, grid (7 of 7)
+    PASS  coverage, parasitics, corners (12 of 12), macros (11 of 11), power, exceptions, constrained, sdc, gatesim (24 of 24)
+    PASS  ir, mutants
+    FAIL  rtl          6 of 7 items passed: nothing fails under the pending row deint:rtl: remove the row
+    OPEN  antenna      246 nets break an antenna rule: _006209_ on met2 at u_interpolator.above_s[18]$_DFF_P_/D (ratio 794.46, at most 400.00)
+    OPEN  electrical   slew/func/ss_100C_1v60: 10552 pins over; worst u_interpolator.u_blend.u_stage_gate.u_cell_10/GATE 2.883 ns (at most 0.75)
+    OPEN  slack        setup/func/ss_100C_1v60: -3.1187 ns, u_out_stream.count[0]$_DFF_PN0_/Q to ...g_lane[2].u_lane_gate.u_cell_4/GATE; 1054 of 36729 endpoints miss
+                       hold/func/ss_100C_1v60: -0.66084 ns, u_window_cache.write_addr[5]$_DFFE_PP_/Q to u_window_cache.u_wc3.u_macro/addr0[5]; 219 miss
+                       hold/func/ff_n40C_1v95: -0.2347 ns; 635 of 36658 endpoints miss
+    OPEN  clocks       port_skew/func/ss_100C_1v60/clk: 0.7093 ns (at most 0.5), u_side_intake.data_pin[11]$_DFF_P_/CLK; 20 of 323 port registers over
+                       slew/func/tt_025C_1v80: 667 ps (at most 150), u_line_store.odd_word[24]$_DFFE_PP_/CLK; 89 of 17791 pins over
+    OPEN  routing      rules/Short/met5: 11, VGND and net620 at 1871.740 59.840 um and 10 more
+    OPEN  lvs          10 of 11 items passed; one short, net620 with the supply over LS1
+
+The rtl check now proves every register of the routed netlist (run R18's synthesis fix), so its pending row is removed; the FAIL line is the tool's demand to remove it. Routing and LVS fail on one net alone, net620, whose guide crossed LS1 (runs/r22_routed.rst), so the layout is otherwise clean and matches its database. Gate-level simulation of the routed netlist, equivalence, crossings, power and static IR pass on this layout.
+
+Causes, as far as this run shows them:
+
+- slack and electrical. The worst setup paths end at the interpolator's lane clock-gate enables, and the worst slew is at the blend stage's clock-gate enables. Each enable is computed over about ten levels of logic from the step counters and fans out to the clones of its gate, which clock_gates.py spreads over the east way (groups of at most 128 registers within 300 um). The gate's clock arrives about 1.2 ns before the registers' (the tree below it), and the enable net of the blend stage's gate is routed 3,180 um long for a bounding box of 655 x 413 um, on met1 and met2. Global routing had estimated setup at -0.113 ns.
+- hold. The worst hold paths run into the SRAM address pins of WC3 and into the line store's write data, where the SRAM's clock, hung on the leaf of its port registers, arrives late.
+- clocks. The clock-slew misses are on leaves that also feed an SRAM clock buffer up to 1,000 um away. The port-skew miss is at the side intake's data registers at the west edge.
+- antenna. 246 nets break the rule on the detailed routes, though the repair after global routing saw only 2 in its last round.
+
+The ECO stage repairs slew, setup and hold on the extracted database, puts repeaters on the SRAM clock wires and repeats antenna repair with rerouting. Its first two attempts stopped in the router on nets that it had edited without rerouting them (DRT-0310 after antenna jumpers, DRT-1010 after pin swaps). Those are mended in flow/eco.tcl: diodes only, and every net of a cell whose pins changed nets is routed again.
+
+What failed or went unchecked: drc was still running when this record was written. The own checks were not run on this database.
