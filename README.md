@@ -2,42 +2,42 @@
 
 deint turns each coded field of 1080i 4:2:2 video into a progressive frame. It takes the decoder's vectors over a 64-bit side link, reads windows of the two opposite-parity reference fields and the current field over a 128-bit AXI4 read port, refines each vector over nine half-pel candidates by SAD, and blends a motion-compensated sample with an edge-directed intra-field estimate for every missing line. The frame leaves on a 64-bit AXI4-Stream. The block is closed flat on sky130hd at 80 MHz with eight OpenRAM macros and only the fab's approved subset of sky130_fd_sc_hd.
 
-![Global placement of run R15b on the third floorplan: window banks WC0 to WC3 and line store LS0 and LS1 in two columns, vector cache VC0 and VC1 at the foot of the open spine, logic in the spine](runs/r15/layout_global_place.png)
+![Global route of run R22: window banks WC0 to WC3 and line store LS0 and LS1 in two columns, vector cache VC0 and VC1 off the west column at the foot of the open spine, the interpolator in the east way beside it](runs/r22/layout_global_route.png)
 
-The picture is the global placement of run R15b, the third floorplan in the outline of one computed step, without the tile cache. The block is **not signed off** and **misses its outline**. The frozen outline (2,130.9 x 1,725.4 um) did not route in three floorplans: the first (R07), the three tiers (R10 to R13, 13,215 to 44,755 overflow) and the third, macro columns around an open spine (R14, 31,826). Only met5 crosses a macro, and the macros leave 40% of the core, so the die-area target stays in signoff/pending and the block is closed in the smallest 1.25:1 outline that run R14's measured crossings call for, 2,366.0 x 1,913.1 um (doc/plan.rst, Outline step). There the netlist without the tile cache leaves 583 to 699 overflow at one spot (R15, R15b), and the netlist with the tile cache 6,438 (R17), since the tile cache added 24% of cell area after the step was computed. With the tile cache (AC1) the scattered-vector rate is 121.81 cycles per MB, against 230.44 with whole tiles. R15b's global route, taken through detailed routing with its overflow let through, leaves 700 violations (runs/r15_outline_step.rst), and its sign-off passes power (156 mW), IR (0.53%), gate-level simulation and crossings but misses routing, antennas, timing, clocks, LVS and the RTL match (runs/r15b_signoff.rst). signoff/pending lists every open item with its figure and run.
+The picture is the global route of run R22, the tile-cache RTL on the third floorplan in the outline of one computed step. The block is **not signed off** and **misses its outline**. The frozen outline (2,130.9 x 1,725.4 um) did not route in three floorplans: the first (R07), the three tiers (R10 to R13, 13,215 to 44,755 overflow) and the third, macro columns around an open spine (R14, 31,826). Only met5 crosses a macro, and the macros leave 40% of the core, so the die-area target stays in signoff/pending and the block is closed in the smallest 1.25:1 outline that run R14's measured crossings call for, a core of 2,325.76 x 1,860.48 um and a die of 2,391.40 x 1,913.12 um (doc/plan.rst, Outline step). In it the tile-cache RTL first overflowed by 6,438 (R17). Opening the ways beside the vector cache with a placement density derived from the outline's free area (R19), moving the vector cache off the west column so that the interpolator has one wide way (R20), keeping the west way for wires with a taller vector band (R21) and a thinner pin-access reserve on met1 and met2 (R21b, R22) brought it to zero. Detailed routing of R22 ends with 11 violations on one net (runs/r22_routed.rst). Its sign-off before the ECO stage (runs/r22_signoff.rst) passes the RTL match, gate-level simulation, equivalence, crossings, power and IR, and misses routing and LVS on that one net, antennas, timing at the interpolator's clock-gate enables, port skew and clock slew. signoff/pending lists every open item with its figure and run.
 
 ## Targets and results
 
-Sign-off figures are from run R15b (branch r15b-route, commit cb81775, signoff 1.6d, runs/r15b_signoff.rst): the third floorplan in the outline step with the RTL before the tile cache, routed with its 699 global-route overflow let through and without the ECO stage. Main's RTL has the tile cache, whose layout overflows (R17), so no figure here is of the current RTL's layout.
+Sign-off figures are from run R22 (commit 14ec63e, signoff 1.6d, runs/r22_signoff.rst): main's RTL with the tile cache on the third floorplan in the outline step, routed with zero global-route overflow and taken to sign-off without the ECO stage. Figures marked R15b are from the RTL before the tile cache.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock (func, ss_100C_1v60) | 12.5 ns, 375 ps setup uncertainty, 5% OCV | sign-off setup WNS -2.551 ns on R15b's routed layout (a miss, no ECO run; 3,070 of 27,825 endpoints, at the interpolator's lane clock gates); -3.815 ns in R07 | R15b, cb81775; R07 |
-| hold (func and shift, three corners) | not negative | sign-off WNS -0.601 ns at ss and -0.196 ns at ff on R15b (a miss, no ECO run) | R15b, cb81775 |
+| core clock (func, ss_100C_1v60) | 12.5 ns, 375 ps setup uncertainty, 5% OCV | sign-off setup WNS -3.119 ns on R22's routed layout before the ECO stage (a miss; 1,054 of 36,729 endpoints, at the interpolator's clock-gate enables); -2.551 ns on R15b | R22, 14ec63e; R15b |
+| hold (func and shift, three corners) | not negative | sign-off WNS -0.661 ns at ss, -0.388 ns at tt and -0.235 ns at ff on R22 before the ECO stage (a miss) | R22, 14ec63e |
 | scan shift (shift) | 50 ns | setup met in shift at every corner; hold misses as above | R07, d14d77d |
-| register clock | 40 ns, asynchronous | crossings pass on R15b's routed netlist; sdc, constrained and exceptions pass | R15b, cb81775 |
-| port budgets and skew | AXI 6.8 ns, side 5.0 ns, register port 16 ns, stream 5.6 ns; port registers within 0.5 ns of the mean (func) | sign-off port skew 1.464 ns at ss on R15b, at VC0's write registers in the foot channel (a miss); 1.24 ns in R07 | R15b, cb81775; R07 |
-| clock slew | 150 ps at the registers | 464.7 ps at tt on R15b, 99 of 13,558 pins over (a miss); 756.7 ps in R07 | R15b, cb81775; R07 |
-| slew, capacitance | 0.75 ns, Liberty limits | 7,068 pins over the slew limit at ss, at clock-tree leaves, and 10 over capacitance on R15b (a miss, no ECO run) | R15b, cb81775 |
+| register clock | 40 ns, asynchronous | crossings pass on R22's routed netlist; sdc, constrained and exceptions pass | R22, 14ec63e |
+| port budgets and skew | AXI 6.8 ns, side 5.0 ns, register port 16 ns, stream 5.6 ns; port registers within 0.5 ns of the mean (func) | sign-off port skew 0.709 ns at ss on R22, at the side intake's data registers (a miss; 20 of 323 over); 1.464 ns on R15b | R22, 14ec63e; R15b |
+| clock slew | 150 ps at the registers | 667 ps at tt on R22, 89 of 17,791 pins over, on leaves that also feed a distant SRAM clock buffer (a miss) | R22, 14ec63e |
+| slew, capacitance | 0.75 ns, Liberty limits | 10,552 pins over the slew limit at ss (worst 2.883 ns at the blend's clock-gate enables) and 21 over capacitance on R22 before the ECO stage (a miss) | R22, 14ec63e |
 | throughput | 128 cycles per MB sustained | 121.88 (workload), 122.38 at 135 cycles of latency | bench, bd9596c |
 | throughput, scattered vectors | 128 cycles per MB (a goal) | 121.81 with the beat-wide tile cache (230.44 with whole tiles) | bench, f2996f8 |
 | throughput, scattered at 135 cycles of latency | 128 cycles per MB | 125.84 (307.00 with whole tiles) | bench run scattered at +latency=135, f2996f8 |
 | throughput, every window clamped to the last line | 128 cycles per MB | 129.85, 130.85 on the top field and 128.85 on the bottom field (a miss, set by the read port: runs/r16_tile_cache.rst) | bench run bottom_rows, f2996f8 |
 | throughput, 4096-byte stride | 128 cycles per MB | 122.25 | bench run pages_4096, f2996f8 |
 | size | about 36,000 cells estimated; the limit's 72,000 is a ceiling | 60,011 cells flat after synthesis (R12); 73,703 before flattening with the tile cache, against about 72,600 planned (doc/plan.rst, Unit sizes) | R12, bd9596c; R16 |
-| outline | 2,130.9 x 1,725.4 um frozen (at most 3,677,000 um2) | missed: no floorplan routed at the frozen outline (R07, R10 to R13, R14); the outline step gives 2,366.0 x 1,913.1 um, 4,526,500 um2 (doc/plan.rst, Outline step) | R14, c0b005d; R15 |
+| outline | 2,130.9 x 1,725.4 um frozen (at most 3,677,000 um2) | missed: no floorplan routed at the frozen outline (R07, R10 to R13, R14); the outline step gives a die of 2,391.40 x 1,913.12 um at 1.25:1, 4,575,035 um2 (doc/plan.rst, Outline step) | R14, c0b005d; R15; R19 |
 | approved cells | every instance on the list | 78,434 of 78,434 standard cells approved on R07's routed database and netlist | R07, own checks |
 | scan | eight balanced chains, shift at 20 MHz | 8 chains of 1,802 to 1,803 flops; 29,111 bits shifted through all eight on R07's routed netlist with no mismatch | R07, own checks |
 | reset | no control output unknown after reset | control outputs known in all 64 cycles after reset (Icarus, four-state, routed netlist) | R07, own checks |
 | hold buffers | under 8% of cell area | 8,551, 5.16% of cell area on R07's routed layout; 2,511 (3.5% of cells) after the clock tree of R10 | R07; R10 |
-| routing | met1 to met5, no overflow, no violation | R07: 44,755 overflow, 191,342 detailed-routing violations; first global-route overflow at the frozen outline 20,054 (R10), 13,215 (R11), 19,696 (R13), 31,826 (R14, third floorplan); in the outline step 583 (R15), 699 (R15b) and, with the tile cache, 6,438 (R17), a miss; R15b routed in detail with its overflow let through leaves 700 violations and 1,156 antenna nets (not repaired) | R07; R10; R11; R13; R14, c0b005d; R15; R15b, eb1ee46; R17, 737ebbc |
-| antennas | no violation | 1,156 nets over the ratio on R15b (not repaired: the flow repairs only a route without overflow) | R15b, cb81775 |
-| DRC, LVS | kit deck clean, layout matches | LVS on R15b: the flow's GDS had six turned or mirrored SRAMs beside their places (relative LEF paths in the stream, mended in 495b932); streamed with absolute paths, 9 of 11 items pass and 19 shorts and 38 wires at VC1's edge remain, where routing left its violations (a miss); DRC ran on the bad GDS, so it has no verdict on the layout | R15b, cb81775 |
-| static IR drop, power | 3% per rail, 6 mW per SRAM | 0.53% (9.5 mV VPWR, 9.6 mV VGND) at 156 mW, feed points on the ring; passes | R15b, cb81775 |
+| routing | met1 to met5, no overflow, no violation | zero global-route overflow in the outline step (R22; R17 had 6,438); 11 violations after the router's 64 passes, all met5 shorts of one net over LS1 (a miss); at the frozen outline 13,215 to 44,755 overflow (R07 to R14) | R22, 14ec63e; R17; R07 to R14 |
+| antennas | no violation | 246 nets over the ratio on R22's detailed routes before the ECO stage (a miss) | R22, 14ec63e |
+| DRC, LVS | kit deck clean, layout matches | LVS on R22: 10 of 11 items pass, one short of net620 with the supply over LS1 (a miss); DRC on R22's GDS see runs/r22_signoff.rst | R22, 14ec63e |
+| static IR drop, power | 3% per rail, 6 mW per SRAM | power and IR pass on R22's layout with the workload's activity; 0.53% at 156 mW on R15b | R22, 14ec63e; R15b |
 | function | bench, coverage, mutants | bench 20 of 20 runs pass (twelve in sign-off's bench check, six more as an extra bench, two tile-state runs in tb/run_bench.sh only), coverage passes (99.9% of lines and branches), mutants 28 of 30 and 20 of 20 caught, 27 and 19 by the twelve main runs alone (survivors below) | signoff --only, f33391f |
-| gate-level simulation | bench on the synthesized and final netlists | passes on R15b's synthesized and routed netlists | R15b, cb81775 |
-| equivalence | final netlist equal to the synthesized one | passes (scan_en and test_mode at 0) | R07, d14d77d |
-| RTL match | final netlist against the RTL | 88 of 14,110 registers unproved on R15b, through 7 registers that synthesis merged or recoded (a miss) | R15b, cb81775 |
+| gate-level simulation | bench on the synthesized and final netlists | passes on R22's synthesized and routed netlists (24 of 24) | R22, 14ec63e |
+| equivalence | final netlist equal to the synthesized one | passes on R22 (scan_en and test_mode at 0) | R22, 14ec63e |
+| RTL match | final netlist against the RTL | passes on R22: every register proved, after synthesis keeps the field-copy flops (run R18) | R22, 14ec63e; R18 |
 
 Figures through a macro are estimates, since the SRAM timing views are typical only and derated by 10%. The SRAM read and input paths of both modes at both corners are in the own checks' reports (sram_paths_CORNER_MODE.txt), also as estimates.
 
