@@ -30,4 +30,6 @@ Causes, as far as this run shows them:
 
 The ECO stage repairs slew, setup and hold on the extracted database, puts repeaters on the SRAM clock wires and repeats antenna repair with rerouting. Its first two attempts stopped in the router on nets that it had edited without rerouting them (DRT-0310 after antenna jumpers, DRT-1010 after pin swaps). Those are mended in flow/eco.tcl: diodes only, and every net of a cell whose pins changed nets is routed again.
 
+The routed layout, drawn from the GDS of this run (flow/layout_picture.py), is runs/r22/routed_layout.png.
+
 What failed or went unchecked: drc was still running when this record was written. The own checks were not run on this database.
