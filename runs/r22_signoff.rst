@@ -18,8 +18,11 @@ Run R22's routed database (commit 14ec63e, runs/r22_routed.rst) was taken throug
                        slew/func/tt_025C_1v80: 667 ps (at most 150), u_line_store.odd_word[24]$_DFFE_PP_/CLK; 89 of 17791 pins over
     OPEN  routing      rules/Short/met5: 11, VGND and net620 at 1871.740 59.840 um and 10 more
     OPEN  lvs          10 of 11 items passed; one short, net620 with the supply over LS1
+    FAIL  drc          3 of 4 items passed, 1627 s: nothing fails under the pending row deint:drc: remove the row
+    OPEN  goals        die_area_um2: 4.575e+06 (at most 3.677e+06)
+    SIGNOFF FAIL deint (not signed off): 20 passed; failed: rtl, drc; open: routing, antenna, lvs, slack, clocks, electrical, goals
 
-The rtl check now proves every register of the routed netlist (run R18's synthesis fix), so its pending row is removed; the FAIL line is the tool's demand to remove it. Routing and LVS fail on one net alone, net620, whose guide crossed LS1 (runs/r22_routed.rst), so the layout is otherwise clean and matches its database. Gate-level simulation of the routed netlist, equivalence, crossings, power and static IR pass on this layout.
+The rtl check now proves every register of the routed netlist (run R18's synthesis fix), and the kit's DRC deck (236 KLayout rules) finds nothing in the GDS, which holds every shape and cell of the database, so both pending rows are removed. Their FAIL lines are the tool's demand to remove the rows, and the verdict is FAIL only for them. Power is 168.2 mW at the workload's activity and the static drop 0.549% (9.88 mV on VGND). The run's figures are recorded in runs/signoff.csv. Routing and LVS fail on one net alone, net620, whose guide crossed LS1 (runs/r22_routed.rst), so the layout is otherwise clean and matches its database. Gate-level simulation of the routed netlist, equivalence, crossings, power and static IR pass on this layout.
 
 Causes, as far as this run shows them:
 
@@ -32,4 +35,4 @@ The ECO stage repairs slew, setup and hold on the extracted database, puts repea
 
 The routed layout, drawn from the GDS of this run (flow/layout_picture.py), is runs/r22/routed_layout.png.
 
-What failed or went unchecked: drc was still running when this record was written. The own checks were not run on this database.
+What failed or went unchecked: the DRC deck does not look inside the SRAM macros (the kit's black boxes) and did not check density. The own checks were not run on this database. This run was not a clean-checkout ``make signoff``: it ran in a second checkout of commit 14ec63e on a copy of the main build, with the final stage taken from the routed database in place of the ECO stage's.

@@ -4,7 +4,7 @@ deint turns each coded field of 1080i 4:2:2 video into a progressive frame. It t
 
 ![Global route of run R22: window banks WC0 to WC3 and line store LS0 and LS1 in two columns, vector cache VC0 and VC1 off the west column at the foot of the open spine, the interpolator in the east way beside it](runs/r22/layout_global_route.png)
 
-The picture is the global route of run R22, the tile-cache RTL on the third floorplan in the outline of one computed step. The block is **not signed off** and **misses its outline**. The frozen outline (2,130.9 x 1,725.4 um) did not route in three floorplans: the first (R07), the three tiers (R10 to R13, 13,215 to 44,755 overflow) and the third, macro columns around an open spine (R14, 31,826). Only met5 crosses a macro, and the macros leave 40% of the core, so the die-area target stays in signoff/pending and the block is closed in the smallest 1.25:1 outline that run R14's measured crossings call for, a core of 2,325.76 x 1,860.48 um and a die of 2,391.40 x 1,913.12 um (doc/plan.rst, Outline step). In it the tile-cache RTL first overflowed by 6,438 (R17). Opening the ways beside the vector cache with a placement density derived from the outline's free area (R19), moving the vector cache off the west column so that the interpolator has one wide way (R20), keeping the west way for wires with a taller vector band (R21) and a thinner pin-access reserve on met1 and met2 (R21b, R22) brought it to zero. Detailed routing of R22 ends with 11 violations on one net (runs/r22_routed.rst). Its sign-off before the ECO stage (runs/r22_signoff.rst) passes the RTL match, gate-level simulation, equivalence, crossings, power and IR, and misses routing and LVS on that one net, antennas, timing at the interpolator's clock-gate enables, port skew and clock slew. signoff/pending lists every open item with its figure and run.
+The picture is the global route of run R22, the tile-cache RTL on the third floorplan in the outline of one computed step. The block is **not signed off** and **misses its outline**. The frozen outline (2,130.9 x 1,725.4 um) did not route in three floorplans: the first (R07), the three tiers (R10 to R13, 13,215 to 44,755 overflow) and the third, macro columns around an open spine (R14, 31,826). Only met5 crosses a macro, and the macros leave 40% of the core, so the die-area target stays in signoff/pending and the block is closed in the smallest 1.25:1 outline that run R14's measured crossings call for, a core of 2,325.76 x 1,860.48 um and a die of 2,391.40 x 1,913.12 um (doc/plan.rst, Outline step). In it the tile-cache RTL first overflowed by 6,438 (R17). Opening the ways beside the vector cache with a placement density derived from the outline's free area (R19), moving the vector cache off the west column so that the interpolator has one wide way (R20), keeping the west way for wires with a taller vector band (R21) and a thinner pin-access reserve on met1 and met2 (R21b, R22) brought it to zero. Detailed routing of R22 ends with 11 violations on one net (runs/r22_routed.rst). Its sign-off before the ECO stage (runs/r22_signoff.rst, figures in runs/signoff.csv) passes DRC, the RTL match, gate-level simulation, equivalence, crossings, power and IR, and misses routing and LVS on that one net, antennas, timing at the interpolator's clock-gate enables, port skew and clock slew. signoff/pending lists every open item with its figure and run.
 
 ## Targets and results
 
@@ -32,8 +32,8 @@ Sign-off figures are from run R22 (commit 14ec63e, signoff 1.6d, runs/r22_signof
 | hold buffers | under 8% of cell area | 8,551, 5.16% of cell area on R07's routed layout; 2,511 (3.5% of cells) after the clock tree of R10 | R07; R10 |
 | routing | met1 to met5, no overflow, no violation | zero global-route overflow in the outline step (R22; R17 had 6,438); 11 violations after the router's 64 passes, all met5 shorts of one net over LS1 (a miss); at the frozen outline 13,215 to 44,755 overflow (R07 to R14) | R22, 14ec63e; R17; R07 to R14 |
 | antennas | no violation | 246 nets over the ratio on R22's detailed routes before the ECO stage (a miss) | R22, 14ec63e |
-| DRC, LVS | kit deck clean, layout matches | LVS on R22: 10 of 11 items pass, one short of net620 with the supply over LS1 (a miss); DRC on R22's GDS see runs/r22_signoff.rst | R22, 14ec63e |
-| static IR drop, power | 3% per rail, 6 mW per SRAM | power and IR pass on R22's layout with the workload's activity; 0.53% at 156 mW on R15b | R22, 14ec63e; R15b |
+| DRC, LVS | kit deck clean, layout matches | DRC passes on R22's GDS (236 rules of the kit's KLayout deck, no marker; macros are black boxes, density not checked); LVS 10 of 11 items pass, one short of net620 with the supply over LS1 (a miss) | R22, 14ec63e |
+| static IR drop, power | 3% per rail, 6 mW per SRAM | 0.549% (9.88 mV on VGND) at 168.2 mW on R22's layout with the workload's activity; passes | R22, 14ec63e; R15b |
 | function | bench, coverage, mutants | bench 20 of 20 runs pass (twelve in sign-off's bench check, six more as an extra bench, two tile-state runs in tb/run_bench.sh only), coverage passes (99.9% of lines and branches), mutants 28 of 30 and 20 of 20 caught, 27 and 19 by the twelve main runs alone (survivors below) | signoff --only, f33391f |
 | gate-level simulation | bench on the synthesized and final netlists | passes on R22's synthesized and routed netlists (24 of 24) | R22, 14ec63e |
 | equivalence | final netlist equal to the synthesized one | passes on R22 (scan_en and test_mode at 0) | R22, 14ec63e |
