@@ -138,7 +138,7 @@ foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "eco: [dict size $touched] nets to reroute, $marked of them for routing violations"
-global_route_over_macros -end_incremental
+global_route_over_macros -end_incremental -allow_congestion
 
 # ROUTING
 # Rerouted nets can break the antenna rule again, so repair and routing repeat while check_antennas finds any.
@@ -166,7 +166,7 @@ for {set round 1} {$round <= 3} {incr round} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     puts "eco: [dict size $diodes] nets with new diodes to reroute"
-    global_route_over_macros -end_incremental
+    global_route_over_macros -end_incremental -allow_congestion
     detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 }
 global_connect

@@ -270,10 +270,11 @@ flow-droute: flow-route
 FINAL_FILES := $(FINAL_DIR)/deint.odb $(FINAL_DIR)/deint.def $(FINAL_DIR)/deint.v $(FINAL_DIR)/deint_slow.spef \
   $(FINAL_DIR)/deint_typical.spef $(FINAL_DIR)/deint_fast.spef
 # ECO ON THE ROUTED DATABASE
-# One round on the routed database with its own extraction at both corners: slew, capacitance, setup and hold
-# repair of what routing left, rerouting only the touched nets. ECO_TCL may name a script of edits to apply
-# instead of the repair.
-ECO_TCL ?=
+# One round on the routed database with its own extraction at both corners: the SRAM clock wires, the nets that
+# routing left with violations and antenna repair, and the edits of ECO_TCL. Without ECO_TCL the round repairs
+# slew, capacitance, setup and hold as well, but on run R22 it stalled in incremental global routing with 14,365
+# nets to reroute, so the layout repair alone is the default.
+ECO_TCL ?= flow/eco_layout.tcl
 flow-eco: flow-droute
 	@FLOW_INPUT=$(ROUTE_DIR)/5_route.odb FLOW_OUTPUT=$(ROUTE_DIR)/5_eco.odb ECO_TCL=$(ECO_TCL) \
 	  $(STAGE) eco --inputs flow/eco.tcl $(CORNER_INPUTS) $(SDC_INPUTS) $(ROUTE_DIR)/5_route.odb $(REPORT_DIR)/route_drc.rpt $(ECO_TCL) \
