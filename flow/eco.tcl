@@ -6,13 +6,8 @@ load_design $input {slow fast}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # PARASITICS
-# Extracted here with the kit's rules of each corner, as the final stage does.
-foreach {corner rules} [list slow $::env(RULES_DIR)/rules.openrcx.sky130A.max.calibre \
-                             fast $::env(RULES_DIR)/rules.openrcx.sky130A.min.calibre] {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rules
-    write_spef $reports/eco_$corner.spef
-}
+# Extracted by flow/eco_extract.tcl in a session of its own: extraction in this session left wires that the
+# router then refused to read (DRT-1010, non-orthogonal wire).
 read_spef -corner slow $reports/eco_slow.spef
 read_spef -corner fast $reports/eco_fast.spef
 set ::clock_tree_built 1

@@ -277,8 +277,9 @@ FINAL_FILES := $(FINAL_DIR)/deint.odb $(FINAL_DIR)/deint.def $(FINAL_DIR)/deint.
 ECO_TCL ?= flow/eco_layout.tcl
 flow-eco: flow-droute
 	@FLOW_INPUT=$(ROUTE_DIR)/5_route.odb FLOW_OUTPUT=$(ROUTE_DIR)/5_eco.odb ECO_TCL=$(ECO_TCL) \
-	  $(STAGE) eco --inputs flow/eco.tcl $(CORNER_INPUTS) $(SDC_INPUTS) $(ROUTE_DIR)/5_route.odb $(REPORT_DIR)/route_drc.rpt $(ECO_TCL) \
-	  --settings ECO_TCL CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN --outputs $(ROUTE_DIR)/5_eco.odb $(REPORT_DIR)/eco_timing.txt -- $(OPENROAD_RUN) flow/eco.tcl
+	  $(STAGE) eco --inputs flow/eco.tcl flow/eco_extract.tcl $(CORNER_INPUTS) $(SDC_INPUTS) $(ROUTE_DIR)/5_route.odb $(REPORT_DIR)/route_drc.rpt $(ECO_TCL) \
+	  --settings ECO_TCL CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN --outputs $(ROUTE_DIR)/5_eco.odb $(REPORT_DIR)/eco_timing.txt \
+	  -- sh -c '$(OPENROAD_RUN) flow/eco_extract.tcl && $(OPENROAD_RUN) flow/eco.tcl'
 
 flow-final: flow-eco
 	@mkdir -p $(FINAL_DIR)
