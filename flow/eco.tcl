@@ -89,7 +89,7 @@ detailed_placement
 
 # NETS TO REROUTE
 # A net is routed again when a cell on it is new, resized, moved or removed, or has its pins on other nets, as
-# after pin swaps and split loads. Wires left on a swapped pin stopped the router (DRT-1010).
+# after pin swaps and split loads.
 set names {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
