@@ -31,7 +31,7 @@ Causes, as far as this run shows them:
 - clocks. The clock-slew misses are on leaves that also feed an SRAM clock buffer up to 1,000 um away. The port-skew miss is at the side intake's data registers at the west edge.
 - antenna. 246 nets break the rule on the detailed routes, though the repair after global routing saw only 2 in its last round.
 
-The ECO stage repairs slew, setup and hold on the extracted database, puts repeaters on the SRAM clock wires and repeats antenna repair with rerouting. Its first two attempts stopped in the router on nets that it had edited without rerouting them (DRT-0310 after antenna jumpers, DRT-1010 after pin swaps). Those are mended in flow/eco.tcl: diodes only, and every net of a cell whose pins changed nets is routed again. The third attempt repaired 2,220 slew and 21 capacitance violations (1,851 cells resized, 38 buffers), brought its own estimate of setup from -3.211 to -1.044 ns at the clock-gate enables, inserted 2,275 hold buffers, and then stalled in incremental global routing with 14,365 nets to reroute: after 38 minutes on one core it had not ended and was stopped. The ECO stage's default is now the layout repair alone (flow/eco_layout.tcl): the SRAM clock wires, the nets with routing violations and antennas, without timing repair.
+The ECO stage repairs slew, setup and hold on the extracted database, puts repeaters on the SRAM clock wires and repeats antenna repair with rerouting. Its first two attempts stopped in the router as it read the edited database (DRT-0310, wiring NONE, after antenna jumpers; DRT-1010, non-orthogonal wires, on nets that the round had not touched). Antenna repair now adds diodes only, and every net of a cell whose pins changed nets is routed again. The layout-only round below met the same DRT-1010 on the same nets, so extraction moved to a session of its own (flow/eco_extract.tcl), after which the router read the database. The third attempt repaired 2,220 slew and 21 capacitance violations (1,851 cells resized, 38 buffers), brought its own estimate of setup from -3.211 to -1.044 ns at the clock-gate enables, inserted 2,275 hold buffers, and then stalled in incremental global routing with 14,365 nets to reroute: after 38 minutes on one core it had not ended and was stopped. The ECO stage's default is now the layout repair alone (flow/eco_layout.tcl): the SRAM clock wires, the nets with routing violations and antennas, without timing repair.
 
 The routed layout, drawn from the GDS of this run (flow/layout_picture.py), is runs/r22/routed_layout.png.
 
