@@ -33,6 +33,22 @@ Causes, as far as this run shows them:
 
 The ECO stage repairs slew, setup and hold on the extracted database, puts repeaters on the SRAM clock wires and repeats antenna repair with rerouting. Its first two attempts stopped in the router as it read the edited database (DRT-0310, wiring NONE, after antenna jumpers; DRT-1010, non-orthogonal wires, on nets that the round had not touched). Antenna repair now adds diodes only, and every net of a cell whose pins changed nets is routed again. The layout-only round below met the same DRT-1010 on the same nets, so extraction moved to a session of its own (flow/eco_extract.tcl), after which the router read the database. The third attempt repaired 2,220 slew and 21 capacitance violations (1,851 cells resized, 38 buffers), brought its own estimate of setup from -3.211 to -1.044 ns at the clock-gate enables, inserted 2,275 hold buffers, and then stalled in incremental global routing with 14,365 nets to reroute: after 38 minutes on one core it had not ended and was stopped. The ECO stage's default is now the layout repair alone (flow/eco_layout.tcl): the SRAM clock wires, the nets with routing violations and antennas, without timing repair.
 
+ECO stage, layout repair only
+----------------------------
+
+With extraction in its own session, the layout-only round (commit 25ea262, eight threads) added 24 repeaters on eleven SRAM clock wires and routed 1,019 nets again, net620 among them. Its router went from 2,254 violations after the first pass to 186 by the twentieth and 15 at the end, all met5 shorts over LS1 again:
+
+::
+
+    2254 397 339 210 196 195 190 189 189 189 189 189 189 189 189 186 186 188 186 186 28 28 15 15 15 16 16 15 15 15 ...
+    eco: antenna round 1, 248 nets
+    [INFO GRT-0015] Inserted 1090 diodes.
+    eco: 476 nets with new diodes to reroute
+    [INFO DRT-0199]   Number of violations = 39840.
+    [INFO DRT-0199]   Number of violations = 17811.
+
+check_antennas still found 248 nets. Repair on the detailed routes inserted 1,090 diodes and legalised 327 cells, and the next detailed route started from 39,840 violations, so the round was stopped there and wrote no database. Two causes stay open: net620's guide crosses LS1 whichever route it is given, and diodes added on a detailed route disturb far more than the nets that get them. The next round should keep net620 off the macro (a blockage for that net's guide or a buffer beside LS1) and repair antennas before detailed routing, where the flow's own repair after global routing works.
+
 The routed layout, drawn from the GDS of this run (flow/layout_picture.py), is runs/r22/routed_layout.png.
 
 What failed or went unchecked: the DRC deck does not look inside the SRAM macros (the kit's black boxes) and did not check density. The own checks were not run on this database. This run was not a clean-checkout ``make signoff``: it ran in a second checkout of commit 14ec63e on a copy of the main build, with the final stage taken from the routed database in place of the ECO stage's.
