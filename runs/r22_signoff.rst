@@ -51,4 +51,6 @@ check_antennas still found 248 nets. Repair on the detailed routes inserted 1,09
 
 The routed layout, drawn from the GDS of this run (flow/layout_picture.py), is runs/r22/routed_layout.png.
 
-What failed or went unchecked: the DRC deck does not look inside the SRAM macros (the kit's black boxes) and did not check density. The own checks were not run on this database. This run was not a clean-checkout ``make signoff``: it ran in a second checkout of commit 14ec63e on a copy of the main build, with the final stage taken from the routed database in place of the ECO stage's.
+The own checks then ran on the same database (``make own-checks``, runs/r22/own_checks.txt) and all five pass: 88,479 of 88,479 standard cells approved in the netlist and the database, 35,841 bits shifted through all eight chains (2,223 to 2,224 flops) with no mismatch, control outputs known in all 64 cycles after reset, utilization 44.75% of the core less macros, and hold buffers 0.83% of cell area. Their own clock report puts the port registers within 0.586 ns of the mean at the slow corner.
+
+What failed or went unchecked: the DRC deck does not look inside the SRAM macros (the kit's black boxes) and did not check density. This run was not a clean-checkout ``make signoff``: it ran in a second checkout of commit 14ec63e on a copy of the main build, with the final stage taken from the routed database in place of the ECO stage's.

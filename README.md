@@ -26,10 +26,10 @@ Sign-off figures are from run R22 (commit 14ec63e, signoff 1.6d, runs/r22_signof
 | throughput, 4096-byte stride | 128 cycles per MB | 122.25 | bench run pages_4096, f2996f8 |
 | size | about 36,000 cells estimated; the limit's 72,000 is a ceiling | 60,011 cells flat after synthesis (R12); 73,703 before flattening with the tile cache, against about 72,600 planned (doc/plan.rst, Unit sizes) | R12, bd9596c; R16 |
 | outline | 2,130.9 x 1,725.4 um frozen (at most 3,677,000 um2) | missed: no floorplan routed at the frozen outline (R07, R10 to R13, R14); the outline step gives a die of 2,391.40 x 1,913.12 um at 1.25:1, 4,575,035 um2 (doc/plan.rst, Outline step) | R14, c0b005d; R15; R19 |
-| approved cells | every instance on the list | 78,434 of 78,434 standard cells approved on R07's routed database and netlist | R07, own checks |
-| scan | eight balanced chains, shift at 20 MHz | 8 chains of 1,802 to 1,803 flops; 29,111 bits shifted through all eight on R07's routed netlist with no mismatch | R07, own checks |
-| reset | no control output unknown after reset | control outputs known in all 64 cycles after reset (Icarus, four-state, routed netlist) | R07, own checks |
-| hold buffers | under 8% of cell area | 8,551, 5.16% of cell area on R07's routed layout; 2,511 (3.5% of cells) after the clock tree of R10 | R07; R10 |
+| approved cells | every instance on the list | 88,479 of 88,479 standard cells approved on R22's routed database and netlist | R22, 14ec63e, own checks |
+| scan | eight balanced chains, shift at 20 MHz | 8 chains of 2,223 to 2,224 flops; 35,841 bits shifted through all eight on R22's routed netlist with no mismatch | R22, 14ec63e, own checks |
+| reset | no control output unknown after reset | control outputs known in all 64 cycles after reset (Icarus, four-state, R22's routed netlist) | R22, 14ec63e, own checks |
+| hold buffers | under 8% of cell area | 1,645 buffers, 0.83% of cell area on R22's routed layout (before the ECO stage) | R22, 14ec63e, own checks |
 | routing | met1 to met5, no overflow, no violation | zero global-route overflow in the outline step (R22; R17 had 6,438); 11 violations after the router's 64 passes, all met5 shorts of one net over LS1 (a miss); at the frozen outline 13,215 to 44,755 overflow (R07 to R14) | R22, 14ec63e; R17; R07 to R14 |
 | antennas | no violation | 246 nets over the ratio on R22's detailed routes before the ECO stage (a miss) | R22, 14ec63e |
 | DRC, LVS | kit deck clean, layout matches | DRC passes on R22's GDS (236 rules of the kit's KLayout deck, no marker; macros are black boxes, density not checked); LVS 10 of 11 items pass, one short of net620 with the supply over LS1 (a miss) | R22, 14ec63e |
