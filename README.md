@@ -14,7 +14,7 @@ Sign-off figures are from run R22 (commit 14ec63e, signoff 1.6d, runs/r22_signof
 |---|---|---|---|
 | core clock (func, ss_100C_1v60) | 12.5 ns, 375 ps setup uncertainty, 5% OCV | sign-off setup WNS -3.119 ns on R22's routed layout before the ECO stage (a miss; 1,054 of 36,729 endpoints, at the interpolator's clock-gate enables); -2.551 ns on R15b | R22, 14ec63e; R15b |
 | hold (func and shift, three corners) | not negative | sign-off WNS -0.661 ns at ss, -0.388 ns at tt and -0.235 ns at ff on R22 before the ECO stage (a miss) | R22, 14ec63e |
-| scan shift (shift) | 50 ns | setup met in shift at every corner; hold misses as above | R07, d14d77d |
+| scan shift (shift) | 50 ns | setup met in shift at every corner on R22; hold misses as above | R22, 14ec63e |
 | register clock | 40 ns, asynchronous | crossings pass on R22's routed netlist; sdc, constrained and exceptions pass | R22, 14ec63e |
 | port budgets and skew | AXI 6.8 ns, side 5.0 ns, register port 16 ns, stream 5.6 ns; port registers within 0.5 ns of the mean (func) | sign-off port skew 0.709 ns at ss on R22, at the side intake's data registers (a miss; 20 of 323 over); 1.464 ns on R15b | R22, 14ec63e; R15b |
 | clock slew | 150 ps at the registers | 667 ps at tt on R22, 89 of 17,791 pins over, on leaves that also feed a distant SRAM clock buffer (a miss) | R22, 14ec63e |
