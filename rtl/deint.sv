@@ -424,6 +424,7 @@ module deint
   logic [63:0]  ls_write_pair;
   logic         beat_valid;
   logic         beat_ready;
+  logic         beat_ready_next;
   logic [63:0]  beat_data;
   logic         beat_last;
   logic         beat_first;
@@ -458,7 +459,7 @@ module deint
     .ls_write_index     (ls_write_index),
     .ls_write_pair      (ls_write_pair),
     .beat_valid         (beat_valid),
-    .beat_ready         (beat_ready),
+    .beat_ready_next    (beat_ready_next),
     .beat_data          (beat_data),
     .beat_last          (beat_last),
     .beat_first         (beat_first),
@@ -484,20 +485,21 @@ module deint
 
   // OUTPUT STREAM
   out_stream u_out_stream (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .beat_valid    (beat_valid),
-    .beat_ready    (beat_ready),
-    .beat_data     (beat_data),
-    .beat_last     (beat_last),
-    .beat_first    (beat_first),
-    .m_axis_tvalid (m_axis_tvalid),
-    .m_axis_tready (m_axis_tready),
-    .m_axis_tdata  (m_axis_tdata),
-    .m_axis_tlast  (m_axis_tlast),
-    .m_axis_tuser  (m_axis_tuser),
-    .mb_sent       (mb_sent)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .beat_valid      (beat_valid),
+    .beat_ready      (beat_ready),
+    .beat_ready_next (beat_ready_next),
+    .beat_data       (beat_data),
+    .beat_last       (beat_last),
+    .beat_first      (beat_first),
+    .m_axis_tvalid   (m_axis_tvalid),
+    .m_axis_tready   (m_axis_tready),
+    .m_axis_tdata    (m_axis_tdata),
+    .m_axis_tlast    (m_axis_tlast),
+    .m_axis_tuser    (m_axis_tuser),
+    .mb_sent         (mb_sent)
   );
 
 endmodule

@@ -20,6 +20,7 @@ module interp_assembler
   // The arbiter grants only against free words, so the landing register is
   // always empty or draining when a beat arrives.
   logic [3:0]   level;
+  logic [3:0]   level_next;
   logic         take;
   logic         consume;
   logic         words_clk;
@@ -32,7 +33,6 @@ module interp_assembler
   logic [127:0] take_beat;
   logic         take_last;
 
-  assign row_pending = level >= 4'd10;
   assign row_start = level == 4'd10;
   assign consume = emit && !keep;
   assign accept = !row_pending || consume;
@@ -66,14 +66,20 @@ module interp_assembler
   end
 
   // A window of nine rows ends in a beat with two words, so its last row
-  // leaves with the two unused words behind it.
+  // leaves with the two unused words behind it. The row pending flag is kept
+  // as a register of level >= 10, because it enables the interpolator's
+  // slot clock gates.
+  assign level_next = level + (take ? 4'd4 : 4'd0) - (!consume ? 4'd0 : tail ? 4'd12 : 4'd10);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       level <= '0;
+      row_pending <= 1'b0;
       tail <= 1'b0;
       landing_valid <= 1'b0;
     end else begin
-      level <= level + (take ? 4'd4 : 4'd0) - (!consume ? 4'd0 : tail ? 4'd12 : 4'd10);
+      level <= level_next;
+      row_pending <= level_next >= 4'd10;
       if (take && take_last && level == 4'd8) tail <= 1'b1;
       else if (consume) tail <= 1'b0;
       landing_valid <= write ? landing_valid || !accept : landing_valid && !take;

@@ -31,7 +31,7 @@ module interpolator
   output logic [1:0]     ls_write_index,
   output logic [63:0]    ls_write_pair,
   output logic           beat_valid,
-  input  logic           beat_ready,
+  input  logic           beat_ready_next,
   output logic [63:0]    beat_data,
   output logic           beat_last,
   output logic           beat_first,
@@ -42,6 +42,9 @@ module interpolator
 
   // FIELD COPY
   logic bottom;
+  logic bottom_next;
+
+  assign bottom_next = field_start ? fld_parity : bottom;
 
   always_ff @(posedge clk) begin
     if (field_start) bottom <= fld_parity;
@@ -56,12 +59,14 @@ module interpolator
   logic           load_clk;
   logic           result_take;
   logic           load_free;
+  logic           load_valid_next;
   logic [3:0]     current_pushes;
   logic [3:0]     motion_pushes;
 
   assign result_ready = !load_valid;
   assign result_take = result_valid && result_ready;
   assign load_free = load_valid && load_started && current_pushes == 4'd9 && motion_pushes == 4'd9;
+  assign load_valid_next = result_take || (load_valid && !load_free);
 
   clock_gate u_load_gate (
     .clk         (clk),
@@ -74,6 +79,9 @@ module interpolator
   // copy of line 0 in MB row 0.
   logic load_above;
   logic load_line0;
+  logic load_above_next;
+
+  assign load_above_next = result_take ? bottom && result.token.mb_y != '0 : load_above;
 
   always_ff @(posedge load_clk) begin
     load_mb <= result;
@@ -134,13 +142,11 @@ module interpolator
       release_ctx <= '0;
       release_kinds <= '0;
     end else begin
+      load_valid <= load_valid_next;
       if (result_take) begin
-        load_valid <= 1'b1;
         current_sent <= 1'b0;
         motion_sent <= 1'b0;
         released <= 1'b0;
-      end else if (load_free) begin
-        load_valid <= 1'b0;
       end
       if (current_req_valid && current_req_ready) begin
         current_sent <= 1'b1;
@@ -222,6 +228,12 @@ module interpolator
   logic [2:0]   above_lane;
   logic         above_target;
   logic [4:0]   lane_write [2];
+  logic [1:0]   current_load;   // slot loads once a row is pending
+  logic         current_shift;
+  logic [4:0]   lane_select [2];
+  logic         above_due_next;
+  logic         above_slot_next;
+  logic [2:0]   above_lane_next;
 
   assign push_above = load_above && current_pushes == '0;
   assign current_keep = load_line0 && current_pushes == '0;
@@ -232,17 +244,15 @@ module interpolator
   assign current_row = current_start ? current_words[383:64] : current_words[319:0];
   assign above_target = above_slot && current_pop == 2'd0;
 
-  for (genvar lane = 0; lane < 5; lane++) begin : g_lane_write
-    assign lane_write[0][lane] = ls_pair_valid && above_lane == 3'(lane) && !above_target;
-    assign lane_write[1][lane] = ls_pair_valid && above_lane == 3'(lane) && above_target;
-  end
+  assign lane_write[0] = ls_pair_valid ? lane_select[0] : '0;
+  assign lane_write[1] = ls_pair_valid ? lane_select[1] : '0;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_current_slot
     logic slot_load;
     logic slot_shift;
 
-    assign slot_load = current_emit && current_fill == 2'(slot);
-    assign slot_shift = slot == 0 && current_pop != 2'd0;
+    assign slot_load = current_load[slot] && current_pending;
+    assign slot_shift = slot == 0 && current_shift;
 
     for (genvar lane = 0; lane < 5; lane++) begin : g_lane
       logic        lane_clk;
@@ -265,6 +275,20 @@ module interpolator
     end
   end
 
+  always_comb begin
+    above_due_next = above_due;
+    above_slot_next = above_target;
+    above_lane_next = above_lane;
+    if (current_push && push_above) begin
+      above_due_next = 1'b1;
+      above_slot_next = current_fill[0];
+      above_lane_next = '0;
+    end else begin
+      if (ls_pair_valid) above_lane_next = above_lane + 3'd1;
+      if (ls_pair_valid && above_lane == 3'd4) above_due_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       above_due <= 1'b0;
@@ -273,15 +297,9 @@ module interpolator
       ls_read_valid <= 1'b0;
     end else begin
       ls_read_valid <= current_push && push_above;
-      if (current_push && push_above) begin
-        above_due <= 1'b1;
-        above_slot <= current_fill[0];
-        above_lane <= '0;
-      end else begin
-        if (ls_pair_valid) above_lane <= above_lane + 3'd1;
-        if (ls_pair_valid && above_lane == 3'd4) above_due <= 1'b0;
-        above_slot <= above_target;
-      end
+      above_due <= above_due_next;
+      above_slot <= above_slot_next;
+      above_lane <= above_lane_next;
     end
   end
 
@@ -303,6 +321,12 @@ module interpolator
   logic [207:0] window_chroma;
   logic [135:0] aligned_luma;
   logic [143:0] aligned_chroma;
+  logic [1:0]   motion_load;    // slot loads once a row is pending
+  logic         motion_shift;
+  logic [1:0]   current_count_next;
+  logic [1:0]   motion_count_next;
+  logic [3:0]   current_pushes_next;
+  logic [3:0]   motion_pushes_next;
 
   assign shift_t = load_mb.final_x[3:0] - {coded_x[3:2], 2'b00};
   assign luma_offset = 3'(signed'(shift_t) >>> 1) + 3'd2 + (motion_start ? 3'd4 : 3'd0) - 3'd1;
@@ -338,11 +362,11 @@ module interpolator
     logic         slot_load;
     logic [279:0] contents;
 
-    assign slot_load = motion_push && motion_fill == 2'(slot);
+    assign slot_load = motion_load[slot] && motion_pending;
 
     clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (slot_load || (slot == 0 && motion_pop != 2'd0)),
+      .enable      (slot_load || (slot == 0 && motion_shift)),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -355,6 +379,11 @@ module interpolator
     assign motion_slot[slot] = contents;
   end
 
+  assign current_count_next = current_fill + (current_push ? 2'd1 : 2'd0);
+  assign motion_count_next = motion_fill + (motion_push ? 2'd1 : 2'd0);
+  assign current_pushes_next = result_take ? '0 : current_pushes + (current_push ? 4'd1 : 4'd0);
+  assign motion_pushes_next = result_take ? '0 : motion_pushes + (motion_push ? 4'd1 : 4'd0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_count <= '0;
@@ -362,15 +391,10 @@ module interpolator
       current_pushes <= '0;
       motion_pushes <= '0;
     end else begin
-      current_count <= current_fill + (current_push ? 2'd1 : 2'd0);
-      motion_count <= motion_fill + (motion_push ? 2'd1 : 2'd0);
-      if (result_take) begin
-        current_pushes <= '0;
-        motion_pushes <= '0;
-      end else begin
-        if (current_push) current_pushes <= current_pushes + 4'd1;
-        if (motion_push) motion_pushes <= motion_pushes + 4'd1;
-      end
+      current_count <= current_count_next;
+      motion_count <= motion_count_next;
+      current_pushes <= current_pushes_next;
+      motion_pushes <= motion_pushes_next;
     end
   end
 
@@ -384,9 +408,8 @@ module interpolator
   logic [3:0] period;
   logic [3:0] step;
   logic       pipe_enable;
+  logic       blend_advance;     // copy of pipe_enable for the blend
   logic       advance;
-  logic       period_ready;
-  logic       issue_period;
   logic       mb_end;
   logic       orig_beat;
   logic       issue_word;
@@ -397,25 +420,20 @@ module interpolator
   logic       active_half_c;     // fc
   logic [5:0] active_weight;
   logic       active_clk;
+  logic       active_load;
   logic       start_mb;
+  logic       running_next;
+  logic [3:0] period_next;
+  logic [3:0] step_next;
+  logic       load_started_next;
 
-  assign pipe_enable = !beat_valid || beat_ready;
-  assign issue_period = period != 4'd8;
-  assign period_ready = issue_period ? current_count == 2'd2 && motion_count == 2'd2 && !above_due
-                                     : current_count != 2'd0;
   assign start_mb = !running && load_valid && !load_started;
-  assign advance = pipe_enable && (running || start_mb) && (step != '0 || period_ready);
   assign mb_end = bottom ? period == 4'd8 && step == 4'd5 : period == 4'd7 && step == 4'd11;
-  assign orig_beat = advance && step >= 4'd2 && step <= 4'd5 && (bottom ? period != '0 : 1'b1);
-  assign issue_word = advance && issue_period && step <= 4'd7;
-  assign current_pop = !(advance && ((issue_period && step == 4'd7) || (!issue_period && step == 4'd5))) ? 2'd0
-                     : !bottom && period == 4'd7 ? 2'd2 : 2'd1;
-  assign motion_pop = !(advance && issue_period && step == 4'd7) ? 2'd0 : period == 4'd7 ? 2'd2 : 2'd1;
   assign ls_write_mb_x = active_mb_x;
 
   clock_gate u_active_gate (
     .clk         (clk),
-    .enable      (advance && start_mb),
+    .enable      (active_load),
     .test_enable (scan_en),
     .gated_clk   (active_clk)
   );
@@ -429,6 +447,28 @@ module interpolator
     active_weight <= load_mb.token.frame ? 6'd0 : load_mb.token.energy[11:6];
   end
 
+  // Step and period
+  always_comb begin
+    running_next = running;
+    period_next = period;
+    step_next = step;
+    if (advance) begin
+      if (start_mb) running_next = 1'b1;
+      if (mb_end) begin
+        running_next = 1'b0;
+        period_next = '0;
+        step_next = '0;
+      end else if (step == 4'd11) begin
+        period_next = period + 4'd1;
+        step_next = '0;
+      end else begin
+        step_next = step + 4'd1;
+      end
+    end
+  end
+
+  assign load_started_next = !result_take && (load_started || (advance && start_mb));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
@@ -437,21 +477,10 @@ module interpolator
       load_started <= 1'b0;
       write_owed <= 1'b0;
     end else begin
-      if (advance) begin
-        if (start_mb) running <= 1'b1;
-        if (mb_end) begin
-          running <= 1'b0;
-          period <= '0;
-          step <= '0;
-        end else if (step == 4'd11) begin
-          period <= period + 4'd1;
-          step <= '0;
-        end else begin
-          step <= step + 4'd1;
-        end
-      end
-      if (result_take) load_started <= 1'b0;
-      else if (advance && start_mb) load_started <= 1'b1;
+      running <= running_next;
+      period <= period_next;
+      step <= step_next;
+      load_started <= load_started_next;
       if (advance && start_mb) write_owed <= bottom;
       else if (ls_write_valid && ls_write_index == 2'd3) write_owed <= 1'b0;
     end
@@ -515,7 +544,7 @@ module interpolator
   interp_blend u_blend (
     .clk           (clk),
     .scan_en       (scan_en),
-    .advance       (pipe_enable),
+    .advance       (blend_advance),
     .above         (above_s),
     .below         (below_s),
     .luma_top      (luma_top_s),
@@ -551,18 +580,22 @@ module interpolator
   // BEATS
   logic [31:0] low_word;
   logic        low_clk;
+  logic        low_enable;
   logic        beat_clk;
+  logic        beat_enable;
   logic        pair_beat;
   logic [1:0]  orig_index;
   logic [63:0] orig_words;
+  logic        beat_valid_next;
 
   assign pair_beat = tag_valid[5] && tag_odd[5];
   assign orig_index = 2'(step - 4'd2);
   assign orig_words = current_slot[0][32 + 64*orig_index +: 64];
+  assign beat_valid_next = pipe_enable ? orig_beat || pair_beat : beat_valid;
 
   clock_gate u_low_gate (
     .clk         (clk),
-    .enable      (pipe_enable && tag_valid[5] && !tag_odd[5]),
+    .enable      (low_enable),
     .test_enable (scan_en),
     .gated_clk   (low_clk)
   );
@@ -573,7 +606,7 @@ module interpolator
 
   clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (pipe_enable && (orig_beat || pair_beat)),
+    .enable      (beat_enable),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
@@ -592,6 +625,96 @@ module interpolator
       beat_last <= orig_beat ? bottom && period == 4'd8 && step == 4'd5 : pair_beat && tag_last[5];
       beat_first <= orig_beat ? !bottom && active_first && period == '0 && step == 4'd2 : pair_beat && tag_first[5];
     end
+  end
+
+  // GATE ENABLES
+  // Every clock-gate enable of the pipeline is a register loaded with the
+  // value that its old expression takes in the next cycle, computed from the
+  // next state. The gates' clock pins arrive well ahead of the registers
+  // behind them, so an enable that went through the stall logic missed setup.
+  logic       pipe_enable_next;
+  logic       start_mb_next;
+  logic       issue_period_next;
+  logic       period_ready_next;
+  logic       advance_next;
+  logic [1:0] current_pop_next;
+  logic [1:0] motion_pop_next;
+  logic [1:0] current_fill_next;
+  logic [1:0] motion_fill_next;
+  logic       push_above_next;
+  logic       above_target_next;
+  logic       tag_valid_next;
+  logic       tag_odd_next;
+  logic       orig_beat_next;
+
+  assign pipe_enable_next = !beat_valid_next || beat_ready_next;
+  assign start_mb_next = !running_next && load_valid_next && !load_started_next;
+  assign issue_period_next = period_next != 4'd8;
+  assign period_ready_next = issue_period_next ? current_count_next == 2'd2 && motion_count_next == 2'd2 && !above_due_next
+                                               : current_count_next != 2'd0;
+  assign advance_next = pipe_enable_next && (running_next || start_mb_next) && (step_next != '0 || period_ready_next);
+  assign orig_beat_next = advance_next && step_next >= 4'd2 && step_next <= 4'd5 && (bottom_next ? period_next != '0 : 1'b1);
+  assign current_pop_next = !(advance_next && ((issue_period_next && step_next == 4'd7) || (!issue_period_next && step_next == 4'd5))) ? 2'd0
+                          : !bottom_next && period_next == 4'd7 ? 2'd2 : 2'd1;
+  assign motion_pop_next = !(advance_next && issue_period_next && step_next == 4'd7) ? 2'd0 : period_next == 4'd7 ? 2'd2 : 2'd1;
+  assign current_fill_next = current_count_next - current_pop_next;
+  assign motion_fill_next = motion_count_next - motion_pop_next;
+  assign push_above_next = load_above_next && current_pushes_next == '0;
+  assign above_target_next = above_slot_next && current_pop_next == 2'd0;
+  assign tag_valid_next = pipe_enable ? tag_valid[4] : tag_valid[5];
+  assign tag_odd_next = pipe_enable ? tag_odd[4] : tag_odd[5];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      advance <= 1'b0;
+      active_load <= 1'b0;
+      issue_word <= 1'b0;
+      orig_beat <= 1'b0;
+      current_pop <= '0;
+      motion_pop <= '0;
+      current_shift <= 1'b0;
+      motion_shift <= 1'b0;
+      current_load <= '0;
+      motion_load <= '0;
+      lane_select[0] <= 5'b00001;
+      lane_select[1] <= '0;
+      low_enable <= 1'b0;
+      beat_enable <= 1'b0;
+    end else begin
+      advance <= advance_next;
+      active_load <= advance_next && start_mb_next;
+      issue_word <= advance_next && issue_period_next && step_next <= 4'd7;
+      orig_beat <= orig_beat_next;
+      current_pop <= current_pop_next;
+      motion_pop <= motion_pop_next;
+      current_shift <= current_pop_next != 2'd0;
+      motion_shift <= motion_pop_next != 2'd0;
+      for (int slot = 0; slot < 2; slot++) begin
+        current_load[slot] <= load_valid_next && current_pushes_next != 4'd9 && !push_above_next
+                              && current_fill_next == 2'(slot);
+        motion_load[slot] <= load_valid_next && motion_pushes_next != 4'd9 && motion_fill_next == 2'(slot);
+        for (int lane = 0; lane < 5; lane++) begin
+          lane_select[slot][lane] <= above_lane_next == 3'(lane) && above_target_next == 1'(slot);
+        end
+      end
+      low_enable <= pipe_enable_next && tag_valid_next && !tag_odd_next;
+      beat_enable <= pipe_enable_next && (orig_beat_next || (tag_valid_next && tag_odd_next));
+    end
+  end
+
+  // Copies of pipe_enable
+  // Each copy stays beside its own consumers. Synthesis would merge equal
+  // flops, so each block is marked keep.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) pipe_enable <= 1'b1;
+    else pipe_enable <= pipe_enable_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) blend_advance <= 1'b1;
+    else blend_advance <= pipe_enable_next;
   end
 
 endmodule
