@@ -40,9 +40,10 @@ rm -f "$out"/logs/*.verdict
 
 # BUILD
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-# The SRAM pin checks are bound into the macro models and the window order
-# check into the sequencer and the window cache. Sign-off's bench may not
-# reach inside the design, so only this script compiles the binds.
+# The SRAM pin checks are bound into the macro models, the window order
+# check into the sequencer and the window cache, and the interpolator's
+# enable check into the top. Sign-off's bench may not reach inside the
+# design, so only this script compiles the binds.
 bench="tb/axi_memory.sv tb/side_driver.sv tb/stream_checker.sv tb/csr_driver.sv tb/sram_port_check.sv tb/deint_tb.sv
        tb/sram_binds.sv tb/window_order_check.sv tb/interp_enable_check.sv"
 models="$lib/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v

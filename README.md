@@ -52,6 +52,7 @@ Changes after the freeze, each with its reason:
 | field parity registered in the interpolator | 8c6dc91 | R07's worst setup path (-3.815 ns) ran from fld_parity across the die |
 | one 128-bit window return bus with the buffers at the clients; line-store words a 64-bit pair a cycle; descriptor copies beside each unit (AC2, AC3) | 4b5a2a2, 6aac5cf, d11d4ad | runs R05 and R07 did not route the wide buses across the die, and the descriptor fanned out from the sequencer (reviewed plan, doc/design_review.rst) |
 | beat-wide tile cache: 128 tags in two halves, bursts of one to four beats cut at 4 KB, window marks with pending and ready bits (AC1) | bf4f6ff to 9467c8d | the bench run scattered gave 230.44 cycles per MB against 128 (review item SR3, reviewed plan) |
+| interpolator clock-gate enables loaded into registers a cycle ahead from the next state, the blend's own copy of pipe_enable, a registered row pending flag in the assemblers, and a third entry in the output stream's beat FIFO, whose ready is a register | 822f955 | R22's routed sign-off, setup -3.119 ns at the interpolator's clock-gate enables |
 
 The mutant check's survivors on that RTL were field_start without its reset (rtl/mb_sequencer.sv) and a later assembler credit (owed >= 5 for >= 4, rtl/interp_assembler.sv). The bench now holds the workload rate to regression limits half a cycle over today's (122.9 top field, 121.9 bottom field), which catches the late credit; these limits are fitted to the current RTL, not taken from the specification, and a change that moves the rate must raise them with its reason. field_start without its reset still survives: it is reloaded with a 0 at the first clock edge inside reset and the reset synchronizer releases on the second, so under a reset held with the clock running, as the specification requires, nothing at the ports can tell it apart (the idle run with random and all-ones starts passes on it). It is listed here, and the design is not changed for it.
 
@@ -65,7 +66,7 @@ Entries 44 to 47 of half 0 never chosen after the pointer wraps (rtl/tile_first_
 |---|---|
 | `make ci` | the test command: cases, model tests, the bench's planted faults, sign-off function checks (lock, design, bench, mutants), four-state reset check, flow through global placement, `signoff --early` and the floorplan check; CI runs it from `.ci/run` |
 | `make cases` | regenerates the bench's cases from the reference model (`make check-cases` compares them) |
-| `bash tb/run_bench.sh` | builds the testbench with Verilator and runs its twenty runs, with the SRAM pin checks bound into the macro models and the window order check into the sequencer and the window cache |
+| `bash tb/run_bench.sh` | builds the testbench with Verilator and runs its twenty runs, with the SRAM pin checks bound into the macro models, the window order check into the sequencer and the window cache, and a check of the interpolator's registered clock-gate enables against their combinational form into the top |
 | `make bench-faults` | drives one bad burst for each burst check of the bench's memory model, then runs the edges test clean, with the search's context misread and with one current-lines request hidden from the window order check, and fails unless the clean run passes and every check fails on its fault |
 | `make flow-place` | synthesis, scan replacement, floorplan, pins, power grid, placement and scan stitching under build/flow |
 | `make signoff` | the whole flow to GDS, hand-off views and the routed picture, then `signoff run signoff/deint.toml` and the project's own checks; about three hours on eight threads (run R07) |
