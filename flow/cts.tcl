@@ -45,7 +45,7 @@ insert_buffer -net clk -buffer_cell [lindex $::env(CTS_BUFFERS) end] \
                     [expr {([$clock_port yMin] + [$clock_port yMax]) / 2.0 / $units}]] \
     -buffer_name clk_root_buffer -net_name clk_root
 
-# Leaves of the ungated register tree of clk: nets that a buffer drives and that reach the root buffer through
+# Nets of the ungated register tree of clk: nets that a buffer drives and that reach the root buffer through
 # buffers alone.
 proc clock_root {net} {
     foreach iterm [$net getITerms] {
@@ -57,63 +57,227 @@ proc clock_root {net} {
     }
     return ""
 }
-set leaves {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set flops 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" &&
-            [string match "*df*" [[[$iterm getInst] getMaster] getName]]} { incr flops }
-    }
-    if {$flops && [clock_root $net] eq "clk"} { lappend leaves $net }
+proc driver {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    return ""
 }
-if {![llength $leaves]} { error "cts: no leaf of the clk register tree found" }
-# Each SRAM clock pin hangs on the leaf that clocks most of the registers at its port's data, address and
-# control pins, looked for through buffers and inverters; the nearest leaf serves only where none of them is on
-# the ungated tree. The nearest leaf alone could lie up to 1.5 ns off those registers.
-set leaf_names {}
-foreach net $leaves { dict set leaf_names [$net getName] $net }
-set macro_buffer [lindex $::env(CTS_BUFFERS) 0]
-set index 0
-set by_registers 0
+set tree {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [clock_root $net] eq "clk"} { lappend tree $net }
+}
+if {![llength $tree]} { error "cts: no net of the clk register tree found" }
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Latency at the slow corner, in ns, of an instance pin, and of every register.
+proc latency {inst pin} {
+    set vertex [lindex [[sta::find_pin "[$inst getName]/$pin"] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise 1]
+    if {![dict exists $times clk slow]} { error "cts: no clk arrival at [$inst getName]/$pin" }
+    return [sta::time_sta_ui [dict get $times clk slow]]
+}
+proc register_latencies {} {
+    set found {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+        dict set found [[sta::sta_to_db_inst [$pin instance]] getName] [sta::time_sta_ui [dict get $corners slow]]
+    }
+    return $found
+}
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+
+# CLOCK BRANCHES
+# The SRAM clock pins, and port registers that lie more than BRANCH_WINDOW off the mean latency, get branches of
+# their own: a chain of clock buffers at most BRANCH_SPAN apart, tapped from the tree net whose arrival plus the
+# chain's delay comes nearest the latency wanted. An SRAM wants the mean of the registers at its port's pins, a
+# port register the mean of all registers, since the port budgets count from it. In run R22 each SRAM clock hung
+# on a leaf whose driver lay up to 1,000 um away, which set the clock slew (667 ps at the typical corner) and
+# clocked WC3 and the line store late enough to miss hold.
+set span [expr {$::env(BRANCH_SPAN) * $units}]
+set chain_buffer [lindex $::env(CTS_BUFFERS) end]
+set pin_buffer [lindex $::env(CTS_BUFFERS) 0]
+set stage_delays {}
+set arrivals {}
+sta::worst_slack_cmd max
+foreach net $tree {
+    set out [driver $net]
+    set inst [$out getInst]
+    set arrival [latency $inst X]
+    dict set arrivals [$net getName] $arrival
+    set parent [driver [[$inst findITerm A] getNet]]
+    if {$parent ne "" && [string match "*clkbuf*" [[[$parent getInst] getMaster] getName]]} {
+        lappend stage_delays [expr {$arrival - [latency [$parent getInst] X]}]
+    }
+}
+set stage [mean $stage_delays]
+puts [format "cts: %d tree nets, %.3f ns a stage" [llength $tree] $stage]
+
+# Buffers, nearest the tap first, for a branch of the given length in dbu.
+proc chain_length {distance} {
+    upvar span span
+    if {$distance <= $span / 3} { return 1 }
+    return [expr {1 + int(ceil(double($distance) / $span))}]
+}
+
+set branch_index 0
+proc build_branch {x y target sinks} {
+    upvar block block tree tree arrivals arrivals stage stage span span units units branch_index index \
+        chain_buffer chain_buffer pin_buffer pin_buffer
+    set best ""
+    foreach net $tree {
+        set box [[[driver $net] getInst] getBBox]
+        set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+        set count [chain_length $distance]
+        set predicted [expr {[dict get $arrivals [$net getName]] + $count * $stage}]
+        set cost [expr {abs($predicted - $target) + 0.1 * $distance / $units / 1000.0}]
+        if {$best eq "" || $cost < $best_cost} {
+            lassign [list $net $cost $predicted $count [$box xMin] [$box yMin]] best best_cost best_predicted best_count tap_x tap_y
+        }
+    }
+    set net $best
+    set buffers {}
+    for {set step 1} {$step <= $best_count} {incr step} {
+        if {$best_count == 1} {
+            lassign [list $x $y] buffer_x buffer_y
+        } else {
+            set share [expr {double($step - 1) / ($best_count - 1)}]
+            set buffer_x [expr {int($tap_x + $share * ($x - $tap_x))}]
+            set buffer_y [expr {int($tap_y + $share * ($y - $tap_y))}]
+        }
+        set master [expr {$step == $best_count ? $pin_buffer : $chain_buffer}]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_branch_${index}_$step]
+        $buffer setLocation $buffer_x $buffer_y
+        $buffer setPlacementStatus PLACED
+        set next [odb::dbNet_create $block clock_branch_${index}_$step]
+        $next setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $next
+        lappend buffers $buffer
+        set net $next
+    }
+    foreach sink $sinks {
+        $sink disconnect
+        $sink connect $net
+    }
+    incr index
+    return [list $best_count $best_predicted $buffers]
+}
+
+# Takes a branch out again and gives its sinks back to no net.
+proc remove_branch {buffers sinks} {
+    foreach sink $sinks { $sink disconnect }
+    foreach buffer $buffers {
+        set net [[$buffer findITerm X] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+}
+
+# SRAM clock pins, each against the registers at its port's pins. A chain's buffers are faster than the tree's
+# stages, so each branch is measured once built, and one that lands more than 0.1 ns off its target is built
+# again for the target less that error.
+set latencies [register_latencies]
+set all_mean [mean [dict values $latencies]]
+set branches {}
 foreach iterm $macro_clock_pins {
+    set macro [$iterm getInst]
+    set port [string index [[$iterm getMTerm] getName] end]
+    set times {}
+    foreach register [port_registers $macro $port] {
+        if {[dict exists $latencies [$register getName]]} { lappend times [dict get $latencies [$register getName]] }
+    }
+    set target [expr {[llength $times] ? [mean $times] : $all_mean}]
     set pin [$iterm getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set counts {}
-    foreach register [port_registers [$iterm getInst] [string index [[$iterm getMTerm] getName] end]] {
-        set clock [[$register findITerm CLK] getNet]
-        if {$clock ne "NULL" && [dict exists $leaf_names [$clock getName]]} { dict incr counts [$clock getName] }
-    }
-    set nearest ""
-    foreach {name count} $counts {
-        if {$nearest eq "" || $count > $most} { set nearest [dict get $leaf_names $name]; set most $count }
-    }
-    if {$nearest ne ""} {
-        incr by_registers
-    } else {
-        foreach net $leaves {
-            foreach driver [$net getITerms] {
-                if {![$driver isOutputSignal]} continue
-                set box [[$driver getInst] getBBox]
-                set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
-                if {$nearest eq "" || $distance < $best} { set nearest $net; set best $distance }
-            }
-        }
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] macro_clock_buffer_$index]
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block macro_clock_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $nearest
-    [$buffer findITerm X] connect $net
-    $iterm connect $net
-    incr index
+    lassign [build_branch $x $y $target [list $iterm]] count predicted buffers
+    lappend branches [list $iterm $x $y $target [llength $times] $count $predicted $buffers]
 }
-puts "cts: [llength $macro_clock_pins] SRAM clock pins on buffers, $by_registers on the leaf of their port registers"
-set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set sram_report {}
+set rebuilt {}
+foreach branch $branches {
+    lassign $branch iterm x y target registers count predicted buffers
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set actual [latency [$iterm getInst] [[$iterm getMTerm] getName]]
+    set line [format "%s: %d port registers at %.3f ns, branch of %d buffers, predicted %.3f ns, built %.3f ns" \
+        $name $registers $target $count $predicted $actual]
+    if {abs($actual - $target) > 0.1} {
+        remove_branch $buffers [list $iterm]
+        lassign [build_branch $x $y [expr {2 * $target - $actual}] [list $iterm]] count predicted buffers
+        append line [format ", built again with %d buffers" $count]
+        lappend rebuilt $name
+    }
+    lappend sram_report $line
+}
+puts "cts: [llength $branches] SRAM clock branches, [llength $rebuilt] built again"
+
+# Port registers, found the way the port budgets reach them: the timing paths from the data ports, and those to
+# the outputs. Those on the ungated tree that lie off the mean move to a branch for each leaf; gated ones stay.
+set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] { get_full_name $port }] \
+    {^(clk|reg_clk|rst_n|reg_rst_n|scan_en|test_mode|scan_in.*)$}]
+set data_outputs [lsearch -all -inline -not -glob [lmap port [all_outputs] { get_full_name $port }] scan_out*]
+set port_cells {}
+foreach path_end [find_timing_paths -from [get_ports $data_inputs] -group_path_count 50000 -endpoint_path_count 1 \
+                      -unique_paths_to_endpoint] {
+    set pin [[$path_end path] pin]
+    if {![$pin is_top_level_port]} { dict set port_cells [[sta::sta_to_db_inst [$pin instance]] getName] 1 }
+}
+foreach path_end [find_timing_paths -to [get_ports $data_outputs] -group_path_count 50000 -endpoint_path_count 50 \
+                      -unique_paths_to_endpoint] {
+    set pin [lindex [[$path_end path] pins] 0]
+    if {![$pin is_top_level_port]} { dict set port_cells [[sta::sta_to_db_inst [$pin instance]] getName] 1 }
+}
+set window $::env(BRANCH_WINDOW)
+set groups {}
+set gated 0
+set off 0
+dict for {name time} $latencies {
+    if {![dict exists $port_cells $name] || abs($time - $all_mean) <= $window} continue
+    incr off
+    set clock [[[$block findInst $name] findITerm CLK] getNet]
+    if {[lsearch -exact $tree $clock] < 0} { incr gated; continue }
+    dict lappend groups [$clock getName] $name
+}
+set port_report {}
+dict for {leaf names} $groups {
+    set sinks {}
+    set xs {}
+    set ys {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        lappend sinks [$inst findITerm CLK]
+        lappend xs [lindex [$inst getLocation] 0]
+        lappend ys [lindex [$inst getLocation] 1]
+    }
+    lassign [build_branch [expr {int([mean $xs])}] [expr {int([mean $ys])}] $all_mean $sinks] count predicted buffers
+    lappend port_report [format "%s: %d port registers, branch of %d buffers, predicted %.3f ns" $leaf \
+        [llength $names] $count $predicted]
+}
+puts [format "cts: %d of %d port registers beyond %.2f ns of the mean %.3f ns, %d of them gated and left" \
+    $off [dict size $port_cells] $window $all_mean $gated]
 detailed_placement
+
+# Branch figures with the branches in place.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set report [open $reports/cts_branches.txt w]
+puts $report [format "stage delay %.3f ns, register mean %.3f ns before the branches" $stage $all_mean]
+foreach line $sram_report { puts $report $line }
+foreach line $port_report { puts $report $line }
+foreach iterm $macro_clock_pins {
+    puts $report [format "%s/%s: latency %.3f ns" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [latency [$iterm getInst] [[$iterm getMTerm] getName]]]
+}
+set latencies [register_latencies]
+set all_mean [mean [dict values $latencies]]
+set times {}
+dict for {name time} $latencies { if {[dict exists $port_cells $name]} { lappend times $time } }
+set times [lsort -real $times]
+puts $report [format "registers %d, mean %.3f ns; port registers %d, %.3f to %.3f ns" [dict size $latencies] \
+    $all_mean [llength $times] [lindex $times 0] [lindex $times end]]
+close $report
 
 # PORT BUDGETS AFTER THE TREE
 # The budgets count from the registers' mean clock arrival, which only now exists, so the SDC is read again.

@@ -99,6 +99,11 @@ CTS_BUFFERS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
 # (half perimeter), so that no gated leaf runs across a unit.
 GATE_SPAN := 300
 GATE_GROUP := 128
+# SRAM clock pins and port registers off the mean get branches of their own (flow/cts.tcl), with a buffer every
+# BRANCH_SPAN um, and a port register moves to one beyond BRANCH_WINDOW ns of the mean, which leaves 0.2 ns of the
+# sign-off's 0.5 ns to routing.
+BRANCH_SPAN := 250
+BRANCH_WINDOW := 0.3
 SETUP_MARGIN := 0.05
 HOLD_MARGIN := 0.05
 
@@ -106,7 +111,7 @@ export FLOW_DIR FLOW_THREADS TECH_LEF CELL_LEF CELL_GDS SLOW_LIB TYPICAL_LIB FAS
        MACRO_GDS APPROVED DONT_USE SYNTH_DONT_USE LIB_DIR REPORT_DIR CLOCK_PS CORE_UTILIZATION CORE_ASPECT CORE_SIZE \
        CORE_MARGIN MACRO_HALO COLUMN_GAP WEST_WAY EDGE_GAP VECTOR_BAND SLIVER PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
        SCAN_CHAINS FANOUT_LIMIT LEAF_FANOUT NODE_FANOUT RESIZE_BUFFER_GAIN MIN_ROUTING_LAYER DRT_END_ITER \
-       MAX_ROUTING_LAYER MIN_CLOCK_LAYER CTS_BUFFERS GATE_SPAN GATE_GROUP SETUP_MARGIN HOLD_MARGIN FLOW_SDC RULES_DIR
+       MAX_ROUTING_LAYER MIN_CLOCK_LAYER CTS_BUFFERS GATE_SPAN GATE_GROUP BRANCH_SPAN BRANCH_WINDOW SETUP_MARGIN HOLD_MARGIN FLOW_SDC RULES_DIR
 export SYNTH_DIR := $(FLOW_DIR)/synth
 FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
 PLACE_DIR := $(FLOW_DIR)/place
@@ -239,7 +244,8 @@ flow-cts: flow-detail
 	     $(REPORT_DIR)/clock_gates.txt
 	@FLOW_INPUT=$(CTS_DIR)/4_gates.odb FLOW_OUTPUT=$(CTS_DIR)/4_cts.odb \
 	  $(STAGE) cts --inputs flow/cts.tcl $(CORNER_INPUTS) $(SDC_INPUTS) $(CTS_DIR)/4_gates.odb \
-	  --settings CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN --outputs $(CTS_DIR)/4_cts.odb \
+	  --settings CTS_BUFFERS BRANCH_SPAN BRANCH_WINDOW SETUP_MARGIN HOLD_MARGIN \
+	    --outputs $(CTS_DIR)/4_cts.odb $(REPORT_DIR)/cts_branches.txt \
 	  -- $(OPENROAD_RUN) flow/cts.tcl
 	@FLOW_INPUT=$(CTS_DIR)/4_cts.odb FLOW_REPORT=$(REPORT_DIR)/cts_clock.txt \
 	  $(STAGE) cts-report --inputs flow/clock_report.tcl $(LIB_INPUTS) $(SDC_INPUTS) $(CTS_DIR)/4_cts.odb \
@@ -249,9 +255,11 @@ flow-cts: flow-detail
 flow-route: flow-cts
 	@mkdir -p $(ROUTE_DIR)
 	@FLOW_INPUT=$(CTS_DIR)/4_cts.odb FLOW_OUTPUT=$(ROUTE_DIR)/5_global_route.odb \
-	  $(STAGE) global-route --inputs flow/global_route.tcl $(CORNER_INPUTS) $(SDC_INPUTS) $(CTS_DIR)/4_cts.odb \
+	  $(STAGE) global-route --inputs flow/global_route.tcl scripts/macro_guides.py $(CORNER_INPUTS) $(SDC_INPUTS) $(CTS_DIR)/4_cts.odb \
 	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER SETUP_MARGIN HOLD_MARGIN \
-	  --outputs $(ROUTE_DIR)/5_global_route.odb -- $(OPENROAD_RUN) flow/global_route.tcl
+	  --outputs $(ROUTE_DIR)/5_global_route.odb $(REPORT_DIR)/macro_guides.txt \
+	  -- sh -c '$(OPENROAD_RUN) flow/global_route.tcl && \
+	    $(OPENROAD_PYTHON) scripts/macro_guides.py $(ROUTE_DIR)/5_global_route.odb $(REPORT_DIR)/macro_guides.txt'
 
 # Detailed routing starts only from a global route without overflow and with setup at the slow corner (with
 # the SDC's derates) within ROUTE_SETUP_SHARE of the period; on an overflowing route it ran 93 minutes in R07.
@@ -260,7 +268,8 @@ ROUTE_SETUP_SHARE := 0.05
 ROUTE_MAX_OVERFLOW ?= 0
 flow-droute: flow-route
 	@$(PYTHON) scripts/route_gate.py --log $(FLOW_DIR)/logs/global-route.log --timing $(REPORT_DIR)/grt_timing.txt \
-	  --period-ps $(CLOCK_PS) --share $(ROUTE_SETUP_SHARE) --max-overflow $(ROUTE_MAX_OVERFLOW)
+	  --period-ps $(CLOCK_PS) --share $(ROUTE_SETUP_SHARE) --max-overflow $(ROUTE_MAX_OVERFLOW) \
+	  --macro-guides $(REPORT_DIR)/macro_guides.txt
 	@FLOW_INPUT=$(ROUTE_DIR)/5_global_route.odb FLOW_OUTPUT=$(ROUTE_DIR)/5_route.odb \
 	  $(STAGE) detail-route --inputs flow/detail_route.tcl $(LIB_INPUTS) $(ROUTE_DIR)/5_global_route.odb \
 	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER DRT_END_ITER --outputs $(ROUTE_DIR)/5_route.odb \
@@ -382,10 +391,10 @@ views-faults: views
 
 # PICTURE OF THE ROUTED LAYOUT
 flow-routed-picture: flow-final
-	@$(STAGE) routed-picture --inputs flow/layout_picture.py $(FINAL_DIR)/deint.gds \
+	@$(STAGE) routed-picture --inputs flow/layout_picture.py $(FINAL_DIR)/deint.def $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
 	  --outputs $(REPORT_DIR)/routed_layout.png \
-	  -- klayout -zz -r flow/layout_picture.py -rd gds=$(FINAL_DIR)/deint.gds -rd out=$(REPORT_DIR)/routed_layout.png \
-	     -rd width=1600 -rd layers=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
+	  -- klayout -zz -r flow/layout_picture.py -rd def=$(FINAL_DIR)/deint.def \
+	     -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd out=$(REPORT_DIR)/routed_layout.png -rd width=1600
 
 flow-all: flow-ci flow-pictures flow-placed-report flow-views flow-routed-picture
 
