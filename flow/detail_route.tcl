@@ -9,10 +9,21 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # DETAILED ROUTING
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -save_guide_updates -verbose 1 \
-    -droute_end_iter $::env(DRT_END_ITER)
+set options [list -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -save_guide_updates -verbose 1 \
+    -droute_end_iter $::env(DRT_END_ITER)]
+detailed_route {*}$options
 
 # ANTENNAS AFTER ROUTING
-# Diodes went in after global routing (global_route.tcl); what is left is reported (reports/antenna.rpt).
-write_db $output
+# The routes break the antenna rule on more nets than the guides that repair saw after global routing (246 nets
+# against 2 in run R22), so diodes go in on the routes too. The router then takes its whole schedule again in
+# this session, from its own state, as the flow's stock script does: in a later session, after jumpers, it
+# stopped on the edited nets (DRT-0310).
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas -report_file $reports/antenna_$round.rpt]
+    puts "detail-route: antenna round $round, $violations nets"
+    if {$violations == 0} break
+    repair_antennas -iterations 1 -ratio_margin 10 -diode_only
+    detailed_route {*}$options
+}
 check_antennas -report_file $reports/antenna.rpt
+write_db $output

@@ -36,45 +36,7 @@ report_worst_slack -max -digits 3 > $reports/eco_timing.txt
 report_worst_slack -min -digits 3 >> $reports/eco_timing.txt
 report_check_types -max_slew -max_capacitance -violators >> $reports/eco_timing.txt
 
-# MACRO CLOCK WIRES
-# Each SRAM clock pin hangs on the leaf that clocks its port registers, and that leaf then ran up to 1,000 um to
-# the pin's buffer: 0.46 ns of slew at its registers' clock pins at the typical corner in run R22, against 0.15.
-# The pin's buffer is fed instead from the leaf's own input through repeaters every 400 um, which start beside
-# the leaf's buffer, so that the SRAM's clock keeps about the latency of its port registers.
-set units [$block getDbUnitsPerMicron]
-set repeater [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
 set touched {}
-set repeaters 0
-foreach buffer [$block getInsts] {
-    if {![string match "macro_clock_buffer_*" [$buffer getName]]} continue
-    set input [$buffer findITerm A]
-    set leaf [$input getNet]
-    set driver ""
-    foreach iterm [$leaf getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-    if {$driver eq "" || [[$driver findITerm A] getNet] eq "NULL"} continue
-    lassign [$driver getLocation] x0 y0
-    lassign [$buffer getLocation] x1 y1
-    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($units)}]
-    if {$length < 200} continue
-    set net [[$driver findITerm A] getNet]
-    dict set touched [$leaf getName] $leaf
-    dict set touched [$net getName] $net
-    $input disconnect
-    set count [expr {int(ceil($length / 400.0))}]
-    for {set index 0} {$index < $count} {incr index} {
-        set step [odb::dbInst_create $block $repeater [$buffer getName]_repeater_$index]
-        set fraction [expr {double($index) / $count}]
-        $step setLocation [expr {int($x0 + ($x1 - $x0) * $fraction)}] [expr {int($y0 + ($y1 - $y0) * $fraction)}]
-        $step setPlacementStatus PLACED
-        [$step findITerm A] connect $net
-        set net [odb::dbNet_create $block [$buffer getName]_wire_$index]
-        $net setSigType CLOCK
-        [$step findITerm X] connect $net
-        incr repeaters
-    }
-    $input connect $net
-}
-puts "eco: $repeaters repeaters on SRAM clock wires"
 
 # EDITS
 # ECO_TCL names a script of edits; without one the round repairs slew, capacitance, setup and hold.

@@ -20,6 +20,17 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment met1 0.35
 set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3-met5 0.10
+# Over an SRAM only met5 is free, between the supply straps, so a guide that jogs or turns there cannot be
+# routed: net620 of run R22 ended in met5 shorts over LS1 after 64 passes. met5 over every macro, its edge row
+# included, is closed to the global router, which in run R23 used it for two nets only
+# (scripts/macro_guides.py counts such guides after this stage).
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set_global_routing_region_adjustment [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+        { expr {double($value) / $units} }] -layer met5 -adjustment 1.0
+}
 # Overflow that is left is reported and passed on to detailed routing, whose violations then show where it lies.
 # On the clock-tree database of run R07, fifty congestion iterations gave 55,968 overflow and 7.55 m of wire
 # against 44,699 and 6.57 m for ten, since the later iterations detour round the macros. With the overflow left in

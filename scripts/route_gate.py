@@ -8,6 +8,7 @@ parser.add_argument("--timing", required=True, help="worst slacks written after 
 parser.add_argument("--period-ps", type=float, required=True, help="clock period in ps")
 parser.add_argument("--share", type=float, default=0.05, help="setup miss allowed, as a share of the period")
 parser.add_argument("--max-overflow", type=int, default=0, help="overflow allowed, for a run whose record says why")
+parser.add_argument("--macro-guides", required=True, help="report of scripts/macro_guides.py")
 args = parser.parse_args()
 
 with open(args.log) as handle:
@@ -26,11 +27,19 @@ if not match:
 setup = float(match.group(1))
 floor = -args.share * args.period_ps / 1000
 
-print(f"route_gate: overflow {overflow}, congestion warnings {congested}, setup {setup:.3f} ns "
+with open(args.macro_guides) as handle:
+    counts = re.findall(r"^macro_guides: (\d+) nets", handle.read(), re.M)
+if not counts:
+    sys.exit(f"route_gate: no count in {args.macro_guides}")
+macro_nets = int(counts[-1])
+
+print(f"route_gate: overflow {overflow}, {macro_nets} nets with guides over a macro, congestion warnings {congested}, setup {setup:.3f} ns "
       f"(floor {floor:.3f} ns)")
 failures = []
 if overflow > args.max_overflow:
     failures.append(f"global routing overflows ({overflow}, {congested} GRT-0115 warnings)")
+if macro_nets:
+    failures.append(f"{macro_nets} nets have guides over a macro that cannot be routed")
 if setup < floor:
     failures.append(f"setup {setup:.3f} ns is below {floor:.3f} ns")
 if failures:
