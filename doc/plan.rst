@@ -303,7 +303,7 @@ clk and reg_clk are unrelated. Every crossing is bounded by set_max_delay with t
 
 The clock gates are sky130_fd_sc_hd__sdlclkp behind the clock_gate wrapper, with scan_en on the test enable. In test mode the clock_mux wrapper puts the register-port flops on clk and both synchronized resets are held inactive, so every flop shifts on one clock and no lockup latch is needed. The eight chains are balanced to within one flop and stitched by placement, with scan_in and scan_out on the south edge. No chain ends on the first stage of a synchronizer.
 
-The clk tree starts at a clkbuf_8 beside the clk pin, so the port drives only that buffer. The SRAM clock pins hang on the register tree, each through a clkbuf_4 from the leaf that clocks most of the registers at its port's pins, so a macro is clocked one buffer after the registers that write and capture it rather than on a tree of its own. Each clock gate is cloned for every group of at most 128 of its registers within 300 um, and the tree is built behind each clone. We build the tree for these figures at the slow corner with placement parasitics and clock wires estimated on met2 and met3, where the routed clock mostly lies:
+The clk tree starts at a clkbuf_8 beside the clk pin, so the port drives only that buffer. Each SRAM clock pin has a branch of its own on the register tree: a chain of clkbuf_8 at most 250 um apart, ending in a clkbuf_4 at the pin, tapped from the tree net whose arrival plus the chain's delay comes nearest the mean latency of the registers at the port's pins. The branch is measured once built and built again for the remaining error when it lands more than 0.1 ns off. No leaf then drives a long wire to a macro, which in run R22 set the clock slew (667 ps at the typical corner) and clocked WC3 and the line store late enough to miss hold. Port registers more than 0.3 ns off the mean are moved to a branch of the same kind for each leaf, so that routing keeps 0.2 ns of the 0.5 ns that the port budgets allow. Each clock gate is cloned for every group of at most 128 of its registers within 300 um, and the tree is built behind each clone. We build the tree for these figures at the slow corner with placement parasitics and clock wires estimated on met2 and met3, where the routed clock mostly lies:
 
 ======================================  ======================  ==============================
 figure                                  target                  run R08 (R07's floorplan)

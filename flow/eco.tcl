@@ -39,14 +39,7 @@ report_check_types -max_slew -max_capacitance -violators >> $reports/eco_timing.
 set touched {}
 
 # EDITS
-# ECO_TCL names a script of edits; without one the round repairs slew, capacitance, setup and hold.
-if {[info exists ::env(ECO_TCL)] && $::env(ECO_TCL) ne ""} {
-    source $::env(ECO_TCL)
-} else {
-    repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
-}
+source $::env(ECO_TCL)
 detailed_placement
 
 # NETS TO REROUTE
@@ -90,6 +83,12 @@ foreach line $lines {
             incr marked
         }
     }
+}
+# Incremental global routing stalled for over 38 minutes with 14,365 nets to reroute in run R22. A round with
+# more than ECO_MAX_NETS stops here without writing, and the stage repeats it with layout repair alone.
+if {[dict size $touched] > $::env(ECO_MAX_NETS)} {
+    puts "eco: [dict size $touched] nets to reroute, over ECO_MAX_NETS ($::env(ECO_MAX_NETS)): round stopped"
+    exit 3
 }
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

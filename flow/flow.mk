@@ -279,16 +279,20 @@ flow-droute: flow-route
 FINAL_FILES := $(FINAL_DIR)/deint.odb $(FINAL_DIR)/deint.def $(FINAL_DIR)/deint.v $(FINAL_DIR)/deint_slow.spef \
   $(FINAL_DIR)/deint_typical.spef $(FINAL_DIR)/deint_fast.spef
 # ECO ON THE ROUTED DATABASE
-# One round on the routed database with its own extraction at both corners: the SRAM clock wires, the nets that
-# routing left with violations and antenna repair, and the edits of ECO_TCL. Without ECO_TCL the round repairs
-# slew, capacitance, setup and hold as well, but on run R22 it stalled in incremental global routing with 14,365
-# nets to reroute, so the layout repair alone is the default.
-ECO_TCL ?= flow/eco_layout.tcl
+# One round on the routed database with its own extraction at both corners: timing repair on the extracted
+# parasitics (ECO_TCL), the nets that routing left with violations and antenna repair. A round whose edits leave
+# more than ECO_MAX_NETS nets to reroute is repeated with layout repair alone (flow/eco.tcl).
+ECO_TCL ?= flow/eco_timing.tcl
+ECO_MAX_NETS := 3000
 flow-eco: flow-droute
-	@FLOW_INPUT=$(ROUTE_DIR)/5_route.odb FLOW_OUTPUT=$(ROUTE_DIR)/5_eco.odb ECO_TCL=$(ECO_TCL) \
-	  $(STAGE) eco --inputs flow/eco.tcl flow/eco_extract.tcl $(CORNER_INPUTS) $(SDC_INPUTS) $(ROUTE_DIR)/5_route.odb $(REPORT_DIR)/route_drc.rpt $(ECO_TCL) \
-	  --settings ECO_TCL CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN --outputs $(ROUTE_DIR)/5_eco.odb $(REPORT_DIR)/eco_timing.txt \
-	  -- sh -c '$(OPENROAD_RUN) flow/eco_extract.tcl && $(OPENROAD_RUN) flow/eco.tcl'
+	@FLOW_INPUT=$(ROUTE_DIR)/5_route.odb FLOW_OUTPUT=$(ROUTE_DIR)/5_eco.odb ECO_MAX_NETS=$(ECO_MAX_NETS) \
+	  $(STAGE) eco --inputs flow/eco.tcl flow/eco_extract.tcl flow/eco_layout.tcl $(ECO_TCL) $(CORNER_INPUTS) \
+	    $(SDC_INPUTS) $(ROUTE_DIR)/5_route.odb $(REPORT_DIR)/route_drc.rpt \
+	  --settings ECO_TCL ECO_MAX_NETS CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN \
+	  --outputs $(ROUTE_DIR)/5_eco.odb $(REPORT_DIR)/eco_timing.txt \
+	  -- sh -c '$(OPENROAD_RUN) flow/eco_extract.tcl && { ECO_TCL=$(ECO_TCL) $(OPENROAD_RUN) flow/eco.tcl; \
+	      status=$$?; test $$status -ne 3 && exit $$status; \
+	      ECO_TCL=flow/eco_layout.tcl $(OPENROAD_RUN) flow/eco.tcl; }'
 
 flow-final: flow-eco
 	@mkdir -p $(FINAL_DIR)

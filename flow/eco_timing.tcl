@@ -1,0 +1,6 @@
+# Timing repair on the extracted parasitics of both corners, with plain buffers: slew and capacitance, setup at
+# the slow corner and hold at both. The margins are those of the earlier stages less what extraction settles.
+puts "eco: timing repair"
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
