@@ -1135,6 +1135,67 @@ module deint_tb;
     u_csr.expect_read(STATUS, UNEXPECTED_BEAT | READ_ERROR, 32'd0, "after core resets");
   endtask
 
+  // Core resets while the sink holds tready low, so that the beat FIFO is
+  // full and the interpolator is stopped in mid-MB, and while tready
+  // toggles. The sink is ready again from the reset on, so the first cycle
+  // after the reset offers a transfer. The field after each reset must come
+  // out whole, with no beat of the one that was cut off.
+  task automatic test_stall_reset(input string cases_text);
+    int    cases [$];
+    int    field;
+    int    next;
+    string patterns [2] = '{"0", "10"};
+
+    pick_cases(cases_text, cases);
+    if (cases.size() < 2) begin
+      flag("stall_reset needs two cases");
+      return;
+    end
+
+    foreach (patterns[k]) begin
+      queue_side(cases[0]);
+      queue_expect(cases[0], 1, field);
+      start_field(cases[0]);
+      wait_beats(field, 16 * case_mbs[cases[0]], cases[0]);
+      u_stream.ready_pattern = patterns[k];
+      wait_clk(200);
+      if (u_stream.beats_of(field) >= 64 * case_mbs[cases[0]] - 64) begin
+        flag("stall_reset: the field ended before the reset point");
+        return;
+      end
+      $display("core reset at beat %0d of field %0d with tready pattern %s", u_stream.beats_of(field), field,
+               patterns[k]);
+      #3.1;
+      rst_n = 1'b0;
+      u_stream.abandon(field);
+      u_stream.ready_pattern = "";
+
+      queue_side(cases[1]);
+      queue_expect(cases[1], 1, next);
+      wait_reg(6);
+      release_core_before_reg_edge();
+      start_field(cases[1]);
+      wait_field(next, cases[1]);
+      poll(STATUS, PENDING | BUSY, 32'd0, 8, "after a core reset with the output held");
+    end
+    u_csr.expect_read(STATUS, UNEXPECTED_BEAT | READ_ERROR, 32'd0, "after core resets with the output held");
+  endtask
+
+  // Repeats high and low runs of tready: single low cycles, two and three in
+  // a row, toggling, and a hold long enough to fill the beat FIFO.
+  function automatic string ready_sweep();
+    string text = "";
+    for (int high = 1; high <= 6; high++)
+      for (int low = 1; low <= 3; low++)
+        repeat (8) begin
+          repeat (high) text = {text, "1"};
+          repeat (low) text = {text, "0"};
+        end
+    repeat (300) text = {text, "0"};
+    repeat (100) text = {text, "1"};
+    return text;
+  endfunction
+
   // Nothing may start after power-on or after a core reset that leaves no
   // request pending, also while side beats wait and across a register reset.
   task automatic test_idle(input string cases_text);
@@ -1500,6 +1561,13 @@ module deint_tb;
         test_fields("pages");
       "core_reset":
         test_core_reset("random_bottom,tiny");
+      "stall_reset":
+        test_stall_reset("random_bottom,random_top");
+      "ready_patterns": begin
+        u_stream.ready_pattern = ready_sweep();
+        mb_cycles              = 2000;
+        test_fields("random_top,workload_bottom,edges");
+      end
       "reg_reset":
         test_reg_reset("random_top,tiny");
       "axi_errors":

@@ -29,6 +29,7 @@ module interp_enable_check
   input logic [5:0] tag_valid,
   input logic [5:0] tag_odd,
   input logic [1:0] stream_count,
+  input logic       stream_ready,
 
   // registered signals
   input logic       pipe_enable,
@@ -138,6 +139,21 @@ module interp_enable_check
 
   final $display("- interpolator enables: %0d cycles compared, %0d mismatches", cycles, mismatches);
 
+  // STALL COVERAGE
+  longint held_low [4] = '{default: 0};
+
+  always @(negedge clk)
+    if (rst_n && !stream_ready)
+      held_low[stream_count]++;
+
+  always @(negedge rst_n)
+    if (cycles > 0)
+      $display("- core reset with %0d beats in the output FIFO, beat_valid %b, pipe_enable %b, %s, period %0d step %0d",
+               stream_count, beat_valid, pipe_enable, running ? "running" : "idle", period, step);
+
+  final $display("- output stream: tready low with 0, 1, 2 and 3 beats held for %0d, %0d, %0d and %0d cycles",
+                 held_low[0], held_low[1], held_low[2], held_low[3]);
+
 endmodule
 
 bind deint interp_enable_check u_enable_check (
@@ -165,6 +181,7 @@ bind deint interp_enable_check u_enable_check (
   .tag_valid       (u_interpolator.tag_valid),
   .tag_odd         (u_interpolator.tag_odd),
   .stream_count    (u_out_stream.count),
+  .stream_ready    (m_axis_tready),
   .pipe_enable     (u_interpolator.pipe_enable),
   .advance         (u_interpolator.advance),
   .orig_beat       (u_interpolator.orig_beat),

@@ -29,6 +29,7 @@ module stream_checker (
   int      hold_period = 0;              // tready low for hold_length cycles of every period
   int      hold_length = 0;
   int      hold_field = -1;              // the only field held, or -1 for all
+  string   ready_pattern = "";           // tready by cycle, repeated, in place of the random stalls
   expect_t expected[$];
   longint  received = 0;
   int      mismatches = 0;
@@ -171,7 +172,10 @@ module stream_checker (
       held_last <= tlast;
       held_user <= tuser;
     end
-    tready <= ($urandom_range(99) >= stall_pct) && !holding();
+    if (ready_pattern.len() > 0)
+      tready <= ready_pattern[int'(cycle % longint'(ready_pattern.len()))] == "1";
+    else
+      tready <= ($urandom_range(99) >= stall_pct) && !holding();
   end
 
 endmodule
