@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by reading only, before design work, against the requirements. The reviews worked concrete cases through it: pin and area counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below has the case that fails, the fix now in the specification, and the test or run that must show it. A second reading of the plan later added SR1 to SR4, and the architecture changes after the RTL freeze, from the bench run scattered and the layout runs R05 and R07, added AC1 to AC3. A review of the plan as changed by AC1 to AC3 added CR1 to CR16. CR7 to CR9 are resolved in the floorplan (FP2, FP3) and the clock tree. A review of the third floorplan added TF1 to TF12, and that floorplan puts VC0 and VC1 together beside the sequencer (CR10).
+The plan was reviewed by reading only, before design work, against the requirements. The reviews worked concrete cases through it: pin and area counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below has the case that fails, the fix now in the specification, and the test or run that must show it. A second reading of the plan later added SR1 to SR4, and the architecture changes after the RTL freeze, from the bench run scattered and the layout runs R05 and R07, added AC1 to AC3. A review of the plan as changed by AC1 to AC3 added CR1 to CR16. CR7 to CR9 are resolved in the floorplan (FP2, FP3) and the clock tree. A review of the third floorplan added TF1 to TF12, and that floorplan puts VC0 and VC1 together beside the sequencer (CR10). A review of the registered-enable change after run R22 (commit 822f955, the interpolator's clock-gate enables loaded a cycle ahead and a three-entry beat FIFO in the output stream) added RE1.
 
 Findings
 --------
@@ -270,7 +270,14 @@ Findings
      - The third floorplan, finding 12. The rail drop is 0.017 mV, the east die margin 20.0 um, and the core area 3,496,212 um2 before the site and row snap.
      - Text corrected.
      -
+   * - RE1
+     - low
+     - A scan shift leaves the new enable registers at any value, and the specification's Test mode section does not say that a reset must follow before functional use. If test_mode and scan_en fall after a shift that leaves the output stream with three beats and beat_ready high, the next push wraps the count to 0 and three beats are lost. A shift that leaves pipe_enable high while beat_valid is high and beat_ready low drops the held beat. The RTL before the change loses beats in the same way from a count of 3 in its two-entry FIFO.
+     - None in the RTL. Every new enable register is on the core reset and equals its old expression from the first cycle after a reset, and neither the specification nor the testbench runs traffic after a shift without one. The Test mode section of the specification should require rst_n and reg_rst_n to be asserted after test mode.
+     - four-state reset check; bench runs core_reset and stall_reset (the enable check from the first cycle after each reset)
 
 The reviews also worked these cases and found them sound. The port budgets after 375 ps of setup uncertainty (AXI 5.33 ns, side information 7.13 ns, output stream 6.53 ns, register port 23.6 ns) all meet a register at the pin edge. The static IR budget of 48 mV per rail needs about 14 um of met5 strap width per side across a 703 um column at 16 mA.
 
 The review of the changed plan found these sound: the window sizes (44 and 40 beats, at most 16 tiles), 106 beats, 31 bursts, 44 lookups and 38 new slots per MB, at most 22 tags per half per MB, 120 slots for three MBs, the tracker's 195 cycles at 31 bursts (143 at 42), the AR channel at 31 of 128 cycles, the 4 KB cut, the unclamped read port at 112 cycles, freedom from deadlock, the line store's nine port-0 accesses per MB with the read first, the clock tree's exclusion of gated leaves, and the clock-gate clones' connections.
+
+The review of the registered enables found these sound. Each next-state term equals the state that it predicts, including bottom at a field start, load_valid on a take or a free, the pushes cleared by a take, the slot and lane of the line above, and period 8 of a bottom field. The lane writes still take the live ls_pair_valid, so a pair that arrives in the cycle of its write needs no prediction. The reset values (pipe_enable, blend_advance and beat_ready 1, slot 0 lane 0 selected, every other enable 0) are the old expressions on the reset state, so nothing changes in the first cycle after a reset. The ready is decided from the count and the push, so the FIFO holds at most three beats. With the sink always ready, the six rate figures of the bench are the same before and after the change (121.88 cycles per MB on the workload). The stall cases hold with tready low for one cycle, for 300 cycles, toggling every cycle, and low with two and with three beats held, and the first beat after a long stall leaves without a gap. A core reset with three beats held and the interpolator stopped in mid-MB, and one with tready toggling, leave no beat of the old field, and the next field is complete. Every new clock gate has scan_en on its test enable, and synthesis with read_slang keeps both copies of pipe_enable under keep. The checks are the enable check of tb/run_bench.sh and the bench runs stall_reset and ready_patterns.
