@@ -1136,15 +1136,16 @@ module deint_tb;
   endtask
 
   // Core resets while the sink holds tready low, so that the beat FIFO is
-  // full and the interpolator is stopped in mid-MB, and while tready
-  // toggles. The sink is ready again from the reset on, so the first cycle
+  // full and the interpolator is stopped in mid-MB or in period 8 of a
+  // bottom field, and while tready toggles. The sink is ready again from the reset on, so the first cycle
   // after the reset offers a transfer. The field after each reset must come
   // out whole, with no beat of the one that was cut off.
   task automatic test_stall_reset(input string cases_text);
     int    cases [$];
     int    field;
     int    next;
-    string patterns [2] = '{"0", "10"};
+    string patterns [3] = '{"0", "10", "0"};
+    int    offsets [3] = '{0, 0, 58};       // the last, in period 8 of a bottom-field MB
 
     pick_cases(cases_text, cases);
     if (cases.size() < 2) begin
@@ -1156,7 +1157,7 @@ module deint_tb;
       queue_side(cases[0]);
       queue_expect(cases[0], 1, field);
       start_field(cases[0]);
-      wait_beats(field, 16 * case_mbs[cases[0]], cases[0]);
+      wait_beats(field, 16 * case_mbs[cases[0]] + offsets[k], cases[0]);
       u_stream.ready_pattern = patterns[k];
       wait_clk(200);
       if (u_stream.beats_of(field) >= 64 * case_mbs[cases[0]] - 64) begin
