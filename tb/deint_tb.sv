@@ -1137,9 +1137,9 @@ module deint_tb;
 
   // Core resets while the sink holds tready low, so that the beat FIFO is
   // full and the interpolator is stopped in mid-MB or in period 8 of a
-  // bottom field, and while tready toggles. The sink is ready again from the reset on, so the first cycle
-  // after the reset offers a transfer. The field after each reset must come
-  // out whole, with no beat of the one that was cut off.
+  // bottom field, and while tready toggles. The sink is ready again from the
+  // reset on, so the first cycle after the reset offers a transfer. The field
+  // after each reset must come out whole, with no beat of the one cut off.
   task automatic test_stall_reset(input string cases_text);
     int    cases [$];
     int    field;
