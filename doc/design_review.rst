@@ -280,4 +280,4 @@ The reviews also worked these cases and found them sound. The port budgets after
 
 The review of the changed plan found these sound: the window sizes (44 and 40 beats, at most 16 tiles), 106 beats, 31 bursts, 44 lookups and 38 new slots per MB, at most 22 tags per half per MB, 120 slots for three MBs, the tracker's 195 cycles at 31 bursts (143 at 42), the AR channel at 31 of 128 cycles, the 4 KB cut, the unclamped read port at 112 cycles, freedom from deadlock, the line store's nine port-0 accesses per MB with the read first, the clock tree's exclusion of gated leaves, and the clock-gate clones' connections.
 
-The review of the registered enables found these sound. Each next-state term equals the state that it predicts, including bottom at a field start, load_valid on a take or a free, the pushes cleared by a take, the slot and lane of the line above, and period 8 of a bottom field. The lane writes still take the live ls_pair_valid, so a pair that arrives in the cycle of its write needs no prediction. The reset values (pipe_enable, blend_advance and beat_ready 1, slot 0 lane 0 selected, every other enable 0) are the old expressions on the reset state, so nothing changes in the first cycle after a reset. The ready is decided from the count and the push, so the FIFO holds at most three beats. With the sink always ready, the six rate figures of the bench are the same before and after the change (121.88 cycles per MB on the workload). The stall cases hold with tready low for one cycle, for 300 cycles, toggling every cycle, and low with two and with three beats held, and the first beat after a long stall leaves without a gap. The bench run ready_patterns ends at 208 us against 210 us on the RTL before the change, because the third entry takes a beat that the two-entry FIFO refused. Core resets with three beats held and the interpolator stopped in mid-MB or at the last step of period 8 in a bottom field, and one with tready toggling, leave no beat of the old field, and the next field is complete. Every new clock gate has scan_en on its test enable. The synthesized netlist keeps both copies of pipe_enable (pipe_enable and blend_advance), and the four-state reset check passes on it. The checks are the enable check of tb/run_bench.sh and the bench runs stall_reset and ready_patterns.
+The review of the registered enables found these sound. Each next-state term equals the state that it predicts, including bottom at a field start, load_valid on a take or a free, the pushes cleared by a take, the slot and lane of the line above, and period 8 of a bottom field. The lane writes still take the live ls_pair_valid, so a pair that arrives in the cycle of its write needs no prediction. The reset values (pipe_enable, blend_advance and beat_ready 1, slot 0 lane 0 selected, every other enable 0) are the old expressions on the reset state, so nothing changes in the first cycle after a reset. The ready is decided from the count and the push, so the FIFO holds at most three beats. With the sink always ready, the six rate figures of the bench are the same before and after the change (121.88 cycles per MB on the workload). The stall cases hold with tready low for one cycle, for 300 cycles, toggling every cycle, and low with two and with three beats held, and the first beat after a long stall leaves without a gap. The bench run ready_patterns ends at 208 us against 210 us on the RTL before the change. Core resets with three beats held and the interpolator stopped in mid-MB or at the last step of period 8 in a bottom field, and one with tready toggling, leave no beat of the old field, and the next field is complete. Every new clock gate has scan_en on its test enable. The synthesized netlist keeps both copies of pipe_enable (pipe_enable and blend_advance), and the four-state reset check passes on it. The checks are the enable check of tb/run_bench.sh and the bench runs stall_reset and ready_patterns.
