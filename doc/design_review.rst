@@ -273,7 +273,7 @@ Findings
    * - RE1
      - low
      - A scan shift leaves the new enable registers at any value, and the specification's Test mode section does not say that a reset must follow before functional use. If test_mode and scan_en fall after a shift that leaves the output stream with three beats and beat_ready high, the next push wraps the count to 0 and three beats are lost. A shift that leaves pipe_enable high while beat_valid is high and beat_ready low drops the held beat. The RTL before the change loses beats in the same way from a count of 3 in its two-entry FIFO.
-     - None in the RTL. Every new enable register is on the core reset and equals its old expression from the first cycle after a reset, and neither the specification nor the testbench runs traffic after a shift without one. The Test mode section of the specification should require rst_n and reg_rst_n to be asserted after test mode.
+     - None in the RTL. Every new enable register is on the core reset and equals its old expression from the first cycle after a reset, and neither the specification nor the testbench runs traffic after a shift without one. The Test mode section of the specification now requires rst_n and reg_rst_n to be asserted after test mode.
      - four-state reset check; bench runs core_reset and stall_reset (the enable check from the first cycle after each reset)
 
 The reviews also worked these cases and found them sound. The port budgets after 375 ps of setup uncertainty (AXI 5.33 ns, side information 7.13 ns, output stream 6.53 ns, register port 23.6 ns) all meet a register at the pin edge. The static IR budget of 48 mV per rail needs about 14 um of met5 strap width per side across a 703 um column at 16 mA.

@@ -209,4 +209,4 @@ No port accepts a transfer while the logic behind it is in reset.
 Test mode
 ---------
 
-``test_mode`` high switches the register-port logic onto ``clk`` and holds both synchronized resets inactive, so every flop shifts on ``clk``. ``scan_en`` high shifts the eight chains from ``scan_in`` to ``scan_out``. Both must be low in functional use.
+``test_mode`` high switches the register-port logic onto ``clk`` and holds both synchronized resets inactive, so every flop shifts on ``clk``. ``scan_en`` high shifts the eight chains from ``scan_in`` to ``scan_out``. Both must be low in functional use. A shift leaves every flop at an arbitrary value, so ``rst_n`` and ``reg_rst_n`` must both be asserted after test mode ends and before the block is used.
