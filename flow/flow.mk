@@ -130,7 +130,7 @@ OPENROAD_PYTHON = $(OPENROAD) -python -exit -no_splash -threads $(FLOW_THREADS)
 
 .PHONY: flow-libs flow-synth flow-scan flow-floorplan flow-pins flow-pdn flow-place flow-resize flow-detail \
         flow-placed-report flow-ci flow-pictures flow-cts flow-route flow-droute flow-fill flow-final flow-views \
-        flow-eco flow-routed-picture flow-all flow-clean
+        flow-eco flow-correlation flow-routed-picture flow-all flow-clean
 
 # LIBRARIES
 flow-libs:
@@ -293,6 +293,22 @@ flow-eco: flow-droute
 	  -- sh -c '$(OPENROAD_RUN) flow/eco_extract.tcl && { ECO_TCL=$(ECO_TCL) $(OPENROAD_RUN) flow/eco.tcl; \
 	      status=$$?; test $$status -ne 3 && exit $$status; \
 	      ECO_TCL=flow/eco_layout.tcl $(OPENROAD_RUN) flow/eco.tcl; }'
+
+# CORRELATION OF THE ESTIMATE WITH EXTRACTION
+# Global-route estimate against the detailed route and its extraction, on the nets of the worst 200 paths, the
+# 500 longest nets and the clock (run record R23). Not part of the sign-off path.
+CORRELATION := $(REPORT_DIR)/correlation
+flow-correlation: flow-droute
+	@$(STAGE) correlation --inputs flow/route_correlation.tcl scripts/route_lengths.py scripts/route_correlation.py \
+	    $(LIB_INPUTS) $(SDC_INPUTS) $(ROUTE_DIR)/5_route.odb $(ROUTE_DIR)/5_global_route.odb \
+	  --outputs $(CORRELATION)_table.txt \
+	  -- sh -c 'FLOW_PHASE=routed FLOW_INPUT=$(ROUTE_DIR)/5_route.odb FLOW_REPORT=$(CORRELATION) \
+	      $(OPENROAD_RUN) flow/route_correlation.tcl && \
+	    $(PYTHON) scripts/route_lengths.py wires $(CORRELATION)_routed.def $(CORRELATION) && \
+	    $(OPENROAD_PYTHON) scripts/route_lengths.py guides $(ROUTE_DIR)/5_global_route.odb $(CORRELATION) && \
+	    FLOW_PHASE=global FLOW_INPUT=$(ROUTE_DIR)/5_global_route.odb FLOW_REPORT=$(CORRELATION) \
+	      $(OPENROAD_RUN) flow/route_correlation.tcl && \
+	    $(PYTHON) scripts/route_correlation.py $(CORRELATION) $(CORRELATION)_table.txt'
 
 flow-final: flow-eco
 	@mkdir -p $(FINAL_DIR)
