@@ -240,7 +240,7 @@ dict for {name time} $latencies {
     if {[lsearch -exact $tree $clock] < 0} { incr gated; continue }
     dict lappend groups [$clock getName] $name
 }
-set port_report {}
+set port_branches {}
 dict for {leaf names} $groups {
     set sinks {}
     set xs {}
@@ -251,12 +251,33 @@ dict for {leaf names} $groups {
         lappend xs [lindex [$inst getLocation] 0]
         lappend ys [lindex [$inst getLocation] 1]
     }
-    lassign [build_branch [expr {int([mean $xs])}] [expr {int([mean $ys])}] $all_mean $sinks] count predicted buffers
-    lappend port_report [format "%s: %d port registers, branch of %d buffers, predicted %.3f ns" $leaf \
-        [llength $names] $count $predicted]
+    set x [expr {int([mean $xs])}]
+    set y [expr {int([mean $ys])}]
+    lassign [build_branch $x $y $all_mean $sinks] count predicted buffers
+    lappend port_branches [list $leaf $names $sinks $x $y $count $predicted $buffers]
 }
-puts [format "cts: %d of %d port registers beyond %.2f ns of the mean %.3f ns, %d of them gated and left" \
-    $off [dict size $port_cells] $window $all_mean $gated]
+
+# Each port branch is measured and built again for its error, as the SRAM branches are.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set port_report {}
+set port_rebuilt 0
+set built [register_latencies]
+foreach branch $port_branches {
+    lassign $branch leaf names sinks x y count predicted buffers
+    set actual [mean [lmap name $names { dict get $built $name }]]
+    set line [format "%s: %d port registers, branch of %d buffers, predicted %.3f ns, built %.3f ns" $leaf \
+        [llength $names] $count $predicted $actual]
+    if {abs($actual - $all_mean) > 0.1} {
+        remove_branch $buffers $sinks
+        lassign [build_branch $x $y [expr {2 * $all_mean - $actual}] $sinks] count predicted buffers
+        append line [format ", built again with %d buffers" $count]
+        incr port_rebuilt
+    }
+    lappend port_report $line
+}
+puts [format "cts: %d of %d port registers beyond %.2f ns of the mean %.3f ns, %d of them gated and left, %d branches, %d built again" \
+    $off [dict size $port_cells] $window $all_mean $gated [llength $port_branches] $port_rebuilt]
 detailed_placement
 
 # Branch figures with the branches in place.

@@ -30,6 +30,7 @@ R20b  R19, interpolator above VC1     global route    +0.037    0         -0.081
 R21   west way for wires, band 170    global route    +0.024    0         +0.050     443       -        -
 R21b  R21, thinner met1, met2 reserve global route    +0.052    0         +0.028     87        -        -
 R22   R21b, 30 congestion iterations  GDS, sign-off   -3.119    -967      -0.661     0         11       1,037,345 (GR)
+R23   R22 rebuilt, SRAM branches  2 route passes  -0.120    -0.126    -0.033     0         42,237   -
 ====  ==============================  ==============  ========  ========  =========  ========  =======  ==================
 
 WNS, TNS and hold are the flow's own figures (flow SDC, slow corner for setup, fast for hold) at the stage reached,
