@@ -42,9 +42,12 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+# The incremental route starts before legalization, so that it routes again the nets of every cell that
+# detailed placement moves. Started after it, as up to run R24, it kept the guides of repair's buffers where
+# repair had put them, over WC3, and 10 nets reached detailed routing with guides over the macro.
+global_route_over_macros -start_incremental
 detailed_placement
 check_placement
-global_route_over_macros -start_incremental
 global_route_over_macros -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repaired.rpt
 
 # ANTENNAS

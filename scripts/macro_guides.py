@@ -4,8 +4,9 @@
 openroad -python scripts/macro_guides.py ODB REPORT [--fail]
 
 Over an SRAM only met5 is free, between the supply straps, so a guide there must run straight along met5 across
-the macro. A net is counted when one of its guides lies over a macro's interior on a layer below met5, or when its
-met5 guides over one macro span more than one gcell across the straps (a jog or a turn). With --fail the script
+the macro. A net is counted when one of its guides lies over a macro's interior (15 um in from its edge, where
+the pins and the halo leave room) on a layer below met5, or when its met5 guides there span more than one gcell
+across the straps (a jog or a turn). With --fail the script
 exits non-zero when any net is counted.
 """
 import sys
@@ -53,7 +54,9 @@ def main():
                             box.yMax() > y0 + depth and box.yMin() < y1 - depth:
                         counted.setdefault(net.getName(), set()).add(f"{layer} over {name}")
                     continue
-                per_macro.setdefault(name, []).append(box)
+                if box.xMax() > x0 + depth and box.xMin() < x1 - depth and \
+                        box.yMax() > y0 + depth and box.yMin() < y1 - depth:
+                    per_macro.setdefault(name, []).append(box)
         for name, boxes in per_macro.items():
             low = min(box.yMin() for box in boxes)
             high = max(box.yMax() for box in boxes)
