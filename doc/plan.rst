@@ -303,17 +303,21 @@ clk and reg_clk are unrelated. Every crossing is bounded by set_max_delay with t
 
 The clock gates are sky130_fd_sc_hd__sdlclkp behind the clock_gate wrapper, with scan_en on the test enable. In test mode the clock_mux wrapper puts the register-port flops on clk and both synchronized resets are held inactive, so every flop shifts on one clock and no lockup latch is needed. The eight chains are balanced to within one flop and stitched by placement, with scan_in and scan_out on the south edge. No chain ends on the first stage of a synchronizer.
 
-The clk tree starts at a clkbuf_8 beside the clk pin, so the port drives only that buffer. Each SRAM clock pin has a branch of its own on the register tree: a chain of clkbuf_8 at most 250 um apart, ending in a clkbuf_4 at the pin, tapped from the tree net whose arrival plus the chain's delay comes nearest the mean latency of the registers at the port's pins. The branch is measured once built and built again for the remaining error when it lands more than 0.1 ns off. No leaf then drives a long wire to a macro, which in run R22 set the clock slew (667 ps at the typical corner) and clocked WC3 and the line store late enough to miss hold. Port registers more than 0.3 ns off the mean are moved to a branch of the same kind for each leaf, so that routing keeps 0.2 ns of the 0.5 ns that the port budgets allow. Each clock gate is cloned for every group of at most 128 of its registers within 300 um, and the tree is built behind each clone. We build the tree for these figures at the slow corner with placement parasitics and clock wires estimated on met2 and met3, where the routed clock mostly lies:
+The clk tree starts at a clkbuf_8 beside the clk pin, so the port drives only that buffer. Each SRAM clock pin has a branch of its own on the register tree: a chain of clkbuf_8 at most 250 um apart, ending in a clkbuf_4 at the pin, tapped from the tree net whose arrival plus the chain's delay comes nearest the mean latency of the registers at the port's pins. The branch is measured once built and built again for the remaining error when it lands more than 0.1 ns off. No leaf then drives a long wire to a macro, which in run R22 set the clock slew (667 ps at the typical corner) and clocked WC3 and the line store late enough to miss hold. Port registers more than 0.3 ns off the mean are moved to a branch of the same kind for each leaf, so that routing keeps 0.2 ns of the 0.5 ns that the port budgets allow. Each clock gate is cloned for every group of at most 128 of its registers within 300 um, and the tree is built behind each clone. We build the tree at the slow corner with placement parasitics, clock wires estimated on met2 and met3 and the layer model of the routed context (run R23), and hold it to these figures:
 
-======================================  ======================  ==============================
-figure                                  target                  run R08 (R07's floorplan)
-======================================  ======================  ==============================
-clk register latency, mean              4.0 ns                  3.90 ns
-clk register latency, spread            1.5 ns                  3.40 to 4.88 ns
-port registers, farthest from the mean  0.5 ns (the limit)      0.484 ns
-reg_clk register latency, spread        0.1 ns                  1.263 to 1.308 ns
-hold buffers                            under 8% of cell area   2.0% of cells after the tree
-======================================  ======================  ==============================
+======================================  ======================  ======================================
+figure                                  target                  run R24, clock-tree stage
+======================================  ======================  ======================================
+clk register latency, mean              6.0 ns                  5.93 ns
+clk register latency, spread            1.6 ns                  4.997 to 6.540 ns
+port registers, farthest from the mean  0.3 ns at the tree      0.32 ns (283 registers, 36 branches)
+SRAM clock pins                         within 0.5 ns of their  13 of 16 branches built twice
+                                        port registers
+reg_clk register latency, spread        0.1 ns                  1.426 to 1.475 ns
+hold buffers                            under 8% of cell area   3,472 of 91,145 cells after the tree
+======================================  ======================  ======================================
+
+The latency target follows from the layer model. With the earlier model, over substrate, the tree estimated 4.2 ns (run R23) for a routed 5.7 ns (run R22), and the new model's estimate of 5.9 ns lies near the routed figure.
 
 The port budgets count from the registers' mean clock arrival, so the latency itself costs no port time. Routed latency must stay within about 1 ns of the estimate, since R07's doubled (9.4 ns) when the port drove the trunk and the estimate assumed met4 and met5.
 
