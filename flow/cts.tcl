@@ -119,30 +119,83 @@ proc chain_length {distance} {
     return [expr {1 + int(ceil(double($distance) / $span))}]
 }
 
+# Macro outlines. A branch follows an L-shaped path that crosses none of them: in run R24 a chain drawn straight
+# from its tap to WC0's pin put a buffer over the macro's corner, and global routing took that clock net 2,746 um
+# round the macro for 141 um of distance.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+# Whether an upright or level segment stays off the inside of every macro outline, to within a micron, since
+# an SRAM's pin lies on its edge.
+proc segment_clear {x0 y0 x1 y1} {
+    global macro_boxes units
+    set end $units
+    foreach box $macro_boxes {
+        lassign $box left bottom right top
+        set low_x [expr {min($x0, $x1)}]
+        set high_x [expr {max($x0, $x1)}]
+        set low_y [expr {min($y0, $y1)}]
+        set high_y [expr {max($y0, $y1)}]
+        if {$low_x < $right - $end && $high_x > $left + $end && $low_y < $top - $end && $high_y > $bottom + $end} {
+            return 0
+        }
+    }
+    return 1
+}
+# Corner of a clear L path from the tap to the point, level leg first or upright leg first, or "" for none.
+proc clear_corner {tap_x tap_y x y} {
+    foreach corner [list [list $x $tap_y] [list $tap_x $y]] {
+        lassign $corner corner_x corner_y
+        if {[segment_clear $tap_x $tap_y $corner_x $corner_y] && [segment_clear $corner_x $corner_y $x $y]} {
+            return $corner
+        }
+    }
+    return ""
+}
+
 set branch_index 0
 proc build_branch {x y target sinks} {
     upvar block block tree tree arrivals arrivals stage stage span span units units branch_index index \
-        chain_buffer chain_buffer pin_buffer pin_buffer
+        chain_buffer chain_buffer pin_buffer pin_buffer macro_boxes macro_boxes
     set best ""
     foreach net $tree {
         set box [[[driver $net] getInst] getBBox]
+        set corner [clear_corner [$box xMin] [$box yMin] $x $y]
+        if {$corner eq ""} continue
         set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
         set count [chain_length $distance]
         set predicted [expr {[dict get $arrivals [$net getName]] + $count * $stage}]
         set cost [expr {abs($predicted - $target) + 0.1 * $distance / $units / 1000.0}]
         if {$best eq "" || $cost < $best_cost} {
-            lassign [list $net $cost $predicted $count [$box xMin] [$box yMin]] best best_cost best_predicted best_count tap_x tap_y
+            lassign [list $net $cost $predicted $count [$box xMin] [$box yMin] $corner] \
+                best best_cost best_predicted best_count tap_x tap_y best_corner
         }
     }
+    if {$best eq ""} { error "cts: no tree net reaches ([expr {$x / $units}], [expr {$y / $units}]) clear of the macros" }
+    lassign $best_corner corner_x corner_y
+    set first [expr {abs($corner_x - $tap_x) + abs($corner_y - $tap_y)}]
+    set length [expr {$first + abs($x - $corner_x) + abs($y - $corner_y)}]
     set net $best
     set buffers {}
     for {set step 1} {$step <= $best_count} {incr step} {
         if {$best_count == 1} {
             lassign [list $x $y] buffer_x buffer_y
         } else {
-            set share [expr {double($step - 1) / ($best_count - 1)}]
-            set buffer_x [expr {int($tap_x + $share * ($x - $tap_x))}]
-            set buffer_y [expr {int($tap_y + $share * ($y - $tap_y))}]
+            # Equal steps along the L path.
+            set along [expr {double($step - 1) / ($best_count - 1) * $length}]
+            if {$along <= $first && $first > 0} {
+                set share [expr {$along / $first}]
+                set buffer_x [expr {int($tap_x + $share * ($corner_x - $tap_x))}]
+                set buffer_y [expr {int($tap_y + $share * ($corner_y - $tap_y))}]
+            } else {
+                set rest [expr {$length - $first}]
+                set share [expr {$rest > 0 ? ($along - $first) / $rest : 1.0}]
+                set buffer_x [expr {int($corner_x + $share * ($x - $corner_x))}]
+                set buffer_y [expr {int($corner_y + $share * ($y - $corner_y))}]
+            }
         }
         set master [expr {$step == $best_count ? $pin_buffer : $chain_buffer}]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_branch_${index}_$step]
