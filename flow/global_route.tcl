@@ -51,14 +51,24 @@ check_placement
 global_route_over_macros -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repaired.rpt
 
 # ANTENNAS
-# Repaired only on a route without overflow, whose congestion report the first route then does not write (the
-# incremental one writes none either way). With overflow the
-# installed OpenROAD's reroute after diode insertion stalls in FastRoute's search for the nets near each overflow
-# (getCongestionNets): over 40 minutes after 4,889 diodes in run R07. Detailed routing does not start on such a
-# route anyway. The SRAM inputs carry a gate area in the flow's copy of their LEF, so their nets are repaired too.
-if {![file exists $reports/congestion.rpt] && ![file exists $reports/congestion_repaired.rpt]} {
+# Repaired unless the route overflows in more than 50 gcells. With wide overflow the installed OpenROAD's reroute
+# after diode insertion stalls in FastRoute's search for the nets near each overflow (getCongestionNets): over
+# 40 minutes after 4,889 diodes in run R07, and detailed routing does not start on such a route anyway. In run
+# R24 the repair's incremental route left 11 gcells over by one track and wrote a congestion report, the stage
+# skipped repair for that alone, and the detailed routes then broke the rule on 1,019 nets. The SRAM inputs
+# carry a gate area in the flow's copy of their LEF, so their nets are repaired too.
+set congested 0
+foreach name {congestion.rpt congestion_repaired.rpt} {
+    if {![file exists $reports/$name]} continue
+    set file [open $reports/$name]
+    incr congested [regexp -all -line {^violation type:} [read $file]]
+    close $file
+}
+if {$congested <= 50} {
     repair_antennas -iterations 5 -ratio_margin 30
     check_placement
+} else {
+    puts "global-route: $congested congested gcells, antenna repair left to the detailed routes"
 }
 
 estimate_parasitics -global_routing
