@@ -1,5 +1,5 @@
-R24: registered enables, the routed layer model, SRAM clock branches and macro-free guides, through sign-off
-===========================================================================================================
+R24: registered enables, the routed layer model, SRAM clock branches and macro-free guides
+==========================================================================================
 
 Run R24 is the fourth closure round's full run: ``make signoff`` in a clean clone of main with an empty build folder, eight threads. It has main's RTL with the interpolator's clock-gate enables loaded into registers a cycle ahead (commit 822f955), the layer model fitted to run R23's extraction, the SRAM clock branches and port-register branches of the clock-tree stage, met5 over the macros closed to the global router with the guide count at the route gate, antenna repair on the detailed routes, and the ECO stage's timing repair on extracted parasitics.
 
@@ -40,4 +40,41 @@ The cause of the hold miss is the SRAM clock branch. WC0's branch runs from a le
 
 The incremental route after legalization left 11 gcells over capacity by one track at the north edge (GRT-0115), which the gate reported as a congestion warning and let through, since its overflow figure is the first route's. With that report present the stage skipped antenna repair, as written.
 
-What failed or went unchecked at this point: hold before routing is not met, and the SRAM branches are not checked on the routing estimate.
+Detailed routing
+----------------
+
+The router converged and stopped at zero violations after its 31st pass, in 75.9 minutes on eight threads, with 5.71 m of wire (met1 30%, met2 33%, met3 25%, met4 9%, met5 2%). No guide crossed a macro, and no met5 short was left (R22 stopped at 11 on net620 after 64 passes).
+
+::
+
+    74744 42297 39088 9749 2823 1230 558 382 286 234 143 54 54 10 10 10 5 5 4 4 4 2 2 2 2 2 2 2 2 0
+
+check_antennas then found 1,019 nets (1,388 pins) over the ratio, against 246 in R22, since antenna repair after global routing had been skipped. The first round inserted 2,647 diodes, and the router's run after them routed every net again: 72,454 violations after its first pass, the same as the first route's. That run, and the ECO stage, the final stage, the views and the sign-off run behind it, could not end within this round's time, so R24 has no routed database and no sign-off result. The route before antenna repair was not written either.
+
+Fixes after R24, not yet run through the flow
+---------------------------------------------
+
+- The global-route stage repairs antennas unless the route overflows in more than 50 gcells (commit f9b4da8).
+- The detailed-route stage writes its route before the antenna rounds (f9b4da8).
+- The clock branches follow an L path clear of the macros (2c0cb9d). On R24's placement, routed globally in a scratch session, WC0's clk0 then arrives at 6.31 ns against 8.41 ns and hold on the estimate is -1.364 ns against -1.534 ns. LS1's clk1 pin faces the core's foot, so its last buffer is legalized 426 um away, and WC3's clk0 still arrives at 7.86 ns. The branches are chosen on the placement estimate, while global routing adds 0.3 to 0.5 ns to every SRAM clock, so the next step is to measure and build the branches again on the global-route estimate.
+
+Before and after
+----------------
+
+=====================================  ===========================  ===========================
+figure                                 R22                          R24
+=====================================  ===========================  ===========================
+worst setup before the tree's repair   interpolator lane gates      refine search slot gate
+                                       (-2.395 ns at global route)  (-4.787 ns, new layer model)
+setup on the global-route estimate     -0.113 ns                    -0.544 ns (new layer model)
+hold on the global-route estimate      -0.027 ns                    -1.534 ns (WC0's clock branch)
+clock latency estimate at the tree     4.20 ns (old model, R23)     5.93 ns
+port registers from the mean, tree     0.22 ns (R23)                0.32 ns
+global-route overflow                  0                            0
+guides over a macro                    not counted (net620)         0
+detailed-route violations at the end   11 after 64 passes           0 after 31 passes
+antenna nets after detailed routing    246                          1,019 (repair skipped)
+sign-off                               FAIL (R22 report)            not reached
+=====================================  ===========================  ===========================
+
+What failed or went unchecked: R24 reached no sign-off, so its routed timing, the correlation on its route and the ECO stage's timing repair are unmeasured. The correlation's "after" table is therefore not recorded. Hold before routing was not met.
