@@ -6,6 +6,8 @@ deint turns each coded field of 1080i 4:2:2 video into a progressive frame. It t
 
 The picture is the global route of run R22, the tile-cache RTL on the third floorplan in the outline of one computed step. The block is **not signed off** and **misses its outline**. The frozen outline (2,130.9 x 1,725.4 um) did not route in three floorplans: the first (R07), the three tiers (R10 to R13, 13,215 to 44,755 overflow) and the third, macro columns around an open spine (R14, 31,826). Only met5 crosses a macro, and the macros leave 40% of the core, so the die-area target stays in signoff/pending and the block is closed in the smallest 1.25:1 outline that run R14's measured crossings call for, a core of 2,325.76 x 1,860.48 um and a die of 2,391.40 x 1,913.12 um (doc/plan.rst, Outline step). In it the tile-cache RTL first overflowed by 6,438 (R17). Opening the ways beside the vector cache with a placement density derived from the outline's free area (R19), moving the vector cache off the west column so that the interpolator has one wide way (R20), keeping the west way for wires with a taller vector band (R21) and a thinner pin-access reserve on met1 and met2 (R21b, R22) brought it to zero. Detailed routing of R22 ends with 11 violations on one net (runs/r22_routed.rst). Its sign-off before the ECO stage (runs/r22_signoff.rst, figures in runs/signoff.csv) passes DRC, the RTL match, gate-level simulation, equivalence, crossings, power and IR, and misses routing and LVS on that one net, antennas, timing at the interpolator's clock-gate enables, port skew and clock slew. signoff/pending lists every open item with its figure and run.
 
+The fourth closure round worked on those misses at their causes (runs/r23_correlation.rst, runs/r24_closure.rst). The interpolator's clock-gate enables now come from registers loaded a cycle ahead (commit 822f955). A comparison of the global-route estimate with extraction on run R23 found the wire capacitance 1.4 to 1.8 times the estimate, and the layer model now takes the routed context. The clock-tree stage gives each SRAM clock pin a branch of its own, met5 over the macros is closed to the global router, and the route gate counts guides over a macro. Run R24, a full `make signoff` from an empty build on that flow, routed to zero violations after 31 passes with no guide over a macro. It did not reach sign-off: the global-route stage had skipped antenna repair, 1,019 nets broke the antenna rule, and the router's run after the diodes routed every net again, longer than the round allowed. On its global-route estimate setup was -0.544 ns and hold -1.534 ns, at WC0's inputs behind a clock branch that global routing took round the macro. Both causes are mended in the flow but not yet run through it, so the sign-off figures below are still run R22's. The routed picture is now drawn from the DEF with the supply grid faint (flow/layout_picture.py), but no routed database of the current flow exists yet to draw, so the picture above stays R22's global route.
+
 ## Targets and results
 
 Sign-off figures are from run R22 (commit 14ec63e, signoff 1.6d, runs/r22_signoff.rst): main's RTL with the tile cache on the third floorplan in the outline step, routed with zero global-route overflow and taken to sign-off without the ECO stage. Figures marked R15b are from the RTL before the tile cache.
@@ -30,11 +32,11 @@ Sign-off figures are from run R22 (commit 14ec63e, signoff 1.6d, runs/r22_signof
 | scan | eight balanced chains, shift at 20 MHz | 8 chains of 2,223 to 2,224 flops; 35,841 bits shifted through all eight on R22's routed netlist with no mismatch | R22, 14ec63e, own checks |
 | reset | no control output unknown after reset | control outputs known in all 64 cycles after reset (Icarus, four-state, R22's routed netlist) | R22, 14ec63e, own checks |
 | hold buffers | under 8% of cell area | 1,645 buffers, 0.83% of cell area on R22's routed layout (before the ECO stage) | R22, 14ec63e, own checks |
-| routing | met1 to met5, no overflow, no violation | zero global-route overflow in the outline step (R22; R17 had 6,438); 11 violations after the router's 64 passes, all met5 shorts of one net over LS1 (a miss); at the frozen outline 13,215 to 44,755 overflow (R07 to R14) | R22, 14ec63e; R17; R07 to R14 |
-| antennas | no violation | 246 nets over the ratio on R22's detailed routes before the ECO stage (a miss) | R22, 14ec63e |
+| routing | met1 to met5, no overflow, no violation | zero global-route overflow in the outline step (R22; R17 had 6,438); 11 violations after the router's 64 passes, all met5 shorts of one net over LS1 (a miss); R24 routed to 0 violations after 31 passes with no guide over a macro, before antenna repair, and reached no sign-off; at the frozen outline 13,215 to 44,755 overflow (R07 to R14) | R22, 14ec63e; R24, 1a15826; R17; R07 to R14 |
+| antennas | no violation | 246 nets over the ratio on R22's detailed routes before the ECO stage (a miss); 1,019 on R24's, whose global-route stage skipped repair | R22, 14ec63e; R24, 1a15826 |
 | DRC, LVS | kit deck clean, layout matches | DRC passes on R22's GDS (236 rules of the kit's KLayout deck, no marker; macros are black boxes, density not checked); LVS 10 of 11 items pass, one short of net620 with the supply over LS1 (a miss) | R22, 14ec63e |
 | static IR drop, power | 3% per rail, 6 mW per SRAM | 0.549% (9.88 mV on VGND) at 168.2 mW on R22's layout with the workload's activity; passes | R22, 14ec63e; R15b |
-| function | bench, coverage, mutants | bench 20 of 20 runs pass (twelve in sign-off's bench check, six more as an extra bench, two tile-state runs in tb/run_bench.sh only), coverage passes (99.9% of lines and branches), mutants 28 of 30 and 20 of 20 caught, 27 and 19 by the twelve main runs alone (survivors below) | signoff --only, f33391f |
+| function | bench, coverage, mutants | bench 22 of 22 runs pass with tb/run_bench.sh (twelve in sign-off's bench check); sign-off's bench 16 of 16 items, coverage passes, mutants 28 of 30 and 19 of 20 control mutants caught (survivors below) | make ci, c9bd3f1; bench runs, 37f4bfe |
 | gate-level simulation | bench on the synthesized and final netlists | passes on R22's synthesized and routed netlists (24 of 24) | R22, 14ec63e |
 | equivalence | final netlist equal to the synthesized one | passes on R22 (scan_en and test_mode at 0) | R22, 14ec63e |
 | RTL match | final netlist against the RTL | passes on R22: every register proved, after synthesis keeps the field-copy flops (run R18) | R22, 14ec63e; R18 |
@@ -56,6 +58,8 @@ Changes after the freeze, each with its reason:
 
 The mutant check's survivors on that RTL were field_start without its reset (rtl/mb_sequencer.sv) and a later assembler credit (owed >= 5 for >= 4, rtl/interp_assembler.sv). The bench now holds the workload rate to regression limits half a cycle over today's (122.9 top field, 121.9 bottom field), which catches the late credit; these limits are fitted to the current RTL, not taken from the specification, and a change that moves the rate must raise them with its reason. field_start without its reset still survives: it is reloaded with a 0 at the first clock edge inside reset and the reset synchronizer releases on the second, so under a reset held with the clock running, as the specification requires, nothing at the ports can tell it apart (the idle run with random and all-ones starts passes on it). It is listed here, and the design is not changed for it.
 
+The registered enables (822f955) added one survivor among the control mutants: tag_odd_next stuck at 0 in the low gate's enable (rtl/interpolator.sv). The low word then also loads on odd words, after the pair beat has taken it, so nothing at the ports changes and only clock power rises. The bench's enable check (tb/interp_enable_check.sv, bound by tb/run_bench.sh) compares every registered enable with its combinational form and fails on it, but sign-off's mutant runs do not load that check, since it reads internal signals that the netlist runs lack.
+
 On the beat-wide tile cache three more survivors changed only which unlocked tag entry is replaced. The bench run alone now catches two of them, pointer bit 3 stuck at 1 and entry 56's unlocked bit stuck at 0 in the compare that orders the victims (rtl/tile_tags.sv). It lets one MB into the block at a time, sending each side beat only after the MB before has left the stream, so every miss sees the locks of its own MB alone. Each MB's bursts must then be those of the fetch count model's replay of the replacement pointers (bursts.hex of the cases tag_capacity, half_wait and pressure).
 
 Entries 44 to 47 of half 0 never chosen after the pointer wraps (rtl/tile_first_set.sv) still survives. It shows only when entries 0 to 43 and every entry from the pointer to 63 are locked, at least 60 of the half, which takes three or four MBs in flight. The locks at each miss then depend on when the search and the interpolator release, which the ports do not show, so no replay from the ports can predict the victim. The run alone is an extra bench in signoff/deint.toml, so it does not count at a release.
@@ -69,7 +73,8 @@ Entries 44 to 47 of half 0 never chosen after the pointer wraps (rtl/tile_first_
 | `bash tb/run_bench.sh` | builds the testbench with Verilator and runs its twenty-two runs, with the SRAM pin checks bound into the macro models, the window order check into the sequencer and the window cache, and a check of the interpolator's registered clock-gate enables against their combinational form into the top |
 | `make bench-faults` | drives one bad burst for each burst check of the bench's memory model, then runs the edges test clean, with the search's context misread and with one current-lines request hidden from the window order check, and fails unless the clean run passes and every check fails on its fault |
 | `make flow-place` | synthesis, scan replacement, floorplan, pins, power grid, placement and scan stitching under build/flow |
-| `make signoff` | the whole flow to GDS, hand-off views and the routed picture, then `signoff run signoff/deint.toml` and the project's own checks; about three hours on eight threads (run R07) |
+| `make signoff` | the whole flow to GDS, hand-off views and the routed picture, then `signoff run signoff/deint.toml` and the project's own checks; more than three hours on eight threads (in run R24 global routing took 32 minutes and detailed routing 76, and routing after antenna diodes as long again) |
+| `make flow-correlation` | the global-route estimate against the detailed route and its extraction, by net class and layer (runs/r23_correlation.rst) |
 | `make views` | the hand-off views of build/flow/final under build/flow/views, with their checks (doc/integration.rst) |
 | `make own-checks` | the own checks of the routed layout: approved list, scan shift, four-state reset, utilization, hold-buffer share, port-register latency and the SRAM paths (estimates) |
 | `make model` | the Murphi models of the tile protocol (needs Debian's rumur; not in CI) |
