@@ -49,7 +49,7 @@ The router converged and stopped at zero violations after its 31st pass, in 75.9
 
     74744 42297 39088 9749 2823 1230 558 382 286 234 143 54 54 10 10 10 5 5 4 4 4 2 2 2 2 2 2 2 2 0
 
-check_antennas then found 1,019 nets (1,388 pins) over the ratio, against 246 in R22, since antenna repair after global routing had been skipped. The first round inserted 2,647 diodes, and the router's run after them routed every net again: 72,454 violations after its first pass, the same as the first route's. That run, and the ECO stage, the final stage, the views and the sign-off run behind it, could not end within this round's time, so R24 has no routed database and no sign-off result. The route before antenna repair was not written either.
+check_antennas then found 1,019 nets (1,388 pins) over the ratio, against 246 in R22, since antenna repair after global routing had been skipped. The first round inserted 2,647 diodes, and the router's run after them routed every net again: 72,454 violations after its first pass, the same as the first route's. When this record was written that run was at its seventh pass with 4,175 violations (72454 30602 26628 13950 8393 5660 4175), converging more slowly than the first route, which had 558 at the same pass. That run, and the ECO stage, the final stage, the views and the sign-off run behind it, could not end within this round's time, so R24 has no routed database and no sign-off result. The route before antenna repair was not written either.
 
 Fixes after R24, not yet run through the flow
 ---------------------------------------------
