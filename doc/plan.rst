@@ -303,7 +303,7 @@ clk and reg_clk are unrelated. Every crossing is bounded by set_max_delay with t
 
 The clock gates are sky130_fd_sc_hd__sdlclkp behind the clock_gate wrapper, with scan_en on the test enable. In test mode the clock_mux wrapper puts the register-port flops on clk and both synchronized resets are held inactive, so every flop shifts on one clock and no lockup latch is needed. The eight chains are balanced to within one flop and stitched by placement, with scan_in and scan_out on the south edge. No chain ends on the first stage of a synchronizer.
 
-The clk tree starts at a clkbuf_8 beside the clk pin, so the port drives only that buffer. Each SRAM clock pin has a branch of its own on the register tree: a chain of clkbuf_8 at most 250 um apart, ending in a clkbuf_4 at the pin, tapped from the tree net whose arrival plus the chain's delay comes nearest the mean latency of the registers at the port's pins. The branch is measured once built and built again for the remaining error when it lands more than 0.1 ns off. No leaf then drives a long wire to a macro, which in run R22 set the clock slew (667 ps at the typical corner) and clocked WC3 and the line store late enough to miss hold. Port registers more than 0.3 ns off the mean are moved to a branch of the same kind for each leaf, so that routing keeps 0.2 ns of the 0.5 ns that the port budgets allow. Each clock gate is cloned for every group of at most 128 of its registers within 300 um, and the tree is built behind each clone. We build the tree at the slow corner with placement parasitics, clock wires estimated on met2 and met3 and the layer model of the routed context (run R23), and hold it to these figures:
+The clk tree starts at a clkbuf_8 beside the clk pin, so the port drives only that buffer. Each SRAM clock pin has a branch of its own on the register tree: a chain of clkbuf_8 at most 250 um apart along an L path clear of the macros, ending in a clkbuf_4 on the first free row site beyond the halo on the pin's side, which is held there so that legalization moves other cells instead. The branch is tapped from the tree net whose arrival plus the chain's delay comes nearest the mean latency of the registers at the port's pins less a lead of 0.3 ns, measured once built and built again for the remaining error when it lands more than 0.1 ns off. No leaf then drives a long wire to a macro, which in run R22 set the clock slew (667 ps at the typical corner) and clocked WC3 and the line store late enough to miss hold. Port registers more than 0.3 ns off the mean are moved to a branch of the same kind for each leaf, so that routing keeps 0.2 ns of the 0.5 ns that the port budgets allow. Each clock gate is cloned for every group of at most 128 of its registers within 300 um, and the tree is built behind each clone. We build the tree at the slow corner with placement parasitics, clock wires estimated on met2 and met3 and the layer model of the routed context (run R23), and hold it to these figures:
 
 ======================================  ======================  ======================================
 figure                                  target                  run R24, clock-tree stage
@@ -316,6 +316,8 @@ SRAM clock pins                         within 0.5 ns of their  13 of 16 branche
 reg_clk register latency, spread        0.1 ns                  1.426 to 1.475 ns
 hold buffers                            under 8% of cell area   3,472 of 91,145 cells after the tree
 ======================================  ======================  ======================================
+
+The SRAM clocks lead their registers because only a late SRAM clock costs anything. The macro's inputs need no hold time (-0.056 ns in its typical view) and keep about 9 ns of setup, and its read data leaves at the falling edge for the next rising edge, so an early clock only lengthens the read's half cycle. A late one misses hold at the inputs by its lateness. Global routing adds 0.3 to 0.5 ns to most SRAM clocks against the placement estimate that the branches are built on (run R24), and up to 1.5 ns where a branch is routed round a congested corner (run R25: VC0, VC1 and WC3). The global-route stage therefore measures every SRAM clock pin on its own route, and where a pin lands more than 0.15 ns late or 1 ns early it moves the branch's first buffer to a tree net within 250 um whose arrival makes up the error, for up to three rounds. Moving the tap keeps the chain and its delay, where a chain built again from another tap routed 0.3 to 1.4 ns off its prediction in run R25.
 
 The latency target follows from the layer model. With the earlier model, over substrate, the tree estimated 4.2 ns (run R23) for a routed 5.7 ns (run R22), and the new model's estimate of 5.9 ns lies near the routed figure.
 

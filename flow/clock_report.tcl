@@ -8,38 +8,11 @@ set_propagated_clock [all_clocks]
 set parasitics [load_parasitics]
 
 # PORT REGISTERS
-# A port's register sits behind at most the port buffer that repair added.
-proc through_buffer {pins} {
-    set found {}
-    foreach pin $pins {
-        set cell [get_cells -of_objects $pin]
-        if {[string match "*buf*" [get_property $cell ref_name]]} {
-            foreach out [get_pins -of_objects $cell -filter "direction == output"] {
-                lappend found {*}[get_pins -quiet -of_objects [get_nets -of_objects $out] -filter "direction == input"]
-            }
-        } else {
-            lappend found $pin
-        }
-    }
-    return $found
-}
-set port_cells {}
-foreach port [all_inputs] {
-    if {[get_full_name $port] in {clk reg_clk}} continue
-    foreach pin [through_buffer [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]] -filter "direction == input"]] {
-        dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
-    }
-}
-foreach port [all_outputs] {
-    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]] -filter "direction == output"] {
-        set cell [get_cells -of_objects $pin]
-        if {[string match "*buf*" [get_property $cell ref_name]]} {
-            set pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]] -filter "direction == output"]
-            set cell [get_cells -of_objects $pin]
-        }
-        dict set port_cells [get_full_name $cell] 1
-    }
-}
+# The registers on the port paths, the set that the tree's port branches use. A design or SDC in which no port
+# path reaches a register is refused, since the spread below would then be read from nothing.
+source flow/clock_branches.tcl
+set port_cells [port_path_registers]
+if {[dict size $port_cells] == 0} { error "clock report: no register on a port path in $input" }
 
 # REGISTER LATENCIES
 # Taken from the measure that the port budgets count from, so the port spread is the one sign-off judges.
@@ -51,7 +24,7 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     dict for {pin corners} $pins {
         set time [sta::time_sta_ui [lindex [dict values $corners] 0]]
         lappend all $time
-        if {[dict exists $port_cells [get_full_name [$pin instance]]]} { lappend ports $time }
+        if {[dict exists $port_cells [[sta::sta_to_db_inst [$pin instance]] getName]]} { lappend ports $time }
     }
     set all [lsort -real $all]
     set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
@@ -66,7 +39,8 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
 }
 
 # SRAM CLOCK PINS
-# Each macro clock pin against the mean of the registers at its port's pins.
+# Each macro clock pin against the mean of the registers at its port's pins, at the rising edge that the macro's
+# setup and hold checks use. The active edge of the latency list is the falling one, where the read data starts.
 set latencies [::clock_arrival::latencies]
 dict for {clock pins} $latencies {
     set arrival {}
@@ -79,18 +53,20 @@ dict for {clock pins} $latencies {
         foreach port {0 1} {
             set name "[$inst getName]/clk$port"
             if {![dict exists $arrival $name]} continue
+            set rising [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise 1]
+            set latency [sta::time_sta_ui [lindex [dict values [dict get $rising $clock]] 0]]
             set times {}
             foreach register [port_registers $inst $port] {
                 set pin "[$register getName]/CLK"
                 if {[dict exists $arrival $pin]} { lappend times [dict get $arrival $pin] }
             }
             if {![llength $times]} {
-                puts $report [format "%-8s %s latency %.3f ns, no port register found" $clock $name [dict get $arrival $name]]
+                puts $report [format "%-8s %s latency %.3f ns, no port register found" $clock $name $latency]
                 continue
             }
             set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
             puts $report [format "%-8s %s latency %.3f ns, its %d port registers %.3f ns, difference %+.3f ns" \
-                $clock $name [dict get $arrival $name] [llength $times] $mean [expr {[dict get $arrival $name] - $mean}]]
+                $clock $name $latency [llength $times] $mean [expr {$latency - $mean}]]
         }
     }
 }
@@ -104,4 +80,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[string match "hold*" [$inst getName]]} { incr hold }
 }
 puts $report [format "hold buffers %d of %d cells (%.1f%%)" $hold $cells [expr {100.0 * $hold / $cells}]]
+
+# PORT REGISTER NAMES
+puts $report "port registers [dict size $port_cells]:"
+foreach name [lsort [dict keys $port_cells]] { puts $report "  $name" }
 close $report

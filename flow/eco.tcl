@@ -97,34 +97,10 @@ puts "eco: [dict size $touched] nets to reroute, $marked of them for routing vio
 global_route_over_macros -end_incremental -allow_congestion
 
 # ROUTING
-# Rerouted nets can break the antenna rule again, so repair and routing repeat while check_antennas finds any.
-# Diodes are added on the detailed routes, and every net that gets one is routed again from a new guide: a net
-# that repair had edited in place stopped the router at once (DRT-0310, wiring NONE). Fill goes in at the final
-# stage.
+# Fill goes in at the final stage, and antennas are repaired by the antenna stage in sessions of their own.
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-for {set round 1} {$round <= 3} {incr round} {
-    set violations [check_antennas -report_file $reports/eco_antenna_$round.rpt]
-    puts "eco: antenna round $round, $violations nets"
-    if {$violations == 0} break
-    set cells {}
-    foreach inst [$block getInsts] { dict set cells [$inst getName] 1 }
-    global_route_over_macros -start_incremental
-    repair_antennas -iterations 1 -ratio_margin 30 -diode_only
-    set diodes {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $cells [$inst getName]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set diodes [$net getName] $net }
-        }
-    }
-    foreach net [dict values $diodes] {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    puts "eco: [dict size $diodes] nets with new diodes to reroute"
-    global_route_over_macros -end_incremental -allow_congestion
-    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-}
+set violations [check_antennas -report_file $reports/eco_antenna.rpt]
+puts "eco: $violations nets over the antenna ratio"
 global_connect
 check_placement
 write_db $output

@@ -3,4 +3,5 @@
 puts "eco: timing repair"
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
-repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
+source flow/hold_repair.tcl
+repair_hold_rounds 0.02 2

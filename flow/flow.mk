@@ -104,13 +104,21 @@ GATE_GROUP := 128
 # sign-off's 0.5 ns to routing.
 BRANCH_SPAN := 250
 BRANCH_WINDOW := 0.3
+# SRAM clocks lead the registers at their pins. The SRAM inputs need no hold time (-0.056 ns in the typical view)
+# and keep about 9 ns of setup, and the read gains what the clock leads, so a lead costs nothing; it covers the
+# routed clock's error against the estimate that the branch is built on. The global-route stage measures each
+# SRAM clock pin again and moves the tap of a branch that lands more than BRANCH_TOLERANCE late or BRANCH_EARLY
+# early.
+SRAM_CLOCK_LEAD := 0.3
+BRANCH_TOLERANCE := 0.15
+BRANCH_EARLY := 1.0
 SETUP_MARGIN := 0.05
 HOLD_MARGIN := 0.05
 
 export FLOW_DIR FLOW_THREADS TECH_LEF CELL_LEF CELL_GDS SLOW_LIB TYPICAL_LIB FAST_LIB MACROS MACRO_LEFS MACRO_LIBS \
        MACRO_GDS APPROVED DONT_USE SYNTH_DONT_USE LIB_DIR REPORT_DIR CLOCK_PS CORE_UTILIZATION CORE_ASPECT CORE_SIZE \
        CORE_MARGIN MACRO_HALO COLUMN_GAP WEST_WAY EDGE_GAP VECTOR_BAND SLIVER PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
-       SCAN_CHAINS FANOUT_LIMIT LEAF_FANOUT NODE_FANOUT RESIZE_BUFFER_GAIN MIN_ROUTING_LAYER DRT_END_ITER \
+       SCAN_CHAINS FANOUT_LIMIT LEAF_FANOUT NODE_FANOUT RESIZE_BUFFER_GAIN MIN_ROUTING_LAYER DRT_END_ITER SRAM_CLOCK_LEAD BRANCH_TOLERANCE BRANCH_EARLY \
        MAX_ROUTING_LAYER MIN_CLOCK_LAYER CTS_BUFFERS GATE_SPAN GATE_GROUP BRANCH_SPAN BRANCH_WINDOW SETUP_MARGIN HOLD_MARGIN FLOW_SDC RULES_DIR
 export SYNTH_DIR := $(FLOW_DIR)/synth
 FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
@@ -130,7 +138,7 @@ OPENROAD_PYTHON = $(OPENROAD) -python -exit -no_splash -threads $(FLOW_THREADS)
 
 .PHONY: flow-libs flow-synth flow-scan flow-floorplan flow-pins flow-pdn flow-place flow-resize flow-detail \
         flow-placed-report flow-ci flow-pictures flow-cts flow-route flow-droute flow-fill flow-final flow-views \
-        flow-eco flow-correlation flow-routed-picture flow-all flow-clean
+        flow-eco flow-antenna flow-correlation flow-routed-picture flow-all flow-clean
 
 # LIBRARIES
 flow-libs:
@@ -243,8 +251,8 @@ flow-cts: flow-detail
 	  -- $(OPENROAD_PYTHON) flow/clock_gates.py $(PLACE_DIR)/3_placed.odb $(CTS_DIR)/4_gates.odb \
 	     $(REPORT_DIR)/clock_gates.txt
 	@FLOW_INPUT=$(CTS_DIR)/4_gates.odb FLOW_OUTPUT=$(CTS_DIR)/4_cts.odb \
-	  $(STAGE) cts --inputs flow/cts.tcl $(CORNER_INPUTS) $(SDC_INPUTS) $(CTS_DIR)/4_gates.odb \
-	  --settings CTS_BUFFERS BRANCH_SPAN BRANCH_WINDOW SETUP_MARGIN HOLD_MARGIN \
+	  $(STAGE) cts --inputs flow/cts.tcl flow/clock_branches.tcl $(CORNER_INPUTS) $(SDC_INPUTS) $(CTS_DIR)/4_gates.odb \
+	  --settings CTS_BUFFERS BRANCH_SPAN BRANCH_WINDOW SETUP_MARGIN HOLD_MARGIN SRAM_CLOCK_LEAD MACRO_HALO \
 	    --outputs $(CTS_DIR)/4_cts.odb $(REPORT_DIR)/cts_branches.txt \
 	  -- $(OPENROAD_RUN) flow/cts.tcl
 	@FLOW_INPUT=$(CTS_DIR)/4_cts.odb FLOW_REPORT=$(REPORT_DIR)/cts_clock.txt \
@@ -255,10 +263,14 @@ flow-cts: flow-detail
 flow-route: flow-cts
 	@mkdir -p $(ROUTE_DIR)
 	@FLOW_INPUT=$(CTS_DIR)/4_cts.odb FLOW_OUTPUT=$(ROUTE_DIR)/5_global_route.odb \
-	  $(STAGE) global-route --inputs flow/global_route.tcl scripts/macro_guides.py $(CORNER_INPUTS) $(SDC_INPUTS) $(CTS_DIR)/4_cts.odb \
-	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER SETUP_MARGIN HOLD_MARGIN \
-	  --outputs $(ROUTE_DIR)/5_global_route.odb $(REPORT_DIR)/macro_guides.txt \
-	  -- sh -c '$(OPENROAD_RUN) flow/global_route.tcl && \
+	  $(STAGE) global-route --inputs flow/route_setup.tcl flow/sram_branches.tcl flow/global_route.tcl \
+	    flow/clock_branches.tcl flow/hold_repair.tcl scripts/macro_guides.py $(CORNER_INPUTS) $(SDC_INPUTS) \
+	    $(CTS_DIR)/4_cts.odb \
+	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER SETUP_MARGIN HOLD_MARGIN CTS_BUFFERS BRANCH_SPAN \
+	    SRAM_CLOCK_LEAD BRANCH_TOLERANCE BRANCH_EARLY MACRO_HALO \
+	  --outputs $(ROUTE_DIR)/5_global_route.odb $(REPORT_DIR)/macro_guides.txt $(REPORT_DIR)/grt_branches.txt \
+	  -- sh -c 'FLOW_OUTPUT=$(ROUTE_DIR)/5_branches.odb $(OPENROAD_RUN) flow/sram_branches.tcl && \
+	    FLOW_INPUT=$(ROUTE_DIR)/5_branches.odb $(OPENROAD_RUN) flow/global_route.tcl && \
 	    $(OPENROAD_PYTHON) scripts/macro_guides.py $(ROUTE_DIR)/5_global_route.odb $(REPORT_DIR)/macro_guides.txt'
 
 # Detailed routing starts only from a global route without overflow and with setup at the slow corner (with
@@ -266,10 +278,15 @@ flow-route: flow-cts
 ROUTE_SETUP_SHARE := 0.05
 # Overflow let through on the command line only, for a run whose record gives the reason.
 ROUTE_MAX_OVERFLOW ?= 0
+# Hold on the estimate at the fast corner. What is left after the stage's hold repair goes to the ECO stage, whose
+# round reroutes at most ECO_MAX_NETS nets, so the gate holds the global route to a small remainder. A lower floor
+# on the command line only, for a run whose record gives the reason.
+ROUTE_HOLD_FLOOR ?= -0.2
 flow-droute: flow-route
 	@$(PYTHON) scripts/route_gate.py --log $(FLOW_DIR)/logs/global-route.log --timing $(REPORT_DIR)/grt_timing.txt \
 	  --period-ps $(CLOCK_PS) --share $(ROUTE_SETUP_SHARE) --max-overflow $(ROUTE_MAX_OVERFLOW) \
-	  --macro-guides $(REPORT_DIR)/macro_guides.txt
+	  --hold-floor $(ROUTE_HOLD_FLOOR) --macro-guides $(REPORT_DIR)/macro_guides.txt \
+	  --congestion $(foreach name,congestion congestion_repaired,$(REPORT_DIR)/$(name).rpt)
 	@FLOW_INPUT=$(ROUTE_DIR)/5_global_route.odb FLOW_OUTPUT=$(ROUTE_DIR)/5_route.odb \
 	  $(STAGE) detail-route --inputs flow/detail_route.tcl $(LIB_INPUTS) $(ROUTE_DIR)/5_global_route.odb \
 	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER DRT_END_ITER --outputs $(ROUTE_DIR)/5_route.odb \
@@ -286,7 +303,7 @@ ECO_TCL ?= flow/eco_timing.tcl
 ECO_MAX_NETS := 3000
 flow-eco: flow-droute
 	@FLOW_INPUT=$(ROUTE_DIR)/5_route.odb FLOW_OUTPUT=$(ROUTE_DIR)/5_eco.odb ECO_MAX_NETS=$(ECO_MAX_NETS) \
-	  $(STAGE) eco --inputs flow/eco.tcl flow/eco_extract.tcl flow/eco_layout.tcl $(ECO_TCL) $(CORNER_INPUTS) \
+	  $(STAGE) eco --inputs flow/eco.tcl flow/eco_extract.tcl flow/eco_layout.tcl flow/hold_repair.tcl $(ECO_TCL) $(CORNER_INPUTS) \
 	    $(SDC_INPUTS) $(ROUTE_DIR)/5_route.odb $(REPORT_DIR)/route_drc.rpt \
 	  --settings ECO_TCL ECO_MAX_NETS CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN \
 	  --outputs $(ROUTE_DIR)/5_eco.odb $(REPORT_DIR)/eco_timing.txt \
@@ -310,9 +327,27 @@ flow-correlation: flow-droute
 	      $(OPENROAD_RUN) flow/route_correlation.tcl && \
 	    $(PYTHON) scripts/route_correlation.py $(CORRELATION) $(CORRELATION)_table.txt'
 
-flow-final: flow-eco
+# ANTENNA REPAIR
+# Up to three rounds of diodes and rerouting of their nets, each in an OpenROAD session of its own, and a last
+# session that only checks. A round starts only while nets break the rule.
+ANTENNA_ROUNDS := 3
+flow-antenna: flow-eco
+	@FLOW_INPUT=$(ROUTE_DIR)/5_eco.odb $(STAGE) antenna --inputs flow/antenna.tcl $(LIB_INPUTS) $(ROUTE_DIR)/5_eco.odb \
+	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
+	  --outputs $(ROUTE_DIR)/5_antenna.odb $(REPORT_DIR)/antenna_rounds.txt \
+	  -- sh -c 'rm -f $(REPORT_DIR)/antenna_rounds.txt; input=$(ROUTE_DIR)/5_eco.odb; round=1; \
+	    while [ $$round -le $$(($(ANTENNA_ROUNDS) + 1)) ]; do \
+	      repair=$$([ $$round -le $(ANTENNA_ROUNDS) ] && echo 1 || echo 0); \
+	      ANTENNA_ROUND=$$round ANTENNA_REPAIR=$$repair FLOW_INPUT=$$input FLOW_OUTPUT=$(ROUTE_DIR)/5_antenna_$$round.odb \
+	        $(OPENROAD_RUN) flow/antenna.tcl || exit 1; \
+	      input=$(ROUTE_DIR)/5_antenna_$$round.odb; \
+	      grep -q "^round $$round: 0 nets" $(REPORT_DIR)/antenna_rounds.txt && break; \
+	      round=$$((round + 1)); \
+	    done; cp $$input $(ROUTE_DIR)/5_antenna.odb'
+
+flow-final: flow-antenna
 	@mkdir -p $(FINAL_DIR)
-	@FLOW_INPUT=$(ROUTE_DIR)/5_eco.odb $(STAGE) final --inputs flow/final.tcl $(LIB_INPUTS) $(ROUTE_DIR)/5_eco.odb \
+	@FLOW_INPUT=$(ROUTE_DIR)/5_antenna.odb $(STAGE) final --inputs flow/final.tcl $(LIB_INPUTS) $(ROUTE_DIR)/5_antenna.odb \
 	  --outputs $(FINAL_FILES) -- $(OPENROAD_RUN) flow/final.tcl
 	@$(STAGE) gds --inputs flow/stream.py $(FINAL_DIR)/deint.def $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_GDS) \
 	    $(MACRO_GDS) --outputs $(FINAL_DIR)/deint.gds \

@@ -10,27 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# GLOBAL ROUTING
-# Signal routing stays on met1 to met5. Lower layers lose more of their tracks to pins and rails, which
-# halved detailed routing time on similar blocks.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-# Met1 and met2 keep 0.35 and 0.25 of their tracks for pin access. At 0.45 and 0.35 run R21 left 443 overflow
-# in single gcells over the lower bays, and at these 87 (run R21b).
-set_global_routing_layer_adjustment met1 0.35
-set_global_routing_layer_adjustment met2 0.25
-set_global_routing_layer_adjustment met3-met5 0.10
-# Over an SRAM only met5 is free, between the supply straps, so a guide that jogs or turns there cannot be
-# routed: net620 of run R22 ended in met5 shorts over LS1 after 64 passes. met5 over every macro, its edge row
-# included, is closed to the global router, which in run R23 used it for two nets only
-# (scripts/macro_guides.py counts such guides after this stage).
-set units [[ord::get_db_block] getDbUnitsPerMicron]
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set_global_routing_region_adjustment [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
-        { expr {double($value) / $units} }] -layer met5 -adjustment 1.0
-}
+source flow/route_setup.tcl
 # Overflow that is left is reported and passed on to detailed routing, whose violations then show where it lies.
 # On the clock-tree database of run R07, fifty congestion iterations gave 55,968 overflow and 7.55 m of wire
 # against 44,699 and 6.57 m for ten, since the later iterations detour round the macros. With the overflow left in
@@ -41,7 +21,8 @@ global_route_over_macros -congestion_iterations 30 -allow_congestion -congestion
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+source flow/hold_repair.tcl
+repair_hold_rounds $::env(HOLD_MARGIN) 20
 # The incremental route starts before legalization, so that it routes again the nets of every cell that
 # detailed placement moves. Started after it, as up to run R24, it kept the guides of repair's buffers where
 # repair had put them, over WC3, and 10 nets reached detailed routing with guides over the macro.
@@ -72,6 +53,25 @@ if {$congested <= 50} {
 }
 
 estimate_parasitics -global_routing
+# SRAM CLOCK PINS ON THIS ROUTE
+# Measured after repair only: STA queries between the estimate and repair_design were followed by EST-0104
+# (inconsistent parasitics state) in run R25.
+source flow/clock_branches.tcl
+set latencies [register_latencies]
+set all_mean [mean [dict values $latencies]]
+set branch_report [open $reports/grt_branches.txt a]
+puts $branch_report [format "on the stage's route, register mean %.3f ns" $all_mean]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach name {clk0 clk1} {
+        set iterm [$inst findITerm $name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        puts $branch_report [format "%s/%s: target %.3f ns, routed %.3f ns" [$inst getName] $name \
+            [lindex [sram_target $iterm $latencies $all_mean] 0] [latency $inst $name]]
+    }
+}
+close $branch_report
+
 report_worst_slack -max -digits 3 > $reports/grt_timing.txt
 report_worst_slack -min -digits 3 >> $reports/grt_timing.txt
 report_tns -digits 3 >> $reports/grt_timing.txt

@@ -24,6 +24,13 @@ def digest(command, inputs, settings):
     return total.hexdigest()
 
 
+def record(folder, name, outcome, minutes):
+    """Appends the stage's wall time to the build's stage_times.txt."""
+    stamp = time.strftime("%Y-%m-%d %H:%M:%S", time.gmtime())
+    with open(os.path.join(folder, "stage_times.txt"), "a") as handle:
+        handle.write(f"{stamp}  {name:<20} {outcome:<7} {minutes:7.1f} min\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("name")
@@ -50,6 +57,7 @@ def main():
     have = open(stamp).read().strip() if os.path.exists(stamp) else ""
     if have == wanted and all(os.path.exists(path) for path in arguments.outputs):
         print(f"stage {arguments.name}: inputs unchanged, kept")
+        record(arguments.dir, arguments.name, "kept", 0.0)
         return 0
 
     if os.path.exists(stamp):
@@ -68,10 +76,12 @@ def main():
         print("\n".join(tail))
         why = f"exit {run.returncode}" if run.returncode else "missing " + " ".join(missing)
         print(f"stage {arguments.name}: FAILED ({why}) after {minutes:.1f} min, log {log}")
+        record(arguments.dir, arguments.name, "failed", minutes)
         return 1
     with open(stamp, "w") as handle:
         handle.write(wanted + "\n")
     print(f"stage {arguments.name}: done in {minutes:.1f} min")
+    record(arguments.dir, arguments.name, "ran", minutes)
     return 0
 
 

@@ -1,0 +1,45 @@
+source flow/load.tcl
+set reports $::env(REPORT_DIR)
+set round $::env(ANTENNA_ROUND)
+load_design $::env(FLOW_INPUT) slow
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+
+set violations [check_antennas -report_file $reports/antenna_round_$round.rpt]
+set summary [open $reports/antenna_rounds.txt a]
+puts $summary "round $round: $violations nets over the ratio"
+close $summary
+puts "antenna: round $round, $violations nets"
+if {$violations == 0 || $::env(ANTENNA_REPAIR) == 0} {
+    write_db $::env(FLOW_OUTPUT)
+    exit
+}
+
+# DIODES
+# Diodes go beside the gates on the detailed routes, and every net that gets one is routed again from a new guide:
+# a net that repair had edited in place stopped the router at once (DRT-0310, wiring NONE).
+set cells {}
+foreach inst [$block getInsts] { dict set cells [$inst getName] 1 }
+global_route_over_macros -start_incremental
+repair_antennas -iterations 1 -ratio_margin 30 -diode_only
+set diodes {}
+foreach inst [$block getInsts] {
+    if {[dict exists $cells [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set diodes [$net getName] $net }
+    }
+}
+foreach net [dict values $diodes] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "antenna: [dict size $diodes] nets with new diodes to reroute"
+global_route_over_macros -end_incremental -allow_congestion
+
+# ROUTING OF THE REPAIRED NETS
+detailed_route -output_drc $reports/antenna_drc_$round.rpt -verbose 1
+global_connect
+check_placement
+write_db $::env(FLOW_OUTPUT)

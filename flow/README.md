@@ -21,11 +21,12 @@ stage only when the content of its inputs, its command or its settings has chang
 | flow-resize, flow-detail | location-aware fanout trees (`fanout_tree.py`), port buffers, tie cells, repair_design, detailed placement | place/3_placed.odb |
 | flow-placed-report | timing at ss_100C_1v60 in func and shift, area and utilization | reports/placed_*.txt |
 | flow-pictures | layout picture, cell density and congestion estimate after global placement | reports/*.png |
-| flow-cts | clock gates cloned by region (`clock_gates.py`), clock tree with the SRAM clock pins hung on their registers' leaves and a root buffer at the clk pin, port budgets read again, setup and hold repair | cts/4_gates.odb, cts/4_cts.odb |
-| flow-route | global routing with met5 over the SRAMs (`global_route_over_macros`), repair with routed parasitics, antenna repair on a route without overflow | route/5_global_route.odb |
-| flow-droute | the route gate (`scripts/route_gate.py`: no overflow, setup within 5% of the period), then detailed routing and the antenna check | route/5_route.odb |
+| flow-cts | clock gates cloned by region (`clock_gates.py`), clock tree with a root buffer at the clk pin, SRAM clock branches and port-register branches (`clock_branches.tcl`), port budgets read again, setup and hold repair | cts/4_gates.odb, cts/4_cts.odb |
+| flow-route | global routing with met5 closed over the SRAMs (`global_route_over_macros`), SRAM clock branches measured on the route and built again where off, repair with routed parasitics, antenna repair on a route without wide overflow | route/5_global_route.odb |
+| flow-droute | the route gate (`scripts/route_gate.py`: no overflow in any of the stage's routes, no guide over a macro, setup within 5% of the period, hold above ROUTE_HOLD_FLOOR), then detailed routing and the antenna check | route/5_route.odb |
 | flow-eco | one round on the routed database with its own extraction: slew, capacitance, setup and hold repair, or the edits of `ECO_TCL=file`, rerouting only the touched nets | route/5_eco.odb |
-| flow-final | from the ECO's database: fill, database, DEF, netlist, SPEF at three corners, GDS, approved-list proof | final/ |
+| flow-antenna | up to three rounds of diodes on the routes, each in a session of its own that reroutes only the nets with new diodes, and a last check | route/5_antenna.odb |
+| flow-final | from the antenna stage's database: fill, database, DEF, netlist, SPEF at three corners, GDS, approved-list proof | final/ |
 | flow-views | the flow to flow-final, then `make views` | views/ |
 | views | from final/ alone: GDS and SPEF copies, abstract LEF, netlists with and without physical cells, Liberty of mode func a corner (one session each), the top's SDC of each mode, and their checks | views/ |
 | flow-routed-picture | picture of the routed GDS, drawn by KLayout (`layout_picture.py`) | reports/routed_layout.png |
@@ -47,10 +48,13 @@ wire of the scan enable (run R06).
 ## Antennas
 
 The flow copies the SRAM LEFs with a gate area on every input pin, so that the check sees the macro inputs.
-Antenna repair runs after global routing only when the first global route has no overflow, since on an
-overflowing route the installed OpenROAD's reroute after diode insertion stalls (run R07); the ECO stage repairs
-again after its reroute. Detailed routing writes its database and then checks antennas into
-reports/antenna.rpt.
+Antenna repair runs after global routing unless the stage's routes overflow in more than 50 gcells, since on an
+overflowing route the installed OpenROAD's reroute after diode insertion stalls (run R07). Detailed routing
+writes its database and then checks antennas into reports/antenna.rpt. The repair on the detailed routes comes
+after the ECO stage, in the antenna stage, one OpenROAD session a round: diodes go beside the gates, the wires of
+the nets that got one are removed, and the router routes those nets alone. Called again in the session that
+routed the design, the installed router routes every net again (run R24: 72,454 violations after its first pass,
+as many as the first route's).
 
 ## Cells
 
