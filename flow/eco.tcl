@@ -40,7 +40,17 @@ set touched {}
 
 # EDITS
 source $::env(ECO_TCL)
+# A cell that repair resized in place must be free to move, or it overlaps its neighbours: run R25's first timing
+# round left 20 overlaps (DPL-0033) after the router's whole schedule.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name] &&
+        [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 detailed_placement
+check_placement
 
 # NETS TO REROUTE
 # A net is routed again when a cell on it is new, resized, moved or removed, or has its pins on other nets, as
@@ -84,6 +94,20 @@ foreach line $lines {
         }
     }
 }
+# Nets at pins that the router found without an access point in an earlier try of this round (flow/eco.sh).
+if {[file exists $reports/eco_access_pins.txt]} {
+    set file [open $reports/eco_access_pins.txt]
+    foreach name [split [string trim [read $file]] "\n"] {
+        set split [string last / $name]
+        set inst_name [string range $name 0 [expr {$split - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {"\\" ""} $inst_name]] }
+        if {$inst eq "NULL"} { error "eco: no instance for the pin $name" }
+        set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+    close $file
+}
 # Incremental global routing stalled for over 38 minutes with 14,365 nets to reroute in run R22. A round with
 # more than ECO_MAX_NETS stops here without writing, and the stage repeats it with layout repair alone.
 if {[dict size $touched] > $::env(ECO_MAX_NETS)} {
@@ -98,7 +122,9 @@ global_route_over_macros -end_incremental -allow_congestion
 
 # ROUTING
 # Fill goes in at the final stage, and antennas are repaired by the antenna stage in sessions of their own.
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+# The router's schedule is cut at ECO_DRT_END_ITER passes: in run R25 the round's reroute reached 2 violations at
+# pass 16 and kept them through pass 64, 35 minutes later.
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $::env(ECO_DRT_END_ITER)
 set violations [check_antennas -report_file $reports/eco_antenna.rpt]
 puts "eco: $violations nets over the antenna ratio"
 global_connect

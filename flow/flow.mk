@@ -301,15 +301,15 @@ FINAL_FILES := $(FINAL_DIR)/deint.odb $(FINAL_DIR)/deint.def $(FINAL_DIR)/deint.
 # more than ECO_MAX_NETS nets to reroute is repeated with layout repair alone (flow/eco.tcl).
 ECO_TCL ?= flow/eco_timing.tcl
 ECO_MAX_NETS := 3000
+ECO_DRT_END_ITER := 24
 flow-eco: flow-droute
 	@FLOW_INPUT=$(ROUTE_DIR)/5_route.odb FLOW_OUTPUT=$(ROUTE_DIR)/5_eco.odb ECO_MAX_NETS=$(ECO_MAX_NETS) \
-	  $(STAGE) eco --inputs flow/eco.tcl flow/eco_extract.tcl flow/eco_layout.tcl flow/hold_repair.tcl $(ECO_TCL) $(CORNER_INPUTS) \
+	  ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) \
+	  $(STAGE) eco --inputs flow/eco.sh flow/eco.tcl flow/eco_extract.tcl flow/eco_layout.tcl flow/hold_repair.tcl $(ECO_TCL) $(CORNER_INPUTS) \
 	    $(SDC_INPUTS) $(ROUTE_DIR)/5_route.odb $(REPORT_DIR)/route_drc.rpt \
-	  --settings ECO_TCL ECO_MAX_NETS CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN \
+	  --settings ECO_TCL ECO_MAX_NETS ECO_DRT_END_ITER CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN \
 	  --outputs $(ROUTE_DIR)/5_eco.odb $(REPORT_DIR)/eco_timing.txt \
-	  -- sh -c '$(OPENROAD_RUN) flow/eco_extract.tcl && { ECO_TCL=$(ECO_TCL) $(OPENROAD_RUN) flow/eco.tcl; \
-	      status=$$?; test $$status -ne 3 && exit $$status; \
-	      ECO_TCL=flow/eco_layout.tcl $(OPENROAD_RUN) flow/eco.tcl; }'
+	  -- env OPENROAD_RUN="$(OPENROAD_RUN)" ECO_TCL=$(ECO_TCL) sh flow/eco.sh
 
 # CORRELATION OF THE ESTIMATE WITH EXTRACTION
 # Global-route estimate against the detailed route and its extraction, on the nets of the worst 200 paths, the

@@ -63,3 +63,73 @@ The router converged to zero violations after 22 passes in 78.7 minutes, with 5.
     detail-route: 207 nets over the antenna ratio
 
 The stage no longer repairs antennas in the routing session. 207 nets (237 pins) break the rule on the routes, against 1,019 in run R24, whose global-route stage skipped repair, and 246 in run R22.
+
+Antennas on the routes, and why the global-route repair missed them
+-------------------------------------------------------------------
+
+The global-route stage's repair ran four rounds (1,720 nets, then 236, 40 and 10), inserting 2,554 diodes and 1,470 jumpers, and its last check on the stage's guides found none (the 265 diodes in the log are its second round). The 207 nets over the ratio after detailed routing break it by side area, 199 of them on met3, where the limit of 400 applies because the metal piece under the gate no longer reaches the driver:
+
+==================  =====  ========  ===========  ===============  =======  ============
+violating layer     all    buffer A  logic input  clock gate pin   flop     SRAM input
+==================  =====  ========  ===========  ===============  =======  ============
+met1                17     0         7            0                10       0
+met2                9      4         2            1                2        0
+met3                199    89        47           37               21       5
+met4, met5, via4    23     3         0            0                0        20
+==================  =====  ========  ===========  ===============  =======  ============
+
+Two causes account for most of them, both layer changes that the detailed router makes where the global route did not:
+
+- Jumpers left unbuilt (78 nets). A jumper exists only as a guide, and the router went straight through 208 of the 813 jumper guides on the lower layer. Those nets broke the rule in 78 of 208 cases, against 17 of 605 where the jump was built.
+- The router's own hops (112 nets). On 41 of the 78 met3 violators without a jumper the guides have no met4 or met5 span and the route climbs to met4, which cuts the gate's met3 piece off from the driver. The guides measure such a piece against the limit with diffusion (2,609 or more), so no margin catches it.
+
+The SRAM inputs (15 nets, 25 pins) are a smaller third group: with the flow's 0.06 um2 of gate area a few hundred um of met3 or met4 break the rule, and none of them had a diode. On a fresh global route of the stage's database, ``repair_antennas -iterations 5 -ratio_margin 30 -diode_only`` left 2 nets over and gave diodes to 88 of the 207 nets (59 of the 95 jumper nets), for about 2,500 diode cells. That is the next change to the global-route stage; the nets without a jumper stay for the antenna stage's diodes on the routes.
+
+Clock wire on met1 and met2
+---------------------------
+
+The clock nets carry 470 mm of routed wire, 29.1% on met1 and 30.1% on met2, as in run R23. The installed global router applies the clock layer range (met3 to met5) only to clock nets that drive no register clock pin. The 3,175 leaf nets that reach flop, clock-gate or SRAM clock pins are routed like signals on met1 to met5, and lie 87% on met1 and met2, which the detailed router follows; about half of their met1 and met2 wire lies in gcells that hold one of the net's pins. The 1,814 nets above the leaves lie mostly on met3 and met4. The leaf nets' wire is therefore estimated with the signal layers' values, not the clock's, which the layer model has to follow.
+
+ECO stage
+---------
+
+The round on the extracted routes repaired 81 slew violations (20 cells resized, 7 buffers), 9 setup endpoints and 267 hold endpoints with 395 hold buffers in one round, and rerouted 2,348 nets. The router then stopped on a pin that the round had not touched:
+
+::
+
+    [ERROR DRT-1231] Pin u_tile_tags.requested\[216\]$_DFFE_PN0P_/RESET_B does not have access point
+
+A neighbouring cell had been changed. The stage (flow/eco.sh) now repeats the round, at most three times, with the net of each such pin routed again too. The second try rerouted 2,349 nets and the router reached 2 violations at its 16th pass, then kept them to its 64th, 35 minutes later. The session then stopped at its closing placement check:
+
+::
+
+    [WARNING DPL-0005] Overlap check failed (20).
+     _070941_ (sky130_fd_sc_hd__a21oi_2) overlaps _056334_ (sky130_fd_sc_hd__a221o_1)
+     u_ref_fetch.bank_write_data\[38\]$_DFF_P_ (sky130_fd_sc_hd__sdfxtp_2) overlaps hold11729 (sky130_fd_sc_hd__buf_2)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The round locks every placed cell so that only new cells move, and repair then resized 20 of them in place, where they grew over their neighbours. A diagnostic session that stopped after the round's legalization showed the same 20 overlaps before routing. The round now frees every resized cell before legalization and checks placement before it routes, and its router stops after ECO_DRT_END_ITER (24) passes.
+
+Where the run stands
+--------------------
+
+The ECO stage was started again on the same detailed route with these two changes. The route (build/flow/route/5_route.odb of the build folder under /var/cache) and every earlier stage are kept by their digests, so the next run resumes at the ECO stage and goes on through the antenna stage, the final stage, the views and the sign-off run. R25 has no sign-off result, and runs/signoff.csv is still run R22's.
+
+What failed or went unchecked: no extracted timing of R25 was judged by sign-off. The ECO stage's own estimate on the extracted routes before its repair was setup -0.705 ns and hold -0.844 ns, with 81 pins over the slew limit (worst 1.56 ns against 0.75 ns); its figures after repair were not measured, since its database was not written. The correlation of the global-route estimate with extraction on R25's route (``make flow-correlation``) was not run. The global-route stage's antenna repair with diodes alone was tried on a fresh global route only, not through detailed routing.
+
+Before and after
+----------------
+
+=====================================  ===========================  ===========================
+figure                                 R24                          R25
+=====================================  ===========================  ===========================
+SRAM clock pins on the global route    WC0 2.4 ns late, WC3 1.8     0.57 ns early to 0.20 ns late
+hold on the global-route estimate      -1.534 ns                    +0.011 ns
+hold buffers in global-route repair    1,358 (13 reported)          1,494 in two rounds
+setup on the global-route estimate     -0.544 ns                    -0.861 ns
+global-route overflow                  0 (11 gcells incremental)    0 in every route of the stage
+detailed-route violations at the end   0 after 31 passes            0 after 22 passes
+antenna nets after detailed routing    1,019 (repair skipped)       207
+ECO stage                              not reached                  repaired, database not written
+sign-off                               not reached                  not reached
+=====================================  ===========================  ===========================

@@ -6,7 +6,7 @@ deint turns each coded field of 1080i 4:2:2 video into a progressive frame. It t
 
 The picture is the global route of run R22, the tile-cache RTL on the third floorplan in the outline of one computed step. The block is **not signed off** and **misses its outline**. The frozen outline (2,130.9 x 1,725.4 um) did not route in three floorplans: the first (R07), the three tiers (R10 to R13, 13,215 to 44,755 overflow) and the third, macro columns around an open spine (R14, 31,826). Only met5 crosses a macro, and the macros leave 40% of the core, so the die-area target stays in signoff/pending and the block is closed in the smallest 1.25:1 outline that run R14's measured crossings call for, a core of 2,325.76 x 1,860.48 um and a die of 2,391.40 x 1,913.12 um (doc/plan.rst, Outline step). In it the tile-cache RTL first overflowed by 6,438 (R17). Opening the ways beside the vector cache with a placement density derived from the outline's free area (R19), moving the vector cache off the west column so that the interpolator has one wide way (R20), keeping the west way for wires with a taller vector band (R21) and a thinner pin-access reserve on met1 and met2 (R21b, R22) brought it to zero. Detailed routing of R22 ends with 11 violations on one net (runs/r22_routed.rst). Its sign-off before the ECO stage (runs/r22_signoff.rst, figures in runs/signoff.csv) passes DRC, the RTL match, gate-level simulation, equivalence, crossings, power and IR, and misses routing and LVS on that one net, antennas, timing at the interpolator's clock-gate enables, port skew and clock slew. signoff/pending lists every open item with its figure and run.
 
-The fourth closure round worked on those misses at their causes (runs/r23_correlation.rst, runs/r24_closure.rst). The interpolator's clock-gate enables now come from registers loaded a cycle ahead (commit 822f955). A comparison of the global-route estimate with extraction on run R23 found the wire capacitance 1.4 to 1.8 times the estimate, and the layer model now takes the routed context. The clock-tree stage gives each SRAM clock pin a branch of its own, met5 over the macros is closed to the global router, and the route gate counts guides over a macro. Run R24, a full `make signoff` from an empty build on that flow, routed to zero violations after 31 passes with no guide over a macro. It did not reach sign-off: the global-route stage had skipped antenna repair, 1,019 nets broke the antenna rule, and the router's run after the diodes routed every net again, longer than the round allowed. On its global-route estimate setup was -0.544 ns and hold -1.534 ns, at WC0's inputs behind a clock branch that global routing took round the macro. Both causes are mended in the flow but not yet run through it, so the sign-off figures below are still run R22's. The routed picture is now drawn from the DEF with the supply grid faint (flow/layout_picture.py), but no routed database of the current flow exists yet to draw, so the picture above stays R22's global route.
+The fourth closure round registered the interpolator's clock-gate enables (commit 822f955), fitted the layer model to extraction, gave each SRAM clock pin a branch of its own and closed met5 over the macros to the global router (runs/r23_correlation.rst, runs/r24_closure.rst); its run R24 routed but reached no sign-off. The fifth round's run R25 (runs/r25_closure.rst) took main's RTL on the flow of commit 52f1ae6 from the clock tree, in R24's build folder, through detailed routing: the SRAM clocks now lead their registers by 0.3 ns and are measured again on the global route, where late branches are moved to a nearer-arrival tap, and hold repair is repeated while it improves, since the installed `repair_timing -hold` stops after any buffer it backs out. The global route has no overflow and no guide over a macro, hold on its estimate is +0.011 ns (R24: -1.534 ns) and setup -0.861 ns, and detailed routing ended at zero violations after 22 passes with 207 nets over the antenna ratio (R24: 1,019). The ECO stage's round repaired slew, setup and hold on the extracted routes and rerouted 2,349 nets, but its database was not written: the router first stopped on a pin without an access point (DRT-1231, now retried by the stage) and then the closing placement check found overlapping cells. R25 therefore has no sign-off yet, and the sign-off figures below are still run R22's. The picture above stays R22's global route until a database of the current flow passes the final stage.
 
 ## Targets and results
 
@@ -15,7 +15,7 @@ Sign-off figures are from run R22 (commit 14ec63e, signoff 1.6d, runs/r22_signof
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock (func, ss_100C_1v60) | 12.5 ns, 375 ps setup uncertainty, 5% OCV | sign-off setup WNS -3.119 ns on R22's routed layout before the ECO stage (a miss; 1,054 of 36,729 endpoints, at the interpolator's clock-gate enables); -2.551 ns on R15b | R22, 14ec63e; R15b |
-| hold (func and shift, three corners) | not negative | sign-off WNS -0.661 ns at ss, -0.388 ns at tt and -0.235 ns at ff on R22 before the ECO stage (a miss) | R22, 14ec63e |
+| hold (func and shift, three corners) | not negative | sign-off WNS -0.661 ns at ss, -0.388 ns at tt and -0.235 ns at ff on R22 before the ECO stage (a miss); +0.011 ns on R25's global-route estimate after hold repair in rounds (a flow figure, not sign-off) | R22, 14ec63e; R25, 52f1ae6 |
 | scan shift (shift) | 50 ns | setup met in shift at every corner on R22; hold misses as above | R22, 14ec63e |
 | register clock | 40 ns, asynchronous | crossings pass on R22's routed netlist; sdc, constrained and exceptions pass | R22, 14ec63e |
 | port budgets and skew | AXI 6.8 ns, side 5.0 ns, register port 16 ns, stream 5.6 ns; port registers within 0.5 ns of the mean (func) | sign-off port skew 0.709 ns at ss on R22, at the side intake's data registers (a miss; 20 of 323 over); 1.464 ns on R15b | R22, 14ec63e; R15b |
@@ -32,8 +32,8 @@ Sign-off figures are from run R22 (commit 14ec63e, signoff 1.6d, runs/r22_signof
 | scan | eight balanced chains, shift at 20 MHz | 8 chains of 2,223 to 2,224 flops; 35,841 bits shifted through all eight on R22's routed netlist with no mismatch | R22, 14ec63e, own checks |
 | reset | no control output unknown after reset | control outputs known in all 64 cycles after reset (Icarus, four-state, R22's routed netlist) | R22, 14ec63e, own checks |
 | hold buffers | under 8% of cell area | 1,645 buffers, 0.83% of cell area on R22's routed layout (before the ECO stage) | R22, 14ec63e, own checks |
-| routing | met1 to met5, no overflow, no violation | zero global-route overflow in the outline step (R22; R17 had 6,438); 11 violations after the router's 64 passes, all met5 shorts of one net over LS1 (a miss); R24 routed to 0 violations after 31 passes with no guide over a macro, before antenna repair, and reached no sign-off; at the frozen outline 13,215 to 44,755 overflow (R07 to R14) | R22, 14ec63e; R24, 1a15826; R17; R07 to R14 |
-| antennas | no violation | 246 nets over the ratio on R22's detailed routes before the ECO stage (a miss); 1,019 on R24's, whose global-route stage skipped repair | R22, 14ec63e; R24, 1a15826 |
+| routing | met1 to met5, no overflow, no violation | zero global-route overflow in the outline step (R22; R17 had 6,438); 11 violations after the router's 64 passes, all met5 shorts of one net over LS1 (a miss); R24 routed to 0 violations after 31 passes with no guide over a macro, before antenna repair, and reached no sign-off; R25 routed to 0 violations after 22 passes, and its ECO round left 2 after the router's 64 passes; at the frozen outline 13,215 to 44,755 overflow (R07 to R14) | R22, 14ec63e; R24, 1a15826; R25, 52f1ae6; R17; R07 to R14 |
+| antennas | no violation | 246 nets over the ratio on R22's detailed routes before the ECO stage (a miss); 1,019 on R24's, whose global-route stage skipped repair; 207 on R25's, mostly jumpers that detailed routing did not build and its own layer hops (runs/r25_closure.rst) | R22, 14ec63e; R24, 1a15826; R25, 52f1ae6 |
 | DRC, LVS | kit deck clean, layout matches | DRC passes on R22's GDS (236 rules of the kit's KLayout deck, no marker; macros are black boxes, density not checked); LVS 10 of 11 items pass, one short of net620 with the supply over LS1 (a miss) | R22, 14ec63e |
 | static IR drop, power | 3% per rail, 6 mW per SRAM | 0.549% (9.88 mV on VGND) at 168.2 mW on R22's layout with the workload's activity; passes | R22, 14ec63e; R15b |
 | function | bench, coverage, mutants | bench 22 of 22 runs pass with tb/run_bench.sh (twelve in sign-off's bench check); sign-off's bench 16 of 16 items, coverage passes, mutants 28 of 30 and 19 of 20 control mutants caught (survivors below) | make ci, c9bd3f1; bench runs, 37f4bfe |
@@ -73,7 +73,7 @@ Entries 44 to 47 of half 0 never chosen after the pointer wraps (rtl/tile_first_
 | `bash tb/run_bench.sh` | builds the testbench with Verilator and runs its twenty-two runs, with the SRAM pin checks bound into the macro models, the window order check into the sequencer and the window cache, and a check of the interpolator's registered clock-gate enables against their combinational form into the top |
 | `make bench-faults` | drives one bad burst for each burst check of the bench's memory model, then runs the edges test clean, with the search's context misread and with one current-lines request hidden from the window order check, and fails unless the clean run passes and every check fails on its fault |
 | `make flow-place` | synthesis, scan replacement, floorplan, pins, power grid, placement and scan stitching under build/flow |
-| `make signoff` | the whole flow to GDS, hand-off views and the routed picture, then `signoff run signoff/deint.toml` and the project's own checks; more than three hours on eight threads (in run R24 global routing took 32 minutes and detailed routing 76, and routing after antenna diodes as long again) |
+| `make signoff` | the whole flow to GDS, hand-off views and the routed picture, then `signoff run signoff/deint.toml` and the project's own checks; more than four hours on eight threads (stage times in flow/README.md; run R25 took 5.8 minutes for the clock tree, 33.9 for global routing and 78.7 for detailed routing) |
 | `make flow-correlation` | the global-route estimate against the detailed route and its extraction, by net class and layer (runs/r23_correlation.rst) |
 | `make views` | the hand-off views of build/flow/final under build/flow/views, with their checks (doc/integration.rst) |
 | `make own-checks` | the own checks of the routed layout: approved list, scan shift, four-state reset, utilization, hold-buffer share, port-register latency and the SRAM paths (estimates) |

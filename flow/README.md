@@ -24,7 +24,7 @@ stage only when the content of its inputs, its command or its settings has chang
 | flow-cts | clock gates cloned by region (`clock_gates.py`), clock tree with a root buffer at the clk pin, SRAM clock branches and port-register branches (`clock_branches.tcl`), port budgets read again, setup and hold repair | cts/4_gates.odb, cts/4_cts.odb |
 | flow-route | global routing with met5 closed over the SRAMs (`global_route_over_macros`), SRAM clock branches measured on the route and built again where off, repair with routed parasitics, antenna repair on a route without wide overflow | route/5_global_route.odb |
 | flow-droute | the route gate (`scripts/route_gate.py`: no overflow in any of the stage's routes, no guide over a macro, setup within 5% of the period, hold above ROUTE_HOLD_FLOOR), then detailed routing and the antenna check | route/5_route.odb |
-| flow-eco | one round on the routed database with its own extraction: slew, capacitance, setup and hold repair, or the edits of `ECO_TCL=file`, rerouting only the touched nets | route/5_eco.odb |
+| flow-eco | one round on the routed database with its own extraction (`eco.sh`): slew, capacitance, setup and hold repair, or the edits of `ECO_TCL=file`, rerouting only the touched nets, repeated with the net of any pin that the router finds without an access point | route/5_eco.odb |
 | flow-antenna | up to three rounds of diodes on the routes, each in a session of its own that reroutes only the nets with new diodes, and a last check | route/5_antenna.odb |
 | flow-final | from the antenna stage's database: fill, database, DEF, netlist, SPEF at three corners, GDS, approved-list proof | final/ |
 | flow-views | the flow to flow-final, then `make views` | views/ |
@@ -33,6 +33,23 @@ stage only when the content of its inputs, its command or its settings has chang
 
 The CI runs `make flow-ci`, then `signoff run signoff/deint.toml --early build/flow/place/3_global.odb` and
 `scripts/check_floorplan.py --odb build/flow/place/3_global.odb`. Openroad stages use 8 threads (FLOW_THREADS).
+
+## Stage times
+
+flow/stage.py appends each stage's wall time, or "kept", to build/flow/stage_times.txt. Times on eight threads
+as measured so far:
+
+| stage | minutes | run |
+|---|---|---|
+| libs to detail (synthesis, scan, floorplan, placement, repair) | not measured: kept from run R24's build in R25 | |
+| cts, cts-report | 5.8, 0.7 | R25 |
+| global-route (SRAM branch session and repair session) | 33.9 | R25 |
+| detail-route | 78.7 | R25 |
+| eco | 8.8 to 49.7 a try; the router's schedule took 35 of the 49.7 minutes at 2 violations | R25 |
+| antenna, final, views, sign-off | not yet run on the current flow; the sign-off's DRC alone took 27 minutes in run R22 | R22 |
+
+`make signoff` from an empty build is expected to take more than four hours; a whole run of the current flow
+has not been timed yet.
 
 ## Fanout trees
 
