@@ -303,23 +303,32 @@ clk and reg_clk are unrelated. Every crossing is bounded by set_max_delay with t
 
 The clock gates are sky130_fd_sc_hd__sdlclkp behind the clock_gate wrapper, with scan_en on the test enable. In test mode the clock_mux wrapper puts the register-port flops on clk and both synchronized resets are held inactive, so every flop shifts on one clock and no lockup latch is needed. The eight chains are balanced to within one flop and stitched by placement, with scan_in and scan_out on the south edge. No chain ends on the first stage of a synchronizer.
 
-The clk tree starts at a clkbuf_8 beside the clk pin, so the port drives only that buffer. Each SRAM clock pin has a branch of its own on the register tree: a chain of clkbuf_8 at most 250 um apart along an L path clear of the macros, ending in a clkbuf_4 on the first free row site beyond the halo on the pin's side, which is held there so that legalization moves other cells instead. The branch is tapped from the tree net whose arrival plus the chain's delay comes nearest the mean latency of the registers at the port's pins less a lead of 0.3 ns, measured once built and built again for the remaining error when it lands more than 0.1 ns off. No leaf then drives a long wire to a macro, which in run R22 set the clock slew (667 ps at the typical corner) and clocked WC3 and the line store late enough to miss hold. Port registers more than 0.3 ns off the mean are moved to a branch of the same kind for each leaf, so that routing keeps 0.2 ns of the 0.5 ns that the port budgets allow. Each clock gate is cloned for every group of at most 128 of its registers within 300 um, and the tree is built behind each clone. We build the tree at the slow corner with placement parasitics, clock wires estimated on met2 and met3 and the layer model of the routed context (run R23), and hold it to these figures:
+The clk tree starts at a clkbuf_8 beside the clk pin, so the port drives only that buffer. Each SRAM clock pin has a branch of its own on the register tree: a chain of clkbuf_8 at most 250 um apart along an L path clear of the macros, ending in a clkbuf_4 on the first free row site beyond the halo on the pin's side, which is held there so that legalization moves other cells instead. The branch is tapped from the tree net whose arrival plus the chain's delay comes nearest the mean latency of the registers at the port's pins less a lead of 0.3 ns, measured once built and built again for the remaining error when it lands more than 0.1 ns off. No leaf then drives a long wire to a macro, which in run R22 set the clock slew (667 ps at the typical corner) and clocked WC3 and the line store late enough to miss hold. Port registers more than 0.3 ns off the mean are moved to a branch of the same kind for each leaf, so that routing keeps 0.2 ns of the 0.5 ns that the port budgets allow. Each clock gate is cloned for every group of at most 128 of its registers within 300 um, and the tree is built behind each clone. We build the tree at the slow corner with placement parasitics, clock wires estimated on met2 and met3 and the layer model of the routed context (run R23), and hold it to the figures below.
 
-======================================  ======================  ======================================
-figure                                  target                  run R24, clock-tree stage
-======================================  ======================  ======================================
-clk register latency, mean              6.0 ns                  5.93 ns
-clk register latency, spread            1.6 ns                  4.997 to 6.540 ns
-port registers, farthest from the mean  0.3 ns at the tree      0.32 ns (283 registers, 36 branches)
-SRAM clock pins                         within 0.5 ns of their  13 of 16 branches built twice
-                                        port registers
-reg_clk register latency, spread        0.1 ns                  1.426 to 1.475 ns
-hold buffers                            under 8% of cell area   3,472 of 91,145 cells after the tree
-======================================  ======================  ======================================
+The targets follow from the setup and hold budgets, as derived below. The figures are the tree's own estimates at the slow corner, and those of the global route where given.
+
+======================================  ========================  ========================================
+figure                                  target                    run R25
+======================================  ========================  ========================================
+clk register latency, mean              at most 6.5 ns            5.96 ns at the tree, 6.26 ns on the
+                                                                  global route
+skew between registers on one path      0.3 ns at ss, 0.15 ns     1.08 ns at the worst setup path on the
+                                        at ff                     global route (a miss)
+port registers, farthest from the mean  0.3 ns at the tree        0.28 ns (283 registers)
+SRAM clock pins                         0.15 ns late to 1 ns      0.57 ns early to 0.20 ns late on the
+                                        early of the target       global route
+reg_clk register latency, spread        0.1 ns                    1.426 to 1.475 ns
+hold buffers                            under 8% of cell area     3,388 after the tree, 1,494 more at the
+                                                                  global route
+======================================  ========================  ========================================
+
+Sign-off derates cells and nets by 5%, late on the launch clock and early on the capture clock, and takes back the part of the two clock paths that they share. A path whose clock paths part after a shared latency S, at a mean latency L, therefore loses about 0.1 (L - S). Registers of one unit part in the tree's last two or three stages of about 0.4 ns, which costs at most 0.12 ns. Registers that share only the root lose 0.1 L, 0.65 ns at 6.5 ns, and every path between units is register to register with wire alone (Buses and buffers), so its budget carries that. The mean latency is bounded there, and not by the port budgets, which count from the mean arrival.
+
+Skew between two registers on one path comes off the path in full. Logic inside a unit was repaired to a margin of 0.05 ns with the tree in place, so setup can carry only what the tree's own estimate already held. At the fast corner a register-to-register path with no logic, such as a scan chain's step to the next SCD pin, has a clock-to-output delay of about 0.2 ns less 0.05 ns of hold uncertainty, so up to 0.15 ns of skew needs no buffer, and each further 0.05 ns costs about one plain buffer on every such path. The 0.3 ns at the slow corner is the same skew scaled by the ratio of the corners' latencies (about 6.3 against 2.4 ns). Run R24's hold misses at the global route had a median skew of 0.35 ns at ff and 1.17 ns at ss, mostly between gated and ungated leaves, and R25's worst setup path launches 1.08 ns after its capture, so the tree misses the skew target; balancing the gated branches against the ungated tree is the next change to the tree.
 
 The SRAM clocks lead their registers because only a late SRAM clock costs anything. The macro's inputs need no hold time (-0.056 ns in its typical view) and keep about 9 ns of setup, and its read data leaves at the falling edge for the next rising edge, so an early clock only lengthens the read's half cycle. A late one misses hold at the inputs by its lateness. Global routing adds 0.3 to 0.5 ns to most SRAM clocks against the placement estimate that the branches are built on (run R24), and up to 1.5 ns where a branch is routed round a congested corner (run R25: VC0, VC1 and WC3). The global-route stage therefore measures every SRAM clock pin on its own route, and where a pin lands more than 0.15 ns late or 1 ns early it moves the branch's first buffer to a tree net within 250 um whose arrival makes up the error, for up to three rounds. Moving the tap keeps the chain and its delay, where a chain built again from another tap routed 0.3 to 1.4 ns off its prediction in run R25.
 
-The latency target follows from the layer model. With the earlier model, over substrate, the tree estimated 4.2 ns (run R23) for a routed 5.7 ns (run R22), and the new model's estimate of 5.9 ns lies near the routed figure.
+The latency estimate follows from the layer model. With the earlier model, over substrate, the tree estimated 4.2 ns (run R23) for a routed 5.7 ns (run R22), and the new model's estimate of 5.9 ns lies near the routed figure. The installed global router keeps clock nets on met3 to met5 only where they drive no register clock pin, so the leaf nets, which reach the registers, lie 87% on met1 and met2 like signal nets (run R25), and their wire is estimated with the signal layers' values.
 
 The port budgets count from the registers' mean clock arrival, so the latency itself costs no port time. Routed latency must stay within about 1 ns of the estimate, since R07's doubled (9.4 ns) when the port drove the trunk and the estimate assumed met4 and met5.
 
