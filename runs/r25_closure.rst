@@ -110,12 +110,19 @@ A neighbouring cell had been changed. The stage (flow/eco.sh) now repeats the ro
 
 The round locks every placed cell so that only new cells move, and repair then resized 20 of them in place, where they grew over their neighbours. A diagnostic session that stopped after the round's legalization showed the same 20 overlaps before routing. The round now frees every resized cell before legalization and checks placement before it routes, and its router stops after ECO_DRT_END_ITER (24) passes.
 
+The round with these two changes (commit 39f680f) legalized without overlap, met DRT-1231 again on its first try and rerouted 2,349 nets on its second, and the router ended at zero violations after 11 passes. The stage took 30.0 minutes. On the extracted parasitics, with the repaired nets estimated, its repair ended at setup +0.043 ns (9 endpoints repaired, from -0.705 ns) and hold +0.020 ns (267 endpoints, 395 buffers in one round), and 81 slew violations were repaired:
+
+::
+
+    6317 1397 1152 211 100 79 78 51 51 5 0
+    eco: 230 nets over the antenna ratio
+
 Where the run stands
 --------------------
 
-The ECO stage was started again on the same detailed route with these two changes. The route (build/flow/route/5_route.odb of the build folder under /var/cache) and every earlier stage are kept by their digests, so the next run resumes at the ECO stage and goes on through the antenna stage, the final stage, the views and the sign-off run. R25 has no sign-off result, and runs/signoff.csv is still run R22's.
+When this record was written the antenna stage was in its first round on the ECO stage's database (230 nets over the ratio). Every stage up to the ECO stage is kept by its digests in the build folder under /var/cache, so the next run resumes at the antenna stage and goes on through the final stage, the views and the sign-off run. R25 has no sign-off result, and runs/signoff.csv is still run R22's.
 
-What failed or went unchecked: no extracted timing of R25 was judged by sign-off. The ECO stage's own estimate on the extracted routes before its repair was setup -0.705 ns and hold -0.844 ns, with 81 pins over the slew limit (worst 1.56 ns against 0.75 ns); its figures after repair were not measured, since its database was not written. The correlation of the global-route estimate with extraction on R25's route (``make flow-correlation``) was not run. The global-route stage's antenna repair with diodes alone was tried on a fresh global route only, not through detailed routing.
+What failed or went unchecked: no extracted timing of R25 was judged by sign-off; the ECO stage's figures after repair rest on the estimate of the nets it changed, and the routes after its reroute were not extracted. The correlation of the global-route estimate with extraction on R25's route (``make flow-correlation``) was not run. The global-route stage's antenna repair with diodes alone was tried on a fresh global route only, not through detailed routing.
 
 Before and after
 ----------------
@@ -130,6 +137,6 @@ setup on the global-route estimate     -0.544 ns                    -0.861 ns
 global-route overflow                  0 (11 gcells incremental)    0 in every route of the stage
 detailed-route violations at the end   0 after 31 passes            0 after 22 passes
 antenna nets after detailed routing    1,019 (repair skipped)       207
-ECO stage                              not reached                  repaired, database not written
+ECO stage                              not reached                  setup +0.043, hold +0.020 ns, 0 violations
 sign-off                               not reached                  not reached
 =====================================  ===========================  ===========================
