@@ -21,9 +21,18 @@ if {$violations == 0 || $::env(ANTENNA_REPAIR) == 0} {
 # Diodes go beside the gates on the detailed routes, and every net that gets one is routed again from a new guide:
 # a net that repair had edited in place stopped the router at once (DRT-0310, wiring NONE).
 set cells {}
-foreach inst [$block getInsts] { dict set cells [$inst getName] 1 }
+foreach inst [$block getInsts] {
+    dict set cells [$inst getName] 1
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
 global_route_over_macros -start_incremental
 repair_antennas -iterations 1 -ratio_margin 30 -diode_only
+# Diodes are put beside the gates without the padding of conb_1, which broke the placement check in run R25's
+# first round, so they are legalized with every other cell locked.
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
 set diodes {}
 foreach inst [$block getInsts] {
     if {[dict exists $cells [$inst getName]]} continue

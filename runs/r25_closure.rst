@@ -15,6 +15,14 @@ The SRAM branches now aim 0.3 ns ahead of the mean of the registers at each port
     registers 17891, mean 5.963 ns; port registers 283, 5.746 to 6.241 ns
     worst slack max -0.105, worst slack min 0.050
 
+The tree's port branches and the own clock report (flow/clock_report.tcl) now take one set of port registers, the ends of the timing paths from the data inputs and the starts of those to the data outputs (``port_path_registers`` in flow/clock_branches.tcl). On R25's clock-tree database both count 284 (283 with a clk latency), where the report's earlier trace through the port buffers counted 168 on run R22. The report lists the names, so that the next sign-off run's port-skew item can be compared with them; it has not been compared yet. Read with an SDC that sets no port delay, the report stops instead of reporting nothing:
+
+::
+
+    Error: clock_report.tcl, 15 clock report: no register on a port path in build/flow/cts/4_cts.odb
+
+The report now gives each SRAM clock pin's latency at the rising edge that the macro's setup and hold checks use. It had taken the falling edge, at which the read data starts, and read WC1's clk0 0.6 ns earlier than the tree's own measure.
+
 Global route
 ------------
 
@@ -120,7 +128,14 @@ The round with these two changes (commit 39f680f) legalized without overlap, met
 Where the run stands
 --------------------
 
-When this record was written the antenna stage was in its first round on the ECO stage's database (230 nets over the ratio). Every stage up to the ECO stage is kept by its digests in the build folder under /var/cache, so the next run resumes at the antenna stage and goes on through the final stage, the views and the sign-off run. R25 has no sign-off result, and runs/signoff.csv is still run R22's.
+The antenna stage's first round put diodes on the 230 nets and rerouted the 452 nets that got one, in a session of its own. The router took 8,469 violations after its first pass to zero in 13.4 minutes, so it routed only those nets, where the routing session's run after diodes in run R24 had routed every net again. The round then stopped at its placement check:
+
+::
+
+    [WARNING DPL-0011] Padding check failed (1).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+repair_antennas places a diode beside its gate without the site that the flow keeps free beside each conb_1. The stage now legalizes the new diodes with every other cell locked, before their nets are routed, and was started again; it had not ended when this record was written. Every stage up to the ECO stage is kept by its digests in the build folder under /var/cache, so the next run resumes at the antenna stage (or after it, if its second start finished) and goes on through the final stage, the views and the sign-off run. R25 has no sign-off result, and runs/signoff.csv is still run R22's.
 
 What failed or went unchecked: no extracted timing of R25 was judged by sign-off; the ECO stage's figures after repair rest on the estimate of the nets it changed, and the routes after its reroute were not extracted. The correlation of the global-route estimate with extraction on R25's route (``make flow-correlation``) was not run. The global-route stage's antenna repair with diodes alone was tried on a fresh global route only, not through detailed routing.
 
