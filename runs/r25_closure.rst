@@ -1,7 +1,7 @@
 R25: SRAM clocks measured on the global route, hold repair in rounds, antennas in sessions of their own
 =====================================================================================================
 
-Run R25 is the fifth closure round's run: main's RTL (commit 822f955 onwards, unchanged since run R24) on the flow of commit 52f1ae6, taken from the clock tree through detailed routing, the ECO stage, the antenna stage, the final stage, the views and ``make signoff``, eight threads throughout. It was resumed in the build folder of run R24, so the stages up to detailed placement were kept by their inputs' digests: libs, synth, scan, floorplan, pins, power, place, resize, detail and clock-gates. Every later stage ran in R25. The stage times are in runs/r25/stage_times.txt.
+Run R25 is the fifth closure round's run: main's RTL (commit 822f955 onwards, unchanged since run R24) on the flow of commit 52f1ae6, taken from the clock tree through detailed routing, the ECO stage, the antenna stage, the final stage, the views and ``make signoff``, eight threads throughout. It was resumed in the build folder of run R24, so the stages up to detailed placement were kept by their inputs' digests: libs, synth, scan, floorplan, pins, power, place, resize, detail and clock-gates. Every later stage ran in R25. The stage times are in runs/r25/stage_times.txt, copied from the build's stage_times.txt that flow/stage.py writes, without the kept stages.
 
 Clock tree
 ----------
