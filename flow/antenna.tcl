@@ -28,7 +28,11 @@ foreach inst [$block getInsts] {
 global_route_over_macros -start_incremental
 repair_antennas -iterations 1 -ratio_margin 30 -diode_only
 # Diodes are put beside the gates without the padding of conb_1, which broke the placement check in run R25's
-# first round, so they are legalized with every other cell locked.
+# first round, so they are legalized with every other cell locked. Legalization alone left that diode in place
+# in R25's second start, so the new diodes are first made movable.
+foreach inst [$block getInsts] {
+    if {![dict exists $cells [$inst getName]]} { $inst setPlacementStatus PLACED }
+}
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }

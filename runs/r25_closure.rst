@@ -135,7 +135,7 @@ The antenna stage's first round put diodes on the 230 nets and rerouted the 452 
     [WARNING DPL-0011] Padding check failed (1).
     [ERROR DPL-0033] detailed placement checks failed.
 
-repair_antennas places a diode beside its gate without the site that the flow keeps free beside each conb_1. The stage now legalizes the new diodes with every other cell locked, before their nets are routed, and was started again; it had not ended when this record was written. Every stage up to the ECO stage is kept by its digests in the build folder under /var/cache, so the next run resumes at the antenna stage (or after it, if its second start finished) and goes on through the final stage, the views and the sign-off run. R25 has no sign-off result, and runs/signoff.csv is still run R22's.
+repair_antennas places a diode beside its gate without the site that the flow keeps free beside each conb_1. The stage was started again with the new diodes legalized and every other cell locked (commit acbb9a1); it routed the 452 nets again and stopped at the same check, since legalization left that diode where it was. The stage now makes the new diodes movable before legalizing them, a change that has not been run. Every stage up to the ECO stage is kept by its digests in the build folder under /var/cache, so the next run resumes at the antenna stage and goes on through the final stage, the views and the sign-off run. R25 has no sign-off result, and runs/signoff.csv is still run R22's.
 
 What failed or went unchecked: no extracted timing of R25 was judged by sign-off; the ECO stage's figures after repair rest on the estimate of the nets it changed, and the routes after its reroute were not extracted. The correlation of the global-route estimate with extraction on R25's route (``make flow-correlation``) was not run. The global-route stage's antenna repair with diodes alone was tried on a fresh global route only, not through detailed routing.
 

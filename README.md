@@ -6,7 +6,7 @@ deint turns each coded field of 1080i 4:2:2 video into a progressive frame. It t
 
 The picture is the global route of run R22, the tile-cache RTL on the third floorplan in the outline of one computed step. The block is **not signed off** and **misses its outline**. The frozen outline (2,130.9 x 1,725.4 um) did not route in three floorplans: the first (R07), the three tiers (R10 to R13, 13,215 to 44,755 overflow) and the third, macro columns around an open spine (R14, 31,826). Only met5 crosses a macro, and the macros leave 40% of the core, so the die-area target stays in signoff/pending and the block is closed in the smallest 1.25:1 outline that run R14's measured crossings call for, a core of 2,325.76 x 1,860.48 um and a die of 2,391.40 x 1,913.12 um (doc/plan.rst, Outline step). In it the tile-cache RTL first overflowed by 6,438 (R17). Opening the ways beside the vector cache with a placement density derived from the outline's free area (R19), moving the vector cache off the west column so that the interpolator has one wide way (R20), keeping the west way for wires with a taller vector band (R21) and a thinner pin-access reserve on met1 and met2 (R21b, R22) brought it to zero. Detailed routing of R22 ends with 11 violations on one net (runs/r22_routed.rst). Its sign-off before the ECO stage (runs/r22_signoff.rst, figures in runs/signoff.csv) passes DRC, the RTL match, gate-level simulation, equivalence, crossings, power and IR, and misses routing and LVS on that one net, antennas, timing at the interpolator's clock-gate enables, port skew and clock slew. signoff/pending lists every open item with its figure and run.
 
-The fourth closure round registered the interpolator's clock-gate enables (commit 822f955), fitted the layer model to extraction, gave each SRAM clock pin a branch of its own and closed met5 over the macros to the global router (runs/r23_correlation.rst, runs/r24_closure.rst); its run R24 routed but reached no sign-off. The fifth round's run R25 (runs/r25_closure.rst) took main's RTL on the flow of commit 52f1ae6 from the clock tree, in R24's build folder, through detailed routing: the SRAM clocks now lead their registers by 0.3 ns and are measured again on the global route, where late branches are moved to a nearer-arrival tap, and hold repair is repeated while it improves, since the installed `repair_timing -hold` stops after any buffer it backs out. The global route has no overflow and no guide over a macro, hold on its estimate is +0.011 ns (R24: -1.534 ns) and setup -0.861 ns, and detailed routing ended at zero violations after 22 passes with 207 nets over the antenna ratio (R24: 1,019). The ECO stage, once it retried a router stop on a pin without an access point (DRT-1231) and freed the cells that repair resized before legalizing, repaired slew, setup (+0.043 ns) and hold (+0.020 ns) on the extracted routes, rerouted 2,349 nets and ended at zero routing violations with 230 nets over the antenna ratio. The antenna stage's first round routed only its 452 diode nets, to zero violations, but stopped at the placement check on one diode beside a tie cell; with the diodes legalized it was started again, and it, the final stage, the views and the sign-off run had not ended when this was written, so R25 has no sign-off yet, and the sign-off figures below are still run R22's. The picture above stays R22's global route until a database of the current flow passes the final stage.
+The fourth closure round registered the interpolator's clock-gate enables (commit 822f955), fitted the layer model to extraction, gave each SRAM clock pin a branch of its own and closed met5 over the macros to the global router (runs/r23_correlation.rst, runs/r24_closure.rst); its run R24 routed but reached no sign-off. The fifth round's run R25 (runs/r25_closure.rst) took main's RTL on the flow of commit 52f1ae6 from the clock tree, in R24's build folder, through detailed routing: the SRAM clocks now lead their registers by 0.3 ns and are measured again on the global route, where late branches are moved to a nearer-arrival tap, and hold repair is repeated while it improves, since the installed `repair_timing -hold` stops after any buffer it backs out. The global route has no overflow and no guide over a macro, hold on its estimate is +0.011 ns (R24: -1.534 ns) and setup -0.861 ns, and detailed routing ended at zero violations after 22 passes with 207 nets over the antenna ratio (R24: 1,019). The ECO stage, once it retried a router stop on a pin without an access point (DRT-1231) and freed the cells that repair resized before legalizing, repaired slew, setup (+0.043 ns) and hold (+0.020 ns) on the extracted routes, rerouted 2,349 nets and ended at zero routing violations with 230 nets over the antenna ratio. The antenna stage's first round routed only its 452 diode nets, to zero violations, but stopped at the placement check on one diode beside a tie cell; a second start stopped at the same check, and the stage, the final stage, the views and the sign-off run had not ended when this was written, so R25 has no sign-off yet, and the sign-off figures below are still run R22's. The picture above stays R22's global route until a database of the current flow passes the final stage.
 
 ## Targets and results
 
