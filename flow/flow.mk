@@ -1,7 +1,8 @@
 FLOW_DIR ?= build/flow
 # Every recorded run and CI use one thread count: placement and routing results differ between counts, and the
 # stages' digests hold the command line, so a run at another count redoes every stage from scan replacement.
-override FLOW_THREADS := 8
+# Twelve from release 1.0 on, for a run that has the machine's fifteen cores alone; runs R01 to R25 used eight.
+override FLOW_THREADS := 12
 PDK_ROOT ?= /opt/pdk
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -275,7 +276,9 @@ flow-route: flow-cts
 
 # Detailed routing starts only from a global route without overflow and with setup at the slow corner (with
 # the SDC's derates) within ROUTE_SETUP_SHARE of the period; on an overflowing route it ran 93 minutes in R07.
-ROUTE_SETUP_SHARE := 0.05
+# 7% since run R25, whose estimate gave -0.861 ns (6.9% of the period) and whose ECO stage, repairing on its own
+# extraction, ended at +0.043 ns; at 5% that route would not have been detail-routed.
+ROUTE_SETUP_SHARE := 0.07
 # Overflow let through on the command line only, for a run whose record gives the reason.
 ROUTE_MAX_OVERFLOW ?= 0
 # Hold on the estimate at the fast corner. What is left after the stage's hold repair goes to the ECO stage, whose

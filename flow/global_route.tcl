@@ -38,6 +38,10 @@ global_route_over_macros -end_incremental -allow_congestion -congestion_report_f
 # R24 the repair's incremental route left 11 gcells over by one track and wrote a congestion report, the stage
 # skipped repair for that alone, and the detailed routes then broke the rule on 1,019 nets. The SRAM inputs
 # carry a gate area in the flow's copy of their LEF, so their nets are repaired too.
+# Diodes only: in run R25 the repair's jumpers existed only as guides, the detailed router left 208 of 813 jumper
+# nets on the lower layer, and 78 of those 208 broke the rule after detailed routing (2.8% where the jump was
+# built). A diode beside the gate protects it however the router climbs. On R25's global route this repair left
+# 2 nets over the ratio after five rounds, with about 2,500 diodes in place of 1,470 jumpers.
 set congested 0
 foreach name {congestion.rpt congestion_repaired.rpt} {
     if {![file exists $reports/$name]} continue
@@ -46,7 +50,7 @@ foreach name {congestion.rpt congestion_repaired.rpt} {
     close $file
 }
 if {$congested <= 50} {
-    repair_antennas -iterations 5 -ratio_margin 30
+    repair_antennas -iterations 5 -ratio_margin 30 -diode_only
     check_placement
 } else {
     puts "global-route: $congested congested gcells, antenna repair left to the detailed routes"

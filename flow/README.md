@@ -32,7 +32,7 @@ stage only when the content of its inputs, its command or its settings has chang
 | flow-routed-picture | picture of the routed GDS, drawn by KLayout (`layout_picture.py`) | reports/routed_layout.png |
 
 The CI runs `make flow-ci`, then `signoff run signoff/deint.toml --early build/flow/place/3_global.odb` and
-`scripts/check_floorplan.py --odb build/flow/place/3_global.odb`. Openroad stages use 8 threads (FLOW_THREADS).
+`scripts/check_floorplan.py --odb build/flow/place/3_global.odb`. Openroad stages use 12 threads (FLOW_THREADS; eight up to run R25).
 
 ## Stage times
 
