@@ -154,8 +154,11 @@ proc keep_pin_site {buffer x y} {
             set site_x [expr {[$row_box xMin] + (($want_x - [$row_box xMin]) / $site) * $site}]
             set site_box [list $site_x [$row_box yMin] [expr {$site_x + [[$buffer getMaster] getWidth]}] [$row_box yMax]]
             if {![site_free $site_box $buffer]} { return 0 }
-            $buffer setLocation $site_x [$row_box yMin]
+            # Orientation first: OpenDB's setOrient keeps the origin, so set after the location it dropped the
+            # pin buffers in MX rows by one row into the R0 row below, mirrored (run R25: clock_branch_20_5 and
+            # clock_branch_26_3, whose supply pins then met the other rail: one short, two opens, DRC).
             $buffer setOrient [$row getOrient]
+            $buffer setLocation $site_x [$row_box yMin]
             $buffer setPlacementStatus FIRM
             return 1
         }
@@ -209,7 +212,9 @@ proc build_branch {x y target sinks {keep 0}} {
         $buffer setLocation $buffer_x $buffer_y
         $buffer setPlacementStatus PLACED
         if {$step == $best_count && $keep} { keep_pin_site $buffer $x $y }
-        set next [odb::dbNet_create $block clock_branch_${index}_$step]
+        # The net takes a name of its own: named as its driver, as up to run R25, it made the netlist illegal
+        # (a wire and an instance of one name) and the parasitics of 165 branch nets unreadable.
+        set next [odb::dbNet_create $block clock_branch_net_${index}_$step]
         $next setSigType CLOCK
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $next
@@ -298,4 +303,35 @@ proc swap_tap {buffers wanted reach} {
     $input disconnect
     $input connect $best
     return [list [$best getName] [dict get $arrivals [$best getName]]]
+}
+
+# ROW ORIENTATION
+# Standard cells whose orientation disagrees with their row's (R0 or MY in an R0 row, MX or R180 in an MX row),
+# or which sit on no row. The placement check does not test orientation; run R25's two mirrored pin buffers
+# passed it and shorted the rails.
+proc row_orientation_misses {} {
+    set block [ord::get_db_block]
+    set rows {}
+    foreach row [$block getRows] { dict set rows [[$row getBBox] yMin] [$row getOrient] }
+    set misses {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        set y [lindex [$inst getLocation] 1]
+        set orient [$inst getOrient]
+        if {![dict exists $rows $y]} {
+            lappend misses "[$inst getName] (no row at [expr {$y / double([$block getDbUnitsPerMicron])}] um)"
+            continue
+        }
+        set allowed [expr {[dict get $rows $y] eq "R0" ? {R0 MY} : {MX R180}}]
+        if {$orient ni $allowed} { lappend misses "[$inst getName] ($orient in a [dict get $rows $y] row)" }
+    }
+    return $misses
+}
+proc check_row_orientation {stage} {
+    set misses [row_orientation_misses]
+    if {[llength $misses]} {
+        error "$stage: [llength $misses] cells disagree with their row's orientation: [join [lrange $misses 0 9] {, }]"
+    }
+    puts "$stage: every cell in its row's orientation"
 }

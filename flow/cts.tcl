@@ -179,6 +179,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
 detailed_placement
 check_placement
+check_row_orientation cts
 
 report_worst_slack -max -digits 3 > $reports/cts_timing.txt
 report_worst_slack -min -digits 3 >> $reports/cts_timing.txt

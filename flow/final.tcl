@@ -9,6 +9,21 @@ filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 global_connect
 check_placement
 
+# NAMES
+# A net named as an instance makes the netlist illegal Verilog (a wire and a cell of one name) and its SPEF
+# ambiguous. The clock branches of runs R24 and R25 named their nets so; the clock-tree stage no longer does, and
+# any such net is renamed here, with its count in the log.
+set instances {}
+foreach inst [[ord::get_db_block] getInsts] { dict set instances [$inst getName] 1 }
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $instances [$net getName]]} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "final: $renamed nets named as an instance renamed"
+
 # DATABASE, DEF AND NETLIST
 # Written before extraction, which drops the router's patches.
 write_db $final/deint.odb

@@ -276,9 +276,10 @@ flow-route: flow-cts
 
 # Detailed routing starts only from a global route without overflow and with setup at the slow corner (with
 # the SDC's derates) within ROUTE_SETUP_SHARE of the period; on an overflowing route it ran 93 minutes in R07.
-# 7% since run R25, whose estimate gave -0.861 ns (6.9% of the period) and whose ECO stage, repairing on its own
-# extraction, ended at +0.043 ns; at 5% that route would not have been detail-routed.
-ROUTE_SETUP_SHARE := 0.07
+# 8% since run R25, whose global-route estimate gave -0.861 ns (6.9% of the period) and whose ECO stage, repairing
+# on its own extraction, ended at +0.043 ns; at 5% that route would not have been detail-routed. The margin above
+# R25's figure is for a route that differs from it by its clock-tree fixes alone.
+ROUTE_SETUP_SHARE := 0.08
 # Overflow let through on the command line only, for a run whose record gives the reason.
 ROUTE_MAX_OVERFLOW ?= 0
 # Hold on the estimate at the fast corner. What is left after the stage's hold repair goes to the ECO stage, whose

@@ -11,6 +11,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 source flow/route_setup.tcl
+source flow/clock_branches.tcl
 # Overflow that is left is reported and passed on to detailed routing, whose violations then show where it lies.
 # On the clock-tree database of run R07, fifty congestion iterations gave 55,968 overflow and 7.55 m of wire
 # against 44,699 and 6.57 m for ten, since the later iterations detour round the macros. With the overflow left in
@@ -29,6 +30,7 @@ repair_hold_rounds $::env(HOLD_MARGIN) 20
 global_route_over_macros -start_incremental
 detailed_placement
 check_placement
+check_row_orientation global-route
 global_route_over_macros -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repaired.rpt
 
 # ANTENNAS
@@ -38,10 +40,12 @@ global_route_over_macros -end_incremental -allow_congestion -congestion_report_f
 # R24 the repair's incremental route left 11 gcells over by one track and wrote a congestion report, the stage
 # skipped repair for that alone, and the detailed routes then broke the rule on 1,019 nets. The SRAM inputs
 # carry a gate area in the flow's copy of their LEF, so their nets are repaired too.
-# Diodes only: in run R25 the repair's jumpers existed only as guides, the detailed router left 208 of 813 jumper
-# nets on the lower layer, and 78 of those 208 broke the rule after detailed routing (2.8% where the jump was
-# built). A diode beside the gate protects it however the router climbs. On R25's global route this repair left
-# 2 nets over the ratio after five rounds, with about 2,500 diodes in place of 1,470 jumpers.
+# Jumpers and diodes, as the installed repair chooses. In run R25 the jumpers existed only as guides: the detailed
+# router left 208 of 813 jumper nets on the lower layer and 78 of those broke the rule after detailed routing,
+# which the antenna stage then repaired (230 nets to 0). Diodes only (-diode_only) were tried in release 1.0's
+# first start: 4,503 diodes against 2,554, and on the same route before repair the estimate went from setup
+# -0.861 and hold +0.011 ns to setup -1.259 and hold -1.009 ns, so the route gate refused it (on a rerun of that
+# route the worst hold ends were scan inputs of the WC3 and line-store write registers, clocked near 7.1 ns).
 set congested 0
 foreach name {congestion.rpt congestion_repaired.rpt} {
     if {![file exists $reports/$name]} continue
@@ -50,8 +54,9 @@ foreach name {congestion.rpt congestion_repaired.rpt} {
     close $file
 }
 if {$congested <= 50} {
-    repair_antennas -iterations 5 -ratio_margin 30 -diode_only
+    repair_antennas -iterations 5 -ratio_margin 30
     check_placement
+    check_row_orientation global-route
 } else {
     puts "global-route: $congested congested gcells, antenna repair left to the detailed routes"
 }
@@ -60,7 +65,6 @@ estimate_parasitics -global_routing
 # SRAM CLOCK PINS ON THIS ROUTE
 # Measured after repair only: STA queries between the estimate and repair_design were followed by EST-0104
 # (inconsistent parasitics state) in run R25.
-source flow/clock_branches.tcl
 set latencies [register_latencies]
 set all_mean [mean [dict values $latencies]]
 set branch_report [open $reports/grt_branches.txt a]
