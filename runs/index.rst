@@ -32,7 +32,8 @@ R21b  R21, thinner met1, met2 reserve global route    +0.052    0         +0.028
 R22   R21b, 30 congestion iterations  GDS, sign-off   -3.119    -967      -0.661     0         11       1,037,345 (GR)
 R23   R22 rebuilt, SRAM branches      2 route passes  -0.120    -0.126    -0.033     0         42,237   -
 R24   registered enables, RC model    detailed route  -0.544    -2.222    -1.534     0         0        -
-R25   SRAM clocks on the route        ECO stage       -0.861    -6.055    +0.011     0         0        -
+R25   SRAM clocks on the route        GDS, sign-off   -0.763    -1.263    -0.001     0         31       1,114,917 (routed)
+REL1  release 1.0, first start      global route    -1.259    -12.662   -1.009     0         -        -
 ====  ==============================  ==============  ========  ========  =========  ========  =======  ==================
 
 WNS, TNS and hold are the flow's own figures (flow SDC, slow corner for setup, fast for hold) at the stage reached,
@@ -40,5 +41,9 @@ except R07 and R22, whose figures are sign-off's worst in func (setup and hold b
 the missing endpoints). R06 gives them after the clock tree and its overflow after fifty congestion iterations;
 R07's overflow is for ten, and its DRC column is the router's violation count. R08's overflow is its first global
 route's, before repair, with ten iterations. So are R10's and R11's. R14's are from detailed placement with the func SDC,
-before timing repair. R24's and R25's are from global routing, and their DRC column is the router's count before antenna repair.
+before timing repair. R24's are from global routing, and its DRC column is the router's count before antenna repair. R25's are sign-off's
+(func, setup at ss, hold at ff, TNS summed over the missing endpoints) after the ECO and antenna stages, and its DRC
+column is sign-off's DRC hits, all at two mirrored buffers (runs/r25_closure.rst). REL1 is release 1.0's first start,
+stopped by the route gate after antenna repair with diodes alone (runs/release_1_0.rst); its figures are the
+global-route estimate's.
 

@@ -125,19 +125,116 @@ The round with these two changes (commit 39f680f) legalized without overlap, met
     6317 1397 1152 211 100 79 78 51 51 5 0
     eco: 230 nets over the antenna ratio
 
-Where the run stands
---------------------
+Antenna stage
+-------------
 
-The antenna stage's first round put diodes on the 230 nets and rerouted the 452 nets that got one, in a session of its own. The router took 8,469 violations after its first pass to zero in 13.4 minutes, so it routed only those nets, where the routing session's run after diodes in run R24 had routed every net again. The round then stopped at its placement check:
+The antenna stage ran with the new diodes made movable (commit 2fc53d3) in 41.2 minutes, in four sessions of its own (reports/antenna_rounds.txt, copied to runs/r25/antenna_rounds.txt):
 
 ::
 
-    [WARNING DPL-0011] Padding check failed (1).
-    [ERROR DPL-0033] detailed placement checks failed.
+    round 1: 230 nets over the ratio
+    round 2: 12 nets over the ratio
+    round 3: 3 nets over the ratio
+    round 4: 0 nets over the ratio
 
-repair_antennas places a diode beside its gate without the site that the flow keeps free beside each conb_1. The stage was started again with the new diodes legalized and every other cell locked (commit acbb9a1); it routed the 452 nets again and stopped at the same check, since legalization left that diode where it was. The stage now makes the new diodes movable before legalizing them, a change that has not been run. Every stage up to the ECO stage is kept by its digests in the build folder under /var/cache, so the next run resumes at the antenna stage and goes on through the final stage, the views and the sign-off run. R25 has no sign-off result, and runs/signoff.csv is still run R22's.
+The first round inserted 761 diodes, legalized them with every other cell locked (one moved by one site, the one beside a tie cell that had stopped both earlier starts), and rerouted the 452 nets that got one; the router reached zero violations. The second and third rounds inserted 42 and 6 diodes and rerouted 29 and 4 nets. Each round's router session spends about four minutes reading the design and its pin access and up to 16 minutes in its closing passes, so the stage's time is mostly fixed cost, not routing. Sign-off's antenna item passed on this database, so the pending antenna row has been removed.
 
-What failed or went unchecked: no extracted timing of R25 was judged by sign-off; the ECO stage's figures after repair rest on the estimate of the nets it changed, and the routes after its reroute were not extracted. The correlation of the global-route estimate with extraction on R25's route (``make flow-correlation``) was not run. The global-route stage's antenna repair with diodes alone was tried on a fresh global route only, not through detailed routing.
+Final stage, views and the first sign-off run
+---------------------------------------------
+
+The final stage (2.4 minutes), the GDS, the views and their checks (6.1 minutes in all) and the routed picture ran. ``signoff run signoff/deint.toml --record`` then judged seven classes unreadable, since yosys refused the netlist:
+
+::
+
+    ERROR rtl  ... final.v:301217: ERROR: Cannot add cell `\clock_branch_16_1' because a signal with the same
+        name was already created at final.v:87754.7-87754.24!
+
+The clock branches gave each buffer and the net it drives one name (``clock_branch_N_M``). Verilog forbids a wire and a cell of one name in a scope, and the SPEF readers took 165 branch nets as having no parasitics, which also made the port-skew figure wrong (1.753 ns, against 0.583 ns with the branch nets' parasitics read). Two further failures share one other cause: the pin buffers clock_branch_20_5 and clock_branch_26_3 lay mirrored (MX) in R0 rows, so their supply pins met the other rail (grid: 4 pins and shapes cut off; LVS: 2 opens and 2 shorts; routing: 1 met1 short of VGND to VPWR; DRC: nwell, hvtp, psdm and npc rules at the two cells; IR: not run, since the grid was not in one piece). keep_pin_site set the orientation after the location, and OpenDB's setOrient keeps the origin, so a buffer meant for an MX row dropped by one row into the R0 row below, still mirrored. The placement check does not test orientation, so both passed every stage.
+
+Fixes, at the cause (commit d03d040), not yet in a routed database of this run: the branch nets are named ``clock_branch_net_N_M``; keep_pin_site turns the buffer before placing it; the clock-tree and global-route stages check after each legalization that every cell has its row's orientation, a check seen to fail on R25's clock-tree database and to pass on R24's global route:
+
+::
+
+    Error: orient_check.tcl, 3 orient-test: 3 cells disagree with their row's orientation: clock_branch_20_5 (MX in a
+      R0 row), clock_branch_24_3 (MX in a R0 row), clock_branch_26_3 (MX in a R0 row)
+    orient-test: every cell in its row's orientation
+
+The final stage now also renames any net named as an instance before it writes the netlist and the SPEF, and logs the count. On R25 it renamed 193 nets; on a database of the fixed clock-tree stage it should rename none.
+
+Second sign-off run
+-------------------
+
+R25 was then taken again from the final stage with that rename (the flow of commit 2fc53d3 with the final stage of d03d040, in a worktree of its own, stages up to the antenna stage kept by their digests): final 1.7 minutes, views and their checks 4.1, sign-off 28.5 minutes on ten cores (DRC the last class to end). ``signoff run signoff/deint.toml --record`` gave (runs/signoff.csv, runs/r25/signoff_excerpt.txt):
+
+::
+
+    SIGNOFF FAIL deint (not signed off): 19 passed; failed: grid, antenna, ir, drc; open: routing, lvs, slack,
+      clocks, electrical, goals; not applicable: frozen, rebuilt, levels, faults, record
+
+The antenna class failed only on the pending row that no longer had anything under it. The classes that miss, with their cause:
+
+=============  ========================================================  ==========================================================
+class          figure                                                    cause
+=============  ========================================================  ==========================================================
+grid, IR       VPWR and VGND each in 2 pieces at the two pin buffers      mirrored pin buffers (fixed in d03d040, not yet routed)
+drc            31 rule hits at the same two cells                        the same
+lvs, routing   2 opens, 2 shorts; 1 met1 short VGND to VPWR               the same
+slack          setup -0.763 ns at ss, 4 of 36,902 endpoints               u_interpolator.step to beat_data: launch clock late (tree)
+               hold -0.0008 ns func, -0.0053 ns shift at ff (4 ends)      csr_wdata input paths and one scan input, after the ECO
+clocks         port skew 0.583 ns at ss (1 of 323); clock slew 682 ps      one side-intake register; 6 register clock pins at tt
+electrical     264 slew pins at ss, worst 4.27 ns at u_beat_gate GATE      enable net of 608 x 452 um on the clkbuf_1 wire14074,
+               2 capacitance pins, worst wire14074/X 232 fF               sized by the ECO stage; see below
+goals          die area 4.575e6 um2 against 3.677e6                       frozen outline (pending since run R14)
+=============  ========================================================  ==========================================================
+
+Every other class passed, among them rtl, structure, equiv, crossings, gatesim (24 items), power (177.06 mW), parasitics, corners, macros, placement, exceptions, constrained, sdc, mutants and coverage.
+
+Own checks
+----------
+
+``make own-checks`` on the same database (about 27 minutes, 22 of them the scan shift simulation) passed 5 of 5:
+
+::
+
+    unapproved_instances 0 (97059 instances: 97051 approved, 0 physical (fill and taps), 8 macros; target 0)
+    scan_chains 8 (traced from scan_in to scan_out, 2236 to 2237 flops; target 8)
+    scan_shift_mismatches 0 (36053 bits shifted through every chain in 6743 cycles of the shift clock; target 0)
+    reset_unknown_cycles 0 (control outputs known in all 64 cycles after reset, data inputs unknown; target 0)
+    utilization_pct 49.81 (1,114,917 um2 of standard cells over 2,238,374 um2 of core less macros)
+    hold_buffer_area_pct 2.37 (26,473 of 1,114,917 um2 of standard cells ...; target under 8)
+
+The first sign-off run's own checks had failed the scan shift and the reset check, both for the illegal netlist
+(iverilog: 'clock_branch_91_1' has already been declared in this scope).
+
+Port registers: the own clock report and sign-off
+-------------------------------------------------
+
+On the routed database the own clock report (reports/own_clock.txt) counts 283 port registers on clk and 40 on reg_clk, 284 distinct cells, with the farthest 0.288 ns from the clk mean of 6.017 ns. Sign-off's port-skew item counts 323 port registers on clk and finds the farthest 0.583 ns from 6.02 ns, at u_side_intake.vc_write_data[18] (6.604 ns), a register that the own set does not hold (its latency is above the own set's maximum of 6.299 ns). 283 + 40 = 323, so sign-off may count the csr registers under clk as well, but a register outside both own sets is among its 323, so the two sets are not the same; the own set is still built from the flow SDC's port paths, and how sign-off chooses its set was not found in its reports. This part of the item stays open.
+
+Correlation after
+-----------------
+
+``make flow-correlation`` ran on R25's detailed and global routes (1.6 minutes; runs/r25/correlation_table.txt):
+
+=======  =====  ============  ===========  ===========  ===============================  ===============================
+class    nets   routed/guide  C ext/est    R ext/est    guide layers met1 to met5 (%)    routed layers met1 to met5 (%)
+=======  =====  ============  ===========  ===========  ===============================  ===============================
+path     1,308  0.52          0.80         1.08         25 28 32 13 2                    32 41 17 10 0
+long     460    0.89          0.99         1.39         17 29 38 14 3                    24 43 26 7 0
+clock    4,895  0.56          0.80         1.01         27 27 27 18 1                    31 43 17 9 0
+=======  =====  ============  ===========  ===========  ===============================  ===============================
+
+With the layer model fitted in run R23 the estimate now meets extraction on the long nets (capacitance 0.99) and overestimates the path and clock nets by a fifth (0.80), against the 1.42 to 1.76 underestimate before the model. The fitted capacitance per um agrees within 10% on met1 to met4 (extracted 0.256, 0.243, 0.269, 0.307; estimated 0.278, 0.258, 0.272, 0.310 fF/um) and not on met5 (0.505 against 0.343). The routed-to-guide length of 0.52 and 0.56 on the path and clock nets differs from R23's 1.02 and was not explained in this round; the routed layers lie lower than the guides (met2 41 to 43% routed against 27 to 29% guided), which matches the layer changes found for the antenna nets. On timing, the global-route estimate gave setup -0.861 ns and hold +0.011 ns; sign-off's extracted figures after the ECO stage are -0.763 ns and -0.005 ns, so the ECO stage's repair sits between the two and they are not a like-for-like comparison.
+
+Routed picture
+--------------
+
+flow/layout_picture.py drew the final database (runs/r25/routed_layout.png), now the README's picture.
+
+What failed or went unchecked
+-----------------------------
+
+R25's sign-off is not a pass: besides the die-area goal, grid, IR, DRC, LVS and routing fail on two mirrored buffers whose fix has not been routed, and slack, clocks and electrical miss as listed. The worst setup path's cause (the tree balancing gated and ungated leaves apart) has no fix yet. The beat clock gate's enable net was traced as far as its buffers: global-route repair put the long-wire buffer wire12322 (buf_12) at 1626, 35 um, at the core's foot below LS1, fed from wire8093 at 1644, 503 um, and the ECO stage's repair added the clkbuf_1 wire14074 at 1652, 65 um, which drives 608 x 452 um of net to the two gates above LS1 (2131 to 2259, 515 um). The ECO stage sizes a new buffer on the estimate of its new net; why global-route repair took the net to the core's foot was not traced. The own clock report's port-register set still differs from sign-off's. The global-route stage's antenna repair with diodes alone was tried on release 1.0's first start and refused by the route gate (runs/release_1_0.rst); the antenna stage repaired what detailed routing left instead.
 
 Before and after
 ----------------
@@ -151,7 +248,8 @@ hold buffers in global-route repair    1,358 (13 reported)          1,494 in two
 setup on the global-route estimate     -0.544 ns                    -0.861 ns
 global-route overflow                  0 (11 gcells incremental)    0 in every route of the stage
 detailed-route violations at the end   0 after 31 passes            0 after 22 passes
-antenna nets after detailed routing    1,019 (repair skipped)       207
+antenna nets after detailed routing    1,019 (repair skipped)       207; 0 after the antenna stage
 ECO stage                              not reached                  setup +0.043, hold +0.020 ns, 0 violations
-sign-off                               not reached                  not reached
+sign-off setup, hold (func)            not reached                  -0.763 ns at ss, -0.0008 ns at ff
+sign-off verdict                       not reached                  FAIL: grid, IR, DRC (two mirrored buffers)
 =====================================  ===========================  ===========================

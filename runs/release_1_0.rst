@@ -1,0 +1,100 @@
+Release 1.0: clean-checkout make signoff (in progress)
+======================================================
+
+Release 1.0 is built by ``make signoff`` from a clean clone of main, with an empty build folder linked under
+/var/cache and twelve flow threads (FLOW_THREADS in flow/flow.mk, pinned from this release on; runs R01 to R25 used
+eight). The release commit will carry an annotated tag v1.0 once the run has ended and its record, the README and
+the integration notes have landed. Stage times below are from the build's stage_times.txt, which flow/stage.py
+writes.
+
+First start (commit d6d6856), stopped at the route gate
+-------------------------------------------------------
+
+The first start built commit d6d6856, which repaired antennas in the global-route stage with diodes only
+(``repair_antennas -iterations 5 -ratio_margin 30 -diode_only``), the change that run R25's antenna analysis had
+proposed, since 78 of R25's jumper nets had been left unbuilt by the detailed router and broke the rule.
+
+=============  =======  ==============  =======
+stage          minutes  stage           minutes
+=============  =======  ==============  =======
+libs           0.0      resize          12.3
+synth          1.7      detail          0.2
+scan           0.1      clock-gates     0.0
+floorplan      0.0      cts             5.8
+pins           0.0      cts-report      0.5
+power          0.1      global-route    42.0
+place          1.0
+=============  =======  ==============  =======
+
+Up to antenna repair the global-route stage gave the same figures as R25's at eight threads: 1,720 antenna
+violations found, hold repair in two rounds to +0.050 ns. The diode-only repair then inserted 4,503 diodes in five
+rounds (4,039, 380, 86, 36 and 3) against R25's 2,554 with jumpers, and the estimate at the end of the stage fell
+from R25's setup -0.861 and hold +0.011 ns to:
+
+::
+
+    route_gate: overflow 0, 0 nets with guides over a macro, congestion warnings 0, setup -1.259 ns (floor -0.875 ns),
+      hold -1.009 ns (floor -0.200 ns)
+    route_gate: detailed routing not started: setup -1.259 ns is below -0.875 ns; hold -1.009 ns is below -0.200 ns
+
+A session on the stage's database, routed again with the stage's settings (not the stage's own incremental routes),
+gave setup -1.242 ns and hold -0.436 ns, the worst hold ends being scan inputs of the WC3 write-word registers and the
+line store's odd write data, whose clocks arrive near 7.1 ns against a register mean near 6.0 ns; with the placement
+estimate the same database gave hold +0.030 ns, so the loss comes with the routes after diode insertion. The stage
+was put back to jumpers and diodes (commit d03d040), which the antenna stage after the ECO stage repaired to zero on
+R25. Why the diodes cost hold was not traced further.
+
+Second start (commit d03d040), from an empty build folder
+---------------------------------------------------------
+
+Commit d03d040 also carries the fixes of R25's sign-off: clock-branch nets named apart from their buffers, pin
+buffers turned before they are placed, the row-orientation check after each legalization of the clock-tree and
+global-route stages, and the final stage's rename of any net named as an instance. The first start's build folder
+was emptied, and the run began from a fresh clone at 14:28:39 UTC:
+
+::
+
+    d03d040031eeb0f39e11ec28313e951c2954e9f9
+
+=============  =======  ==============  =======
+stage          minutes  stage           minutes
+=============  =======  ==============  =======
+libs           0.0      resize          12.9
+synth          1.4      detail          0.2
+scan           0.1      clock-gates     0.0
+floorplan      0.0      cts             5.6
+pins           0.0      cts-report      0.5
+power          0.1      global-route    42.0
+place          1.0
+=============  =======  ==============  =======
+
+The clock-tree stage's new check passed (``cts: every cell in its row's orientation``), as did the global-route
+stage's after each legalization. With the pin buffers in their rows, the tree and every stage after it differ from
+R25's. The global-route stage's SRAM branch session left no branch off its target on its own route, but on the repair
+session's route, after repair, WC3's clk0 arrived 1.128 ns after its target (7.624 against 6.496 ns), WC0's clk0 0.527
+ns after it and LS0's clk1 (a port without registers) 0.888 ns after it (reports/grt_branches.txt). Hold repair
+stopped at -0.615 ns after two rounds (532 and 42 buffers), and the antenna repair (1,456 jumpers, 2,459 diodes, 3
+violations left) ended the stage at:
+
+::
+
+    route_gate: overflow 0, 0 nets with guides over a macro, congestion warnings 0, setup -0.523 ns (floor -1.000 ns),
+      hold -0.657 ns (floor -0.200 ns)
+    route_gate: detailed routing not started: hold -0.657 ns is below -0.200 ns
+
+The floor guards the ECO stage's round, which reroutes at most ECO_MAX_NETS nets. On R25 that round took hold from
+-0.844 ns on the extracted routes to +0.020 ns with 395 buffers on 267 endpoints, and hold repair here stopped with
+only 32 endpoints left after its first round, so the run was resumed at the same commit with ``make signoff
+ROUTE_HOLD_FLOOR=-0.7`` at 15:35 UTC (stages up to global routing kept by their digests), the command-line floor
+that flow/flow.mk provides for a run whose record gives the reason. The cause of the late SRAM branches on the repair
+session's route (the branch session's route and the repair session's fresh route differ) is the next change to the
+global-route stage.
+
+Where the run stands: detailed routing started at 15:35 UTC on twelve threads.
+
+Not yet done
+------------
+
+The views from this run and their checks, the approved-list proof on its netlist and GDS, the sign-off record, the
+own checks, doc/integration.rst brought to its database, and the tag v1.0. The release bars (``signoff run
+signoff/deint.toml --release``) are not judged while items are open, since they fail while anything is open.

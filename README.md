@@ -2,44 +2,47 @@
 
 deint turns each coded field of 1080i 4:2:2 video into a progressive frame. It takes the decoder's vectors over a 64-bit side link, reads windows of the two opposite-parity reference fields and the current field over a 128-bit AXI4 read port, refines each vector over nine half-pel candidates by SAD, and blends a motion-compensated sample with an edge-directed intra-field estimate for every missing line. The frame leaves on a 64-bit AXI4-Stream. The block is closed flat on sky130hd at 80 MHz with eight OpenRAM macros and only the fab's approved subset of sky130_fd_sc_hd.
 
-![Global route of run R22: window banks WC0 to WC3 and line store LS0 and LS1 in two columns, vector cache VC0 and VC1 off the west column at the foot of the open spine, the interpolator in the east way beside it](runs/r22/layout_global_route.png)
+![Routed layout of run R25, drawn from its final database: window banks WC0 to WC3 and line store LS0 and LS1 in two columns, vector caches VC0 and VC1 in the middle column, logic in the two horizontal channels and the two vertical ways](runs/r25/routed_layout.png)
 
-The picture is the global route of run R22, the tile-cache RTL on the third floorplan in the outline of one computed step. The block is **not signed off** and **misses its outline**. The frozen outline (2,130.9 x 1,725.4 um) did not route in three floorplans: the first (R07), the three tiers (R10 to R13, 13,215 to 44,755 overflow) and the third, macro columns around an open spine (R14, 31,826). Only met5 crosses a macro, and the macros leave 40% of the core, so the die-area target stays in signoff/pending and the block is closed in the smallest 1.25:1 outline that run R14's measured crossings call for, a core of 2,325.76 x 1,860.48 um and a die of 2,391.40 x 1,913.12 um (doc/plan.rst, Outline step). In it the tile-cache RTL first overflowed by 6,438 (R17). Opening the ways beside the vector cache with a placement density derived from the outline's free area (R19), moving the vector cache off the west column so that the interpolator has one wide way (R20), keeping the west way for wires with a taller vector band (R21) and a thinner pin-access reserve on met1 and met2 (R21b, R22) brought it to zero. Detailed routing of R22 ends with 11 violations on one net (runs/r22_routed.rst). Its sign-off before the ECO stage (runs/r22_signoff.rst, figures in runs/signoff.csv) passes DRC, the RTL match, gate-level simulation, equivalence, crossings, power and IR, and misses routing and LVS on that one net, antennas, timing at the interpolator's clock-gate enables, port skew and clock slew. signoff/pending lists every open item with its figure and run.
+The picture is the routed layout of run R25 (runs/r25_closure.rst), drawn by flow/layout_picture.py from the final database. The block is **not signed off** and **misses its outline**. The frozen outline (2,130.9 x 1,725.4 um) did not route in three floorplans: the first (R07), the three tiers (R10 to R13, 13,215 to 44,755 overflow) and the third, macro columns around an open spine (R14, 31,826). Only met5 crosses a macro, and the macros leave 40% of the core, so the die-area target stays in signoff/pending and the block is closed in the smallest 1.25:1 outline that run R14's measured crossings call for, a core of 2,325.76 x 1,860.48 um and a die of 2,391.40 x 1,913.12 um (doc/plan.rst, Outline step).
 
-The fourth closure round registered the interpolator's clock-gate enables (commit 822f955), fitted the layer model to extraction, gave each SRAM clock pin a branch of its own and closed met5 over the macros to the global router (runs/r23_correlation.rst, runs/r24_closure.rst); its run R24 routed but reached no sign-off. The fifth round's run R25 (runs/r25_closure.rst) took main's RTL on the flow of commit 52f1ae6 from the clock tree, in R24's build folder, through detailed routing: the SRAM clocks now lead their registers by 0.3 ns and are measured again on the global route, where late branches are moved to a nearer-arrival tap, and hold repair is repeated while it improves, since the installed `repair_timing -hold` stops after any buffer it backs out. The global route has no overflow and no guide over a macro, hold on its estimate is +0.011 ns (R24: -1.534 ns) and setup -0.861 ns, and detailed routing ended at zero violations after 22 passes with 207 nets over the antenna ratio (R24: 1,019). The ECO stage, once it retried a router stop on a pin without an access point (DRT-1231) and freed the cells that repair resized before legalizing, repaired slew, setup (+0.043 ns) and hold (+0.020 ns) on the extracted routes, rerouted 2,349 nets and ended at zero routing violations with 230 nets over the antenna ratio. The antenna stage's first round routed only its 452 diode nets, to zero violations, but stopped at the placement check on one diode beside a tie cell; a second start stopped at the same check, and the stage, the final stage, the views and the sign-off run had not ended when this was written, so R25 has no sign-off yet, and the sign-off figures below are still run R22's. The picture above stays R22's global route until a database of the current flow passes the final stage.
+Run R25 is the first whole sign-off run of the current flow: main's RTL (commit 822f955 onwards) through the clock tree with its SRAM and port-register branches, global routing with the SRAM clocks measured and corrected on the route and hold repaired in rounds, detailed routing (zero violations after 22 passes), the ECO stage on the extracted routes, the antenna stage (230 nets to 0 in three rounds), the final stage, the views and `make signoff`'s sign-off run with the own checks. Its sign-off verdict is **SIGNOFF FAIL**, with 19 classes passed. Grid, IR, DRC, LVS and routing fail at two clock-branch buffers that lay mirrored in their rows; the cause (orientation set after location) is fixed in commit d03d040 with a check after every legalization, which no routed database has yet. Setup misses by 0.763 ns at 4 endpoints, hold by 0.005 ns at 4 more, port skew by 0.083 ns at one register, clock slew at 6 pins, and 264 pins over the slew limit, most at one clock gate's enable net. signoff/pending lists every open item with its figure and cause.
+
+Release 1.0's clean-checkout run of commit d03d040 (runs/release_1_0.rst) had not ended when this was written.
 
 ## Targets and results
 
-Sign-off figures are from run R22 (commit 14ec63e, signoff 1.6d, runs/r22_signoff.rst): main's RTL with the tile cache on the third floorplan in the outline step, routed with zero global-route overflow and taken to sign-off without the ECO stage. Figures marked R15b are from the RTL before the tile cache.
+Sign-off figures are from run R25 (signoff 1.6d, runs/r25_closure.rst, runs/signoff.csv): main's RTL on the flow of commit 2fc53d3, with the final stage of commit d03d040 (the netlist's net names), signed off after the ECO and antenna stages. Verdict: SIGNOFF FAIL, not signed off. Figures marked R22 (commit 14ec63e) are from the sign-off before the ECO stage.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock (func, ss_100C_1v60) | 12.5 ns, 375 ps setup uncertainty, 5% OCV | sign-off setup WNS -3.119 ns on R22's routed layout before the ECO stage (a miss; 1,054 of 36,729 endpoints, at the interpolator's clock-gate enables); -2.551 ns on R15b | R22, 14ec63e; R15b |
-| hold (func and shift, three corners) | not negative | sign-off WNS -0.661 ns at ss, -0.388 ns at tt and -0.235 ns at ff on R22 before the ECO stage (a miss); +0.011 ns on R25's global-route estimate after hold repair in rounds (a flow figure, not sign-off) | R22, 14ec63e; R25, 52f1ae6 |
-| scan shift (shift) | 50 ns | setup met in shift at every corner on R22; hold misses as above | R22, 14ec63e |
-| register clock | 40 ns, asynchronous | crossings pass on R22's routed netlist; sdc, constrained and exceptions pass | R22, 14ec63e |
-| port budgets and skew | AXI 6.8 ns, side 5.0 ns, register port 16 ns, stream 5.6 ns; port registers within 0.5 ns of the mean (func) | sign-off port skew 0.709 ns at ss on R22, at the side intake's data registers (a miss; 20 of 323 over); 1.464 ns on R15b | R22, 14ec63e; R15b |
-| clock slew | 150 ps at the registers | 667 ps at tt on R22, 89 of 17,791 pins over, on leaves that also feed a distant SRAM clock buffer (a miss) | R22, 14ec63e |
-| slew, capacitance | 0.75 ns, Liberty limits | 10,552 pins over the slew limit at ss (worst 2.883 ns at the blend's clock-gate enables) and 21 over capacitance on R22 before the ECO stage (a miss) | R22, 14ec63e |
-| throughput | 128 cycles per MB sustained | 121.88 (workload), 122.38 at 135 cycles of latency | bench, bd9596c |
+| core clock (func, ss_100C_1v60) | 12.5 ns, 375 ps setup uncertainty, 5% OCV | sign-off setup WNS -0.763 ns (a miss; 4 of 36,902 endpoints, u_interpolator.step to beat_data, launched about 1 ns late by the tree); R22: -3.119 ns | R25, 2fc53d3 |
+| hold (func and shift, three corners) | not negative | sign-off WNS -0.0008 ns in func and -0.0053 ns in shift, both at ff (a miss; 1 and 4 endpoints); R22: -0.661 ns at ss | R25, 2fc53d3 |
+| scan shift (shift) | 50 ns | setup met in shift at every corner; hold as above | R25, 2fc53d3 |
+| register clock | 40 ns, asynchronous | crossings pass; sdc, constrained and exceptions pass | R25, 2fc53d3 |
+| port budgets and skew | AXI 6.8 ns, side 5.0 ns, register port 16 ns, stream 5.6 ns; port registers within 0.5 ns of the mean (func) | sign-off port skew 0.583 ns at ss (a miss; 1 of 323, u_side_intake.vc_write_data[18]); R22: 0.709 ns, 20 over | R25, 2fc53d3 |
+| clock slew | 150 ps at the registers | 682 ps at tt at 6 of 17,891 pins (a miss; u_line_store.ram_odd_wdata); R22: 89 pins | R25, 2fc53d3 |
+| slew, capacitance | 0.75 ns, Liberty limits | 264 pins over the slew limit at ss, worst 4.27 ns at the beat clock gate's enable net, and 2 over capacitance (a miss); R22: 10,552 and 21 | R25, 2fc53d3 |
+| throughput | 128 cycles per MB sustained | 121.88 (workload), 122.38 at 135 cycles of latency | bench, bd9596c; sign-off bench on R25 |
 | throughput, scattered vectors | 128 cycles per MB (a goal) | 121.81 with the beat-wide tile cache (230.44 with whole tiles) | bench, f2996f8 |
 | throughput, scattered at 135 cycles of latency | 128 cycles per MB | 125.84 (307.00 with whole tiles) | bench run scattered at +latency=135, f2996f8 |
 | throughput, every window clamped to the last line | 128 cycles per MB | 129.85, 130.85 on the top field and 128.85 on the bottom field (a miss, set by the read port: runs/r16_tile_cache.rst) | bench run bottom_rows, f2996f8 |
 | throughput, 4096-byte stride | 128 cycles per MB | 122.25 | bench run pages_4096, f2996f8 |
-| size | about 36,000 cells estimated; the limit's 72,000 is a ceiling | 60,011 cells flat after synthesis (R12); 73,703 before flattening with the tile cache, against about 72,600 planned (doc/plan.rst, Unit sizes) | R12, bd9596c; R16 |
+| size | about 36,000 cells estimated; the limit's 72,000 is a ceiling | 70,990 cells after synthesis (sign-off's figure); 97,051 standard cells placed and routed, with buffers, hold buffers and diodes | R25, 2fc53d3 |
 | outline | 2,130.9 x 1,725.4 um frozen (at most 3,677,000 um2) | missed: no floorplan routed at the frozen outline (R07, R10 to R13, R14); the outline step gives a die of 2,391.40 x 1,913.12 um at 1.25:1, 4,575,035 um2 (doc/plan.rst, Outline step) | R14, c0b005d; R15; R19 |
-| approved cells | every instance on the list | 88,479 of 88,479 standard cells approved on R22's routed database and netlist | R22, 14ec63e, own checks |
-| scan | eight balanced chains, shift at 20 MHz | 8 chains of 2,223 to 2,224 flops; 35,841 bits shifted through all eight on R22's routed netlist with no mismatch | R22, 14ec63e, own checks |
-| reset | no control output unknown after reset | control outputs known in all 64 cycles after reset (Icarus, four-state, R22's routed netlist) | R22, 14ec63e, own checks |
-| hold buffers | under 8% of cell area | 1,645 buffers, 0.83% of cell area on R22's routed layout (before the ECO stage) | R22, 14ec63e, own checks |
-| routing | met1 to met5, no overflow, no violation | zero global-route overflow in the outline step (R22; R17 had 6,438); 11 violations after the router's 64 passes, all met5 shorts of one net over LS1 (a miss); R24 routed to 0 violations after 31 passes with no guide over a macro, before antenna repair, and reached no sign-off; R25 routed to 0 violations after 22 passes, and its ECO round left 2 after the router's 64 passes; at the frozen outline 13,215 to 44,755 overflow (R07 to R14) | R22, 14ec63e; R24, 1a15826; R25, 52f1ae6; R17; R07 to R14 |
-| antennas | no violation | 246 nets over the ratio on R22's detailed routes before the ECO stage (a miss); 1,019 on R24's, whose global-route stage skipped repair; 207 on R25's, mostly jumpers that detailed routing did not build and its own layer hops (runs/r25_closure.rst) | R22, 14ec63e; R24, 1a15826; R25, 52f1ae6 |
-| DRC, LVS | kit deck clean, layout matches | DRC passes on R22's GDS (236 rules of the kit's KLayout deck, no marker; macros are black boxes, density not checked); LVS 10 of 11 items pass, one short of net620 with the supply over LS1 (a miss) | R22, 14ec63e |
-| static IR drop, power | 3% per rail, 6 mW per SRAM | 0.549% (9.88 mV on VGND) at 168.2 mW on R22's layout with the workload's activity; passes | R22, 14ec63e; R15b |
-| function | bench, coverage, mutants | bench 22 of 22 runs pass with tb/run_bench.sh (twelve in sign-off's bench check); sign-off's bench 16 of 16 items, coverage passes, mutants 28 of 30 and 19 of 20 control mutants caught (survivors below) | make ci, c9bd3f1; bench runs, 37f4bfe |
-| gate-level simulation | bench on the synthesized and final netlists | passes on R22's synthesized and routed netlists (24 of 24) | R22, 14ec63e |
-| equivalence | final netlist equal to the synthesized one | passes on R22 (scan_en and test_mode at 0) | R22, 14ec63e |
-| RTL match | final netlist against the RTL | passes on R22: every register proved, after synthesis keeps the field-copy flops (run R18) | R22, 14ec63e; R18 |
+| approved cells | every instance on the list | 97,051 of 97,051 standard cells approved on the routed netlist and database (own check) | R25, 2fc53d3, own checks |
+| scan | eight balanced chains, shift at 20 MHz | 8 chains of 2,236 to 2,237 flops; 36,053 bits shifted through all eight on the routed netlist with no mismatch (Icarus) | R25, 2fc53d3, own checks |
+| reset | no control output unknown after reset | control outputs known in all 64 cycles after reset (Icarus, four-state, routed netlist) | R25, 2fc53d3, own checks |
+| hold buffers | under 8% of cell area | 5,277 buffers, 2.37% of cell area | R25, 2fc53d3, own checks |
+| utilization | (the plan's 48% at synthesis) | 49.81% of the core less macros on the routed layout, 36.60% for the synthesized and scan-replaced cells alone | R25, 2fc53d3, own checks |
+| routing | met1 to met5, no overflow, no violation | zero global-route overflow; the router ended at zero violations after 22 passes, the ECO stage's and the antenna stage's reroutes at zero too; sign-off finds one met1 short of VGND to VPWR at a mirrored clock-branch buffer (a miss, fixed at the cause in d03d040) | R25, 2fc53d3 |
+| antennas | no violation | passes: 207 nets after detailed routing, 230 after the ECO stage, 0 after the antenna stage's three rounds | R25, 2fc53d3 |
+| DRC, LVS | kit deck clean, layout matches | DRC: 31 hits of nwell, hvtp, psdm and npc rules, all at the two mirrored buffers (a miss); LVS 9 of 11 items, 2 opens and 2 shorts of the supply at the same buffers (a miss); macros are black boxes, density not checked | R25, 2fc53d3 |
+| static IR drop, power | 3% per rail, 6 mW per SRAM | power 177.06 mW passes; IR not judged, since the grid is in two pieces at the mirrored buffers (R22: 0.549% at 168.2 mW) | R25, 2fc53d3; R22 |
+| function | bench, coverage, mutants | sign-off's bench 16 of 16 items, coverage and mutants pass (survivors below); bench 22 of 22 runs pass with tb/run_bench.sh | R25, 2fc53d3; make ci, c9bd3f1 |
+| gate-level simulation | bench on the synthesized and final netlists | passes, 24 of 24 | R25, 2fc53d3 |
+| equivalence | final netlist equal to the synthesized one | passes (6 of 6) | R25, 2fc53d3 |
+| RTL match | final netlist against the RTL | passes (6 of 6) | R25, 2fc53d3 |
 
 Figures through a macro are estimates, since the SRAM timing views are typical only and derated by 10%. The SRAM read and input paths of both modes at both corners are in the own checks' reports (sram_paths_CORNER_MODE.txt), also as estimates.
 
@@ -73,12 +76,12 @@ Entries 44 to 47 of half 0 never chosen after the pointer wraps (rtl/tile_first_
 | `bash tb/run_bench.sh` | builds the testbench with Verilator and runs its twenty-two runs, with the SRAM pin checks bound into the macro models, the window order check into the sequencer and the window cache, and a check of the interpolator's registered clock-gate enables against their combinational form into the top |
 | `make bench-faults` | drives one bad burst for each burst check of the bench's memory model, then runs the edges test clean, with the search's context misread and with one current-lines request hidden from the window order check, and fails unless the clean run passes and every check fails on its fault |
 | `make flow-place` | synthesis, scan replacement, floorplan, pins, power grid, placement and scan stitching under build/flow |
-| `make signoff` | the whole flow to GDS, hand-off views and the routed picture, then `signoff run signoff/deint.toml` and the project's own checks; more than four hours on eight threads (stage times in flow/README.md; run R25 took 5.8 minutes for the clock tree, 33.9 for global routing and 78.7 for detailed routing) |
+| `make signoff` | the whole flow to GDS, hand-off views and the routed picture, then `signoff run signoff/deint.toml` and the project's own checks; on twelve threads from release 1.0 (stage times in flow/README.md; run R25 on eight took 5.8 minutes for the clock tree, 33.9 for global routing, 78.7 for detailed routing, 30.0 for the ECO stage, 41.2 for the antenna stage and 28.5 for the sign-off run) |
 | `make flow-correlation` | the global-route estimate against the detailed route and its extraction, by net class and layer (runs/r23_correlation.rst) |
 | `make views` | the hand-off views of build/flow/final under build/flow/views, with their checks (doc/integration.rst) |
 | `make own-checks` | the own checks of the routed layout: approved list, scan shift, four-state reset, utilization, hold-buffer share, port-register latency and the SRAM paths (estimates) |
 | `make model` | the Murphi models of the tile protocol (needs Debian's rumur; not in CI) |
-| `make flow-route` | the flow through the clock tree and global routing; detailed routing (`make flow-droute`) starts only from a global route without overflow and with setup within 5% of the period, unless `ROUTE_MAX_OVERFLOW=N` lets a stated overflow through for a run whose record says why |
+| `make flow-route` | the flow through the clock tree and global routing; detailed routing (`make flow-droute`) starts only from a global route without overflow and with setup within 8% of the period and hold above -0.2 ns, unless `ROUTE_MAX_OVERFLOW=N` lets a stated overflow through for a run whose record says why |
 
 Tools: the machine's `signoff` command (the project's sign-off), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Magic, Netgen and Python 3, with the sky130A kit's sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`. `build/` holds every result and is rebuilt from the committed files.
 

@@ -36,20 +36,25 @@ The CI runs `make flow-ci`, then `signoff run signoff/deint.toml --early build/f
 
 ## Stage times
 
-flow/stage.py appends each stage's wall time, or "kept", to build/flow/stage_times.txt. Times on eight threads
-as measured so far:
+flow/stage.py appends each stage's wall time, or "kept", to build/flow/stage_times.txt. Times as measured so far:
 
-| stage | minutes | run |
-|---|---|---|
-| libs to detail (synthesis, scan, floorplan, placement, repair) | not measured: kept from run R24's build in R25 | |
-| cts, cts-report | 5.8, 0.7 | R25 |
-| global-route (SRAM branch session and repair session) | 33.9 | R25 |
-| detail-route | 78.7 | R25 |
-| eco | 8.8 to 49.7 a try; the router's schedule took 35 of the 49.7 minutes at 2 violations | R25 |
-| antenna, final, views, sign-off | not yet run on the current flow; the sign-off's DRC alone took 27 minutes in run R22 | R22 |
+| stage | minutes, 12 threads | run | minutes, 8 threads | run |
+|---|---|---|---|---|
+| libs, synth, scan, floorplan, pins, power | 1.6 | release 1.0, second start | not measured (kept from R24) | |
+| place | 1.0 | release 1.0 | | |
+| resize | 12.9 | release 1.0 | | |
+| detail, clock-gates | 0.2 | release 1.0 | | |
+| cts, cts-report | 5.6, 0.5 | release 1.0 | 5.8, 0.7 | R25 |
+| global-route (SRAM branch session and repair session) | 42.0 (first start, diodes only) | release 1.0 | 33.9 | R25 |
+| detail-route | not yet | | 78.7 | R25 |
+| eco | not yet | | 30.0 (8.8 to 49.7 a try) | R25 |
+| antenna (up to four sessions) | not yet | | 41.2 | R25 |
+| final, gds, views and their checks, routed picture | not yet | | 7.8 (final 2.4) | R25 |
+| sign-off run (`-j 10`) | not yet | | 28.5 | R25 |
+| own checks | not yet | | 27 (scan shift simulation 22) | R25 |
 
-`make signoff` from an empty build is expected to take more than four hours; a whole run of the current flow
-has not been timed yet.
+From these, `make signoff` from an empty build is expected to take about four and a half hours on twelve threads;
+release 1.0's run gives the first whole figure.
 
 ## Fanout trees
 
