@@ -179,7 +179,7 @@ class          figure                                                    cause
 grid, IR       VPWR and VGND each in 2 pieces at the two pin buffers      mirrored pin buffers (fixed in d03d040, not yet routed)
 drc            31 rule hits at the same two cells                        the same
 lvs, routing   2 opens, 2 shorts; 1 met1 short VGND to VPWR               the same
-slack          setup -0.763 ns at ss, 4 of 36,902 endpoints               u_interpolator.step to beat_data: launch clock late (tree)
+slack          setup -0.763 ns at ss, 4 of 36,902 endpoints               step to beat_data: launch 0.72 ns late, 19 wire buffers
                hold -0.0008 ns func, -0.0053 ns shift at ff (4 ends)      csr_wdata input paths and one scan input, after the ECO
 clocks         port skew 0.583 ns at ss (1 of 323); clock slew 682 ps      one side-intake register; 6 register clock pins at tt
 electrical     264 slew pins at ss, worst 4.27 ns at u_beat_gate GATE      enable net of 608 x 452 um on the clkbuf_1 wire14074,
@@ -234,7 +234,7 @@ flow/layout_picture.py drew the final database (runs/r25/routed_layout.png), now
 What failed or went unchecked
 -----------------------------
 
-R25's sign-off is not a pass: besides the die-area goal, grid, IR, DRC, LVS and routing fail on two mirrored buffers whose fix has not been routed, and slack, clocks and electrical miss as listed. The worst setup path's cause (the tree balancing gated and ungated leaves apart) has no fix yet. The beat clock gate's enable net was traced as far as its buffers: global-route repair put the long-wire buffer wire12322 (buf_12) at 1626, 35 um, at the core's foot below LS1, fed from wire8093 at 1644, 503 um, and the ECO stage's repair added the clkbuf_1 wire14074 at 1652, 65 um, which drives 608 x 452 um of net to the two gates above LS1 (2131 to 2259, 515 um). The ECO stage sizes a new buffer on the estimate of its new net; why global-route repair took the net to the core's foot was not traced. The own clock report's port-register set still differs from sign-off's. The global-route stage's antenna repair with diodes alone was tried on release 1.0's first start and refused by the route gate (runs/release_1_0.rst); the antenna stage repaired what detailed routing left instead.
+R25's sign-off is not a pass: besides the die-area goal, grid, IR, DRC, LVS and routing fail on two mirrored buffers whose fix has not been routed, and slack, clocks and electrical miss as listed. The worst setup path (u_interpolator.step[1] to beat_data[15]) is launched at 6.656 ns on the ungated register tree and captured at 5.936 ns behind the beat clock gate, and its data crosses 19 long-wire buffers, 5.6 ns from _070942_ to the D pin; neither the tree's balance of gated against ungated leaves nor the placement of the two ends has a fix yet. The beat clock gate's enable net was traced as far as its buffers: global-route repair put the long-wire buffer wire12322 (buf_12) at 1626, 35 um, at the core's foot below LS1, fed from wire8093 at 1644, 503 um, and the ECO stage's repair added the clkbuf_1 wire14074 at 1652, 65 um, which drives 608 x 452 um of net to the two gates above LS1 (2131 to 2259, 515 um). The ECO stage sizes a new buffer on the estimate of its new net; why global-route repair took the net to the core's foot was not traced. The own clock report's port-register set still differs from sign-off's. The global-route stage's antenna repair with diodes alone was tried on release 1.0's first start and refused by the route gate (runs/release_1_0.rst); the antenna stage repaired what detailed routing left instead.
 
 Before and after
 ----------------

@@ -85,12 +85,12 @@ violations left) ended the stage at:
 The floor guards the ECO stage's round, which reroutes at most ECO_MAX_NETS nets. On R25 that round took hold from
 -0.844 ns on the extracted routes to +0.020 ns with 395 buffers on 267 endpoints, and hold repair here stopped with
 only 32 endpoints left after its first round, so the run was resumed at the same commit with ``make signoff
-ROUTE_HOLD_FLOOR=-0.7`` at 15:35 UTC (stages up to global routing kept by their digests), the command-line floor
+ROUTE_HOLD_FLOOR=-0.7`` at 15:33 UTC (stages up to global routing kept by their digests), the command-line floor
 that flow/flow.mk provides for a run whose record gives the reason. The cause of the late SRAM branches on the repair
 session's route (the branch session's route and the repair session's fresh route differ) is the next change to the
 global-route stage.
 
-Where the run stands: detailed routing started at 15:35 UTC on twelve threads.
+Where the run stands: detailed routing started at 15:33 UTC on twelve threads.
 
 Not yet done
 ------------
