@@ -86,9 +86,14 @@ The floor guards the ECO stage's round, which reroutes at most ECO_MAX_NETS nets
 -0.844 ns on the extracted routes to +0.020 ns with 395 buffers on 267 endpoints, and hold repair here stopped with
 only 32 endpoints left after its first round, so the run was resumed at the same commit with ``make signoff
 ROUTE_HOLD_FLOOR=-0.7`` at 15:33 UTC (stages up to global routing kept by their digests), the command-line floor
-that flow/flow.mk provides for a run whose record gives the reason. The cause of the late SRAM branches on the repair
-session's route (the branch session's route and the repair session's fresh route differ) is the next change to the
-global-route stage.
+that flow/flow.mk provides for a run whose record gives the reason. The cause of WC3's late clock was read from the guides stored in the two databases (a Python session on OpenDB;
+scripts are not part of the flow): the branch net clock_branch_net_30_1, from its tap buffer at 1807.8, 620.2 um
+below WC3 to the pin buffer at 1650.0, 680.0 um, has a bounding box of 219.8 um; its guides span 662.4 um on the
+branch session's route and 2,711.7 um on the repair session's fresh route, a detour of more than 2 mm in the channel
+between LS1 and WC3. WC0's clk0 branch grew less (clock_branch_net_24_2: 393.3 to 462.3 um of guide for 192.9 um).
+The repair session routes every net afresh, so the branch session's measure does not hold for its route; keeping the
+branch session's guides for the clock nets, or measuring and correcting the branches again on the repair session's
+own route, is the next change to the global-route stage. It is not in this release's commit.
 
 Where the run stands: detailed routing started at 15:33 UTC on twelve threads.
 
