@@ -95,12 +95,14 @@ The repair session routes every net afresh, so the branch session's measure does
 branch session's guides for the clock nets, or measuring and correcting the branches again on the repair session's
 own route, is the next change to the global-route stage. It is not in this release's commit.
 
-Where the run stands: detailed routing started at 15:33 UTC on twelve threads; at 16:04 UTC it was in its third
-optimization pass, after 41,371 violations at the end of the second (R25 at eight threads: 42,854 after its second,
-zero after its 22nd). Detailed routing, the ECO stage, the antenna stage, the final stage, the views, the sign-off run
-and the own checks are still ahead, and no figure of them exists yet. The build folder keeps every finished stage by
-its inputs' digests, so the run resumes at the stage where it stopped, from a clean clone of d03d040 linked to it, with
-``make signoff ROUTE_HOLD_FLOOR=-0.7``.
+Detailed routing took 51.2 minutes on twelve threads (R25: 78.7 on eight) and ended at zero violations after 17
+passes (R25: 22), with 194 nets over the antenna ratio (R25: 207), which the antenna stage after the ECO stage
+repairs. The ECO stage started at 16:24 UTC.
+
+Where the run stands: the ECO stage was running when this was written. The ECO stage, the antenna stage, the final
+stage, the views, the sign-off run and the own checks are still ahead, and no figure of them exists yet. The build
+folder keeps every finished stage by its inputs' digests, so the run resumes at the stage where it stopped, from a
+clean clone of d03d040 linked to it, with ``make signoff ROUTE_HOLD_FLOOR=-0.7``.
 
 Not yet done
 ------------

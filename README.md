@@ -8,7 +8,7 @@ The picture is the routed layout of run R25 (runs/r25_closure.rst), drawn by flo
 
 Run R25 is the first whole sign-off run of the current flow: main's RTL (commit 822f955 onwards) through the clock tree with its SRAM and port-register branches, global routing with the SRAM clocks measured and corrected on the route and hold repaired in rounds, detailed routing (zero violations after 22 passes), the ECO stage on the extracted routes, the antenna stage (230 nets to 0 in three rounds), the final stage, the views and `make signoff`'s sign-off run with the own checks. Its sign-off verdict is **SIGNOFF FAIL**, with 19 classes passed. Grid, IR, DRC, LVS and routing fail at two clock-branch buffers that lay mirrored in their rows; the cause (orientation set after location) is fixed in commit d03d040 with a check after every legalization, which no routed database has yet. Setup misses by 0.763 ns at 4 endpoints, hold by 0.005 ns at 4 more, port skew by 0.083 ns at one register, clock slew at 6 pins, and 264 pins over the slew limit, most at one clock gate's enable net. signoff/pending lists every open item with its figure and cause.
 
-Release 1.0's clean-checkout `make signoff` of commit d03d040 on twelve threads (runs/release_1_0.rst) had not ended when this was written: its global route has no overflow and no guide over a macro, setup -0.523 ns and hold -0.657 ns on the estimate, and it was resumed into detailed routing with the hold floor lowered on the command line, for the reason its record gives. Until it ends, the figures below are run R25's.
+Release 1.0's clean-checkout `make signoff` of commit d03d040 on twelve threads (runs/release_1_0.rst) had not ended when this was written: its global route has no overflow and no guide over a macro, setup -0.523 ns and hold -0.657 ns on the estimate, and it was resumed into detailed routing with the hold floor lowered on the command line, for the reason its record gives; detailed routing ended at zero violations after 17 passes in 51.2 minutes, and the ECO stage was running. Until it ends, the figures below are run R25's.
 
 ## Targets and results
 

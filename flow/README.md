@@ -45,8 +45,8 @@ flow/stage.py appends each stage's wall time, or "kept", to build/flow/stage_tim
 | resize | 12.9 | release 1.0 | | |
 | detail, clock-gates | 0.2 | release 1.0 | | |
 | cts, cts-report | 5.6, 0.5 | release 1.0 | 5.8, 0.7 | R25 |
-| global-route (SRAM branch session and repair session) | 42.0 (first start, diodes only) | release 1.0 | 33.9 | R25 |
-| detail-route | not yet | | 78.7 | R25 |
+| global-route (SRAM branch session and repair session) | 42.0 (both starts) | release 1.0 | 33.9 | R25 |
+| detail-route | 51.2 (17 passes) | release 1.0 | 78.7 (22 passes) | R25 |
 | eco | not yet | | 30.0 (8.8 to 49.7 a try) | R25 |
 | antenna (up to four sessions) | not yet | | 41.2 | R25 |
 | final, gds, views and their checks, routed picture | not yet | | 7.8 (final 2.4) | R25 |
