@@ -28,13 +28,13 @@ R19b  R19, routability-driven         global route    -0.101    -0.11     -0.021
 R20   vector cache off west column    global route    +0.052    0         +0.020     1,475     -        1,021,980 (GR)
 R20b  R19, interpolator above VC1     global route    +0.037    0         -0.081     4,351     -        -
 R21   west way for wires, band 170    global route    +0.024    0         +0.050     443       -        -
-R21b  R21, thinner met1, met2 reserve global route    +0.052    0         +0.028     87        -        -
+R21b  R21, thin met1, met2 reserve    global route    +0.052    0         +0.028     87        -        -
 R22   R21b, 30 congestion iterations  GDS, sign-off   -3.119    -967      -0.661     0         11       1,037,345 (GR)
 R23   R22 rebuilt, SRAM branches      2 route passes  -0.120    -0.126    -0.033     0         42,237   -
 R24   registered enables, RC model    detailed route  -0.544    -2.222    -1.534     0         0        -
 R25   SRAM clocks on the route        GDS, sign-off   -0.763    -1.263    -0.001     0         31       1,114,917 (routed)
-REL1  release 1.0, first start      global route    -1.259    -12.662   -1.009     0         -        -
-REL2  release 1.0, d03d040, clean    detailed route  -0.523    -17.594   -0.657     0         0        -
+REL1  release 1.0, first start        global route    -1.259    -12.662   -1.009     0         -        -
+REL2  release 1.0, d03d040, clean     detailed route  -0.523    -17.594   -0.657     0         0        -
 ====  ==============================  ==============  ========  ========  =========  ========  =======  ==================
 
 WNS, TNS and hold are the flow's own figures (flow SDC, slow corner for setup, fast for hold) at the stage reached,

@@ -1,5 +1,5 @@
 R25: SRAM clocks measured on the global route, hold repair in rounds, antennas in sessions of their own
-=====================================================================================================
+=======================================================================================================
 
 Run R25 is the fifth closure round's run: main's RTL (commit 822f955 onwards, unchanged since run R24) on the flow of commit 52f1ae6, taken from the clock tree through detailed routing, the ECO stage, the antenna stage, the final stage, the views and ``make signoff``, eight threads throughout. It was resumed in the build folder of run R24, so the stages up to detailed placement were kept by their inputs' digests: libs, synth, scan, floorplan, pins, power, place, resize, detail and clock-gates. Every later stage ran in R25. The stage times are in runs/r25/stage_times.txt, copied from the build's stage_times.txt that flow/stage.py writes, without the kept stages.
 
@@ -176,15 +176,15 @@ The antenna class failed only on the pending row that no longer had anything und
 =============  ========================================================  ==========================================================
 class          figure                                                    cause
 =============  ========================================================  ==========================================================
-grid, IR       VPWR and VGND each in 2 pieces at the two pin buffers      mirrored pin buffers (fixed in d03d040, not yet routed)
+grid, IR       VPWR and VGND each in 2 pieces at the two pin buffers     mirrored pin buffers (fixed in d03d040, not yet routed)
 drc            31 rule hits at the same two cells                        the same
-lvs, routing   2 opens, 2 shorts; 1 met1 short VGND to VPWR               the same
-slack          setup -0.763 ns at ss, 4 of 36,902 endpoints               step to beat_data: launch 0.72 ns late, 19 wire buffers
-               hold -0.0008 ns func, -0.0053 ns shift at ff (4 ends)      csr_wdata input paths and one scan input, after the ECO
-clocks         port skew 0.583 ns at ss (1 of 323); clock slew 682 ps      one side-intake register; 6 register clock pins at tt
-electrical     264 slew pins at ss, worst 4.27 ns at u_beat_gate GATE      enable net of 608 x 452 um on the clkbuf_1 wire14074,
-               2 capacitance pins, worst wire14074/X 232 fF               sized by the ECO stage; see below
-goals          die area 4.575e6 um2 against 3.677e6                       frozen outline (pending since run R14)
+lvs, routing   2 opens, 2 shorts; 1 met1 short VGND to VPWR              the same
+slack          setup -0.763 ns at ss, 4 of 36,902 endpoints              step to beat_data: launch 0.72 ns late, 19 wire buffers
+               hold -0.0008 ns func, -0.0053 ns shift at ff (4 ends)     csr_wdata input paths and one scan input, after the ECO
+clocks         port skew 0.583 ns at ss (1 of 323); clock slew 682 ps    one side-intake register; 6 register clock pins at tt
+electrical     264 slew pins at ss, worst 4.27 ns at u_beat_gate GATE    enable net of 608 x 452 um on the clkbuf_1 wire14074,
+               2 capacitance pins, worst wire14074/X 232 fF              sized by the ECO stage; see below
+goals          die area 4.575e6 um2 against 3.677e6                      frozen outline (pending since run R14)
 =============  ========================================================  ==========================================================
 
 Every other class passed, among them rtl, structure, equiv, crossings, gatesim (24 items), power (177.06 mW), parasitics, corners, macros, placement, exceptions, constrained, sdc, mutants and coverage.
