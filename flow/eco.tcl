@@ -8,6 +8,10 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # PARASITICS
 # Extracted by flow/eco_extract.tcl in a session of its own: extraction in this session left wires that the
 # router then refused to read (DRT-1010, non-orthogonal wire).
+# The placement estimate first, for the nets that repair makes. Without it the resizer sized them on wire-load
+# models (EST-0027): run R25's ECO round drove 608 x 452 um of the beat clock gate's enable net from a clkbuf_1.
+# The extraction read after it overrides the estimate on every routed net (same slack, release 1.0's route).
+estimate_parasitics -placement
 read_spef -corner slow $reports/eco_slow.spef
 read_spef -corner fast $reports/eco_fast.spef
 set ::clock_tree_built 1

@@ -286,11 +286,14 @@ ROUTE_MAX_OVERFLOW ?= 0
 # round reroutes at most ECO_MAX_NETS nets, so the gate holds the global route to a small remainder. A lower floor
 # on the command line only, for a run whose record gives the reason.
 ROUTE_HOLD_FLOOR ?= -0.2
+# The stage's routes: the branch session's first route and its rounds, and the incremental route after repair.
+ROUTE_CONGESTION_REPORTS := congestion_branches congestion_branches_1 congestion_branches_2 congestion_branches_3 \
+  congestion_repaired
 flow-droute: flow-route
 	@$(PYTHON) scripts/route_gate.py --log $(FLOW_DIR)/logs/global-route.log --timing $(REPORT_DIR)/grt_timing.txt \
 	  --period-ps $(CLOCK_PS) --share $(ROUTE_SETUP_SHARE) --max-overflow $(ROUTE_MAX_OVERFLOW) \
 	  --hold-floor $(ROUTE_HOLD_FLOOR) --macro-guides $(REPORT_DIR)/macro_guides.txt \
-	  --congestion $(foreach name,congestion congestion_repaired,$(REPORT_DIR)/$(name).rpt)
+	  --congestion $(foreach name,$(ROUTE_CONGESTION_REPORTS),$(REPORT_DIR)/$(name).rpt)
 	@FLOW_INPUT=$(ROUTE_DIR)/5_global_route.odb FLOW_OUTPUT=$(ROUTE_DIR)/5_route.odb \
 	  $(STAGE) detail-route --inputs flow/detail_route.tcl $(LIB_INPUTS) $(ROUTE_DIR)/5_global_route.odb \
 	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER DRT_END_ITER --outputs $(ROUTE_DIR)/5_route.odb \

@@ -2,7 +2,7 @@ source flow/load.tcl
 set input $::env(FLOW_INPUT)
 set output $::env(FLOW_OUTPUT)
 set reports $::env(REPORT_DIR)
-file delete -force $reports/congestion.rpt $reports/congestion_repaired.rpt
+file delete -force $reports/congestion_repaired.rpt
 load_design $input {slow fast}
 # conb_1 beside some cells breaks npc.2: keep a site free on each side at every legalization.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -12,11 +12,13 @@ set_propagated_clock [all_clocks]
 
 source flow/route_setup.tcl
 source flow/clock_branches.tcl
-# Overflow that is left is reported and passed on to detailed routing, whose violations then show where it lies.
-# On the clock-tree database of run R07, fifty congestion iterations gave 55,968 overflow and 7.55 m of wire
-# against 44,699 and 6.57 m for ten, since the later iterations detour round the macros. With the overflow left in
-# single gcells (run R21b) the detours are short, so thirty are run.
-global_route_over_macros -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
+# The branch session's route, as its write_db kept it in the database's guides, not a route of this session's
+# own. In release 1.0's run from an empty build this session routed afresh: WC3's clk0 branch net then took
+# 2,712 um of guides for a 220 um box (662 um on the branch session's route), its clock pin came 1.13 ns after
+# its target, and hold repair stopped at -0.615 ns. On that route's guides, read back, the pin measured 6.329 ns
+# against 6.281 in the branch session. The route's congestion is the branch session's (congestion_branches*.rpt).
+if {![grt::have_routes]} { error "global-route: no global route in $input, from the branch session" }
+puts "global-route: the branch session's route, from the guides of $input"
 
 # REPAIR WITH ROUTED PARASITICS
 estimate_parasitics -global_routing
@@ -47,7 +49,8 @@ global_route_over_macros -end_incremental -allow_congestion -congestion_report_f
 # -0.861 and hold +0.011 ns to setup -1.259 and hold -1.009 ns, so the route gate refused it (on a rerun of that
 # route the worst hold ends were scan inputs of the WC3 and line-store write registers, clocked near 7.1 ns).
 set congested 0
-foreach name {congestion.rpt congestion_repaired.rpt} {
+foreach name {congestion_branches.rpt congestion_branches_1.rpt congestion_branches_2.rpt congestion_branches_3.rpt
+        congestion_repaired.rpt} {
     if {![file exists $reports/$name]} continue
     set file [open $reports/$name]
     incr congested [regexp -all -line {^violation type:} [read $file]]

@@ -7,7 +7,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source flow/route_setup.tcl
-global_route_over_macros -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion_branches.rpt
+# The stage's repair session keeps this route, so its overflow table is printed here for the route gate.
+global_route_over_macros -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion_branches.rpt \
+    -verbose
 
 # SRAM CLOCK BRANCHES ON THE ROUTE
 # In a session of their own: in run R25 repair_design in the session that measured and moved them stopped with
