@@ -1,11 +1,43 @@
 Integration notes
 =================
 
-deint is the motion-compensated deinterlacer of the companion chip. It is closed flat on sky130hd with its eight SRAM macros inside. The frozen outline of 2,130.9 x 1,725.4 um did not route in three floorplans, and the block is now laid out in an outline of 2,366.0 x 1,913.1 um (block plan, section Outline step), which the chip's floorplan must allow for. These notes give the chip top what it needs to place, connect and time the block. Ports and registers are in the interface note, the design and its budgets in the block plan.
+deint is the motion-compensated deinterlacer of the companion chip. It is closed flat on sky130hd with its eight SRAM macros inside. The frozen outline of 2,130.9 x 1,725.4 um did not route in three floorplans, so the block is laid out in the larger outline of the outline step (block plan, section Outline step), which the chip's floorplan must allow for. These notes give the chip top what it needs to place, connect and time the block. Ports and registers are in the interface note, the design and its budgets in the block plan.
 
-The block is not signed off. The views described here still come from the routed database of run R07, on the first floorplan and the frozen outline, since no later layout has been routed (recorded at commit a5f6ea5), which does not route clean and misses timing inside the block, so they serve the top's floorplan and timing trials, not tape-out. Figures from the main build are run R07's. Figures that we made ourselves name the script and say that they come from R07's final database (checksum 5ef7b314 in the views' manifest).
+The block is not signed off. The figures below are those of run R25, the first run of the current flow through sign-off, on the flow of commit 2fc53d3 with the final stage of commit d03d040. Its views serve the top's floorplan and timing trials, not tape-out. The release database is not built yet, and its figures will replace R25's as described in the next section.
 
-The floorplan inside the outline has since changed to three tiers of macros (runs R10 and R11), which no routed run has reached yet, and it may change again. Pin edges and layers stay, positions along an edge move (the AXI read port now lies over the top band's open part). Every figure below that depends on pin positions is read from the database or the abstract by a committed script, so ``make views`` gives the new figures with the new layout.
+Where the figures come from
+---------------------------
+
+Every table in these notes is printed by ``scripts/integration_figures.py`` from one build folder and stands here as printed. Each table opens with a line that names its run and the files it was read from. The script reads the final database through OpenROAD's Python, and the views, the flow's reports, the own checks and the sign-off run's report.json as files. It stops with a message and a non-zero exit when a file is missing or a section does not parse. It also stops when the views' manifest names another database than the final one, when the abstract's pin map differs from the database's pins, or when the scan chains traced on the final netlist are not those that were stitched.
+
+For another build the tables are printed and then compared with these notes:
+
+.. code-block:: sh
+
+   python3 scripts/integration_figures.py --build build --run NAME > tables.txt
+   python3 scripts/integration_figures.py --build build --run NAME --compare doc/integration.rst
+
+A comment line ``.. integration_figures: NAME`` heads each block of the output, and the block replaces the one of the same name here. The comparison passes only when every table stands in the notes as printed. Figures quoted in the text name their run and have to be read again from the new tables. The last section lists what the script does not read.
+
+Outline
+-------
+
+.. integration_figures: outline
+
+Figures of run R25, read from flow/final/deint.odb.
+
+================  =========================  ===========================
+figure            value                      note
+================  =========================  ===========================
+die               2,391.40 x 1,913.12 um     4,575,035 um2
+die aspect ratio  1.250 : 1                  width over height
+core              2,325.76 x 1,860.48 um     4,327,030 um2
+core origin       32.66, 32.64 um            from the die's lower left
+margins           west 32.66, east 32.98 um  south 32.64, north 20.00 um
+SRAM macros       8                          inside the core
+================  =========================  ===========================
+
+The chip top places the block by its die, which keeps the core's ratio. The supply ring lies in the margins around the core.
 
 Hand-off views
 --------------
@@ -32,100 +64,207 @@ manifest.txt               the flow's commit and the checksums of the database, 
 
 The corners are ss_100C_1v60 with maximum RC (slow), tt_025C_1v80 with nominal RC (typical) and ff_n40C_1v95 with minimum RC (fast). ``make views-faults`` plants a fault in a copy of the abstract and of a model and passes only if each check fails on it.
 
-On R07's database ``make views`` took 3.5 minutes on four threads. Both netlists pass the approved-list proof (78,434 approved cells and 8 macros in deint.v, 100,624 fill and tap cells more in deint_physical.v), and the abstract and model checks pass.
+The checks of R25's views and the time that ``make views`` took on that run's eight threads are these:
+
+.. integration_figures: views
+
+Figures of run R25, read from flow/views/manifest.txt, flow/views/approved_list.txt, flow/views/abstract_check.txt, flow/views/liberty_check.txt, flow/stage_times.txt, flow/final/deint.odb.
+
+================  =============================================================================================================
+item              result
+================  =============================================================================================================
+flow commit       2fc53d3, with changes
+database sha256   90dd59ce03830d18, the same in signoff/deint/report.json
+deint.v           PASS, 93,696 instances, 93,688 approved, 8 macros
+deint_physical.v  PASS, 291,960 instances, 97,051 approved, 194,901 physical, 8 macros
+abstract check    PASS, blocked through met5, li1 100.00%, met1 100.00%, met2 100.00%, met3 100.00%, met4 100.00%, met5 100.00%
+liberty check     PASS, 66 arcs
+make views        4.0 minutes in 8 stages, as last run
+================  =============================================================================================================
+
+The manifest records the flow at commit 2fc53d3 "with changes", since R25's final stage and views ran that flow with the final stage of commit d03d040. In R25 the views and sign-off read the same database (second row).
 
 Pins
 ----
 
-Signal pins are on met3 on the west and east edges and on met2 on the north and south edges, at a pitch of two routing tracks. Each pin is a rectangle at the die edge. The table is the output of ``scripts/abstract_lef.py pins`` on the abstract of R07's database. Positions are pin centres along the edge (y on the west and east edges, x on the north and south edges), and sizes are along the edge by into the die, all in um. Bit 0 of each bus is at the low end.
+Signal pins are on met3 on the west and east edges and on met2 on the north and south edges, at a pitch of two routing tracks. Each pin is a rectangle at the die edge. The first table gives each edge's pins and the span of their centres. The second is the pin map, read from the database and checked equal to the one that ``scripts/abstract_lef.py pins`` wrote from the abstract. Positions are pin centres along the edge (y on the west and east edges, x on the north and south edges), and sizes are along the edge by into the die, all in um. Bit 0 of each bus is at the low end.
+
+.. integration_figures: pin edges
+
+Figures of run R25, read from flow/final/deint.odb.
+
+=====  =====  ====  ========  ========
+edge   layer  pins  first     last
+=====  =====  ====  ========  ========
+west   met3   145   544.34    1,357.62
+south  met2   18    1,188.41  1,204.05
+east   met3   68    462.74    553.86
+north  met2   175   1,170.93  1,469.93
+=====  =====  ====  ========  ========
+
+.. integration_figures: pins
+
+Figures of run R25, read from flow/final/deint.odb, checked equal to flow/views/pin_map.txt.
 
 ==================  =====  =====  ============  ====  ========  ========  =====
 port                edge   layer  pin size      pins  low bit   high bit  pitch
 ==================  =====  =====  ============  ====  ========  ========  =====
-side_data[63:0]     west   met3   0.3 x 0.8     64    537.54    623.22    1.36
-side_ready          west   met3   0.3 x 0.8     1     624.58    -         -
-side_valid          west   met3   0.3 x 0.8     1     625.94    -         -
-rst_n               west   met3   0.3 x 0.8     1     1,043.46  -         -
-clk                 west   met3   0.3 x 0.8     1     1,184.90  -         -
-csr_ack             west   met3   0.3 x 0.8     1     1,620.10  -         -
-csr_addr[7:0]       west   met3   0.3 x 0.8     8     1,621.46  1,630.98  1.36
-csr_rdata[31:0]     west   met3   0.3 x 0.8     32    1,632.34  1,674.50  1.36
-csr_req             west   met3   0.3 x 0.8     1     1,675.86  -         -
-csr_wdata[31:0]     west   met3   0.3 x 0.8     32    1,677.22  1,719.38  1.36
-csr_we              west   met3   0.3 x 0.8     1     1,720.74  -         -
-reg_clk             west   met3   0.3 x 0.8     1     1,722.10  -         -
-reg_rst_n           west   met3   0.3 x 0.8     1     1,723.46  -         -
-scan_en             south  met2   0.14 x 0.485  1     1,427.61  -         -
-test_mode           south  met2   0.14 x 0.485  1     1,428.53  -         -
-scan_in[7:0]        south  met2   0.14 x 0.485  8     1,429.45  1,435.89  0.92
-scan_out[7:0]       south  met2   0.14 x 0.485  8     1,436.81  1,443.25  0.92
-m_axis_tdata[63:0]  east   met3   0.3 x 0.8     64    1,039.38  1,125.06  1.36
-m_axis_tlast        east   met3   0.3 x 0.8     1     1,126.42  -         -
-m_axis_tready       east   met3   0.3 x 0.8     1     1,127.78  -         -
-m_axis_tuser        east   met3   0.3 x 0.8     1     1,129.14  -         -
-m_axis_tvalid       east   met3   0.3 x 0.8     1     1,130.50  -         -
-m_axi_araddr[31:0]  north  met2   0.14 x 0.485  32    1,481.89  1,510.41  0.92
-m_axi_arlen[7:0]    north  met2   0.14 x 0.485  8     1,511.33  1,517.77  0.92
-m_axi_arready       north  met2   0.14 x 0.485  1     1,518.69  -         -
-m_axi_arvalid       north  met2   0.14 x 0.485  1     1,519.61  -         -
-m_axi_rdata[127:0]  north  met2   0.14 x 0.485  128   1,620.81  1,737.65  0.92
-m_axi_rlast         north  met2   0.14 x 0.485  1     1,738.57  -         -
-m_axi_rready        north  met2   0.14 x 0.485  1     1,739.49  -         -
-m_axi_rresp[1:0]    north  met2   0.14 x 0.485  2     1,740.41  1,741.33  0.92
-m_axi_rvalid        north  met2   0.14 x 0.485  1     1,742.25  -         -
+side_data[63:0]     west   met3   0.3 x 0.8     64    544.34    630.02    1.36
+side_ready          west   met3   0.3 x 0.8     1     631.38    -         -
+side_valid          west   met3   0.3 x 0.8     1     632.74    -         -
+rst_n               west   met3   0.3 x 0.8     1     1,063.86  -         -
+csr_ack             west   met3   0.3 x 0.8     1     1,149.54  -         -
+csr_addr[7:0]       west   met3   0.3 x 0.8     8     1,150.90  1,160.42  1.36
+csr_rdata[31:0]     west   met3   0.3 x 0.8     32    1,161.78  1,203.94  1.36
+csr_req             west   met3   0.3 x 0.8     1     1,205.30  -         -
+csr_wdata[31:0]     west   met3   0.3 x 0.8     32    1,206.66  1,248.82  1.36
+csr_we              west   met3   0.3 x 0.8     1     1,250.18  -         -
+reg_clk             west   met3   0.3 x 0.8     1     1,251.54  -         -
+reg_rst_n           west   met3   0.3 x 0.8     1     1,252.90  -         -
+clk                 west   met3   0.3 x 0.8     1     1,357.62  -         -
+scan_en             south  met2   0.14 x 0.485  1     1,188.41  -         -
+test_mode           south  met2   0.14 x 0.485  1     1,189.33  -         -
+scan_in[7:0]        south  met2   0.14 x 0.485  8     1,190.25  1,196.69  0.92
+scan_out[7:0]       south  met2   0.14 x 0.485  8     1,197.61  1,204.05  0.92
+m_axis_tdata[63:0]  east   met3   0.3 x 0.8     64    462.74    548.42    1.36
+m_axis_tlast        east   met3   0.3 x 0.8     1     549.78    -         -
+m_axis_tready       east   met3   0.3 x 0.8     1     551.14    -         -
+m_axis_tuser        east   met3   0.3 x 0.8     1     552.50    -         -
+m_axis_tvalid       east   met3   0.3 x 0.8     1     553.86    -         -
+m_axi_araddr[31:0]  north  met2   0.14 x 0.485  32    1,170.93  1,199.45  0.92
+m_axi_arlen[7:0]    north  met2   0.14 x 0.485  8     1,200.37  1,206.81  0.92
+m_axi_arready       north  met2   0.14 x 0.485  1     1,207.73  -         -
+m_axi_arvalid       north  met2   0.14 x 0.485  1     1,208.65  -         -
+m_axi_rdata[127:0]  north  met2   0.14 x 0.485  128   1,348.49  1,465.33  0.92
+m_axi_rlast         north  met2   0.14 x 0.485  1     1,466.25  -         -
+m_axi_rready        north  met2   0.14 x 0.485  1     1,467.17  -         -
+m_axi_rresp[1:0]    north  met2   0.14 x 0.485  2     1,468.09  1,469.01  0.92
+m_axi_rvalid        north  met2   0.14 x 0.485  1     1,469.93  -         -
 ==================  =====  =====  ============  ====  ========  ========  =====
 
-That is 145 pins on the west edge, 18 on the south, 68 on the east and 175 on the north. In R07's views the bus ports are split into bits with escaped names (``m_axi_rdata\[5\]`` in the abstract and the models), because that run's synthesis split them. A top that instantiates the RTL's bus ports can't bind to these views. Synthesis keeps the bus ports since commit 8be413d, so the next full pass gives pins named ``m_axi_rdata[5]`` of a bus ``m_axi_rdata``. Our scripts read both forms.
+R25's views keep the RTL's bus ports. The abstract names its pins ``m_axi_rdata[5]``, and the netlist and the models declare the bus ``m_axi_rdata``, so a top that instantiates the RTL's ports binds to them. A later layout may move pins along their edges, and the script then reads the new positions.
 
-Clocks
-------
+Clocks and modes
+----------------
 
-.. list-table::
-   :header-rows: 1
+The clocks and the mode settings are those of the top's constraints that ``make views`` wrote for R25.
 
-   * - clock
-     - pin
-     - period
-     - source
-     - pin capacitance (pF), ss / tt / ff
-     - clock tree path in the models (ns), rise, min and max
-   * - clk
-     - west, met3
-     - 12.5 ns in func, 50 ns in shift
-     - the chip's core clock
-     - 0.511 / 0.476 / 0.432
-     - ss 4.27 and 9.44, tt 2.35 and 5.07, ff 1.53 and 3.14
-   * - reg_clk
-     - west, met3
-     - 40 ns
-     - the host's register clock
-     - 0.030 / 0.029 / 0.027
-     - ss 1.15 and 1.21, tt 0.62 and 0.66, ff 0.41 and 0.44
+.. integration_figures: clocks
 
-Capacitances and clock tree paths are those of the models that ``make views`` wrote from R07's database (min_clock_tree_path and max_clock_tree_path of deint_<corner>.lib). The shortest clk path ends at an SRAM clock pin, not at a register (u_window_cache.u_wc2.u_macro/clk1 at ss, by report_clock_latency on that database).
+Figures of run R25, read from flow/views/deint_func.sdc, flow/views/deint_shift.sdc.
+
+=====  =======  =======  =========  ===  =============  ============  =======================
+mode   clock    port     period ns  MHz  setup unc. ns  hold unc. ns  relation
+=====  =======  =======  =========  ===  =============  ============  =======================
+func   clk      clk      12.5       80   0.375          0.05          asynchronous to reg_clk
+func   reg_clk  reg_clk  40         25   0.375          0.05          asynchronous to clk
+shift  clk      clk      50         20   0.375          0.05          only clock
+=====  =======  =======  =========  ===  =============  ============  =======================
+
+.. integration_figures: modes
+
+Figures of run R25, read from flow/views/deint_func.sdc, flow/views/deint_shift.sdc.
+
+=====  ==========================  ===============
+mode   case analysis               false path from
+=====  ==========================  ===============
+func   scan_en = 0, test_mode = 0  reg_rst_n rst_n
+shift  test_mode = 1               reg_rst_n rst_n
+=====  ==========================  ===============
 
 - clk and reg_clk are asynchronous. Every crossing inside the block is synchronized and bounded there, so the top declares the two as asynchronous groups and times no path between them through the block.
 - In test mode the register port's clock mux selects clk, so reg_clk is an ordinary input in shift and every flop runs on clk.
-- In R07 the clk pin drives the root of the block's tree without a buffer and loads the chip's driver with 511 fF at the slow corner. Sign-off counts this as a miss (the pin is over its capacitance limit, and with a buf_2 driver the slew at the root is 3.8 ns). A buffer at the clk port is planned, which will lower the pin's load.
-- The port budgets below count from the clock edge at the block's registers. The top's tree has to reach the block's clk pin early by the block's own latency, so that the top's registers at the block's ports are clocked together with the block's port registers. In R07 at the slow corner the clk registers see the clock 8.08 to 13.04 ns after the pin (mean 9.44 ns) and the port registers 8.78 to 10.40 ns after it (own clock report, run R07).
-- The models' setup and clock-to-output arcs include each port register's own latency, so the top's timing of its paths through the models is exact for R07's tree. The budgets hold for every port only within the port skew, which in R07 is 1.24 ns at the slow corner against the specification's 0.5 ns (a listed miss).
+- The clk tree starts at a clkbuf_8 beside the clk pin (block plan, section Clocks, resets and test), so the chip's driver sees that buffer's input and the pin's wire alone. The models give the pin capacitance below.
+
+The port budgets count from the clock edge at the block's registers. The top's tree has to reach the block's clk pin early by the block's own latency, so that the top's registers at the block's ports are clocked together with the block's port registers. Three sources give that latency. The models carry the minimum and maximum clock tree paths of each clock pin (insertion delays, in ns), with the pin's capacitance.
+
+.. integration_figures: clock models
+
+Figures of run R25, read from flow/views/deint_slow.lib, flow/views/deint_typical.lib, flow/views/deint_fast.lib.
+
+=======  =======  ======  ========  ========  ========  ========
+clock    corner   pin fF  min rise  max rise  min fall  max fall
+=======  =======  ======  ========  ========  ========  ========
+clk      slow     9.2     4.732     6.780     4.246     5.979
+clk      typical  8.7     2.573     3.690     2.318     3.253
+clk      fast     8.3     1.655     2.330     1.520     2.122
+reg_clk  slow     33.1    1.083     1.133     1.286     1.323
+reg_clk  typical  31.8    0.587     0.619     0.668     0.690
+reg_clk  fast     29.4    0.388     0.410     0.415     0.430
+=======  =======  ======  ========  ========  ========  ========
+
+The own clock report gives the arrival at every register and at the port registers, in ns at the slow corner with the extracted parasitics. Its last column is the port register farthest from the mean of all registers.
+
+.. integration_figures: register arrival
+
+Figures of run R25, read from flow/reports/own_clock.txt.
+
+=======  ======  =========  =====  =====  =====  =========  =====  =====  ========
+clock    corner  registers  min    mean   max    port regs  min    max    off mean
+=======  ======  =========  =====  =====  =====  =========  =====  =====  ========
+clk      slow    17,891     4.834  6.017  6.883  283        5.729  6.299  0.288
+reg_clk  slow    196        1.391  1.417  1.439  40         1.391  1.432  0.026
+=======  ======  =========  =====  =====  =====  =========  =====  =====  ========
+
+Sign-off gives the mean arrival over the clock pins that each clock reaches, by mode and corner, and the port skew, which is the distance of the port register farthest from that mean, against its limit. In R25's shift rows sign-off takes every register as a port register, with a limit of 3% of the 50 ns period.
+
+.. integration_figures: sign-off arrival
+
+Figures of run R25, read from signoff/deint/report.json.
+
+=====  =======  ===============  ===============  ===============
+mode   clock    ss_100C_1v60 ns  tt_025C_1v80 ns  ff_n40C_1v95 ns
+=====  =======  ===============  ===============  ===============
+func   clk      6.020            3.270            2.090
+func   reg_clk  1.412            0.770            0.506
+shift  clk      6.017            3.268            2.089
+=====  =======  ===============  ===============  ===============
+
+.. integration_figures: port skew
+
+Figures of run R25, read from signoff/deint/report.json.
+
+=====  =======  ============  =======  =====  ==========  ===================================  ======
+mode   clock    corner        skew ns  limit  over        farthest register                    status
+=====  =======  ============  =======  =====  ==========  ===================================  ======
+func   clk      ss_100C_1v60  0.583    0.5    1 of 323    u_side_intake.vc_write_data[18]      fail
+func   reg_clk  ss_100C_1v60  0.026    1.2    0 of 73     u_csr.wdata_pin[15]                  pass
+func   clk      tt_025C_1v80  0.335    0.5    0 of 323    u_side_intake.vc_write_data[18]      pass
+func   reg_clk  tt_025C_1v80  0.017    1.2    0 of 73     u_csr.wdata_pin[15]                  pass
+func   clk      ff_n40C_1v95  0.209    0.5    0 of 323    u_side_intake.vc_write_data[18]      pass
+func   reg_clk  ff_n40C_1v95  0.013    1.2    0 of 73     u_csr.wdata_pin[15]                  pass
+shift  clk      ss_100C_1v60  1.183    1.5    0 of 17891  u_ref_fetch.u_tracker.entries[1243]  pass
+shift  clk      tt_025C_1v80  0.642    1.5    0 of 17891  u_ref_fetch.u_tracker.entries[1243]  pass
+shift  clk      ff_n40C_1v95  0.400    1.5    0 of 17891  u_ref_fetch.u_tracker.entries[1243]  pass
+=====  =======  ============  =======  =====  ==========  ===================================  ======
+
+The models' setup and clock-to-output arcs include each port register's own latency, so the top's timing of its paths through the models is exact for R25's tree. The budgets hold for every port only within the port skew, which in R25 exceeds its limit at one clk port register at the slow corner. The own report and sign-off do not yet take the same set of port registers, which is why their counts differ. The models' shortest clock paths are shorter than the earliest register arrival of the own report, and these notes do not trace which pin sets them.
 
 Port budgets and the top's constraints
 --------------------------------------
 
-Every input has its register at the pin edge and every output comes from a register. The specification splits each period between the chip (the outside delay) and the block (the rest, after 0.375 ns of setup uncertainty).
+Every input has its register at the pin edge and every output comes from a register. The specification splits each period between the chip (the outside delay) and the block (the rest, after the setup uncertainty). The table groups the port delays of both SDC files by clock and direction, with the interfaces they cover and their port bits. Inside is the period less the outside delay and the setup uncertainty, in ns. The reset inputs and the ports held by case analysis are in the modes table above.
 
-====================  ========  ========  =======  ==================  ==================
-interface             ports     edge      clock    outside (chip)      inside (block)
-====================  ========  ========  =======  ==================  ==================
-AXI4 read master      m_axi_*   north     clk      6.8 ns              5.3 ns
-side information      side_*    west      clk      5.0 ns              7.1 ns
-output stream         m_axis_*  east      clk      5.6 ns              6.5 ns
-register port         csr_*     west      reg_clk  16 ns               23.6 ns
-scan ports in func    scan_*    south     clk      5.0 ns              7.1 ns
-====================  ========  ========  =======  ==================  ==================
+.. integration_figures: budgets
 
-Minimum delays are 0 on every port. The budgets assume a buf_2 driver on each input and 10 fF on each output. In shift every functional and scan port has the tester's window of 20 ns in the 50 ns period.
+Figures of run R25, read from flow/views/deint_func.sdc, flow/views/deint_shift.sdc.
+
+=====  =======  ======  ========================================================================  ====  ===========  ===  ======
+mode   clock    dir     interfaces                                                                bits  outside max  min  inside
+=====  =======  ======  ========================================================================  ====  ===========  ===  ======
+func   clk      input   AXI4 read                                                                 133   6.8          0    5.325
+func   clk      input   output stream                                                             1     5.6          0    6.525
+func   clk      input   scan, side information                                                    73    5            0    7.125
+func   clk      output  AXI4 read                                                                 42    6.8          0    5.325
+func   clk      output  output stream                                                             67    5.6          0    6.525
+func   clk      output  scan, side information                                                    9     5            0    7.125
+func   reg_clk  input   register port                                                             42    16           0    23.625
+func   reg_clk  output  register port                                                             33    16           0    23.625
+shift  clk      input   register port, AXI4 read, output stream, reg_clk, scan, side information  251   20           0    29.625
+shift  clk      output  register port, AXI4 read, output stream, scan, side information           151   20           0    29.625
+=====  =======  ======  ========================================================================  ====  ===========  ===  ======
+
+In functional use the scan ports share the side link's budget. The budgets assume a buf_2 driver on each input and 10 fF on each output, as the block's own constraints set them. In shift every functional and scan port, reg_clk included, has the tester's window of 20 ns in the 50 ns period.
 
 deint_func.sdc and deint_shift.sdc hold these budgets as the chip sees them. They are written by ``flow/top_sdc.py`` from the block's own constraints of each mode (constraints/func.sdc, constraints/shift.sdc) as OpenROAD reads them, and hold the clocks with their uncertainty, the mode's case analysis, the port delays grouped by interface, set_clock_groups -asynchronous for clk and reg_clk, and a false path from the reset inputs. Each file is read back on the block's database before it is kept, and a warning while reading fails ``make views``. The block's drivers, loads, derates, slew limit and internal exceptions are left out, since the top has its own. The ports are named as the block's ports, so the top maps them onto its instance's pins.
 
@@ -141,9 +280,27 @@ Each domain has its own reset, asserted asynchronously and released through a tw
 Test mode and scan
 ------------------
 
-scan_en and test_mode must be tied low in functional use, which deint_func.sdc states as case analysis. For test, test_mode high puts the register port's flops on clk and holds both synchronized resets inactive, and scan_en high shifts the eight chains from scan_in[k] to scan_out[k]. The chains shift at 20 MHz. The tester applies inputs and strobes outputs 20 ns into each 50 ns cycle on every pin.
+scan_en and test_mode must be tied low in functional use, which deint_func.sdc states as case analysis. For test, test_mode high puts the register port's flops on clk and holds both synchronized resets inactive, and scan_en high shifts the eight chains from scan_in[k] to scan_out[k]. The tester applies inputs and strobes outputs 20 ns into each cycle of the shift clock on every pin. A shift leaves every flop at an arbitrary value, so both resets must be asserted after test mode ends.
 
-The chains were stitched after placement in eight vertical strips of equal flop count, chain 0 at the west and chain 7 at the east. Each runs up the west half of its strip and down the east half, so it starts and ends at the south edge. Every flop in them is rising-edge. The table is reports/scan_chains.txt of run R07.
+The chains are stitched after placement in eight vertical strips of equal flop count, chain 0 at the west and chain 7 at the east. Each runs up the west half of its strip and down the east half, so it starts and ends at the south edge, where the scan ports are. The first table sums up R25's chains and the own checks' shift simulation of the final netlist. The second gives each chain with the wire of its stitching.
+
+.. integration_figures: scan summary
+
+Figures of run R25, read from flow/reports/scan_chains.txt, flow/own_checks/scan_shift/chains.txt, flow/reports/own_scan_shift.txt, flow/views/deint_shift.sdc.
+
+================  ============  ===========================================================
+figure            value         note
+================  ============  ===========================================================
+chains            8             traced from scan_in[k] to scan_out[k] on flow/final/deint.v
+scan flops        17,891        2,236 to 2,237 a chain
+shift clock       50 ns         20 MHz, clk in deint_shift.sdc
+full load         2,237 cycles  111.8 us
+shift simulation  PASS          36,053 bits in 6,743 cycles, 0 mismatches
+================  ============  ===========================================================
+
+.. integration_figures: scan chains
+
+Figures of run R25, read from flow/reports/scan_chains.txt, flow/own_checks/scan_shift/chains.txt.
 
 .. list-table::
    :header-rows: 1
@@ -152,89 +309,138 @@ The chains were stitched after placement in eight vertical strips of equal flop 
      - input
      - output
      - flops
+     - falling
      - wire (mm)
      - first flop
      - last flop
    * - 0
      - scan_in[0]
      - scan_out[0]
-     - 1,802
-     - 22.3
-     - ``u_window_cache.g_buffer[1].u_buffer.entries[70]``
-     - ``u_interpolator.current_slot[364]``
+     - 2,236
+     - 0
+     - 29.7
+     - ``u_line_store.ram_even_wdata[19]``
+     - ``u_line_store.ram_even_wdata[4]``
    * - 1
      - scan_in[1]
      - scan_out[1]
-     - 1,802
-     - 22.2
-     - ``u_side_intake.data_pin[2]``
-     - ``u_line_store.ram_even_wdata[21]``
+     - 2,236
+     - 0
+     - 27.6
+     - ``u_mb_sequencer.entry[17]``
+     - ``u_ref_fetch.held_token[46]``
    * - 2
      - scan_in[2]
      - scan_out[2]
-     - 1,802
-     - 21.9
-     - ``ls_write_words[46]``
-     - ``u_line_store.ram_odd_wdata[20]``
+     - 2,236
+     - 0
+     - 28.6
+     - ``u_side_intake.vc_write_data[1]``
+     - ``u_side_intake.vc_write_data[10]``
    * - 3
      - scan_in[3]
      - scan_out[3]
-     - 1,802
-     - 22.1
-     - ``u_line_store.ram_odd_wdata[16]``
-     - ``u_interpolator.u_blend.product_e[1][5]``
+     - 2,236
+     - 0
+     - 29.2
+     - ``u_side_intake.vc_write_data[18]``
+     - ``u_side_intake.vc_write_data[26]``
    * - 4
      - scan_in[4]
      - scan_out[4]
-     - 1,802
-     - 22.5
-     - ``u_ref_fetch.held_token[43]``
-     - ``u_mb_sequencer.entry[10]``
+     - 2,236
+     - 0
+     - 27.2
+     - ``u_side_intake.data_pin[28]``
+     - ``u_interpolator.u_blend.weight_d[0][1]``
    * - 5
      - scan_in[5]
      - scan_out[5]
-     - 1,802
-     - 23.1
-     - ``u_mb_sequencer.entry[4]``
-     - ``fetch_token[32]``
+     - 2,237
+     - 0
+     - 27.5
+     - ``u_interpolator.u_blend.product_e[0][9]``
+     - ``u_interpolator.u_blend.product_e[1][9]``
    * - 6
      - scan_in[6]
      - scan_out[6]
-     - 1,802
-     - 24.3
-     - ``u_mb_sequencer.entry[6]``
-     - ``u_mb_sequencer.entry[28]``
+     - 2,237
+     - 0
+     - 29.1
+     - ``u_interpolator.u_blend.product_e[3][8]``
+     - ``u_interpolator.u_blend.word[25]``
    * - 7
      - scan_in[7]
      - scan_out[7]
-     - 1,803
-     - 23.2
-     - ``u_mb_sequencer.vc_read_data[18]``
-     - ``u_mb_sequencer.vc_read_data[25]``
+     - 2,237
+     - 0
+     - 28.5
+     - ``u_line_store.odd_word[29]``
+     - ``u_out_stream.m_axis_tdata[8]``
 
-Flop names are given without the cell suffix that synthesis appends (``$_DFF_P_``, ``$_DFFE_PP_``). A full load takes 1,803 shift cycles, 90.2 us at 20 MHz. The own checks of R07 shifted 29,111 bits through all eight chains of the final netlist with no mismatch.
+Flop names are given without the cell suffix that synthesis appends (``$_DFF_P_``, ``$_DFFE_PP_``). The falling column counts falling-edge flops, which the stitching puts first in a chain.
 
 Power
 -----
 
-The supply pins are VPWR and VGND. Each is a ring of 5 um on met4 (west and east sides) and met5 (south and north sides), and the block's straps are pins too, as the second table of ``scripts/abstract_lef.py pins`` gives them for R07. Positions are the stripes' left or lower edges in um, and the pitch of a ring is the distance between its two sides.
+The supply pins are VPWR and VGND. Each is a ring of 5 um on met4 (west and east sides) and met5 (south and north sides), and the block's straps are pins too. Positions are the stripes' left or lower edges in um, and the pitch of a ring is the distance between its two sides.
+
+.. integration_figures: supply pins
+
+Figures of run R25, read from flow/final/deint.odb, checked equal to flow/views/pin_map.txt.
 
 ====  =====  ==========  =====  =====  =====  ========  ========
 pin   layer  stripes     width  count  first  last      pitch
 ====  =====  ==========  =====  =====  =====  ========  ========
-VGND  met4   vertical    1.60   77     33.01  2,095.65  27.14
-VGND  met4   vertical    5.00   2      13.24  2,112.94  2,099.70
-VPWR  met4   vertical    1.60   77     46.58  2,109.22  27.14
-VPWR  met4   vertical    5.00   2      6.24   2,119.94  2,113.70
-VGND  met5   horizontal  1.60   61     45.44  1,677.44  27.20
-VGND  met5   horizontal  5.00   2      25.64  1,707.44  1,681.80
-VPWR  met5   horizontal  1.60   61     59.04  1,691.04  27.20
-VPWR  met5   horizontal  5.00   2      18.64  1,714.44  1,695.80
+VGND  met4   vertical    1.60   43     59.00  2,338.76  54.28
+VGND  met4   vertical    5.00   2      25.66  2,360.42  2,334.76
+VPWR  met4   vertical    1.60   42     86.14  2,311.62  54.28
+VPWR  met4   vertical    5.00   2      18.66  2,367.42  2,348.76
+VGND  met5   horizontal  1.60   34     59.04  1,854.24  54.40
+VGND  met5   horizontal  5.00   2      25.64  1,895.12  1,869.48
+VPWR  met5   horizontal  1.60   34     86.24  1,881.44  54.40
+VPWR  met5   horizontal  5.00   2      18.64  1,902.12  1,883.48
 ====  =====  ==========  =====  =====  =====  ========  ========
 
 The chip feeds the ring on all four sides. The SRAM macros' supplies (vccd1, vssd1) are joined to VPWR and VGND inside the block, so the block has one supply. The supply is 1.8 V nominal, 1.60 V at the slow corner and 1.95 V at the fast one.
 
-The specification's static IR drop limit is 3% of each rail, and in a hierarchy the levels' drops add, so the 3% is shared between the block's grid from its ring inwards and the chip's grid down to the ring. The block's own sign-off judges its drop against the whole 3%. As it stands, the block therefore claims the whole budget and leaves the chip none. Note also that sign-off feeds each net at its pins on their highest layer, which here are the met5 straps across the whole block as well as the ring. The chip can feed the block only at the ring, since it routes nothing over the block, so the drop along the straps from the ring inwards is not in that figure. The block's figure should be measured with feed points on the ring ([power] sources of the sign-off configuration) before the share is agreed. We have no figure of the block's drop yet, because run R07 did not run power or IR (its netlist had split bus ports). The share has to be settled once the first full pass with the mended synthesis measures the block's drop, and until then the chip should not count on any part of the 3%.
+Sign-off's IR check feeds each supply at the points of [power] sources in the sign-off configuration, every 200 um along the ring on all four sides, which ``scripts/power_sources.py`` derives from the floorplan. The sign-off report does not record the points, so the script reads the repository's configuration, checks it against the build's floorplan with ``scripts/power_sources.py --check``, and finds each point on a pin shape of its net and layer in the database. Side and position give the ring, and first, last and pitch the points along it, in um.
+
+.. integration_figures: feed points
+
+Figures of run R25, read from signoff/deint.toml of the repository, flow/final/deint.odb.
+The points are on this build's ring by scripts/power_sources.py --check on flow/floorplan/floorplan.json.
+
+====  =====  =====  ========  ======  ======  ========  =====  ==============
+net   layer  side   at um     points  first   last      pitch  on a pin shape
+====  =====  =====  ========  ======  ======  ========  =====  ==============
+VPWR  met4   west   21.16     10      100.00  1,900.00  200    10 of 10
+VPWR  met5   south  21.14     12      100.00  2,300.00  200    12 of 12
+VPWR  met4   east   2,369.92  10      100.00  1,900.00  200    10 of 10
+VPWR  met5   north  1,904.62  12      100.00  2,300.00  200    12 of 12
+VGND  met4   west   28.16     10      100.00  1,900.00  200    10 of 10
+VGND  met5   south  28.14     12      100.00  2,300.00  200    12 of 12
+VGND  met4   east   2,362.92  10      100.00  1,900.00  200    10 of 10
+VGND  met5   north  1,897.62  12      100.00  2,300.00  200    12 of 12
+====  =====  =====  ========  ======  ======  ========  =====  ==============
+
+.. integration_figures: power and ir
+
+Figures of run R25, read from signoff/deint/report.json, signoff/deint/ir.
+
+=================  ============  =========  ===============================================================
+figure             status        value      detail
+=================  ============  =========  ===============================================================
+power              pass          177.06 mW  on the run test=workload, mode func, corner tt_025C_1v80
+SRAM power         -             80.88 mW   the macros, from their Liberty and power.macro_mw of the limits
+static drop, VPWR  not measured  -          VPWR is not in one piece; see the check grid
+static drop, VGND  not measured  -          VGND is not in one piece; see the check grid
+ir folder          -             0 files    empty
+=================  ============  =========  ===============================================================
+
+R25 has no static drop figure. Sign-off's IR check did not run its analysis, because the grid check found VPWR and VGND each in two pieces at two mirrored clock-branch buffers (open items below), and its ir folder is empty. The last measured drop, with the same feed points on an earlier layout, is in the record of run R22.
+
+The specification's static IR drop limit is 3% of each rail, and in a hierarchy the levels' drops add, so the 3% is shared between the block's grid from its ring inwards and the chip's grid down to the ring. The block's own sign-off judges its drop from the ring inwards against the whole 3%, and so claims the whole budget and leaves the chip none. The share has to be settled once the release run measures the block's drop, and until then the chip should not count on any part of the 3%.
 
 SRAM estimates
 --------------
@@ -244,53 +450,235 @@ The SRAM figures are estimates, for two reasons.
 - Power. The macros' Liberty gives the same internal power whether or not a macro is selected, so it can't serve as a power model. The specification assumes 6 mW for each macro, 48 mW for the eight, and the block's sign-off adds that to each instance.
 - Timing. The kit has only a typical view of each macro (tt, 1.8 V, 25 C). The flow reads it at every corner and derates it by 10% (late paths 10% slower, early paths 10% faster).
 
-The SRAM paths of R07, worst slack in ns with the extracted parasitics (own checks, run R07):
+The own checks time the SRAM paths at the slow and fast corners in both modes with the extracted parasitics. The table gives the worst slack in ns of the macros' read data into their capture registers and of the registers into the macros' inputs.
 
-==============  ==========  =========  ===========  ==========
-corner, mode    read setup  read hold  input setup  input hold
-==============  ==========  =========  ===========  ==========
-slow, func      +4.30       +1.86      +6.30        -0.227
-fast, func      +4.72       +5.11      +10.29       -0.228
-slow, shift     +23.05      +20.61     +43.80       -0.227
-fast, shift     +23.47      +23.86     +47.79       -0.228
-==============  ==========  =========  ===========  ==========
+.. integration_figures: sram
 
-No arc of the models passes through a macro, since every port is registered at the pin, so the top's timing of the block does not rest on these estimates. The block's own closure does.
+Figures of run R25, read from flow/reports/sram_paths_slow_func.txt, sram_paths_slow_shift.txt, sram_paths_fast_func.txt, sram_paths_fast_shift.txt.
+
+======  =====  ==========  =========  ===========  ==========
+corner  mode   read setup  read hold  input setup  input hold
+======  =====  ==========  =========  ===========  ==========
+slow    func   +4.288      +4.464     +6.744       +0.226
+slow    shift  +23.038     +23.214    +44.244      +0.226
+fast    func   +5.056      +5.799     +10.186      +0.087
+fast    shift  +23.806     +24.549    +47.686      +0.087
+======  =====  ==========  =========  ===========  ==========
+
+No arc of the models passes through a macro, since every port is registered at the pin, so the top's timing of the block does not rest on these estimates. The block's own closure does. In R25 the smallest margin is the hold of the window-cache macros' data inputs.
 
 Keep-outs and routing over the block
 ------------------------------------
 
 The block routes signals on met1 to met5 and its grid on met4 and met5, over its whole outline and over the macros. The rule for the top is therefore that it routes nothing over the block on any layer, and connects to the block only at the signal pins on the edges and at the supply ring. No corridor is left through the block.
 
-The abstract states the rule. It obstructs li1 to met5 over the whole outline, pins excepted. ``scripts/abstract_lef.py check`` fails on an abstract in which obstructions and pins do not cover the outline on every routing layer up to MAX_ROUTING_LAYER (met5) of the flow, or in which a layer above it is obstructed. It also holds every pin to the database's shape and layer, and to exactly one edge. On R07's abstract it passes, with li1 to met5 covered to 100%. With the met5 obstruction removed it fails (met5 covered to 12.40%, by the supply pins alone).
+The abstract states the rule. It obstructs li1 to met5 over the whole outline, pins excepted. ``scripts/abstract_lef.py check`` fails on an abstract in which obstructions and pins do not cover the outline on every routing layer up to MAX_ROUTING_LAYER (met5) of the flow, or in which a layer above it is obstructed. It also holds every pin to the database's shape and layer, and to exactly one edge. On R25's abstract it passes, with every layer covered in full (views table). ``make views-faults`` removes the met5 obstruction from a copy of the abstract and passes only if the check then fails.
 
-The block's rows end 20.2 um inside its west and east edges, 32.6 um inside its foot and 20.0 um inside its head, where the ring lies. A halo around the block for the top's own rows and taps is the top's choice.
+The block's rows end at the core, inside the margins of the outline table, where the ring lies. A halo around the block for the top's own rows and taps is the top's choice.
 
 Timing models
 -------------
 
 The models are written by ``flow/views.tcl`` with write_timing_model, one corner a session, from the routed database with that corner's SPEF and constraints/func.sdc (test_mode and scan_en held at 0). With several corners loaded, the fast model gets the slow corner's clock-to-output, which would hide hold misses at the top. The models hold setup and hold arcs of each input as scalars, clock-to-output arcs as tables over the output load, the clock pins' insertion delays and the pins' capacitances. They carry no derate, since write_timing_model sets the SDC's derates aside, so the top's own derates apply. The input drivers are left out of the constraints, so the arcs are measured with an ideal transition at the pin.
 
-``scripts/liberty_check.py`` compares, for each interface and corner, the input with the largest setup arc and the output with the latest clock-to-output against the block's own timing of the routed database, in a session of one corner with the same constraints, no derates and no clock uncertainty. An arc may differ by 10 ps or 1% of its value, whichever is larger. On R07's database all 66 arcs pass:
+``scripts/liberty_check.py`` compares, for each interface and corner, the input with the largest setup arc and the output with the latest clock-to-output against the block's own timing of the routed database, in a session of one corner with the same constraints, no derates and no clock uncertainty. An arc may differ by 10 ps or 1% of its value, whichever is larger. The table gives the differences of R25's arcs, with clock-to-output read at 10 fF, the SDC's load.
 
-=======  ==========================  ==================================
-corner   setup, model less block     clock-to-output, model less block
-=======  ==========================  ==================================
-slow     under 0.1 ps                +3.1 to +26.1 ps
-typical  under 0.1 ps                +3.8 to +16.7 ps
-fast     under 0.1 ps                +3.6 to +10.2 ps
-=======  ==========================  ==================================
+.. integration_figures: liberty check
 
-Clock-to-output arcs are read at 10 fF, the SDC's load. The models' clock-to-output reads a little late, which is on the safe side for setup at the top. In a one-off session that loaded the slow and fast corners together and wrote the fast model (write_timing_model -scene fast), that model failed on every clock-to-output arc (m_axi_arvalid 8.06 ns in the model against 2.73 ns in the block's timing). The slow model copied in as the fast one, which ``make views-faults`` plants, fails in the same way.
+Figures of run R25, read from flow/views/liberty_check.txt.
 
-What the block does not check
------------------------------
+=======  =======================  =================================  ====
+corner   setup, model less block  clock-to-output, model less block  arcs
+=======  =======================  =================================  ====
+slow     +0.0 to +0.0 ps          +4.2 to +22.9 ps                   22
+typical  +0.0 to +0.0 ps          +3.7 to +15.0 ps                   22
+fast     +0.0 to +0.0 ps          +3.6 to +11.5 ps                   22
+=======  =======================  =================================  ====
 
-- The GDS against the database. The views copy the GDS that the final stage streamed. R07's GDS has the five flipped macros one macro height too low (found by sign-off's LVS, mended in commit 8be413d and not yet through a full pass), and its DRC run had not finished. Only sign-off's drc and lvs judge the GDS.
-- Routing. R07 ends with 191,342 detailed-routing violations and 1,311 antenna violations, so its GDS is not clean.
+The models' clock-to-output reads a little late, which is on the safe side for setup at the top. A fast model written in a session with the slow corner loaded as well carries the slow clock-to-output. ``make views-faults`` plants such a model and passes only if the check fails on it.
+
+What is not signed off
+----------------------
+
+Sign-off judges R25 by class. The first table gives the classes by status, and the second every item that did not pass, with sign-off's own figure and the row of the pending list (signoff/pending) that covers it.
+
+.. integration_figures: sign-off classes
+
+Figures of run R25, read from signoff/deint/report.json.
+Sign-off 1.6d gives the verdict FAIL, not a release, with every class run.
+
+======  =======  ====================================================================================================================================================================
+status  classes  names
+======  =======  ====================================================================================================================================================================
+error   1        ir
+fail    3        grid, antenna, drc
+n/a     5        frozen, rebuilt, levels, faults, record
+open    6        routing, lvs, slack, clocks, electrical, goals
+pass    19       lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, power, corners, parasitics, sdc, constrained, exceptions
+======  =======  ====================================================================================================================================================================
+
+.. integration_figures: open items
+
+Figures of run R25, read from signoff/deint/report.json, signoff/pending of the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - status
+     - item
+     - sign-off's figure
+     - pending row
+   * - grid
+     - fail
+     - connected/VPWR
+     - 4 pins and shapes are cut off: clock_branch_20_5/VPWR, clock_branch_26_3/VPWR, met1 (871.700um, 65.040um) - (874.460um, 65.520um), met1 (1650.020um, 1735.120um) - (1652.780um, 1735.600um)
+     - deint:grid
+   * - grid
+     - fail
+     - connected/VGND
+     - 4 pins and shapes are cut off: clock_branch_20_5/VGND, clock_branch_26_3/VGND, met1 (871.700um, 67.760um) - (874.460um, 68.240um), met1 (1650.020um, 1737.840um) - (1652.780um, 1738.320um)
+     - deint:grid
+   * - routing
+     - open
+     - shorts
+     - 1 shorts: VGND to VPWR on met1 at 872.850 65.280 um
+     - deint:routing
+   * - antenna
+     - fail
+     - pending/*
+     - nothing fails under the pending row deint:antenna: remove the row
+     - none
+   * - ir
+     - error
+     - drop/VPWR
+     - VPWR is not in one piece; see the check grid
+     - deint:ir
+   * - ir
+     - error
+     - drop/VGND
+     - VGND is not in one piece; see the check grid
+     - deint:ir
+   * - drc
+     - fail
+     - rule/hvtp.1
+     - 4 of 'hvtp.1 : min. hvtp width : 0.38um' at (1650.02, 1736.72) in deint, (1652.78, 1736.72) in deint, (871.70, 66.64) in deint and 1 more
+     - deint:drc
+   * - drc
+     - fail
+     - rule/npc.2
+     - 1 of 'npc.2 : min. npc spacing, should be manually merged if less than : 0.27um' at (1650.02, 1736.72) in deint
+     - deint:drc
+   * - drc
+     - fail
+     - rule/nwell.1
+     - 8 of 'nwell.1 : min. nwell width : 0.84um' at (1650.02, 1736.72) in deint, (1650.02, 1736.72) in deint, (1652.78, 1736.72) in deint and 5 more
+     - deint:drc
+   * - drc
+     - fail
+     - rule/nwell.2a
+     - 14 of 'nwell.2a : min. nwell spacing (merged if less) : 1.27um' at (1650.78, 1734.61) in deint, (1651.40, 1734.61) in deint, (1651.40, 1737.33) in deint and 11 more
+     - deint:drc
+   * - drc
+     - fail
+     - rule/psdm.2
+     - 4 of 'psdm.2 : min. psdm width in periphery : 0.38um' at (871.70, 66.64) in deint, (874.46, 66.64) in deint, (1650.02, 1736.72) in deint and 1 more
+     - deint:drc
+   * - lvs
+     - open
+     - opens
+     - 2 opens: VPWR is in 2 pieces, the smallest with clock_branch_20_5/VPWR (873.08, 66.64), clock_branch_26_3/VPWR (1651.40, 1736.72), VGND is in 2 pieces, the smallest with clock_branch_20_5/VGND (873.08, 66.64), clock_branch_26_3/VGND (1651.40, 1736.72)
+     - deint:lvs
+   * - lvs
+     - open
+     - shorts
+     - 2 shorts: VPWR [_051798_/VPB (1374.71, 504.56)] with VGND [clock_branch_20_5/VGND (873.08, 66.64)], VGND [_051798_/VNB (1374.71, 504.56)] with VPWR [clock_branch_20_5/VPWR (873.08, 66.64)]
+     - deint:lvs
+   * - slack
+     - open
+     - setup/func/ss_100C_1v60
+     - -0.76253 ns (at least 0), u_interpolator.step[1]$_DFF_PN0_/Q to u_interpolator.beat_data[15]$_DFF_P_/D; 4 of 36902 endpoints miss, by 1.263 ns in all
+     - deint:slack
+   * - slack
+     - open
+     - hold/func/ff_n40C_1v95
+     - -0.000808 ns (at least 0), u_interpolator.low_word[25]$_DFF_P_/Q to u_line_store.odd_word[12]$_DFFE_PP_/SCD; 1 of 36841 endpoints miss, by 0.000808 ns in all
+     - deint:slack
+   * - slack
+     - open
+     - hold/shift/ff_n40C_1v95
+     - -0.005303 ns (at least 0), csr_wdata[19] to u_csr.wdata_pin[19]$_DFF_P_/D; 4 of 55522 endpoints miss, by 0.009677 ns in all
+     - deint:slack
+   * - clocks
+     - open
+     - port_skew/func/ss_100C_1v60/clk
+     - 0.58349 ns (at most 0.5), u_side_intake.vc_write_data[18]$_DFF_P_/CLK at 6.604, mean 6.02; 1 of 323 port registers over
+     - deint:clocks
+   * - clocks
+     - open
+     - slew/func/tt_025C_1v80, slew/shift/tt_025C_1v80
+     - 682.41 ps (at most 150), u_line_store.ram_odd_wdata[5]$_DFF_P_/CLK; 6 of 17891 pins over
+     - deint:clocks
+   * - electrical
+     - open
+     - slew/func/ss_100C_1v60, slew/shift/ss_100C_1v60
+     - 264 pins over; worst u_interpolator.u_beat_gate.u_cell_1/GATE 4.27 ns (at most 0.75), u_interpolator.u_beat_gate.u_cell/GATE 4.27 ns (at most 0.75)
+     - deint:electrical
+   * - electrical
+     - open
+     - capacitance/func/ss_100C_1v60, capacitance/shift/ss_100C_1v60
+     - 2 pins over; worst wire14074/X 232.2 fF (at most 81.49), _091086_/Y 119.9 fF (at most 44.87)
+     - deint:electrical
+   * - electrical
+     - open
+     - slew/func/tt_025C_1v80, slew/shift/tt_025C_1v80
+     - 44 pins over; worst u_interpolator.u_beat_gate.u_cell_1/GATE 2.545 ns (at most 0.75), u_interpolator.u_beat_gate.u_cell/GATE 2.544 ns (at most 0.75)
+     - deint:electrical
+   * - electrical
+     - open
+     - capacitance/func/tt_025C_1v80, capacitance/shift/tt_025C_1v80
+     - 2 pins over; worst wire14074/X 219.9 fF (at most 130), _091086_/Y 109.5 fF (at most 74.17)
+     - deint:electrical
+   * - electrical
+     - open
+     - slew/func/ff_n40C_1v95, slew/shift/ff_n40C_1v95
+     - 5 pins over; worst u_interpolator.u_beat_gate.u_cell_1/GATE 1.723 ns (at most 0.75), u_interpolator.u_beat_gate.u_cell/GATE 1.723 ns (at most 0.75)
+     - deint:electrical
+   * - electrical
+     - open
+     - capacitance/func/ff_n40C_1v95, capacitance/shift/ff_n40C_1v95
+     - 1 pins over; worst wire14074/X 198.8 fF (at most 174)
+     - deint:electrical
+   * - goals
+     - open
+     - die_area_um2
+     - 4.575e+06 (at most 3.677e+06)
+     - deint:goals:die_area_um2
+
+Grid, routing, IR, DRC and LVS fail at the same two clock-branch buffers, clock_branch_20_5 and clock_branch_26_3, which lay mirrored in their rows because the clock-tree stage set their orientation after their location. Commit d03d040 fixes the cause and checks row orientation after each legalization, which no routed database has yet. The antenna class fails only because the pending list still held an antenna row at the time, while its check passed with no net over a rule. That row has been removed since. The die area misses the frozen outline's target, as the opening of these notes says.
+
+For the top, the open items mean the following.
+
+- The setup and hold misses lie inside the block. The models show R25's port timing, not these misses.
+- The port skew over its limit narrows the budget of that one port register (port skew table).
+- The pins over the slew and capacitance limits are inside the block. The models carry no maximum transition or capacitance, so the top must hold its drivers to the block's design limit of 0.75 ns of slew.
+- The GDS is not clean until a routed database with the fix is signed off.
+
+Besides, the chip top must see to these.
+
 - Antennas at the top. The abstract carries no antenna data, so the top's antenna check does not see the gates behind the block's inputs. The top must protect its own nets into the block.
-- Electrical limits at the pins. The models carry no maximum transition or capacitance, so the top must hold its drivers to the block's design limit of 0.75 ns of slew.
 - Every arc of the models. The model check compares two ports of each interface at each corner, setup and clock-to-output only. Hold arcs are not compared, and the models give only the late clock-to-output. Every output comes from one register, so the early arc follows the same path, and the top's early derate stands in for the difference.
-- Timing inside the block. The models show R07's port timing, not its internal misses (setup WNS -3.815 ns and hold WNS -1.499 ns at ss in func, run R07).
-- Static IR drop and power, which R07 did not measure.
 - The top's constraints against a chip netlist. ``flow/top_sdc.py`` reads each SDC back on the block's database and fails on any warning, so every name in it matches a port of the block, but it has not been used on a chip netlist.
+
+What the notes do not read
+--------------------------
+
+The script reads the files that the tables name and nothing else. In particular it does not read the following.
+
+- The GDS. The views copy the GDS that the final stage streamed, and only sign-off's drc and lvs judge it.
+- The SPEF files, the final DEF and the final netlist. The models, the SRAM reports and the own checks were made from them.
+- A static drop figure, which R25's sign-off did not produce.
+- The feed points that sign-off was given. Its report does not record them, so the repository's configuration stands in for them, checked against the build's ring.
+- The SRAM paths at the typical corner, which the own checks do not time, and the register arrival of the own report at the typical and fast corners, which it does not give. Sign-off's mean arrival covers all three corners.
+- The sign-off run's timing folder and logs. Its verdicts, items and figures come from report.json alone.
+- The pin that sets each of the models' shortest clock tree paths.

@@ -35,6 +35,7 @@ R24   registered enables, RC model    detailed route  -0.544    -2.222    -1.534
 R25   SRAM clocks on the route        GDS, sign-off   -0.763    -1.263    -0.001     0         31       1,114,917 (routed)
 REL1  release 1.0, first start        global route    -1.259    -12.662   -1.009     0         -        -
 REL2  release 1.0, d03d040, clean     detailed route  -0.523    -17.594   -0.657     0         0        -
+REL3  release 1.0, 5f1403b, clean     running         -         -         -          -         -        -
 ====  ==============================  ==============  ========  ========  =========  ========  =======  ==================
 
 WNS, TNS and hold are the flow's own figures (flow SDC, slow corner for setup, fast for hold) at the stage reached,
@@ -46,5 +47,7 @@ before timing repair. R24's are from global routing, and its DRC column is the r
 (func, setup at ss, hold at ff, TNS summed over the missing endpoints) after the ECO and antenna stages, and its DRC
 column is sign-off's DRC hits, all at two mirrored buffers (runs/r25_closure.rst). REL1 is release 1.0's first start,
 stopped by the route gate after antenna repair with diodes alone (runs/release_1_0.rst); its figures are the
-global-route estimate's, as are REL2's, the release run from an empty build, whose DRC column is the router's count.
+global-route estimate's, as are REL2's, the second start from an empty build, whose DRC column is the router's count
+(its ECO stage's round was too large to repair timing, and the start was stopped in the antenna stage). REL3 is the
+third start, with the global-route stage on the branch session's route.
 

@@ -96,13 +96,57 @@ branch session's guides for the clock nets, or measuring and correcting the bran
 own route, is the next change to the global-route stage. It is not in this release's commit.
 
 Detailed routing took 51.2 minutes on twelve threads (R25: 78.7 on eight) and ended at zero violations after 17
-passes (R25: 22), with 194 nets over the antenna ratio (R25: 207), which the antenna stage after the ECO stage
-repairs. The ECO stage started at 16:24 UTC.
+passes (R25: 22), with 194 nets over the antenna ratio (R25: 207). The ECO stage was stopped by the session's end and
+ran again from the start in the next session (10.8 minutes).
 
-Where the run stands: the ECO stage was running when this was written. The ECO stage, the antenna stage, the final
-stage, the views, the sign-off run and the own checks are still ahead, and no figure of them exists yet. The build
-folder keeps every finished stage by its inputs' digests, so the run resumes at the stage where it stopped, from a
-clean clone of d03d040 linked to it, with ``make signoff ROUTE_HOLD_FLOOR=-0.7``.
+On the extraction of the detailed routes, before its round, the ECO stage read setup -0.179 ns, hold -0.484 ns and
+311 pins over the slew limit (reports/eco_timing.txt). Its timing round found 87 slew and 1 capacitance violations
+(16 cells resized, 14 buffers), 10 setup endpoints, and hold misses at 887 endpoints, for which it added 1,571 hold
+buffers. That left 6,129 nets to reroute, over ECO_MAX_NETS (3,000), so the stage repeated the round with layout
+repair alone (983 nets rerouted), as it is written to, and the database went on without timing repair:
+
+::
+
+    eco: 6129 nets to reroute, over ECO_MAX_NETS (3000): round stopped
+    eco: layout repair only, no timing repair
+
+The lowered hold floor had let through a route whose hold the ECO stage cannot repair within its round. The
+antenna stage's first round (194 nets) was running at 17:09 UTC, when the second start was stopped for the third
+(below). Its ECO and antenna stages, final stage, views and sign-off were not run to the end, so the second start has
+no sign-off figures.
+
+=============  =======  ==============  =======
+stage          minutes  stage           minutes
+=============  =======  ==============  =======
+detail-route   51.2     eco             10.8
+=============  =======  ==============  =======
+
+Third start (commit 5f1403b), from an empty build folder
+--------------------------------------------------------
+
+Commit 5f1403b makes the global-route stage's repair session keep the branch session's route, read back from the
+guides that the branch session's write_db stored, instead of routing every net afresh. It was judged at global
+routing before the start, in a trial build that kept the second start's stages up to the clock tree (same inputs,
+same digests):
+
+- On the branch session's database, the guides read back gave WC3's clk0 6.329 ns against the branch session's
+  6.281 ns, and its clk1 5.990 ns as in the branch session's last round.
+- The stage then ended at setup -0.363 ns and hold -0.016 ns (TNS -2.594 ns) in 11.4 minutes, against the second
+  start's -0.523, -0.657 and -17.594 ns in 42.0 minutes, since no fresh congestion-driven route is made.
+
+The branch session now prints its overflow table for the route gate, and the gate reads the branch session's
+congestion reports. The same commit makes the ECO stage estimate new nets on placement before it reads the
+extraction: the timing round had sized them on wire-load models (EST-0027), the cause of R25's clkbuf_1 driving the
+beat clock gate's enable net. On the second start's routed database and extraction, the change left the slack as
+it was (-0.179 and -0.484 ns), made the same repairs (16 resized, 14 buffers) and left 246 slew pins against 252.
+
+The third start began from a fresh clone with an empty build folder at 17:09:51 UTC:
+
+::
+
+    5f1403b802a003dd5985573818cd7e47e43135d9
+
+Where the run stands: running when this was written.
 
 Not yet done
 ------------

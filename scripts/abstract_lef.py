@@ -264,20 +264,16 @@ def pitch_of(positions):
     return f"{microns(steps[0])} to {microns(steps[-1])}"
 
 
-def pin_map(arguments):
-    lef = read_lef(arguments.lef)
-    size = lef["size"]
+def pin_rows(pins, size, source):
+    """Signal pins grouped by bus, sorted by edge and position, as the rows of the pin map."""
     groups = collections.defaultdict(list)
-    supplies = collections.defaultdict(list)
-    for name, pin in lef["pins"].items():
+    for name, pin in pins.items():
         if pin["use"] in ("POWER", "GROUND"):
-            for box in pin["shapes"]:
-                supplies[(name, box[0])].append(box)
             continue
         box = pin["shapes"][0]
         edge = edge_of(box, size)
         if edge is None:
-            raise Failure(f"{name} lies on no single die edge of {arguments.lef}")
+            raise Failure(f"{name} lies on no single die edge of {source}")
         vertical_edge = edge in ("west", "east")
         along = (box[2] + box[4]) // 2 if vertical_edge else (box[1] + box[3]) // 2
         extent = (box[4] - box[2], box[3] - box[1]) if vertical_edge else (box[3] - box[1], box[4] - box[2])
@@ -285,31 +281,31 @@ def pin_map(arguments):
         groups[bus].append((bit, edge, box[0], along, extent))
 
     rows = []
-    for bus, pins in groups.items():
-        pins.sort(key=lambda pin: (pin[0] is None, pin[0]))
-        edges = {pin[1] for pin in pins}
-        layers = {pin[2] for pin in pins}
+    for bus, group in groups.items():
+        group.sort(key=lambda pin: (pin[0] is None, pin[0]))
+        edges = {pin[1] for pin in group}
+        layers = {pin[2] for pin in group}
         if len(edges) != 1:
             raise Failure(f"{bus} is split over the edges {' '.join(sorted(edges))}")
         edge = edges.pop()
-        positions = [pin[3] for pin in pins]
-        sizes = " ".join(f"{width / 1000:g} x {depth / 1000:g}" for width, depth in sorted({pin[4] for pin in pins}))
-        name = bus if pins[0][0] is None else f"{bus}[{max(p[0] for p in pins)}:{min(p[0] for p in pins)}]"
+        positions = [pin[3] for pin in group]
+        sizes = " ".join(f"{width / 1000:g} x {depth / 1000:g}" for width, depth in sorted({pin[4] for pin in group}))
+        name = bus if group[0][0] is None else f"{bus}[{max(p[0] for p in group)}:{min(p[0] for p in group)}]"
         rows.append((EDGES.index(edge), min(positions), [
-            name, edge, " ".join(sorted(layers)), sizes, len(pins), microns(positions[0]),
-            microns(positions[-1]) if len(pins) > 1 else "-", pitch_of(sorted(positions))]))
+            name, edge, " ".join(sorted(layers)), sizes, len(group), microns(positions[0]),
+            microns(positions[-1]) if len(group) > 1 else "-", pitch_of(sorted(positions))]))
     rows.sort(key=lambda row: (row[0], row[1]))
-    axis = {"west": "y", "east": "y", "south": "x", "north": "x"}
-    print(f".. Written by scripts/abstract_lef.py pins from {arguments.lef}. Positions are pin centres along the "
-          f"edge ({', '.join(f'{edge} {axis[edge]}' for edge in EDGES)}), sizes are along the edge by into the die, "
-          f"supply stripes are given by their left or lower edges, all in um.")
-    print()
-    header = ["port", "edge", "layer", "pin size", "pins", "low bit", "high bit", "pitch"]
-    for line in table(header, [row[2] for row in rows]):
-        print(line)
+    return [row[2] for row in rows]
 
-    print()
-    supply_rows = []
+
+def supply_rows(pins):
+    """Supply pin shapes as stripes by net, layer, direction and width."""
+    supplies = collections.defaultdict(list)
+    for name, pin in pins.items():
+        if pin["use"] in ("POWER", "GROUND"):
+            for box in pin["shapes"]:
+                supplies[(name, box[0])].append(box)
+    rows = []
     for (name, layer), boxes in sorted(supplies.items(), key=lambda item: (item[0][1], item[0][0])):
         stripes = collections.defaultdict(set)
         for _, x0, y0, x1, y1 in boxes:
@@ -321,9 +317,26 @@ def pin_map(arguments):
             offsets = sorted(offsets)
             steps = collections.Counter(b - a for a, b in zip(offsets, offsets[1:]))
             pitch = microns(steps.most_common(1)[0][0]) if steps else "-"
-            supply_rows.append([name, layer, direction, microns(width), len(offsets), microns(offsets[0]),
-                                microns(offsets[-1]), pitch])
-    for line in table(["pin", "layer", "stripes", "width", "count", "first", "last", "pitch"], supply_rows):
+            rows.append([name, layer, direction, microns(width), len(offsets), microns(offsets[0]),
+                         microns(offsets[-1]), pitch])
+    return rows
+
+
+PIN_HEADER = ["port", "edge", "layer", "pin size", "pins", "low bit", "high bit", "pitch"]
+SUPPLY_HEADER = ["pin", "layer", "stripes", "width", "count", "first", "last", "pitch"]
+
+
+def pin_map(arguments):
+    lef = read_lef(arguments.lef)
+    axis = {"west": "y", "east": "y", "south": "x", "north": "x"}
+    print(f".. Written by scripts/abstract_lef.py pins from {arguments.lef}. Positions are pin centres along the "
+          f"edge ({', '.join(f'{edge} {axis[edge]}' for edge in EDGES)}), sizes are along the edge by into the die, "
+          f"supply stripes are given by their left or lower edges, all in um.")
+    print()
+    for line in table(PIN_HEADER, pin_rows(lef["pins"], lef["size"], arguments.lef)):
+        print(line)
+    print()
+    for line in table(SUPPLY_HEADER, supply_rows(lef["pins"])):
         print(line)
     return 0
 
