@@ -11,6 +11,14 @@ import tempfile
 EDGES = ("west", "south", "east", "north")
 
 # Ports, die and layers are read from the database inside OpenROAD's Python, then judged here.
+PORT_DUMP = r'''
+for bterm in block.getBTerms():
+    facts["ports"][bterm.getName()] = {
+        "direction": bterm.getIoType(), "use": bterm.getSigType(),
+        "shapes": [[box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()]
+                   for bpin in bterm.getBPins() for box in bpin.getBoxes()]}
+json.dump(facts, open(sys.argv[2], "w"))
+'''
 DUMP = r'''
 import json, sys
 import odb
@@ -23,13 +31,7 @@ facts = {"units": block.getDbUnitsPerMicron(), "die": [die.xMin(), die.yMin(), d
 for layer in db.getTech().getLayers():
     if layer.getType() == "ROUTING":
         facts["layers"].append(layer.getName())
-for bterm in block.getBTerms():
-    facts["ports"][bterm.getName()] = {
-        "direction": bterm.getIoType(), "use": bterm.getSigType(),
-        "shapes": [[box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()]
-                   for bpin in bterm.getBPins() for box in bpin.getBoxes()]}
-json.dump(facts, open(sys.argv[2], "w"))
-'''
+''' + PORT_DUMP
 
 
 class Failure(Exception):

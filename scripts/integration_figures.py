@@ -35,13 +35,7 @@ facts = {"units": block.getDbUnitsPerMicron(),
          "core": [core.xMin(), core.yMin(), core.xMax(), core.yMax()],
          "macros": sum(1 for inst in block.getInsts() if inst.getMaster().isBlock()),
          "ports": {}}
-for bterm in block.getBTerms():
-    facts["ports"][bterm.getName()] = {
-        "direction": bterm.getIoType(), "use": bterm.getSigType(),
-        "shapes": [[box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()]
-                   for bpin in bterm.getBPins() for box in bpin.getBoxes()]}
-json.dump(facts, open(sys.argv[2], "w"))
-'''
+''' + abstract_lef.PORT_DUMP
 
 
 class Build:
