@@ -146,7 +146,50 @@ The third start began from a fresh clone with an empty build folder at 17:09:51 
 
     5f1403b802a003dd5985573818cd7e47e43135d9
 
-Where the run stands: running when this was written.
+=============  =======  ==============  =======
+stage          minutes  stage           minutes
+=============  =======  ==============  =======
+libs           0.0      resize          13.1
+synth          1.6      detail          0.2
+scan           0.1      clock-gates     0.0
+floorplan      0.0      cts             5.6
+pins           0.0      cts-report      0.5
+power          0.1      global-route    13.8
+place          0.9
+=============  =======  ==============  =======
+
+The stages up to global routing repeated the trial exactly (same digests, twelve threads):
+
+::
+
+    route_gate: overflow 0, 0 nets with guides over a macro, congestion warnings 0, setup -0.363 ns (floor -1.000 ns),
+      hold -0.016 ns (floor -0.200 ns)
+
+Detailed routing converged much more slowly than the second start's on the fresh route:
+
+==========  ==================  =================
+pass        second start        third start
+==========  ==================  =================
+0           76,315              132,865
+1           44,151              91,828
+2           41,371              88,400
+3           9,359               31,862
+4           2,499               16,485
+5           869                 10,867
+==========  ==================  =================
+
+Its wire lay lower: after pass 2, 1.97 m on met1 against 1.76 m and 1.21 m on met3 against 1.43 m, with most
+violations met1 shorts (60,049 against 27,080). The guides show why (a Python session on OpenDB summing guide
+lengths by layer in the stage's databases). The branch session's route, as written, had 4.10 m of met1 guides and
+1.74 m of met3 guides, as the second start's fresh route did (4.16 and 1.78 m). After the repair session, which read
+that route back and routed incrementally after repair, 20,752 of 93,099 nets had other guides than the branch
+session's, and on those nets met3 to met5 lost 0.53 m of guide while met1 gained 0.21 m and li1 0.09 m (4.48 m of
+met1 guides in all), and the incremental route reported no overflow. The likely cause, not traced in the router's
+source, is that routes read back from guides do not hold the upper layers' usage for the incremental router, which
+then packs the rerouted nets low. The global-route stage's
+estimate is read on those guides, so its setup and hold figures stand for a layer assignment that detailed routing
+cannot keep.
+
 
 Not yet done
 ------------
