@@ -77,4 +77,29 @@ start's fresh route. Commit 3a9937b adds flow/eco_slew.tcl to the ECO round: eve
 limit on the extraction gets a buf_12 halfway, along the straight line or either L, between its driver and its far
 loads, on a point clear of the macros and their halos. In a session on the same database it placed 39 buffers on 63
 nets, left 8 nets without a clear point and 16 clock nets to the tree, and the pins over the limit fell from 246 to
-146 on the estimate of the new nets. It has not run in an ECO stage, so no extracted figure exists.
+146 on the estimate of the new nets.
+
+The second start's ECO round had been stopped by ECO_MAX_NETS, so the step was tried in a whole ECO round on that
+start's routed database, run by hand outside make with flow/eco.sh of commit 3a9937b, eight threads, and
+ECO_MAX_NETS raised to 8,000 for the trial (the stage keeps 3,000). The round took 53 minutes: extraction, the
+repairs above, one round of hold repair to +0.020 ns with 1,336 hold buffers on 888 endpoints, 5,779 nets rerouted
+in 24 passes down to 2 violations, and 228 nets over the antenna ratio. ``signoff run --only slack,clocks,electrical``
+with its own --out read the round's database through a copy of signoff/deint.toml that names it (not committed), so
+antenna repair, fill and the final stage are not in these figures:
+
+===================  ==================================  =========================================================
+class                second start's ECO round, stopped   trial round (long-wire step, 8,000 nets)
+===================  ==================================  =========================================================
+setup, func, ss      -0.179 ns (flow's extraction)       -3.343 ns, 25 endpoints, m_axi_rdata[76] to beat_data[76]
+hold, every corner   -0.484 ns (flow's extraction)       -0.020 ns at tt only, 7 endpoints at WC3's din0
+electrical, ss       311 pins over the slew limit        235 pins over the slew limit, 7 over capacitance
+port skew, func, ss  not measured                        0.844 ns, 26 of 323 port registers over
+clock slew, tt       not measured                        742 ps at 6 pins (u_line_store.ram_odd_wdata)
+===================  ==================================  =========================================================
+
+Hold is nearly closed once the round may reroute what hold repair needs. The worst setup and slew ends are new
+hold buffers: hold13848 drives the net of the input m_axi_rdata[76] with 655 fF and hold13503's input slews at
+5.78 ns. Why their nets grew so far beyond the estimate that repair placed them on was not traced. The
+long-wire step helps on the nets it reaches, but the round's own hold buffers now set the class. Putting the
+long-wire step after hold repair, and holding hold buffers to the net's own box, are the next changes to the round;
+neither was tried.

@@ -190,10 +190,23 @@ then packs the rerouted nets low. The global-route stage's
 estimate is read on those guides, so its setup and hold figures stand for a layer assignment that detailed routing
 cannot keep.
 
+Detailed routing went on converging slowly: 10,867 violations after pass 5, 4,877 after pass 10, 2,072 after pass
+12 and 1,297 after pass 14, at 15 to 26 minutes a pass (about a quarter of the twelve threads busy), and it was
+still running at 21:47 UTC, four hours after it started.
+
+Where the run stands: detailed routing of commit 5f1403b in the build folder /var/cache/deint-rel11. If the stage
+ends before the machine stops, the ECO, antenna and final stages, the views and the sign-off run follow in the same
+``make signoff``. Stages that finished are kept by their digests, so the run resumes from a clean clone of 5f1403b
+linked to that folder with ``make signoff``; a stage that was running is redone. Whether this commit stays the
+release's depends on that route: trials R26 and R27 (runs/r26_r27_trials.rst) found that neither reading the route
+back nor routing afresh gives the repair session a route whose clock nets hold, and the next flow change is there.
+
 
 Not yet done
 ------------
 
-The views from this run and their checks, the approved-list proof on its netlist and GDS, the sign-off record, the
-own checks, doc/integration.rst brought to its database, and the tag v1.0. The release bars (``signoff run
-signoff/deint.toml --release``) are not judged while items are open, since they fail while anything is open.
+Continuous integration (``make ci`` from .ci/run with an empty HOME, in a fresh clone with an empty build) passed
+9 of 9 on commit 5f1403b in about 14 minutes. Still to come are the views from this run and their checks, the
+approved-list proof on its netlist and GDS, the sign-off record, the own checks, doc/integration.rst brought to its
+database (it now carries run R25's figures, printed by scripts/integration_figures.py), and the tag v1.0. The release
+bars (``signoff run signoff/deint.toml --release``) are not judged while items are open, since they fail while anything is open.

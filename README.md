@@ -8,7 +8,7 @@ The picture is the routed layout of run R25 (runs/r25_closure.rst), drawn by flo
 
 Run R25 is the first whole sign-off run of the current flow: main's RTL (commit 822f955 onwards) through the clock tree with its SRAM and port-register branches, global routing with the SRAM clocks measured and corrected on the route and hold repaired in rounds, detailed routing (zero violations after 22 passes), the ECO stage on the extracted routes, the antenna stage (230 nets to 0 in three rounds), the final stage, the views and `make signoff`'s sign-off run with the own checks. Its sign-off verdict is **SIGNOFF FAIL**, with 19 classes passed. Grid, IR, DRC, LVS and routing fail at two clock-branch buffers that lay mirrored in their rows; the cause (orientation set after location) is fixed in commit d03d040 with a check after every legalization, which no routed database has yet. Setup misses by 0.763 ns at 4 endpoints, hold by 0.005 ns at 4 more, port skew by 0.083 ns at one register, clock slew at 6 pins, and 264 pins over the slew limit, most at one clock gate's enable net. signoff/pending lists every open item with its figure and cause.
 
-Release 1.0's clean-checkout `make signoff` of commit d03d040 on twelve threads (runs/release_1_0.rst) had not ended when this was written: its global route has no overflow and no guide over a macro, setup -0.523 ns and hold -0.657 ns on the estimate, and it was resumed into detailed routing with the hold floor lowered on the command line, for the reason its record gives; detailed routing ended at zero violations after 17 passes in 51.2 minutes, and the ECO stage was running. Until it ends, the figures below are run R25's.
+Release 1.0 (runs/release_1_0.rst) is being built by a clean-checkout `make signoff` of commit 5f1403b on twelve threads, its third start, and had not ended when this was written. The first start (d6d6856) was refused by the route gate after diode-only antenna repair. The second (d03d040) routed clean, but its global-route repair session had routed every net afresh, which detoured WC3's clock branch by 2 mm, and its ECO stage then had more hold buffers to add than its round may reroute, so it was stopped. Commit 5f1403b repairs on the branch session's route read back from the database: its global route had no overflow, setup -0.363 ns and hold -0.016 ns on the estimate, but the routes read back lost their upper layers, and detailed routing was still at 1,297 violations after 14 passes and four hours. Trials R26 and R27 (runs/r26_r27_trials.rst) counted the port registers as sign-off does, measured the SRAM branches on fresh routes, and ran the ECO round with a long-wire step on the second start's route. They showed that the global router detours clock nets round congestion, which costs up to 2.4 ns of skew, and that the ECO round closes hold once it may reroute what hold repair needs, while its new hold buffers then set setup (-3.343 ns) and slew. None of their changes is on main yet. Until the release run ends, the figures below are run R25's, and the block is not signed off.
 
 ## Targets and results
 

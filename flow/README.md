@@ -40,21 +40,22 @@ flow/stage.py appends each stage's wall time, or "kept", to build/flow/stage_tim
 
 | stage | minutes, 12 threads | run | minutes, 8 threads | run |
 |---|---|---|---|---|
-| libs, synth, scan, floorplan, pins, power | 1.6 | release 1.0, second start | not measured (kept from R24) | |
-| place | 1.0 | release 1.0 | | |
-| resize | 12.9 | release 1.0 | | |
+| libs, synth, scan, floorplan, pins, power | 1.6, 1.8 | release 1.0, second and third starts | not measured (kept from R24) | |
+| place | 1.0, 0.9 | release 1.0, second and third starts | | |
+| resize | 12.9, 13.1 | release 1.0, second and third starts | | |
 | detail, clock-gates | 0.2 | release 1.0 | | |
 | cts, cts-report | 5.6, 0.5 | release 1.0 | 5.8, 0.7 | R25 |
-| global-route (SRAM branch session and repair session) | 42.0 (both starts) | release 1.0 | 33.9 | R25 |
-| detail-route | 51.2 (17 passes) | release 1.0 | 78.7 (22 passes) | R25 |
-| eco | not yet | | 30.0 (8.8 to 49.7 a try) | R25 |
+| global-route (SRAM branch session and repair session) | 42.0 (fresh route in both sessions), 13.8 (route read back), 59.9 (four fresh routes, trial R27) | release 1.0, second and third starts | 33.9 | R25 |
+| detail-route | 51.2 (17 passes on a fresh route); over 240 and still running after 14 passes on the route read back | release 1.0, second and third starts | 78.7 (22 passes) | R25 |
+| eco | 10.8 (round repeated with layout repair alone); 53 (5,779 nets rerouted, eight threads, trial) | release 1.0, second start; R27 | 30.0 (8.8 to 49.7 a try) | R25 |
 | antenna (up to four sessions) | not yet | | 41.2 | R25 |
 | final, gds, views and their checks, routed picture | not yet | | 7.8 (final 2.4) | R25 |
-| sign-off run (`-j 10`) | not yet | | 28.5 | R25 |
+| sign-off run (`-j 12`) | not yet | | 28.5 (`-j 10`) | R25 |
 | own checks | not yet | | 27 (scan shift simulation 22) | R25 |
 
-From these, `make signoff` from an empty build is expected to take about four and a half hours on twelve threads;
-release 1.0's run gives the first whole figure.
+From these, `make signoff` from an empty build is expected to take about four and a half hours on twelve threads
+when detailed routing converges as on a fresh route. Release 1.0's third start gives the first whole figure once it
+ends.
 
 ## Fanout trees
 
