@@ -20,17 +20,18 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # STARTING POINT
-# Every placed cell is locked, so that only new and resized cells move, and its place and size are kept to
-# find the nets to reroute.
+# Every cell's master, place and pin nets are kept to find the nets to reroute, whatever its placement status:
+# up to release 1.0 only cells with the status PLACED were kept, so the SRAMs and the fixed SRAM clock-pin
+# buffers counted as new cells and all 983 of their nets (the SRAM clock branches among them) were routed again
+# in every round, even one with no edit. Every placed cell is locked, so that only new and resized cells move.
 remove_fillers
 set before {}
 proc pin_nets {inst} {
     lmap iterm [$inst getITerms] { set net [$iterm getNet]; expr {$net eq "NULL" ? "" : [$net getName]} }
 }
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [pin_nets $inst]]
-    $inst setPlacementStatus LOCKED
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -44,6 +45,12 @@ set touched {}
 
 # EDITS
 source $::env(ECO_TCL)
+# The round's own figures after its edits, on the extraction and the placement estimate of the new nets.
+set file [open $reports/eco_timing.txt a]
+puts $file "after the round's edits ([file tail $::env(ECO_TCL)]):"
+close $file
+report_worst_slack -max -digits 3 >> $reports/eco_timing.txt
+report_worst_slack -min -digits 3 >> $reports/eco_timing.txt
 # A cell that repair resized in place must be free to move, or it overlaps its neighbours: run R25's first timing
 # round left 20 overlaps (DPL-0033) after the router's whole schedule.
 foreach inst [$block getInsts] {
@@ -57,8 +64,11 @@ detailed_placement
 check_placement
 
 # NETS TO REROUTE
-# A net is routed again when a cell on it is new, resized, moved or removed, or has its pins on other nets, as
-# after pin swaps and split loads.
+# A net is routed again when a cell on it is new, resized, moved or removed. A cell that kept its master and
+# place but has some pins on other nets, as after a hold buffer at one of its inputs, a pin swap or a split
+# load, has only those pins' old and new nets routed again: up to release 1.0 every net of such a cell was,
+# so a hold buffer at a register's scan input rerouted the register's clock leaf net and its output net too
+# (release 1.0's timing round: 4,688 nets for 997 hold buffers and 25 other edits, over ECO_MAX_NETS).
 set names {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -67,7 +77,15 @@ foreach inst [$block getInsts] {
     set now [pin_nets $inst]
     if {[dict exists $before $name]} {
         lassign [dict get $before $name] master location nets
-        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $nets eq $now} continue
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+            if {$nets eq $now} continue
+            set changed {}
+            foreach old $nets new $now {
+                if {$old ne $new} { lappend changed $old $new }
+            }
+            set nets {}
+            set now $changed
+        }
     } else {
         set nets {}
     }
