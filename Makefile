@@ -46,6 +46,7 @@ signoff: flow-views flow-routed-picture
 OWN_ODB ?= $(FINAL_DIR)/deint.odb
 OWN_NETLIST ?= $(FINAL_DIR)/deint.v
 OWN_WORK ?= $(FLOW_DIR)/own_checks
+OWN_SIGNOFF ?= build/signoff/deint/report.json
 own-checks:
 	FLOW_INPUT=$(OWN_ODB) FLOW_SPEF=$(FINAL_DIR)/deint_slow.spef FLOW_REPORT=$(REPORT_DIR)/own_clock.txt \
 	  $(OPENROAD_RUN) flow/clock_report.tcl
@@ -54,7 +55,8 @@ own-checks:
 	    FLOW_REPORT=$(REPORT_DIR)/sram_paths_$${corner}_$$mode.txt $(OPENROAD_RUN) flow/sram_paths.tcl || exit 1; \
 	done; done
 	$(PYTHON) scripts/own_checks.py --odb $(OWN_ODB) --netlist $(OWN_NETLIST) --approved $(APPROVED) \
-	  --plan $(FLOORPLAN_DIR)/floorplan.json --chains $(SCAN_CHAINS) --reports $(REPORT_DIR) --work $(OWN_WORK)
+	  --plan $(FLOORPLAN_DIR)/floorplan.json --chains $(SCAN_CHAINS) --reports $(REPORT_DIR) --work $(OWN_WORK) \
+	  --signoff $(OWN_SIGNOFF)
 
 clean:
 	rm -rf build/*

@@ -8,11 +8,14 @@ set_propagated_clock [all_clocks]
 set parasitics [load_parasitics]
 
 # PORT REGISTERS
-# The registers on the port paths, the set that the tree's port branches use. A design or SDC in which no port
-# path reaches a register is refused, since the spread below would then be read from nothing.
+# The registers on the port paths with their paths' clocks, as sign-off's port-skew item counts them
+# (flow/port_registers.tcl). A design or SDC in which no port path reaches a register is refused, since the spread
+# below would then be read from nothing. The tree's port branches take a smaller set, whose count is given too.
 source flow/clock_branches.tcl
-set port_cells [port_path_registers]
+source flow/port_registers.tcl
+set port_cells [signoff_port_registers]
 if {[dict size $port_cells] == 0} { error "clock report: no register on a port path in $input" }
+set tree_cells [port_path_registers]
 
 # REGISTER LATENCIES
 # Taken from the measure that the port budgets count from, so the port spread is the one sign-off judges.
@@ -24,7 +27,8 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     dict for {pin corners} $pins {
         set time [sta::time_sta_ui [lindex [dict values $corners] 0]]
         lappend all $time
-        if {[dict exists $port_cells [[sta::sta_to_db_inst [$pin instance]] getName]]} { lappend ports $time }
+        set name [[sta::sta_to_db_inst [$pin instance]] getName]
+        if {[dict exists $port_cells $name] && $clock in [dict get $port_cells $name]} { lappend ports $time }
     }
     set all [lsort -real $all]
     set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
@@ -82,6 +86,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts $report [format "hold buffers %d of %d cells (%.1f%%)" $hold $cells [expr {100.0 * $hold / $cells}]]
 
 # PORT REGISTER NAMES
+puts $report "tree's port-branch registers [dict size $tree_cells]"
 puts $report "port registers [dict size $port_cells]:"
-foreach name [lsort [dict keys $port_cells]] { puts $report "  $name" }
+foreach name [lsort [dict keys $port_cells]] { puts $report "  $name [dict get $port_cells $name]" }
 close $report

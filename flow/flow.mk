@@ -257,7 +257,7 @@ flow-cts: flow-detail
 	    --outputs $(CTS_DIR)/4_cts.odb $(REPORT_DIR)/cts_branches.txt \
 	  -- $(OPENROAD_RUN) flow/cts.tcl
 	@FLOW_INPUT=$(CTS_DIR)/4_cts.odb FLOW_REPORT=$(REPORT_DIR)/cts_clock.txt \
-	  $(STAGE) cts-report --inputs flow/clock_report.tcl $(LIB_INPUTS) $(SDC_INPUTS) $(CTS_DIR)/4_cts.odb \
+	  $(STAGE) cts-report --inputs flow/clock_report.tcl flow/port_registers.tcl $(LIB_INPUTS) $(SDC_INPUTS) $(CTS_DIR)/4_cts.odb \
 	  --outputs $(REPORT_DIR)/cts_clock.txt -- $(OPENROAD_RUN) flow/clock_report.tcl
 
 # ROUTING

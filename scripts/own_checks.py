@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """The project's own checks of a layout, for what sign-off does not judge: the approved-list proof of the netlist
 and the database, the scan shift simulation and the four-state reset check of the netlist, utilization by the
-plan's definition and the hold-buffer share of the database.
+plan's definition, the hold-buffer share of the database, and the own clock report's port registers against those
+that sign-off's port-skew items count.
 
 Each check writes own_CHECK.txt in the report folder: the files it read, then one line for each figure with the
 file it was measured on and PASS or MISS against its target. A check that cannot run (a missing file or tool, a
@@ -20,6 +21,8 @@ import sys
 HOLD_BUFFER_AREA_PCT = 8.0
 # The floorplan check allows the outline's utilization this many points from the planned figure.
 UTILIZATION_TOLERANCE = 1.0
+# Sign-off's slow corner, where the own clock report is read.
+SIGNOFF_SLOW = "ss_100C_1v60"
 # Seconds for each tool run.
 TIMEOUT = {"approved": 3600, "scan": 4 * 3600, "reset": 3600, "figures": 1800}
 
@@ -230,12 +233,52 @@ def hold_buffers(arguments):
     return [f"database {arguments.odb}"], lines
 
 
+def port_registers(arguments):
+    """The own clock report's port registers against those that sign-off's port-skew items count."""
+    clock_report = os.path.join(arguments.reports, "own_clock.txt")
+    require(clock_report, arguments.signoff)
+    text = open(clock_report).read()
+    own = {clock: (int(count), float(farthest)) for clock, count, farthest in re.findall(
+        r"^(\S+)\s+port registers\s+(\d+) latency .*, farthest ([\d.]+) ns from the mean$", text, re.M)}
+    listed = re.search(r"^port registers (\d+):\n((?:  .*\n?)*)", text, re.M)
+    if not own or listed is None:
+        raise Failure(f"{clock_report} gives no port-register counts or names")
+    names = {line.split()[0].replace("\\", "") for line in listed.group(2).splitlines() if line.strip()}
+    try:
+        items = json.load(open(arguments.signoff))["checks"]["clocks"]["items"]
+    except (KeyError, TypeError, ValueError):
+        raise Failure(f"{arguments.signoff} has no clocks items")
+    lines = []
+    for item in items:
+        name = item.get("name", "")
+        if not name.startswith(f"port_skew/func/{SIGNOFF_SLOW}/"):
+            continue
+        clock = name.rsplit("/", 1)[1]
+        found = re.match(r"([\d.]+) ns .*?, (\S+)/CLK at [\d.]+, mean [\d.]+; \d+ of (\d+) port registers over",
+                         item.get("text", ""))
+        if found is None:
+            raise Failure(f"{arguments.signoff}: {name} does not parse: {item.get('text')}")
+        skew, worst, count = float(found.group(1)), found.group(2), int(found.group(3))
+        if clock not in own:
+            raise Failure(f"{clock_report} has no port registers of {clock}, sign-off counts {count}")
+        lines.append(figure(f"port_registers_{clock}", own[clock][0], f"sign-off counts {count} in {name}",
+                            f"{count}", clock_report, own[clock][0] == count))
+        lines.append(figure(f"worst_port_register_{clock}", worst, "sign-off's farthest port register, in the own set",
+                            "listed", clock_report, worst in names))
+        lines.append(figure(f"port_skew_{clock}_ns", f"{own[clock][1]:.3f}",
+                            f"sign-off {skew:.3f} ns on its own extraction and the func SDC", None, clock_report, None))
+    if not lines:
+        raise Failure(f"{arguments.signoff} has no port_skew item of func at {SIGNOFF_SLOW}")
+    return [f"clock report {clock_report}", f"sign-off report {arguments.signoff}"], lines
+
+
 CHECKS = [
     ("approved", approved),
     ("scan_shift", scan_shift),
     ("reset_xcheck", reset_xcheck),
     ("utilization", utilization),
     ("hold_buffers", hold_buffers),
+    ("port_registers", port_registers),
 ]
 
 
@@ -248,6 +291,7 @@ def main():
     parser.add_argument("--chains", type=int, required=True, help="number of scan chains")
     parser.add_argument("--reports", required=True, help="folder for the reports")
     parser.add_argument("--work", required=True, help="folder for the simulations and figures")
+    parser.add_argument("--signoff", required=True, help="report.json of the sign-off run on the same layout")
     parser.add_argument("--only", help="comma-separated names of checks to run; the verdict is then PARTIAL")
     arguments = parser.parse_args()
 

@@ -183,10 +183,15 @@ rules (`flow/layer_rc.py`), for a wire over substrate with neighbours at two pit
   10 ps or 1%), and the top's SDC read back on the database. `make views-faults` plants a fault for the
   abstract and the model checks and passes only if both fail.
 - `make own-checks` runs on the final database (or OWN_ODB and OWN_NETLIST): clock latency at the port
-  registers with the slow SPEF (`clock_report.tcl`), the SRAM read and input paths of both modes at the slow
-  and fast corners (`sram_paths.tcl`, estimates, one corner and mode a session), then `scripts/own_checks.py`:
-  the approved-list proof of netlist and database, the scan shift through all chains, the four-state reset
-  check, utilization and the hold-buffer share of cell area.
+  registers with the slow SPEF (`clock_report.tcl`, on the port registers as sign-off's port-skew item counts
+  them, `port_registers.tcl`), the SRAM read and input paths of both modes at the slow and fast corners
+  (`sram_paths.tcl`, estimates, one corner and mode a session), then `scripts/own_checks.py`: the approved-list
+  proof of netlist and database, the scan shift through all chains, the four-state reset check, utilization,
+  the hold-buffer share of cell area, and the clock report's port registers against sign-off's port-skew items
+  (OWN_SIGNOFF, the sign-off run's report.json on the same layout: the counts per clock, and sign-off's farthest
+  port register in the report's set). The tree's port branches keep a smaller set (`port_path_registers` in
+  `clock_branches.tcl`, 284 registers of clk in release 1.0), since the tree built on sign-off's set gave worse
+  global routes in trials R26 and R28.
 
 ## Results of run R07
 
