@@ -61,6 +61,29 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+# RESIZED CELLS THAT LEGALIZATION MOVED
+# With its neighbours locked, a cell resized in place goes to the nearest free site, and in run R29 the legalizer
+# took u_ref_fetch.bank_write_data[40] 78 um and wire11906 13 um away, whose nets the router then laid 580 and
+# 490 um long for spans under 70 um: 2.01 ns of slew at sign-off, and the worst setup path. A resize that moved
+# its cell more than ECO_MAX_MOVE um is taken back, and the cell locked in its old place, so that legalization
+# moves the round's new cells instead.
+set units [$block getDbUnitsPerMicron]
+set reverted 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName]} continue
+    lassign $location x0 y0
+    lassign [$inst getLocation] x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) <= $::env(ECO_MAX_MOVE) * $units} continue
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setLocation $x0 $y0
+    $inst setPlacementStatus LOCKED
+    incr reverted
+}
+puts "eco: $reverted resized cells moved over $::env(ECO_MAX_MOVE) um by legalization, resize taken back"
+if {$reverted} { detailed_placement }
 check_placement
 
 # NETS TO REROUTE

@@ -312,13 +312,15 @@ FINAL_FILES := $(FINAL_DIR)/deint.odb $(FINAL_DIR)/deint.def $(FINAL_DIR)/deint.
 ECO_TCL ?= flow/eco_timing.tcl
 ECO_MAX_NETS := 4000
 ECO_DRT_END_ITER := 24
+# A resize that legalization moves further than this is taken back (flow/eco.tcl, run R29).
+ECO_MAX_MOVE := 5
 flow-eco: flow-droute
 	@FLOW_INPUT=$(ROUTE_DIR)/5_route.odb FLOW_OUTPUT=$(ROUTE_DIR)/5_eco.odb ECO_MAX_NETS=$(ECO_MAX_NETS) \
-	  ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) \
+	  ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_MAX_MOVE=$(ECO_MAX_MOVE) \
 	  $(STAGE) eco --inputs flow/eco.sh flow/eco.tcl flow/eco_extract.tcl flow/eco_layout.tcl flow/eco_slew.tcl \
 	    flow/eco_clock_slew.tcl flow/hold_repair.tcl $(ECO_TCL) $(CORNER_INPUTS) \
 	    $(SDC_INPUTS) $(ROUTE_DIR)/5_route.odb $(REPORT_DIR)/route_drc.rpt \
-	  --settings ECO_TCL ECO_MAX_NETS ECO_DRT_END_ITER CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN MACRO_HALO \
+	  --settings ECO_TCL ECO_MAX_NETS ECO_DRT_END_ITER ECO_MAX_MOVE CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN MACRO_HALO \
 	  --outputs $(ROUTE_DIR)/5_eco.odb $(REPORT_DIR)/eco_timing.txt \
 	  -- env OPENROAD_RUN="$(OPENROAD_RUN)" ECO_TCL=$(ECO_TCL) sh flow/eco.sh
 
