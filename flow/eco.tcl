@@ -30,7 +30,8 @@ proc pin_nets {inst} {
     lmap iterm [$inst getITerms] { set net [$iterm getNet]; expr {$net eq "NULL" ? "" : [$net getName]} }
 }
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [pin_nets $inst]]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [pin_nets $inst] \
+        [$inst getOrient]]
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -72,12 +73,16 @@ set reverted 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} continue
-    lassign [dict get $before $name] master location
+    lassign [dict get $before $name] master location nets orient
     if {$master eq [[$inst getMaster] getName]} continue
     lassign $location x0 y0
     lassign [$inst getLocation] x1 y1
     if {abs($x1 - $x0) + abs($y1 - $y0) <= $::env(ECO_MAX_MOVE) * $units} continue
+    # Orientation first, as the legalizer may have flipped the cell into a row of the other orientation: run R31
+    # put the cells back in their old places in the orientation of their new rows, and sign-off found their
+    # supply pins cut off from the rails.
     $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setOrient $orient
     $inst setLocation $x0 $y0
     $inst setPlacementStatus LOCKED
     incr reverted

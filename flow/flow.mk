@@ -305,9 +305,9 @@ FINAL_FILES := $(FINAL_DIR)/deint.odb $(FINAL_DIR)/deint.def $(FINAL_DIR)/deint.
 # One round on the routed database with its own extraction at both corners: timing repair on the extracted
 # parasitics (ECO_TCL), the nets that routing left with violations and antenna repair. A round whose edits leave
 # more than ECO_MAX_NETS nets to reroute is repeated with layout repair alone (flow/eco.tcl). 4,000 since the
-# round also buffers long signal and clock nets: on release 1.0's route its edits came to 1,224 new cells
-# (1,093 hold buffers, 37 long-wire and 94 clock buffers) on the estimate, about 2,700 nets, and the round
-# that rerouted 2,046 nets took 27.7 minutes in all (run R29). Incremental global routing stalled at 14,365
+# round also buffers long signal nets: on release 1.0's route, with a clock step as well, its edits came to
+# 1,224 new cells (1,093 hold buffers, 37 long-wire and 94 clock buffers) and 2,412 nets to reroute (run R30),
+# and the round that rerouted 2,046 nets took 27.7 minutes in all (run R29). Incremental global routing stalled at 14,365
 # nets in run R22.
 ECO_TCL ?= flow/eco_timing.tcl
 ECO_MAX_NETS := 4000
@@ -318,7 +318,7 @@ flow-eco: flow-droute
 	@FLOW_INPUT=$(ROUTE_DIR)/5_route.odb FLOW_OUTPUT=$(ROUTE_DIR)/5_eco.odb ECO_MAX_NETS=$(ECO_MAX_NETS) \
 	  ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_MAX_MOVE=$(ECO_MAX_MOVE) \
 	  $(STAGE) eco --inputs flow/eco.sh flow/eco.tcl flow/eco_extract.tcl flow/eco_layout.tcl flow/eco_slew.tcl \
-	    flow/eco_clock_slew.tcl flow/hold_repair.tcl $(ECO_TCL) $(CORNER_INPUTS) \
+	    flow/hold_repair.tcl $(ECO_TCL) $(CORNER_INPUTS) \
 	    $(SDC_INPUTS) $(ROUTE_DIR)/5_route.odb $(REPORT_DIR)/route_drc.rpt \
 	  --settings ECO_TCL ECO_MAX_NETS ECO_DRT_END_ITER ECO_MAX_MOVE CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN MACRO_HALO \
 	  --outputs $(ROUTE_DIR)/5_eco.odb $(REPORT_DIR)/eco_timing.txt \

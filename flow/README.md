@@ -24,7 +24,7 @@ stage only when the content of its inputs, its command or its settings has chang
 | flow-cts | clock gates cloned by region (`clock_gates.py`), clock tree with a root buffer at the clk pin, SRAM clock branches and port-register branches (`clock_branches.tcl`), port budgets read again, setup and hold repair | cts/4_gates.odb, cts/4_cts.odb |
 | flow-route | global routing with met5 closed over the SRAMs (`global_route_over_macros`), SRAM clock branches measured on the route and built again where off, repair with routed parasitics, antenna repair on a route without wide overflow | route/5_global_route.odb |
 | flow-droute | the route gate (`scripts/route_gate.py`: no overflow in any of the stage's routes, no guide over a macro, setup within 5% of the period, hold above ROUTE_HOLD_FLOOR), then detailed routing and the antenna check | route/5_route.odb |
-| flow-eco | one round on the routed database with its own extraction (`eco.sh`): slew, capacitance, setup and hold repair, or the edits of `ECO_TCL=file`, rerouting only the touched nets, repeated with the net of any pin that the router finds without an access point | route/5_eco.odb |
+| flow-eco | one round on the routed database with its own extraction (`eco.sh`): slew and capacitance repair, long signal wires (`eco_slew.tcl`) over the slew limit on the extraction, setup and hold repair, or the edits of `ECO_TCL=file`; a resize that legalization moves more than ECO_MAX_MOVE is taken back; only the nets of new, moved or resized cells and of changed pins are rerouted, and the round is repeated with the net of any pin that the router finds without an access point | route/5_eco.odb |
 | flow-antenna | up to three rounds of diodes on the routes, each in a session of its own that reroutes only the nets with new diodes, and a last check | route/5_antenna.odb |
 | flow-final | from the antenna stage's database: fill, database, DEF, netlist, SPEF at three corners, GDS, approved-list proof | final/ |
 | flow-views | the flow to flow-final, then `make views` | views/ |
@@ -47,7 +47,7 @@ flow/stage.py appends each stage's wall time, or "kept", to build/flow/stage_tim
 | cts, cts-report | 5.5, 0.5 | release 1.0 | 5.8, 0.7 | R25 |
 | global-route (one session) | 23.9 | release 1.0 | 33.9 (two sessions) | R25 |
 | detail-route | 57.6 (14 passes); 51.2 (17 passes, fresh route in a second session); over 260 and stopped after 15 passes on a route read back from guides | release 1.0; its second and third starts | 78.7 (22 passes) | R25 |
-| eco | 11.4 (round repeated with layout repair alone); 53 (5,779 nets rerouted, eight threads, trial) | release 1.0; R27 | 30.0 (8.8 to 49.7 a try) | R25 |
+| eco | 27.7 (2,046 nets rerouted); 23.1 (2,412 nets, with the long-wire and clock steps); 11.4 (round repeated with layout repair alone); 53 (5,779 nets rerouted, eight threads, trial) | R29; R30; release 1.0; R27 | 30.0 (8.8 to 49.7 a try) | R25 |
 | antenna (three rounds) | 28.9 | release 1.0 | 41.2 | R25 |
 | final, gds, views and their checks, routed picture | 7.8 (final 2.4) | release 1.0 | 7.8 (final 2.4) | R25 |
 | sign-off run (`-j 12`) | 32.7 (beside a 12-thread trial for its last 20 minutes) | release 1.0 | 28.5 (`-j 10`) | R25 |
