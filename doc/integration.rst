@@ -3,7 +3,7 @@ Integration notes
 
 deint is the motion-compensated deinterlacer of the companion chip. It is closed flat on sky130hd with its eight SRAM macros inside. The frozen outline of 2,130.9 x 1,725.4 um did not route in three floorplans, so the block is laid out in the larger outline of the outline step (block plan, section Outline step), which the chip's floorplan must allow for. These notes give the chip top what it needs to place, connect and time the block. Ports and registers are in the interface note, the design and its budgets in the block plan.
 
-The block is not signed off. The figures below are those of release 1.0, the database that a clean-checkout ``make signoff`` of commit ee93c63 built on twelve threads (record of release 1.0 in the run records). Its views serve the top's floorplan and timing trials, not tape-out: setup, hold, port skew, clock slew and signal slew are open inside the block (open items below).
+The block is not signed off. The figures below are those of run R29, the database that ``make signoff`` of commit 421551b built on twelve threads from release 1.0's routed database (release 1.0 is commit ee93c63; record of runs R29 to R32 in the run records). Its views serve the top's floorplan and timing trials, not tape-out: setup, port skew, clock slew and signal slew are open inside the block (open items below).
 
 Where the figures come from
 ---------------------------
@@ -24,7 +24,7 @@ Outline
 
 .. integration_figures: outline
 
-Figures of run release 1.0, read from flow/final/deint.odb.
+Figures of run R29, read from flow/final/deint.odb.
 
 ================  =========================  ===========================
 figure            value                      note
@@ -64,25 +64,25 @@ manifest.txt               the flow's commit and the checksums of the database, 
 
 The corners are ss_100C_1v60 with maximum RC (slow), tt_025C_1v80 with nominal RC (typical) and ff_n40C_1v95 with minimum RC (fast). ``make views-faults`` plants a fault in a copy of the abstract and of a model and passes only if each check fails on it.
 
-The checks of the release's views and the time that ``make views`` took on that run's twelve threads are these:
+The checks of run R29's views and the time that ``make views`` took on that run's twelve threads are these:
 
 .. integration_figures: views
 
-Figures of run release 1.0, read from flow/views/manifest.txt, flow/views/approved_list.txt, flow/views/abstract_check.txt, flow/views/liberty_check.txt, flow/stage_times.txt, flow/final/deint.odb.
+Figures of run R29, read from flow/views/manifest.txt, flow/views/approved_list.txt, flow/views/abstract_check.txt, flow/views/liberty_check.txt, flow/stage_times.txt, flow/final/deint.odb.
 
 ================  =============================================================================================================
 item              result
 ================  =============================================================================================================
-flow commit       ee93c63
-database sha256   3c1c01e1a7f2a061, the same in signoff/deint/report.json
-deint.v           PASS, 92,369 instances, 92,361 approved, 8 macros
-deint_physical.v  PASS, 291,239 instances, 95,691 approved, 195,540 physical, 8 macros
+flow commit       45eccc1
+database sha256   97c4294c90590eba, the same in signoff/deint/report.json
+deint.v           PASS, 93,376 instances, 93,368 approved, 8 macros
+deint_physical.v  PASS, 291,802 instances, 96,713 approved, 195,081 physical, 8 macros
 abstract check    PASS, blocked through met5, li1 100.00%, met1 100.00%, met2 100.00%, met3 100.00%, met4 100.00%, met5 100.00%
 liberty check     PASS, 66 arcs
-make views        4.9 minutes in 8 stages, as last run
+make views        4.2 minutes in 8 stages, as last run
 ================  =============================================================================================================
 
-The manifest records the flow at commit ee93c63, the release commit, with no change. The views and sign-off read the same database (second row).
+The manifest records the flow at commit 45eccc1, the checkout's commit when the views were written; 45eccc1 changed only the ECO stage's files, so every stage that run R29 made after its ECO stage is that of commit 421551b. The views and sign-off read the same database (second row).
 
 Pins
 ----
@@ -91,7 +91,7 @@ Signal pins are on met3 on the west and east edges and on met2 on the north and 
 
 .. integration_figures: pin edges
 
-Figures of run release 1.0, read from flow/final/deint.odb.
+Figures of run R29, read from flow/final/deint.odb.
 
 =====  =====  ====  ========  ========
 edge   layer  pins  first     last
@@ -104,7 +104,7 @@ north  met2   175   1,170.93  1,469.93
 
 .. integration_figures: pins
 
-Figures of run release 1.0, read from flow/final/deint.odb, checked equal to flow/views/pin_map.txt.
+Figures of run R29, read from flow/final/deint.odb, checked equal to flow/views/pin_map.txt.
 
 ==================  =====  =====  ============  ====  ========  ========  =====
 port                edge   layer  pin size      pins  low bit   high bit  pitch
@@ -142,16 +142,16 @@ m_axi_rresp[1:0]    north  met2   0.14 x 0.485  2     1,468.09  1,469.01  0.92
 m_axi_rvalid        north  met2   0.14 x 0.485  1     1,469.93  -         -
 ==================  =====  =====  ============  ====  ========  ========  =====
 
-The release's views keep the RTL's bus ports. The abstract names its pins ``m_axi_rdata[5]``, and the netlist and the models declare the bus ``m_axi_rdata``, so a top that instantiates the RTL's ports binds to them. A later layout may move pins along their edges, and the script then reads the new positions.
+Run R29's views keep the RTL's bus ports. The abstract names its pins ``m_axi_rdata[5]``, and the netlist and the models declare the bus ``m_axi_rdata``, so a top that instantiates the RTL's ports binds to them. A later layout may move pins along their edges, and the script then reads the new positions.
 
 Clocks and modes
 ----------------
 
-The clocks and the mode settings are those of the top's constraints that ``make views`` wrote for the release.
+The clocks and the mode settings are those of the top's constraints that ``make views`` wrote for run R29.
 
 .. integration_figures: clocks
 
-Figures of run release 1.0, read from flow/views/deint_func.sdc, flow/views/deint_shift.sdc.
+Figures of run R29, read from flow/views/deint_func.sdc, flow/views/deint_shift.sdc.
 
 =====  =======  =======  =========  ===  =============  ============  =======================
 mode   clock    port     period ns  MHz  setup unc. ns  hold unc. ns  relation
@@ -163,7 +163,7 @@ shift  clk      clk      50         20   0.375          0.05          only clock
 
 .. integration_figures: modes
 
-Figures of run release 1.0, read from flow/views/deint_func.sdc, flow/views/deint_shift.sdc.
+Figures of run R29, read from flow/views/deint_func.sdc, flow/views/deint_shift.sdc.
 
 =====  ==========================  ===============
 mode   case analysis               false path from
@@ -180,65 +180,65 @@ The port budgets count from the clock edge at the block's registers. The top's t
 
 .. integration_figures: clock models
 
-Figures of run release 1.0, read from flow/views/deint_slow.lib, flow/views/deint_typical.lib, flow/views/deint_fast.lib.
+Figures of run R29, read from flow/views/deint_slow.lib, flow/views/deint_typical.lib, flow/views/deint_fast.lib.
 
 =======  =======  ======  ========  ========  ========  ========
 clock    corner   pin fF  min rise  max rise  min fall  max fall
 =======  =======  ======  ========  ========  ========  ========
-clk      slow     9.8     4.751     6.964     4.271     6.030
-clk      typical  9.4     2.594     3.795     2.349     3.336
-clk      fast     8.8     1.666     2.404     1.541     2.181
-reg_clk  slow     32.4    1.075     1.132     1.281     1.322
-reg_clk  typical  31.2    0.583     0.618     0.665     0.690
-reg_clk  fast     28.9    0.385     0.411     0.414     0.431
+clk      slow     9.8     4.742     6.935     4.265     6.012
+clk      typical  9.4     2.588     3.778     2.345     3.324
+clk      fast     8.8     1.663     2.394     1.539     2.173
+reg_clk  slow     33.4    1.075     1.129     1.280     1.321
+reg_clk  typical  32.3    0.582     0.616     0.665     0.689
+reg_clk  fast     29.7    0.385     0.410     0.413     0.430
 =======  =======  ======  ========  ========  ========  ========
 
 The own clock report gives the arrival at every register and at the port registers, in ns at the slow corner with the extracted parasitics. Its last column is the port register farthest from the mean of all registers.
 
 .. integration_figures: register arrival
 
-Figures of run release 1.0, read from flow/reports/own_clock.txt.
+Figures of run R29, read from flow/reports/own_clock.txt.
 
 =======  ======  =========  =====  =====  =====  =========  =====  =====  ========
 clock    corner  registers  min    mean   max    port regs  min    max    off mean
 =======  ======  =========  =====  =====  =====  =========  =====  =====  ========
-clk      slow    17,891     4.858  6.085  7.071  283        5.615  6.484  0.469
-reg_clk  slow    196        1.377  1.406  1.431  40         1.377  1.424  0.028
+clk      slow    17,891     4.849  6.082  7.042  323        5.689  6.874  0.793
+reg_clk  slow    196        1.384  1.413  1.437  73         1.384  1.431  0.028
 =======  ======  =========  =====  =====  =====  =========  =====  =====  ========
 
 Sign-off gives the mean arrival over the clock pins that each clock reaches, by mode and corner, and the port skew, which is the distance of the port register farthest from that mean, against its limit. In the shift rows sign-off takes every register as a port register, with a limit of 3% of the 50 ns period.
 
 .. integration_figures: sign-off arrival
 
-Figures of run release 1.0, read from signoff/deint/report.json.
+Figures of run R29, read from signoff/deint/report.json.
 
 =====  =======  ===============  ===============  ===============
 mode   clock    ss_100C_1v60 ns  tt_025C_1v80 ns  ff_n40C_1v95 ns
 =====  =======  ===============  ===============  ===============
-func   clk      6.089            3.312            2.112
-func   reg_clk  1.401            0.764            0.503
-shift  clk      6.085            3.310            2.110
+func   clk      6.086            3.309            2.110
+func   reg_clk  1.408            0.768            0.506
+shift  clk      6.082            3.307            2.109
 =====  =======  ===============  ===============  ===============
 
 .. integration_figures: port skew
 
-Figures of run release 1.0, read from signoff/deint/report.json.
+Figures of run R29, read from signoff/deint/report.json.
 
 =====  =======  ============  =======  =====  ==========  ===================================  ======
 mode   clock    corner        skew ns  limit  over        farthest register                    status
 =====  =======  ============  =======  =====  ==========  ===================================  ======
-func   clk      ss_100C_1v60  0.781    0.5    4 of 323    u_side_intake.vc_write_data[18]      fail
+func   clk      ss_100C_1v60  0.788    0.5    4 of 323    u_side_intake.vc_write_data[18]      fail
 func   reg_clk  ss_100C_1v60  0.028    1.2    0 of 73     u_csr.wdata_pin[15]                  pass
-func   clk      tt_025C_1v80  0.438    0.5    0 of 323    u_side_intake.vc_write_data[18]      pass
+func   clk      tt_025C_1v80  0.442    0.5    0 of 323    u_side_intake.vc_write_data[18]      pass
 func   reg_clk  tt_025C_1v80  0.018    1.2    0 of 73     u_csr.wdata_pin[15]                  pass
-func   clk      ff_n40C_1v95  0.266    0.5    0 of 323    u_side_intake.vc_write_data[18]      pass
+func   clk      ff_n40C_1v95  0.268    0.5    0 of 323    u_side_intake.vc_write_data[18]      pass
 func   reg_clk  ff_n40C_1v95  0.013    1.2    0 of 73     u_csr.wdata_pin[15]                  pass
-shift  clk      ss_100C_1v60  1.226    1.5    0 of 17891  u_ref_fetch.u_tracker.entries[1243]  pass
-shift  clk      tt_025C_1v80  0.658    1.5    0 of 17891  u_ref_fetch.u_tracker.entries[1243]  pass
-shift  clk      ff_n40C_1v95  0.408    1.5    0 of 17891  u_ref_fetch.u_tracker.entries[1243]  pass
+shift  clk      ss_100C_1v60  1.232    1.5    0 of 17891  u_ref_fetch.u_tracker.entries[1243]  pass
+shift  clk      tt_025C_1v80  0.661    1.5    0 of 17891  u_ref_fetch.u_tracker.entries[1243]  pass
+shift  clk      ff_n40C_1v95  0.409    1.5    0 of 17891  u_ref_fetch.u_tracker.entries[1243]  pass
 =====  =======  ============  =======  =====  ==========  ===================================  ======
 
-The models' setup and clock-to-output arcs include each port register's own latency, so the top's timing of its paths through the models is exact for the release's tree. The budgets hold for every port only within the port skew, which in the release exceeds its limit at four clk port registers at the slow corner. The own report and sign-off do not yet take the same set of port registers, which is why their counts differ. The models' shortest clock paths are shorter than the earliest register arrival of the own report, and these notes do not trace which pin sets them.
+The models' setup and clock-to-output arcs include each port register's own latency, so the top's timing of its paths through the models is exact for run R29's tree. The budgets hold for every port only within the port skew, which in run R29 exceeds its limit at four clk port registers at the slow corner. The own report takes the port registers as sign-off's port-skew item counts them (323 of clk and 73 of reg_clk), and an own check compares the two. The models' shortest clock paths are shorter than the earliest register arrival of the own report, and these notes do not trace which pin sets them.
 
 Port budgets and the top's constraints
 --------------------------------------
@@ -247,7 +247,7 @@ Every input has its register at the pin edge and every output comes from a regis
 
 .. integration_figures: budgets
 
-Figures of run release 1.0, read from flow/views/deint_func.sdc, flow/views/deint_shift.sdc.
+Figures of run R29, read from flow/views/deint_func.sdc, flow/views/deint_shift.sdc.
 
 =====  =======  ======  ========================================================================  ====  ===========  ===  ======
 mode   clock    dir     interfaces                                                                bits  outside max  min  inside
@@ -282,11 +282,11 @@ Test mode and scan
 
 scan_en and test_mode must be tied low in functional use, which deint_func.sdc states as case analysis. For test, test_mode high puts the register port's flops on clk and holds both synchronized resets inactive, and scan_en high shifts the eight chains from scan_in[k] to scan_out[k]. The tester applies inputs and strobes outputs 20 ns into each cycle of the shift clock on every pin. A shift leaves every flop at an arbitrary value, so both resets must be asserted after test mode ends.
 
-The chains are stitched after placement in eight vertical strips of equal flop count, chain 0 at the west and chain 7 at the east. Each runs up the west half of its strip and down the east half, so it starts and ends at the south edge, where the scan ports are. The first table sums up the release's chains and the own checks' shift simulation of the final netlist. The second gives each chain with the wire of its stitching.
+The chains are stitched after placement in eight vertical strips of equal flop count, chain 0 at the west and chain 7 at the east. Each runs up the west half of its strip and down the east half, so it starts and ends at the south edge, where the scan ports are. The first table sums up run R29's chains and the own checks' shift simulation of the final netlist. The second gives each chain with the wire of its stitching.
 
 .. integration_figures: scan summary
 
-Figures of run release 1.0, read from flow/reports/scan_chains.txt, flow/own_checks/scan_shift/chains.txt, flow/reports/own_scan_shift.txt, flow/views/deint_shift.sdc.
+Figures of run R29, read from flow/reports/scan_chains.txt, flow/own_checks/scan_shift/chains.txt, flow/reports/own_scan_shift.txt, flow/views/deint_shift.sdc.
 
 ================  ============  ===========================================================
 figure            value         note
@@ -300,7 +300,7 @@ shift simulation  PASS          36,053 bits in 6,743 cycles, 0 mismatches
 
 .. integration_figures: scan chains
 
-Figures of run release 1.0, read from flow/reports/scan_chains.txt, flow/own_checks/scan_shift/chains.txt.
+Figures of run R29, read from flow/reports/scan_chains.txt, flow/own_checks/scan_shift/chains.txt.
 
 .. list-table::
    :header-rows: 1
@@ -387,7 +387,7 @@ The supply pins are VPWR and VGND. Each is a ring of 5 um on met4 (west and east
 
 .. integration_figures: supply pins
 
-Figures of run release 1.0, read from flow/final/deint.odb, checked equal to flow/views/pin_map.txt.
+Figures of run R29, read from flow/final/deint.odb, checked equal to flow/views/pin_map.txt.
 
 ====  =====  ==========  =====  =====  =====  ========  ========
 pin   layer  stripes     width  count  first  last      pitch
@@ -408,7 +408,7 @@ Sign-off's IR check feeds each supply at the points of [power] sources in the si
 
 .. integration_figures: feed points
 
-Figures of run release 1.0, read from signoff/deint.toml of the repository, flow/final/deint.odb.
+Figures of run R29, read from signoff/deint.toml of the repository, flow/final/deint.odb.
 The points are on this build's ring by scripts/power_sources.py --check on flow/floorplan/floorplan.json.
 
 ====  =====  =====  ========  ======  ======  ========  =====  ==============
@@ -426,19 +426,19 @@ VGND  met5   north  1,897.62  12      100.00  2,300.00  200    12 of 12
 
 .. integration_figures: power and ir
 
-Figures of run release 1.0, read from signoff/deint/report.json, signoff/deint/ir.
+Figures of run R29, read from signoff/deint/report.json, signoff/deint/ir.
 
 =================  ======  =================  ===============================================================
 figure             status  value              detail
 =================  ======  =================  ===============================================================
-power              pass    176.88 mW          on the run test=workload, mode func, corner tt_025C_1v80
+power              pass    176.93 mW          on the run test=workload, mode func, corner tt_025C_1v80
 SRAM power         -       80.88 mW           the macros, from their Liberty and power.macro_mw of the limits
-static drop, VPWR  pass    9.94 mV, 0.55217%  limit 3%, worst at ANTENNA_2084 (1114.58, 1074.4)
-static drop, VGND  pass    10.2 mV, 0.56783%  limit 3%, worst at clkbuf_4_0__f_clk (1113.89, 1077.12)
+static drop, VPWR  pass    9.94 mV, 0.55239%  limit 3%, worst at ANTENNA_2084 (1114.58, 1074.4)
+static drop, VGND  pass    10.2 mV, 0.56806%  limit 3%, worst at clkbuf_4_0__f_clk (1113.89, 1077.12)
 ir folder          -       10 files           VGND.current.csv, VGND.log, VGND.log.cmd, VGND.tcl
 =================  ======  =================  ===============================================================
 
-The release's grid is in one piece and sign-off's static analysis ran with ideal supplies at the 44 feed points of each rail: 0.568% on VGND and 0.552% on VPWR at 176.9 mW (the workload at the typical corner), against 0.549% at 168.2 mW in run R22.
+Run R29's grid is in one piece and sign-off's static analysis ran with ideal supplies at the 44 feed points of each rail: 0.568% on VGND and 0.552% on VPWR at 176.9 mW (the workload at the typical corner), against 0.549% at 168.2 mW in run R22.
 
 The specification's static IR drop limit is 3% of each rail, and in a hierarchy the levels' drops add, so the 3% is shared between the block's grid from its ring inwards and the chip's grid down to the ring. The block's own sign-off judges its drop from the ring inwards against the whole 3%, and so claims the whole budget and leaves the chip none. The block's own drop is about 0.57%, which leaves the chip about 2.4% of the 3% from the ring outwards, if the chip and the block agree to split it so; until that split is settled the chip should not count on more.
 
@@ -454,15 +454,15 @@ The own checks time the SRAM paths at the slow and fast corners in both modes wi
 
 .. integration_figures: sram
 
-Figures of run release 1.0, read from flow/reports/sram_paths_slow_func.txt, sram_paths_slow_shift.txt, sram_paths_fast_func.txt, sram_paths_fast_shift.txt.
+Figures of run R29, read from flow/reports/sram_paths_slow_func.txt, sram_paths_slow_shift.txt, sram_paths_fast_func.txt, sram_paths_fast_shift.txt.
 
 ======  =====  ==========  =========  ===========  ==========
 corner  mode   read setup  read hold  input setup  input hold
 ======  =====  ==========  =========  ===========  ==========
-slow    func   +4.419      +4.556     +6.723       +0.223
-slow    shift  +23.169     +23.306    +44.223      +0.223
-fast    func   +5.060      +5.911     +10.206      +0.100
-fast    shift  +23.810     +24.661    +47.706      +0.100
+slow    func   +4.402      +4.595     +6.774       +0.228
+slow    shift  +23.152     +23.345    +44.274      +0.228
+fast    func   +5.058      +5.919     +10.216      +0.105
+fast    shift  +23.808     +24.669    +47.716      +0.105
 ======  =====  ==========  =========  ===========  ==========
 
 No arc of the models passes through a macro, since every port is registered at the pin, so the top's timing of the block does not rest on these estimates. The block's own closure does. The smallest margins are in the SRAM tables above.
@@ -472,7 +472,7 @@ Keep-outs and routing over the block
 
 The block routes signals on met1 to met5 and its grid on met4 and met5, over its whole outline and over the macros. The rule for the top is therefore that it routes nothing over the block on any layer, and connects to the block only at the signal pins on the edges and at the supply ring. No corridor is left through the block.
 
-The abstract states the rule. It obstructs li1 to met5 over the whole outline, pins excepted. ``scripts/abstract_lef.py check`` fails on an abstract in which obstructions and pins do not cover the outline on every routing layer up to MAX_ROUTING_LAYER (met5) of the flow, or in which a layer above it is obstructed. It also holds every pin to the database's shape and layer, and to exactly one edge. On the release's abstract it passes, with every layer covered in full (views table). ``make views-faults`` removes the met5 obstruction from a copy of the abstract and passes only if the check then fails.
+The abstract states the rule. It obstructs li1 to met5 over the whole outline, pins excepted. ``scripts/abstract_lef.py check`` fails on an abstract in which obstructions and pins do not cover the outline on every routing layer up to MAX_ROUTING_LAYER (met5) of the flow, or in which a layer above it is obstructed. It also holds every pin to the database's shape and layer, and to exactly one edge. On run R29's abstract it passes, with every layer covered in full (views table). ``make views-faults`` removes the met5 obstruction from a copy of the abstract and passes only if the check then fails.
 
 The block's rows end at the core, inside the margins of the outline table, where the ring lies. A halo around the block for the top's own rows and taps is the top's choice.
 
@@ -485,14 +485,14 @@ The models are written by ``flow/views.tcl`` with write_timing_model, one corner
 
 .. integration_figures: liberty check
 
-Figures of run release 1.0, read from flow/views/liberty_check.txt.
+Figures of run R29, read from flow/views/liberty_check.txt.
 
 =======  =======================  =================================  ====
 corner   setup, model less block  clock-to-output, model less block  arcs
 =======  =======================  =================================  ====
-slow     +0.0 to +0.0 ps          +2.1 to +23.6 ps                   22
-typical  +0.0 to +0.0 ps          +2.3 to +15.3 ps                   22
-fast     +0.0 to +0.0 ps          +3.0 to +11.7 ps                   22
+slow     +0.0 to +0.0 ps          +2.2 to +23.3 ps                   22
+typical  +0.0 to +0.0 ps          +2.4 to +15.2 ps                   22
+fast     +0.0 to +0.0 ps          +3.1 to +11.6 ps                   22
 =======  =======================  =================================  ====
 
 The models' clock-to-output reads a little late, which is on the safe side for setup at the top. A fast model written in a session with the slow corner loaded as well carries the slow clock-to-output. ``make views-faults`` plants such a model and passes only if the check fails on it.
@@ -500,25 +500,24 @@ The models' clock-to-output reads a little late, which is on the safe side for s
 What is not signed off
 ----------------------
 
-Sign-off judges the release by class. The first table gives the classes by status, and the second every item that did not pass, with sign-off's own figure and the row of the pending list (signoff/pending) that covers it.
+Sign-off judges run R29 by class. The first table gives the classes by status, and the second every item that did not pass, with sign-off's own figure and the row of the pending list (signoff/pending) that covers it.
 
 .. integration_figures: sign-off classes
 
-Figures of run release 1.0, read from signoff/deint/report.json.
-Sign-off 1.6d gives the verdict FAIL, not a release, with every class run.
+Figures of run R29, read from signoff/deint/report.json.
+Sign-off 1.6d gives the verdict OPEN, not a release, with every class run.
 
-======  =======  =============================================================================================================================================================================
+======  =======  ==========================================================================================================================================================================================================
 status  classes  names
-======  =======  =============================================================================================================================================================================
-fail    5        grid, routing, ir, drc, lvs
+======  =======  ==========================================================================================================================================================================================================
 n/a     5        frozen, rebuilt, levels, faults, record
 open    4        slack, clocks, electrical, goals
-pass    20       lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, antenna, power, corners, parasitics, sdc, constrained, exceptions
-======  =======  =============================================================================================================================================================================
+pass    25       lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions
+======  =======  ==========================================================================================================================================================================================================
 
 .. integration_figures: open items
 
-Figures of run release 1.0, read from signoff/deint/report.json, signoff/pending of the repository.
+Figures of run R29, read from signoff/deint/report.json, signoff/pending of the repository.
 
 .. list-table::
    :header-rows: 1
@@ -528,85 +527,40 @@ Figures of run release 1.0, read from signoff/deint/report.json, signoff/pending
      - item
      - sign-off's figure
      - pending row
-   * - grid
-     - fail
-     - pending/*
-     - nothing fails under the pending row deint:grid: remove the row
-     - none
-   * - routing
-     - fail
-     - pending/*
-     - nothing fails under the pending row deint:routing: remove the row
-     - none
-   * - ir
-     - fail
-     - pending/*
-     - nothing fails under the pending row deint:ir: remove the row
-     - none
-   * - drc
-     - fail
-     - pending/*
-     - nothing fails under the pending row deint:drc: remove the row
-     - none
-   * - lvs
-     - fail
-     - pending/*
-     - nothing fails under the pending row deint:lvs: remove the row
-     - none
    * - slack
      - open
      - setup/func/ss_100C_1v60
-     - -0.35313 ns (at least 0), u_refine_search.g_group[1].u_group.sum_candidate[1]$_DFF_P_/Q to u_refine_search.accumulator[13]$_DFF_P_/D; 5 of 36902 endpoints miss, by 1.109 ns in all
-     - deint:slack
-   * - slack
-     - open
-     - hold/func/ss_100C_1v60
-     - -0.053648 ns (at least 0), u_interpolator.current_slot[505]$_DFF_P_/Q to u_line_store.odd_word[10]$_DFFE_PP_/SCD; 13 of 36841 endpoints miss, by 0.269 ns in all
-     - deint:slack
-   * - slack
-     - open
-     - hold/func/tt_025C_1v80
-     - -0.12635 ns (at least 0), u_ref_fetch.u_tracker.entries[502]$_DFF_P_/Q to u_window_cache.write_word[0][17]$_DFFE_PP_/SCD; 276 of 36841 endpoints miss, by 10.35 ns in all
-     - deint:slack
-   * - slack
-     - open
-     - hold/func/ff_n40C_1v95
-     - -0.084142 ns (at least 0), u_interpolator.current_slot[157]$_DFFE_PP_/Q to u_line_store.ram_odd_wdata[29]$_DFF_P_/D; 430 of 36841 endpoints miss, by 9.936 ns in all
-     - deint:slack
-   * - slack
-     - open
-     - hold/shift/ss_100C_1v60
-     - -0.053648 ns (at least 0), u_interpolator.current_slot[505]$_DFF_P_/Q to u_line_store.odd_word[10]$_DFFE_PP_/SCD; 13 of 55522 endpoints miss, by 0.269 ns in all
-     - deint:slack
-   * - slack
-     - open
-     - hold/shift/tt_025C_1v80
-     - -0.12635 ns (at least 0), u_ref_fetch.u_tracker.entries[502]$_DFF_P_/Q to u_window_cache.write_word[0][17]$_DFFE_PP_/SCD; 294 of 55522 endpoints miss, by 10.5 ns in all
-     - deint:slack
-   * - slack
-     - open
-     - hold/shift/ff_n40C_1v95
-     - -0.084142 ns (at least 0), u_interpolator.current_slot[157]$_DFFE_PP_/Q to u_line_store.ram_odd_wdata[29]$_DFF_P_/D; 498 of 55522 endpoints miss, by 10.85 ns in all
+     - -0.14155 ns (at least 0), u_interpolator.orig_index[0]$_DFF_PN0_/Q to u_interpolator.beat_data[28]$_DFF_P_/D; 2 of 36902 endpoints miss, by 0.1426 ns in all
      - deint:slack
    * - clocks
      - open
      - port_skew/func/ss_100C_1v60/clk
-     - 0.78124 ns (at most 0.5), u_side_intake.vc_write_data[18]$_DFF_P_/CLK at 6.871, mean 6.089; 4 of 323 port registers over
+     - 0.78791 ns (at most 0.5), u_side_intake.vc_write_data[18]$_DFF_P_/CLK at 6.874, mean 6.086; 4 of 323 port registers over
      - deint:clocks
    * - clocks
      - open
      - slew/func/tt_025C_1v80, slew/shift/tt_025C_1v80
-     - 678.29 ps (at most 150), u_line_store.ram_odd_wdata[5]$_DFF_P_/CLK; 15 of 17891 pins over
+     - 678.33 ps (at most 150), u_line_store.ram_odd_wdata[5]$_DFF_P_/CLK; 15 of 17891 pins over
      - deint:clocks
    * - electrical
      - open
      - slew/func/ss_100C_1v60, slew/shift/ss_100C_1v60
-     - 253 pins over; worst _052993_/A1 1.523 ns (at most 0.75), ANTENNA_2081/DIODE 1.523 ns (at most 0.75)
+     - 268 pins over; worst u_ref_fetch.bank_write_data[40]$_DFF_P_/SCD 2.01 ns (at most 0.75), u_ref_fetch.bank_write_data[45]$_DFF_P_/D 2.01 ns (at most 0.75)
+     - deint:electrical
+   * - electrical
+     - open
+     - capacitance/func/ss_100C_1v60, capacitance/shift/ss_100C_1v60
+     - 1 pins over; worst u_ref_fetch.beat_data[45]$_DFF_P_/Q 138 fF (at most 102.5)
      - deint:electrical
    * - electrical
      - open
      - slew/func/tt_025C_1v80, slew/shift/tt_025C_1v80
-     - 32 pins over; worst _052993_/A1 1.038 ns (at most 0.75), ANTENNA_2081/DIODE 1.038 ns (at most 0.75)
+     - 37 pins over; worst u_ref_fetch.bank_write_data[40]$_DFF_P_/SCD 1.178 ns (at most 0.75), u_ref_fetch.bank_write_data[45]$_DFF_P_/D 1.178 ns (at most 0.75)
+     - deint:electrical
+   * - electrical
+     - open
+     - slew/func/ff_n40C_1v95, slew/shift/ff_n40C_1v95
+     - 3 pins over; worst u_ref_fetch.bank_write_data[40]$_DFF_P_/SCD 0.7837 ns (at most 0.75), u_ref_fetch.bank_write_data[45]$_DFF_P_/D 0.7835 ns (at most 0.75)
      - deint:electrical
    * - goals
      - open
@@ -614,11 +568,11 @@ Figures of run release 1.0, read from signoff/deint/report.json, signoff/pending
      - 4.575e+06 (at most 3.677e+06)
      - deint:goals:die_area_um2
 
-Grid, routing, IR, DRC and LVS fail only because the pending list still held rows for them when the run was made, while each of their checks passed (0 pins cut off, 0 routing violations, 0.568% drop, 0 DRC hits, 0 opens and 0 shorts in LVS); those rows have been removed since. Setup and hold, port skew and clock slew, and signal slew are open for the causes that the pending rows give: the ECO stage's round had more nets to reroute than its limit and so applied no timing repair. The die area misses the frozen outline's target, as the opening of these notes says.
+Grid, routing, IR, DRC and LVS pass (0 pins cut off, 0 routing violations, 0.568% drop, 0 DRC hits, 0 opens and 0 shorts in LVS), and so does hold at every corner. Setup, port skew and clock slew, and signal slew are open for the causes that the pending rows give: resized cells that the ECO round's legalization moved, whose nets were then rerouted long, and level-7 nets of the register tree whose buffers stand far from their loads. The die area misses the frozen outline's target, as the opening of these notes says.
 
 For the top, the open items mean the following.
 
-- The setup and hold misses lie inside the block. The models show the release's port timing, not these misses.
+- The setup miss lies inside the block. The models show run R29's port timing, not this miss.
 - The port skew over its limit narrows the budget of that one port register (port skew table).
 - The pins over the slew limit are inside the block. The models carry no maximum transition or capacitance, so the top must hold its drivers to the block's design limit of 0.75 ns of slew.
 - The GDS passes sign-off's DRC and LVS, with the SRAM macros as the kit's black boxes and density not checked.

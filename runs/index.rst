@@ -40,6 +40,10 @@ R26   port registers as sign-off's     global route    -0.603    -19.725   -0.05
 R27   branches on fresh routes         global route    -0.354    -2.411    -0.779     0         -        -
 REL4  release 1.0, ee93c63, clean     GDS, sign-off   -0.353    -1.109    -0.126     0         0        1,108,109 (routed)
 R28   R26's set on one-session route  global route    -0.823    -77.831   -0.790     0         -        -
+R29   ECO round applied, REL4 route   GDS, sign-off   -0.142    -0.143    +0.001     0         0        1,113,325 (routed)
+R30   long-wire and clock steps       ECO stage       -0.068    -0.073    +0.020     0         0        -
+R31   R30 with the resize guard       GDS, sign-off   -0.126    -0.126    -0.256     0         61       -
+R32   main's ECO round (1dc47f6)      sign-off        -         -         -          0         -        -
 ====  ==============================  ==============  ========  ========  =========  ========  =======  ==================
 
 WNS, TNS and hold are the flow's own figures (flow SDC, slow corner for setup, fast for hold) at the stage reached,
@@ -56,5 +60,8 @@ global-route estimate's, as are REL2's, the second start from an empty build, wh
 third start, with the global-route stage on the branch session's route, stopped in detailed routing; its DRC column
 is the router's count after pass 15. REL4 is the fourth start, the release (global routing in one session), whose
 figures are sign-off's (func, setup at ss, hold the worst of the three corners, at tt) and whose DRC column is
-sign-off's DRC hits. R26 and R27 are trials from the third start's clock tree, and R28 one from release 1.0's placement, judged at global routing (runs/r26_r27_trials.rst), with that stage's estimates.
+sign-off's DRC hits. R26 and R27 are trials from the third start's clock tree, and R28 one from release 1.0's placement, judged at global routing (runs/r26_r27_trials.rst), with that stage's estimates. R29 to R32 take the ECO stage again on release 1.0's routed database, kept with every stage before it
+(runs/r29_r32_eco.rst): their figures are sign-off's (func, setup at ss, hold the worst of the three corners, TNS
+summed over the missing endpoints), but R30's, which are the ECO round's own estimate after its edits (the run was
+stopped in the antenna stage, and its DRC column is the router's count); the others' DRC column is sign-off's DRC hits.
 
