@@ -43,7 +43,7 @@ R28   R26's set on one-session route  global route    -0.823    -77.831   -0.790
 R29   ECO round applied, REL4 route   GDS, sign-off   -0.142    -0.143    +0.001     0         0        1,113,325 (routed)
 R30   long-wire and clock steps       ECO stage       -0.068    -0.073    +0.020     0         0        -
 R31   R30 with the resize guard       GDS, sign-off   -0.126    -0.126    -0.256     0         61       -
-R32   main's ECO round (1dc47f6)      sign-off        -         -         -          0         -        -
+R32   main's ECO round (1dc47f6)      GDS, sign-off   -0.240    -0.251    -0.006     0         0        -
 ====  ==============================  ==============  ========  ========  =========  ========  =======  ==================
 
 WNS, TNS and hold are the flow's own figures (flow SDC, slow corner for setup, fast for hold) at the stage reached,

@@ -41,7 +41,11 @@ beside the next run's ECO stage for its last 15 minutes), the final stage and vi
 
 The make process of this run was stopped by a command meant for the next run's make while the sign-off run was
 under way; the sign-off run itself went on to its verdict, and the own checks were then started by hand with
-``make own-checks`` on the same build (runs/r29/signoff_excerpt.txt).
+``make own-checks`` on the same build (runs/r29/signoff_excerpt.txt). They passed 6 of 6: approved list (96,713
+standard cells), scan shift (36,053 bits through the eight chains), four-state reset, utilization 49.74%, hold
+buffers 2.23% of cell area, and the port registers, 323 and 73 as sign-off counts them (runs/r29/own_*.txt). The
+views' manifest names commit 45eccc1, the checkout's commit when the views were written, which changed only the
+ECO stage's files, so every stage that R29 made after its ECO stage is that of 421551b.
 
 ====================  ========================================  =============================================
 class                 release 1.0 (REL4)                        R29
@@ -137,4 +141,36 @@ stage took 26.5 minutes: 997 hold buffers, 37 long-wire buffers, 11 resizes take
 2,087 nets rerouted to zero violations. The antenna stage's three rounds (233, 22 and 4 nets, 44.9 minutes) left
 4 nets over the ratio, which the stage's fourth, checking session reported; the final stage and the views followed.
 
-R32-SIGNOFF
+The sign-off run (signoff 1.6d, ``-j 12``, runs/r32/signoff_excerpt.txt) read R32's database against the pending
+rows of commit 1dc47f6, which were still release 1.0's:
+
+====================  ===================================  ==============================================
+class                 R29                                  R32
+====================  ===================================  ==============================================
+setup, func, ss       -0.142 ns, 2 endpoints               -0.240 ns, 2 endpoints (same path)
+hold                  passes at every corner               -0.006 ns at tt (1 endpoint), -0.004 ns at ff
+                                                           (8), worst at scan inputs
+slew, ss              268 pins, worst 2.01 ns              165 pins, worst 2.163 ns at _056271_/B1_N
+capacitance, ss       1 pin, 138 fF                        passes
+clock slew, tt        678 ps at 15 pins                    681 ps at 15 pins
+port skew, func, ss   0.788 ns, 4 of 323                   0.792 ns, 4 of 323
+antenna               passes                               4 nets over the ratio on met3 after the antenna
+                                                           stage's three rounds (ratios 494 to 833 against
+                                                           400), e.g. fanout_net_46_1_0 at fanout_46_0_5/A
+====================  ===================================  ==============================================
+
+::
+
+    SIGNOFF FAIL deint (not signed off): 24 passed; failed: antenna; open: slack, clocks, electrical, goals
+
+Grid, IR, DRC (0 hits), LVS and routing pass. The antenna class fails, since no pending row named it; the other
+misses were open against release 1.0's rows. The own checks were started after the sign-off run (make signoff's
+own step) and had not ended when this record was written.
+
+The resize guard and the long-wire step took the capacitance miss away and the slew pins from 268 to 165, and hold
+stays within 0.006 ns, but setup on the interpolator's path is 0.1 ns worse than R29's and four antenna nets
+outlast the antenna stage's three rounds. Why that path lost 0.1 ns was not traced; the long-wire buffers on its
+nets and the resize taken back on wire11906 are the first suspects. R29 therefore stays the run that the README,
+the pending rows and the integration notes quote. Main's flow is R32's, not R29's: the next run is R32's setup
+path and its antenna nets (a fourth antenna round, or the rounds' margin), and a clock-tree fix before detailed
+routing for the clock slew, the port skew and the clock-tree third of the slew pins.
