@@ -165,7 +165,8 @@ antenna               passes                               4 nets over the ratio
 
 Grid, IR, DRC (0 hits), LVS and routing pass. The antenna class fails, since no pending row named it; the other
 misses were open against release 1.0's rows. The own checks that ``make signoff`` runs after the sign-off run passed 6
-of 6 (approved list, scan shift, four-state reset, utilization, hold buffers, port registers).
+of 6 (approved list, scan shift, four-state reset, utilization 49.77%, hold buffers 2.23% of cell area, port
+registers).
 
 The resize guard and the long-wire step took the capacitance miss away and the slew pins from 268 to 165, and hold
 stays within 0.006 ns, but setup on the interpolator's path is 0.1 ns worse than R29's and four antenna nets
