@@ -45,6 +45,9 @@ insert_buffer -net clk -buffer_cell [lindex $::env(CTS_BUFFERS) end] \
                     [expr {([$clock_port yMin] + [$clock_port yMax]) / 2.0 / $units}]] \
     -buffer_name clk_root_buffer -net_name clk_root
 
+source flow/tree_repair.tcl
+repair_tree $reports/cts_tree_repair.txt
+
 source flow/clock_branches.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

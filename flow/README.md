@@ -68,6 +68,31 @@ crosses a macro (run R11). Clock nets are left to the clock tree. repair_design 
 -buffer_gain (RESIZE_BUFFER_GAIN 0), whose buffering by load count ignored where the loads were and tripled the
 wire of the scan enable (run R06).
 
+## Clock tree
+
+The tree builder places a buffer whose branch point falls inside an SRAM on the macro's edge that faces the
+parent branch point, which may be the far side from the loads: on release 1.0's placement, 21 of the 128 level-7
+nets of the register tree reached more than 300 um (up to 930 um) from their buffer to their leaf buffers, and 8
+registers hung directly on level-7 nets. In run R32 those nets gave the typical corner's clock slew of 678 ps at
+u_line_store.ram_odd_wdata[5], the late port registers below VC0 and about 70 of the slow corner's slew pins
+(leaf buffer inputs). `tree_repair.tcl` moves each tree buffer whose loads lie more than TREE_MOVE_DISTANCE
+(300 um) from it, and farther than their own spread, to the middle of its loads, outside the macros, and first
+moves each register on an upper tree net to the nearest leaf buffer of that net. Trials on release 1.0's
+placement (the clock-tree stage alone, four threads each, its estimate at the slow corner; clock figures from
+`clock_report.tcl`):
+
+| trial | buffers moved | level-7 nets over 300 um | worst clock-pin slew | clk latency min-max | port registers off the mean | hold buffers | setup WNS after repair |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| tree as built (release 1.0's stage) | 0 | 21 | 0.654 ns | 4.997-6.556 ns | 0.386 ns (323) | 3.7% | -0.105 ns |
+| `-distance_between_buffers 200 -branching_point_buffers_distance 100` | 0 | 20 | 0.621 ns | mean 7.840 ns | - | - | -0.138 ns |
+| `-no_obstruction_aware` | 0 | 14 | 0.437 ns | mean 5.891 ns | - | - | -0.186 ns |
+| moves at the last level only | 10 | 11 | 0.312 ns | 4.997-6.659 ns | 0.536 ns (323) | 4.1% | -0.169 ns |
+| far groups given a buffer of their own as well | 13 | 4 | 0.312 ns | 4.708-6.780 ns | 0.772 ns (323) | 5.2% | -0.253 ns |
+| moves at every level (main) | 22 | 11 | 0.312 ns | 4.999-6.627 ns | 0.454 ns (323) | 3.0% | -0.025 ns |
+
+The nets left over 300 um serve leaves on both sides of a macro; buffers of their own for the far groups cleared
+them but unbalanced the tree, so they stay as built.
+
 ## Antennas
 
 The flow copies the SRAM LEFs with a gate area on every input pin, so that the check sees the macro inputs.
