@@ -105,9 +105,9 @@ GATE_GROUP := 128
 # sign-off's 0.5 ns to routing.
 BRANCH_SPAN := 250
 BRANCH_WINDOW := 0.3
-# A tree buffer more than TREE_MOVE_DISTANCE um from the middle of its loads, and farther than their spread, moves
-# there (flow/tree_repair.tcl): the tree builder had put such buffers on the far side of an SRAM.
-TREE_MOVE_DISTANCE := 300
+# A register that the tree builder left on a net above the leaves moves to the nearest leaf buffer of that net
+# within TREE_LEAF_REACH um, or gets a leaf buffer of its own (flow/tree_repair.tcl).
+TREE_LEAF_REACH := 150
 # SRAM clocks lead the registers at their pins. The SRAM inputs need no hold time (-0.056 ns in the typical view)
 # and keep about 9 ns of setup, and the read gains what the clock leads, so a lead costs nothing; it covers the
 # routed clock's error against the estimate that the branch is built on. The global-route stage measures each
@@ -123,7 +123,7 @@ export FLOW_DIR FLOW_THREADS TECH_LEF CELL_LEF CELL_GDS SLOW_LIB TYPICAL_LIB FAS
        MACRO_GDS APPROVED DONT_USE SYNTH_DONT_USE LIB_DIR REPORT_DIR CLOCK_PS CORE_UTILIZATION CORE_ASPECT CORE_SIZE \
        CORE_MARGIN MACRO_HALO COLUMN_GAP WEST_WAY EDGE_GAP VECTOR_BAND SLIVER PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
        SCAN_CHAINS FANOUT_LIMIT LEAF_FANOUT NODE_FANOUT RESIZE_BUFFER_GAIN MIN_ROUTING_LAYER DRT_END_ITER SRAM_CLOCK_LEAD BRANCH_TOLERANCE BRANCH_EARLY \
-       MAX_ROUTING_LAYER MIN_CLOCK_LAYER CTS_BUFFERS GATE_SPAN GATE_GROUP BRANCH_SPAN BRANCH_WINDOW TREE_MOVE_DISTANCE SETUP_MARGIN HOLD_MARGIN FLOW_SDC RULES_DIR
+       MAX_ROUTING_LAYER MIN_CLOCK_LAYER CTS_BUFFERS GATE_SPAN GATE_GROUP BRANCH_SPAN BRANCH_WINDOW TREE_LEAF_REACH SETUP_MARGIN HOLD_MARGIN FLOW_SDC RULES_DIR
 export SYNTH_DIR := $(FLOW_DIR)/synth
 FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
 PLACE_DIR := $(FLOW_DIR)/place
@@ -256,7 +256,7 @@ flow-cts: flow-detail
 	     $(REPORT_DIR)/clock_gates.txt
 	@FLOW_INPUT=$(CTS_DIR)/4_gates.odb FLOW_OUTPUT=$(CTS_DIR)/4_cts.odb \
 	  $(STAGE) cts --inputs flow/cts.tcl flow/tree_repair.tcl flow/clock_branches.tcl $(CORNER_INPUTS) $(SDC_INPUTS) $(CTS_DIR)/4_gates.odb \
-	  --settings CTS_BUFFERS BRANCH_SPAN BRANCH_WINDOW TREE_MOVE_DISTANCE SETUP_MARGIN HOLD_MARGIN SRAM_CLOCK_LEAD MACRO_HALO \
+	  --settings CTS_BUFFERS BRANCH_SPAN BRANCH_WINDOW TREE_LEAF_REACH SETUP_MARGIN HOLD_MARGIN SRAM_CLOCK_LEAD MACRO_HALO \
 	    --outputs $(CTS_DIR)/4_cts.odb $(REPORT_DIR)/cts_branches.txt $(REPORT_DIR)/cts_tree_repair.txt \
 	  -- $(OPENROAD_RUN) flow/cts.tcl
 	@FLOW_INPUT=$(CTS_DIR)/4_cts.odb FLOW_REPORT=$(REPORT_DIR)/cts_clock.txt \

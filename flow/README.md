@@ -75,23 +75,27 @@ parent branch point, which may be the far side from the loads: on release 1.0's 
 nets of the register tree reached more than 300 um (up to 930 um) from their buffer to their leaf buffers, and 8
 registers hung directly on level-7 nets. In run R32 those nets gave the typical corner's clock slew of 678 ps at
 u_line_store.ram_odd_wdata[5], the late port registers below VC0 and about 70 of the slow corner's slew pins
-(leaf buffer inputs). `tree_repair.tcl` moves each tree buffer whose loads lie more than TREE_MOVE_DISTANCE
-(300 um) from it, and farther than their own spread, to the middle of its loads, outside the macros, and first
-moves each register on an upper tree net to the nearest leaf buffer of that net. Trials on release 1.0's
-placement (the clock-tree stage alone, four threads each, its estimate at the slow corner; clock figures from
-`clock_report.tcl`):
+(leaf buffer inputs). `tree_repair.tcl` moves each register on an upper tree net to the nearest leaf buffer of
+that net within TREE_LEAF_REACH (150 um), or gives it a leaf buffer of its own.
+
+Moving the tree's buffers themselves was tried first. Trials on release 1.0's placement (the clock-tree stage
+alone, four threads each, its estimate at the slow corner; clock figures from `clock_report.tcl`):
 
 | trial | buffers moved | level-7 nets over 300 um | worst clock-pin slew | clk latency min-max | port registers off the mean | hold buffers | setup WNS after repair |
 | --- | --- | --- | --- | --- | --- | --- | --- |
 | tree as built (release 1.0's stage) | 0 | 21 | 0.654 ns | 4.997-6.556 ns | 0.386 ns (323) | 3.7% | -0.105 ns |
 | `-distance_between_buffers 200 -branching_point_buffers_distance 100` | 0 | 20 | 0.621 ns | mean 7.840 ns | - | - | -0.138 ns |
 | `-no_obstruction_aware` | 0 | 14 | 0.437 ns | mean 5.891 ns | - | - | -0.186 ns |
-| moves at the last level only | 10 | 11 | 0.312 ns | 4.997-6.659 ns | 0.536 ns (323) | 4.1% | -0.169 ns |
-| far groups given a buffer of their own as well | 13 | 4 | 0.312 ns | 4.708-6.780 ns | 0.772 ns (323) | 5.2% | -0.253 ns |
-| moves at every level (main) | 22 | 11 | 0.312 ns | 4.999-6.627 ns | 0.454 ns (323) | 3.0% | -0.025 ns |
+| buffers moved to their loads, last level only | 10 | 11 | 0.312 ns | 4.997-6.659 ns | 0.536 ns (323) | 4.1% | -0.169 ns |
+| the same, far groups given a buffer of their own | 13 | 4 | 0.312 ns | 4.708-6.780 ns | 0.772 ns (323) | 5.2% | -0.253 ns |
+| buffers moved to their loads at every level (run R33) | 22 | 11 | 0.312 ns | 4.999-6.627 ns | 0.454 ns (323) | 3.0% | -0.025 ns |
 
-The nets left over 300 um serve leaves on both sides of a macro; buffers of their own for the far groups cleared
-them but unbalanced the tree, so they stay as built.
+Run R33 took the last trial into global routing, where it failed: the global router keeps every net off the
+macros (met5 over them is closed), so each buffer moved past an SRAM took the detour round the macro into its
+parent's net, which drives all its siblings. Before repair the global-route estimate had 13,311 setup endpoints
+failing (worst -4.424 ns) against 2,448 (-4.849 ns) on release 1.0's tree, and repair left 7,880 at -1.191 ns
+against 16 at -0.490 ns; the run was stopped there. The placement estimate draws those nets straight across the
+macros, which is why the trials above could not show it.
 
 ## Antennas
 
