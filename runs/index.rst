@@ -44,6 +44,8 @@ R29   ECO round applied, REL4 route   GDS, sign-off   -0.142    -0.143    +0.001
 R30   long-wire and clock steps       ECO stage       -0.068    -0.073    +0.020     0         0        -
 R31   R30 with the resize guard       GDS, sign-off   -0.126    -0.126    -0.256     0         61       -
 R32   main's ECO round (1dc47f6)      GDS, sign-off   -0.240    -0.251    -0.006     0         0        -
+R33   tree buffers moved (ae8e287)    global route    -1.191    -29.4     -          0         -        -
+R34   registers to leaves (0e49dee)   global route    -0.400    -8.032    -0.004     0         -        -
 ====  ==============================  ==============  ========  ========  =========  ========  =======  ==================
 
 WNS, TNS and hold are the flow's own figures (flow SDC, slow corner for setup, fast for hold) at the stage reached,
@@ -63,5 +65,8 @@ figures are sign-off's (func, setup at ss, hold the worst of the three corners, 
 sign-off's DRC hits. R26 and R27 are trials from the third start's clock tree, and R28 one from release 1.0's placement, judged at global routing (runs/r26_r27_trials.rst), with that stage's estimates. R29 to R32 take the ECO stage again on release 1.0's routed database, kept with every stage before it
 (runs/r29_r32_eco.rst): their figures are sign-off's (func, setup at ss, hold the worst of the three corners, TNS
 summed over the missing endpoints), but R30's, which are the ECO round's own estimate after its edits (the run was
-stopped in the antenna stage, and its DRC column is the router's count); the others' DRC column is sign-off's DRC hits.
+stopped in the antenna stage, and its DRC column is the router's count); the others' DRC column is sign-off's DRC hits. R33 and R34
+start from the clock-tree stage on release 1.0's placement (runs/r33_r34.rst); R33's figures are the global-route
+stage's after setup repair, where it was stopped during hold repair, and R34's are that stage's at its end, while
+the run goes on.
 

@@ -1,0 +1,71 @@
+Runs R33 and R34: the clock tree from its own stage
+===================================================
+
+Runs R29 to R32 left three classes open after the ECO round on release 1.0's route: slack, clocks and electrical,
+and R32 added antenna. The clock class and a third of the slew pins come from the clock tree as the tree builder
+places it (runs/r29_r32_eco.rst), which only a run from the clock-tree stage can change. R33 and R34 start there,
+each in a build folder with release 1.0's stages up to clock-gate cloning copied in (commit ee93c63's flow up to
+that stage, which main still has; their stamps say "kept" in each run's stage_times.txt), on twelve flow threads
+(FLOW_THREADS, pinned).
+
+R32's two open questions, read on its databases
+-----------------------------------------------
+
+Setup. R32's worst path (u_interpolator.orig_index[0] to beat_data[28], -0.240 ns at ss in sign-off's
+func/ss_100C_1v60 setup report) is launched 1.2 ns after it is captured: the launch clock comes through
+clkbuf_7_70_0_clk_regs, a level-7 buffer whose net reaches 730 um to its leaves (6.86 ns at the launch register),
+the capture clock through the interpolator's beat gate (5.64 ns). On the data side wire11906, whose resize the
+guard took back, drives 251 fF as a buf_6 and the next stage takes 0.92 ns. The path is the tree's as much as the
+round's.
+
+Antenna. The antenna stage's rounds found 233, 22 and 4 nets; of the 4 left after the third round, three were new
+in that round (fanout_net_115_0_4, fanout_net_138_0_4, net5666), since rerouting a diode's net moves its
+neighbours, and one (fanout_net_46_1_0, eight buffer inputs over 530 um, diodes at four of them) was over the
+ratio after rounds 2, 3 and 4. Commit ae8e287 allows up to five rounds.
+
+Clock slew. Of the register clock pins over 150 ps at tt on R32's extraction (a session on its final database
+and typical SPEF), 6 are registers that hang directly on level-7 nets (u_line_store.ram_odd_wdata[5] at 681 ps,
+u_window_cache.write_word[3][22] 485 ps, u_line_store.u_ls1.p0_rdata[29] 457 ps, p0_rdata[4], origin_word[0][8],
+vc_read_addr[0]) and 9 are the registers of one gated leaf net in the interpolator
+(clknet_1_1__leaf_u_interpolator.g_current_slot[1].g_lane[2].lane_clk_9, 153 ps; a clkbuf_8 with 309 um of wire),
+which makes sign-off's 15.
+
+Run R33: tree buffers moved to their loads (commit ae8e287), stopped at global route
+------------------------------------------------------------------------------------
+
+Where a branch point of the H-tree falls inside an SRAM, the tree builder puts the buffer on the macro's edge that
+faces the parent branch point: on release 1.0's placement the level-7 buffers serving the rows between LS1 and WC3
+stood on WC3's upper edge, 440 to 930 um above their leaf buffers. Trials of the clock-tree stage alone on release
+1.0's placement (flow/README.md, clock tree; the tree builder's own options for buffer distance and obstructions
+changed little) led to flow/tree_repair.tcl as of ae8e287: every tree buffer whose loads lie more than 300 um
+away, and farther than their own spread, moves to their middle outside the macros (22 buffers), and each register
+on an upper tree net moves to a leaf (8). On the stage's placement estimate the worst clock-pin slew fell from
+0.654 to 0.312 ns, setup WNS after repair from -0.105 to -0.025 ns and the hold buffers' share from 3.7 to 3.0%.
+
+``make signoff`` at ae8e287 (started 09:57 UTC). The clock-tree stage took 6.3 minutes and gave the trial's
+figures. The global-route stage's repair then read the route:
+
+=============================  ====================================  ====================================
+global-route stage, repair     release 1.0 (REL4, same stage)         R33
+=============================  ====================================  ====================================
+setup before repair            -4.849 ns, 2,448 endpoints failing     -4.424 ns, 13,311 endpoints failing
+setup after repair             -0.490 ns, 16 endpoints                -1.191 ns, 7,880 endpoints
+register mean on the route     6.188 ns                               6.386 ns
+=============================  ====================================  ====================================
+
+The global router keeps every net off the macros (met5 over them is closed, flow/route_setup.tcl), so a buffer
+moved past an SRAM takes the detour round the macro into its parent's net, which drives all of the buffer's
+siblings; the placement estimate draws that wire straight across the macro. The run was stopped in the
+global-route stage (its log is kept in the run's build folder). Commit 0e49dee keeps only the registers' move.
+
+Run R34: registers on upper tree nets moved to a leaf (commit 0e49dee)
+----------------------------------------------------------------------
+
+``make signoff`` at 0e49dee (started 10:37 UTC). The clock-tree stage moved the same 8 registers (7 to a leaf
+buffer of their net 37 to 120 um away, u_window_cache.write_word[3][22] to a clkbuf_4 of its own) and otherwise
+built release 1.0's tree: setup WNS -0.105 ns after repair, as in release 1.0.
+
+The global-route stage took 36.6 minutes. Its repair started from 2,564 failing setup endpoints at -4.772 ns
+(release 1.0: 2,448 at -4.849) and left 44 at -0.287 ns (16 at -0.490); hold repair then ran, and the route gate
+passed the stage's route: overflow 0, no guide over a macro, setup -0.400 ns (floor -1.000), hold -0.004 ns
+(floor -0.200), against release 1.0's -0.655 and -0.132 ns. Detailed routing started at 11:30 UTC.
