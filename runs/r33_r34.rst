@@ -69,3 +69,47 @@ The global-route stage took 36.6 minutes. Its repair started from 2,564 failing 
 (release 1.0: 2,448 at -4.849) and left 44 at -0.287 ns (16 at -0.490); hold repair then ran, and the route gate
 passed the stage's route: overflow 0, no guide over a macro, setup -0.400 ns (floor -1.000), hold -0.004 ns
 (floor -0.200), against release 1.0's -0.655 and -0.132 ns. Detailed routing started at 11:30 UTC.
+
+Detailed routing reached one violation (a met1 short) in its eighth pass and kept it through every later pass, so
+the router ran on toward its last pass (DRT_END_ITER, 64), with a rip-up of the whole design every eighth pass
+(about 7 minutes each); release 1.0's route had ended at zero after 14 passes. The ECO stage reroutes the nets
+that detailed routing leaves with violations.
+
+Run R35: port registers measured on the global route (trial on R34's clock tree)
+--------------------------------------------------------------------------------
+
+R34's clock tree is release 1.0's, so its port registers stand as in R32. A session on R34's global-route
+database (the stage's route read back from its guides, the slow corner) put u_side_intake.vc_write_data[18] at
++0.637 ns and u_line_store.odd_word[29] at +0.602 ns off the register mean (6.267 ns), beyond sign-off's 0.5 ns,
+where the clock-tree stage's placement estimate had kept all 323 port registers within 0.387 ns. Both are the
+first registers of scan chains (3 and 7, behind scan_in[3] and scan_in[7]), which sign-off's port-skew item counts
+and the clock-tree stage's port branches, built on the functional ports' registers, do not.
+
+flow/port_leaves.tcl measures the port registers as sign-off counts them on the global-route stage's first route,
+after the SRAM branches, and gives each clock net whose port registers lie more than BRANCH_WINDOW (0.3 ns) late
+a branch of its own built for the mean, then corrects each branch that lands more than BRANCH_TOLERANCE (0.15 ns)
+off by moving its first buffer to a tree net whose arrival makes up the error, as the SRAM branches are corrected.
+The trial ran the global-route stage with it from R34's clock-tree database, in a scratch folder on three
+threads beside R34's detailed routing (runs/r35/grt_port_branches.txt):
+
+==============================  ========  =========  ========  ==================
+clock net of the port register  before    predicted  built     after one tap move
+==============================  ========  =========  ========  ==================
+clknet_leaf_1182_clk_regs       6.773 ns  6.254 ns   5.904 ns  6.275 ns
+clknet_leaf_1294_clk_regs       6.589 ns  6.280 ns   5.851 ns  6.313 ns
+clknet_leaf_1292_clk_regs       6.816 ns  6.320 ns   5.832 ns  6.385 ns
+clknet_leaf_1295_clk_regs       6.589 ns  6.280 ns   5.732 ns  6.193 ns
+clknet_leaf_1191_clk_regs       6.591 ns  6.437 ns   6.204 ns  (not moved)
+==============================  ========  =========  ========  ==================
+
+The register mean on that route was 6.230 ns: the five late port registers (up to +0.586 ns) all came within
+0.155 ns of it. The chains landed 0.23 to 0.55 ns before their prediction, since a chain's buffers are faster than
+the tree's mean stage, which the tap moves made up. The stage's repair then ran as usual (hold repair ended at
++0.038 ns), but the session stopped at its last estimate with EST-0005 (no global route). A second trial, with
+the step choosing its taps before it opens a round so that no incremental route is opened empty, gave the same
+branches and the same stop (runs/r35/grt_port_branches.txt is the second trial's report). In both, the
+incremental route after repair and legalization reported congestion (GRT-0115), which R34's did not, and the
+antenna repair that follows found 1,748 nets over the ratio (R34: 105) and inserted 1,303 jumpers before the
+stop. The step is the first in the stage to create nets inside an incremental route (the SRAM corrections only
+move taps), which is where the cause is looked for next. flow/port_leaves.tcl stays off main's flow, on branch
+ports (commit 41c3fc3), until a trial passes the stage's route gate.
