@@ -68,7 +68,7 @@ built release 1.0's tree: setup WNS -0.105 ns after repair, as in release 1.0.
 The global-route stage took 36.6 minutes. Its repair started from 2,564 failing setup endpoints at -4.772 ns
 (release 1.0: 2,448 at -4.849) and left 44 at -0.287 ns (16 at -0.490); hold repair then ran, and the route gate
 passed the stage's route: overflow 0, no guide over a macro, setup -0.400 ns (floor -1.000), hold -0.004 ns
-(floor -0.200), against release 1.0's -0.655 and -0.132 ns. Detailed routing started at 11:30 UTC.
+(floor -0.200), against release 1.0's -0.655 and -0.132 ns. Detailed routing started at 11:21 UTC.
 
 Detailed routing reached one violation (a met1 short) in its eighth pass and kept it through every later pass, so
 the router ran on toward its last pass (DRT_END_ITER, 64), with a rip-up of the whole design every eighth pass

@@ -8,7 +8,7 @@ The picture is the routed layout of run R29 (runs/r29_r32_eco.rst), drawn by flo
 
 The last whole sign-off run is R29: commit 421551b, `make signoff` on twelve threads in a build folder holding release 1.0's stages up to detailed routing (kept by their digests; release 1.0 is commit ee93c63, tag v1.0), with the ECO round, the antenna, final and view stages and the sign-off run made anew. Its verdict is **SIGNOFF OPEN** (signoff 1.6d, runs/signoff.csv, runs/r29/signoff_excerpt.txt): 25 classes pass, among them hold at every corner, the supply grid, static IR drop (0.568%), DRC (0 hits on the kit's KLayout deck), LVS (0 opens, 0 shorts), routing and antennas, and every failing item is listed in signoff/pending, so nothing failed unlisted; but four classes are open, so the block is not signed off. Open are slack (setup -0.142 ns at 2 of 36,902 endpoints), clocks (port skew 0.788 ns at 4 of 323 port registers, clock slew 678 ps at 15 register clock pins), electrical (268 pins over the slew limit at ss, 1 over capacitance) and the die-area goal. The own checks passed 6 of 6. signoff/pending gives each open item's figure and cause.
 
-R29 is the first run whose ECO round reached the database. Release 1.0's round was repeated with layout repair alone, since it counted 4,688 nets to reroute, over its limit of 3,000: it took the SRAMs and their clock-pin buffers for new cells and rerouted every net of a register that got a hold buffer. Commit f24b069 reroutes only what changed (2,046 nets), and hold, at -0.126 ns in release 1.0, now passes. R29's worst setup path and worst slew come from resized cells that legalization moved up to 78 um, whose nets the router then laid far beyond their spans; main's ECO stage (commit 1dc47f6) takes such resizes back and buffers long signal wires on the extraction. Run R31 showed both helping (setup -0.126 ns, 114 slew pins) but also carried a clock step, since taken out, that broke hold. Run R32 is main's ECO stage (commit 1dc47f6) on the same route, through a sign-off run: capacitance passes and the slew pins fall to 165, but setup is -0.240 ns on the same path, hold misses by up to 0.006 ns at 9 endpoints and 4 nets outlast the antenna stage's three rounds, so R29 stays the run quoted here and main's next run starts from R32's misses (runs/r29_r32_eco.rst). `make signoff` from an empty build took about 3.6 hours on twelve threads in release 1.0 (flow/README.md, Stage times).
+R29 is the first run whose ECO round reached the database. Release 1.0's round was repeated with layout repair alone, since it counted 4,688 nets to reroute, over its limit of 3,000: it took the SRAMs and their clock-pin buffers for new cells and rerouted every net of a register that got a hold buffer. Commit f24b069 reroutes only what changed (2,046 nets), and hold, at -0.126 ns in release 1.0, now passes. R29's worst setup path and worst slew come from resized cells that legalization moved up to 78 um, whose nets the router then laid far beyond their spans; main's ECO stage (commit 1dc47f6) takes such resizes back and buffers long signal wires on the extraction. Run R31 showed both helping (setup -0.126 ns, 114 slew pins) but also carried a clock step, since taken out, that broke hold. Run R32 is main's ECO stage (commit 1dc47f6) on the same route, through a sign-off run: capacitance passes and the slew pins fall to 165, but setup is -0.240 ns on the same path, hold misses by up to 0.006 ns at 9 endpoints and 4 nets outlast the antenna stage's three rounds, so R29 stays the run quoted here and main's next run starts from R32's misses (runs/r29_r32_eco.rst). Runs R33 to R35 (runs/r33_r34.rst) start again from the clock-tree stage, where the clock slew, the late port registers and a third of the slew pins begin: moving the tree builder's misplaced buffers to their loads (R33) failed at global routing, since the router takes every net round the macros; main now moves only the registers that hung on upper tree nets to a leaf buffer (commit 0e49dee, the cause of the 678 ps clock slew), and run R34 of that flow is under way (see the record for where it stands); measuring the port registers on the global route (R35, branch ports) brought the late ones within 0.155 ns of the mean but does not yet finish the stage. `make signoff` from an empty build took about 3.6 hours on twelve threads in release 1.0 (flow/README.md, Stage times).
 
 ## Targets and results
 
