@@ -70,10 +70,10 @@ The global-route stage took 36.6 minutes. Its repair started from 2,564 failing 
 passed the stage's route: overflow 0, no guide over a macro, setup -0.400 ns (floor -1.000), hold -0.004 ns
 (floor -0.200), against release 1.0's -0.655 and -0.132 ns. Detailed routing started at 11:21 UTC.
 
-Detailed routing reached one violation (a met1 short) in its eighth pass and kept it through every later pass, so
-the router ran on toward its last pass (DRT_END_ITER, 64), with a rip-up of the whole design every eighth pass
-(about 7 minutes each); release 1.0's route had ended at zero after 14 passes. The ECO stage reroutes the nets
-that detailed routing leaves with violations.
+Detailed routing reached one violation (a met1 short) early and kept it through some forty passes, with a
+rip-up of the whole design every eighth pass (7 to 22 minutes each, the last part on one thread), until pass 49
+cleared it: 0 violations after 138.8 minutes (release 1.0's route: 14 passes, 57.6 minutes), and 217 nets over
+the antenna ratio after it, for the ECO and antenna stages. The ECO stage started at 13:40 UTC.
 
 Run R35: port registers measured on the global route (trial on R34's clock tree)
 --------------------------------------------------------------------------------
@@ -113,3 +113,11 @@ antenna repair that follows found 1,748 nets over the ratio (R34: 105) and inser
 stop. The step is the first in the stage to create nets inside an incremental route (the SRAM corrections only
 move taps), which is where the cause is looked for next. flow/port_leaves.tcl stays off main's flow, on branch
 ports (commit 41c3fc3), until a trial passes the stage's route gate.
+
+The ECO stage took 18.4 minutes on R34's own route and extraction: before its edits setup was -0.309 ns and hold
+-0.225 ns on the extraction; repair_design (19 resized, 12 buffers), the long-wire step (56 nets over the slew
+limit, 37 buffers, 13 clock nets left to the tree), setup repair to +0.037 ns and one hold round of 556 buffers
+to +0.020 ns on the round's estimate; 12 resizes that legalization moved over 5 um were taken back, and 1,223 nets
+were rerouted (the router found a pin without access at u_tile_tags.requested[216]/RESET_B once, and the round
+was repeated with that net, as the stage provides), leaving 225 nets over the antenna ratio for the antenna stage,
+which started at 14:00 UTC.
