@@ -107,12 +107,30 @@ The register mean on that route was 6.230 ns: the five late port registers (up t
 the tree's mean stage, which the tap moves made up. The stage's repair then ran as usual (hold repair ended at
 +0.038 ns), but the session stopped at its last estimate with EST-0005 (no global route). A second trial, with
 the step choosing its taps before it opens a round so that no incremental route is opened empty, gave the same
-branches and the same stop (runs/r35/grt_port_branches.txt is the second trial's report). In both, the
+branches and the same stop (the third try's report is runs/r35/grt_port_branches.txt). In both, the
 incremental route after repair and legalization reported congestion (GRT-0115), which R34's did not, and the
 antenna repair that follows found 1,748 nets over the ratio (R34: 105) and inserted 1,303 jumpers before the
-stop. The step is the first in the stage to create nets inside an incremental route (the SRAM corrections only
-move taps), which is where the cause is looked for next. flow/port_leaves.tcl stays off main's flow, on branch
-ports (commit 41c3fc3), until a trial passes the stage's route gate.
+stop. The step is the first in the stage to create nets inside an incremental route, and its new buffers stood where
+build_branch put them, on top of other cells, until the stage's later legalization moved them and their
+neighbours. A third try legalizes the new buffers inside the step's own incremental route (branch ports, commit
+725d3f9). The stage then ran to its end (34.8 minutes on four threads beside R34's ECO and antenna stages): no
+congestion, antenna repair from 45 nets to 1 as in R34, the same five branches within 0.155 ns of the mean
+(runs/r35/grt_port_branches.txt), and at the stage's end:
+
+==========================  ==============  ================
+global-route stage, end     R34             R35, third try
+==========================  ==============  ================
+setup WNS, TNS              -0.400, -8.032  -0.538, -15.586
+hold WNS                    -0.004          -0.020
+register mean on the route  6.267 ns        6.377 ns
+==========================  ==============  ================
+
+The route gate's floors (setup -1.0, hold -0.2 ns) would pass it, but setup is 0.14 ns worse and the register mean
+0.11 ns later: two of the four tap moves took an upper net of the register tree (clknet_2_0_0_clk_regs, a
+level-2 net that clocks a quarter of the registers) and delaynet_21_clk, whose added load delays every register
+behind them. The step therefore stays on branch ports; limiting its taps to nets near the leaves is the next
+change. WC3's clk0 branch ends 1.06 ns before its target in both R34's stage and this one, where release 1.0's
+stage ended it 0.07 ns early; why was not traced.
 
 The ECO stage took 18.4 minutes on R34's own route and extraction: before its edits setup was -0.309 ns and hold
 -0.225 ns on the extraction; repair_design (19 resized, 12 buffers), the long-wire step (56 nets over the slew
