@@ -139,3 +139,8 @@ to +0.020 ns on the round's estimate; 12 resizes that legalization moved over 5 
 were rerouted (the router found a pin without access at u_tile_tags.requested[216]/RESET_B once, and the round
 was repeated with that net, as the stage provides), leaving 225 nets over the antenna ratio for the antenna stage,
 which started at 14:00 UTC.
+
+The antenna stage took 47.6 minutes: 225, 21, 4 and 1 nets in its first four rounds and 0 in the fifth session
+(ANTENNA_ROUNDS 5), so R34 has no antenna net left where R32 kept 4 after three rounds. The final stage, GDS,
+views and their checks and the routed picture followed (6.9 minutes), and the sign-off run (signoff 1.6d,
+``-j 12``) started at 14:52 UTC; it and the own checks were still running when this record was written.

@@ -48,7 +48,7 @@ flow/stage.py appends each stage's wall time, or "kept", to build/flow/stage_tim
 | global-route (one session) | 23.9; 36.6 | release 1.0; R34 | 33.9 (two sessions) | R25 |
 | detail-route | 57.6 (14 passes); 51.2 (17 passes, fresh route in a second session); over 260 and stopped after 15 passes on a route read back from guides; 138.8 (one met1 short held from the early passes to pass 49) | release 1.0; its second and third starts; R34 | 78.7 (22 passes) | R25 |
 | eco | 27.7 (2,046 nets rerouted); 23.1 (2,412 nets, with the long-wire and clock steps); 11.4 (round repeated with layout repair alone); 53 (5,779 nets rerouted, eight threads, trial); 18.4 (1,223 nets, one round repeated for a pin without access) | R29; R30; release 1.0; R27; R34 | 30.0 (8.8 to 49.7 a try) | R25 |
-| antenna (three rounds) | 28.9; 35.6; 44.2 (beside another run's ECO stage) | release 1.0; R31; R29 | 41.2 | R25 |
+| antenna (three rounds; five) | 28.9; 35.6; 44.2 (beside another run's ECO stage); 47.6 (five rounds, 225 nets to 0) | release 1.0; R31; R29; R34 | 41.2 | R25 |
 | final, gds, views and their checks, routed picture | 7.8 (final 2.4) | release 1.0 | 7.8 (final 2.4) | R25 |
 | sign-off run (`-j 12`) | 32.7 (beside a 12-thread trial for its last 20 minutes); about 31 (beside another run's stages) | release 1.0; R29 | 28.5 (`-j 10`) | R25 |
 | own checks | 30 (scan shift simulation about 24) | release 1.0 | 27 (scan shift simulation 22) | R25 |
