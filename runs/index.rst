@@ -45,7 +45,7 @@ R30   long-wire and clock steps       ECO stage       -0.068    -0.073    +0.020
 R31   R30 with the resize guard       GDS, sign-off   -0.126    -0.126    -0.256     0         61       -
 R32   main's ECO round (1dc47f6)      GDS, sign-off   -0.240    -0.251    -0.006     0         0        -
 R33   tree buffers moved (ae8e287)    global route    -1.191    -29.4     -          0         -        -
-R34   registers to leaves (0e49dee)   global route    -0.400    -8.032    -0.004     0         -        -
+R34   registers to leaves (0e49dee)   GDS, sign-off   -0.129    -0.129    -0.004     0         0        1,110,740 (routed)
 R35   port branches on the route      global route    -         -         +0.038     -         -        -
 ====  ==============================  ==============  ========  ========  =========  ========  =======  ==================
 
@@ -68,7 +68,6 @@ sign-off's DRC hits. R26 and R27 are trials from the third start's clock tree, a
 summed over the missing endpoints), but R30's, which are the ECO round's own estimate after its edits (the run was
 stopped in the antenna stage, and its DRC column is the router's count); the others' DRC column is sign-off's DRC hits. R33 and R34
 start from the clock-tree stage on release 1.0's placement (runs/r33_r34.rst); R33's figures are the global-route
-stage's after setup repair, where it was stopped during hold repair, and R34's are that stage's at its end, while
-the run goes on. R35 is a trial of the global-route stage on R34's clock tree, stopped at the stage's last
+stage's after setup repair, where it was stopped during hold repair, and R34's are sign-off's, as for R29. R35 is a trial of the global-route stage on R34's clock tree, stopped at the stage's last
 estimate (EST-0005); its hold figure is that of its hold repair.
 

@@ -143,4 +143,36 @@ which started at 14:00 UTC.
 The antenna stage took 47.6 minutes: 225, 21, 4 and 1 nets in its first four rounds and 0 in the fifth session
 (ANTENNA_ROUNDS 5), so R34 has no antenna net left where R32 kept 4 after three rounds. The final stage, GDS,
 views and their checks and the routed picture followed (6.9 minutes), and the sign-off run (signoff 1.6d,
-``-j 12``) started at 14:52 UTC; it and the own checks were still running when this record was written.
+``-j 12``) started at 14:52 UTC and took 28 minutes (runs/r34/signoff_excerpt.txt, runs/signoff.csv):
+
+::
+
+    SIGNOFF FAIL deint (not signed off): 24 passed; failed: antenna; open: slack, clocks, electrical, goals
+
+The antenna class failed only on its pending row: no net broke the rule, and sign-off asks for the row to go
+(signoff/pending no longer lists it). Against R29, the last run quoted, and R32:
+
+====================  =======================  =======================  ==========================================
+class                 R29 (421551b)            R32 (1dc47f6)            R34 (0e49dee)
+====================  =======================  =======================  ==========================================
+setup, func, ss       -0.142 ns, 2 endpoints   -0.240 ns, 2 endpoints   -0.129 ns, 1 endpoint (the same path,
+                                                                        launched through clknet_7_70_0_clk_regs)
+hold                  passes                   -0.006 ns at tt          -0.004 ns at tt, 1 endpoint (a scan input
+                                                                        of u_tile_tags.lock[337])
+slew, ss              268 pins, 2.01 ns        165 pins, 2.163 ns       172 pins, worst 1.998 ns at a long-wire
+                                                                        buffer's input; about 100 clock-tree pins
+capacitance, ss       1 pin                    passes                   passes
+port skew, func, ss   0.788 ns, 4 of 323       0.792 ns, 4 of 323       0.692 ns, 2 of 323
+                                                                        (u_side_intake.vc_write_data[18])
+clock slew, tt        678 ps at 15 pins        681 ps at 15 pins        156.66 ps at 9 pins, one gated leaf
+antenna               passes                   4 nets                   passes (row to remove)
+DRC, LVS, routing,    pass                     pass                     pass (DRC 0 hits)
+grid, IR
+====================  =======================  =======================  ==========================================
+
+Moving the registers off the level-7 nets took the clock slew from 678 to 157 ps; what is left is the gated
+leaf of the interpolator at 6.7 ps over the limit. The port skew fell to 2 registers, the first registers of
+scan chains 3 and 7, which the clock tree's port branches do not count; R35 shows them on the global-route
+estimate. The setup path is R29's. The slew pins are for the most part the leaf-buffer inputs of level-7 nets
+that run round the SRAMs, as in R32. R34 is main's flow through a whole sign-off run and better than R29 in every
+open class but hold, so it becomes the run that the README, the pending rows and the integration notes quote.
