@@ -176,3 +176,10 @@ scan chains 3 and 7, which the clock tree's port branches do not count; R35 show
 estimate. The setup path is R29's. The slew pins are for the most part the leaf-buffer inputs of level-7 nets
 that run round the SRAMs, as in R32. R34 is main's flow through a whole sign-off run and better than R29 in every
 open class but hold, so it becomes the run that the README, the pending rows and the integration notes quote.
+
+The own checks that ``make signoff`` runs after the sign-off run took 29 minutes and passed 6 of 6
+(runs/r34/own_checks_excerpt.txt): approved list (96,149 standard cells), scan shift (36,053 bits through the
+eight chains), four-state reset, utilization 49.62%, hold buffers 2.01% of cell area (4,463 buffers), and the port
+registers, 323 and 73 as sign-off counts them (the own clock report gives 0.697 ns of port skew against
+sign-off's 0.692). doc/integration.rst is printed from R34's build folder (``scripts/integration_figures.py
+--build`` on it with ``--run R34``; ``--compare`` passes), and runs/r34/routed_layout.png is its routed picture.

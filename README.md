@@ -2,47 +2,47 @@
 
 deint turns each coded field of 1080i 4:2:2 video into a progressive frame. It takes the decoder's vectors over a 64-bit side link, reads windows of the two opposite-parity reference fields and the current field over a 128-bit AXI4 read port, refines each vector over nine half-pel candidates by SAD, and blends a motion-compensated sample with an edge-directed intra-field estimate for every missing line. The frame leaves on a 64-bit AXI4-Stream. The block is closed flat on sky130hd at 80 MHz with eight OpenRAM macros and only the fab's approved subset of sky130_fd_sc_hd.
 
-![Routed layout of run R29, drawn from its final database: window banks WC0 to WC3 and line store LS0 and LS1 in two columns, vector caches VC0 and VC1 in the middle column, logic in the two horizontal channels and the two vertical ways](runs/r29/routed_layout.png)
+![Routed layout of run R34, drawn from its final database: window banks WC0 to WC3 and line store LS0 and LS1 in two columns, vector caches VC0 and VC1 in the middle column, logic in the two horizontal channels and the two vertical ways](runs/r34/routed_layout.png)
 
-The picture is the routed layout of run R29 (runs/r29_r32_eco.rst), drawn by flow/layout_picture.py from the run's final DEF, with the supply grid drawn faintly under the signal wiring. The block is **not signed off** and **misses its outline**. The frozen outline (2,130.9 x 1,725.4 um) did not route in three floorplans: the first (R07), the three tiers (R10 to R13, 13,215 to 44,755 overflow) and the third, macro columns around an open spine (R14, 31,826). Only met5 crosses a macro, and the macros leave 40% of the core, so the die-area target stays in signoff/pending and the block is closed in the smallest 1.25:1 outline that run R14's measured crossings call for, a core of 2,325.76 x 1,860.48 um and a die of 2,391.40 x 1,913.12 um (doc/plan.rst, Outline step).
+The picture is the routed layout of run R34 (runs/r33_r34.rst), drawn by flow/layout_picture.py from the run's final DEF, with the supply grid drawn faintly under the signal wiring. The block is **not signed off** and **misses its outline**. The frozen outline (2,130.9 x 1,725.4 um) did not route in three floorplans: the first (R07), the three tiers (R10 to R13, 13,215 to 44,755 overflow) and the third, macro columns around an open spine (R14, 31,826). Only met5 crosses a macro, and the macros leave 40% of the core, so the die-area target stays in signoff/pending and the block is closed in the smallest 1.25:1 outline that run R14's measured crossings call for, a core of 2,325.76 x 1,860.48 um and a die of 2,391.40 x 1,913.12 um (doc/plan.rst, Outline step).
 
-The last whole sign-off run is R29: commit 421551b, `make signoff` on twelve threads in a build folder holding release 1.0's stages up to detailed routing (kept by their digests; release 1.0 is commit ee93c63, tag v1.0), with the ECO round, the antenna, final and view stages and the sign-off run made anew. Its verdict is **SIGNOFF OPEN** (signoff 1.6d, runs/signoff.csv, runs/r29/signoff_excerpt.txt): 25 classes pass, among them hold at every corner, the supply grid, static IR drop (0.568%), DRC (0 hits on the kit's KLayout deck), LVS (0 opens, 0 shorts), routing and antennas, and every failing item is listed in signoff/pending, so nothing failed unlisted; but four classes are open, so the block is not signed off. Open are slack (setup -0.142 ns at 2 of 36,902 endpoints), clocks (port skew 0.788 ns at 4 of 323 port registers, clock slew 678 ps at 15 register clock pins), electrical (268 pins over the slew limit at ss, 1 over capacitance) and the die-area goal. The own checks passed 6 of 6. signoff/pending gives each open item's figure and cause.
+The last whole sign-off run is R34: commit 0e49dee, `make signoff` on twelve threads in a build folder holding release 1.0's stages up to clock-gate cloning (kept by their digests; release 1.0 is commit ee93c63, tag v1.0), with the clock tree, global and detailed routing, the ECO round, the antenna, final and view stages and the sign-off run made anew. Its verdict is **SIGNOFF FAIL** (signoff 1.6d, runs/signoff.csv, runs/r34/signoff_excerpt.txt), but the one failing item is the antenna class's pending row, which that run made needless: no net breaks an antenna rule, and signoff/pending no longer lists the row, so against main's pending rows the run reads open, not failed. The own checks passed 6 of 6. 24 classes pass, among them the supply grid, static IR drop (0.569%), DRC (0 hits on the kit's KLayout deck), LVS (0 opens, 0 shorts), routing and antennas; four are open, so the block is not signed off: slack (setup -0.129 ns at 1 of 36,902 endpoints, hold -0.004 ns at tt at 1 endpoint), clocks (port skew 0.692 ns at 2 of 323 port registers, clock slew 156.66 ps at 9 register clock pins), electrical (172 pins over the slew limit at ss; capacitance passes) and the die-area goal. signoff/pending gives each open item's figure and cause.
 
-R29 is the first run whose ECO round reached the database. Release 1.0's round was repeated with layout repair alone, since it counted 4,688 nets to reroute, over its limit of 3,000: it took the SRAMs and their clock-pin buffers for new cells and rerouted every net of a register that got a hold buffer. Commit f24b069 reroutes only what changed (2,046 nets), and hold, at -0.126 ns in release 1.0, now passes. R29's worst setup path and worst slew come from resized cells that legalization moved up to 78 um, whose nets the router then laid far beyond their spans; main's ECO stage (commit 1dc47f6) takes such resizes back and buffers long signal wires on the extraction. Run R31 showed both helping (setup -0.126 ns, 114 slew pins) but also carried a clock step, since taken out, that broke hold. Run R32 is main's ECO stage (commit 1dc47f6) on the same route, through a sign-off run: capacitance passes and the slew pins fall to 165, but setup is -0.240 ns on the same path, hold misses by up to 0.006 ns at 9 endpoints and 4 nets outlast the antenna stage's three rounds, so R29 stays the run quoted here and main's next run starts from R32's misses (runs/r29_r32_eco.rst). Runs R33 to R35 (runs/r33_r34.rst) start again from the clock-tree stage, where the clock slew, the late port registers and a third of the slew pins begin: moving the tree builder's misplaced buffers to their loads (R33) failed at global routing, since the router takes every net round the macros; main now moves only the registers that hung on upper tree nets to a leaf buffer (commit 0e49dee, the cause of the 678 ps clock slew), and run R34 of that flow is under way (see the record for where it stands); measuring the port registers on the global route (R35, branch ports) brought the late ones within 0.155 ns of the mean but does not yet finish the stage. `make signoff` from an empty build took about 3.6 hours on twelve threads in release 1.0 (flow/README.md, Stage times).
+R29 is the first run whose ECO round reached the database. Release 1.0's round was repeated with layout repair alone, since it counted 4,688 nets to reroute, over its limit of 3,000: it took the SRAMs and their clock-pin buffers for new cells and rerouted every net of a register that got a hold buffer. Commit f24b069 reroutes only what changed (2,046 nets), and hold, at -0.126 ns in release 1.0, now passes. R29's worst setup path and worst slew come from resized cells that legalization moved up to 78 um, whose nets the router then laid far beyond their spans; main's ECO stage (commit 1dc47f6) takes such resizes back and buffers long signal wires on the extraction. Run R31 showed both helping (setup -0.126 ns, 114 slew pins) but also carried a clock step, since taken out, that broke hold. Run R32 is main's ECO stage (commit 1dc47f6) on the same route, through a sign-off run: capacitance passes and the slew pins fall to 165, but setup is -0.240 ns on the same path, hold misses by up to 0.006 ns at 9 endpoints and 4 nets outlast the antenna stage's three rounds, so R29 stays the run quoted here and main's next run starts from R32's misses (runs/r29_r32_eco.rst). Runs R33 to R35 (runs/r33_r34.rst) start again from the clock-tree stage, where the clock slew, the late port registers and a third of the slew pins begin: moving the tree builder's misplaced buffers to their loads (R33) failed at global routing, since the router takes every net round the macros; main moves only the registers that hung on upper tree nets to a leaf buffer (commit 0e49dee), and R34, that flow through a whole sign-off run, took the clock slew from 678 to 157 ps, the port skew from 0.788 to 0.692 ns, the slew pins from 268 to 172 and setup from -0.142 to -0.129 ns, with hold 0.004 ns short at one endpoint, where R29 passed. Measuring the port registers on the global route (R35, branch ports) brought the two late ones within 0.155 ns of the mean on the estimate but cost 0.14 ns of setup there, so it stays off main. `make signoff` from an empty build took about 3.6 hours on twelve threads in release 1.0 (flow/README.md, Stage times).
 
 ## Targets and results
 
-Sign-off figures are from run R29 (signoff 1.6d, runs/r29_r32_eco.rst, runs/signoff.csv): `make signoff` of commit 421551b on twelve threads, release 1.0's stages up to detailed routing kept by their digests, signed off after the ECO and antenna stages. Verdict: SIGNOFF OPEN, not signed off. Figures marked REL4 are release 1.0's (commit ee93c63, runs/release_1_0.rst).
+Sign-off figures are from run R34 (signoff 1.6d, runs/r33_r34.rst, runs/signoff.csv): `make signoff` of commit 0e49dee on twelve threads, release 1.0's stages up to clock-gate cloning kept by their digests. Verdict: SIGNOFF FAIL on the antenna class's pending row alone (no antenna net; the row is gone from signoff/pending), otherwise open; not signed off. Figures marked R29 are the previous quoted run's (commit 421551b, runs/r29_r32_eco.rst). Figures marked REL4 are release 1.0's (commit ee93c63, runs/release_1_0.rst).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock (func, ss_100C_1v60) | 12.5 ns, 375 ps setup uncertainty, 5% OCV | sign-off setup WNS -0.142 ns (a miss; 2 of 36,902 endpoints, u_interpolator.orig_index[0] to beat_data[28], through a buffer that the ECO round resized and legalization moved 13 um); REL4: -0.353 ns | R29, 421551b |
-| hold (func and shift, three corners) | not negative | passes: +0.001 ns at tt, +0.008 ns at ff, +0.104 ns at ss; the ECO round's 997 hold buffers for 803 endpoints reached the database; REL4: -0.126 ns | R29, 421551b |
-| scan shift (shift) | 50 ns | setup met in shift at every corner; hold as above | R29, 421551b |
-| register clock | 40 ns, asynchronous | crossings pass; sdc, constrained and exceptions pass | R29, 421551b |
-| port budgets and skew | AXI 6.8 ns, side 5.0 ns, register port 16 ns, stream 5.6 ns; port registers within 0.5 ns of the mean (func) | output and input setup met; sign-off port skew 0.788 ns at ss (a miss; 4 of 323, u_side_intake.vc_write_data[15] to [18], whose leaf buffer is fed from 650 um away); the own clock report counts the same 323 and gives 0.793 ns; REL4: 0.781 ns | R29, 421551b |
-| clock slew | 150 ps at the registers | 678 ps at tt at 15 of 17,891 pins (a miss; u_line_store.ram_odd_wdata[5], directly on a level-7 tree net whose buffer stands 440 to 600 um away); R31's ECO clock step cleared it but broke hold | R29, 421551b; R31 |
-| slew, capacitance | 0.75 ns, Liberty limits | 268 pins over the slew limit at ss (37 at tt, 3 at ff), worst 2.01 ns at u_ref_fetch.bank_write_data[40]/SCD, and 1 pin over capacitance (138 fF), on nets rerouted long after legalization moved a resized register 78 um (a miss); R31 with the long-wire step and the resize guard: 114 pins; REL4: 253 pins | R29, 421551b; R31 |
-| throughput | 128 cycles per MB sustained | 121.88 (workload), 122.38 at 135 cycles of latency | bench, bd9596c; sign-off bench on R29 |
+| core clock (func, ss_100C_1v60) | 12.5 ns, 375 ps setup uncertainty, 5% OCV | sign-off setup WNS -0.129 ns (a miss; 1 of 36,902 endpoints, u_interpolator.orig_index[0] to beat_data[28], launched 1.2 ns late through a level-7 clock net that runs round a macro); R29: -0.142 ns | R34, 0e49dee |
+| hold (func and shift, three corners) | not negative | -0.004 ns at tt (a miss; 1 endpoint, a scan input of u_tile_tags.lock[337]); +0.005 ns at ff, +0.080 ns at ss; the ECO round added 556 hold buffers; R29: passed (+0.001 ns at tt) | R34, 0e49dee |
+| scan shift (shift) | 50 ns | setup met in shift at every corner; hold as above | R34, 0e49dee |
+| register clock | 40 ns, asynchronous | crossings pass; sdc, constrained and exceptions pass | R34, 0e49dee |
+| port budgets and skew | AXI 6.8 ns, side 5.0 ns, register port 16 ns, stream 5.6 ns; port registers within 0.5 ns of the mean (func) | output and input setup met; sign-off port skew 0.692 ns at ss (a miss; 2 of 323, u_side_intake.vc_write_data[18], the first register of scan chain 3, behind a level-7 net that runs round VC0); the own clock report counts the same 323 and gives 0.697 ns; R29: 0.788 ns at 4 | R34, 0e49dee |
+| clock slew | 150 ps at the registers | 156.66 ps at tt at 9 of 17,891 pins (a miss; the registers of one gated leaf of the interpolator, u_interpolator.current_slot[181] and eight more); R29: 678 ps at 15, 6 of them registers on level-7 nets, now moved to leaves | R34, 0e49dee |
+| slew, capacitance | 0.75 ns, Liberty limits | 172 pins over the slew limit at ss (21 at tt, 12 at ff), worst 1.998 ns at a long-wire buffer's input (a miss; about 100 are clock-tree pins, leaf-buffer inputs of level-7 nets that run round the SRAMs); capacitance passes; R29: 268 pins and 1 over capacitance | R34, 0e49dee |
+| throughput | 128 cycles per MB sustained | 121.88 (workload), 122.38 at 135 cycles of latency | bench, bd9596c; sign-off bench on R34 |
 | throughput, scattered vectors | 128 cycles per MB (a goal) | 121.81 with the beat-wide tile cache (230.44 with whole tiles) | bench, f2996f8 |
 | throughput, scattered at 135 cycles of latency | 128 cycles per MB | 125.84 (307.00 with whole tiles) | bench run scattered at +latency=135, f2996f8 |
 | throughput, every window clamped to the last line | 128 cycles per MB | 129.85, 130.85 on the top field and 128.85 on the bottom field (a miss, set by the read port: runs/r16_tile_cache.rst) | bench run bottom_rows, f2996f8 |
 | throughput, 4096-byte stride | 128 cycles per MB | 122.25 | bench run pages_4096, f2996f8 |
 | outline | 2,130.9 x 1,725.4 um frozen (at most 3,677,000 um2) | missed: no floorplan routed at the frozen outline (R07, R10 to R13, R14); the outline step gives a die of 2,391.40 x 1,913.12 um at 1.25:1, 4,575,035 um2 (doc/plan.rst, Outline step) | R14, c0b005d; R15; R19 |
-| size | about 36,000 cells estimated; the limit's 72,000 is a ceiling | 70,990 cells after synthesis (sign-off's figure); 96,713 standard cells placed and routed, with buffers, hold buffers and diodes | R29, 421551b |
-| approved cells | every instance on the list | 96,713 of 96,713 standard cells approved on the routed netlist and database, and on the views' netlists (own check, views check) | R29, 421551b, own checks |
-| scan | eight balanced chains, shift at 20 MHz | 8 chains of 2,236 to 2,237 flops; 36,053 bits shifted through all eight on the routed netlist with no mismatch (Icarus) | R29, 421551b, own checks |
-| reset | no control output unknown after reset | control outputs known in all 64 cycles after reset (Icarus, four-state, routed netlist) | R29, 421551b, own checks |
-| hold buffers | under 8% of cell area | 4,962 buffers, 2.23% of cell area | R29, 421551b, own checks |
-| utilization | (the plan's 48% at synthesis) | 49.74% of the core less macros on the routed layout, 36.60% for the synthesized and scan-replaced cells alone | R29, 421551b, own checks |
-| routing | met1 to met5, no overflow, no violation | passes: zero global-route overflow; release 1.0's detailed route (14 passes, 57.6 minutes, zero violations), and the ECO round's and antenna stage's reroutes at zero; 0 opens, 0 shorts in sign-off | R29, 421551b; REL4 |
-| antennas | no violation | passes: 237 nets after the ECO round, 0 after the antenna stage's rounds | R29, 421551b |
-| DRC, LVS | kit deck clean, layout matches | passes: 0 DRC hits (236 KLayout rules); LVS 291,802 instances, 0 opens, 0 shorts; macros are black boxes, density not checked | R29, 421551b |
-| static IR drop, power | 3% per rail, 6 mW per SRAM | 0.568% on VGND and 0.552% on VPWR at 176.93 mW (workload, typical corner), pass | R29, 421551b |
-| function | bench, coverage, mutants | sign-off's bench 16 of 16 items, coverage and mutants pass (survivors below); bench 22 of 22 runs pass with tb/run_bench.sh | R29, 421551b; make ci, c9bd3f1 |
-| gate-level simulation | bench on the synthesized and final netlists | passes, 24 of 24 | R29, 421551b |
-| equivalence | final netlist equal to the synthesized one | passes (6 of 6) | R29, 421551b |
-| RTL match | final netlist against the RTL | passes (6 of 6) | R29, 421551b |
+| size | about 36,000 cells estimated; the limit's 72,000 is a ceiling | 70,990 cells after synthesis (sign-off's figure); 96,149 standard cells placed and routed, with buffers, hold buffers and diodes | R34, 0e49dee |
+| approved cells | every instance on the list | 96,149 of 96,149 standard cells approved on the routed netlist and database, and on the views' netlists (own check, views check) | R34, 0e49dee, own checks |
+| scan | eight balanced chains, shift at 20 MHz | 8 chains of 2,236 to 2,237 flops; 36,053 bits shifted through all eight on the routed netlist with no mismatch (Icarus) | R34, 0e49dee, own checks |
+| reset | no control output unknown after reset | control outputs known in all 64 cycles after reset (Icarus, four-state, routed netlist) | R34, 0e49dee, own checks |
+| hold buffers | under 8% of cell area | 4,463 buffers, 2.01% of cell area | R34, 0e49dee, own checks |
+| utilization | (the plan's 48% at synthesis) | 49.62% of the core less macros on the routed layout, 36.60% for the synthesized and scan-replaced cells alone | R34, 0e49dee, own checks |
+| routing | met1 to met5, no overflow, no violation | passes: zero global-route overflow; detailed route at zero violations after 49 passes (138.8 minutes, one short held from the early passes), the ECO round's and antenna stage's reroutes at zero; 0 opens, 0 shorts in sign-off | R34, 0e49dee |
+| antennas | no violation | passes: 225 nets after the ECO round, 0 after the antenna stage's four repair rounds (225, 21, 4, 1) | R34, 0e49dee |
+| DRC, LVS | kit deck clean, layout matches | passes: 0 DRC hits (236 KLayout rules); LVS 291,518 instances, 0 opens, 0 shorts; macros are black boxes, density not checked | R34, 0e49dee |
+| static IR drop, power | 3% per rail, 6 mW per SRAM | 0.569% on VGND and 0.557% on VPWR at 177.14 mW (workload, typical corner), pass | R34, 0e49dee |
+| function | bench, coverage, mutants | sign-off's bench 16 of 16 items, coverage and mutants pass (survivors below); bench 22 of 22 runs pass with tb/run_bench.sh | R34, 0e49dee; make ci, c9bd3f1 |
+| gate-level simulation | bench on the synthesized and final netlists | passes, 24 of 24 | R34, 0e49dee |
+| equivalence | final netlist equal to the synthesized one | passes (6 of 6) | R34, 0e49dee |
+| RTL match | final netlist against the RTL | passes (6 of 6) | R34, 0e49dee |
 
 Figures through a macro are estimates, since the SRAM timing views are typical only and derated by 10%. The SRAM read and input paths of both modes at both corners are in the own checks' reports (sram_paths_CORNER_MODE.txt), also as estimates.
 

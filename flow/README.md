@@ -50,8 +50,8 @@ flow/stage.py appends each stage's wall time, or "kept", to build/flow/stage_tim
 | eco | 27.7 (2,046 nets rerouted); 23.1 (2,412 nets, with the long-wire and clock steps); 11.4 (round repeated with layout repair alone); 53 (5,779 nets rerouted, eight threads, trial); 18.4 (1,223 nets, one round repeated for a pin without access) | R29; R30; release 1.0; R27; R34 | 30.0 (8.8 to 49.7 a try) | R25 |
 | antenna (three rounds; five) | 28.9; 35.6; 44.2 (beside another run's ECO stage); 47.6 (five rounds, 225 nets to 0) | release 1.0; R31; R29; R34 | 41.2 | R25 |
 | final, gds, views and their checks, routed picture | 7.8 (final 2.4) | release 1.0 | 7.8 (final 2.4) | R25 |
-| sign-off run (`-j 12`) | 32.7 (beside a 12-thread trial for its last 20 minutes); about 31 (beside another run's stages) | release 1.0; R29 | 28.5 (`-j 10`) | R25 |
-| own checks | 30 (scan shift simulation about 24) | release 1.0 | 27 (scan shift simulation 22) | R25 |
+| sign-off run (`-j 12`) | 32.7 (beside a 12-thread trial for its last 20 minutes); about 31 (beside another run's stages); 28 | release 1.0; R29; R34 | 28.5 (`-j 10`) | R25 |
+| own checks | 30 (scan shift simulation about 24); 29 | release 1.0; R34 | 27 (scan shift simulation 22) | R25 |
 
 `make signoff` from an empty build took about 3.6 hours on twelve threads in release 1.0: 151 minutes of flow
 stages, 33 of sign-off and 30 of own checks. The stages up to the clock tree ran at 22:40 UTC and the rest from
