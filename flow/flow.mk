@@ -89,10 +89,13 @@ RESIZE_BUFFER_GAIN := 0
 MIN_ROUTING_LAYER := met1
 MAX_ROUTING_LAYER := met5
 MIN_CLOCK_LAYER := met3
-# Detailed routing starts only without overflow (see flow-droute) and runs the router's whole schedule of 64
-# passes: its later passes, which raise the cost of markers, are where a nearly clean route converges. A run
-# whose violations stop falling over several passes is stopped by hand and recorded.
-DRT_END_ITER := 64
+# Detailed routing starts only without overflow (see flow-droute) and runs 24 passes of the router's schedule.
+# Run R34 reached one violation (a met1 short) at pass 20, about 60 minutes in, and kept it through pass 48: with
+# the whole schedule of 64 passes the stage took 138.8 minutes, most of it in the whole-design rip-ups of every
+# eighth pass. The ECO stage routes every net that this stage leaves with a violation again from a new guide
+# (flow/eco.tcl), which is where such a remainder is cleared. A run whose violations stop falling over several
+# passes is stopped by hand and recorded.
+DRT_END_ITER := 24
 
 # SETTINGS: CLOCK TREE AND REPAIR
 CTS_BUFFERS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
