@@ -1,29 +1,45 @@
 #!/bin/sh
-# ECO stage: extraction in a session of its own, then the round of ECO_TCL. A round that would reroute more than
-# ECO_MAX_NETS nets (exit 3) is repeated with layout repair alone. When the router stops on a pin without an
-# access point (DRT-1231), on a cell that the round did not touch but whose neighbour it changed, the round is
-# repeated with that pin's net routed again too, at most three times.
+# ECO stage: the rounds of ECO_ROUNDS in turn, each on its own extraction of the database that the round before
+# wrote (flow/eco_extract.tcl, a session of its own), and each rerouting what it changed, so that every round
+# times the clock and signal nets that the round before edited on their routes, not on the placement estimate.
+# A round that would reroute more than ECO_MAX_NETS nets (exit 3) is repeated with layout repair alone. When the
+# router stops on a pin without an access point (DRT-1231), on a cell that the round did not touch but whose
+# neighbour it changed, the round is repeated with that pin's net routed again too, at most three times.
 set -u
 reports=$REPORT_DIR
-rm -f "$reports/eco_access_pins.txt"
-$OPENROAD_RUN flow/eco_extract.tcl || exit 1
-
-round=$ECO_TCL
-attempt=1
-while :; do
-    ECO_TCL=$round $OPENROAD_RUN flow/eco.tcl > "$reports/eco_session.log" 2>&1
-    status=$?
-    cat "$reports/eco_session.log"
-    if [ $status -eq 3 ] && [ "$round" != flow/eco_layout.tcl ]; then
-        round=flow/eco_layout.tcl
-        continue
-    fi
-    pin=$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' "$reports/eco_session.log" | head -1)
-    if [ $status -ne 0 ] && [ -n "$pin" ] && [ $attempt -le 3 ]; then
-        echo "eco: $pin has no access point, round repeated with its net"
-        echo "$pin" >> "$reports/eco_access_pins.txt"
-        attempt=$((attempt + 1))
-        continue
-    fi
-    exit $status
+input=$FLOW_INPUT
+drc=$reports/route_drc.rpt
+rounds=$(echo $ECO_ROUNDS | wc -w)
+number=0
+rm -f "$reports/eco_timing.txt"
+for script in $ECO_ROUNDS; do
+    number=$((number + 1))
+    if [ $number -eq $rounds ]; then output=$FLOW_OUTPUT; else output=${FLOW_OUTPUT%.odb}_$number.odb; fi
+    echo "eco: round $number of $rounds ($script), $input to $output"
+    rm -f "$reports/eco_access_pins.txt"
+    FLOW_INPUT=$input $OPENROAD_RUN flow/eco_extract.tcl || exit 1
+    round=$script
+    attempt=1
+    while :; do
+        log=$reports/eco_session_$number.log
+        ECO_TCL=$round ECO_ROUND=$number ECO_DRC_INPUT=$drc FLOW_INPUT=$input FLOW_OUTPUT=$output \
+            $OPENROAD_RUN flow/eco.tcl > "$log" 2>&1
+        status=$?
+        cat "$log"
+        if [ $status -eq 3 ] && [ "$round" != flow/eco_layout.tcl ]; then
+            round=flow/eco_layout.tcl
+            continue
+        fi
+        pin=$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' "$log" | head -1)
+        if [ $status -ne 0 ] && [ -n "$pin" ] && [ $attempt -le 3 ]; then
+            echo "eco: $pin has no access point, round repeated with its net"
+            echo "$pin" >> "$reports/eco_access_pins.txt"
+            attempt=$((attempt + 1))
+            continue
+        fi
+        [ $status -eq 0 ] || exit $status
+        break
+    done
+    input=$output
+    drc=$reports/eco_drc_$number.rpt
 done

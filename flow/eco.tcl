@@ -2,7 +2,7 @@ source flow/load.tcl
 set input $::env(FLOW_INPUT)
 set output $::env(FLOW_OUTPUT)
 set reports $::env(REPORT_DIR)
-load_design $input {slow fast}
+load_design $input {slow typical fast}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # PARASITICS
@@ -13,6 +13,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # The extraction read after it overrides the estimate on every routed net (same slack, release 1.0's route).
 estimate_parasitics -placement
 read_spef -corner slow $reports/eco_slow.spef
+read_spef -corner typical $reports/eco_typical.spef
 read_spef -corner fast $reports/eco_fast.spef
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -38,7 +39,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route_over_macros -start_incremental
 
-report_worst_slack -max -digits 3 > $reports/eco_timing.txt
+set round $::env(ECO_ROUND)
+set file [open $reports/eco_timing.txt a]
+puts $file "round $round ([file tail $::env(ECO_TCL)]) on [file tail $input], before its edits:"
+close $file
+report_worst_slack -max -digits 3 >> $reports/eco_timing.txt
 report_worst_slack -min -digits 3 >> $reports/eco_timing.txt
 report_check_types -max_slew -max_capacitance -violators >> $reports/eco_timing.txt
 
@@ -48,7 +53,7 @@ set touched {}
 source $::env(ECO_TCL)
 # The round's own figures after its edits, on the extraction and the placement estimate of the new nets.
 set file [open $reports/eco_timing.txt a]
-puts $file "after the round's edits ([file tail $::env(ECO_TCL)]):"
+puts $file "round $round, after its edits:"
 close $file
 report_worst_slack -max -digits 3 >> $reports/eco_timing.txt
 report_worst_slack -min -digits 3 >> $reports/eco_timing.txt
@@ -129,10 +134,10 @@ dict for {name state} $before {
         if {$net_name ne "" && $net ne "NULL" && ![$net isSpecial]} { dict set touched $net_name $net }
     }
 }
-# Signal nets that detailed routing left with a violation are routed again from a new guide. In run R22 one
-# buffer net crossed LS1 and ended in met5 shorts with the supply straps over it.
+# Signal nets that detailed routing, or the round before, left with a violation are routed again from a new guide.
+# In run R22 one buffer net crossed LS1 and ended in met5 shorts with the supply straps over it.
 set marked 0
-set report [open $reports/route_drc.rpt]
+set report [open $::env(ECO_DRC_INPUT)]
 set lines [split [read $report] "\n"]
 close $report
 foreach line $lines {
@@ -174,8 +179,8 @@ global_route_over_macros -end_incremental -allow_congestion
 # Fill goes in at the final stage, and antennas are repaired by the antenna stage in sessions of their own.
 # The router's schedule is cut at ECO_DRT_END_ITER passes: in run R25 the round's reroute reached 2 violations at
 # pass 16 and kept them through pass 64, 35 minutes later.
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $::env(ECO_DRT_END_ITER)
-set violations [check_antennas -report_file $reports/eco_antenna.rpt]
+detailed_route -output_drc $reports/eco_drc_$round.rpt -verbose 1 -droute_end_iter $::env(ECO_DRT_END_ITER)
+set violations [check_antennas -report_file $reports/eco_antenna_$round.rpt]
 puts "eco: $violations nets over the antenna ratio"
 global_connect
 check_placement

@@ -93,7 +93,7 @@ dict for {name net} $slow_nets {
     }
     if {$site eq ""} { incr skipped; continue }
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -load_pins [lmap pin $pins { sta::find_pin $pin }] \
-        -location [lmap value $site { expr {double($value) / $units} }] -buffer_name eco_slew_$inserted
+        -location [lmap value $site { expr {double($value) / $units} }] -buffer_name eco_slew_$::env(ECO_ROUND)_$inserted
     incr inserted
 }
 puts "eco: [dict size $slow_nets] nets over the slew limit on the extraction, $inserted long-wire buffers added,\

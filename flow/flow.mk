@@ -308,27 +308,36 @@ flow-droute: flow-route
 FINAL_FILES := $(FINAL_DIR)/deint.odb $(FINAL_DIR)/deint.def $(FINAL_DIR)/deint.v $(FINAL_DIR)/deint_slow.spef \
   $(FINAL_DIR)/deint_typical.spef $(FINAL_DIR)/deint_fast.spef
 # ECO ON THE ROUTED DATABASE
-# One round on the routed database with its own extraction at both corners: timing repair on the extracted
-# parasitics (ECO_TCL), the nets that routing left with violations and antenna repair. A round whose edits leave
-# more than ECO_MAX_NETS nets to reroute is repeated with layout repair alone (flow/eco.tcl). 4,000 since the
-# round also buffers long signal nets: on release 1.0's route, with a clock step as well, its edits came to
-# 1,224 new cells (1,093 hold buffers, 37 long-wire and 94 clock buffers) and 2,412 nets to reroute (run R30),
-# and the round that rerouted 2,046 nets took 27.7 minutes in all (run R29). Incremental global routing stalled at 14,365
-# nets in run R22.
-ECO_TCL ?= flow/eco_timing.tcl
+# Rounds on the routed database, each with its own extraction at the three corners of the database that the round
+# before wrote, each rerouting what it changed (flow/eco.sh): first the electrical edits, slew, capacitance, long
+# signal wires and clock nets over the slew limit (flow/eco_clock.tcl); then, on the extraction of that route,
+# slew again, the port registers furthest from the mean clock arrival, setup and hold (flow/eco_timing.tcl). Each
+# round also routes again the nets that the route before left with violations. A round whose edits leave more than
+# ECO_MAX_NETS nets to reroute is repeated with layout repair alone (flow/eco.tcl). 4,000 since the round also
+# buffers long signal nets: on release 1.0's route, with a clock step as well, one round's edits came to 1,224 new
+# cells (1,093 hold buffers, 37 long-wire and 94 clock buffers) and 2,412 nets to reroute (run R30), and the round
+# that rerouted 2,046 nets took 27.7 minutes in all (run R29). Incremental global routing stalled at 14,365 nets
+# in run R22.
+ECO_ROUNDS ?= flow/eco_clock.tcl flow/eco_timing.tcl
 ECO_MAX_NETS := 4000
 ECO_DRT_END_ITER := 24
 # A resize that legalization moves further than this is taken back (flow/eco.tcl, run R29).
 ECO_MAX_MOVE := 5
+# A port register further than this from the mean clock arrival at the slow corner is moved to a leaf nearer the
+# mean (flow/eco_port_taps.tcl): sign-off allows 500 ps at every corner, and the rest is for what the round's
+# reroute and hold buffers change.
+PORT_TAP_WINDOW := 0.35
+ECO_SCRIPTS := flow/eco.sh flow/eco.tcl flow/eco_extract.tcl flow/eco_layout.tcl flow/eco_slew.tcl \
+  flow/eco_clock_slew.tcl flow/eco_port_taps.tcl flow/port_registers.tcl flow/hold_repair.tcl $(ECO_ROUNDS)
 flow-eco: flow-droute
 	@FLOW_INPUT=$(ROUTE_DIR)/5_route.odb FLOW_OUTPUT=$(ROUTE_DIR)/5_eco.odb ECO_MAX_NETS=$(ECO_MAX_NETS) \
-	  ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_MAX_MOVE=$(ECO_MAX_MOVE) \
-	  $(STAGE) eco --inputs flow/eco.sh flow/eco.tcl flow/eco_extract.tcl flow/eco_layout.tcl flow/eco_slew.tcl \
-	    flow/hold_repair.tcl $(ECO_TCL) $(CORNER_INPUTS) \
+	  ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_MAX_MOVE=$(ECO_MAX_MOVE) PORT_TAP_WINDOW=$(PORT_TAP_WINDOW) \
+	  $(STAGE) eco --inputs $(ECO_SCRIPTS) $(CORNER_INPUTS) \
 	    $(SDC_INPUTS) $(ROUTE_DIR)/5_route.odb $(REPORT_DIR)/route_drc.rpt \
-	  --settings ECO_TCL ECO_MAX_NETS ECO_DRT_END_ITER ECO_MAX_MOVE CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN MACRO_HALO \
+	  --settings ECO_ROUNDS ECO_MAX_NETS ECO_DRT_END_ITER ECO_MAX_MOVE PORT_TAP_WINDOW TREE_LEAF_REACH CTS_BUFFERS \
+	    SETUP_MARGIN HOLD_MARGIN MACRO_HALO \
 	  --outputs $(ROUTE_DIR)/5_eco.odb $(REPORT_DIR)/eco_timing.txt \
-	  -- env OPENROAD_RUN="$(OPENROAD_RUN)" ECO_TCL=$(ECO_TCL) sh flow/eco.sh
+	  -- env OPENROAD_RUN="$(OPENROAD_RUN)" ECO_ROUNDS="$(ECO_ROUNDS)" sh flow/eco.sh
 
 # CORRELATION OF THE ESTIMATE WITH EXTRACTION
 # Global-route estimate against the detailed route and its extraction, on the nets of the worst 200 paths, the
