@@ -17,38 +17,17 @@ set clock_slew_limit 0.675
 set register_clock_slew_limit 0.216
 set clock_group_span 150.0
 
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
+source flow/eco_sites.tcl
 set clock_buffer sky130_fd_sc_hd__clkbuf_8
-set halo [expr {$::env(MACRO_HALO) * $units}]
-set clock_macro_boxes {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend clock_macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-}
-proc clock_site_clear {x y} {
-    global clock_macro_boxes
-    foreach box $clock_macro_boxes {
-        lassign $box left bottom right top
-        if {$x > $left && $x < $right && $y > $bottom && $y < $top} { return 0 }
-    }
-    return 1
-}
-proc clock_iterm_xy {iterm} {
-    set box [[$iterm getInst] getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 # Loads split at the median of the longer side of their box until each group spans at most the given width.
 proc clock_groups {loads span} {
-    set xs [lmap iterm $loads { lindex [clock_iterm_xy $iterm] 0 }]
-    set ys [lmap iterm $loads { lindex [clock_iterm_xy $iterm] 1 }]
+    set xs [lmap iterm $loads { lindex [iterm_center $iterm] 0 }]
+    set ys [lmap iterm $loads { lindex [iterm_center $iterm] 1 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {[llength $loads] < 2 || $width + $height <= $span} { return [list $loads] }
     set axis [expr {$width >= $height ? 0 : 1}]
-    set sorted [lsort -integer -index 1 [lmap iterm $loads { list $iterm [lindex [clock_iterm_xy $iterm] $axis] }]]
+    set sorted [lsort -integer -index 1 [lmap iterm $loads { list $iterm [lindex [iterm_center $iterm] $axis] }]]
     set half [expr {[llength $sorted] / 2}]
     set low [lmap pair [lrange $sorted 0 [expr {$half - 1}]] { lindex $pair 0 }]
     set high [lmap pair [lrange $sorted $half end] { lindex $pair 0 }]
@@ -88,17 +67,17 @@ dict for {name net} $over_nets {
         set sum_x 0
         set sum_y 0
         foreach iterm $group {
-            lassign [clock_iterm_xy $iterm] x y
+            lassign [iterm_center $iterm] x y
             incr sum_x $x
             incr sum_y $y
         }
         set x [expr {$sum_x / [llength $group]}]
         set y [expr {$sum_y / [llength $group]}]
-        if {![clock_site_clear $x $y]} {
+        if {![clear_of_macros $x $y]} {
             # The load nearest the centre, which stands outside every halo.
             set best ""
             foreach iterm $group {
-                lassign [clock_iterm_xy $iterm] lx ly
+                lassign [iterm_center $iterm] lx ly
                 set distance [expr {abs($lx - $x) + abs($ly - $y)}]
                 if {$best eq "" || $distance < $best} { lassign [list $distance $lx $ly] best bx by }
             }

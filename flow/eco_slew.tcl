@@ -3,30 +3,7 @@
 # extraction stays as it is. In release 1.0's second start, 61 of the 88 signal and clock nets over the limit were
 # repair_design's own long-wire nets, buf_12 driving 800 to 1,240 um at up to 1.31 ns. Each signal net with a load
 # over the limit on the extraction gets a buf_12 halfway to its far loads, on a site clear of the macros.
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-set halo [expr {$::env(MACRO_HALO) * $units}]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-}
-set core [$block getCoreArea]
-proc clear_of_macros {x y} {
-    global macro_boxes core
-    if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} { return 0 }
-    foreach box $macro_boxes {
-        lassign $box left bottom right top
-        if {$x > $left && $x < $right && $y > $bottom && $y < $top} { return 0 }
-    }
-    return 1
-}
-proc iterm_center {iterm} {
-    set box [[$iterm getInst] getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
+source flow/eco_sites.tcl
 
 with_output_to_variable text { report_check_types -max_slew -violators }
 set slow_nets {}

@@ -327,7 +327,7 @@ ECO_MAX_MOVE := 5
 # mean (flow/eco_port_taps.tcl): sign-off allows 500 ps at every corner, and the rest is for what the round's
 # reroute and hold buffers change.
 PORT_TAP_WINDOW := 0.35
-ECO_SCRIPTS := flow/eco.sh flow/eco.tcl flow/eco_extract.tcl flow/eco_layout.tcl flow/eco_slew.tcl \
+ECO_SCRIPTS := flow/eco.sh flow/eco.tcl flow/eco_extract.tcl flow/eco_layout.tcl flow/eco_slew.tcl flow/eco_sites.tcl \
   flow/eco_clock_slew.tcl flow/eco_port_taps.tcl flow/port_registers.tcl flow/hold_repair.tcl $(ECO_ROUNDS)
 flow-eco: flow-droute
 	@FLOW_INPUT=$(ROUTE_DIR)/5_route.odb FLOW_OUTPUT=$(ROUTE_DIR)/5_eco.odb ECO_MAX_NETS=$(ECO_MAX_NETS) \
