@@ -1,0 +1,67 @@
+Run R36: detailed routing cut at 24 passes, the ECO stage in two rounds
+=======================================================================
+
+R34 (runs/r33_r34.rst) left setup -0.129 ns at one endpoint, hold -0.004 ns at the typical corner, port skew
+0.692 ns at two port registers, clock slew 157 ps at nine pins and 172 slew pins at the slow corner, and took
+138.8 minutes in detailed routing. R36 runs main's flow from detailed routing in a build folder copied from R34's
+(every stage up to global routing kept by its inputs' digests, so its placement, clock tree and global route are
+R34's), on twelve flow threads (FLOW_THREADS, pinned), with three changes:
+
+- Detailed routing runs 24 passes (DRT_END_ITER, commit fa0226f). R34 reached one violation at pass 20 and held it
+  through pass 48, 80 of its 138.8 minutes; the ECO stage routes every net left with a violation again from a new
+  guide.
+- The ECO stage runs two rounds, each on its own extraction of the database that the round before wrote, at the
+  three corners that sign-off times (commits 241142b and f648882). The first makes the electrical edits: slew and
+  capacitance, long signal wires, and clock nets with a pin over the slew limit, split into groups of at most
+  150 um with a clkbuf_8 each (the clock step of run R30). The second, on the extraction of the first round's
+  route, repairs slew again, moves port registers that lie more than PORT_TAP_WINDOW (0.35 ns) from the mean
+  clock arrival at the slow corner to a leaf nearer the mean (flow/eco_port_taps.tcl), and repairs setup and hold
+  at all three corners. In run R31 the clock step, with hold repaired in the same round on the placement estimate
+  of the edited nets, left hold misses of up to 0.256 ns; R34's one hold miss was at the typical corner, which the
+  round had not loaded.
+
+Checks before the run, on R34's routed database (sessions of three threads beside R36's detailed routing):
+
+- The first round's edits: 37 long-wire buffers (56 signal nets over the limit on the extraction, 6 with no site
+  clear of the macros), 82 clock buffers on 23 clock nets with 180 pins over their limits; 17 pins over the slew
+  limit on the estimate of the new nets afterwards.
+- The tap step alone, on R34's extraction: mean latency of clk at the slow corner 6.109 ns over 17,891 registers
+  (sign-off: 6.113 ns), u_side_intake.vc_write_data[18] at +0.683 ns (sign-off: +0.692); of the four port
+  registers beyond 0.35 ns, three move to a leaf within 0.03 ns of the mean, and u_line_store.odd_word[29]
+  (+0.505 ns) has no leaf of its branch within 150 um that brings it within the window.
+
+Detailed routing
+----------------
+
+The stage took 53.4 minutes (16:30 to 17:23 UTC) and ended after pass 23 with one violation, the met1 short of
+R34 (_040813_ against net9295 at (1419.2, 1851.4) um): the same route as R34's up to that pass, since its inputs
+and thread count are R34's.
+
+Clock wire on met1 and met2
+---------------------------
+
+R34's worst slew pins at the slow corner lie on long nets laid on the two lowest metals. Its final database (read
+with OpenDB and its slow-corner SPEF):
+
+==========================  ==========================  ==============  ====================================
+net                         span, driver to loads       routed length   met1 / met2 / met3 / met4 / met5 (um)
+==========================  ==========================  ==============  ====================================
+net1451 (ECO long-wire)     376 um (one load)           2,379 um        1,063 / 1,001 / 82 / 151 / 106
+net12258 (ECO long-wire)    about 420 um (one load)     2,425 um        1,198 / 1,055 / 68 / 40 / 78
+clknet_7_80_0_clk_regs      776 um (five leaf buffers)  1,935 um        818 / 538 / 291 / 300 / 0
+clknet_7_42_0_clk_regs      650 um (eleven leaves)      1,799 um        8 / 193 / 952 / 657 / 0
+==========================  ==========================  ==============  ====================================
+
+net1451 joins wire1460, left of LS1, to the ECO round's long-wire buffer eco_slew_3 above LS1's top edge: the
+round's incremental global route ended with congestion (GRT-0115) and the net took a path six times its span,
+3.7 kOhm summed over its resistors, 1.998 ns of slew at eco_slew_3's input in sign-off. Such nets are what the
+second ECO round now sees on its extraction.
+
+The clock nets' guides were read on R34's global-route database and on a first global route of R34's clock-tree
+database in a session of its own (flow/route_setup.tcl's settings, no overflow): the tree's upper nets, those
+without a register among their loads (1,841 nets), have 23% of their guide length on met1 and met2 (93,878 of
+411,999 um on the first route; 24% on the stage's database), although set_routing_layers gives clocks met3 to met5.
+The guides are runs of single gcells on met1 and met2, not pin access alone: clknet_3_5_0_clk has 1,573 of its
+3,540 um there, zig-zagging through the channel between LS1 and WC3. Leaf nets (3,152, which the router leaves on
+the signal layers by design) have 72% there. Why the installed global router routes non-leaf clock nets below
+their layer range was not traced further; it is the next cause for the tree's slew and latency spread.
