@@ -361,14 +361,20 @@ flow-correlation: flow-droute
 # nets (233, 22, 4), of which three were new in that round, since rerouting a diode's net moves its neighbours:
 # the rounds left are the tail of that.
 ANTENNA_ROUNDS := 5
+# The routing violations that the ECO stage's last round left; each round also legalizes again the cells at the
+# violations of the route before it (flow/antenna.tcl).
+ECO_DRC := $(REPORT_DIR)/eco_drc_$(words $(ECO_ROUNDS)).rpt
 flow-antenna: flow-eco
 	@FLOW_INPUT=$(ROUTE_DIR)/5_eco.odb $(STAGE) antenna --inputs flow/antenna.tcl $(LIB_INPUTS) $(ROUTE_DIR)/5_eco.odb \
+	    $(ECO_DRC) \
 	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
 	  --outputs $(ROUTE_DIR)/5_antenna.odb $(REPORT_DIR)/antenna_rounds.txt \
 	  -- sh -c 'rm -f $(REPORT_DIR)/antenna_rounds.txt; input=$(ROUTE_DIR)/5_eco.odb; round=1; \
 	    while [ $$round -le $$(($(ANTENNA_ROUNDS) + 1)) ]; do \
 	      repair=$$([ $$round -le $(ANTENNA_ROUNDS) ] && echo 1 || echo 0); \
-	      ANTENNA_ROUND=$$round ANTENNA_REPAIR=$$repair FLOW_INPUT=$$input FLOW_OUTPUT=$(ROUTE_DIR)/5_antenna_$$round.odb \
+	      drc=$$([ $$round -eq 1 ] && echo $(ECO_DRC) || echo $(REPORT_DIR)/antenna_drc_$$((round - 1)).rpt); \
+	      ANTENNA_ROUND=$$round ANTENNA_REPAIR=$$repair ANTENNA_DRC_INPUT=$$drc FLOW_INPUT=$$input \
+	        FLOW_OUTPUT=$(ROUTE_DIR)/5_antenna_$$round.odb \
 	        $(OPENROAD_RUN) flow/antenna.tcl || exit 1; \
 	      input=$(ROUTE_DIR)/5_antenna_$$round.odb; \
 	      grep -q "^round $$round: 0 nets" $(REPORT_DIR)/antenna_rounds.txt && break; \
