@@ -65,3 +65,47 @@ The guides are runs of single gcells on met1 and met2, not pin access alone: clk
 3,540 um there, zig-zagging through the channel between LS1 and WC3. Leaf nets (3,152, which the router leaves on
 the signal layers by design) have 72% there. Why the installed global router routes non-leaf clock nets below
 their layer range was not traced further; it is the next cause for the tree's slew and latency spread.
+
+ECO stage
+---------
+
+``make signoff`` at commit f648882 in the same build folder, from 17:23 UTC (detailed routing kept by its digest).
+The stage took 59.4 minutes for its two rounds (reports/eco_session_1.log and _2.log, eco_timing.txt):
+
+================================  ========================================  ========================================
+                                  round 1 (eco_clock.tcl), on 5_route.odb   round 2 (eco_timing.tcl), on 5_eco_1.odb
+================================  ========================================  ========================================
+worst setup, hold before (flow    -0.309, -0.234 ns                         -0.229, -0.218 ns
+SDC, own extraction)
+slew repair                       19 resizes, 12 buffers; 37 long-wire      12 resizes, 2 buffers; 10 long-wire
+                                  buffers (56 nets over the limit)          buffers (25 nets over the limit)
+clock nets                        82 clkbuf_8 on 23 nets (180 pins over)    -
+port registers beyond 0.35 ns     -                                         16 (mean 6.413 ns at ss, 0.304 ns later
+                                                                            than before the first round): 14 moved,
+                                                                            u_side_intake.data_pin[28] (-0.374 ns)
+                                                                            and u_line_store.odd_word[29] (+0.689)
+                                                                            kept, no leaf of their branch within
+                                                                            150 um bringing them within the window
+setup, hold repair                -                                         5 setup endpoints; 759 hold endpoints,
+                                                                            1,034 hold buffers
+after the edits (estimate of      -0.077, -0.137 ns                         -0.000, +0.020 ns
+the new nets)
+resizes taken back                12                                        13
+nets rerouted                     229 (repeated once for a pin without an   2,057, 2 for routing violations
+                                  access point, u_tile_tags.requested[216]
+                                  RESET_B), 2 for routing violations
+left after 24 passes              1 met1 short (net9294, net9295)           1 met1 short (_040815_, net9295)
+nets over the antenna ratio       229                                       236
+================================  ========================================  ========================================
+
+The clock step puts a buffer stage into every branch it splits, so the mean register latency rose by 0.304 ns and
+the second round needed 1,034 hold buffers against R34's 556.
+
+Both rounds left one met1 short at the output pin of hold9304, a buf_2 abutting a cell on each side at (1418.2,
+1849.6) um, where R34's detailed routing had held a short until its whole-design rip-up at pass 49. The run was
+stopped at 18:28 UTC in the antenna stage's first round, whose router would have met the same short with the
+default 64-pass schedule. Commit 66371ab gives each antenna round the routing violations of the route before it:
+the cells at them get a site of padding on each side, are legalized again with every other cell locked, and
+their nets are rerouted with the diodes' nets. ``make signoff`` at 66371ab resumed at 18:30 UTC with the ECO stage
+kept; the antenna stage's first round moved hold9304 by 22.5 um, to (1438.0, 1846.9) um, rerouted 460 nets with
+those of its 236 antenna nets, and its router reached zero violations.
