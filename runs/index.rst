@@ -47,6 +47,7 @@ R32   main's ECO round (1dc47f6)      GDS, sign-off   -0.240    -0.251    -0.006
 R33   tree buffers moved (ae8e287)    global route    -1.191    -29.4     -          0         -        -
 R34   registers to leaves (0e49dee)   GDS, sign-off   -0.129    -0.129    -0.004     0         0        1,110,740 (routed)
 R35   port branches on the route      global route    -         -         +0.038     -         -        -
+R36   two ECO rounds, 24 passes       GDS, sign-off   -0.254    -0.254    -0.057     0         0        1,114,590 (routed)
 ====  ==============================  ==============  ========  ========  =========  ========  =======  ==================
 
 WNS, TNS and hold are the flow's own figures (flow SDC, slow corner for setup, fast for hold) at the stage reached,
@@ -69,5 +70,6 @@ summed over the missing endpoints), but R30's, which are the ECO round's own est
 stopped in the antenna stage, and its DRC column is the router's count); the others' DRC column is sign-off's DRC hits. R33 and R34
 start from the clock-tree stage on release 1.0's placement (runs/r33_r34.rst); R33's figures are the global-route
 stage's after setup repair, where it was stopped during hold repair, and R34's are sign-off's, as for R29. R35 is a trial of the global-route stage on R34's clock tree, stopped at the stage's last
-estimate (EST-0005); its hold figure is that of its hold repair.
+estimate (EST-0005); its hold figure is that of its hold repair. R36 takes main's flow from detailed routing on
+R34's global route (runs/r36.rst); its figures are sign-off's, as for R29.
 

@@ -109,3 +109,60 @@ the cells at them get a site of padding on each side, are legalized again with e
 their nets are rerouted with the diodes' nets. ``make signoff`` at 66371ab resumed at 18:30 UTC with the ECO stage
 kept; the antenna stage's first round moved hold9304 by 22.5 um, to (1438.0, 1846.9) um, rerouted 460 nets with
 those of its 236 antenna nets, and its router reached zero violations.
+
+Sign-off
+--------
+
+The antenna stage's five rounds found 236, 19, 5, 1 and 0 nets (51.7 minutes); the final stage, the views and
+the routed picture took 7.9 minutes, and the sign-off run (signoff 1.6d, ``-j 12``, runs/r36/signoff_excerpt.txt)
+22 minutes, from 19:28 UTC:
+
+::
+
+    SIGNOFF OPEN deint (not signed off): 25 passed; open: slack, clocks, electrical, goals; not applicable: frozen, rebuilt, levels, faults, record
+
+=========================  ==========================================  ==========================================
+item                       R34 (commit 0e49dee)                        R36 (commit 66371ab)
+=========================  ==========================================  ==========================================
+setup, func, ss            -0.129 ns, 1 endpoint                       -0.254 ns, 1 endpoint (the same path)
+hold                       -0.004 ns at tt, 1 endpoint                 -0.057 ns at tt (7 endpoints in func, 12
+                                                                       in shift), -0.031 ns at ff (30 in shift),
+                                                                       -0.001 ns at ss (1 in shift)
+port skew, func, ss        0.692 ns, 2 of 323                          0.697 ns, 1 of 323
+                                                                       (u_line_store.odd_word[29])
+clock slew, tt             156.66 ps at 9 pins                         175.63 ps at 11 pins
+                                                                       (u_side_intake.data_pin[9] and ten more)
+slew, ss / tt / ff         172 / 21 / 12 pins, worst 1.998 ns          113 / 3 / 2 pins, worst 1.641 ns
+                                                                       (wire3340/A)
+capacitance                passes                                      passes
+antenna                    passes (the pending row then failed)        passes
+DRC, LVS, routing, grid,   pass (IR 0.569%)                            pass
+IR
+cell area                  1,110,740 um2                               1,114,590 um2
+=========================  ==========================================  ==========================================
+
+What R36's changes gave, read from its reports:
+
+- Detailed routing in 24 passes and the ECO and antenna stages clearing what it left: 53.4 minutes against 138.8,
+  and the one short that remained (moved twice by the ECO rounds) cleared by the antenna stage's padding step.
+- The slew class: 113 pins at ss against 172, at tt 3 against 21. Of the 113, 43 are clock-tree pins (R34: about
+  100), 35 of them inputs of the clock step's own buffers, which sit at the end of the same long trunks; 40 are
+  antenna diodes and 18 long-wire buffer inputs (wire*). wire3340's net (a buf_6 driving 368 um, routed 2,025 um
+  on met1 and met2 in R34) is still the worst.
+- Setup: the clock step split the root net clk_root8166 as well (its pin over 0.675 ns at ss): each of its two
+  loads got a clkbuf_8 (eco_clock_1_013653 ahead of the register tree, eco_clock_1_113654 ahead of the rest), so
+  every register came about 0.55 ns later, and the worst path's launch (through eco_clock_1_013653 and the
+  level-7 net clkbuf_7_70_0) and capture (through eco_clock_1_113654 and the interpolator's beat gate) now part at
+  the root buffer and lose the pessimism credit of the stage they shared (0.087 ns left).
+- Hold: the worst ends are port registers that the second round's tap step moved (u_side_intake.data_pin[16] to
+  data_pin[21]/SCD). The round repaired hold at them on the placement estimate of their new leaf nets, the error
+  of R31 once more; the input hold misses in shift (csr_wdata[19] to u_csr.wdata_pin[19]) follow the mean's move.
+- Clocks: seven of the fourteen moved port registers went to one net, clock_branch_net_80_8, whose registers'
+  clock pins then reached 175.63 ps at tt; u_line_store.odd_word[29] (+0.689 ns at the round's estimate) found no
+  leaf within 150 um and stays 0.697 ns from the mean.
+
+R34 therefore stays the run that the README, signoff/pending and the integration notes quote, but for the slew
+class, whose best figure is now R36's. Main's flow is R36's. The trial R37 (branch eco-r37, commit 2352a9b)
+takes out the two causes: the clock step splits only nets of the two lowest levels of a tree, and the tap step
+runs in the first round, before the clock step, so that the second round repairs hold at the moved registers on
+their extraction.
