@@ -12,7 +12,7 @@ R29 is the first run whose ECO round reached the database. Release 1.0's round w
 
 ## Targets and results
 
-Sign-off figures are from run R34 (signoff 1.6d, runs/r33_r34.rst, runs/signoff.csv): `make signoff` of commit 0e49dee on twelve threads, release 1.0's stages up to clock-gate cloning kept by their digests. Verdict: SIGNOFF FAIL on the antenna class's pending row alone (no antenna net; the row is gone from signoff/pending), otherwise open; not signed off. Figures marked R29 are the previous quoted run's (commit 421551b, runs/r29_r32_eco.rst). Figures marked REL4 are release 1.0's (commit ee93c63, runs/release_1_0.rst).
+Sign-off figures are from run R34 (signoff 1.6d, runs/r33_r34.rst, runs/signoff.csv): `make signoff` of commit 0e49dee on twelve threads, release 1.0's stages up to clock-gate cloning kept by their digests. Verdict: SIGNOFF FAIL on the antenna class's pending row alone (no antenna net; the row is gone from signoff/pending), otherwise open; not signed off. Figures marked R29 are the previous quoted run's (commit 421551b, runs/r29_r32_eco.rst). Figures marked REL4 are release 1.0's (commit ee93c63, runs/release_1_0.rst). Figures marked R36 are run R36's (commit 66371ab, main's flow from detailed routing on R34's global route, runs/r36.rst, runs/r36/signoff_excerpt.txt).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
