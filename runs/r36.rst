@@ -166,3 +166,10 @@ class, whose best figure is now R36's. Main's flow is R36's. The trial R37 (bran
 takes out the two causes: the clock step splits only nets of the two lowest levels of a tree, and the tap step
 runs in the first round, before the clock step, so that the second round repairs hold at the moved registers on
 their extraction.
+
+The own checks that ``make signoff`` runs after the sign-off run passed 6 of 6 in about 20 minutes
+(runs/r36/own_checks_excerpt.txt): approved list, scan shift through all eight chains (36,053 bits, no mismatch),
+four-state reset, utilization 49.79%, hold buffers 2.22% of cell area (4,941 cells), port registers 323 as
+sign-off counts them. runs/r36/signoff.csv is the figure record that this sign-off run wrote (``--record``);
+runs/signoff.csv stays R34's. runs/r36/routed_layout.png is the run's routed picture (flow/layout_picture.py) and
+runs/r36/stage_times.txt its stage times.
