@@ -8,7 +8,7 @@ The picture is the routed layout of run R34 (runs/r33_r34.rst), drawn by flow/la
 
 The quoted sign-off run is R34: commit 0e49dee, `make signoff` on twelve threads in a build folder holding release 1.0's stages up to clock-gate cloning (kept by their digests; release 1.0 is commit ee93c63, tag v1.0), with the clock tree, global and detailed routing, the ECO round, the antenna, final and view stages and the sign-off run made anew. Its verdict is **SIGNOFF FAIL** (signoff 1.6d, runs/signoff.csv, runs/r34/signoff_excerpt.txt), but the one failing item is the antenna class's pending row, which that run made needless: no net breaks an antenna rule, and signoff/pending no longer lists the row, so against main's pending rows the run reads open, not failed. The own checks passed 6 of 6. 24 classes pass, among them the supply grid, static IR drop (0.569%), DRC (0 hits on the kit's KLayout deck), LVS (0 opens, 0 shorts), routing and antennas; four are open, so the block is not signed off: slack (setup -0.129 ns at 1 of 36,902 endpoints, hold -0.004 ns at tt at 1 endpoint), clocks (port skew 0.692 ns at 2 of 323 port registers, clock slew 156.66 ps at 9 register clock pins), electrical (172 pins over the slew limit at ss; capacitance passes) and the die-area goal. signoff/pending gives each open item's figure and cause. Run R36, main's flow (commit 66371ab) from detailed routing on R34's global route, also ran through sign-off: SIGNOFF OPEN, 25 passed, with the best slew figure so far (113 pins at ss) but worse slack and clocks, so R34 stays the quoted run (runs/r36.rst).
 
-R29 is the first run whose ECO round reached the database. Release 1.0's round was repeated with layout repair alone, since it counted 4,688 nets to reroute, over its limit of 3,000: it took the SRAMs and their clock-pin buffers for new cells and rerouted every net of a register that got a hold buffer. Commit f24b069 reroutes only what changed (2,046 nets), and hold, at -0.126 ns in release 1.0, now passes. R29's worst setup path and worst slew come from resized cells that legalization moved up to 78 um, whose nets the router then laid far beyond their spans; main's ECO stage (commit 1dc47f6) takes such resizes back and buffers long signal wires on the extraction. Run R31 showed both helping (setup -0.126 ns, 114 slew pins) but also carried a clock step, since taken out, that broke hold. Run R32 is main's ECO stage (commit 1dc47f6) on the same route, through a sign-off run: capacitance passes and the slew pins fall to 165, but setup is -0.240 ns on the same path, hold misses by up to 0.006 ns at 9 endpoints and 4 nets outlast the antenna stage's three rounds, so R29 stayed the run quoted here until R34 (runs/r29_r32_eco.rst). Runs R33 to R35 (runs/r33_r34.rst) start again from the clock-tree stage, where the clock slew, the late port registers and a third of the slew pins begin: moving the tree builder's misplaced buffers to their loads (R33) failed at global routing, since the router takes every net round the macros; main moves only the registers that hung on upper tree nets to a leaf buffer (commit 0e49dee), and R34, that flow through a whole sign-off run, took the clock slew from 678 to 157 ps, the port skew from 0.788 to 0.692 ns, the slew pins from 268 to 172 and setup from -0.142 to -0.129 ns, with hold 0.004 ns short at one endpoint, where R29 passed. Measuring the port registers on the global route (R35, branch ports) brought the two late ones within 0.155 ns of the mean on the estimate but cost 0.14 ns of setup there, so it stays off main. `make signoff` from an empty build took about 3.6 hours on twelve threads in release 1.0; R34 took 5.2 hours from its clock-tree stage, 80 minutes of it a detailed route held by one short, so from an empty build it would have taken about 5.5, over the five hours asked for. Main now runs 24 passes of detailed routing and leaves what remains to the ECO and antenna stages; R36's detailed routing took 53.4 minutes, and with R36's stages an empty build would take about 4.7 hours (flow/README.md, Stage times). R36's ECO stage runs two rounds, each on its own extraction at three corners: the first buffers long wires and clock nets over the slew limit, the second moves port registers nearer the mean clock arrival and repairs setup and hold. Its clock step also split the root net, and its tap step moved port registers in the round that repaired hold, which cost setup (-0.254 ns) and hold (-0.057 ns); trial R37 (branch eco-r37) takes both causes out.
+R29 is the first run whose ECO round reached the database. Release 1.0's round was repeated with layout repair alone, since it counted 4,688 nets to reroute, over its limit of 3,000: it took the SRAMs and their clock-pin buffers for new cells and rerouted every net of a register that got a hold buffer. Commit f24b069 reroutes only what changed (2,046 nets), and hold, at -0.126 ns in release 1.0, now passes. R29's worst setup path and worst slew come from resized cells that legalization moved up to 78 um, whose nets the router then laid far beyond their spans; main's ECO stage (commit 1dc47f6) takes such resizes back and buffers long signal wires on the extraction. Run R31 showed both helping (setup -0.126 ns, 114 slew pins) but also carried a clock step, since taken out, that broke hold. Run R32 is main's ECO stage (commit 1dc47f6) on the same route, through a sign-off run: capacitance passes and the slew pins fall to 165, but setup is -0.240 ns on the same path, hold misses by up to 0.006 ns at 9 endpoints and 4 nets outlast the antenna stage's three rounds, so R29 stayed the run quoted here until R34 (runs/r29_r32_eco.rst). Runs R33 to R35 (runs/r33_r34.rst) start again from the clock-tree stage, where the clock slew, the late port registers and a third of the slew pins begin: moving the tree builder's misplaced buffers to their loads (R33) failed at global routing, since the router takes every net round the macros; main moves only the registers that hung on upper tree nets to a leaf buffer (commit 0e49dee), and R34, that flow through a whole sign-off run, took the clock slew from 678 to 157 ps, the port skew from 0.788 to 0.692 ns, the slew pins from 268 to 172 and setup from -0.142 to -0.129 ns, with hold 0.004 ns short at one endpoint, where R29 passed. Measuring the port registers on the global route (R35, branch ports) brought the two late ones within 0.155 ns of the mean on the estimate but cost 0.14 ns of setup there, so it stays off main. `make signoff` from an empty build took about 3.6 hours on twelve threads in release 1.0; R34 took 5.2 hours from its clock-tree stage, 80 minutes of it a detailed route held by one short, so from an empty build it would have taken about 5.5, over the five hours asked for. Main now runs 24 passes of detailed routing and leaves what remains to the ECO and antenna stages; R36's detailed routing took 53.4 minutes, and with R36's stages an empty build would take about 4.6 hours (flow/README.md, Stage times). R36's ECO stage runs two rounds, each on its own extraction at three corners: the first buffers long wires and clock nets over the slew limit, the second moves port registers nearer the mean clock arrival and repairs setup and hold. Its clock step also split the root net, and its tap step moved port registers in the round that repaired hold, which cost setup (-0.254 ns) and hold (-0.057 ns); trial R37 (branch eco-r37) takes both causes out.
 
 ## Targets and results
 
