@@ -173,3 +173,18 @@ four-state reset, utilization 49.79%, hold buffers 2.22% of cell area (4,941 cel
 sign-off counts them. runs/r36/signoff.csv is the figure record that this sign-off run wrote (``--record``);
 runs/signoff.csv stays R34's. runs/r36/routed_layout.png is the run's routed picture (flow/layout_picture.py) and
 runs/r36/stage_times.txt its stage times.
+
+Trial R37: the two causes taken out (branch eco-r37, commit 2352a9b)
+--------------------------------------------------------------------
+
+``make flow-final`` at commit 2352a9b in a build folder copied from R36's up to detailed routing (kept by its
+digest), from 19:41 UTC beside R36's sign-off run and own checks and, from 20:19, a CI run. Its ECO rounds:
+
+- Round 1 on 5_route.odb: the same long-wire and slew edits as R36's first round; the tap step, now ahead of the
+  clock step, moves vc_write_data[18], data_pin[8] and vc_write_data[26] to leaves within 0.03 ns of the mean
+  (6.109 ns) and finds no leaf for u_line_store.odd_word[29] (+0.505 ns); the clock step splits 15 nets of the two
+  lowest levels (131 pins over their limits, 43 clock buffers) and leaves the 940 clock nets above them as they
+  are; 188 nets rerouted, the round repeated once for the same pin without an access point as R36's.
+- Round 2 on the extraction of that route: the mean stays at 6.118 ns (R36: 6.413), no port register moves,
+  odd_word[29] is at +0.726 ns; 6 long-wire buffers, 663 hold buffers (R36: 1,034) to a worst hold of +0.020 ns
+  on the estimate, 1,321 nets rerouted.
