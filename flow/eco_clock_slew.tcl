@@ -34,11 +34,41 @@ proc clock_groups {loads span} {
     concat [clock_groups $low $span] [clock_groups $high $span]
 }
 
+# Only the two lowest levels of a tree are split: nets whose loads are registers (leaf nets) or buffers that drive
+# registers alone (the level above). In run R36 the step also split the root net, clk_root8166, whose two loads
+# head the register tree and the rest of the clock: every register then came 0.55 ns later behind one of two new
+# buffers, launch and capture paths parted at the root buffer and lost the pessimism credit of the stage they had
+# shared, and sign-off's worst setup path went from -0.129 to -0.254 ns.
+proc clock_drives_registers_only {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            set master [[$load getInst] getMaster]
+            if {[$master isSequential] || [$master isBlock] || [string match "*diode*" [$master getName]]} continue
+            return 0
+        }
+    }
+    return 1
+}
+proc clock_low_level {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock] || [string match "*diode*" [$master getName]]} continue
+        if {![clock_drives_registers_only $inst]} { return 0 }
+    }
+    return 1
+}
+
 # Loads over their limit, by net.
 set over_nets {}
 set over_pins 0
+set upper_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    if {![clock_low_level $net]} { incr upper_nets; continue }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
         set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -93,4 +123,4 @@ dict for {name net} $over_nets {
     }
 }
 puts "eco: [dict size $over_nets] clock nets with $over_pins pins over the slew limit on the extraction,\
-    $clock_inserted clock buffers added"
+    $clock_inserted clock buffers added; $upper_nets clock nets above the two lowest levels left as they are"

@@ -6,8 +6,9 @@
 # macro. Here, on the extraction of the previous round's route, each port register further than PORT_TAP_WINDOW
 # from the mean at the slow corner has its clock pin moved to the leaf net, within TREE_LEAF_REACH of it and on the
 # same branch of the tree (the same clock gate or root above it), whose registers arrive nearest the mean, if that
-# brings it within the window. The old and new leaf nets are routed again by the round; setup and hold are
-# repaired after this step in the same round.
+# brings it within the window. The old and new leaf nets are routed again by the round. The step runs in the
+# first round, so that the second repairs hold at the moved registers on the extraction of their new leaf nets,
+# and in the second for what the first round's clock nets moved.
 source flow/port_registers.tcl
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -70,7 +71,7 @@ foreach net [$block getNets] {
 
 set moved 0
 set kept 0
-set report [open $::env(REPORT_DIR)/eco_port_taps.txt w]
+set report [open $::env(REPORT_DIR)/eco_port_taps_$::env(ECO_ROUND).txt w]
 puts $report [format "clk at the slow corner: %d registers, mean latency %.3f ns; %d leaf nets; window %.3f ns" \
     [dict size $arrival] $mean [dict size $leaves] $tap_window]
 dict for {name clocks} $port_cells {
