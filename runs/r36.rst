@@ -162,7 +162,7 @@ What R36's changes gave, read from its reports:
   leaf within 150 um and stays 0.697 ns from the mean.
 
 R34 therefore stays the run that the README, signoff/pending and the integration notes quote, but for the slew
-class, whose best figure is now R36's. Main's flow is R36's. The trial R37 (branch eco-r37, commit 2352a9b)
+class, whose best figure is now R36's. The trial R37 (branch eco-r37, commit 2352a9b)
 takes out the two causes: the clock step splits only nets of the two lowest levels of a tree, and the tap step
 runs in the first round, before the clock step, so that the second round repairs hold at the moved registers on
 their extraction.
@@ -188,3 +188,37 @@ digest), from 19:41 UTC beside R36's sign-off run and own checks and, from 20:19
 - Round 2 on the extraction of that route: the mean stays at 6.118 ns (R36: 6.413), no port register moves,
   odd_word[29] is at +0.726 ns; 6 long-wire buffers, 663 hold buffers (R36: 1,034) to a worst hold of +0.020 ns
   on the estimate, 1,321 nets rerouted.
+
+The antenna stage's first round moved hold9304 again for the short that both ECO rounds left at it, and its
+four rounds found 226, 23, 1 and 0 nets (31.7 minutes); the final stage and views took 5.2 minutes. ``make
+signoff`` followed at 21:13 UTC (sign-off run about 22 minutes, signoff 1.6d, ``-j 12``; excerpt
+runs/r37/signoff_excerpt.txt), against the pending rows of commit 2352a9b (R34's):
+
+=========================  ==========================================  ==========================================
+item                       R36 (commit 66371ab, main)                  R37 (commit 2352a9b, branch eco-r37)
+=========================  ==========================================  ==========================================
+setup, func, ss            -0.254 ns, 1 endpoint                       -0.374 ns, 1 endpoint (the same path:
+                                                                       launch 6.91 ns, capture 5.88 ns)
+hold                       -0.057 ns at tt, 7 endpoints in func        passes in both modes at every corner
+slack items                39 of 45                                    44 of 45
+port skew, func, ss        0.697 ns, 1 of 323 (odd_word[29])           0.693 ns, 1 of 323 (odd_word[29], 6.811 ns
+                                                                       against a mean of 6.118)
+clock slew, tt             175.63 ps at 11 pins                        passes
+slew, ss / tt / ff         113 / 3 / 2 pins, worst 1.641 ns            111 / 2 / 2 pins, worst 1.613 ns
+                                                                       (wire3340/A)
+capacitance                passes                                      1 pin over at ss, u_line_store.u_ls0's
+                                                                       dout0[3], 27.69 fF against 27.56
+antenna, DRC, LVS,         pass                                        pass (DRC: see the excerpt)
+routing, grid, IR
+=========================  ==========================================  ==========================================
+
+R37 takes the hold and clock slew misses away, as meant. Setup on the interpolator path is 0.12 ns worse than
+R36's; its launch and capture clocks both arrive about 0.27 ns earlier than in R36, and why the data path lost the
+rest was not traced (the ECO round's own estimate of this path has differed from sign-off's by about 0.2 ns in
+every run since R29). u_line_store.odd_word[29] is the only port register over the limit, 0.693 ns from the mean;
+no leaf of its branch lies within 150 um that would bring it within the window.
+
+Commit 97987dd merges branch eco-r37 into main, whose flow is therefore R37's: against R36 it passes hold and the
+clock slew limit and has the fewer failing items, at the cost of 0.12 ns of setup on the interpolator path. R34
+stays the run that the README's table quotes until a run of main's flow passes more than it without a worse
+figure.

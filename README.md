@@ -6,23 +6,23 @@ deint turns each coded field of 1080i 4:2:2 video into a progressive frame. It t
 
 The picture is the routed layout of run R34 (runs/r33_r34.rst), drawn by flow/layout_picture.py from the run's final DEF, with the supply grid drawn faintly under the signal wiring. The block is **not signed off** and **misses its outline**. The frozen outline (2,130.9 x 1,725.4 um) did not route in three floorplans: the first (R07), the three tiers (R10 to R13, 13,215 to 44,755 overflow) and the third, macro columns around an open spine (R14, 31,826). Only met5 crosses a macro, and the macros leave 40% of the core, so the die-area target stays in signoff/pending and the block is closed in the smallest 1.25:1 outline that run R14's measured crossings call for, a core of 2,325.76 x 1,860.48 um and a die of 2,391.40 x 1,913.12 um (doc/plan.rst, Outline step).
 
-The quoted sign-off run is R34: commit 0e49dee, `make signoff` on twelve threads in a build folder holding release 1.0's stages up to clock-gate cloning (kept by their digests; release 1.0 is commit ee93c63, tag v1.0), with the clock tree, global and detailed routing, the ECO round, the antenna, final and view stages and the sign-off run made anew. Its verdict is **SIGNOFF FAIL** (signoff 1.6d, runs/signoff.csv, runs/r34/signoff_excerpt.txt), but the one failing item is the antenna class's pending row, which that run made needless: no net breaks an antenna rule, and signoff/pending no longer lists the row, so against main's pending rows the run reads open, not failed. The own checks passed 6 of 6. 24 classes pass, among them the supply grid, static IR drop (0.569%), DRC (0 hits on the kit's KLayout deck), LVS (0 opens, 0 shorts), routing and antennas; four are open, so the block is not signed off: slack (setup -0.129 ns at 1 of 36,902 endpoints, hold -0.004 ns at tt at 1 endpoint), clocks (port skew 0.692 ns at 2 of 323 port registers, clock slew 156.66 ps at 9 register clock pins), electrical (172 pins over the slew limit at ss; capacitance passes) and the die-area goal. signoff/pending gives each open item's figure and cause. Run R36, main's flow (commit 66371ab) from detailed routing on R34's global route, also ran through sign-off: SIGNOFF OPEN, 25 passed, with the best slew figure so far (113 pins at ss) but worse slack and clocks, so R34 stays the quoted run (runs/r36.rst).
+The quoted sign-off run is R34: commit 0e49dee, `make signoff` on twelve threads in a build folder holding release 1.0's stages up to clock-gate cloning (kept by their digests; release 1.0 is commit ee93c63, tag v1.0), with the clock tree, global and detailed routing, the ECO round, the antenna, final and view stages and the sign-off run made anew. Its verdict is **SIGNOFF FAIL** (signoff 1.6d, runs/signoff.csv, runs/r34/signoff_excerpt.txt), but the one failing item is the antenna class's pending row, which that run made needless: no net breaks an antenna rule, and signoff/pending no longer lists the row, so against main's pending rows the run reads open, not failed. The own checks passed 6 of 6. 24 classes pass, among them the supply grid, static IR drop (0.569%), DRC (0 hits on the kit's KLayout deck), LVS (0 opens, 0 shorts), routing and antennas; four are open, so the block is not signed off: slack (setup -0.129 ns at 1 of 36,902 endpoints, hold -0.004 ns at tt at 1 endpoint), clocks (port skew 0.692 ns at 2 of 323 port registers, clock slew 156.66 ps at 9 register clock pins), electrical (172 pins over the slew limit at ss; capacitance passes) and the die-area goal. signoff/pending gives each open item's figure and cause. Runs R36 (commit 66371ab) and R37 (commit 2352a9b, main's flow since the merge 97987dd) took main's later flow from detailed routing on R34's global route through sign-off: both SIGNOFF OPEN with 25 passed; R37 passes hold and the clock slew limit but has setup -0.374 ns, so R34 stays the quoted run (runs/r36.rst).
 
-R29 is the first run whose ECO round reached the database. Release 1.0's round was repeated with layout repair alone, since it counted 4,688 nets to reroute, over its limit of 3,000: it took the SRAMs and their clock-pin buffers for new cells and rerouted every net of a register that got a hold buffer. Commit f24b069 reroutes only what changed (2,046 nets), and hold, at -0.126 ns in release 1.0, now passes. R29's worst setup path and worst slew come from resized cells that legalization moved up to 78 um, whose nets the router then laid far beyond their spans; main's ECO stage (commit 1dc47f6) takes such resizes back and buffers long signal wires on the extraction. Run R31 showed both helping (setup -0.126 ns, 114 slew pins) but also carried a clock step, since taken out, that broke hold. Run R32 is main's ECO stage (commit 1dc47f6) on the same route, through a sign-off run: capacitance passes and the slew pins fall to 165, but setup is -0.240 ns on the same path, hold misses by up to 0.006 ns at 9 endpoints and 4 nets outlast the antenna stage's three rounds, so R29 stayed the run quoted here until R34 (runs/r29_r32_eco.rst). Runs R33 to R35 (runs/r33_r34.rst) start again from the clock-tree stage, where the clock slew, the late port registers and a third of the slew pins begin: moving the tree builder's misplaced buffers to their loads (R33) failed at global routing, since the router takes every net round the macros; main moves only the registers that hung on upper tree nets to a leaf buffer (commit 0e49dee), and R34, that flow through a whole sign-off run, took the clock slew from 678 to 157 ps, the port skew from 0.788 to 0.692 ns, the slew pins from 268 to 172 and setup from -0.142 to -0.129 ns, with hold 0.004 ns short at one endpoint, where R29 passed. Measuring the port registers on the global route (R35, branch ports) brought the two late ones within 0.155 ns of the mean on the estimate but cost 0.14 ns of setup there, so it stays off main. `make signoff` from an empty build took about 3.6 hours on twelve threads in release 1.0; R34 took 5.2 hours from its clock-tree stage, 80 minutes of it a detailed route held by one short, so from an empty build it would have taken about 5.5, over the five hours asked for. Main now runs 24 passes of detailed routing and leaves what remains to the ECO and antenna stages; R36's detailed routing took 53.4 minutes, and with R36's stages an empty build would take about 4.6 hours (flow/README.md, Stage times). R36's ECO stage runs two rounds, each on its own extraction at three corners: the first buffers long wires and clock nets over the slew limit, the second moves port registers nearer the mean clock arrival and repairs setup and hold. Its clock step also split the root net, and its tap step moved port registers in the round that repaired hold, which cost setup (-0.254 ns) and hold (-0.057 ns); trial R37 (branch eco-r37) takes both causes out.
+R29 is the first run whose ECO round reached the database. Release 1.0's round was repeated with layout repair alone, since it counted 4,688 nets to reroute, over its limit of 3,000: it took the SRAMs and their clock-pin buffers for new cells and rerouted every net of a register that got a hold buffer. Commit f24b069 reroutes only what changed (2,046 nets), and hold, at -0.126 ns in release 1.0, now passes. R29's worst setup path and worst slew come from resized cells that legalization moved up to 78 um, whose nets the router then laid far beyond their spans; main's ECO stage (commit 1dc47f6) takes such resizes back and buffers long signal wires on the extraction. Run R31 showed both helping (setup -0.126 ns, 114 slew pins) but also carried a clock step, since taken out, that broke hold. Run R32 is main's ECO stage (commit 1dc47f6) on the same route, through a sign-off run: capacitance passes and the slew pins fall to 165, but setup is -0.240 ns on the same path, hold misses by up to 0.006 ns at 9 endpoints and 4 nets outlast the antenna stage's three rounds, so R29 stayed the run quoted here until R34 (runs/r29_r32_eco.rst). Runs R33 to R35 (runs/r33_r34.rst) start again from the clock-tree stage, where the clock slew, the late port registers and a third of the slew pins begin: moving the tree builder's misplaced buffers to their loads (R33) failed at global routing, since the router takes every net round the macros; main moves only the registers that hung on upper tree nets to a leaf buffer (commit 0e49dee), and R34, that flow through a whole sign-off run, took the clock slew from 678 to 157 ps, the port skew from 0.788 to 0.692 ns, the slew pins from 268 to 172 and setup from -0.142 to -0.129 ns, with hold 0.004 ns short at one endpoint, where R29 passed. Measuring the port registers on the global route (R35, branch ports) brought the two late ones within 0.155 ns of the mean on the estimate but cost 0.14 ns of setup there, so it stays off main. `make signoff` from an empty build took about 3.6 hours on twelve threads in release 1.0; R34 took 5.2 hours from its clock-tree stage, 80 minutes of it a detailed route held by one short, so from an empty build it would have taken about 5.5, over the five hours asked for. Main now runs 24 passes of detailed routing and leaves what remains to the ECO and antenna stages; R36's detailed routing took 53.4 minutes, and with R36's stages an empty build would take about 4.6 hours (flow/README.md, Stage times). R36's ECO stage runs two rounds, each on its own extraction at three corners: the first buffers long wires and clock nets over the slew limit, the second moves port registers nearer the mean clock arrival and repairs setup and hold. Its clock step also split the root net, and its tap step moved port registers in the round that repaired hold, which cost setup (-0.254 ns) and hold (-0.057 ns). Run R37 (commit 2352a9b, now merged, so main's flow is R37's) splits only the two lowest tree levels and moves the port registers in the first round: hold and the clock slew limit pass, port skew is 0.693 ns at one register (u_line_store.odd_word[29]), 111 slew pins and one SRAM output 0.13 fF over its capacitance limit remain at ss, and setup on the interpolator path is -0.374 ns (runs/r36.rst).
 
 ## Targets and results
 
-Sign-off figures are from run R34 (signoff 1.6d, runs/r33_r34.rst, runs/signoff.csv): `make signoff` of commit 0e49dee on twelve threads, release 1.0's stages up to clock-gate cloning kept by their digests. Verdict: SIGNOFF FAIL on the antenna class's pending row alone (no antenna net; the row is gone from signoff/pending), otherwise open; not signed off. Figures marked R29 are the previous quoted run's (commit 421551b, runs/r29_r32_eco.rst). Figures marked REL4 are release 1.0's (commit ee93c63, runs/release_1_0.rst). Figures marked R36 are run R36's (commit 66371ab, main's flow from detailed routing on R34's global route, runs/r36.rst, runs/r36/signoff_excerpt.txt).
+Sign-off figures are from run R34 (signoff 1.6d, runs/r33_r34.rst, runs/signoff.csv): `make signoff` of commit 0e49dee on twelve threads, release 1.0's stages up to clock-gate cloning kept by their digests. Verdict: SIGNOFF FAIL on the antenna class's pending row alone (no antenna net; the row is gone from signoff/pending), otherwise open; not signed off. Figures marked R29 are the previous quoted run's (commit 421551b, runs/r29_r32_eco.rst). Figures marked REL4 are release 1.0's (commit ee93c63, runs/release_1_0.rst). Figures marked R36 are run R36's (commit 66371ab, main's flow from detailed routing on R34's global route, runs/r36.rst, runs/r36/signoff_excerpt.txt); those marked R37 are run R37's (commit 2352a9b, merged into main, the ECO stage and later on R36's detailed route, runs/r37/signoff_excerpt.txt).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock (func, ss_100C_1v60) | 12.5 ns, 375 ps setup uncertainty, 5% OCV | sign-off setup WNS -0.129 ns (a miss; 1 of 36,902 endpoints, u_interpolator.orig_index[0] to beat_data[28], launched 1.2 ns late through a level-7 clock net that runs round a macro); R29: -0.142 ns; R36: -0.254 ns on the same path | R34, 0e49dee |
-| hold (func and shift, three corners) | not negative | -0.004 ns at tt (a miss; 1 endpoint, a scan input of u_tile_tags.lock[337]); +0.005 ns at ff, +0.080 ns at ss; the ECO round added 556 hold buffers; R29: passed (+0.001 ns at tt); R36: -0.057 ns at tt | R34, 0e49dee |
+| core clock (func, ss_100C_1v60) | 12.5 ns, 375 ps setup uncertainty, 5% OCV | sign-off setup WNS -0.129 ns (a miss; 1 of 36,902 endpoints, u_interpolator.orig_index[0] to beat_data[28], launched 1.2 ns late through a level-7 clock net that runs round a macro); R29: -0.142 ns; R36: -0.254 ns and R37: -0.374 ns on the same path | R34, 0e49dee |
+| hold (func and shift, three corners) | not negative | -0.004 ns at tt (a miss; 1 endpoint, a scan input of u_tile_tags.lock[337]); +0.005 ns at ff, +0.080 ns at ss; the ECO round added 556 hold buffers; R29: passed (+0.001 ns at tt); R36: -0.057 ns at tt; R37: passes (+0.017 ns) | R34, 0e49dee |
 | scan shift (shift) | 50 ns | setup met in shift at every corner; hold as above | R34, 0e49dee |
 | register clock | 40 ns, asynchronous | crossings pass; sdc, constrained and exceptions pass | R34, 0e49dee |
-| port budgets and skew | AXI 6.8 ns, side 5.0 ns, register port 16 ns, stream 5.6 ns; port registers within 0.5 ns of the mean (func) | output and input setup met; sign-off port skew 0.692 ns at ss (a miss; 2 of 323, u_side_intake.vc_write_data[18], the first register of scan chain 3, behind a level-7 net that runs round VC0); the own clock report counts the same 323 and gives 0.697 ns; R29: 0.788 ns at 4; R36: 0.697 ns at 1 | R34, 0e49dee |
-| clock slew | 150 ps at the registers | 156.66 ps at tt at 9 of 17,891 pins (a miss; the registers of one gated leaf of the interpolator, u_interpolator.current_slot[181] and eight more); R29: 678 ps at 15, 6 of them registers on level-7 nets, now moved to leaves; R36: 175.63 ps at 11 | R34, 0e49dee |
-| slew, capacitance | 0.75 ns, Liberty limits | 172 pins over the slew limit at ss (21 at tt, 12 at ff), worst 1.998 ns at a long-wire buffer's input (a miss; about 100 are clock-tree pins, leaf-buffer inputs of level-7 nets that run round the SRAMs); capacitance passes; R29: 268 pins and 1 over capacitance; R36: 113 pins at ss (3 at tt, 2 at ff) | R34, 0e49dee |
+| port budgets and skew | AXI 6.8 ns, side 5.0 ns, register port 16 ns, stream 5.6 ns; port registers within 0.5 ns of the mean (func) | output and input setup met; sign-off port skew 0.692 ns at ss (a miss; 2 of 323, u_side_intake.vc_write_data[18], the first register of scan chain 3, behind a level-7 net that runs round VC0); the own clock report counts the same 323 and gives 0.697 ns; R29: 0.788 ns at 4; R36: 0.697 ns at 1; R37: 0.693 ns at 1 | R34, 0e49dee |
+| clock slew | 150 ps at the registers | 156.66 ps at tt at 9 of 17,891 pins (a miss; the registers of one gated leaf of the interpolator, u_interpolator.current_slot[181] and eight more); R29: 678 ps at 15, 6 of them registers on level-7 nets, now moved to leaves; R36: 175.63 ps at 11; R37: passes | R34, 0e49dee |
+| slew, capacitance | 0.75 ns, Liberty limits | 172 pins over the slew limit at ss (21 at tt, 12 at ff), worst 1.998 ns at a long-wire buffer's input (a miss; about 100 are clock-tree pins, leaf-buffer inputs of level-7 nets that run round the SRAMs); capacitance passes; R29: 268 pins and 1 over capacitance; R36: 113 pins at ss (3 at tt, 2 at ff); R37: 111 at ss (2 at tt, 2 at ff) and 1 capacitance pin (an SRAM output, 27.69 fF against 27.56) | R34, 0e49dee |
 | throughput | 128 cycles per MB sustained | 121.88 (workload), 122.38 at 135 cycles of latency | bench, bd9596c; sign-off bench on R34 |
 | throughput, scattered vectors | 128 cycles per MB (a goal) | 121.81 with the beat-wide tile cache (230.44 with whole tiles) | bench, f2996f8 |
 | throughput, scattered at 135 cycles of latency | 128 cycles per MB | 125.84 (307.00 with whole tiles) | bench run scattered at +latency=135, f2996f8 |

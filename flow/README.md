@@ -24,7 +24,7 @@ stage only when the content of its inputs, its command or its settings has chang
 | flow-cts | clock gates cloned by region (`clock_gates.py`), clock tree with a root buffer at the clk pin, SRAM clock branches and port-register branches (`clock_branches.tcl`), port budgets read again, setup and hold repair | cts/4_gates.odb, cts/4_cts.odb |
 | flow-route | global routing with met5 closed over the SRAMs (`global_route_over_macros`), SRAM clock branches measured on the route and built again where off, repair with routed parasitics, antenna repair on a route without wide overflow | route/5_global_route.odb |
 | flow-droute | the route gate (`scripts/route_gate.py`: no overflow in any of the stage's routes, no guide over a macro, setup within 5% of the period, hold above ROUTE_HOLD_FLOOR), then detailed routing and the antenna check | route/5_route.odb |
-| flow-eco | rounds on the routed database (`eco.sh`), each on its own extraction at three corners of the database that the round before wrote: first slew and capacitance repair, long signal wires (`eco_slew.tcl`) and clock nets (`eco_clock_slew.tcl`) over the slew limit (`eco_clock.tcl`); then, on the extraction of that route, slew again, port registers moved to a leaf nearer the mean clock arrival (`eco_port_taps.tcl`), setup and hold repair (`eco_timing.tcl`); or the rounds of `ECO_ROUNDS=files`. A resize that legalization moves more than ECO_MAX_MOVE is taken back; only the nets of new, moved or resized cells, of changed pins and of routing violations are rerouted, and a round is repeated with the net of any pin that the router finds without an access point | route/5_eco_1.odb, route/5_eco.odb |
+| flow-eco | rounds on the routed database (`eco.sh`), each on its own extraction at three corners of the database that the round before wrote: first slew and capacitance repair, long signal wires (`eco_slew.tcl`) and clock nets (`eco_clock_slew.tcl`) over the slew limit (`eco_clock.tcl`); port registers moved to a leaf nearer the mean clock arrival (`eco_port_taps.tcl`) ahead of the clock step, which splits only the two lowest levels of a tree; then, on the extraction of that route, slew and port registers again, setup and hold repair (`eco_timing.tcl`); or the rounds of `ECO_ROUNDS=files`. A resize that legalization moves more than ECO_MAX_MOVE is taken back; only the nets of new, moved or resized cells, of changed pins and of routing violations are rerouted, and a round is repeated with the net of any pin that the router finds without an access point | route/5_eco_1.odb, route/5_eco.odb |
 | flow-antenna | up to five rounds of diodes on the routes, each in a session of its own that reroutes only the nets with new diodes, and a last check | route/5_antenna.odb |
 | flow-final | from the antenna stage's database: fill, database, DEF, netlist, SPEF at three corners, GDS, approved-list proof | final/ |
 | flow-views | the flow to flow-final, then `make views` | views/ |
@@ -47,8 +47,8 @@ flow/stage.py appends each stage's wall time, or "kept", to build/flow/stage_tim
 | cts, cts-report | 5.5, 0.5; 6.6, 0.6 | release 1.0; R34 | 5.8, 0.7 | R25 |
 | global-route (one session) | 23.9; 36.6 | release 1.0; R34 (kept in R36) | 33.9 (two sessions) | R25 |
 | detail-route | 57.6 (14 passes); 51.2 (17 passes, fresh route in a second session); over 260 and stopped after 15 passes on a route read back from guides; 138.8 (one met1 short held from the early passes to pass 49); 53.4 (24 passes, DRT_END_ITER, one violation left to the ECO stage) | release 1.0; its second and third starts; R34; R36 | 78.7 (22 passes) | R25 |
-| eco | 27.7 (2,046 nets rerouted); 23.1 (2,412 nets, with the long-wire and clock steps); 11.4 (round repeated with layout repair alone); 53 (5,779 nets rerouted, eight threads, trial); 18.4 (1,223 nets, one round repeated for a pin without access); 59.4 (two rounds, 229 and 2,057 nets, the first repeated for a pin without access) | R29; R30; release 1.0; R27; R34; R36 | 30.0 (8.8 to 49.7 a try) | R25 |
-| antenna (three rounds; five) | 28.9; 35.6; 44.2 (beside another run's ECO stage); 47.6 (five rounds, 225 nets to 0); 51.7 (five rounds, 236 nets to 0, and one short cleared) | release 1.0; R31; R29; R34; R36 | 41.2 | R25 |
+| eco | 27.7 (2,046 nets rerouted); 23.1 (2,412 nets, with the long-wire and clock steps); 11.4 (round repeated with layout repair alone); 53 (5,779 nets rerouted, eight threads, trial); 18.4 (1,223 nets, one round repeated for a pin without access); 59.4 (two rounds, 229 and 2,057 nets, the first repeated for a pin without access); 53.3 (two rounds, 188 and 1,321 nets) | R29; R30; release 1.0; R27; R34; R36; R37 | 30.0 (8.8 to 49.7 a try) | R25 |
+| antenna (three rounds; five) | 28.9; 35.6; 44.2 (beside another run's ECO stage); 47.6 (five rounds, 225 nets to 0); 51.7 (five rounds, 236 nets to 0, and one short cleared); 31.7 (four rounds, 226 nets to 0, one short cleared) | release 1.0; R31; R29; R34; R36; R37 | 41.2 | R25 |
 | final, gds, views and their checks, routed picture | 7.8 (final 2.4); 7.9 | release 1.0; R36 | 7.8 (final 2.4) | R25 |
 | sign-off run (`-j 12`) | 32.7 (beside a 12-thread trial for its last 20 minutes); about 31 (beside another run's stages); 28; 22 | release 1.0; R29; R34; R36 | 28.5 (`-j 10`) | R25 |
 | own checks | 30 (scan shift simulation about 24); 29; about 20 | release 1.0; R34; R36 | 27 (scan shift simulation 22) | R25 |
