@@ -218,6 +218,9 @@ rest was not traced (the ECO round's own estimate of this path has differed from
 every run since R29). u_line_store.odd_word[29] is the only port register over the limit, 0.693 ns from the mean;
 no leaf of its branch lies within 150 um that would bring it within the window.
 
+R37's own checks passed 6 of 6 (runs/r37/own_checks_excerpt.txt): utilization 49.68%, hold buffers 2.06% of cell
+area. runs/r37/signoff.csv is its figure record, runs/r37/routed_layout.png its picture.
+
 Commit 97987dd merges branch eco-r37 into main, whose flow is therefore R37's: against R36 it passes hold and the
 clock slew limit and has the fewer failing items, at the cost of 0.12 ns of setup on the interpolator path. R34
 stays the run that the README's table quotes until a run of main's flow passes more than it without a worse
