@@ -5,6 +5,10 @@
 # A round that would reroute more than ECO_MAX_NETS nets (exit 3) is repeated with layout repair alone. When the
 # router stops on a pin without an access point (DRT-1231), on a cell that the round did not touch but whose
 # neighbour it changed, the round is repeated with that pin's net routed again too, at most three times.
+# A round whose digest (its number, script and output, the settings named in ECO_KEY_SETTINGS, the files in
+# ECO_KEY_FILES, its input database and the routing report that it reads) equals the one stamped when it last
+# ended is kept with its outputs, so that a change to a later round does not run the earlier ones again (about 53
+# minutes in run R37). Each round writes its part of eco_timing.txt, which is joined at the end.
 set -u
 reports=$REPORT_DIR
 input=$FLOW_INPUT
@@ -12,9 +16,28 @@ drc=$reports/route_drc.rpt
 rounds=$(echo $ECO_ROUNDS | wc -w)
 number=0
 rm -f "$reports/eco_timing.txt"
+mkdir -p "$FLOW_DIR/stamps"
 for script in $ECO_ROUNDS; do
     number=$((number + 1))
     if [ $number -eq $rounds ]; then output=$FLOW_OUTPUT; else output=${FLOW_OUTPUT%.odb}_$number.odb; fi
+    stamp=$FLOW_DIR/stamps/eco_round_$number
+    for file in $ECO_KEY_FILES "$input" "$drc"; do
+        [ -f "$file" ] || { echo "eco: $file is missing"; exit 1; }
+    done
+    key=$({ echo "$number $script $output"
+            for name in $ECO_KEY_SETTINGS; do printenv "$name" || echo "$name unset"; done
+            cat $ECO_KEY_FILES "$input" "$drc"; } | sha256sum | cut -d' ' -f1)
+    kept=1
+    for file in "$output" "$reports/eco_timing_$number.txt" "$reports/eco_drc_$number.rpt"; do
+        [ -f "$file" ] || kept=0
+    done
+    if [ $kept -eq 1 ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$key" ]; then
+        echo "eco: round $number of $rounds ($script), $input to $output: inputs unchanged, kept"
+        input=$output
+        drc=$reports/eco_drc_$number.rpt
+        continue
+    fi
+    rm -f "$stamp"
     echo "eco: round $number of $rounds ($script), $input to $output"
     rm -f "$reports/eco_access_pins.txt"
     FLOW_INPUT=$input $OPENROAD_RUN flow/eco_extract.tcl || exit 1
@@ -22,6 +45,7 @@ for script in $ECO_ROUNDS; do
     attempt=1
     while :; do
         log=$reports/eco_session_$number.log
+        rm -f "$reports/eco_timing_$number.txt"
         ECO_TCL=$round ECO_ROUND=$number ECO_DRC_INPUT=$drc FLOW_INPUT=$input FLOW_OUTPUT=$output \
             $OPENROAD_RUN flow/eco.tcl > "$log" 2>&1
         status=$?
@@ -40,6 +64,8 @@ for script in $ECO_ROUNDS; do
         [ $status -eq 0 ] || exit $status
         break
     done
+    echo "$key" > "$stamp"
     input=$output
     drc=$reports/eco_drc_$number.rpt
 done
+for number in $(seq 1 $rounds); do cat "$reports/eco_timing_$number.txt"; done > "$reports/eco_timing.txt"

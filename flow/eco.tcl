@@ -40,60 +40,30 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 global_route_over_macros -start_incremental
 
 set round $::env(ECO_ROUND)
-set file [open $reports/eco_timing.txt a]
+# Each round writes its own part of eco_timing.txt, which flow/eco.sh joins, so that a round kept by its digest
+# keeps its lines.
+set timing $reports/eco_timing_$round.txt
+set file [open $timing a]
 puts $file "round $round ([file tail $::env(ECO_TCL)]) on [file tail $input], before its edits:"
 close $file
-report_worst_slack -max -digits 3 >> $reports/eco_timing.txt
-report_worst_slack -min -digits 3 >> $reports/eco_timing.txt
-report_check_types -max_slew -max_capacitance -violators >> $reports/eco_timing.txt
+report_worst_slack -max -digits 3 >> $timing
+report_worst_slack -min -digits 3 >> $timing
+report_check_types -max_slew -max_capacitance -violators >> $timing
 
 set touched {}
 
 # EDITS
+# Each round legalizes right after repair_design, and again here after its other edits (flow/eco_legalize.tcl).
+source flow/eco_legalize.tcl
 source $::env(ECO_TCL)
+# New cells, and the resizes of setup and hold repair (flow/eco_legalize.tcl).
+legalize_resized
 # The round's own figures after its edits, on the extraction and the placement estimate of the new nets.
-set file [open $reports/eco_timing.txt a]
+set file [open $timing a]
 puts $file "round $round, after its edits:"
 close $file
-report_worst_slack -max -digits 3 >> $reports/eco_timing.txt
-report_worst_slack -min -digits 3 >> $reports/eco_timing.txt
-# A cell that repair resized in place must be free to move, or it overlaps its neighbours: run R25's first timing
-# round left 20 overlaps (DPL-0033) after the router's whole schedule.
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name] &&
-        [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-        $inst setPlacementStatus PLACED
-    }
-}
-detailed_placement
-# RESIZED CELLS THAT LEGALIZATION MOVED
-# With its neighbours locked, a cell resized in place goes to the nearest free site, and in run R29 the legalizer
-# took u_ref_fetch.bank_write_data[40] 78 um and wire11906 13 um away, whose nets the router then laid 580 and
-# 490 um long for spans under 70 um: 2.01 ns of slew at sign-off, and the worst setup path. A resize that moved
-# its cell more than ECO_MAX_MOVE um is taken back, and the cell locked in its old place, so that legalization
-# moves the round's new cells instead.
-set units [$block getDbUnitsPerMicron]
-set reverted 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    lassign [dict get $before $name] master location nets orient
-    if {$master eq [[$inst getMaster] getName]} continue
-    lassign $location x0 y0
-    lassign [$inst getLocation] x1 y1
-    if {abs($x1 - $x0) + abs($y1 - $y0) <= $::env(ECO_MAX_MOVE) * $units} continue
-    # Orientation first, as the legalizer may have flipped the cell into a row of the other orientation: run R31
-    # put the cells back in their old places in the orientation of their new rows, and sign-off found their
-    # supply pins cut off from the rails.
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    $inst setOrient $orient
-    $inst setLocation $x0 $y0
-    $inst setPlacementStatus LOCKED
-    incr reverted
-}
-puts "eco: $reverted resized cells moved over $::env(ECO_MAX_MOVE) um by legalization, resize taken back"
-if {$reverted} { detailed_placement }
+report_worst_slack -max -digits 3 >> $timing
+report_worst_slack -min -digits 3 >> $timing
 check_placement
 
 # NETS TO REROUTE

@@ -7,6 +7,7 @@
 # between two of them (u_side_intake.data_pin[16] to data_pin[21]).
 puts "eco: electrical repair, port registers and clock nets"
 repair_design -slew_margin 5 -cap_margin 5
+legalize_resized
 source flow/eco_slew.tcl
 source flow/eco_port_taps.tcl
 source flow/eco_clock_slew.tcl

@@ -7,6 +7,7 @@
 # stages less what extraction settles.
 puts "eco: timing repair"
 repair_design -slew_margin 5 -cap_margin 5
+legalize_resized
 source flow/eco_slew.tcl
 source flow/eco_port_taps.tcl
 repair_timing -setup -setup_margin 0.02 -repair_tns 100

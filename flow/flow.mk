@@ -318,26 +318,33 @@ FINAL_FILES := $(FINAL_DIR)/deint.odb $(FINAL_DIR)/deint.def $(FINAL_DIR)/deint.
 # cells (1,093 hold buffers, 37 long-wire and 94 clock buffers) and 2,412 nets to reroute (run R30), and the round
 # that rerouted 2,046 nets took 27.7 minutes in all (run R29). Incremental global routing stalled at 14,365 nets
 # in run R22.
-ECO_ROUNDS ?= flow/eco_clock.tcl flow/eco_timing.tcl
+ECO_ROUNDS ?= flow/eco_clock.tcl flow/eco_timing.tcl flow/eco_touch.tcl
 ECO_MAX_NETS := 4000
 ECO_DRT_END_ITER := 24
 # A resize that legalization moves further than this is taken back (flow/eco.tcl, run R29).
 ECO_MAX_MOVE := 5
+# Cells within this many um of a resized cell in its row may be shifted aside by legalization (flow/eco.tcl, R37).
+ECO_NEIGHBOUR_REACH := 10
 # A port register further than this from the mean clock arrival at the slow corner is moved to a leaf nearer the
 # mean (flow/eco_port_taps.tcl): sign-off allows 500 ps at every corner, and the rest is for what the round's
 # reroute and hold buffers change.
 PORT_TAP_WINDOW := 0.35
 ECO_SCRIPTS := flow/eco.sh flow/eco.tcl flow/eco_extract.tcl flow/eco_layout.tcl flow/eco_slew.tcl flow/eco_sites.tcl \
-  flow/eco_clock_slew.tcl flow/eco_port_taps.tcl flow/port_registers.tcl flow/hold_repair.tcl $(ECO_ROUNDS)
+  flow/eco_clock_slew.tcl flow/eco_port_taps.tcl flow/eco_port_buffers.tcl flow/eco_legalize.tcl flow/port_registers.tcl \
+  flow/hold_repair.tcl $(ECO_ROUNDS)
+# What each round reads besides its input database: a round whose digest of these is unchanged is kept (flow/eco.sh).
+ECO_SETTINGS := ECO_MAX_NETS ECO_DRT_END_ITER ECO_MAX_MOVE ECO_NEIGHBOUR_REACH PORT_TAP_WINDOW TREE_LEAF_REACH \
+  CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
+ECO_FILES := $(ECO_SCRIPTS) $(CORNER_INPUTS) $(SDC_INPUTS)
 flow-eco: flow-droute
 	@FLOW_INPUT=$(ROUTE_DIR)/5_route.odb FLOW_OUTPUT=$(ROUTE_DIR)/5_eco.odb ECO_MAX_NETS=$(ECO_MAX_NETS) \
-	  ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_MAX_MOVE=$(ECO_MAX_MOVE) PORT_TAP_WINDOW=$(PORT_TAP_WINDOW) \
-	  $(STAGE) eco --inputs $(ECO_SCRIPTS) $(CORNER_INPUTS) \
-	    $(SDC_INPUTS) $(ROUTE_DIR)/5_route.odb $(REPORT_DIR)/route_drc.rpt \
-	  --settings ECO_ROUNDS ECO_MAX_NETS ECO_DRT_END_ITER ECO_MAX_MOVE PORT_TAP_WINDOW TREE_LEAF_REACH CTS_BUFFERS \
-	    SETUP_MARGIN HOLD_MARGIN MACRO_HALO \
+	  ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_MAX_MOVE=$(ECO_MAX_MOVE) \
+	  ECO_NEIGHBOUR_REACH=$(ECO_NEIGHBOUR_REACH) PORT_TAP_WINDOW=$(PORT_TAP_WINDOW) \
+	  $(STAGE) eco --inputs $(ECO_FILES) $(ROUTE_DIR)/5_route.odb $(REPORT_DIR)/route_drc.rpt \
+	  --settings ECO_ROUNDS $(ECO_SETTINGS) \
 	  --outputs $(ROUTE_DIR)/5_eco.odb $(REPORT_DIR)/eco_timing.txt \
-	  -- env OPENROAD_RUN="$(OPENROAD_RUN)" ECO_ROUNDS="$(ECO_ROUNDS)" sh flow/eco.sh
+	  -- env OPENROAD_RUN="$(OPENROAD_RUN)" ECO_ROUNDS="$(ECO_ROUNDS)" ECO_KEY_SETTINGS="OPENROAD_RUN $(ECO_SETTINGS)" \
+	    ECO_KEY_FILES="$(ECO_FILES)" sh flow/eco.sh
 
 # CORRELATION OF THE ESTIMATE WITH EXTRACTION
 # Global-route estimate against the detailed route and its extraction, on the nets of the worst 200 paths, the
