@@ -1,6 +1,7 @@
 # Third ECO round, on the extraction of the second round's route: the same repairs as the second round
-# (flow/eco_timing.tcl) on what its reroute changed, and port registers that no leaf can bring near the mean put on a
-# clock buffer of their own (flow/eco_port_buffers.tcl). In run R37 the second round's edits were timed on the
+# (flow/eco_timing.tcl) on what its reroute changed, signal nets still over the slew limit buffered at the middle of
+# their own route (flow/eco_route_sites.tcl), and port registers that no leaf can bring near the mean put on a clock
+# buffer of their own (flow/eco_port_buffers.tcl). In run R37 the second round's edits were timed on the
 # placement estimate of their new nets and rerouted 1,321 nets: its own figure for setup was +0.041 ns, the
 # extraction of its route gave -0.330 ns (u_interpolator.beat_data[28]), and sign-off -0.374 after the antenna stage;
 # the same extraction of sign-off's database gives sign-off's figure to the picosecond. The setup margin is 0.05 ns
@@ -9,6 +10,7 @@ puts "eco: last timing round"
 repair_design -slew_margin 5 -cap_margin 5
 legalize_resized
 source flow/eco_slew.tcl
+source flow/eco_route_sites.tcl
 source flow/eco_port_taps.tcl
 source flow/eco_port_buffers.tcl
 repair_timing -setup -setup_margin 0.07 -repair_tns 100

@@ -330,9 +330,11 @@ ECO_NEIGHBOUR_REACH := 10
 # reroute and hold buffers change.
 PORT_TAP_WINDOW := 0.35
 ECO_SCRIPTS := flow/eco.sh flow/eco.tcl flow/eco_extract.tcl flow/eco_layout.tcl flow/eco_slew.tcl flow/eco_sites.tcl \
-  flow/eco_clock_slew.tcl flow/eco_port_taps.tcl flow/eco_port_buffers.tcl flow/eco_legalize.tcl flow/port_registers.tcl \
+  flow/eco_clock_slew.tcl flow/eco_port_taps.tcl flow/eco_port_buffers.tcl flow/eco_legalize.tcl flow/eco_route_sites.tcl \
+  flow/port_registers.tcl \
   flow/hold_repair.tcl $(ECO_ROUNDS)
-# What each round reads besides its input database: a round whose digest of these is unchanged is kept (flow/eco.sh).
+# Settings that each round reads: with its scripts, libraries, constraints and input, a round whose digest of these
+# is unchanged is kept (flow/eco.sh).
 ECO_SETTINGS := ECO_MAX_NETS ECO_DRT_END_ITER ECO_MAX_MOVE ECO_NEIGHBOUR_REACH PORT_TAP_WINDOW TREE_LEAF_REACH \
   CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 ECO_FILES := $(ECO_SCRIPTS) $(CORNER_INPUTS) $(SDC_INPUTS)
@@ -344,7 +346,7 @@ flow-eco: flow-droute
 	  --settings ECO_ROUNDS $(ECO_SETTINGS) \
 	  --outputs $(ROUTE_DIR)/5_eco.odb $(REPORT_DIR)/eco_timing.txt \
 	  -- env OPENROAD_RUN="$(OPENROAD_RUN)" ECO_ROUNDS="$(ECO_ROUNDS)" ECO_KEY_SETTINGS="OPENROAD_RUN $(ECO_SETTINGS)" \
-	    ECO_KEY_FILES="$(ECO_FILES)" sh flow/eco.sh
+	    ECO_KEY_FILES="$(CORNER_INPUTS) $(SDC_INPUTS)" sh flow/eco.sh
 
 # CORRELATION OF THE ESTIMATE WITH EXTRACTION
 # Global-route estimate against the detailed route and its extraction, on the nets of the worst 200 paths, the

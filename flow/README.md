@@ -24,7 +24,7 @@ stage only when the content of its inputs, its command or its settings has chang
 | flow-cts | clock gates cloned by region (`clock_gates.py`), clock tree with a root buffer at the clk pin, SRAM clock branches and port-register branches (`clock_branches.tcl`), port budgets read again, setup and hold repair | cts/4_gates.odb, cts/4_cts.odb |
 | flow-route | global routing with met5 closed over the SRAMs (`global_route_over_macros`), SRAM clock branches measured on the route and built again where off, repair with routed parasitics, antenna repair on a route without wide overflow | route/5_global_route.odb |
 | flow-droute | the route gate (`scripts/route_gate.py`: no overflow in any of the stage's routes, no guide over a macro, setup within 5% of the period, hold above ROUTE_HOLD_FLOOR), then detailed routing and the antenna check | route/5_route.odb |
-| flow-eco | rounds on the routed database (`eco.sh`), each on its own extraction at three corners of the database that the round before wrote: first slew and capacitance repair, long signal wires (`eco_slew.tcl`) and clock nets (`eco_clock_slew.tcl`) over the slew limit (`eco_clock.tcl`); port registers moved to a leaf nearer the mean clock arrival (`eco_port_taps.tcl`) ahead of the clock step, which splits only the two lowest levels of a tree; then, on the extraction of that route, slew and port registers again, setup and hold repair (`eco_timing.tcl`); then the same once more on the extraction of the second round's route, with port registers that no leaf brings near the mean put on a clock buffer of their own fed from one to three levels above their leaf (`eco_touch.tcl`, `eco_port_buffers.tcl`); or the rounds of `ECO_ROUNDS=files`. A round whose digest (number, script, output, settings, scripts and corner files, input database and routing report) is unchanged since it last ended is kept. A resize that legalization moves more than ECO_MAX_MOVE is taken back; only the nets of new, moved or resized cells, of changed pins and of routing violations are rerouted, and a round is repeated with the net of any pin that the router finds without an access point | route/5_eco_1.odb, route/5_eco_2.odb, route/5_eco.odb |
+| flow-eco | rounds on the routed database (`eco.sh`), each on its own extraction at three corners of the database that the round before wrote: first slew and capacitance repair, long signal wires (`eco_slew.tcl`) and clock nets (`eco_clock_slew.tcl`) over the slew limit (`eco_clock.tcl`); port registers moved to a leaf nearer the mean clock arrival (`eco_port_taps.tcl`) ahead of the clock step, which splits only the two lowest levels of a tree; then, on the extraction of that route, slew and port registers again, setup and hold repair (`eco_timing.tcl`); then the same once more on the extraction of the second round's route, with signal nets that still break the slew limit buffered at the middle of their own route (`eco_route_sites.tcl`) and port registers that no leaf brings near the mean put on a clock buffer of their own fed from one to three levels above their leaf (`eco_touch.tcl`, `eco_port_buffers.tcl`); or the rounds of `ECO_ROUNDS=files`. Each round legalizes its resizes right after repair_design, with their row neighbours free to move (`eco_legalize.tcl`). A round whose digest (number, script, output, settings, its scripts and what they source, libraries, constraints, input database and routing report) is unchanged since it last ended is kept. A resize that legalization moves more than ECO_MAX_MOVE is taken back; only the nets of new, moved or resized cells, of changed pins and of routing violations are rerouted, and a round is repeated with the net of any pin that the router finds without an access point | route/5_eco_1.odb, route/5_eco_2.odb, route/5_eco.odb |
 | flow-antenna | up to five rounds of diodes on the routes, each in a session of its own that reroutes only the nets with new diodes, and a last check | route/5_antenna.odb |
 | flow-final | from the antenna stage's database: fill, database, DEF, netlist, SPEF at three corners, GDS, approved-list proof | final/ |
 | flow-views | the flow to flow-final, then `make views` | views/ |
