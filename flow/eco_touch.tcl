@@ -1,5 +1,6 @@
-# Third ECO round, on the extraction of the second round's route: the same repairs as the second round
-# (flow/eco_timing.tcl) on what its reroute changed, signal nets still over the slew limit buffered at the middle of
+# Third ECO round, on the extraction of the second round's route: wandering buffer chains on the worst setup paths
+# taken out (flow/eco_unchain.tcl), then the same repairs as the second round (flow/eco_timing.tcl) on what its
+# reroute changed, signal nets still over the slew limit buffered at the middle of
 # their own route (flow/eco_route_sites.tcl), and port registers that no leaf can bring near the mean put on a clock
 # buffer of their own (flow/eco_port_buffers.tcl). In run R37 the second round's edits were timed on the
 # placement estimate of their new nets and rerouted 1,321 nets: its own figure for setup was +0.041 ns, the
@@ -7,6 +8,7 @@
 # the same extraction of sign-off's database gives sign-off's figure to the picosecond. The setup margin is 0.05 ns
 # above the second round's for the new nets of this round, which are few.
 puts "eco: last timing round"
+source flow/eco_unchain.tcl
 repair_design -slew_margin 5 -cap_margin 5
 legalize_resized
 source flow/eco_slew.tcl

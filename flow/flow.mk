@@ -331,8 +331,7 @@ ECO_NEIGHBOUR_REACH := 10
 PORT_TAP_WINDOW := 0.35
 ECO_SCRIPTS := flow/eco.sh flow/eco.tcl flow/eco_extract.tcl flow/eco_layout.tcl flow/eco_slew.tcl flow/eco_sites.tcl \
   flow/eco_clock_slew.tcl flow/eco_port_taps.tcl flow/eco_port_buffers.tcl flow/eco_legalize.tcl flow/eco_route_sites.tcl \
-  flow/port_registers.tcl \
-  flow/hold_repair.tcl $(ECO_ROUNDS)
+  flow/eco_unchain.tcl flow/port_registers.tcl flow/hold_repair.tcl $(ECO_ROUNDS)
 # Settings that each round reads: with its scripts, libraries, constraints and input, a round whose digest of these
 # is unchanged is kept (flow/eco.sh).
 ECO_SETTINGS := ECO_MAX_NETS ECO_DRT_END_ITER ECO_MAX_MOVE ECO_NEIGHBOUR_REACH PORT_TAP_WINDOW TREE_LEAF_REACH \
