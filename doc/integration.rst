@@ -3,7 +3,7 @@ Integration notes
 
 deint is the motion-compensated deinterlacer of the companion chip. It is closed flat on sky130hd with its eight SRAM macros inside. The frozen outline of 2,130.9 x 1,725.4 um did not route in three floorplans, so the block is laid out in the larger outline of the outline step (block plan, section Outline step), which the chip's floorplan must allow for. These notes give the chip top what it needs to place, connect and time the block. Ports and registers are in the interface note, the design and its budgets in the block plan.
 
-The block is not signed off. The figures below are those of run R34, the database that ``make signoff`` of commit 0e49dee built on twelve threads from release 1.0's placement, with the clock tree, routing, the ECO round and the later stages made anew (release 1.0 is commit ee93c63; record of runs R33 and R34 in the run records). Its views serve the top's floorplan and timing trials, not tape-out: setup, hold at one endpoint, port skew, clock slew and signal slew are open inside the block (open items below).
+The block is not signed off. The figures below are those of run R39, the database that ``make signoff`` of commit cd9d6bc built on twelve threads, with the placement, clock tree and global route of run R34, the detailed route of run R36 and the first two ECO rounds of run R38 kept by their digests, and the third ECO round, the antenna, final and view stages made anew (record of runs R38 and R39 in the run records). Its views serve the top's floorplan and timing trials, not tape-out: setup, hold, port skew and clock slew pass, and signal slew and one SRAM output's capacitance are open inside the block (open items below).
 
 Where the figures come from
 ---------------------------
@@ -24,7 +24,7 @@ Outline
 
 .. integration_figures: outline
 
-Figures of run R34, read from flow/final/deint.odb.
+Figures of run R39, read from flow/final/deint.odb.
 
 ================  =========================  ===========================
 figure            value                      note
@@ -64,25 +64,25 @@ manifest.txt               the flow's commit and the checksums of the database, 
 
 The corners are ss_100C_1v60 with maximum RC (slow), tt_025C_1v80 with nominal RC (typical) and ff_n40C_1v95 with minimum RC (fast). ``make views-faults`` plants a fault in a copy of the abstract and of a model and passes only if each check fails on it.
 
-The checks of run R34's views and the time that ``make views`` took on that run's twelve threads are these:
+The checks of run R39's views and the time that ``make views`` took on that run's twelve threads are these:
 
 .. integration_figures: views
 
-Figures of run R34, read from flow/views/manifest.txt, flow/views/approved_list.txt, flow/views/abstract_check.txt, flow/views/liberty_check.txt, flow/stage_times.txt, flow/final/deint.odb.
+Figures of run R39, read from flow/views/manifest.txt, flow/views/approved_list.txt, flow/views/abstract_check.txt, flow/views/liberty_check.txt, flow/stage_times.txt, flow/final/deint.odb.
 
 ================  =============================================================================================================
 item              result
 ================  =============================================================================================================
-flow commit       0e49dee
-database sha256   bff068e1ccd075d1, the same in signoff/deint/report.json
-deint.v           PASS, 92,878 instances, 92,870 approved, 8 macros
-deint_physical.v  PASS, 291,518 instances, 96,149 approved, 195,361 physical, 8 macros
+flow commit       d5dfb72
+database sha256   3250ee11f279b375, the same in signoff/deint/report.json
+deint.v           PASS, 93,023 instances, 93,015 approved, 8 macros
+deint_physical.v  PASS, 291,522 instances, 96,277 approved, 195,237 physical, 8 macros
 abstract check    PASS, blocked through met5, li1 100.00%, met1 100.00%, met2 100.00%, met3 100.00%, met4 100.00%, met5 100.00%
 liberty check     PASS, 66 arcs
-make views        4.4 minutes in 8 stages, as last run
+make views        3.9 minutes in 8 stages, as last run
 ================  =============================================================================================================
 
-The manifest records the flow at commit 0e49dee, the run's commit. The views and sign-off read the same database (second row).
+The manifest records commit d5dfb72, the head of the run's branch when its views were written, which differs from the run's flow commit cd9d6bc only in the pending rows (signoff/pending). The views and sign-off read the same database (second row).
 
 Pins
 ----
@@ -91,7 +91,7 @@ Signal pins are on met3 on the west and east edges and on met2 on the north and 
 
 .. integration_figures: pin edges
 
-Figures of run R34, read from flow/final/deint.odb.
+Figures of run R39, read from flow/final/deint.odb.
 
 =====  =====  ====  ========  ========
 edge   layer  pins  first     last
@@ -104,7 +104,7 @@ north  met2   175   1,170.93  1,469.93
 
 .. integration_figures: pins
 
-Figures of run R34, read from flow/final/deint.odb, checked equal to flow/views/pin_map.txt.
+Figures of run R39, read from flow/final/deint.odb, checked equal to flow/views/pin_map.txt.
 
 ==================  =====  =====  ============  ====  ========  ========  =====
 port                edge   layer  pin size      pins  low bit   high bit  pitch
@@ -142,16 +142,16 @@ m_axi_rresp[1:0]    north  met2   0.14 x 0.485  2     1,468.09  1,469.01  0.92
 m_axi_rvalid        north  met2   0.14 x 0.485  1     1,469.93  -         -
 ==================  =====  =====  ============  ====  ========  ========  =====
 
-Run R34's views keep the RTL's bus ports. The abstract names its pins ``m_axi_rdata[5]``, and the netlist and the models declare the bus ``m_axi_rdata``, so a top that instantiates the RTL's ports binds to them. A later layout may move pins along their edges, and the script then reads the new positions.
+Run R39's views keep the RTL's bus ports. The abstract names its pins ``m_axi_rdata[5]``, and the netlist and the models declare the bus ``m_axi_rdata``, so a top that instantiates the RTL's ports binds to them. A later layout may move pins along their edges, and the script then reads the new positions.
 
 Clocks and modes
 ----------------
 
-The clocks and the mode settings are those of the top's constraints that ``make views`` wrote for run R34.
+The clocks and the mode settings are those of the top's constraints that ``make views`` wrote for run R39.
 
 .. integration_figures: clocks
 
-Figures of run R34, read from flow/views/deint_func.sdc, flow/views/deint_shift.sdc.
+Figures of run R39, read from flow/views/deint_func.sdc, flow/views/deint_shift.sdc.
 
 =====  =======  =======  =========  ===  =============  ============  =======================
 mode   clock    port     period ns  MHz  setup unc. ns  hold unc. ns  relation
@@ -163,7 +163,7 @@ shift  clk      clk      50         20   0.375          0.05          only clock
 
 .. integration_figures: modes
 
-Figures of run R34, read from flow/views/deint_func.sdc, flow/views/deint_shift.sdc.
+Figures of run R39, read from flow/views/deint_func.sdc, flow/views/deint_shift.sdc.
 
 =====  ==========================  ===============
 mode   case analysis               false path from
@@ -180,65 +180,65 @@ The port budgets count from the clock edge at the block's registers. The top's t
 
 .. integration_figures: clock models
 
-Figures of run R34, read from flow/views/deint_slow.lib, flow/views/deint_typical.lib, flow/views/deint_fast.lib.
+Figures of run R39, read from flow/views/deint_slow.lib, flow/views/deint_typical.lib, flow/views/deint_fast.lib.
 
 =======  =======  ======  ========  ========  ========  ========
 clock    corner   pin fF  min rise  max rise  min fall  max fall
 =======  =======  ======  ========  ========  ========  ========
-clk      slow     9.3     4.774     7.328     4.272     6.467
-clk      typical  8.9     2.600     3.997     2.331     3.622
-clk      fast     8.5     1.675     2.521     1.530     2.366
-reg_clk  slow     33.9    1.080     1.134     1.284     1.324
-reg_clk  typical  32.8    0.586     0.620     0.667     0.691
-reg_clk  fast     30.3    0.387     0.411     0.414     0.431
+clk      slow     9.3     4.786     7.109     4.281     6.269
+clk      typical  8.9     2.608     3.888     2.337     3.411
+clk      fast     8.4     1.679     2.469     1.533     2.225
+reg_clk  slow     33.9    1.080     1.133     1.284     1.323
+reg_clk  typical  32.7    0.586     0.619     0.667     0.691
+reg_clk  fast     30.2    0.387     0.411     0.414     0.431
 =======  =======  ======  ========  ========  ========  ========
 
 The own clock report gives the arrival at every register and at the port registers, in ns at the slow corner with the extracted parasitics. Its last column is the port register farthest from the mean of all registers.
 
 .. integration_figures: register arrival
 
-Figures of run R34, read from flow/reports/own_clock.txt.
+Figures of run R39, read from flow/reports/own_clock.txt.
 
 =======  ======  =========  =====  =====  =====  =========  =====  =====  ========
 clock    corner  registers  min    mean   max    port regs  min    max    off mean
 =======  ======  =========  =====  =====  =====  =========  =====  =====  ========
-clk      slow    17,891     4.877  6.108  7.432  323        5.791  6.805  0.697
-reg_clk  slow    196        1.394  1.421  1.445  73         1.394  1.438  0.027
+clk      slow    17,891     4.890  6.119  7.212  323        5.784  6.486  0.367
+reg_clk  slow    196        1.393  1.420  1.445  73         1.393  1.438  0.027
 =======  ======  =========  =====  =====  =====  =========  =====  =====  ========
 
 Sign-off gives the mean arrival over the clock pins that each clock reaches, by mode and corner, and the port skew, which is the distance of the port register farthest from that mean, against its limit. In the shift rows sign-off takes every register as a port register, with a limit of 3% of the 50 ns period.
 
 .. integration_figures: sign-off arrival
 
-Figures of run R34, read from signoff/deint/report.json.
+Figures of run R39, read from signoff/deint/report.json.
 
 =====  =======  ===============  ===============  ===============
 mode   clock    ss_100C_1v60 ns  tt_025C_1v80 ns  ff_n40C_1v95 ns
 =====  =======  ===============  ===============  ===============
-func   clk      6.113            3.323            2.122
-func   reg_clk  1.417            0.773            0.509
-shift  clk      6.108            3.320            2.120
+func   clk      6.124            3.330            2.126
+func   reg_clk  1.417            0.773            0.508
+shift  clk      6.119            3.327            2.124
 =====  =======  ===============  ===============  ===============
 
 .. integration_figures: port skew
 
-Figures of run R34, read from signoff/deint/report.json.
+Figures of run R39, read from signoff/deint/report.json.
 
-=====  =======  ============  =======  =====  ==========  ===============================  ======
-mode   clock    corner        skew ns  limit  over        farthest register                status
-=====  =======  ============  =======  =====  ==========  ===============================  ======
-func   clk      ss_100C_1v60  0.692    0.5    2 of 323    u_side_intake.vc_write_data[18]  fail
-func   reg_clk  ss_100C_1v60  0.027    1.2    0 of 73     u_csr.wdata_pin[15]              pass
-func   clk      tt_025C_1v80  0.393    0.5    0 of 323    u_side_intake.vc_write_data[18]  pass
-func   reg_clk  tt_025C_1v80  0.017    1.2    0 of 73     u_csr.wdata_pin[15]              pass
-func   clk      ff_n40C_1v95  0.240    0.5    0 of 323    u_side_intake.vc_write_data[18]  pass
-func   reg_clk  ff_n40C_1v95  0.013    1.2    0 of 73     u_csr.wdata_pin[15]              pass
-shift  clk      ss_100C_1v60  1.324    1.5    0 of 17891  u_line_store.u_ls1.p0_rdata[3]   pass
-shift  clk      tt_025C_1v80  0.733    1.5    0 of 17891  u_line_store.u_ls1.p0_rdata[3]   pass
-shift  clk      ff_n40C_1v95  0.437    1.5    0 of 17891  u_line_store.u_ls1.p0_rdata[3]   pass
-=====  =======  ============  =======  =====  ==========  ===============================  ======
+=====  =======  ============  =======  =====  ==========  ===================================  ======
+mode   clock    corner        skew ns  limit  over        farthest register                    status
+=====  =======  ============  =======  =====  ==========  ===================================  ======
+func   clk      ss_100C_1v60  0.362    0.5    0 of 323    u_line_store.odd_word[29]            pass
+func   reg_clk  ss_100C_1v60  0.027    1.2    0 of 73     u_csr.wdata_pin[15]                  pass
+func   clk      tt_025C_1v80  0.205    0.5    0 of 323    u_line_store.odd_word[29]            pass
+func   reg_clk  tt_025C_1v80  0.017    1.2    0 of 73     u_csr.wdata_pin[15]                  pass
+func   clk      ff_n40C_1v95  0.129    0.5    0 of 323    u_line_store.odd_word[29]            pass
+func   reg_clk  ff_n40C_1v95  0.013    1.2    0 of 73     u_csr.wdata_pin[15]                  pass
+shift  clk      ss_100C_1v60  1.229    1.5    0 of 17891  u_ref_fetch.u_tracker.entries[1243]  pass
+shift  clk      tt_025C_1v80  0.664    1.5    0 of 17891  u_ref_fetch.u_tracker.entries[1243]  pass
+shift  clk      ff_n40C_1v95  0.410    1.5    0 of 17891  u_ref_fetch.u_tracker.entries[1243]  pass
+=====  =======  ============  =======  =====  ==========  ===================================  ======
 
-The models' setup and clock-to-output arcs include each port register's own latency, so the top's timing of its paths through the models is exact for run R34's tree. The budgets hold for every port only within the port skew, which in run R34 exceeds its limit at two clk port registers at the slow corner, the first registers of scan chains 3 and 7. The own report takes the port registers as sign-off's port-skew item counts them (323 of clk and 73 of reg_clk), and an own check compares the two. The models' shortest clock paths are shorter than the earliest register arrival of the own report, and these notes do not trace which pin sets them.
+The models' setup and clock-to-output arcs include each port register's own latency, so the top's timing of its paths through the models is exact for run R39's tree. The budgets hold for every port within the port skew, which in run R39 is within its limit at every corner: at most 0.362 ns from the mean at the slow corner, at u_line_store.odd_word[29], which the ECO stage put on a clock buffer of its own. The own report takes the port registers as sign-off's port-skew item counts them (323 of clk and 73 of reg_clk), and an own check compares the two. The models' shortest clock paths are shorter than the earliest register arrival of the own report, and these notes do not trace which pin sets them.
 
 Port budgets and the top's constraints
 --------------------------------------
@@ -247,7 +247,7 @@ Every input has its register at the pin edge and every output comes from a regis
 
 .. integration_figures: budgets
 
-Figures of run R34, read from flow/views/deint_func.sdc, flow/views/deint_shift.sdc.
+Figures of run R39, read from flow/views/deint_func.sdc, flow/views/deint_shift.sdc.
 
 =====  =======  ======  ========================================================================  ====  ===========  ===  ======
 mode   clock    dir     interfaces                                                                bits  outside max  min  inside
@@ -282,11 +282,11 @@ Test mode and scan
 
 scan_en and test_mode must be tied low in functional use, which deint_func.sdc states as case analysis. For test, test_mode high puts the register port's flops on clk and holds both synchronized resets inactive, and scan_en high shifts the eight chains from scan_in[k] to scan_out[k]. The tester applies inputs and strobes outputs 20 ns into each cycle of the shift clock on every pin. A shift leaves every flop at an arbitrary value, so both resets must be asserted after test mode ends.
 
-The chains are stitched after placement in eight vertical strips of equal flop count, chain 0 at the west and chain 7 at the east. Each runs up the west half of its strip and down the east half, so it starts and ends at the south edge, where the scan ports are. The first table sums up run R34's chains and the own checks' shift simulation of the final netlist. The second gives each chain with the wire of its stitching.
+The chains are stitched after placement in eight vertical strips of equal flop count, chain 0 at the west and chain 7 at the east. Each runs up the west half of its strip and down the east half, so it starts and ends at the south edge, where the scan ports are. The first table sums up run R39's chains and the own checks' shift simulation of the final netlist. The second gives each chain with the wire of its stitching.
 
 .. integration_figures: scan summary
 
-Figures of run R34, read from flow/reports/scan_chains.txt, flow/own_checks/scan_shift/chains.txt, flow/reports/own_scan_shift.txt, flow/views/deint_shift.sdc.
+Figures of run R39, read from flow/reports/scan_chains.txt, flow/own_checks/scan_shift/chains.txt, flow/reports/own_scan_shift.txt, flow/views/deint_shift.sdc.
 
 ================  ============  ===========================================================
 figure            value         note
@@ -300,7 +300,7 @@ shift simulation  PASS          36,053 bits in 6,743 cycles, 0 mismatches
 
 .. integration_figures: scan chains
 
-Figures of run R34, read from flow/reports/scan_chains.txt, flow/own_checks/scan_shift/chains.txt.
+Figures of run R39, read from flow/reports/scan_chains.txt, flow/own_checks/scan_shift/chains.txt.
 
 .. list-table::
    :header-rows: 1
@@ -387,7 +387,7 @@ The supply pins are VPWR and VGND. Each is a ring of 5 um on met4 (west and east
 
 .. integration_figures: supply pins
 
-Figures of run R34, read from flow/final/deint.odb, checked equal to flow/views/pin_map.txt.
+Figures of run R39, read from flow/final/deint.odb, checked equal to flow/views/pin_map.txt.
 
 ====  =====  ==========  =====  =====  =====  ========  ========
 pin   layer  stripes     width  count  first  last      pitch
@@ -408,7 +408,7 @@ Sign-off's IR check feeds each supply at the points of [power] sources in the si
 
 .. integration_figures: feed points
 
-Figures of run R34, read from signoff/deint.toml of the repository, flow/final/deint.odb.
+Figures of run R39, read from signoff/deint.toml of the repository, flow/final/deint.odb.
 The points are on this build's ring by scripts/power_sources.py --check on flow/floorplan/floorplan.json.
 
 ====  =====  =====  ========  ======  ======  ========  =====  ==============
@@ -426,19 +426,19 @@ VGND  met5   north  1,897.62  12      100.00  2,300.00  200    12 of 12
 
 .. integration_figures: power and ir
 
-Figures of run R34, read from signoff/deint/report.json, signoff/deint/ir.
+Figures of run R39, read from signoff/deint/report.json, signoff/deint/ir.
 
 =================  ======  =================  ===============================================================
 figure             status  value              detail
 =================  ======  =================  ===============================================================
-power              pass    177.14 mW          on the run test=workload, mode func, corner tt_025C_1v80
+power              pass    177.43 mW          on the run test=workload, mode func, corner tt_025C_1v80
 SRAM power         -       80.88 mW           the macros, from their Liberty and power.macro_mw of the limits
-static drop, VPWR  pass    10 mV, 0.55722%    limit 3%, worst at clkbuf_0_clk_regs (1188.41, 1068.96)
-static drop, VGND  pass    10.2 mV, 0.56856%  limit 3%, worst at clkbuf_0_clk (1183.35, 1066.24)
+static drop, VPWR  pass    10 mV, 0.55733%    limit 3%, worst at clkbuf_0_clk_regs (1188.41, 1068.96)
+static drop, VGND  pass    10.2 mV, 0.56867%  limit 3%, worst at clkbuf_0_clk (1183.35, 1066.24)
 ir folder          -       10 files           VGND.current.csv, VGND.log, VGND.log.cmd, VGND.tcl
 =================  ======  =================  ===============================================================
 
-Run R34's grid is in one piece and sign-off's static analysis ran with ideal supplies at the 44 feed points of each rail: 0.569% on VGND and 0.557% on VPWR at 177.1 mW (the workload at the typical corner), against 0.549% at 168.2 mW in run R22.
+Run R39's grid is in one piece and sign-off's static analysis ran with ideal supplies at the 44 feed points of each rail: 0.569% on VGND and 0.557% on VPWR at 177.4 mW (the workload at the typical corner), against 0.549% at 168.2 mW in run R22.
 
 The specification's static IR drop limit is 3% of each rail, and in a hierarchy the levels' drops add, so the 3% is shared between the block's grid from its ring inwards and the chip's grid down to the ring. The block's own sign-off judges its drop from the ring inwards against the whole 3%, and so claims the whole budget and leaves the chip none. The block's own drop is about 0.57%, which leaves the chip about 2.4% of the 3% from the ring outwards, if the chip and the block agree to split it so; until that split is settled the chip should not count on more.
 
@@ -454,15 +454,15 @@ The own checks time the SRAM paths at the slow and fast corners in both modes wi
 
 .. integration_figures: sram
 
-Figures of run R34, read from flow/reports/sram_paths_slow_func.txt, sram_paths_slow_shift.txt, sram_paths_fast_func.txt, sram_paths_fast_shift.txt.
+Figures of run R39, read from flow/reports/sram_paths_slow_func.txt, sram_paths_slow_shift.txt, sram_paths_fast_func.txt, sram_paths_fast_shift.txt.
 
 ======  =====  ==========  =========  ===========  ==========
 corner  mode   read setup  read hold  input setup  input hold
 ======  =====  ==========  =========  ===========  ==========
-slow    func   +4.612      +4.340     +5.918       +0.080
-slow    shift  +23.362     +23.090    +43.418      +0.080
-fast    func   +5.147      +5.881     +9.896       +0.041
-fast    shift  +23.897     +24.631    +47.396      +0.041
+slow    func   +4.504      +4.380     +5.940       +0.081
+slow    shift  +23.254     +23.130    +43.440      +0.081
+fast    func   +5.113      +5.825     +9.903       +0.043
+fast    shift  +23.863     +24.575    +47.403      +0.043
 ======  =====  ==========  =========  ===========  ==========
 
 No arc of the models passes through a macro, since every port is registered at the pin, so the top's timing of the block does not rest on these estimates. The block's own closure does. The smallest margins are in the SRAM tables above.
@@ -472,7 +472,7 @@ Keep-outs and routing over the block
 
 The block routes signals on met1 to met5 and its grid on met4 and met5, over its whole outline and over the macros. The rule for the top is therefore that it routes nothing over the block on any layer, and connects to the block only at the signal pins on the edges and at the supply ring. No corridor is left through the block.
 
-The abstract states the rule. It obstructs li1 to met5 over the whole outline, pins excepted. ``scripts/abstract_lef.py check`` fails on an abstract in which obstructions and pins do not cover the outline on every routing layer up to MAX_ROUTING_LAYER (met5) of the flow, or in which a layer above it is obstructed. It also holds every pin to the database's shape and layer, and to exactly one edge. On run R34's abstract it passes, with every layer covered in full (views table). ``make views-faults`` removes the met5 obstruction from a copy of the abstract and passes only if the check then fails.
+The abstract states the rule. It obstructs li1 to met5 over the whole outline, pins excepted. ``scripts/abstract_lef.py check`` fails on an abstract in which obstructions and pins do not cover the outline on every routing layer up to MAX_ROUTING_LAYER (met5) of the flow, or in which a layer above it is obstructed. It also holds every pin to the database's shape and layer, and to exactly one edge. On run R39's abstract it passes, with every layer covered in full (views table). ``make views-faults`` removes the met5 obstruction from a copy of the abstract and passes only if the check then fails.
 
 The block's rows end at the core, inside the margins of the outline table, where the ring lies. A halo around the block for the top's own rows and taps is the top's choice.
 
@@ -485,13 +485,13 @@ The models are written by ``flow/views.tcl`` with write_timing_model, one corner
 
 .. integration_figures: liberty check
 
-Figures of run R34, read from flow/views/liberty_check.txt.
+Figures of run R39, read from flow/views/liberty_check.txt.
 
 =======  =======================  =================================  ====
 corner   setup, model less block  clock-to-output, model less block  arcs
 =======  =======================  =================================  ====
-slow     +0.0 to +0.0 ps          +4.4 to +21.9 ps                   22
-typical  +0.0 to +0.0 ps          +3.8 to +13.4 ps                   22
+slow     +0.0 to +0.0 ps          +4.4 to +22.5 ps                   22
+typical  +0.0 to +0.0 ps          +3.7 to +13.6 ps                   22
 fast     +0.0 to +0.0 ps          +3.6 to +10.6 ps                   22
 =======  =======================  =================================  ====
 
@@ -500,25 +500,25 @@ The models' clock-to-output reads a little late, which is on the safe side for s
 What is not signed off
 ----------------------
 
-Sign-off judges run R34 by class. The first table gives the classes by status, and the second every item that did not pass, with sign-off's own figure and the row of the pending list (signoff/pending) that covers it.
+Sign-off judges run R39 by class. The first table gives the classes by status, and the second every item that did not pass, with sign-off's own figure and the row of the pending list (signoff/pending) that covers it.
 
 .. integration_figures: sign-off classes
 
-Figures of run R34, read from signoff/deint/report.json.
+Figures of run R39, read from signoff/deint/report.json.
 Sign-off 1.6d gives the verdict FAIL, not a release, with every class run.
 
-======  =======  =================================================================================================================================================================================================
+======  =======  ==================================================================================================================================================================================================================
 status  classes  names
-======  =======  =================================================================================================================================================================================================
-fail    1        antenna
+======  =======  ==================================================================================================================================================================================================================
+fail    1        slack
 n/a     5        frozen, rebuilt, levels, faults, record
-open    4        slack, clocks, electrical, goals
-pass    24       lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions
-======  =======  =================================================================================================================================================================================================
+open    2        electrical, goals
+pass    26       lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, clocks, sdc, constrained, exceptions
+======  =======  ==================================================================================================================================================================================================================
 
 .. integration_figures: open items
 
-Figures of run R34, read from signoff/deint/report.json, signoff/pending of the repository.
+Figures of run R39, read from signoff/deint/report.json, signoff/pending of the repository.
 
 .. list-table::
    :header-rows: 1
@@ -528,50 +528,25 @@ Figures of run R34, read from signoff/deint/report.json, signoff/pending of the 
      - item
      - sign-off's figure
      - pending row
-   * - antenna
+   * - slack
      - fail
      - pending/*
-     - nothing fails under the pending row deint:antenna: remove the row
+     - nothing fails under the pending row deint:slack: remove the row
      - none
-   * - slack
-     - open
-     - setup/func/ss_100C_1v60
-     - -0.12862 ns (at least 0), u_interpolator.orig_index[0]$_DFF_PN0_/Q to u_interpolator.beat_data[28]$_DFF_P_/D; 1 of 36902 endpoints miss, by 0.1286 ns in all
-     - deint:slack
-   * - slack
-     - open
-     - hold/func/tt_025C_1v80
-     - -0.004398 ns (at least 0), u_tile_tags.g_half[1].g_entry[43].entry_kind[0]$_DFF_P_/Q to u_tile_tags.lock[337]$_DFF_PN0_/SCD; 1 of 36841 endpoints miss, by 0.004398 ns in all
-     - deint:slack
-   * - slack
-     - open
-     - hold/shift/tt_025C_1v80
-     - -0.004398 ns (at least 0), u_tile_tags.g_half[1].g_entry[43].entry_kind[0]$_DFF_P_/Q to u_tile_tags.lock[337]$_DFF_PN0_/SCD; 1 of 55522 endpoints miss, by 0.004398 ns in all
-     - deint:slack
-   * - clocks
-     - open
-     - port_skew/func/ss_100C_1v60/clk
-     - 0.69197 ns (at most 0.5), u_side_intake.vc_write_data[18]$_DFF_P_/CLK at 6.805, mean 6.113; 2 of 323 port registers over
-     - deint:clocks
-   * - clocks
-     - open
-     - slew/func/tt_025C_1v80, slew/shift/tt_025C_1v80
-     - 156.66 ps (at most 150), u_interpolator.current_slot[181]$_DFFE_PP_/CLK; 9 of 17891 pins over
-     - deint:clocks
    * - electrical
      - open
      - slew/func/ss_100C_1v60, slew/shift/ss_100C_1v60
-     - 172 pins over; worst eco_slew_313619/A 1.998 ns (at most 0.75), eco_slew_3613652/A 1.863 ns (at most 0.75)
+     - 84 pins over; worst wire819/A 1.237 ns (at most 0.75), ANTENNA_550/DIODE 1.237 ns (at most 0.75)
+     - deint:electrical
+   * - electrical
+     - open
+     - capacitance/func/ss_100C_1v60, capacitance/shift/ss_100C_1v60
+     - 1 pins over; worst u_line_store.u_ls0.u_macro/dout0[3] 27.69 fF (at most 27.56)
      - deint:electrical
    * - electrical
      - open
      - slew/func/tt_025C_1v80, slew/shift/tt_025C_1v80
-     - 21 pins over; worst eco_slew_313619/A 1.372 ns (at most 0.75), eco_slew_3613652/A 1.268 ns (at most 0.75)
-     - deint:electrical
-   * - electrical
-     - open
-     - slew/func/ff_n40C_1v95, slew/shift/ff_n40C_1v95
-     - 12 pins over; worst eco_slew_313619/A 0.9451 ns (at most 0.75), eco_slew_3613652/A 0.8784 ns (at most 0.75)
+     - 2 pins over; worst wire819/A 0.7535 ns (at most 0.75), ANTENNA_550/DIODE 0.7535 ns (at most 0.75)
      - deint:electrical
    * - goals
      - open
@@ -579,12 +554,11 @@ Figures of run R34, read from signoff/deint/report.json, signoff/pending of the 
      - 4.575e+06 (at most 3.677e+06)
      - deint:goals:die_area_um2
 
-Grid, routing, IR, DRC, LVS and antennas pass (0 pins cut off, 0 routing violations, 0.569% drop, 0 DRC hits, 0 opens and 0 shorts in LVS, 0 nets over an antenna ratio); the antenna class failed only on a pending row that the run made needless, and signoff/pending no longer lists it. Hold misses by 0.004 ns at the typical corner at one scan input. Setup, port skew, clock slew and signal slew are open for the causes that the pending rows give: level-7 nets of the register tree whose buffers the tree builder placed beyond an SRAM, which the router takes round the macro (setup launch, the port registers below VC0, most of the slew pins), and one gated leaf of the interpolator 7 ps over the clock slew limit. The die area misses the frozen outline's target, as the opening of these notes says.
+Slack, clocks, grid, routing, IR, DRC, LVS and antennas pass (setup +0.089 ns and hold +0.010 ns at worst, port skew 0.362 ns, clock slew 130.32 ps, 0 pins cut off, 0 routing violations, 0.569% drop, 0 DRC hits, 0 opens and 0 shorts in LVS, 0 nets over an antenna ratio); the slack class failed only on a pending row that the run made needless, and signoff/pending no longer lists it. Signal slew is open for the causes that the electrical row gives: 84 pins at the slow corner and 2 at the typical, 51 of them clock-tree pins on upper levels of the tree whose trunks run round the SRAMs, the rest antenna diodes and long signal nets round the macros; one SRAM output, u_line_store.u_ls0's dout0[3], is 0.13 fF over its capacitance limit. The die area misses the frozen outline's target, as the opening of these notes says.
 
 For the top, the open items mean the following.
 
-- The setup and hold misses lie inside the block. The models show run R34's port timing, not these misses.
-- The port skew over its limit narrows the budget of those two port registers, both scan chains' first registers behind scan_in[3] and scan_in[7] (port skew table).
+- Setup and hold pass inside the block at every corner in both modes. The models show run R39's port timing.
 - The pins over the slew limit are inside the block. The models carry no maximum transition or capacitance, so the top must hold its drivers to the block's design limit of 0.75 ns of slew.
 - The GDS passes sign-off's DRC and LVS, with the SRAM macros as the kit's black boxes and density not checked.
 

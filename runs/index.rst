@@ -49,6 +49,8 @@ R34   registers to leaves (0e49dee)   GDS, sign-off   -0.129    -0.129    -0.004
 R35   port branches on the route      global route    -         -         +0.038     -         -        -
 R36   two ECO rounds, 24 passes       GDS, sign-off   -0.254    -0.254    -0.057     0         0        1,114,590 (routed)
 R37   clock step low, taps first      GDS, sign-off   -0.374    -0.374    +0.017     0         0        1,111,980 (routed)
+R38   resizes legalized, round 3      GDS, sign-off   -0.087    -0.087    +0.007     0         0        1,112,300 (routed)
+R39   buffer chains out (cd9d6bc)     GDS, sign-off   +0.089    0         +0.010     0         0        1,112,070 (routed)
 ====  ==============================  ==============  ========  ========  =========  ========  =======  ==================
 
 WNS, TNS and hold are the flow's own figures (flow SDC, slow corner for setup, fast for hold) at the stage reached,
@@ -73,5 +75,7 @@ start from the clock-tree stage on release 1.0's placement (runs/r33_r34.rst); R
 stage's after setup repair, where it was stopped during hold repair, and R34's are sign-off's, as for R29. R35 is a trial of the global-route stage on R34's clock tree, stopped at the stage's last
 estimate (EST-0005); its hold figure is that of its hold repair. R36 takes main's flow from detailed routing on
 R34's global route (runs/r36.rst); its figures are sign-off's, as for R29, and so are those of R37, the ECO stage of
-commit 2352a9b on R36's detailed route, whose hold passes at every corner.
+commit 2352a9b on R36's detailed route, whose hold passes at every corner. R38 and R39 (runs/r38.rst) take main's
+ECO stage, in three rounds, on the same detailed route; R39 keeps R38's first two rounds by their digests and makes the
+third anew. Their figures are sign-off's, as for R29; R39 is the first whose setup and hold pass at every corner.
 

@@ -2,47 +2,47 @@
 
 deint turns each coded field of 1080i 4:2:2 video into a progressive frame. It takes the decoder's vectors over a 64-bit side link, reads windows of the two opposite-parity reference fields and the current field over a 128-bit AXI4 read port, refines each vector over nine half-pel candidates by SAD, and blends a motion-compensated sample with an edge-directed intra-field estimate for every missing line. The frame leaves on a 64-bit AXI4-Stream. The block is closed flat on sky130hd at 80 MHz with eight OpenRAM macros and only the fab's approved subset of sky130_fd_sc_hd.
 
-![Routed layout of run R34, drawn from its final database: window banks WC0 to WC3 and line store LS0 and LS1 in two columns, vector caches VC0 and VC1 in the middle column, logic in the two horizontal channels and the two vertical ways](runs/r34/routed_layout.png)
+![Routed layout of run R39, drawn from its final database: window banks WC0 to WC3 and line store LS0 and LS1 in two columns, vector caches VC0 and VC1 in the middle column, logic in the two horizontal channels and the two vertical ways](runs/r39/routed_layout.png)
 
-The picture is the routed layout of run R34 (runs/r33_r34.rst), drawn by flow/layout_picture.py from the run's final DEF, with the supply grid drawn faintly under the signal wiring. The block is **not signed off** and **misses its outline**. The frozen outline (2,130.9 x 1,725.4 um) did not route in three floorplans: the first (R07), the three tiers (R10 to R13, 13,215 to 44,755 overflow) and the third, macro columns around an open spine (R14, 31,826). Only met5 crosses a macro, and the macros leave 40% of the core, so the die-area target stays in signoff/pending and the block is closed in the smallest 1.25:1 outline that run R14's measured crossings call for, a core of 2,325.76 x 1,860.48 um and a die of 2,391.40 x 1,913.12 um (doc/plan.rst, Outline step).
+The picture is the routed layout of run R39 (runs/r38.rst), drawn by flow/layout_picture.py from the run's final DEF, with the supply grid drawn faintly under the signal wiring. The block is **not signed off** and **misses its outline**. The frozen outline (2,130.9 x 1,725.4 um) did not route in three floorplans: the first (R07), the three tiers (R10 to R13, 13,215 to 44,755 overflow) and the third, macro columns around an open spine (R14, 31,826). Only met5 crosses a macro, and the macros leave 40% of the core, so the die-area target stays in signoff/pending and the block is closed in the smallest 1.25:1 outline that run R14's measured crossings call for, a core of 2,325.76 x 1,860.48 um and a die of 2,391.40 x 1,913.12 um (doc/plan.rst, Outline step).
 
-The quoted sign-off run is R34: commit 0e49dee, `make signoff` on twelve threads in a build folder holding release 1.0's stages up to clock-gate cloning (kept by their digests; release 1.0 is commit ee93c63, tag v1.0), with the clock tree, global and detailed routing, the ECO round, the antenna, final and view stages and the sign-off run made anew. Its verdict is **SIGNOFF FAIL** (signoff 1.6d, runs/signoff.csv, runs/r34/signoff_excerpt.txt), but the one failing item is the antenna class's pending row, which that run made needless: no net breaks an antenna rule, and signoff/pending no longer lists the row, so against main's pending rows the run reads open, not failed. The own checks passed 6 of 6. 24 classes pass, among them the supply grid, static IR drop (0.569%), DRC (0 hits on the kit's KLayout deck), LVS (0 opens, 0 shorts), routing and antennas; four are open, so the block is not signed off: slack (setup -0.129 ns at 1 of 36,902 endpoints, hold -0.004 ns at tt at 1 endpoint), clocks (port skew 0.692 ns at 2 of 323 port registers, clock slew 156.66 ps at 9 register clock pins), electrical (172 pins over the slew limit at ss; capacitance passes) and the die-area goal. signoff/pending gives each open item's figure and cause. Runs R36 (commit 66371ab) and R37 (commit 2352a9b, main's flow since the merge 97987dd) took main's later flow from detailed routing on R34's global route through sign-off: both SIGNOFF OPEN with 25 passed; R37 passes hold and the clock slew limit but has setup -0.374 ns, so R34 stays the quoted run (runs/r36.rst).
+The quoted sign-off run is R39: commit cd9d6bc, `make signoff` on twelve threads in a build folder copied from run R38's, in which every stage up to detailed routing was kept by its digest (placement, clock tree and global route from R34, detailed route from R36) and the ECO stage's first two rounds were kept from R38 by their digests; its third ECO round, the antenna, final and view stages and the sign-off run were made anew (runs/r38.rst). Its verdict is **SIGNOFF FAIL** (signoff 1.6d, runs/signoff.csv, runs/r39/signoff_excerpt.txt), but the one failing item is the slack class's pending row, which that run made needless: every slack item passes, and signoff/pending no longer lists the row, so against main's pending rows the run reads open, not failed. The own checks passed 6 of 6. 26 classes pass, among them slack (setup +0.089 ns at ss, hold +0.010 ns at ff, in both modes at every corner), clocks (port skew 0.362 ns against 0.5, clock slew 130.32 ps against 150), the supply grid, static IR drop (0.569%), DRC (0 hits on the kit's KLayout deck), LVS (0 opens, 0 shorts), routing and antennas. Two are open, so the block is not signed off: electrical (84 pins over the 0.75 ns slew limit at ss and 2 at tt, 51 of them clock-tree pins on the upper levels of the tree; one SRAM output 0.13 fF over its capacitance limit) and the die-area goal. signoff/pending gives each open item's figure and cause.
 
-R29 is the first run whose ECO round reached the database. Release 1.0's round was repeated with layout repair alone, since it counted 4,688 nets to reroute, over its limit of 3,000: it took the SRAMs and their clock-pin buffers for new cells and rerouted every net of a register that got a hold buffer. Commit f24b069 reroutes only what changed (2,046 nets), and hold, at -0.126 ns in release 1.0, now passes. R29's worst setup path and worst slew come from resized cells that legalization moved up to 78 um, whose nets the router then laid far beyond their spans; main's ECO stage (commit 1dc47f6) takes such resizes back and buffers long signal wires on the extraction. Run R31 showed both helping (setup -0.126 ns, 114 slew pins) but also carried a clock step, since taken out, that broke hold. Run R32 is main's ECO stage (commit 1dc47f6) on the same route, through a sign-off run: capacitance passes and the slew pins fall to 165, but setup is -0.240 ns on the same path, hold misses by up to 0.006 ns at 9 endpoints and 4 nets outlast the antenna stage's three rounds, so R29 stayed the run quoted here until R34 (runs/r29_r32_eco.rst). Runs R33 to R35 (runs/r33_r34.rst) start again from the clock-tree stage, where the clock slew, the late port registers and a third of the slew pins begin: moving the tree builder's misplaced buffers to their loads (R33) failed at global routing, since the router takes every net round the macros; main moves only the registers that hung on upper tree nets to a leaf buffer (commit 0e49dee), and R34, that flow through a whole sign-off run, took the clock slew from 678 to 157 ps, the port skew from 0.788 to 0.692 ns, the slew pins from 268 to 172 and setup from -0.142 to -0.129 ns, with hold 0.004 ns short at one endpoint, where R29 passed. Measuring the port registers on the global route (R35, branch ports) brought the two late ones within 0.155 ns of the mean on the estimate but cost 0.14 ns of setup there, so it stays off main. `make signoff` from an empty build took about 3.6 hours on twelve threads in release 1.0; R34 took 5.2 hours from its clock-tree stage, 80 minutes of it a detailed route held by one short, so from an empty build it would have taken about 5.5, over the five hours asked for. Main now runs 24 passes of detailed routing and leaves what remains to the ECO and antenna stages; R36's detailed routing took 53.4 minutes, and with R36's stages an empty build would take about 4.6 hours (flow/README.md, Stage times). R36's ECO stage runs two rounds, each on its own extraction at three corners: the first buffers long wires and clock nets over the slew limit, the second moves port registers nearer the mean clock arrival and repairs setup and hold. Its clock step also split the root net, and its tap step moved port registers in the round that repaired hold, which cost setup (-0.254 ns) and hold (-0.057 ns). Run R37 (commit 2352a9b, now merged, so main's flow is R37's) splits only the two lowest tree levels and moves the port registers in the first round: hold and the clock slew limit pass, port skew is 0.693 ns at one register (u_line_store.odd_word[29]), 111 slew pins and one SRAM output 0.13 fF over its capacitance limit remain at ss, and setup on the interpolator path is -0.374 ns (runs/r36.rst).
+R29 is the first run whose ECO round reached the database. Release 1.0's round was repeated with layout repair alone, since it counted 4,688 nets to reroute, over its limit of 3,000: it took the SRAMs and their clock-pin buffers for new cells and rerouted every net of a register that got a hold buffer. Commit f24b069 reroutes only what changed (2,046 nets), and hold, at -0.126 ns in release 1.0, now passes. R29's worst setup path and worst slew come from resized cells that legalization moved up to 78 um, whose nets the router then laid far beyond their spans; main's ECO stage (commit 1dc47f6) takes such resizes back and buffers long signal wires on the extraction. Run R31 showed both helping (setup -0.126 ns, 114 slew pins) but also carried a clock step, since taken out, that broke hold. Run R32 is main's ECO stage (commit 1dc47f6) on the same route, through a sign-off run: capacitance passes and the slew pins fall to 165, but setup is -0.240 ns on the same path, hold misses by up to 0.006 ns at 9 endpoints and 4 nets outlast the antenna stage's three rounds, so R29 stayed the run quoted here until R34 (runs/r29_r32_eco.rst). Runs R33 to R35 (runs/r33_r34.rst) start again from the clock-tree stage, where the clock slew, the late port registers and a third of the slew pins begin: moving the tree builder's misplaced buffers to their loads (R33) failed at global routing, since the router takes every net round the macros; main moves only the registers that hung on upper tree nets to a leaf buffer (commit 0e49dee), and R34, that flow through a whole sign-off run, took the clock slew from 678 to 157 ps, the port skew from 0.788 to 0.692 ns, the slew pins from 268 to 172 and setup from -0.142 to -0.129 ns, with hold 0.004 ns short at one endpoint, where R29 passed. Measuring the port registers on the global route (R35, branch ports) brought the two late ones within 0.155 ns of the mean on the estimate but cost 0.14 ns of setup there, so it stays off main. `make signoff` from an empty build took about 3.6 hours on twelve threads in release 1.0; R34 took 5.2 hours from its clock-tree stage, 80 minutes of it a detailed route held by one short, so from an empty build it would have taken about 5.5, over the five hours asked for. Main now runs 24 passes of detailed routing and leaves what remains to the ECO and antenna stages; R36's detailed routing took 53.4 minutes, and with R36's stages an empty build would take about 4.6 hours (flow/README.md, Stage times). R36's ECO stage runs two rounds, each on its own extraction at three corners: the first buffers long wires and clock nets over the slew limit, the second moves port registers nearer the mean clock arrival and repairs setup and hold. Its clock step also split the root net, and its tap step moved port registers in the round that repaired hold, which cost setup (-0.254 ns) and hold (-0.057 ns). Run R37 (commit 2352a9b, now merged, so main's flow is R37's) splits only the two lowest tree levels and moves the port registers in the first round: hold and the clock slew limit pass, port skew is 0.693 ns at one register (u_line_store.odd_word[29]), 111 slew pins and one SRAM output 0.13 fF over its capacitance limit remain at ss, and setup on the interpolator path is -0.374 ns (runs/r36.rst). The ECO stage's own estimate of that path had differed from sign-off's by 0.2 to 0.4 ns in every run: its extraction gives sign-off's figure to the picosecond, but every resize of every round (11 to 13) was taken back after the round's setup repair had counted on it, since legalization moved each more than 5 um with its neighbours locked. Run R38 (commit 900d06e) legalizes each round's resizes right after repair_design, with their row neighbours free to move, and adds a third round on the second round's route, which also buffers long nets round the macros at the middle of their own route and puts u_line_store.odd_word[29] on a clock buffer of its own: the clocks class passes, slew pins at ss fall to 77 and setup to -0.087 ns. Run R39 (commit cd9d6bc, main's flow) keeps R38's first two rounds by their digests and takes wandering chains of single-fanout buffers off the worst setup paths in the third: setup and hold pass (runs/r38.rst). With R38's and R39's stages, `make signoff` from an empty build would take about 4.9 hours (flow/README.md, Stage times).
 
 ## Targets and results
 
-Sign-off figures are from run R34 (signoff 1.6d, runs/r33_r34.rst, runs/signoff.csv): `make signoff` of commit 0e49dee on twelve threads, release 1.0's stages up to clock-gate cloning kept by their digests. Verdict: SIGNOFF FAIL on the antenna class's pending row alone (no antenna net; the row is gone from signoff/pending), otherwise open; not signed off. Figures marked R29 are the previous quoted run's (commit 421551b, runs/r29_r32_eco.rst). Figures marked REL4 are release 1.0's (commit ee93c63, runs/release_1_0.rst). Figures marked R36 are run R36's (commit 66371ab, main's flow from detailed routing on R34's global route, runs/r36.rst, runs/r36/signoff_excerpt.txt); those marked R37 are run R37's (commit 2352a9b, merged into main, the ECO stage and later on R36's detailed route, runs/r37/signoff_excerpt.txt).
+Sign-off figures are from run R39 (signoff 1.6d, runs/r38.rst, runs/signoff.csv): `make signoff` of commit cd9d6bc on twelve threads, the stages up to detailed routing and the ECO stage's first two rounds kept by their digests. Verdict: SIGNOFF FAIL on the slack class's pending row alone (every slack item passes; the row is gone from signoff/pending), otherwise open; not signed off. Figures marked R34 are the previous quoted run's (commit 0e49dee, runs/r33_r34.rst). Figures marked REL4 are release 1.0's (commit ee93c63, runs/release_1_0.rst). Figures marked R36 and R37 are those runs' (commits 66371ab and 2352a9b, runs/r36.rst); those marked R38 are run R38's (commit 900d06e, the ECO stage's first three-round run, runs/r38.rst, runs/r38/signoff_excerpt.txt).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock (func, ss_100C_1v60) | 12.5 ns, 375 ps setup uncertainty, 5% OCV | sign-off setup WNS -0.129 ns (a miss; 1 of 36,902 endpoints, u_interpolator.orig_index[0] to beat_data[28], launched 1.2 ns late through a level-7 clock net that runs round a macro); R29: -0.142 ns; R36: -0.254 ns and R37: -0.374 ns on the same path | R34, 0e49dee |
-| hold (func and shift, three corners) | not negative | -0.004 ns at tt (a miss; 1 endpoint, a scan input of u_tile_tags.lock[337]); +0.005 ns at ff, +0.080 ns at ss; the ECO round added 556 hold buffers; R29: passed (+0.001 ns at tt); R36: -0.057 ns at tt; R37: passes (+0.017 ns) | R34, 0e49dee |
-| scan shift (shift) | 50 ns | setup met in shift at every corner; hold as above | R34, 0e49dee |
-| register clock | 40 ns, asynchronous | crossings pass; sdc, constrained and exceptions pass | R34, 0e49dee |
-| port budgets and skew | AXI 6.8 ns, side 5.0 ns, register port 16 ns, stream 5.6 ns; port registers within 0.5 ns of the mean (func) | output and input setup met; sign-off port skew 0.692 ns at ss (a miss; 2 of 323, u_side_intake.vc_write_data[18], the first register of scan chain 3, behind a level-7 net that runs round VC0); the own clock report counts the same 323 and gives 0.697 ns; R29: 0.788 ns at 4; R36: 0.697 ns at 1; R37: 0.693 ns at 1 | R34, 0e49dee |
-| clock slew | 150 ps at the registers | 156.66 ps at tt at 9 of 17,891 pins (a miss; the registers of one gated leaf of the interpolator, u_interpolator.current_slot[181] and eight more); R29: 678 ps at 15, 6 of them registers on level-7 nets, now moved to leaves; R36: 175.63 ps at 11; R37: passes | R34, 0e49dee |
-| slew, capacitance | 0.75 ns, Liberty limits | 172 pins over the slew limit at ss (21 at tt, 12 at ff), worst 1.998 ns at a long-wire buffer's input (a miss; about 100 are clock-tree pins, leaf-buffer inputs of level-7 nets that run round the SRAMs); capacitance passes; R29: 268 pins and 1 over capacitance; R36: 113 pins at ss (3 at tt, 2 at ff); R37: 111 at ss (2 at tt, 2 at ff) and 1 capacitance pin (an SRAM output, 27.69 fF against 27.56) | R34, 0e49dee |
-| throughput | 128 cycles per MB sustained | 121.88 (workload), 122.38 at 135 cycles of latency | bench, bd9596c; sign-off bench on R34 |
+| core clock (func, ss_100C_1v60) | 12.5 ns, 375 ps setup uncertainty, 5% OCV | sign-off setup WNS +0.089 ns, met at every endpoint (worst u_refine_search.step[2] to column_sum[4][8]); the interpolator path that missed from R29 to R38 (R34: -0.129 ns; R37: -0.374; R38: -0.087) lost a chain of 19 single-fanout buffers laid along an early route (2,978 um of hops for 684 um) | R39, cd9d6bc |
+| hold (func and shift, three corners) | not negative | passes: +0.010 ns at ff, +0.023 ns at tt, +0.071 ns at ss, in both modes; the ECO stage's three rounds added 635 and 15 hold buffers on top of the earlier stages'; R34: -0.004 ns at tt | R39, cd9d6bc |
+| scan shift (shift) | 50 ns | setup met in shift at every corner; hold as above | R39, cd9d6bc |
+| register clock | 40 ns, asynchronous | crossings pass; sdc, constrained and exceptions pass | R39, cd9d6bc |
+| port budgets and skew | AXI 6.8 ns, side 5.0 ns, register port 16 ns, stream 5.6 ns; port registers within 0.5 ns of the mean (func) | output and input setup met; sign-off port skew 0.362 ns at ss (0 of 323 over; u_line_store.odd_word[29], which the ECO stage's third round put on a clock buffer of its own fed two levels above its leaf); the own clock report counts the same 323 and gives 0.367 ns; R34: 0.692 ns at 2; R37: 0.693 ns at 1; R38: 0.352 ns | R39, cd9d6bc |
+| clock slew | 150 ps at the registers | passes: 130.32 ps at tt at u_interpolator.current_slot[468], 0 of 17,891 pins over; R34: 156.66 ps at 9 | R39, cd9d6bc |
+| slew, capacitance | 0.75 ns, Liberty limits | 84 pins over the slew limit at ss and 2 at tt (none at ff), worst 1.237 ns at wire819/A, a long-wire buffer on a two-pin net across the middle row of macros (a miss; 51 of the 84 are clock-tree pins on levels above the two that the ECO clock step splits, 20 antenna diodes); one SRAM output over its capacitance limit at ss (u_line_store.u_ls0 dout0[3], 27.69 fF against 27.56, a miss); R34: 172 pins at ss, 21 at tt, 12 at ff; R38: 77 at ss, none at tt or ff | R39, cd9d6bc |
+| throughput | 128 cycles per MB sustained | 121.88 (workload), 122.38 at 135 cycles of latency | bench, bd9596c; sign-off bench on R39 |
 | throughput, scattered vectors | 128 cycles per MB (a goal) | 121.81 with the beat-wide tile cache (230.44 with whole tiles) | bench, f2996f8 |
 | throughput, scattered at 135 cycles of latency | 128 cycles per MB | 125.84 (307.00 with whole tiles) | bench run scattered at +latency=135, f2996f8 |
 | throughput, every window clamped to the last line | 128 cycles per MB | 129.85, 130.85 on the top field and 128.85 on the bottom field (a miss, set by the read port: runs/r16_tile_cache.rst) | bench run bottom_rows, f2996f8 |
 | throughput, 4096-byte stride | 128 cycles per MB | 122.25 | bench run pages_4096, f2996f8 |
 | outline | 2,130.9 x 1,725.4 um frozen (at most 3,677,000 um2) | missed: no floorplan routed at the frozen outline (R07, R10 to R13, R14); the outline step gives a die of 2,391.40 x 1,913.12 um at 1.25:1, 4,575,035 um2 (doc/plan.rst, Outline step) | R14, c0b005d; R15; R19 |
-| size | about 36,000 cells estimated; the limit's 72,000 is a ceiling | 70,990 cells after synthesis (sign-off's figure); 96,149 standard cells placed and routed, with buffers, hold buffers and diodes | R34, 0e49dee |
-| approved cells | every instance on the list | 96,149 of 96,149 standard cells approved on the routed netlist and database, and on the views' netlists (own check, views check) | R34, 0e49dee, own checks |
-| scan | eight balanced chains, shift at 20 MHz | 8 chains of 2,236 to 2,237 flops; 36,053 bits shifted through all eight on the routed netlist with no mismatch (Icarus) | R34, 0e49dee, own checks |
-| reset | no control output unknown after reset | control outputs known in all 64 cycles after reset (Icarus, four-state, routed netlist) | R34, 0e49dee, own checks |
-| hold buffers | under 8% of cell area | 4,463 buffers, 2.01% of cell area | R34, 0e49dee, own checks |
-| utilization | (the plan's 48% at synthesis) | 49.62% of the core less macros on the routed layout, 36.60% for the synthesized and scan-replaced cells alone | R34, 0e49dee, own checks |
-| routing | met1 to met5, no overflow, no violation | passes: zero global-route overflow; detailed route at zero violations after 49 passes (138.8 minutes, one short held from the early passes), the ECO round's and antenna stage's reroutes at zero; 0 opens, 0 shorts in sign-off | R34, 0e49dee |
-| antennas | no violation | passes: 225 nets after the ECO round, 0 after the antenna stage's four repair rounds (225, 21, 4, 1) | R34, 0e49dee |
-| DRC, LVS | kit deck clean, layout matches | passes: 0 DRC hits (236 KLayout rules); LVS 291,518 instances, 0 opens, 0 shorts; macros are black boxes, density not checked | R34, 0e49dee |
-| static IR drop, power | 3% per rail, 6 mW per SRAM | 0.569% on VGND and 0.557% on VPWR at 177.14 mW (workload, typical corner), pass | R34, 0e49dee |
-| function | bench, coverage, mutants | sign-off's bench 16 of 16 items, coverage and mutants pass (survivors below); bench 22 of 22 runs pass with tb/run_bench.sh | R34, 0e49dee; make ci, c9bd3f1 |
-| gate-level simulation | bench on the synthesized and final netlists | passes, 24 of 24 | R34, 0e49dee |
-| equivalence | final netlist equal to the synthesized one | passes (6 of 6) | R34, 0e49dee |
-| RTL match | final netlist against the RTL | passes (6 of 6) | R34, 0e49dee |
+| size | about 36,000 cells estimated; the limit's 72,000 is a ceiling | 70,990 cells after synthesis (sign-off's figure); 96,277 standard cells placed and routed, with buffers, hold buffers and diodes | R39, cd9d6bc |
+| approved cells | every instance on the list | 96,277 of 96,277 standard cells approved on the routed netlist and database, and on the views' netlists (own check, views check) | R39, cd9d6bc, own checks |
+| scan | eight balanced chains, shift at 20 MHz | 8 chains of 2,236 to 2,237 flops; 36,053 bits shifted through all eight on the routed netlist with no mismatch (Icarus) | R39, cd9d6bc, own checks |
+| reset | no control output unknown after reset | control outputs known in all 64 cycles after reset (Icarus, four-state, routed netlist) | R39, cd9d6bc, own checks |
+| hold buffers | under 8% of cell area | 4,557 buffers, 2.05% of cell area | R39, cd9d6bc, own checks |
+| utilization | (the plan's 48% at synthesis) | 49.68% of the core less macros on the routed layout, 36.60% for the synthesized and scan-replaced cells alone | R39, cd9d6bc, own checks |
+| routing | met1 to met5, no overflow, no violation | passes: zero global-route overflow; detailed route in 24 passes with one met1 short left (R36's route, kept), which each ECO round routed again and the antenna stage's first round cleared by giving hold9304 a site of padding; the antenna rounds' reroutes at zero; 0 opens, 0 shorts in sign-off | R39, cd9d6bc |
+| antennas | no violation | passes: 229 nets after the ECO stage, 0 after the antenna stage's three repair rounds (229, 22, 2) | R39, cd9d6bc |
+| DRC, LVS | kit deck clean, layout matches | passes: 0 DRC hits (236 KLayout rules); LVS 291,522 instances, 0 opens, 0 shorts; macros are black boxes, density not checked | R39, cd9d6bc |
+| static IR drop, power | 3% per rail, 6 mW per SRAM | 0.569% on VGND and 0.557% on VPWR at 177.43 mW (workload, typical corner), pass | R39, cd9d6bc |
+| function | bench, coverage, mutants | sign-off's bench 16 of 16 items, coverage and mutants pass (survivors below); bench 22 of 22 runs pass with tb/run_bench.sh | R39, cd9d6bc; make ci, c9bd3f1 |
+| gate-level simulation | bench on the synthesized and final netlists | passes, 24 of 24 | R39, cd9d6bc |
+| equivalence | final netlist equal to the synthesized one | passes (6 of 6) | R39, cd9d6bc |
+| RTL match | final netlist against the RTL | passes (6 of 6) | R39, cd9d6bc |
 
 Figures through a macro are estimates, since the SRAM timing views are typical only and derated by 10%. The SRAM read and input paths of both modes at both corners are in the own checks' reports (sram_paths_CORNER_MODE.txt), also as estimates.
 
