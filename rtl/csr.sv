@@ -143,24 +143,62 @@ module csr
   end
 
   // DESCRIPTOR REGISTERS
+  // The descriptor registers keep their values through reg_rst_n, so their
+  // loads must not follow its asynchronous clear. A write is decided one cycle
+  // ahead into select flops without reset, from terms that reg_rst_n can only
+  // move towards no write: req_pin, wake, ack_free and open are all cleared by
+  // it. An ignored write is therefore never selected, and a reset at an edge
+  // leaves at most one select flop undecided, which loads its register whole
+  // or not at all a cycle later, from a copy of the transfer's data taken at
+  // the decision edge.
+  logic ack_free;   // neither csr_ack nor ack_last is high
+  logic open;       // no request was pending in the previous cycle
   logic write_descriptor;
+  logic select_back_base;
+  logic select_fwd_base;
+  logic select_cur_base;
+  logic select_stride;
+  logic select_format;
+  logic [31:0] descriptor_data;
 
-  assign write_descriptor = respond && we_pin && !pending;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_free <= 1'b0;
+      open     <= 1'b0;
+    end else begin
+      ack_free <= !respond && !csr_ack;
+      open     <= !pending;
+    end
+  end
+
+  assign write_descriptor = req_pin && wake[1] && ack_free && open && we_pin;
 
   always_ff @(posedge clk) begin
-    if (write_descriptor) begin
-      case (addr_pin)
-        ADDR_BACK_BASE: desc_back_base <= wdata_pin[31:5];
-        ADDR_FWD_BASE:  desc_fwd_base  <= wdata_pin[31:5];
-        ADDR_CUR_BASE:  desc_cur_base  <= wdata_pin[31:5];
-        ADDR_STRIDE:    desc_stride    <= wdata_pin[15:5];
-        ADDR_FORMAT: begin
-          desc_width  <= wdata_pin[6:0];
-          desc_height <= wdata_pin[14:8];
-          desc_parity <= wdata_pin[16];
-        end
-        default: ;
-      endcase
+    select_back_base <= write_descriptor && addr_pin == ADDR_BACK_BASE;
+    select_fwd_base  <= write_descriptor && addr_pin == ADDR_FWD_BASE;
+    select_cur_base  <= write_descriptor && addr_pin == ADDR_CUR_BASE;
+    select_stride    <= write_descriptor && addr_pin == ADDR_STRIDE;
+    select_format    <= write_descriptor && addr_pin == ADDR_FORMAT;
+    descriptor_data  <= wdata_pin;
+  end
+
+  always_ff @(posedge clk) begin
+    if (select_back_base) begin
+      desc_back_base <= descriptor_data[31:5];
+    end
+    if (select_fwd_base) begin
+      desc_fwd_base <= descriptor_data[31:5];
+    end
+    if (select_cur_base) begin
+      desc_cur_base <= descriptor_data[31:5];
+    end
+    if (select_stride) begin
+      desc_stride <= descriptor_data[15:5];
+    end
+    if (select_format) begin
+      desc_width  <= descriptor_data[6:0];
+      desc_height <= descriptor_data[14:8];
+      desc_parity <= descriptor_data[16];
     end
   end
 

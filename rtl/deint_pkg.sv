@@ -3,6 +3,11 @@ package deint_pkg;
 
   localparam int CONTEXTS = 4;
 
+  // Bursts queued or outstanding on the read port. An MB whose three windows
+  // are cut at the page start on every line needs 62 bursts in a top field,
+  // and 72 entries cover 72 x 128 / 62 - 1.7 = 147 cycles of read latency.
+  localparam int TRACKER_DEPTH = 72;
+
   // WINDOW KINDS
   localparam logic [1:0] KIND_BACK    = 2'd0;
   localparam logic [1:0] KIND_FORWARD = 2'd1;

@@ -1,7 +1,8 @@
 // In-order list of the bursts that are queued or outstanding on the read port.
 module fetch_tracker
+  import deint_pkg::*;
 #(
-  parameter int DEPTH = 48,
+  parameter int DEPTH = TRACKER_DEPTH,
   parameter int WIDTH = 8
 ) (
   input  logic             clk,

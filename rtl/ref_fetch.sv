@@ -532,10 +532,10 @@ module ref_fetch
   // so only the first beat's half is kept.
   logic [28:0] tracker_head;
   logic        beat_pop;
-  logic [5:0]  issued;
+  logic [6:0]  issued;
 
   fetch_tracker #(
-    .DEPTH (48),
+    .DEPTH (TRACKER_DEPTH),
     .WIDTH (29)
   ) u_tracker (
     .clk       (clk),
@@ -553,7 +553,7 @@ module ref_fetch
     if (!rst_n) begin
       issued <= '0;
     end else begin
-      issued <= issued + 6'(request_take) - 6'(beat_pop);
+      issued <= issued + 7'(request_take) - 7'(beat_pop);
     end
   end
 
@@ -612,6 +612,7 @@ module ref_fetch
 
   // READ DATA
   logic         beat_valid;
+  logic         beat_outstanding;          // a burst was outstanding when the beat was taken
   logic [127:0] beat_data;
   logic [1:0]   beat_resp;
   logic         beat_last;
@@ -620,13 +621,17 @@ module ref_fetch
   logic         beat_final;
   logic [5:0]   beat_entry;
 
+  // A beat belongs to a burst whose AR handshake came before the edge that
+  // took the beat (AXI4 A3.3.1), so the AR taken at that edge is not counted.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      m_axi_rready <= 1'b0;
-      beat_valid   <= 1'b0;
+      m_axi_rready     <= 1'b0;
+      beat_valid       <= 1'b0;
+      beat_outstanding <= 1'b0;
     end else begin
-      m_axi_rready <= 1'b1;
-      beat_valid   <= m_axi_rvalid && m_axi_rready;
+      m_axi_rready     <= 1'b1;
+      beat_valid       <= m_axi_rvalid && m_axi_rready;
+      beat_outstanding <= issued != 7'(beat_pop);
     end
   end
 
@@ -636,7 +641,7 @@ module ref_fetch
     beat_last <= m_axi_rlast;
   end
 
-  assign beat_expected = beat_valid && issued != 6'd0;
+  assign beat_expected = beat_valid && beat_outstanding;
   assign beat_final = beat_index == tracker_head[1:0];
   assign beat_pop = beat_expected && beat_final;
 
@@ -660,7 +665,7 @@ module ref_fetch
         beat_index <= beat_final ? 2'd0 : beat_index + 2'd1;
       end
       bank_write_valid    <= beat_expected;
-      err_unexpected_beat <= beat_valid && issued == 6'd0;
+      err_unexpected_beat <= beat_valid && !beat_outstanding;
       err_read            <= beat_expected && (beat_resp != 2'b00 || beat_last != beat_final);
     end
   end

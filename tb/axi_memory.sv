@@ -5,7 +5,7 @@ module axi_memory #(
   parameter int STORE_WORDS = 1 << 20,
   parameter int SLOTS       = 8,
   parameter int REGIONS     = 24,
-  parameter int MAX_BURSTS  = 48,
+  parameter int MAX_BURSTS  = 72,
   parameter int MAX_BEATS   = 4
 ) (
   input  logic         clk,
