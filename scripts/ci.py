@@ -8,6 +8,7 @@ STEPS = [
     ("cases", ["python3", "model/make_cases.py", "--check"]),
     ("model", ["python3", "model/test_model.py"]),
     ("bench-faults", ["make", "bench-faults"]),
+    ("bench", ["bash", "tb/run_bench.sh"]),
     ("function", ["signoff", "run", "signoff/deint.toml", "--only", "lock,design,bench,coverage,mutants",
                   "--out", "build/signoff/ci-function"]),
     ("flow", ["make", "flow-ci"]),
