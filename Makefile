@@ -5,7 +5,8 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/deint.toml
 SIGNOFF_CORES := 12
 
-.PHONY: all cases check-cases model-test xcheck bench ci signoff signoff-only own-checks clean
+.PHONY: all cases check-cases model-test xcheck descriptor-reset descriptor-reset-fault bench ci signoff signoff-only \
+  own-checks clean
 
 all: flow-final
 
@@ -26,6 +27,28 @@ model-test:
 # OWN CHECKS
 xcheck: flow-synth
 	$(PYTHON) scripts/reset_xcheck.py --netlist build/flow/synth/deint.v
+
+# DESCRIPTOR REGISTERS AT A REGISTER-PORT RESET
+descriptor-reset:
+	$(PYTHON) scripts/descriptor_reset.py --rtl rtl --out build/descriptor_reset/current
+
+# Commit 6b311a0 loads the descriptor registers on an enable decoded from flops that reg_rst_n clears.
+# The structure must name those flops for all five registers, and cases A and B must each fail a trial.
+DESCRIPTOR_FAULT := 6b311a0
+DESCRIPTOR_FAULT_DIR := build/descriptor_reset/$(DESCRIPTOR_FAULT)
+descriptor-reset-fault:
+	@rm -rf $(DESCRIPTOR_FAULT_DIR) && mkdir -p $(DESCRIPTOR_FAULT_DIR)/rtl
+	@for file in csr.sv synchronizer.sv; do \
+	  git show $(DESCRIPTOR_FAULT):rtl/$$file > $(DESCRIPTOR_FAULT_DIR)/rtl/$$file || exit 1; \
+	done
+	@status=0; $(PYTHON) scripts/descriptor_reset.py --rtl $(DESCRIPTOR_FAULT_DIR)/rtl --out $(DESCRIPTOR_FAULT_DIR) \
+	  > $(DESCRIPTOR_FAULT_DIR)/check.txt || status=$$?; \
+	  report=$(DESCRIPTOR_FAULT_DIR)/check.txt; cat $$report; \
+	  test $$status -eq 1 \
+	    && test "$$(grep -c '^FAIL: .*decodes asynchronously reset flops' $$report)" -eq 5 \
+	    && grep -q '^FAIL: case A: [1-9]' $$report && grep -q '^FAIL: case B: [1-9]' $$report \
+	    || { echo "descriptor-reset-fault: commit $(DESCRIPTOR_FAULT) was not rejected"; exit 1; }
+	@echo "descriptor-reset-fault: commit $(DESCRIPTOR_FAULT) rejected by the structure and by cases A and B"
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -44,7 +44,7 @@ Findings
      - high
      - (a) reg_rst_n during the field handshake clears the descriptor while the core may capture it. (b) rst_n alone with bursts outstanding lets stale beats mix with new bursts.
      - (a) The descriptor registers have no reset, and writes are ignored while a request is pending. (b) rst_n is the AXI port's ARESETn and the fabric's port must be reset with it. A beat with no burst outstanding is dropped and sets UNEXPECTED_BEAT.
-     - bench runs core_reset, reg_reset and axi_errors
+     - bench runs core_reset, reg_reset and axi_errors, and make descriptor-reset for (a) with reg_rst_n at a reg_clk edge
    * - DR7
      - medium
      - With a window clamped at a picture edge, a packed read of four words can need two different words of one bank in one cycle.

@@ -33,6 +33,7 @@ Sign-off figures are from run R39 (signoff 1.6d, runs/r38.rst, runs/signoff.csv)
 | approved cells | every instance on the list | 96,277 of 96,277 standard cells approved on the routed netlist and database, and on the views' netlists (own check, views check) | R39, cd9d6bc, own checks |
 | scan | eight balanced chains, shift at 20 MHz | 8 chains of 2,236 to 2,237 flops; 36,053 bits shifted through all eight on the routed netlist with no mismatch (Icarus) | R39, cd9d6bc, own checks |
 | reset | no control output unknown after reset | control outputs known in all 64 cycles after reset (Icarus, four-state, routed netlist) | R39, cd9d6bc, own checks |
+| descriptor registers at reg_rst_n | an ignored write is never loaded, a write cut by the reset loads whole or not at all (interface note, Resets) | passes: all five registers load through a select flop that the reset can only lower; 366 trials of each case with no register wrong, 192 cut writes of case B loaded whole and 174 kept out; commit 6b311a0 fails on six reset flops in every load and on 11 trials of case A and 6 of case B | make descriptor-reset, 31bd3e5 |
 | hold buffers | under 8% of cell area | 4,557 buffers, 2.05% of cell area | R39, cd9d6bc, own checks |
 | utilization | (the plan's 48% at synthesis) | 49.68% of the core less macros on the routed layout, 36.60% for the synthesized and scan-replaced cells alone | R39, cd9d6bc, own checks |
 | routing | met1 to met5, no overflow, no violation | passes: zero global-route overflow; detailed route in 24 passes with one met1 short left (R36's route, kept), which each ECO round routed again and the antenna stage's first round cleared by giving hold9304 a site of padding; the antenna rounds' reroutes at zero; 0 opens, 0 shorts in sign-off | R39, cd9d6bc |
@@ -75,6 +76,7 @@ Entries 44 to 47 of half 0 never chosen after the pointer wraps (rtl/tile_first_
 | `make cases` | regenerates the bench's cases from the reference model (`make check-cases` compares them) |
 | `bash tb/run_bench.sh` | builds the testbench with Verilator and runs its twenty-two runs, with the SRAM pin checks bound into the macro models, the window order check into the sequencer and the window cache, and a check of the interpolator's registered clock-gate enables against their combinational form into the top |
 | `make bench-faults` | drives one bad burst for each burst check of the bench's memory model, then runs the edges test clean, with the search's context misread and with one current-lines request hidden from the window order check, and fails unless the clean run passes and every check fails on its fault |
+| `make descriptor-reset` | checks the descriptor registers at a register-port reset on a Yosys netlist of csr, in two parts. Their loads must decode no flop that reg_rst_n clears, except through select flops that a partial clear can only lower. A timed Icarus simulation then asserts reg_rst_n within 3 ns of each reg_clk edge of a write ignored under PENDING (case A) and of an accepted write (case B), with each reset flop clearing at its own random delay and a flop whose input moves at the edge capturing 0 or 1 at random. `make descriptor-reset-fault` runs it on commit 6b311a0 and fails unless that commit is rejected by both parts |
 | `make flow-place` | synthesis, scan replacement, floorplan, pins, power grid, placement and scan stitching under build/flow |
 | `make signoff` | the whole flow to GDS, hand-off views and the routed picture, then `signoff run signoff/deint.toml` and the project's own checks; on twelve threads from release 1.0 (stage times in flow/README.md; run R25 on eight took 5.8 minutes for the clock tree, 33.9 for global routing, 78.7 for detailed routing, 30.0 for the ECO stage, 41.2 for the antenna stage and 28.5 for the sign-off run) |
 | `make flow-correlation` | the global-route estimate against the detailed route and its extraction, by net class and layer (runs/r23_correlation.rst) |
