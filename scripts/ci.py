@@ -9,6 +9,7 @@ STEPS = [
     ("model", ["python3", "model/test_model.py"]),
     ("bench-faults", ["make", "bench-faults"]),
     ("bench", ["bash", "tb/run_bench.sh"]),
+    ("descriptor reset", ["make", "descriptor-reset"]),
     ("function", ["signoff", "run", "signoff/deint.toml", "--only", "lock,design,bench,coverage,mutants",
                   "--out", "build/signoff/ci-function"]),
     ("flow", ["make", "flow-ci"]),
