@@ -71,12 +71,18 @@ module axi_memory #(
   int     beat_index;
   bit     unexpected_wanted = 0;
   bit     unexpected_live   = 0;
+  bit     stray_wanted      = 0;
+  bit     stray_live        = 0;
 
   // STATISTICS
   int     outstanding_peak  = 0;
   longint bursts_taken      = 0;
   longint beats_given       = 0;
   int     unexpected_given  = 0;
+  int     stray_given       = 0;
+  int     stray_at_handshake = 0;        // stray beats taken at the edge of an AR handshake
+  int     stray_hold_cycles = 0;         // cycles of ARREADY held low before the stray beat
+  int     stray_drained     = -1;        // bursts outstanding when the hold began
   int     bursts_dropped    = 0;
   int     error_beats_sent  = 0;
   int     rlast_bursts_moved = 0;
@@ -211,6 +217,14 @@ module axi_memory #(
     unexpected_wanted = 1;
   endtask
 
+  // Holds ARREADY low until every burst has completed with an AR request
+  // waiting, then raises ARREADY in the cycle of a beat that belongs to no
+  // burst, so both transfer at one edge.
+  task automatic send_stray();
+    stray_wanted = 1;
+    stray_drained = bursts.size();
+  endtask
+
   // BURST CHECKS
 
   task automatic check_burst(input logic [31:0] addr, input logic [7:0] len, input int field);
@@ -254,6 +268,7 @@ module axi_memory #(
       bursts.delete();
       beat_index = 0;
       unexpected_live = 0;
+      stray_live = 0;
       arready <= 1'b0;
       rvalid  <= 1'b0;
       rlast   <= 1'b0;
@@ -264,11 +279,13 @@ module axi_memory #(
       burst_t entry;
       bit     r_taken;
       bit     ar_taken;
+      bit     stray_start;
       int     word;
       int     beat_number;
 
-      r_taken  = rvalid && rready;
-      ar_taken = arvalid && arready;
+      r_taken     = rvalid && rready;
+      ar_taken    = arvalid && arready;
+      stray_start = 0;
 
       // address channel
       if (ar_taken) begin
@@ -293,7 +310,12 @@ module axi_memory #(
 
       // data channel
       if (r_taken) begin
-        if (unexpected_live) begin
+        if (stray_live) begin
+          stray_live = 0;
+          stray_given++;
+          if (ar_taken)
+            stray_at_handshake++;
+        end else if (unexpected_live) begin
           unexpected_live = 0;
           unexpected_given++;
         end else begin
@@ -322,6 +344,15 @@ module axi_memory #(
           rvalid <= 1'b1;
           rlast  <= 1'b1;
           rdata  <= {4{32'hBAD0_BEA7}};
+        end else if (stray_wanted && arvalid && !ar_taken && bursts.size() == 0) begin
+          // ARVALID stays high into the cycle of the stray beat, because
+          // ARREADY was low at this edge.
+          stray_wanted = 0;
+          stray_live = 1;
+          stray_start = 1;
+          rvalid <= 1'b1;
+          rlast  <= 1'b1;
+          rdata  <= {4{32'h57A7_BEA7}};
         end else if (bursts.size() > 0 && !unexpected_live) begin
           head = bursts[0];
           if (head.due <= 64'(cycle) && $urandom_range(99) >= r_gap_pct) begin
@@ -338,7 +369,14 @@ module axi_memory #(
         end
       end
 
-      arready <= !unexpected_wanted && !unexpected_live && ($urandom_range(99) >= ar_stall_pct);
+      if (stray_wanted)
+        stray_hold_cycles++;
+
+      if (stray_start)
+        arready <= 1'b1;
+      else
+        arready <= !unexpected_wanted && !unexpected_live && !stray_wanted
+                   && ($urandom_range(99) >= ar_stall_pct);
     end
   end
 

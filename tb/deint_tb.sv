@@ -1381,6 +1381,81 @@ module deint_tb;
     expect_idle(32'd0, "after a clean field");
   endtask
 
+  // A beat taken at the edge of an AR handshake belongs to no burst (AXI4
+  // A3.3.1), so it must be flagged when it arrives and the burst taken at
+  // that edge must still get its own beats.
+  task automatic test_stray_beat(input string cases_text);
+    int cases [$];
+    int faulty;
+    int clean;
+    int field;
+    int beats;
+    int deadline;
+    int taken_at;
+    int seen_at;
+    logic [31:0] data;
+
+    pick_cases(cases_text, cases);
+    if (cases.size() < 2) begin
+      flag("stray_beat needs two cases");
+      return;
+    end
+    faulty = cases[0];
+    clean = cases[1];
+    beats = 64 * case_mbs[faulty];
+
+    // stray beat in mid-field
+    queue_side(faulty);
+    queue_expect(faulty, 1, field);
+    start_field(faulty);
+    wait_beats(field, beats / 4, faulty);
+    u_memory.send_stray();
+    deadline = 2000;
+    while (u_memory.stray_given == 0 && deadline > 0) begin
+      @(posedge clk);
+      deadline--;
+    end
+    taken_at = u_stream.beats_of(field);
+    if (u_memory.stray_given != 1) begin
+      flag("the stray R beat was never taken");
+      return;
+    end
+    if (u_memory.stray_at_handshake != 1)
+      flag("the stray R beat was not taken at the edge of an AR handshake");
+    if (u_memory.stray_drained == 0)
+      flag("no burst was outstanding when ARREADY was held low, so the stray beat met an idle port");
+    $display("stray beat at output beat %0d of %0d of field %0d, after ARREADY was held low for %0d cycles while %0d bursts completed",
+             taken_at, beats, field, u_memory.stray_hold_cycles, u_memory.stray_drained);
+    $display("stray beats taken: %0d, at the edge of an AR handshake: %0d", u_memory.stray_given,
+             u_memory.stray_at_handshake);
+
+    // The flag must follow the stray beat, not the field's last beat.
+    seen_at = -1;
+    for (int k = 0; k < 4 && seen_at < 0; k++) begin
+      u_csr.read(STATUS, data);
+      if ((data & UNEXPECTED_BEAT) != 0)
+        seen_at = u_stream.beats_of(field);
+    end
+    if (seen_at < 0)
+      flag($sformatf("UNEXPECTED_BEAT not set within four STATUS reads of the stray beat (STATUS 0x%08h)", data));
+    else if (seen_at >= beats)
+      flag("the field ended before UNEXPECTED_BEAT was read back");
+    else
+      $display("UNEXPECTED_BEAT read back at output beat %0d of %0d", seen_at, beats);
+    wait_field(field, faulty);
+    expect_idle(UNEXPECTED_BEAT, "after a stray R beat");
+
+    // clean field clears the bits
+    queue_side(clean);
+    queue_expect(clean, 1, field);
+    start_field(clean);
+    wait_field(field, clean);
+    expect_idle(32'd0, "after a clean field");
+    if (u_memory.stray_given != 1 || u_memory.unexpected_given != 0)
+      flag($sformatf("%0d stray and %0d unexpected R beats in the run, expected 1 and 0",
+                     u_memory.stray_given, u_memory.unexpected_given));
+  endtask
+
   task automatic test_registers(input string cases_text);
     int          cases [$];
     int          long_case;
@@ -1573,6 +1648,8 @@ module deint_tb;
         test_reg_reset("random_top,tiny");
       "axi_errors":
         test_axi_errors("tiny,pair");
+      "stray_beat":
+        test_stray_beat("random_top,pair");
       "registers":
         test_registers("random_top,tiny");
       default:

@@ -22,6 +22,7 @@ runs=(
   "+test=ready_patterns"
   "+test=reg_reset"
   "+test=axi_errors"
+  "+test=stray_beat"
   "+test=registers"
   "+test=scattered"
   "+test=narrow"
