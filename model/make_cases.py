@@ -15,6 +15,7 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES_DIR = ROOT / "tests" / "cases"
 GENERATOR = "model/make_cases.py"
 MARGIN = 24  # scene border in pixels and frame lines, covers every reference shift
+RECENT_WINDOWS = 6  # windows of one reference that a page_start window keeps clear of
 
 
 # PICTURES
@@ -294,6 +295,33 @@ def bottom_vectors(case, rng, truths):
             for _ in range(case.width * case.height)]
 
 
+def page_start_vectors(case, rng, truths):
+    # Both windows span word 8, where every field line meets its page start.
+    # Each lies at a random height inside the picture, clear of the tile rows
+    # of the last RECENT_WINDOWS windows of its reference, so that no line is
+    # fetched twice and every row of a window is cut at the page start.
+    lines = 8 * case.height
+    recent = ([], [])
+    out = []
+    for index in range(case.width * case.height):
+        my, mx = divmod(index, case.width)
+        vectors = []
+        for r in range(2):
+            vx = 4 * (8 - 8 * mx) - 16 + int(rng.integers(0, 7))
+            low, high = max(0, 8 * my - 129), min(lines - 11, 8 * my + 126)
+            for _ in range(1000):
+                first_line = int(rng.integers(low, high + 1))
+                rows = set(range(first_line // 4, (first_line + 10) // 4 + 1))
+                if all(rows.isdisjoint(older) for older in recent[r][-RECENT_WINDOWS:]):
+                    break
+            else:
+                raise ValueError(f"{case.name}: no height keeps MB {index} clear of its neighbours")
+            recent[r].append(rows)
+            vectors.append((vx, window_vector(mx, my, 0, first_line)[1]))
+        out.append((vectors[0], vectors[1], 0))
+    return out
+
+
 VECTOR_KINDS = {
     "smooth": smooth_vectors,
     "random": random_vectors,
@@ -305,6 +333,7 @@ VECTOR_KINDS = {
     "bottom": bottom_vectors,
     "hit_in_flight": hit_in_flight_vectors,
     "partial_hit": partial_hit_vectors,
+    "page_start": page_start_vectors,
 }
 
 
@@ -329,6 +358,9 @@ class Case:
     levels: tuple = ()          # flat current, backward and forward fields instead of the scene
     residual: bool = True       # False gives every MB zero energy
     alone: bool = False         # also write the bursts of each MB fetched on its own
+    side: tuple = ()            # frame and energy of every MB instead of random ones
+    page_word: int = -1         # word of every field line where a page starts, instead of three words
+    zero_fill: bool = False     # zeros between the fields instead of random bytes
 
     @property
     def row_stride(self):
@@ -381,6 +413,13 @@ CASES = [
     # of MB 9.
     Case("page_cut_4096", 20, 2, 0, "scattered", 402, 0x0090_0E00, stride=4096, back_shift=(0, -1),
          fwd_shift=(2, 1), offsets=(0, 16 * 4096 + 0x100, 32 * 4096 + 0xC0)),
+    # Every field line starts 32 bytes below a page, so each row of the
+    # windows, which all span word 8, is cut there. With no window reused a
+    # top-field MB takes up to 62 bursts. The fields lie back to back in a
+    # 6.7 MB image whose space between the lines is zeros, to keep the stored
+    # file compressible.
+    Case("page_start_4096", 2, 68, 0, "page_start", 403, 0x0100_0FE0, stride=4096, back_shift=(1, -1),
+         fwd_shift=(-1, 2), offsets=(0, 544 * 4096, 2 * 544 * 4096), side=(0, 10), page_word=8, zero_fill=True),
 ]
 
 
@@ -399,6 +438,8 @@ def layout(case, rng, lines):
             cursor += (span + 31) // 32 * 32 + 64
         end = cursor - case.mem_base
     size = (end + 15) // 16 * 16
+    if case.zero_fill:
+        return bases, bytearray(size)
     return bases, bytearray(rng.integers(0, 256, size=size, dtype=np.uint8).tobytes())
 
 
@@ -448,7 +489,7 @@ def build(case):
     side_beats = []
     sides = []
     for index, (back, fwd, reserved) in enumerate(VECTOR_KINDS[case.vectors](case, rng, truths)):
-        frame, energy = frame_energy(rng)
+        frame, energy = case.side or frame_energy(rng)
         if not case.residual:
             energy = 0
         side = Side(back=back, fwd=fwd, frame=frame, energy=energy, first=int(index == 0))
@@ -479,7 +520,12 @@ def build(case):
         "forward_chosen": sum(result.chosen for result in results),
         "refined": sum(result.best[result.chosen] != 0 for result in results),
     }
-    if case.offsets:
+    if case.page_word >= 0:
+        crossings = page_crossings(bases, case.row_stride, lines, 32 * case.width)
+        if len(crossings) != 3 * lines or {c.split(":")[1] for c in crossings} != {str(case.page_word)}:
+            raise ValueError(f"{case.name}: a field line meets no page start at word {case.page_word}")
+        info["page_crossings"] = f"{len(crossings)} lines at word {case.page_word}"
+    elif case.offsets:
         crossings = page_crossings(bases, case.row_stride, lines, 32 * case.width)
         if len({c.split(":")[1] for c in crossings}) < 3:
             raise ValueError(f"{case.name}: 4 KB boundaries fall at fewer than three word positions")

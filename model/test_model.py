@@ -311,7 +311,7 @@ def test_old_marks_are_passed_by_the_count():
 def test_page_stride_cuts_every_row():
     mb = fm.page_stride_mb(parity=0)
     assert (mb.beats, mb.bursts, mb.page_cuts) == (106, 62, 31)
-    assert 97 < fm.latency_covered(mb.beats, mb.bursts) < 98
+    assert 146 < fm.latency_covered(mb.beats, mb.bursts) < 147
     mb = fm.page_stride_mb(parity=1)
     assert (mb.beats, mb.bursts) == (96, 56)
 
@@ -378,6 +378,23 @@ def test_page_cut_case_splits_runs():
     assert desc.stride == 4096
     assert sum(mb.cut_runs for mb in mbs) == 171
     assert max(mb.bursts for mb in mbs) == 42
+
+
+def test_page_start_case_fits_the_tracker():
+    _, desc, _, sides, mbs = case_states("page_start_4096")
+    found = []
+
+    class HitStore(fm.TagStore):
+        def lookup(self, tile, mask, holder):
+            missing, allocated = super().lookup(tile, mask, holder)
+            found.append((tile[0], missing != mask))
+            return missing, allocated
+
+    fetched = fm.fetch_field(desc, sides, store=HitStore)
+    assert not any(hit for kind, hit in found if kind != fm.CURRENT)
+    assert sum(mb.cut_runs for mb in mbs) == 3536
+    assert max(mb.bursts for mb in fetched) == 62
+    assert min(fm.latency_covered(mb.beats, mb.bursts) for mb in fetched) > 135
 
 
 # ONE MB AT A TIME

@@ -906,35 +906,44 @@ module deint_tb;
 
   // TESTS
 
+  // The run's figure pools the measured cycles and MBs of all its fields.
   task automatic test_throughput(input string cases_text, input string figure, input int latency);
-    int cases [$];
-    real value;
+    int     cases [$];
+    longint cycles = 0;
+    int     mbs = 0;
+    real    value;
     pick_cases(cases_text, cases);
     if (cases.size() == 0)
       return;
     void'($value$plusargs("latency=%d", latency));
     u_memory.latency = latency;
-    u_stream.measuring = 1;
     tile_budget_check = 1;
     run_fields(cases);
     expect_idle(32'd0, figure);
-    value = u_stream.cycles_per_mb();
-    if (u_stream.interval_count == 0) begin
-      flag("no MB in the steady state to measure (every MB is among the first four of its row)");
-      return;
+    for (int field = 0; field < field_count; field++) begin
+      if (u_stream.measured_mbs_of(field) == 0)
+        flag($sformatf("field %0d (%s): no MB after row 0 to measure", field, field_case[field & 255]));
+      cycles += u_stream.measured_cycles_of(field);
+      mbs += u_stream.measured_mbs_of(field);
     end
+    if (mbs == 0)
+      return;
+    value = real'(cycles) / real'(mbs);
     $display("FIGURE %s %0.2f", figure, value);
-    $display("%0.2f clk cycles per MB over %0d steady-state MBs at %0d cycles of read latency",
-             value, u_stream.interval_count, latency);
+    $display("%0.2f clk cycles per MB over %0d MBs after row 0 at %0d cycles of read latency", value, mbs, latency);
     check_rate_limits(latency);
   endtask
 
+  // RATE LIMITS
   // The 128-cycle target leaves room for a loss of a cycle per MB, so the
   // workload cases also have regression limits, half a cycle over their
-  // figures on the current RTL (122.38 top, 121.38 bottom, at any latency
+  // figures on the current RTL (121.77 top, 120.77 bottom, at any latency
   // from 60 to 135). A change that slows them must raise the limit with its
   // reason.
-  real rate_limit [string] = '{"workload_top": 122.9, "workload_bottom": 121.9};
+  real rate_limit [string] = '{"workload_top": 122.3, "workload_bottom": 121.3};
+
+  // Cases held to the 128-cycle rate at any read latency up to 135 cycles.
+  real rate_target [string] = '{"page_start_4096": 128.0};
 
   task automatic check_rate_limits(input int latency);
     for (int field = 0; field < field_count; field++) begin
@@ -942,10 +951,14 @@ module deint_tb;
       real   rate = u_stream.cycles_per_mb_of(field);
       if (rate < 0.0)
         continue;
-      $display("field %0d (%s): %0.2f cycles per MB over %0d MBs", field, name, rate, u_stream.intervals_of(field));
+      $display("field %0d (%s): %0.2f cycles per MB over %0d MBs after row 0", field, name, rate,
+               u_stream.measured_mbs_of(field));
       if (rate_limit.exists(name) && rate > rate_limit[name])
         flag($sformatf("%s: %0.2f cycles per MB at %0d cycles of latency, over its regression limit of %0.2f",
                        name, rate, latency, rate_limit[name]));
+      if (rate_target.exists(name) && rate > rate_target[name])
+        flag($sformatf("%s: %0.2f cycles per MB at %0d cycles of latency, over the target of %0.2f",
+                       name, rate, latency, rate_target[name]));
     end
   endtask
 
@@ -1523,6 +1536,8 @@ module deint_tb;
         test_throughput("bottom_rows_top,bottom_rows_bottom", "cycles_per_mb_bottom_rows", 100);
       "pages_4096":
         test_throughput("pages_4096", "cycles_per_mb_stride_4096", 100);
+      "page_start":
+        test_throughput("page_start_4096", $sformatf("cycles_per_mb_page_start_at_%0d", latency), 100);
       "narrow":
         test_fields("single_column,double_column");
       "idle":

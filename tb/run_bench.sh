@@ -32,6 +32,9 @@ runs=(
   "+test=tile_states"
   "+test=tile_states +latency=135"
   "+test=alone"
+  "+test=page_start +latency=100"
+  "+test=page_start +latency=120"
+  "+test=page_start +latency=135"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")

@@ -35,14 +35,10 @@ module stream_checker (
   int      mismatches = 0;
 
   // THROUGHPUT
-  bit      measuring = 0;
-  longint  interval_sum = 0;
-  longint  interval_count = 0;
-  longint  last_tlast_cycle = -1;
-  int      last_tlast_field = -1;
-  int      last_tlast_mb = -1;
-  longint  field_interval_sum [256];
-  int      field_interval_count [256];
+  longint  row_end_cycle [256];          // last beat of MB row 0
+  longint  field_end_cycle [256];        // last beat so far
+  int      field_last_mb [256];
+  int      field_width [256];
 
   // FIELD PROGRESS
   int      field_beats [256];
@@ -58,8 +54,7 @@ module stream_checker (
     tready = 1'b0;
     foreach (field_beats[f]) begin
       field_beats[f] = 0;
-      field_interval_sum[f] = 0;
-      field_interval_count[f] = 0;
+      row_end_cycle[f] = -1;
     end
   end
 
@@ -103,17 +98,22 @@ module stream_checker (
     expected = kept;
   endtask
 
-  function automatic real cycles_per_mb();
-    return interval_count > 0 ? real'(interval_sum) / real'(interval_count) : -1.0;
+  // The rate of a field is taken from the last beat of MB row 0 to the last
+  // beat of the field, over the MBs after row 0, so the fill at the field
+  // start is left out and every later row start is counted.
+  function automatic int measured_mbs_of(input int field);
+    int f = field & 255;
+    return row_end_cycle[f] < 0 ? 0 : field_last_mb[f] - (field_width[f] - 1);
+  endfunction
+
+  function automatic longint measured_cycles_of(input int field);
+    int f = field & 255;
+    return row_end_cycle[f] < 0 ? 0 : field_end_cycle[f] - row_end_cycle[f];
   endfunction
 
   function automatic real cycles_per_mb_of(input int field);
-    int f = field & 255;
-    return field_interval_count[f] > 0 ? real'(field_interval_sum[f]) / real'(field_interval_count[f]) : -1.0;
-  endfunction
-
-  function automatic int intervals_of(input int field);
-    return field_interval_count[field & 255];
+    int mbs = measured_mbs_of(field);
+    return mbs > 0 ? real'(measured_cycles_of(field)) / real'(mbs) : -1.0;
   endfunction
 
   function automatic bit holding();
@@ -143,17 +143,16 @@ module stream_checker (
                      entry.field, entry.mb, entry.beat, tdata, entry.data));
     end
 
+    // field timing
+    if (entry.mb == 16'd0 && entry.beat == 6'd0)
+      row_end_cycle[int'(entry.field)] = -1;
     if (entry.beat == 6'd63) begin
-      int column = int'(entry.mb) % int'(entry.width);
-      if (measuring && column >= 4 && last_tlast_field == int'(entry.field) && last_tlast_mb == int'(entry.mb) - 1) begin
-        interval_sum += cycle - last_tlast_cycle;
-        interval_count++;
-        field_interval_sum[int'(entry.field)] += cycle - last_tlast_cycle;
-        field_interval_count[int'(entry.field)]++;
-      end
-      last_tlast_cycle = cycle;
-      last_tlast_field = int'(entry.field);
-      last_tlast_mb    = int'(entry.mb);
+      int f = int'(entry.field);
+      if (int'(entry.mb) == int'(entry.width) - 1)
+        row_end_cycle[f] = cycle;
+      field_end_cycle[f] = cycle;
+      field_last_mb[f]   = int'(entry.mb);
+      field_width[f]     = int'(entry.width);
     end
   endtask
 
