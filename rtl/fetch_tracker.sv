@@ -21,11 +21,13 @@ module fetch_tracker
   logic [WIDTH-1:0]        entries [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] read_pointer_after;
   logic [POINTER_BITS:0]   count;
+  logic [WIDTH-1:0]        entry_after;
 
-  assign head = entries[read_pointer];
   assign full = count == (POINTER_BITS+1)'(DEPTH);
   assign empty = count == '0;
+  assign read_pointer_after = read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -37,9 +39,23 @@ module fetch_tracker
         write_pointer <= write_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
+        read_pointer <= read_pointer_after;
       end
       count <= count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
+    end
+  end
+
+  // HEAD REGISTER
+  // The head is a register loaded with the entry after it ahead of each pop,
+  // so that pop, which is decoded from the head, does not wait on the wide
+  // read mux. A push into the slot that becomes the head bypasses the entry.
+  assign entry_after = push && write_pointer == read_pointer_after ? push_data : entries[read_pointer_after];
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head <= entry_after;
+    end else if (push && write_pointer == read_pointer) begin
+      head <= push_data;
     end
   end
 
