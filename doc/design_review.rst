@@ -23,7 +23,7 @@ Findings
    * - DR2
      - high
      - 32 bursts in flight at 100 cycles of latency give 0.31 bursts a cycle, so 42 bursts per MB take 134 cycles.
-     - The burst tracker holds 48 bursts, which covers about 135 cycles of latency at 44 bursts per MB.
+     - The burst tracker holds 72 bursts, which covers about 206 cycles of latency at 44 bursts per MB.
      - bench run workload at 100 cycles of latency
    * - DR3
      - high
@@ -43,8 +43,8 @@ Findings
    * - DR6
      - high
      - (a) reg_rst_n during the field handshake clears the descriptor while the core may capture it. (b) rst_n alone with bursts outstanding lets stale beats mix with new bursts.
-     - (a) The descriptor registers have no reset, and writes are ignored while a request is pending. (b) rst_n is the AXI port's ARESETn and the fabric's port must be reset with it. A beat with no burst outstanding is dropped and sets UNEXPECTED_BEAT.
-     - bench runs core_reset, reg_reset and axi_errors, and make descriptor-reset for (a) with reg_rst_n at a reg_clk edge
+     - (a) The descriptor registers have no reset, and writes are ignored while a request is pending. Each register loads from a select flop decided a cycle ahead from terms that reg_rst_n can only move towards no write. (b) rst_n is the AXI port's ARESETn and the fabric's port must be reset with it. A beat with no burst outstanding is dropped and sets UNEXPECTED_BEAT, and an AR handshake at the beat's own edge does not count.
+     - bench runs core_reset, reg_reset, axi_errors and stray_beat, and make descriptor-reset for (a) with reg_rst_n at a reg_clk edge
    * - DR7
      - medium
      - With a window clamped at a picture edge, a packed read of four words can need two different words of one bank in one cycle.
@@ -72,9 +72,9 @@ Findings
      - model tests; every bench run compares against the model
    * - DR12
      - high
-     - Found by the tile protocol models (make model). With the read data held off, an MB that misses 13 tiles in a row queues 52 bursts for a 48-entry tracker.
+     - Found by the tile protocol models (make model). With the read data held off, an MB that misses 13 tiles in a row queues 52 bursts for a tracker of 48 entries.
      - A burst enters the tracker only when it leaves the address unit, and the address unit waits while the tracker is full, so the miss queue and then the lookups stall. No burst is lost or issued untracked.
-     - bench memory model checks at most 48 bursts outstanding in every run (the random run reaches 48); protocol models
+     - bench memory model checks at most 72 bursts outstanding in every run (the random run reaches 72); protocol models
    * - DR13
      - high
      - Found by the tile protocol models. A context handed back to the fetch before its last release is applied lets a later MB lock a tile under a stale release, or leaves a lock set across a field start.
@@ -173,8 +173,8 @@ Findings
    * - CR11
      - low
      - A 4096-byte stride cuts every row of a window that spans the page start, up to 62 bursts per MB, where the tracker covers about 97 cycles of latency, under 100.
-     - The plan states the case and why it is transient (at most two MBs of a row meet a page start in each window).
-     - bench run pages with a 4096-byte stride variant; model tests (62 bursts)
+     - The tracker holds 72 bursts, which cover 147 cycles of latency at 62 bursts per MB, so the rate holds for any stride that is a multiple of 4 KB (block plan, Budgets per MB).
+     - bench runs pages_4096 and page_start at 100, 120 and 135 cycles of latency; model tests (62 bursts)
    * - CR12
      - low
      - With four contexts the slot margin is one entry (71 in the worst half before the release of MB n - 2, 63 of 64 after), and the fetch count model checked only three MBs.
@@ -280,4 +280,4 @@ The reviews also worked these cases and found them sound. The port budgets after
 
 The review of the changed plan found these sound: the window sizes (44 and 40 beats, at most 16 tiles), 106 beats, 31 bursts, 44 lookups and 38 new slots per MB, at most 22 tags per half per MB, 120 slots for three MBs, the tracker's 195 cycles at 31 bursts (143 at 42), the AR channel at 31 of 128 cycles, the 4 KB cut, the unclamped read port at 112 cycles, freedom from deadlock, the line store's nine port-0 accesses per MB with the read first, the clock tree's exclusion of gated leaves, and the clock-gate clones' connections.
 
-The review of the registered enables found these sound. Each next-state term equals the state that it predicts, including bottom at a field start, load_valid on a take or a free, the pushes cleared by a take, the slot and lane of the line above, and period 8 of a bottom field. The lane writes still take the live ls_pair_valid, so a pair that arrives in the cycle of its write needs no prediction. The reset values (pipe_enable, blend_advance and beat_ready 1, slot 0 lane 0 selected, every other enable 0) are the old expressions on the reset state, so nothing changes in the first cycle after a reset. The ready is decided from the count and the push, so the FIFO holds at most three beats. With the sink always ready, the six rate figures of the bench are the same before and after the change (121.88 cycles per MB on the workload). The stall cases hold with tready low for one cycle, for 300 cycles, toggling every cycle, and low with two and with three beats held, and the first beat after a long stall leaves without a gap. The bench run ready_patterns ends at 208 us against 210 us on the RTL before the change. Core resets with three beats held and the interpolator stopped in mid-MB or at the last step of period 8 in a bottom field, and one with tready toggling, leave no beat of the old field, and the next field is complete. Every new clock gate has scan_en on its test enable. The synthesized netlist keeps both copies of pipe_enable (pipe_enable and blend_advance), and the four-state reset check passes on it. The checks are the enable check of tb/run_bench.sh and the bench runs stall_reset and ready_patterns.
+The review of the registered enables found these sound. Each next-state term equals the state that it predicts, including bottom at a field start, load_valid on a take or a free, the pushes cleared by a take, the slot and lane of the line above, and period 8 of a bottom field. The lane writes still take the live ls_pair_valid, so a pair that arrives in the cycle of its write needs no prediction. The reset values (pipe_enable, blend_advance and beat_ready 1, slot 0 lane 0 selected, every other enable 0) are the old expressions on the reset state, so nothing changes in the first cycle after a reset. The ready is decided from the count and the push, so the FIFO holds at most three beats. With the sink always ready, the six rate figures of the bench are the same before and after the change (121.88 cycles per MB on the workload, by the bench's earlier measure, which left out the first four MBs of every row). The stall cases hold with tready low for one cycle, for 300 cycles, toggling every cycle, and low with two and with three beats held, and the first beat after a long stall leaves without a gap. The bench run ready_patterns ends at 208 us against 210 us on the RTL before the change. Core resets with three beats held and the interpolator stopped in mid-MB or at the last step of period 8 in a bottom field, and one with tready toggling, leave no beat of the old field, and the next field is complete. Every new clock gate has scan_en on its test enable. The synthesized netlist keeps both copies of pipe_enable (pipe_enable and blend_advance), and the four-state reset check passes on it. The checks are the enable check of tb/run_bench.sh and the bench runs stall_reset and ready_patterns.

@@ -280,7 +280,7 @@ Each domain has its own reset, asserted asynchronously and released through a tw
 Test mode and scan
 ------------------
 
-scan_en and test_mode must be tied low in functional use, which deint_func.sdc states as case analysis. For test, test_mode high puts the register port's flops on clk and holds both synchronized resets inactive, and scan_en high shifts the eight chains from scan_in[k] to scan_out[k]. The tester applies inputs and strobes outputs 20 ns into each cycle of the shift clock on every pin. A shift leaves every flop at an arbitrary value, so both resets must be asserted after test mode ends.
+scan_en and test_mode must be tied low in functional use, which deint_func.sdc states as case analysis. For test, test_mode high puts the register port's flops on clk and holds both synchronized resets inactive, and scan_en high shifts the eight chains from scan_in[k] to scan_out[k]. rst_n and reg_rst_n must be held high while scan_en shifts, because the raw resets still clear the reset synchronizers' own flops, which are on the chains. The tester applies inputs and strobes outputs 20 ns into each cycle of the shift clock on every pin. A shift leaves every flop at an arbitrary value, so both resets must be asserted after test mode ends.
 
 The chains are stitched after placement in eight vertical strips of equal flop count, chain 0 at the west and chain 7 at the east. Each runs up the west half of its strip and down the east half, so it starts and ends at the south edge, where the scan ports are. The first table sums up run R39's chains and the own checks' shift simulation of the final netlist. The second gives each chain with the wire of its stitching.
 

@@ -42,7 +42,7 @@ Every input is registered at the pin edge and every output comes from a register
    * - reg_clk
      - in
      - 1
-     - register port clock, 25 MHz, asynchronous to clk
+     - register port clock, 25 MHz at most, asynchronous to clk. It may stop between transfers, since the core does not need it to run a field.
    * - reg_rst_n
      - in
      - 1
@@ -129,7 +129,7 @@ The AXI signals that would be constant (ARSIZE, ARBURST, ARID, ARCACHE, ARPROT, 
 Field descriptor and registers
 ------------------------------
 
-A register access is one transfer on ``reg_clk``. The host raises ``csr_req`` with ``csr_we``, ``csr_addr`` and ``csr_wdata`` and holds them until it sees ``csr_ack``. The transfer completes at the rising edge at which ``csr_req`` and ``csr_ack`` are both high. ``csr_ack`` is high for exactly one cycle per transfer, no earlier than the second rising edge after ``csr_req`` rises, and ``csr_rdata`` is valid while it is high. For a write it returns the register's value before the write. After that edge the host may drop ``csr_req`` or present the next transfer at once.
+A register access is one transfer on ``reg_clk``. The host raises ``csr_req`` with ``csr_we``, ``csr_addr`` and ``csr_wdata`` and holds them until it sees ``csr_ack``. The transfer completes at the rising edge at which ``csr_req`` and ``csr_ack`` are both high. ``csr_ack`` is high for exactly one cycle per transfer, no earlier than the second rising edge after the transfer is presented, and ``csr_rdata`` is valid while it is high. For a write it returns the register's value before the write. After that edge the host may drop ``csr_req`` or present the next transfer at once.
 
 ======  ==========  ====  ==============================================================
 addr    name        kind  fields
@@ -144,9 +144,9 @@ addr    name        kind  fields
 0x1C    ID          R     0x4445_0100
 ======  ==========  ====  ==============================================================
 
-Unlisted addresses read 0 and ignore writes. Bits outside the listed fields read 0. The five descriptor registers (0x04 to 0x14) have no reset and read their last written value. CTRL and STATUS read 0 after reset.
+Unlisted addresses read 0 and ignore writes. Bits outside the listed fields read 0. The five descriptor registers (0x04 to 0x14) have no reset and read their last written value. CTRL and STATUS read 0 after both resets.
 
-Writing START with PENDING low sets PENDING and sends the descriptor to the core. PENDING stays high until the core has taken the descriptor and the handshake has returned. While PENDING is high, writes to the descriptor registers and to START are ignored, so the descriptor that the core takes is always the one that was written before START. The core takes a descriptor only when it is idle, so the host may request the next field while one is running, and the next field starts as soon as the current one has left the block.
+Writing START with PENDING low sets PENDING and sends the descriptor to the core. PENDING stays high until the core has taken the descriptor and the handshake has returned. An idle core starts the field within two reg_clk cycles of the edge at which the START completes, and PENDING falls within eight reg_clk cycles of the field start. While PENDING is high, writes to the descriptor registers and to START are ignored, so the descriptor that the core takes is always the one that was written before START. A descriptor write answered in the first reg_clk cycle after PENDING falls is ignored too. The core takes a descriptor only when it is idle, so the host may request the next field while one is running, and the next field starts as soon as the current one has left the block.
 
 BUSY is high from the field start until the last beat of its last frame MB has left the output stream. The three error bits are sticky and are cleared when the next field starts:
 
@@ -181,7 +181,7 @@ At a field start the block expects a marked beat. Beats without the mark are dis
 Reference reads
 ---------------
 
-Every read is a burst of one to four beats along one field line, 16-byte aligned, that ends before the next 4 KB boundary. The block has up to 48 bursts outstanding and keeps ``m_axi_rready`` high except in reset. It sustains its rate for read latencies up to 135 cycles. A burst ends with its last beat by ARLEN whatever RLAST says, and RLAST is only checked. Which lines and words are read, in which bursts and in which order is free, and depends on what the window cache still holds. The bursts of one field read only lines and words inside its three fields.
+Every read is a burst of one to four beats along one field line, 16-byte aligned, that ends before the next 4 KB boundary. The block has up to 72 bursts outstanding and keeps ``m_axi_rready`` high except in reset. It sustains its rate for read latencies up to 135 cycles. A burst ends with its last beat by ARLEN whatever RLAST says, and RLAST is only checked. Which lines and words are read, in which bursts and in which order is free, and depends on what the window cache still holds. The bursts of one field read only lines and words inside its three fields.
 
 Output stream
 -------------
@@ -195,18 +195,18 @@ Where requests meet
 - A lookup that hits a tile whose lines are still in flight is a hit. Its MB waits until those bursts have landed before it reads the window, and no second burst is issued for them. A hit that needs lines the tile lacks fetches only those lines.
 - Line-store reads and writes of the same word: each MB reads the words of the line above before it writes its own last line over them, and keeps word 8m+7 of the old line for MB m+1. The result is the same whatever the stalls.
 - An R beat with no burst outstanding is dropped and sets UNEXPECTED_BEAT. An R beat with an error response sets READ_ERROR and is used as data.
-- The two references may have the same base. They are then fetched and cached as two fields.
+- Any two of the three bases may be equal. The fields are then fetched and cached apart.
 
 Resets
 ------
 
 No port accepts a transfer while the logic behind it is in reset.
 
-``rst_n`` alone (core reset): while it is low, ``side_ready``, ``m_axi_arvalid``, ``m_axi_rready`` and ``m_axis_tvalid`` are low, and they stay low until at least the third rising edge of clk after it rises. ``m_axi_rready`` is high again within eight cycles. The field in progress is abandoned: a frame MB that was being sent is cut off without ``tlast``, and every outstanding burst is forgotten. The AXI fabric's port must be reset with ``rst_n`` (it is the port's ARESETn), so that no beat of an old burst arrives afterwards. The buffered side information is lost, and after the reset the block discards side beats until one with the first-MB mark. The register port is not affected. BUSY falls. A request stays pending until the register port has seen its acknowledge, so a request that is pending when the core leaves reset starts a field with the descriptor as written, within ten reg_clk cycles, even if the core had taken it just before the reset. A request whose handshake has completed is not repeated.
+``rst_n`` alone (core reset): while it is low, ``side_ready``, ``m_axi_arvalid``, ``m_axi_rready`` and ``m_axis_tvalid`` are low, and they stay low until at least the third rising edge of clk after it rises. ``m_axi_rready`` is high again within eight cycles. The field in progress is abandoned: a frame MB that was being sent is cut off without ``tlast``, and every outstanding burst is forgotten. The AXI fabric's port must be reset with ``rst_n`` (it is the port's ARESETn), so that no beat of an old burst arrives afterwards. The buffered side information is lost, and after the reset the block discards side beats until one with the first-MB mark. The register port is not affected. BUSY and the three error bits fall. A request stays pending until the register port has seen its acknowledge, so a request that is pending when the core leaves reset starts a field with the descriptor as written, within ten reg_clk cycles. A request that the core took just before the reset either starts again after the release, with the descriptor as written, within ten reg_clk cycles, or is abandoned with the field in progress, and PENDING then falls without a field. It is abandoned when the register port sampled the core's acknowledge before rst_n fell and the reset lasts more than two reg_clk cycles. A request whose handshake has completed is not repeated.
 
-``reg_rst_n`` alone (register port reset): while it is low, and for four reg_clk cycles after it rises, ``csr_ack`` is low and requests wait. The two extra cycles let the acknowledge synchronizer refill, so that a START is never taken while the core still holds an old acknowledge. CTRL and STATUS state return to reset, the descriptor registers keep their values. The core finishes the field it holds and then idles. A request that is crossing when the reset is asserted either starts a field with the descriptor as written or does not start. It never starts from reset values.
+``reg_rst_n`` alone (register port reset): while it is low, ``csr_ack`` is low and requests wait, and ``csr_ack`` is low at the first four rising edges of reg_clk after reg_rst_n rises. The two extra cycles let the acknowledge synchronizer refill, so that a START is never taken while the core still holds an old acknowledge. CTRL returns to reset, and STATUS shows BUSY and the error bits as the core holds them. The descriptor registers keep their values, and a descriptor write that the reset cuts takes effect whole or not at all. The core finishes the field it holds and then idles. A request that is crossing when the reset is asserted either starts a field with the descriptor as written or does not start. It never starts from reset values.
 
 Test mode
 ---------
 
-``test_mode`` high switches the register-port logic onto ``clk`` and holds both synchronized resets inactive, so every flop shifts on ``clk``. ``scan_en`` high shifts the eight chains from ``scan_in`` to ``scan_out``. Both must be low in functional use. A shift leaves every flop at an arbitrary value, so ``rst_n`` and ``reg_rst_n`` must both be asserted after test mode ends and before the block is used.
+``test_mode`` high switches the register-port logic onto ``clk`` and holds both synchronized resets inactive, so every flop shifts on ``clk``. ``scan_en`` high shifts the eight chains from ``scan_in`` to ``scan_out``. Both must be low in functional use, and ``rst_n`` and ``reg_rst_n`` must be held high while ``scan_en`` shifts. A shift leaves every flop at an arbitrary value, so ``rst_n`` and ``reg_rst_n`` must both be asserted after test mode ends and before the block is used.

@@ -58,7 +58,7 @@ Units
      - field start and end, descriptor capture, MB tokens in raster order with a context each, tag invalidation
      - VC0, VC1 port 1
    * - ref_fetch
-     - tile lookups for each MB, bursts, burst tracker of 48, window marks with their pending and ready bits, beat writes into the banks and the completed-burst count
+     - tile lookups for each MB, bursts, burst tracker of 72, window marks with their pending and ready bits, beat writes into the banks and the completed-burst count
      -
    * - tile_tags
      - 128 entries in two halves of 64 by the beat column's low bit, a one-cycle compare and victim choice in each half, requested bits for each line, lock masks
@@ -113,7 +113,7 @@ Each context and kind has a mark, a mark-pending bit and a ready bit, and both c
 - While the pending bit is set, the ready bit is set in the cycle in which the completed count equals the mark, and the pending bit is cleared with it. A window with nothing outstanding is ready in the cycle after its mark.
 - A mark that is not pending is never compared.
 
-The pending bit is needed because a mark stays in its register after its window has been read. A context's previous mark is four MBs old, and in the bench's pressure case up to 147 bursts enter between two marks of one context and kind (fetch count model), so the completed count passes the old mark before the new one is written and would set the ready bit early. A pending mark lies at most 48 bursts ahead of the completed count, so 7 bits hold it without a false match.
+The pending bit is needed because a mark stays in its register after its window has been read. A context's previous mark is four MBs old, and in the bench's pressure case up to 147 bursts enter between two marks of one context and kind (fetch count model), so the completed count passes the old mark before the new one is written and would set the ready bit early. A pending mark lies at most 72 bursts and the write pipeline ahead of the completed count, so 7 bits hold it without a false match.
 
 A window whose lookups all hit can get a mark that is lower than the count at which its lines land, since bursts of an older MB for those lines can still wait in the miss queue ahead of the tracker. This is safe only because every line that a window hits was requested by an older MB's window of the same kind, and the readers take windows in MB order. The search reads the three windows of an MB, each after its ready bit, before any window of the next MB, and the interpolator starts an MB only after the search has finished it, so the older window's ready bit has covered those bursts. A reader that took windows out of MB order would need the mark of the burst that requested each line instead.
 
@@ -196,6 +196,8 @@ The bank write flops of ref_fetch and the read flops and capture registers of wi
 Budgets per MB
 --------------
 
+Cycles per MB are the time from the last beat of MB row 0 to the last beat of the field, divided by the number of MBs after row 0, with every port at full rate and a fixed read latency. Every figure of cycles per MB in these notes and in the bench is taken so.
+
 We budget for two cases: a steady MB in the middle of a row with constant vectors, and an MB whose windows reuse nothing (scattered vectors) at the worst alignment, W0 mod 4 = 3 and L0 mod 4 = 2 or 3. A reference window touches 3 beats of each of its lines, or 4 when W0 mod 4 = 3, so it fetches at most 4 x 11 = 44 beats in a top field and 4 x 10 = 40 in a bottom field. With constant vectors a window moves by 2 beat columns from one MB to the next, so it fetches 2 beats of each line. The current window fetches its 2 right-hand beat columns in both cases. The fetch count model (model/fetch_model.py) gives the same figures and the per-case averages.
 
 ================================  ==================================  ==================================
@@ -207,8 +209,8 @@ tag lookups, one a cycle          30 to 44                            44
 new tile slots                    16 to 22                            38
 tile slots of three MBs           at most 44 of 64 in each half       120 of 128, 60 in each half
 tile slots with four contexts     42 of 64 in the workload case       63 of 64 in the fuller half
-bursts in flight at 100 cycles    about 25 of 48                      about 25 of 48
-read latency covered              about 195 cycles                    about 195 cycles
+bursts in flight at 100 cycles    about 25 of 72                      about 25 of 72
+read latency covered              about 294 cycles                    about 294 cycles
 AR channel                        31 of 128 cycles                    31 of 128 cycles
 address unit                      3 stride products and 31 sums       3 stride products and 31 sums
 window read port                  112 of 128 cycles (109 bottom)      112 of 128 cycles (109 bottom)
@@ -218,17 +220,17 @@ interpolator                      64 cycles                           64 cycles
 output                            64 beats of 64 bits                 64 beats of 64 bits
 ================================  ==================================  ==================================
 
-Bursts in flight follow from 31 bursts in 128 cycles, each held for the latency plus its beats (3.4 on average), so the 48-entry tracker covers 48 x 128 / 31 - 3.4 = 195 cycles of read latency, against the 135 that the interface promises. A row gains one more burst where a 4 KB page boundary falls inside it, at most one per row, and it splits where a middle beat has already been fetched. The fetch count model finds at most 34 bursts per MB in the bench's scattered case and 42 in its pressure case, where the tracker still covers 48 x 128 / 42 - 3 = 143 cycles.
+Bursts in flight follow from 31 bursts in 128 cycles, each held for the latency plus its beats (3.4 on average), so the 72-entry tracker covers 72 x 128 / 31 - 3.4 = 294 cycles of read latency, against the 135 that the interface promises. A row gains one more burst where a 4 KB page boundary falls inside it, at most one per row, and it splits where a middle beat has already been fetched. The fetch count model finds at most 34 bursts per MB in the bench's scattered case and 42 in its pressure case, where the tracker still covers 72 x 128 / 42 - 3 = 216 cycles.
 
-A stride of exactly 4096 bytes is the exception. Every line of a field then starts at the same page offset, so a window that spans its field's page start is cut on every row. An MB whose three windows all span it needs 62 bursts in a top field and 56 in a bottom field (fetch count model, --worst), and at 62 the tracker covers only 48 x 128 / 62 - 1.7 = 97 cycles. With constant vectors at most two MBs of a row meet a page start in each window, and their neighbours need about 31 bursts, so the tracker's slack over a few MBs carries them. The bench's pages run with a 4096-byte stride covers this.
+A stride that is a multiple of 4096 bytes sets the tracker's depth. Every line of a field then starts at the same page offset, so a window that spans its field's page start is cut on every row. An MB whose three windows all span it needs 62 bursts in a top field and 56 in a bottom field (fetch count model, --worst). Vectors that keep every window on the page start, with no window reused, ask for that on every MB, and the tracker must then cover the read latency at 62 bursts an MB: 72 entries cover 72 x 128 / 62 - 1.7 = 147 cycles. The bench's page_start runs hold such a field to 128 cycles per MB at 100, 120 and 135 cycles of latency.
 
 The first MB of each row fetches its whole windows, 93 beats with constant vectors and 115 at worst, which adds under 0.3 cycle per MB over a 120-MB row.
 
-The fetch no longer sets the rate. At the worst alignment the read data bus is busy 106 of 128 cycles, where whole tiles took 216 beats. The other per-MB work is the same as in the workload run (window reads, search, interpolator), so we expect the bench's scattered figure close to its workload figure (122.83 in run R07) and at most 128.
+The fetch no longer sets the rate. At the worst alignment the read data bus is busy 106 of 128 cycles, where whole tiles took 216 beats. The other per-MB work is the same as in the workload run (window reads, search, interpolator), so we expect the bench's scattered figure close to its workload figure (121.27) and at most 128.
 
 Clamping adds read-port cycles. Where a beat holds two clamped words of one bank (Window reads), it takes a second cycle, so a reference window clamped at the bottom takes 30 cycles instead of 25 and its MC lines 27 instead of 23. Over every vector the worst MB then keeps the read port busy 126 of 128 cycles in a top field and 123 in a bottom field, for instance MB (60, 67) with vy = +255 or MB (0, 0) with W0 = -7 and L0 = 0 (fetch count model, --read-port). Such MBs are few. A top field with vy = +255 on its last 16 MB rows averages 115.29 cycles against 112.06 with zero vectors. The bench's edges run with vy = +255 on the last 16 MB rows covers this, and the read port's count of busy cycles must stay at 126 or less for every MB.
 
-With the tile cache the bench's bottom_rows run, whose every MB is clamped at the picture's foot, still takes 129.85 cycles per MB (130.85 in the top field), so the tile cache does not fix it. A counter on the read port in that run reads 124.2 busy cycles per MB in the top field, 13.8 of them second passes for clamped beats, within the 126 above. About 6.6 cycles more are idle: 2.8 waiting for a client's credit, 2.9 while a stream starts between two requests, and 0.9 with no request. The read port is therefore the limit in this case, and fewer second passes or streams that overlap their requests would be needed to bring it under 128.
+With the tile cache the bench's bottom_rows run, whose every MB is clamped at the picture's foot, still takes 129.70 cycles per MB (130.67 in the top field), so the tile cache does not fix it. The worst of the case at 24 lanes is 130.96 in a top field and 128.97 in a bottom field (fields of 120 x 3 MBs with vectors (vx, +255) on both references, at 20 and 135 cycles of latency). A counter on the read port in that run reads 124.2 busy cycles per MB in the top field, 13.8 of them second passes for clamped beats, within the 126 above. About 6.6 cycles more are idle: 2.8 waiting for a client's credit, 2.9 while a stream starts between two requests, and 0.9 with no request. The read port is therefore the limit in this case, and fewer second passes or streams that overlap their requests would be needed to bring it under 128.
 
 The slot count leaves one limit that only the bench can settle. Four contexts are in flight. While MB n is fetched, MB n - 3 holds its current window and its chosen reference, and MBs n - 2 and n - 1 hold all three windows. In the scattered case this needs up to 71 slots in one half, so MB n's fetch waits in a full half until the search of MB n - 2 releases its unchosen reference. After that release the fuller half holds at most 63 of its 64 slots. The fetch count model gives these figures with four contexts and the references that the reference model chooses (--contexts), and the fetch waits in 37 of the case's 40 MBs. The slot margin is therefore one entry. A window that grew by one tile in the fuller half would make the fetch wait for MB n - 3 to leave.
 

@@ -58,7 +58,7 @@ top = "deint_tb"
 files = ["tb/axi_memory.sv", "tb/side_driver.sv", "tb/stream_checker.sv", "tb/csr_driver.sv",
          "tb/sram_port_check.sv", "tb/deint_tb.sv"]
 plusargs = ["+test=narrow", "+test=scattered +latency=135", "+test=pages_4096", "+test=idle", "+test=bottom_rows",
-            "+test=alone"]
+            "+test=alone", "+test=stray_beat"]
 
 [[mode]]
 name = "func"
