@@ -14,6 +14,8 @@ R29 is the first run whose ECO round reached the database. Release 1.0's round w
 
 Sign-off figures are from run R39 (signoff 1.6d, runs/r38.rst, runs/signoff.csv): `make signoff` of commit cd9d6bc on twelve threads, the stages up to detailed routing and the ECO stage's first two rounds kept by their digests. Verdict: SIGNOFF FAIL on the slack class's pending row alone (every slack item passes; the row is gone from signoff/pending), otherwise open; not signed off. Figures marked R34 are the previous quoted run's (commit 0e49dee, runs/r33_r34.rst). Figures marked REL4 are release 1.0's (commit ee93c63, runs/release_1_0.rst). Figures marked R36 and R37 are those runs' (commits 66371ab and 2352a9b, runs/r36.rst); those marked R38 are run R38's (commit 900d06e, the ECO stage's first three-round run, runs/r38.rst, runs/r38/signoff_excerpt.txt). Bench rates are the cycles from the last beat of MB row 0 to the last beat of the field, divided by the MBs after row 0, with every port at full rate and a fixed read latency. Figures by the earlier measure left out the first four MBs of every row.
 
+Cycles per MB are the time from the last beat of MB row 0 to the last beat of the field, divided by the number of MBs after row 0, with every port at full rate and a fixed read latency.
+
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock (func, ss_100C_1v60) | 12.5 ns, 375 ps setup uncertainty, 5% OCV | sign-off setup WNS +0.089 ns, met at every endpoint (worst u_refine_search.step[2] to column_sum[4][8]); the interpolator path that missed from R29 to R38 (R34: -0.129 ns; R37: -0.374; R38: -0.087) lost a chain of 19 single-fanout buffers laid along an early route (2,978 um of hops for 684 um) | R39, cd9d6bc |
@@ -23,25 +25,25 @@ Sign-off figures are from run R39 (signoff 1.6d, runs/r38.rst, runs/signoff.csv)
 | port budgets and skew | AXI 6.8 ns, side 5.0 ns, register port 16 ns, stream 5.6 ns; port registers within 0.5 ns of the mean (func) | output and input setup met; sign-off port skew 0.362 ns at ss (0 of 323 over; u_line_store.odd_word[29], which the ECO stage's third round put on a clock buffer of its own fed two levels above its leaf); the own clock report counts the same 323 and gives 0.367 ns; R34: 0.692 ns at 2; R37: 0.693 ns at 1; R38: 0.352 ns | R39, cd9d6bc |
 | clock slew | 150 ps at the registers | passes: 130.32 ps at tt at u_interpolator.current_slot[468], 0 of 17,891 pins over; R34: 156.66 ps at 9 | R39, cd9d6bc |
 | slew, capacitance | 0.75 ns, Liberty limits | 84 pins over the slew limit at ss and 2 at tt (none at ff), worst 1.237 ns at wire819/A, a long-wire buffer on a two-pin net across the middle row of macros (a miss; 51 of the 84 are clock-tree pins on levels above the two that the ECO clock step splits, 20 antenna diodes); one SRAM output over its capacitance limit at ss (u_line_store.u_ls0 dout0[3], 27.69 fF against 27.56, a miss); R34: 172 pins at ss, 21 at tt, 12 at ff; R38: 77 at ss, none at tt or ff | R39, cd9d6bc |
-| throughput | 128 cycles per MB sustained | 121.27 (workload), 121.77 at 135 cycles of latency | bench, 31bd3e5 |
-| throughput, scattered vectors | 128 cycles per MB (a goal) | 121.70 with the beat-wide tile cache (230.44 with whole tiles, by the earlier measure) | bench, 31bd3e5 |
-| throughput, scattered at 135 cycles of latency | 128 cycles per MB | 122.65 (307.00 with whole tiles, by the earlier measure) | bench run scattered at +latency=135, 31bd3e5 |
-| throughput, every window clamped to the last line | 128 cycles per MB | 129.70, 130.67 on the top field and 128.73 on the bottom field (a miss, set by the read port: runs/r16_tile_cache.rst) | bench run bottom_rows, 31bd3e5 |
-| throughput, 4096-byte stride | 128 cycles per MB | 121.58 | bench run pages_4096, 31bd3e5 |
-| throughput, every window row cut at a page start (4096-byte stride, no window reused) | 128 cycles per MB at read latencies up to 135 cycles | 121.96 at 100, 120 and 135 cycles of latency; the 48-entry tracker before 31bd3e5 took 122.39, 145.63 and 163.10 | bench runs page_start, 31bd3e5 and 6b311a0 |
+| throughput | 128 cycles per MB sustained | 121.27 (workload), 121.77 at 135 cycles of latency | bench, 62a3c44 |
+| throughput, scattered vectors | 128 cycles per MB (a goal) | 121.70 with the beat-wide tile cache | bench run scattered, 62a3c44 |
+| throughput, scattered at 135 cycles of latency | 128 cycles per MB | 122.65 | bench run scattered at +latency=135, 62a3c44 |
+| throughput, every window clamped to the last line | 128 cycles per MB | a miss, set by the read port (runs/r16_tile_cache.rst): 131.0 on a top field and 129.0 on a bottom field at worst (130.96 and 128.97 on fields of 120 x 3 MBs with vectors (vx, +255) on both references, vx 0 to 3, 17 and 19, at 20 and 135 cycles of latency, 24 lanes); the bench run bottom_rows gives 129.70 (130.67 top, 128.73 bottom) | bench run bottom_rows and scratch fields, 62a3c44 |
+| throughput, 4096-byte stride | 128 cycles per MB | 121.58 | bench run pages_4096, 62a3c44 |
+| throughput, every window row cut at a page start (4096-byte stride, no window reused) | 128 cycles per MB at read latencies up to 135 cycles | 121.96 at 100, 120 and 135 cycles of latency (the 48-entry tracker before 31bd3e5: 122.39, 145.63 and 163.10) | bench runs page_start, 62a3c44 and 6b311a0 |
 | outline | 2,130.9 x 1,725.4 um frozen (at most 3,677,000 um2) | missed: no floorplan routed at the frozen outline (R07, R10 to R13, R14); the outline step gives a die of 2,391.40 x 1,913.12 um at 1.25:1, 4,575,035 um2 (doc/plan.rst, Outline step) | R14, c0b005d; R15; R19 |
 | size | about 36,000 cells estimated; the limit's 72,000 is a ceiling | 70,990 cells after synthesis (sign-off's figure); 96,277 standard cells placed and routed, with buffers, hold buffers and diodes | R39, cd9d6bc |
 | approved cells | every instance on the list | 96,277 of 96,277 standard cells approved on the routed netlist and database, and on the views' netlists (own check, views check) | R39, cd9d6bc, own checks |
 | scan | eight balanced chains, shift at 20 MHz | 8 chains of 2,236 to 2,237 flops; 36,053 bits shifted through all eight on the routed netlist with no mismatch (Icarus) | R39, cd9d6bc, own checks |
 | reset | no control output unknown after reset | control outputs known in all 64 cycles after reset (Icarus, four-state, routed netlist) | R39, cd9d6bc, own checks |
-| descriptor registers at reg_rst_n | an ignored write is never loaded, a write cut by the reset loads whole or not at all (interface note, Resets) | passes: all five registers load through a select flop that the reset can only lower; 366 trials of each case with no register wrong, 192 cut writes of case B loaded whole and 174 kept out; commit 6b311a0 fails on six reset flops in every load and on 11 trials of case A and 6 of case B | make descriptor-reset, 31bd3e5 |
+| descriptor registers at reg_rst_n | an ignored write is never loaded, a write cut by the reset loads whole or not at all (interface note, Resets) | passes: all five registers load through a select flop that the reset can only lower; 366 trials of each case with no register wrong, 192 cut writes of case B loaded whole and 174 kept out; commit 6b311a0 fails on six reset flops in every load and on 11 trials of case A and 6 of case B | make descriptor-reset, 31bd3e5; make ci, 72beb61 |
 | hold buffers | under 8% of cell area | 4,557 buffers, 2.05% of cell area | R39, cd9d6bc, own checks |
 | utilization | (the plan's 48% at synthesis) | 49.68% of the core less macros on the routed layout, 36.60% for the synthesized and scan-replaced cells alone | R39, cd9d6bc, own checks |
 | routing | met1 to met5, no overflow, no violation | passes: zero global-route overflow; detailed route in 24 passes with one met1 short left (R36's route, kept), which each ECO round routed again and the antenna stage's first round cleared by giving hold9304 a site of padding; the antenna rounds' reroutes at zero; 0 opens, 0 shorts in sign-off | R39, cd9d6bc |
 | antennas | no violation | passes: 229 nets after the ECO stage, 0 after the antenna stage's three repair rounds (229, 22, 2) | R39, cd9d6bc |
 | DRC, LVS | kit deck clean, layout matches | passes: 0 DRC hits (236 KLayout rules); LVS 291,522 instances, 0 opens, 0 shorts; macros are black boxes, density not checked | R39, cd9d6bc |
 | static IR drop, power | 3% per rail, 6 mW per SRAM | 0.569% on VGND and 0.557% on VPWR at 177.43 mW (workload, typical corner), pass | R39, cd9d6bc |
-| function | bench, coverage, mutants | sign-off's bench 16 of 16 items, coverage and mutants pass (survivors below); bench 25 of 25 runs pass with tb/run_bench.sh | R39, cd9d6bc; bench, 31bd3e5 |
+| function | bench, coverage, mutants | sign-off's bench (the twelve runs of design.json and the seven extra runs of signoff/deint.toml, without the binds) 16 of 16 items, coverage and mutants pass (survivors below); tb/run_bench.sh's 26 runs, with the SRAM same-address, window order and clock-gate enable checks bound in, pass | make ci, 72beb61 |
 | gate-level simulation | bench on the synthesized and final netlists | passes, 24 of 24 | R39, cd9d6bc |
 | equivalence | final netlist equal to the synthesized one | passes (6 of 6) | R39, cd9d6bc |
 | RTL match | final netlist against the RTL | passes (6 of 6) | R39, cd9d6bc |
@@ -60,8 +62,9 @@ Changes after the freeze, each with its reason:
 | one 128-bit window return bus with the buffers at the clients; line-store words a 64-bit pair a cycle; descriptor copies beside each unit (AC2, AC3) | 4b5a2a2, 6aac5cf, d11d4ad | runs R05 and R07 did not route the wide buses across the die, and the descriptor fanned out from the sequencer (reviewed plan, doc/design_review.rst) |
 | beat-wide tile cache: 128 tags in two halves, bursts of one to four beats cut at 4 KB, window marks with pending and ready bits (AC1) | bf4f6ff to 9467c8d | the bench run scattered gave 230.44 cycles per MB against 128 (review item SR3, reviewed plan) |
 | interpolator clock-gate enables loaded into registers a cycle ahead from the next state, the blend's own copy of pipe_enable, a registered row pending flag in the assemblers, and a third entry in the output stream's beat FIFO, whose ready is a register | 822f955 | R22's routed sign-off, setup -3.119 ns at the interpolator's clock-gate enables |
+| burst tracker of 72 entries with a registered head; a beat taken at the edge of an AR handshake not counted against that burst; descriptor registers loaded from select flops decided a cycle ahead | 31bd3e5, 62a3c44 | at strides that are multiples of 4 KB the 48-entry tracker took 163.10 cycles per MB at 135 cycles of latency (bench run page_start); a stray beat at an AR handshake was taken as the burst's first beat and shifted every later one (bench run stray_beat); the descriptors' load enable could pulse or fall at a reg_rst_n edge (make descriptor-reset); R40's global route then gave -1.817 ns at the tracker's count through the 72-way head mux (runs/r40_r41.rst) |
 
-The mutant check's survivors on that RTL were field_start without its reset (rtl/mb_sequencer.sv) and a later assembler credit (owed >= 5 for >= 4, rtl/interp_assembler.sv). The bench now holds the workload rate to regression limits half a cycle over today's (122.3 top field, 121.3 bottom field), which catches the late credit; these limits are fitted to the current RTL, not taken from the specification, and a change that moves the rate must raise them with its reason. field_start without its reset still survives: it is reloaded with a 0 at the first clock edge inside reset and the reset synchronizer releases on the second, so under a reset held with the clock running, as the specification requires, nothing at the ports can tell it apart (the idle run with random and all-ones starts passes on it). It is listed here, and the design is not changed for it.
+The mutant check on the current RTL (make ci, 72beb61) leaves the same three survivors as before the mends of 31bd3e5 and 62a3c44: field_start without its reset, tag_odd_next stuck at 0 and a term of tile_first_set, each described below. The mutant check's survivors on the registered-enable RTL were field_start without its reset (rtl/mb_sequencer.sv) and a later assembler credit (owed >= 5 for >= 4, rtl/interp_assembler.sv). The bench now holds the workload rate to regression limits half a cycle over today's (122.3 top field, 121.3 bottom field), which catches the late credit; these limits are fitted to the current RTL, not taken from the specification, and a change that moves the rate must raise them with its reason. field_start without its reset still survives: it is reloaded with a 0 at the first clock edge inside reset and the reset synchronizer releases on the second, so under a reset held with the clock running, as the specification requires, nothing at the ports can tell it apart (the idle run with random and all-ones starts passes on it). It is listed here, and the design is not changed for it.
 
 The registered enables (822f955) added one survivor among the control mutants: tag_odd_next stuck at 0 in the low gate's enable (rtl/interpolator.sv). The low word then also loads on odd words, after the pair beat has taken it, so nothing at the ports changes and only clock power rises. The bench's enable check (tb/interp_enable_check.sv, bound by tb/run_bench.sh) compares every registered enable with its combinational form and fails on it, but sign-off's mutant runs do not load that check, since it reads internal signals that the netlist runs lack.
 
@@ -75,7 +78,7 @@ Entries 44 to 47 of half 0 never chosen after the pointer wraps (rtl/tile_first_
 |---|---|
 | `make ci` | the test command: cases, model tests, the bench's planted faults, every run of `tb/run_bench.sh` with its bound checks, the descriptor reset check, sign-off function checks (lock, design, bench, coverage, mutants), four-state reset check, flow through global placement, `signoff --early` and the floorplan check; CI runs it from `.ci/run` |
 | `make cases` | regenerates the bench's cases from the reference model (`make check-cases` compares them) |
-| `bash tb/run_bench.sh` | builds the testbench with Verilator and runs its twenty-five runs, with the SRAM pin checks bound into the macro models, the window order check into the sequencer and the window cache, and a check of the interpolator's registered clock-gate enables against their combinational form into the top |
+| `bash tb/run_bench.sh` | builds the testbench with Verilator and runs its twenty-six runs, with the SRAM pin checks bound into the macro models, the window order check into the sequencer and the window cache, and a check of the interpolator's registered clock-gate enables against their combinational form into the top |
 | `make bench-faults` | drives one bad burst for each burst check of the bench's memory model, then runs the edges test clean, with the search's context misread and with one current-lines request hidden from the window order check, and fails unless the clean run passes and every check fails on its fault |
 | `make descriptor-reset` | checks the descriptor registers at a register-port reset on a Yosys netlist of csr, in two parts. Their loads must decode no flop that reg_rst_n clears, except through select flops that a partial clear can only lower. A timed Icarus simulation then asserts reg_rst_n within 3 ns of each reg_clk edge of a write ignored under PENDING (case A) and of an accepted write (case B), with each reset flop clearing at its own random delay and a flop whose input moves at the edge capturing 0 or 1 at random. `make descriptor-reset-fault` runs it on commit 6b311a0 and fails unless that commit is rejected by both parts |
 | `make flow-place` | synthesis, scan replacement, floorplan, pins, power grid, placement and scan stitching under build/flow |
