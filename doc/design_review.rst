@@ -107,7 +107,7 @@ Findings
      - run R10 (global route)
    * - AC1
      - high
-     - The bench run scattered gives 230.44 cycles per MB against the sustained 128. Whole 8 x 4 tiles make a scattered top-field MB fetch 216 beats, and a reference window that needs 3 or 4 beats of 11 lines takes 12 tiles of 8 beats.
+     - The bench run scattered gives 230.44 cycles per MB against the sustained 128 (by the bench's earlier measure, which left out the first four MBs of every row). Whole 8 x 4 tiles make a scattered top-field MB fetch 216 beats, and a reference window that needs 3 or 4 beats of 11 lines takes 12 tiles of 8 beats.
      - Tiles one beat wide and four lines tall, 128 slots in two tag halves of 64 by the beat column's low bit, so each compare is the 64-entry one of the first RTL. A requested bit per line, and bursts of one to four beats along a window row, cut at 4 KB. Windows are read once the bursts counted at their mark have landed, and a kind is released only after it was read, so the victim choice needs no fill state. A scattered top-field MB fetches at most 106 beats in 31 bursts, and three MBs hold at most 120 slots.
      - bench run scattered (FIGURE cycles_per_mb_scattered, at most 128); fetch count model; tile protocol models with mutants for an early read, an early decision and a partial hit; bench memory model with ARLEN 0 to 3
    * - AC2
