@@ -81,7 +81,7 @@ placement estimate 74 endpoints missed hold, the worst by 0.015 ns, and one roun
 +0.050 ns in seconds, against 1,750 endpoints at -1.218 ns on the global-routing estimate. The incremental route after
 legalization wrote no congestion report. Antenna repair then inserted 1,364 jumpers on 1,086 nets and 2,437 diodes,
 and the reroute that follows (GlobalRouter::repairAntennas, updateDirtyRoutes, FastRouteCore::mazeRouteMSMD) was
-still running RUN_STATUS_R42.
+still running at 16:36 UTC, half an hour after the diodes went in.
 
 The change stays off main: the route gate's hold figure on the global-routing estimate after it was not reached,
 and the two estimates differ by more than a nanosecond at the scan inputs of the window cache's write registers.
@@ -104,15 +104,15 @@ What the three runs show
 Stage times
 -----------
 
-=================================  ==========  ==========
-stage                              R40 (min)   R41 (min)
-=================================  ==========  ==========
-libs to placement                  3.0         2.8
-resize                             15.5        12.1
-detail, clock gates                0.2         0.2
-clock tree, its report             5.8, 0.7    8.7, 0.7
-global route                       stopped     STAGE_GR
-=================================  ==========  ==========
+=================================  =============  =============
+stage                              R40 (min)      R41 (min)
+=================================  =============  =============
+libs to placement                  3.0            2.8
+resize                             15.5           12.1
+detail, clock gates                0.2            0.2
+clock tree, its report             5.8, 0.7       8.7, 0.7
+global route                       73, stopped    over 140
+=================================  =============  =============
 
 runs/r40, runs/r41 and runs/r42 hold each run's stage times and an excerpt of its global-route log, and
 runs/r41/congestion_first_route.txt the congested gcells of R41's first route. No stage after the global route

@@ -45,7 +45,7 @@ flow/stage.py appends each stage's wall time, or "kept", to build/flow/stage_tim
 | resize | 12.9; 15.5; 12.1 | release 1.0; R40; R41 | | |
 | detail, clock-gates | 0.2 | release 1.0 | | |
 | cts, cts-report | 5.5, 0.5; 6.6, 0.6; 5.8, 0.7; 8.7, 0.7 (beside a CI run) | release 1.0; R34; R40; R41 | 5.8, 0.7 | R25 |
-| global-route (one session) | 23.9; 36.6; over 73 (stopped in hold repair); over GR41_MIN (hold repair not ended); over R42_MIN (antenna reroute not ended) | release 1.0; R34 (kept in R36); R40; R41; R42 | 33.9 (two sessions) | R25 |
+| global-route (one session) | 23.9; 36.6; over 73 (stopped in hold repair); over 140 (hold repair not ended at 16:36 UTC); over 70 (antenna reroute not ended at 16:36 UTC) | release 1.0; R34 (kept in R36); R40; R41; R42 | 33.9 (two sessions) | R25 |
 | detail-route | 57.6 (14 passes); 51.2 (17 passes, fresh route in a second session); over 260 and stopped after 15 passes on a route read back from guides; 138.8 (one met1 short held from the early passes to pass 49); 53.4 (24 passes, DRT_END_ITER, one violation left to the ECO stage) | release 1.0; its second and third starts; R34; R36 | 78.7 (22 passes) | R25 |
 | eco | 27.7 (2,046 nets rerouted); 23.1 (2,412 nets, with the long-wire and clock steps); 11.4 (round repeated with layout repair alone); 53 (5,779 nets rerouted, eight threads, trial); 18.4 (1,223 nets, one round repeated for a pin without access); 59.4 (two rounds, 229 and 2,057 nets, the first repeated for a pin without access); 53.3 (two rounds, 188 and 1,321 nets); 85.1 (three rounds, 228, 1,285 and 53 nets, the first repeated for a pin without access); 24.9 (third round alone, the first two kept by their digests) | R29; R30; release 1.0; R27; R34; R36; R37; R38; R39 | 30.0 (8.8 to 49.7 a try) | R25 |
 | antenna (three rounds; five) | 28.9; 35.6; 44.2 (beside another run's ECO stage); 47.6 (five rounds, 225 nets to 0); 51.7 (five rounds, 236 nets to 0, and one short cleared); 31.7 (four rounds, 226 nets to 0, one short cleared); 62.5 (five rounds, 227 nets to 0, beside R39's ECO stage); 42.2 (four rounds, 229 nets to 0, beside R38's sign-off run) | release 1.0; R31; R29; R34; R36; R37; R38; R39 | 41.2 | R25 |
