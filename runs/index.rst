@@ -52,7 +52,7 @@ R37   clock step low, taps first      GDS, sign-off   -0.374    -0.374    +0.017
 R38   resizes legalized, round 3      GDS, sign-off   -0.087    -0.087    +0.007     0         0        1,112,300 (routed)
 R39   buffer chains out (cd9d6bc)     GDS, sign-off   +0.089    0         +0.010     0         0        1,112,070 (routed)
 R40   RTL mends, tracker of 72        global route    -1.817    -18.8     -0.647     103       -        -
-R41   registered tracker head         global route    +0.002    0         -1.218     169       -        -
+R41   registered tracker head         global route    -2.796    -1,316.9  -0.364     242       -        -
 R42   R41, hold on placement est.     global route    +0.002    0         +0.050     169       -        -
 ====  ==============================  ==============  ========  ========  =========  ========  =======  ==================
 
@@ -80,5 +80,5 @@ estimate (EST-0005); its hold figure is that of its hold repair. R36 takes main'
 R34's global route (runs/r36.rst); its figures are sign-off's, as for R29, and so are those of R37, the ECO stage of
 commit 2352a9b on R36's detailed route, whose hold passes at every corner. R38 and R39 (runs/r38.rst) take main's
 ECO stage, in three rounds, on the same detailed route; R39 keeps R38's first two rounds by their digests and makes the
-third anew. Their figures are sign-off's, as for R29; R39 is the first whose setup and hold pass at every corner. R40 to R42 (runs/r40_r41.rst) lay out the RTL mends of commits 31bd3e5 and 62a3c44 from an empty build; their figures are the global-route stage's after setup repair, their hold figure that at the start of the stage's hold repair (R42's on the placement estimate, after it), and their overflow that of the stage's first route.
+third anew. Their figures are sign-off's, as for R29; R39 is the first whose setup and hold pass at every corner. R40 to R42 (runs/r40_r41.rst) lay out the RTL mends of commits 31bd3e5 and 62a3c44 from an empty build; R40's figures are the global-route stage's after setup repair, with the hold figure at the start of its hold repair and the overflow of its first route. R41's are the route gate's, which refused it. R42's are those after setup repair and after hold repair on the placement estimate, with its first route's overflow; it stopped in antenna repair (GRT-0232).
 

@@ -54,11 +54,25 @@ from -3.438 ns (1,425 endpoints, worst at the clock-gate enable of tracker entry
 Hold repair then started at -1.218 ns on 1,750 endpoints (the worst are scan inputs of the window cache's write
 registers).
 
-That hold repair had placed no progress line after 40 minutes, nor after 100. A stack taken from the running
-session shows why: each hold buffer updates the parasitics of its nets, which on the global-routing estimate
+That hold repair placed no progress line for over 100 minutes. It ended at about 16:45 UTC: 3,730 hold buffers
+in its first round, 83 in the second and none in the third, at -0.364 ns on two endpoints (scan inputs of tracker
+entries), which is below the route gate's hold floor of -0.2 ns. A stack taken from the running session while
+it ran shows why it took so long: each hold buffer updates the parasitics of its nets, which on the global-routing estimate
 reroutes them at once (RepairHold::makeHoldDelay, EstimateParasitics::updateParasitics,
 GlobalRouter::updateDirtyRoutes, FastRouteCore::run), and on a first route with overflow each such reroute
 searches the overflow again (FastRouteCore::getOverflow2Dmaze). R40's hold repair had stalled the same way.
+
+The incremental route after legalization then rerouted the nets of those 3,813 buffers on the congested route.
+The stage ended at 16:48 UTC after 154.5 minutes, with 207 congested gcells (so antenna repair was left to the
+detailed routes) and the route gate refused it:
+
+::
+
+    worst slack max -2.796
+    worst slack min -0.364
+    tns max -1316.891
+    route_gate: overflow 242, 0 nets with guides over a macro, congestion warnings 3, setup -2.796 ns
+      (floor -1.000 ns), hold -0.364 ns (floor -0.200 ns)
 
 R42: R41's clock tree, hold repaired on the placement estimate (trial)
 ----------------------------------------------------------------------
@@ -80,11 +94,11 @@ The first route and the setup repair repeat R41's to the digit (169 overflow, -3
 placement estimate 74 endpoints missed hold, the worst by 0.015 ns, and one round of 64 hold buffers brought it to
 +0.050 ns in seconds, against 1,750 endpoints at -1.218 ns on the global-routing estimate. The incremental route after
 legalization wrote no congestion report. Antenna repair then inserted 1,364 jumpers on 1,086 nets and 2,437 diodes,
-and the reroute that follows (GlobalRouter::repairAntennas, updateDirtyRoutes, FastRouteCore::mazeRouteMSMD) was
-still running at 16:36 UTC, half an hour after the diodes went in.
+and the reroute that follows (GlobalRouter::repairAntennas, updateDirtyRoutes, FastRouteCore::mazeRouteMSMD)
+stopped the stage after 86.4 minutes with GRT-0232 (routing congestion too high).
 
-The change stays off main: the route gate's hold figure on the global-routing estimate after it was not reached,
-and the two estimates differ by more than a nanosecond at the scan inputs of the window cache's write registers.
+The change stays off main: the stage did not reach the route gate, and the two estimates differ by more than a
+nanosecond at the scan inputs of the window cache's write registers.
 
 What the three runs show
 ------------------------
@@ -96,10 +110,10 @@ What the three runs show
   The overflow lies at the north edge beside the AXI pins (x 1,300 to 1,500 um), where the tile tags and the
   read-data buses meet, and between LS1 and WC3 (x 1,600 to 1,900 um, y 400 to 600 um). The tracker's 2,312
   cells lie along the north channel from x 236 to 1,031 um.
-- Every repair inside the global-route session reroutes on that route, and on it hold repair (R40, R41) and the
-  antenna reroute (R42) ran for over half an hour each without ending. The global-route stage alone took over
-  two hours in R41, so an empty build of the current RTL does not fit in one session until the first route
-  is clean again.
+- Every repair inside the global-route session reroutes on that route. Hold repair took about 110 minutes in
+  R41 and left the route worse (242 overflow, setup -2.796 ns), and in R42 the antenna reroute ended in
+  GRT-0232. The global-route stage took 154.5 minutes in R41, so an empty build of the current RTL does not fit
+  in one session, nor pass the route gate, until the first route is clean again.
 
 Stage times
 -----------
@@ -111,7 +125,7 @@ libs to placement                  3.0            2.8
 resize                             15.5           12.1
 detail, clock gates                0.2            0.2
 clock tree, its report             5.8, 0.7       8.7, 0.7
-global route                       73, stopped    over 140
+global route                       73, stopped    154.5, refused
 =================================  =============  =============
 
 runs/r40, runs/r41 and runs/r42 hold each run's stage times and an excerpt of its global-route log, and
