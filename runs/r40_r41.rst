@@ -129,5 +129,8 @@ global route                       73, stopped    154.5, refused
 =================================  =============  =============
 
 runs/r40, runs/r41 and runs/r42 hold each run's stage times and an excerpt of its global-route log, and
-runs/r41/congestion_first_route.txt the congested gcells of R41's first route. No stage after the global route
+runs/r41/congestion_first_route.txt the congested gcells of R41's first route. runs/r41/placement_congestion.png and
+runs/r41/density_by_region.txt are R41's placement seen by flow/pictures.py (RUDY and cell density by region, made
+after the run from its kept placement): the spine head, where the tile tags sit below the AXI pins, holds the most
+cell area (165,959 um2 at 47.9%) and the highest RUDY peak (0.62), with the east strip next (0.60). No stage after the global route
 ran, so no run of the current RTL has a detailed route, an extraction, a sign-off run or own checks.
