@@ -112,8 +112,8 @@ What the three runs show
   cells lie along the north channel from x 236 to 1,031 um.
 - Every repair inside the global-route session reroutes on that route. Hold repair took about 110 minutes in
   R41 and left the route worse (242 overflow, setup -2.796 ns), and in R42 the antenna reroute ended in
-  GRT-0232. The global-route stage took 154.5 minutes in R41, so an empty build of the current RTL does not fit
-  in one session, nor pass the route gate, until the first route is clean again.
+  GRT-0232. The global-route stage took 154.5 minutes in R41, so an empty build of the current RTL neither fits
+  in the five hours that the closure plan allows nor passes the route gate until the first route is clean again.
 
 Stage times
 -----------

@@ -53,7 +53,7 @@ flow/stage.py appends each stage's wall time, or "kept", to build/flow/stage_tim
 | sign-off run (`-j 12`) | 32.7 (beside a 12-thread trial for its last 20 minutes); about 31 (beside another run's stages); 28; 22; about 23 (beside R39's antenna stage); about 23 (beside R38's own checks) | release 1.0; R29; R34; R36; R38; R39 | 28.5 (`-j 10`) | R25 |
 | own checks | 30 (scan shift simulation about 24); 29; about 20; about 30 (beside R39's stages) | release 1.0; R34; R36; R38 | 27 (scan shift simulation 22) | R25 |
 
-The RTL of commit 62a3c44 does not yet build in one session: its first global route overflows (169 in run R41), on that route the global-route stage took 154.5 minutes, and the route gate refused the result (runs/r40_r41.rst). The estimates that follow are for the RTL before commit 31bd3e5. With R38's stages, an empty build would take about 16 minutes to the clock tree, 7 for the tree, 37 for global routing, 53 for detailed routing, about 90 for the ECO stage's three rounds (85.1 in R38, of which about 10 were the first round's repeat for a pin without an access point; R39's third round took 24.9), about 35 for the antenna stage alone (R37: 31.7; R38's 62.5 ran beside another run), 6 for the final stage and views, 23 for the sign-off run and about 25 for the own checks: about 4.9 hours, inside the five hours that the closure plan allows but with little to spare. With R36's stages, an empty build would take about 16 minutes to the clock tree, 7 for the tree, 37 for global routing, 53 for detailed routing, 59 for the ECO stage, 52 for the antenna stage, 8 for the final stage and views, 22 for the sign-off run and about 20 for the own checks: about 4.6 hours, inside the five hours that the closure plan allows (R36 ran from detailed routing, with the earlier stages kept from R34). R34's `make signoff` took 5.2 hours from the clock-tree stage (10:37 to 15:50 UTC, stages before it kept), of which 138.8 minutes were detailed routing held by one met1 short until pass 49; with the 16 minutes of the stages before the tree, an empty build would take about 5.5 hours, over the five hours that the closure plan allows. `make signoff` from an empty build took about 3.6 hours on twelve threads in release 1.0: 151 minutes of flow
+The RTL of commit 62a3c44 does not yet build within the five hours that the closure plan allows: its first global route overflows (169 in run R41), on that route the global-route stage took 154.5 minutes, and the route gate refused the result (runs/r40_r41.rst). The estimates that follow are for the RTL before commit 31bd3e5. With R38's stages, an empty build would take about 16 minutes to the clock tree, 7 for the tree, 37 for global routing, 53 for detailed routing, about 90 for the ECO stage's three rounds (85.1 in R38, of which about 10 were the first round's repeat for a pin without an access point; R39's third round took 24.9), about 35 for the antenna stage alone (R37: 31.7; R38's 62.5 ran beside another run), 6 for the final stage and views, 23 for the sign-off run and about 25 for the own checks: about 4.9 hours, inside the five hours that the closure plan allows but with little to spare. With R36's stages, an empty build would take about 16 minutes to the clock tree, 7 for the tree, 37 for global routing, 53 for detailed routing, 59 for the ECO stage, 52 for the antenna stage, 8 for the final stage and views, 22 for the sign-off run and about 20 for the own checks: about 4.6 hours, inside the five hours that the closure plan allows (R36 ran from detailed routing, with the earlier stages kept from R34). R34's `make signoff` took 5.2 hours from the clock-tree stage (10:37 to 15:50 UTC, stages before it kept), of which 138.8 minutes were detailed routing held by one met1 short until pass 49; with the 16 minutes of the stages before the tree, an empty build would take about 5.5 hours, over the five hours that the closure plan allows. `make signoff` from an empty build took about 3.6 hours on twelve threads in release 1.0: 151 minutes of flow
 stages, 33 of sign-off and 30 of own checks. The stages up to the clock tree ran at 22:40 UTC and the rest from
 23:16 UTC in the same build folder, after the clone was brought to the release commit (runs/release_1_0.rst).
 
