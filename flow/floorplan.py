@@ -39,6 +39,7 @@ halo = float(setting("MACRO_HALO"))
 column_gap = float(setting("COLUMN_GAP"))
 edge_gap = float(setting("EDGE_GAP"))
 sliver = float(setting("SLIVER"))
+bay_mouth = float(setting("BAY_MOUTH"))
 
 # Global routing cells are 6.9 um (15 met2 tracks) from the die origin; SRAM top edges 0.8 um above a multiple
 # of that routed, 2.5 and 3.6 um above overflowed.
@@ -234,6 +235,13 @@ blockage(vc0_box[0], core_y, vc0_box[2], vc0_box[1] - halo, True, "foot channel 
 # nets crossed the vector cache on met5 to the east way.
 blockage(spine[0], core_y, vc0_box[0] - halo, vc1_box[3] + halo, True, "west way, for wires")
 
+# The mouth of the east lower bay, where LS1 and WC3 face the spine, is kept for wires over its first BAY_MOUTH um.
+# In run R41 the placer filled it with interpolator and clock-tree cells, and the first global route overflowed on
+# met3 at the macros' west corners (x 1,656 to 1,690 um), where every wire between the spine and the bay turns.
+ls1_box, wc3_box = rect("ls1"), rect("wc3")
+blockage(spine[1], ls1_box[3] + halo, ls1_box[0] + bay_mouth, wc3_box[1] - halo, True,
+         "mouth of the east lower bay, for wires")
+
 # The east way stays open for cells. With both ways kept for wires (run R17), 409,000 um2 of placement area was
 # lost, and the interpolator, packed out of the spine, split across VC1 with its own nets crossing it on met5.
 
@@ -362,7 +370,7 @@ plan = {
     "utilization_pct": round(100 * cell_area / (core_width * core_height - macro_area), 2),
     "settings": {name: os.environ.get(name) for name in
                  ("CORE_UTILIZATION", "CORE_ASPECT", "CORE_SIZE", "CORE_MARGIN", "MACRO_HALO", "COLUMN_GAP",
-                  "WEST_WAY", "EDGE_GAP", "VECTOR_BAND", "SLIVER")},
+                  "WEST_WAY", "EDGE_GAP", "VECTOR_BAND", "SLIVER", "BAY_MOUTH")},
     "macros": {key: {"name": macros[key].getName(), "orient": ORIENT[key], "box": rect(key)} for key in macros},
     "regions": regions,
     "spine": spine,
