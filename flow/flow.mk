@@ -68,8 +68,9 @@ VECTOR_BAND := 170
 SLIVER := 14
 # Width of the east lower bay's mouth kept for wires (flow/floorplan.py).
 BAY_MOUTH := 40
-# The AXI pins keep this many um from each end of their span (flow/pins.tcl), clear of the corners of WC0 and WC1.
-AXI_PIN_INSET := 20
+# The AXI, side and stream pins keep this many um from each end of their spans (flow/pins.tcl), clear of the
+# macros' corners.
+PIN_INSET := 20
 
 # SETTINGS: PLACEMENT
 # Derived in the plan (Placement): the tile-cache netlist places 844,560 um2 of cells on 2,038,040 um2 of free
@@ -128,7 +129,7 @@ HOLD_MARGIN := 0.05
 
 export FLOW_DIR FLOW_THREADS TECH_LEF CELL_LEF CELL_GDS SLOW_LIB TYPICAL_LIB FAST_LIB MACROS MACRO_LEFS MACRO_LIBS \
        MACRO_GDS APPROVED DONT_USE SYNTH_DONT_USE LIB_DIR REPORT_DIR CLOCK_PS CORE_UTILIZATION CORE_ASPECT CORE_SIZE \
-       CORE_MARGIN MACRO_HALO COLUMN_GAP WEST_WAY EDGE_GAP VECTOR_BAND SLIVER BAY_MOUTH AXI_PIN_INSET PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
+       CORE_MARGIN MACRO_HALO COLUMN_GAP WEST_WAY EDGE_GAP VECTOR_BAND SLIVER BAY_MOUTH PIN_INSET PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
        SCAN_CHAINS FANOUT_LIMIT LEAF_FANOUT NODE_FANOUT RESIZE_BUFFER_GAIN MIN_ROUTING_LAYER DRT_END_ITER SRAM_CLOCK_LEAD BRANCH_TOLERANCE BRANCH_EARLY \
        MAX_ROUTING_LAYER MIN_CLOCK_LAYER CTS_BUFFERS GATE_SPAN GATE_GROUP BRANCH_SPAN BRANCH_WINDOW TREE_LEAF_REACH SETUP_MARGIN HOLD_MARGIN FLOW_SDC RULES_DIR
 export SYNTH_DIR := $(FLOW_DIR)/synth
@@ -197,7 +198,7 @@ flow-pins: flow-floorplan
 	@FLOW_INPUT=$(FLOORPLAN_DIR)/2_floorplan.odb FLOW_PLAN=$(FLOORPLAN_DIR)/floorplan.json \
 	  FLOW_OUTPUT=$(FLOORPLAN_DIR)/2_pins.odb \
 	  $(STAGE) pins --inputs flow/pins.tcl $(LOAD) $(FLOORPLAN_DIR)/2_floorplan.odb $(FLOORPLAN_DIR)/floorplan.json \
-	  --settings MACRO_HALO AXI_PIN_INSET --outputs $(FLOORPLAN_DIR)/2_pins.odb -- $(OPENROAD_RUN) flow/pins.tcl
+	  --settings MACRO_HALO PIN_INSET --outputs $(FLOORPLAN_DIR)/2_pins.odb -- $(OPENROAD_RUN) flow/pins.tcl
 
 flow-pdn: flow-pins
 	@FLOW_INPUT=$(FLOORPLAN_DIR)/2_pins.odb FLOW_OUTPUT=$(FLOORPLAN_DIR)/2_power.odb \

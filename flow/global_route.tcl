@@ -42,12 +42,13 @@ check_row_orientation global-route
 global_route_over_macros -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repaired.rpt
 
 # ANTENNAS
-# Repaired unless the route overflows in more than 50 gcells. With wide overflow the installed OpenROAD's reroute
-# after diode insertion stalls in FastRoute's search for the nets near each overflow (getCongestionNets): over
-# 40 minutes after 4,889 diodes in run R07, and detailed routing does not start on such a route anyway. In run
-# R24 the repair's incremental route left 11 gcells over by one track and wrote a congestion report, the stage
-# skipped repair for that alone, and the detailed routes then broke the rule on 1,019 nets. The SRAM inputs
-# carry a gate area in the flow's copy of their LEF, so their nets are repaired too.
+# Repaired only on a route without congestion. On a congested route the installed OpenROAD's reroute after diode
+# insertion stalls in FastRoute's search for the nets near each overflow (getCongestionNets): over 40 minutes
+# after 4,889 diodes in run R07, GRT-0232 (routing congestion too high) in run R42, and in runs R35 and R43 the
+# stage then stopped at its last estimate with EST-0005 (no global route), R43's after 105.5 minutes with 32
+# congested gcells after its hold repair. The route gate refuses a congested route anyway. The incremental
+# routes write their congestion into the report that the stage's first route named, so every report is counted.
+# The SRAM inputs carry a gate area in the flow's copy of their LEF, so their nets are repaired too.
 # Jumpers and diodes, as the installed repair chooses. In run R25 the jumpers existed only as guides: the detailed
 # router left 208 of 813 jumper nets on the lower layer and 78 of those broke the rule after detailed routing,
 # which the antenna stage then repaired (230 nets to 0). Diodes only (-diode_only) were tried in release 1.0's
@@ -62,7 +63,7 @@ foreach name {congestion_branches.rpt congestion_branches_1.rpt congestion_branc
     incr congested [regexp -all -line {^violation type:} [read $file]]
     close $file
 }
-if {$congested <= 50} {
+if {$congested == 0} {
     repair_antennas -iterations 5 -ratio_margin 30
     check_placement
     check_row_orientation global-route

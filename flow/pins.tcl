@@ -49,30 +49,44 @@ set_io_pin_constraint -group -order -pin_names [ports scan_en test_mode scan_in*
 
 place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks
 
-# AXI PINS SPREAD OVER THEIR SPAN
-# place_pins counts unplaced cells at the die's centre, so it packed the AXI pins at two tracks' pitch round the
-# die's centre line: m_axi_rdata took 120 um (x 1,348 to 1,468 um in run R41). Each read-data bit there gets an
-# input buffer and about four hold buffers at the clock-tree stage (the input's budget counts from the registers'
-# mean clock arrival), so the strip under those pins held 84% cell area after the tree, and the first global
-# route of run R41 overflowed there on met3 (23 of its 47 congested gcells). The pins are placed again in bus
-# order (read address first, at the fetch's west end, then read data) at an even pitch over the span that the
-# floorplan gives the interface, less AXI_PIN_INSET at each end, so that the cells behind them spread with them.
-set axi_pins [ports m_axi_ar* m_axi_r*]
-lassign [dict get $plan pin_spans axi span] low high
-set low [expr {$low + $::env(AXI_PIN_INSET)}]
-set high [expr {$high - $::env(AXI_PIN_INSET)}]
-set pitch [expr {($high - $low) / ([llength $axi_pins] - 1)}]
+# PINS SPREAD OVER THEIR SPANS
+# place_pins counts unplaced cells at the die's centre, so it packs each interface at two tracks' pitch at the
+# end of its span nearest that centre: in run R41 m_axi_rdata took 120 um of the AXI span (x 1,348 to 1,468 um),
+# and in run R43 the side pins 89 um at the top of the west lower bay. Each input there gets an input buffer and
+# hold buffers, which the input's budget (counted from the registers' mean clock arrival) calls for, so the cells
+# behind the pins crowd: the strip under the AXI pins held 84% cell area after R41's clock tree and its first
+# global route overflowed there (23 of 47 congested gcells), and after R43's hold repair the route was congested
+# beside the side pins. The AXI, side and stream pins are placed again in bus order at an even pitch over the span
+# that the floorplan gives each interface, less PIN_INSET at each end, so that the cells behind them spread with
+# them: the AXI read address first, at the fetch's west end, then the read data.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set die_top [expr {[[$block getDieArea] yMax] / double($units)}]
-set index 0
-foreach name $axi_pins {
-    set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
-    set width [expr {([$box xMax] - [$box xMin]) / double($units)}]
-    set height [expr {([$box yMax] - [$box yMin]) / double($units)}]
-    place_pin -pin_name $name -layer met2 -location [list [expr {$low + $index * $pitch}] [expr {$die_top - $height / 2}]] \
-        -pin_size [list $width $height] -force_to_die_boundary
-    incr index
+set die [$block getDieArea]
+proc spread {interface names layer} {
+    global plan block units die
+    lassign [dict get $plan pin_spans $interface span] low high
+    set edge [dict get $plan pin_spans $interface edge]
+    set low [expr {$low + $::env(PIN_INSET)}]
+    set high [expr {$high - $::env(PIN_INSET)}]
+    set pitch [expr {($high - $low) / ([llength $names] - 1)}]
+    set index 0
+    foreach name $names {
+        set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+        set width [expr {([$box xMax] - [$box xMin]) / double($units)}]
+        set height [expr {([$box yMax] - [$box yMin]) / double($units)}]
+        set along [expr {$low + $index * $pitch}]
+        switch $edge {
+            top { set location [list $along [expr {[$die yMax] / double($units) - $height / 2}]] }
+            left { set location [list [expr {[$die xMin] / double($units) + $width / 2}] $along] }
+            right { set location [list [expr {[$die xMax] / double($units) - $width / 2}] $along] }
+            default { error "pins: no spread on the $edge edge" }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width $height] -force_to_die_boundary
+        incr index
+    }
+    puts [format "pins: %d %s pins at a pitch of %.2f um from %.2f to %.2f um" [llength $names] $interface $pitch $low $high]
 }
-puts [format "pins: %d AXI pins at a pitch of %.2f um from x %.2f to %.2f um" [llength $axi_pins] $pitch $low $high]
+spread axi [ports m_axi_ar* m_axi_r*] met2
+spread side [ports side_*] met3
+spread stream [ports m_axis_*] met3
 write_db $output
