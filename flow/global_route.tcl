@@ -22,6 +22,15 @@ source flow/route_setup.tcl
 # start: WC3's clk0 branch net took 2,712 um of guides for a 220 um box), so the session keeps its first route.
 source flow/sram_branches.tcl
 
+# PORT BUDGETS ON THE ROUTE
+# The port budgets count from the register nearest the mean clock arrival (at_mean_arrival), as sign-off counts
+# them on its extraction, so the SDC is read again on the route's estimate. On run R43's first route the
+# global-routing estimate put the ungated register tree 0.65 ns later than the placement estimate at the slow
+# corner and the gated trees 0.27 to 0.33 ns later, so the reference chosen before the route, a register on a
+# gated tree, left the ungated port registers' inputs short of hold (a third of the 1,531 endpoints that missed
+# hold there were data pins, most of them port registers).
+read_sdc $::env(FLOW_SDC)
+
 # REPAIR WITH ROUTED PARASITICS
 # The branch rounds' edits stay in the estimator's set of invalid nets, which a global-routing estimate leaves
 # and a placement estimate clears: with the first alone, repair_design stopped here with EST-0104 (inconsistent
