@@ -63,38 +63,6 @@ def serpentine(flop):
     return band, x if band % 2 == 0 else -x
 
 
-# A chain keeps the flops of one clock domain together: within a half strip the flops are grouped by the net at
-# their clock pin (the ungated clock or one clock gate's output), the groups follow one another in the serpentine
-# order of their centres, and each group is swept in that order. A group spans at most DOMAIN_BAND um of the strip's
-# height, so that the ungated domain, which spans the whole strip, is taken band by band. On run R43's global route the ungated register
-# tree arrived 0.65 ns later than on the placement estimate at the slow corner and the gated trees 0.27 to 0.33 ns
-# later, and hold missed at 1,531 endpoints, most of them scan inputs whose chain had just crossed from one tree to
-# the other; a chain that stays in its domain crosses only between groups.
-DOMAIN_BAND = 200 * units
-
-
-def domain(flop):
-    iterm = flop.findITerm("CLK")
-    net = iterm.getNet() if iterm is not None else None
-    return net.getName() if net is not None else ""
-
-
-def sweep(half):
-    groups = {}
-    for flop in half:
-        groups.setdefault((domain(flop), int(centre(flop)[1] // DOMAIN_BAND)), []).append(flop)
-    def group_key(members):
-        xs = [centre(f)[0] for f in members]
-        ys = [centre(f)[1] for f in members]
-        band = int((sum(ys) / len(ys)) // BAND)
-        x = sum(xs) / len(xs)
-        return band, x if band % 2 == 0 else -x
-    ordered = []
-    for members in sorted(groups.values(), key=group_key):
-        ordered += sorted(members, key=serpentine)
-    return ordered
-
-
 falling = [flop for flop in flops if flop.findITerm("CLK_N") is not None]
 rising = [flop for flop in flops if flop.findITerm("CLK_N") is None]
 rising.sort(key=lambda flop: centre(flop))
@@ -105,8 +73,8 @@ for index in range(chain_count):
     strip = rising[start:end]
     start = end
     half = len(strip) // 2
-    up = sweep(strip[:half])
-    down = sweep(strip[half:])[::-1]
+    up = sorted(strip[:half], key=serpentine)
+    down = sorted(strip[half:], key=serpentine)[::-1]
     chains.append(up + down)
 
 # Falling-edge flops go first in the chain whose strip is nearest, then lengths are evened out again.
@@ -178,13 +146,12 @@ for index, chain in enumerate(chains):
         (x0, y0), (x1, y1) = centre(previous), centre(flop)
         length += (abs(x1 - x0) + abs(y1 - y0)) / units
     edges = sum(1 for flop in chain if flop in falling)
-    crossings = sum(1 for previous, flop in zip(chain, chain[1:]) if domain(previous) != domain(flop))
-    lines.append(f"{index:>5} {len(chain):>6} {edges:>8} {length / 1000:>9.1f} {crossings:>9}  {chain[0].getName()}  "
+    lines.append(f"{index:>5} {len(chain):>6} {edges:>8} {length / 1000:>9.1f}  {chain[0].getName()}  "
                  f"{chain[-1].getName()}")
 
 odb.write_db(tech.getDB(), target)
 with open(report, "w") as handle:
-    handle.write(f"{'chain':>5} {'flops':>6} {'falling':>8} {'wire_mm':>9} {'crossings':>9}  first  last\n")
+    handle.write(f"{'chain':>5} {'flops':>6} {'falling':>8} {'wire_mm':>9}  first  last\n")
     handle.write("\n".join(lines) + "\n")
 print(f"scan_stitch: {len(flops)} flops in {chain_count} chains of "
       f"{min(map(len, chains))} to {max(map(len, chains))}, {len(falling)} falling-edge flops first")
