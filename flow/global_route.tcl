@@ -39,12 +39,28 @@ estimate_parasitics -placement
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# HOLD ON THE ROUTE'S PARASITICS
+# On the global-routing estimate every hold buffer reroutes its nets at once, and each such reroute scans the
+# whole routing grid (FastRouteCore::getOverflow2Dmaze): about 1.6 seconds a buffer, 78 minutes for 2,871 buffers
+# in run R43. The route's estimate is therefore written at both corners and read back as parasitics, with the
+# placement estimate as the source for the nets that repair changes: hold is repaired on the route's clock
+# arrivals, which differ from the placement estimate's by up to 1.4 ns at the slow corner (R43), while each new
+# buffer's nets are estimated from placement. On R43's clock-tree database hold read -0.771 ns on the route's
+# estimate and -0.789 ns with its parasitics read back, and repair took 26 seconds there. The incremental route
+# starts before repair and legalization, so that it routes again the nets of every cell that they add or move.
+# Started after legalization, as up to run R24, it kept the guides of repair's buffers where repair had put
+# them, over WC3, and 10 nets reached detailed routing with guides over the macro.
+set estimate [file rootname $output]_estimate
+estimate_parasitics -global_routing -spef_file $estimate.spef
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner ${estimate}_$corner.spef
+    file delete ${estimate}_$corner.spef
+}
+global_route_over_macros -start_incremental
 source flow/hold_repair.tcl
 repair_hold_rounds $::env(HOLD_MARGIN) 20
-# The incremental route starts before legalization, so that it routes again the nets of every cell that
-# detailed placement moves. Started after it, as up to run R24, it kept the guides of repair's buffers where
-# repair had put them, over WC3, and 10 nets reached detailed routing with guides over the macro.
-global_route_over_macros -start_incremental
 detailed_placement
 check_placement
 check_row_orientation global-route
