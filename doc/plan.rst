@@ -373,6 +373,7 @@ The third floorplan puts the six 512x32 macros in two columns of three against t
 - WC2 and WC3 are written from the lower bay, and LS0 and LS1 face it with their only port. The interpolator stands in the east way beside the vector cache and in the east lower bay, with the output stream at the east end of that bay, and its pairs reach LS0 through the vector band.
 - VC0 and VC1 stand together at the foot of the spine, 100 um off the west column. VC0 is upright over a 40 um foot channel that carries its write port, and VC1 is flipped above it, so both read ports face the vector band between them, where the sequencer stands. The side pins come in at the west lower bay, where the side intake stands. The 100 um west way is kept for wires, and the 326 um east way holds the interpolator (runs R19 to R21).
 - Every window bank turns the side pins of its write port towards the spine. The side pins of the read port face the edge channel.
+- The AXI, side and stream pins stand in bus order at an even pitch over their spans, 20 um in from each end (the AXI pins at 5.04 um, the side and stream pins at about 2 um), so that the input and hold buffers behind them spread along the edge. Packed at two tracks' pitch, the read data took 120 um of the spine's head, the strip below held 84% cell area after the clock tree, and the first global route overflowed there (runs R41 and R43).
 
 The first two floorplans stood the macros in three tiers that crossed the core, with bands of 115 to 170 um between them, so the large units were smeared along 2 mm bands, and every connection from the top band down passed the 164 um passage beside VC1 (runs R10 to R13). In the outline step (section Outline step) the spine is 917 um wide over its whole height above the vector cache, and the ways beside the vector cache are 100 um (west) and 326 um (east) wide. The tables give that outline.
 
@@ -447,6 +448,7 @@ Halos are set by what each edge needs instead of 10 um on every side with 20 um 
 - The 15 um channel between a column and the core edge carries the side pins of the read port (about ten nets a bank) to its bays. It is a hard blockage, since its rows would be too short for a tap.
 - The line-store macros stand one gcell (6.9 um) above the core's foot, since their tied port 1 has clk1 and two address pins on that edge.
 - The foot channel under VC0 keeps its rows for VC0's write registers and is a soft blockage for all other cells.
+- The first 40 um of the east lower bay, between the west corners of LS1 and WC3, is a soft blockage kept for the wires that turn there between the spine and the bay; filled with the interpolator's cells, it overflowed the first global route (run R41).
 
 Cut lines
 ~~~~~~~~~
