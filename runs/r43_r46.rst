@@ -1,7 +1,7 @@
-Runs R43 to R45: the current RTL's global route without overflow
+Runs R43 to R46: the current RTL's global route without overflow
 ==================================================================
 
-Both runs lay out the RTL of commit 62a3c44 (the mends of R40 and R41) on twelve flow threads. Synthesis,
+The runs lay out the RTL of commit 62a3c44 (the mends of R40 and R41) on twelve flow threads. Synthesis,
 scan replacement and the libraries are kept by their digests from R41's build (the same RTL and scripts:
 72,004 cells).
 
@@ -119,8 +119,26 @@ placement estimate of the same database gives setup +0.186 ns and hold +0.017 ns
 estimate, on its incremental routes after antenna repair, reads about 1.3 ns of setup and 0.24 ns of hold worse
 than a fresh route was not traced.
 
-What the three runs show
-------------------------
+R46: where R45's last estimate is lost (trial)
+----------------------------------------------
+
+R45's global-route stage again on R45's clock tree (branch trial-estimate, not on main; stages before it kept by
+their digests, 20.1 minutes), with timing printed after hold repair and after the incremental route that follows
+it (runs/r46/timing_after_incremental_route.txt). The stage repeats R45's figures to the digit.
+
+::
+
+    trial: after hold repair, on its parasitics: setup -0.150 hold 0.050
+    trial: after the incremental route, its estimate: setup -1.809 hold -1.172
+    reports/grt_timing.txt after antenna repair: setup -1.808, hold -1.134
+
+So the incremental route after hold repair and legalization loses the timing, and antenna repair does not. Its
+worst setup path runs from the tracker's read_pointer[1] to head[8], through a chain of long-wire buffers of
+which two (wire960 and wire959) take 1.29 and 1.33 ns each on the incremental route's estimate; a fresh route of
+R45's database gives -0.524 ns. Why the incremental route routes those nets so much longer was not traced.
+
+What the runs show
+------------------
 
 - Spreading the AXI pins and keeping the east lower bay's mouth for wires removed the first route's overflow
   (R41: 169; R43: 0; R45: 0).
@@ -134,8 +152,12 @@ What the three runs show
   allows. The route gate refused R45's route, so no run of the current RTL has yet reached detailed routing.
 - Chains kept within clock domains cost more routing over the tracker than the north channel has (R44).
 
-Not done: the stage's last estimate against a fresh route (which of the incremental routes, the jumpers or the
-diodes moves it), and the tree balanced on the routed clock's parasitics.
+- The incremental route after hold repair and legalization costs 1.66 ns of setup and 1.2 ns of hold on the
+  stage's own estimate (R46), where a fresh route of the same database costs far less; that route, not the hold
+  repair, is what the route gate refused in R45.
+
+Not done: why the incremental route lengthens those nets (which nets it reroutes, and on which layers), and the
+tree balanced on the routed clock's parasitics.
 
 Stage times
 -----------
@@ -153,5 +175,5 @@ global route              105.5, EST-0005     15.1, stopped       18.6, gate ref
 
 runs/r43, runs/r44 and runs/r45 hold each run's stage times and an excerpt of its global-route log;
 runs/r43/congestion_after_hold.txt and runs/r44/congestion_first_route.txt the congested gcells named above, and
-runs/r45/fresh_route_query.txt the query on R45's route. The builds are R43's and R44's folders on this machine
+runs/r45/fresh_route_query.txt the query on R45's route, and runs/r46 the trial's stage times and printed timing. The builds are R43's and R44's folders on this machine
 (R45 ran in R44's).
