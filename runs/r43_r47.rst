@@ -1,4 +1,4 @@
-Runs R43 to R46: the current RTL's global route without overflow
+Runs R43 to R47: the current RTL's global route without overflow
 ==================================================================
 
 The runs lay out the RTL of commit 62a3c44 (the mends of R40 and R41) on twelve flow threads. Synthesis,
@@ -137,6 +137,28 @@ worst setup path runs from the tracker's read_pointer[1] to head[8], through a c
 which two (wire960 and wire959) take 1.29 and 1.33 ns each on the incremental route's estimate; a fresh route of
 R45's database gives -0.524 ns. Why the incremental route routes those nets so much longer was not traced.
 
+R47: the design routed afresh after hold repair (trial)
+-------------------------------------------------------
+
+R46's stage with, after the incremental route that follows hold repair, the whole design routed afresh in the same
+session, setup repair, a second hold repair on that route's parasitics read back and a second incremental route
+(branch trial-fresh-route, not on main; 29.3 minutes; runs/r47/global_route_excerpt.txt):
+
+::
+
+    trial: after hold repair, on its parasitics: setup -0.150 hold 0.050
+    trial: after the incremental route, its estimate: setup -1.809 hold -1.172
+    trial: fresh route after hold repair: setup -0.585 hold -1.412
+    trial: second repair and its incremental route: setup -1.278 hold 0.049
+    reports/grt_timing.txt: setup -1.290 (TNS -9.596), hold +0.001
+    route_gate: detailed routing not started: setup -1.290 ns is below -1.000 ns
+
+The fresh route had no overflow. The second hold repair added 923 buffers for 520 endpoints, and the incremental
+route after it lost setup again (-1.278 ns). Hold now passes the gate, setup does not; the worst setup path is
+again the tracker's read_pointer[1] to its head register. Hold on the two full routes of the same database
+differs by half a nanosecond (-0.897 ns in the query on R45's database, -1.412 ns here), so the global route's
+clock nets, and the hold that they set, move from one route to the next.
+
 What the runs show
 ------------------
 
@@ -155,6 +177,8 @@ What the runs show
 - The incremental route after hold repair and legalization costs 1.66 ns of setup and 1.2 ns of hold on the
   stage's own estimate (R46), where a fresh route of the same database costs far less; that route, not the hold
   repair, is what the route gate refused in R45.
+- Routing afresh and repairing again (R47) brings hold within the gate (+0.001 ns) but leaves setup at -1.290 ns
+  after the second incremental route, worst at the tracker's read_pointer to head path.
 
 Not done: why the incremental route lengthens those nets (which nets it reroutes, and on which layers), and the
 tree balanced on the routed clock's parasitics.
@@ -175,5 +199,5 @@ global route              105.5, EST-0005     15.1, stopped       18.6, gate ref
 
 runs/r43, runs/r44 and runs/r45 hold each run's stage times and an excerpt of its global-route log;
 runs/r43/congestion_after_hold.txt and runs/r44/congestion_first_route.txt the congested gcells named above, and
-runs/r45/fresh_route_query.txt the query on R45's route, and runs/r46 the trial's stage times and printed timing. The builds are R43's and R44's folders on this machine
+runs/r45/fresh_route_query.txt the query on R45's route, runs/r46 the trial's stage times and printed timing, and runs/r47 the second trial's. The builds are R43's and R44's folders on this machine
 (R45 ran in R44's).
