@@ -82,7 +82,7 @@ foreach net [dict values $diodes] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "antenna: [dict size $diodes] nets with new diodes or at the moved cells to reroute"
-global_route_over_macros -end_incremental -allow_congestion
+global_route_over_macros -end_incremental -allow_congestion -resistance_aware
 
 # ROUTING OF THE REPAIRED NETS
 detailed_route -output_drc $reports/antenna_drc_$round.rpt -verbose 1

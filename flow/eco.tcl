@@ -143,7 +143,7 @@ foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "eco: [dict size $touched] nets to reroute, $marked of them for routing violations"
-global_route_over_macros -end_incremental -allow_congestion
+global_route_over_macros -end_incremental -allow_congestion -resistance_aware
 
 # ROUTING
 # Fill goes in at the final stage, and antennas are repaired by the antenna stage in sessions of their own.

@@ -78,7 +78,7 @@ if {[dict size $unchain_removed]} {
             if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
     }
-    global_route_over_macros -end_incremental -allow_congestion
+    global_route_over_macros -end_incremental -allow_congestion -resistance_aware
     # remove_buffers with no argument strips every buffer, the clock tree's too: it is called only with names.
     remove_buffers {*}[dict keys $unchain_removed]
     global_route_over_macros -start_incremental

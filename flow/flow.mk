@@ -296,9 +296,9 @@ ROUTE_MAX_OVERFLOW ?= 0
 # round reroutes at most ECO_MAX_NETS nets, so the gate holds the global route to a small remainder. A lower floor
 # on the command line only, for a run whose record gives the reason.
 ROUTE_HOLD_FLOOR ?= -0.2
-# The stage's routes: its first route, the incremental routes of the SRAM branch rounds and the one after repair.
+# The stage's routes: its first route, the incremental routes of the SRAM branch rounds and those after repair.
 ROUTE_CONGESTION_REPORTS := congestion_branches congestion_branches_1 congestion_branches_2 congestion_branches_3 \
-  congestion_repaired
+  congestion_repaired congestion_setup
 flow-droute: flow-route
 	@$(PYTHON) scripts/route_gate.py --log $(FLOW_DIR)/logs/global-route.log --timing $(REPORT_DIR)/grt_timing.txt \
 	  --period-ps $(CLOCK_PS) --share $(ROUTE_SETUP_SHARE) --max-overflow $(ROUTE_MAX_OVERFLOW) \

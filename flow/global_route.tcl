@@ -22,6 +22,11 @@ source flow/route_setup.tcl
 # start: WC3's clk0 branch net took 2,712 um of guides for a 220 um box), so the session keeps its first route.
 source flow/sram_branches.tcl
 
+proc report_stage_slack {label} {
+    puts [format "global-route: %s, setup %.3f ns, hold %.3f ns" $label \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
 # PORT BUDGETS ON THE ROUTE
 # The port budgets count from the register nearest the mean clock arrival (at_mean_arrival), as sign-off counts
 # them on its extraction, so the SDC is read again on the route's estimate. On run R43's first route the
@@ -50,21 +55,39 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # estimate and -0.789 ns with its parasitics read back, and repair took 26 seconds there. The incremental route
 # starts before repair and legalization, so that it routes again the nets of every cell that they add or move.
 # Started after legalization, as up to run R24, it kept the guides of repair's buffers where repair had put
-# them, over WC3, and 10 nets reached detailed routing with guides over the macro.
-set estimate [file rootname $output]_estimate
-estimate_parasitics -global_routing -spef_file $estimate.spef
-estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner ${estimate}_$corner.spef
-    file delete ${estimate}_$corner.spef
+# them, over WC3, and 10 nets reached detailed routing with guides over the macro. The placement and routing
+# estimates after the incremental route clear the estimator's set of invalid nets, as before the first repair.
+proc repair_hold_on_route {label report} {
+    set estimate [file rootname $::env(FLOW_OUTPUT)]_estimate
+    estimate_parasitics -global_routing -spef_file $estimate.spef
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner ${estimate}_$corner.spef
+        file delete ${estimate}_$corner.spef
+    }
+    global_route_over_macros -start_incremental
+    repair_hold_rounds $::env(HOLD_MARGIN) 20
+    report_stage_slack "$label, hold repaired on the route's parasitics read back"
+    detailed_placement
+    check_placement
+    check_row_orientation global-route
+    global_route_over_macros -end_incremental -allow_congestion -resistance_aware -congestion_report_file $report
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    report_stage_slack "$label, after its incremental route"
 }
-global_route_over_macros -start_incremental
 source flow/hold_repair.tcl
-repair_hold_rounds $::env(HOLD_MARGIN) 20
-detailed_placement
-check_placement
-check_row_orientation global-route
-global_route_over_macros -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repaired.rpt
+repair_hold_on_route "first repair" $reports/congestion_repaired.rpt
+
+# SECOND REPAIR
+# The incremental route reroutes the nets of every cell that hold repair and legalization add or move, through what
+# room the route has left, and in trial R46 it cost 1.66 ns of setup against the repair's own figure. Setup is
+# repaired again on that route's estimate, which routes each change as it is made, and hold once more on its
+# parasitics read back.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_hold_on_route "second repair" $reports/congestion_setup.rpt
 
 # ANTENNAS
 # Repaired only on a route without congestion. On a congested route the installed OpenROAD's reroute after diode
@@ -82,7 +105,7 @@ global_route_over_macros -end_incremental -allow_congestion -congestion_report_f
 # route the worst hold ends were scan inputs of the WC3 and line-store write registers, clocked near 7.1 ns).
 set congested 0
 foreach name {congestion_branches.rpt congestion_branches_1.rpt congestion_branches_2.rpt congestion_branches_3.rpt
-        congestion_repaired.rpt} {
+        congestion_repaired.rpt congestion_setup.rpt} {
     if {![file exists $reports/$name]} continue
     set file [open $reports/$name]
     incr congested [regexp -all -line {^violation type:} [read $file]]

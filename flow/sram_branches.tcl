@@ -1,7 +1,11 @@
 # Sourced by flow/global_route.tcl after the design is loaded. The stage's first route: its overflow table is
 # printed for the route gate, and the SRAM branches are corrected on it with incremental routes.
-global_route_over_macros -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion_branches.rpt \
-    -verbose
+# Every route of the flow assigns layers by their resistance, since met1 and met2 carry about six times the
+# resistance per um of met3 and met4. On run R45's clock-tree database a route without it read hold -0.885 ns and
+# setup TNS -1,162 ns on its estimate, and one with it -0.304 ns and -381 ns, its worst detours over the burst
+# tracker and at the east lower bay gone from the clock nets.
+global_route_over_macros -congestion_iterations 30 -allow_congestion -resistance_aware \
+    -congestion_report_file $reports/congestion_branches.rpt -verbose
 
 # SRAM CLOCK BRANCHES ON THE ROUTE
 # The branches were built on the placement estimate, and global routing added 0.3 to 0.5 ns to every SRAM clock
@@ -45,7 +49,7 @@ for {set round 1} {$round <= 3 && [llength $corrections]} {incr round} {
         if {$swap eq "" || [lindex $swap 0] eq [$tap getName]} continue
         lappend moved [list $iterm $target [lindex $swap 0]]
     }
-    global_route_over_macros -end_incremental -allow_congestion \
+    global_route_over_macros -end_incremental -allow_congestion -resistance_aware \
         -congestion_report_file $reports/congestion_branches_$round.rpt
     if {![llength $moved]} break
     estimate_parasitics -global_routing
