@@ -1,6 +1,8 @@
 # TESTBENCH
 .PHONY: bench bench-faults
 
+BENCH_JOBS ?= $(shell nproc)
+
 bench:
 	tb/run_bench.sh
 
@@ -10,7 +12,8 @@ bench:
 # without a fault drives legal bursts of one to four beats and must pass.
 # The window order check must pass the edges run and fail it when it reads
 # the search's context wrongly or hides an MB from the interpolator's
-# current lines.
+# current lines. Those runs take tb/run_bench.sh's build while its stamp
+# matches, and rebuild it otherwise.
 ORDER_FAULTS := "+test=edges +window_order_fault" "+test=edges +window_order_fault=current_skip"
 FAULT_BENCH_DIR := build/memory_faults
 BENCH_FAULTS := \
@@ -23,7 +26,7 @@ BENCH_FAULTS := \
 
 bench-faults:
 	@mkdir -p $(FAULT_BENCH_DIR)
-	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) \
 	  --top-module memory_faults_tb --Mdir $(FAULT_BENCH_DIR)/obj -o sim tb/axi_memory.sv tb/memory_faults_tb.sv \
 	  > $(FAULT_BENCH_DIR)/build.log 2>&1 || { tail -n 20 $(FAULT_BENCH_DIR)/build.log; exit 1; }
 	@$(FAULT_BENCH_DIR)/obj/sim +fault=none > $(FAULT_BENCH_DIR)/none.log 2>&1; \

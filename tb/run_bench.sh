@@ -5,7 +5,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 out=${BENCH_DIR:-build/bench}
-jobs=${BENCH_JOBS:-4}
+build=${BENCH_BUILD_DIR:-build/bench_build}
+jobs=${BENCH_JOBS:-$(nproc)}
 run_seconds=${BENCH_RUN_SECONDS:-120}
 lib=$PDK_ROOT/sky130A/libs.ref
 
@@ -45,7 +46,14 @@ mkdir -p "$out/logs"
 rm -f "$out"/logs/*.verdict
 
 # BUILD
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+build_failed() {
+  echo "$1"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+}
+
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+  || build_failed "bench build failed, design.json gives no RTL list"
 # The SRAM pin checks are bound into the macro models, the window order
 # check into the sequencer and the window cache, and the interpolator's
 # enable check into the top. Sign-off's bench may not reach inside the
@@ -56,17 +64,66 @@ models="$lib/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
         $lib/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
         $lib/sky130_fd_sc_hd/verilog/primitives.v
         $lib/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v"
+sources=($rtl $models $bench)
+flags=(--binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT
+       -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY=
+       --x-initial unique --x-assign unique --top-module deint_tb -o bench -Irtl)
 
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
-  --x-initial unique --x-assign unique -j "$jobs" \
-  --top-module deint_tb --Mdir "$out/obj" -o bench -Irtl \
-  $rtl $models $bench > "$out/build.log" 2>&1
-if [ $? -ne 0 ] || [ ! -x "$out/obj/bench" ]; then
-  grep -m 5 '%Error' "$out/build.log"
-  echo "bench build failed, see $out/build.log"
-  echo "0 passed, ${#runs[@]} failed"
-  exit 1
+for tool in verilator flock sha256sum "${CXX:-g++}"; do
+  command -v "$tool" > /dev/null || build_failed "bench build failed, $tool is missing"
+done
+for file in "${sources[@]}"; do
+  [ -f "$file" ] || build_failed "bench build failed, $file is missing"
+done
+
+# BUILD STAMP
+# The build is shared by every caller (make bench-faults among them) and is
+# reused only while its stamp matches. -j sets parallelism alone, so it is
+# left out of the stamp.
+stamp=$({ printf '%s\n' "${flags[@]}" \
+  && verilator --version && command -v verilator && verilator --getenv VERILATOR_ROOT \
+  && "${CXX:-g++}" --version | head -n 1 \
+  && printf 'CXX=%s CXXFLAGS=%s CPPFLAGS=%s LDFLAGS=%s\n' "${CXX:-}" "${CXXFLAGS:-}" "${CPPFLAGS:-}" "${LDFLAGS:-}" \
+  && sha256sum "${sources[@]}"; } | sha256sum | cut -d ' ' -f 1; exit "${PIPESTATUS[0]}") \
+  || build_failed "bench build failed, the build stamp could not be made"
+
+current() {
+  [ -x "$build/obj/bench" ] && [ "$(cat "$build/stamp" 2> /dev/null)" = "$stamp" ]
+}
+
+# Callers with a matching stamp share the lock. A rebuild takes it alone, so
+# no run starts from a half-built binary and no rebuild removes a binary in use.
+mkdir -p "$build"
+exec 9> "$build/lock"
+flock -s 9
+if current; then
+  echo "bench build: reused $build/obj, stamp ${stamp:0:16}"
+else
+  flock -x 9
+  if current; then
+    echo "bench build: reused $build/obj, stamp ${stamp:0:16}"
+  else
+    rm -rf "$build/obj" "$build/stamp"
+    build_start=$SECONDS
+    verilator "${flags[@]}" -j "$jobs" --Mdir "$build/obj" "${sources[@]}" > "$build/build.log" 2>&1
+    if [ $? -ne 0 ] || [ ! -x "$build/obj/bench" ]; then
+      grep -m 5 '%Error' "$build/build.log"
+      build_failed "bench build failed, see $build/build.log"
+    fi
+
+    # Every source that Verilator read, other than its own, must be in the stamp.
+    read_files=$(sed -n 's/^S .*"\([^"]*\)"$/\1/p' "$build/obj/Vdeint_tb__verFiles.dat" 2> /dev/null)
+    [ -n "$read_files" ] || build_failed "bench build failed, Verilator's list of files read is missing"
+    unstamped=$(printf '%s\n' "$read_files" | grep -v -e "^$(verilator --getenv VERILATOR_ROOT)/" -e '/verilator_bin$' \
+      | grep -v -x -F -f <(printf '%s\n' "${sources[@]}"))
+    if [ -n "$unstamped" ]; then
+      rm -rf "$build/obj"
+      build_failed "bench build failed, the stamp leaves out $(echo $unstamped)"
+    fi
+    echo "$stamp" > "$build/stamp"
+    echo "bench build: built $build/obj in $((SECONDS - build_start)) s, stamp ${stamp:0:16}"
+  fi
+  flock -s 9
 fi
 
 # RUNS
@@ -77,7 +134,7 @@ run_one() {
   name=$(echo "$args" | tr -d '+' | tr ' ' ',')
   local log=$out/logs/$name.log
   local start=$SECONDS
-  timeout "$run_seconds" "$out/obj/bench" $args +period_ns=12.5 > "$log" 2>&1
+  timeout "$run_seconds" "$build/obj/bench" $args +period_ns=12.5 > "$log" 2>&1
   local status=$?
   local last
   last=$(grep -v '^\s*$' "$log" | grep -v '^- ' | tail -n 1)
