@@ -1,0 +1,95 @@
+Run R48: the current RTL through detailed routing and sign-off
+===============================================================
+
+R48 lays out the RTL of commit 62a3c44 with the flow of commit ca8eb3f on twelve threads. The stages up to the
+clock tree are R45's, kept by their digests (runs/r43_r47.rst), so the run starts at the global-route stage.
+
+Cause
+-----
+
+R45's route gate refused a route whose stage had repaired setup and hold to within 0.15 ns, and trial R46 showed
+that the incremental route after hold repair and legalization lost 1.66 ns of setup and 1.2 ns of hold. The
+guides of R45's stage database show why. Of the nets that the incremental routes rerouted, some took long detours
+through the congested gcells over the burst tracker (x 600 to 950 um, y 1,750 to 1,850 um) and at the mouth of the
+east lower bay. The net between the long-wire buffers wire960 and wire959 on R46's worst path has a half-perimeter
+of 146 um and 4,009 um of guides, 2,456 um of them on met1 and met2, and the register tree's clknet_7_58_0_clk_regs
+over the tracker has 382 um and 3,919 um. Metal 1 and 2 carry about six times the resistance per um of met3 and
+met4, and the installed router's layer assignment ignores that unless asked (global_route -resistance_aware).
+
+Query routes of R45's clock-tree database, without repair (runs/r48/first_route_query.txt):
+
+==========================  ==================  ==================
+first route                 default             -resistance_aware
+==========================  ==================  ==================
+hold, worst (ns)            -0.885              -0.304
+hold endpoints under zero   572                 157
+setup TNS (ns)              -1,162              -381
+nets over 2,000 um detour   75                  53
+route time, four threads    320 s               433 s
+==========================  ==================  ==================
+
+Fix
+---
+
+Commit ca8eb3f routes with resistance-aware layer assignment everywhere the flow routes: the first route, the SRAM
+branch rounds, the incremental routes after repair, and the ECO and antenna stages' incremental routes. The
+global-route stage now repairs in two rounds. The first repairs hold on the route's parasitics read back and routes
+the changes incrementally. The second repairs setup on that route's estimate, then hold again the same way. The
+stage prints setup and hold after each step (runs/r48/global_route_excerpt.txt):
+
+::
+
+    global-route: first repair, hold repaired on the route's parasitics read back, setup 0.116 ns, hold 0.050 ns
+    global-route: first repair, after its incremental route, setup -1.094 ns, hold 0.040 ns
+    global-route: second repair, hold repaired on the route's parasitics read back, setup 0.110 ns, hold 0.050 ns
+    global-route: second repair, after its incremental route, setup -0.096 ns, hold 0.044 ns
+    route_gate: overflow 0, 0 nets with guides over a macro, congestion warnings 0, setup -0.088 ns
+    (floor -1.000 ns), hold 0.043 ns (floor -0.200 ns)
+
+The first route had no overflow (45.60% of the resources). Hold repair needed 534 buffers for 369 endpoints, against
+2,218 in R45. The incremental route after it still cost setup (-1.094 ns, again at the tracker's head register),
+but not hold, and the second setup repair on the route took the worst path to -0.090 ns with 6 buffers and 27
+resizes. Antenna repair went from 1,717 nets to none.
+
+=======================  ============  ============  ============
+global-route stage       R45           R47 (trial)   R48
+=======================  ============  ============  ============
+hold buffers             2,218         3,141         538
+last estimate, setup     -1.808 ns     -1.290 ns     -0.088 ns
+last estimate, hold      -1.134 ns     +0.001 ns     +0.043 ns
+route gate               refused       refused       passed
+stage time               18.6 min      29.3 min      27.6 min
+=======================  ============  ============  ============
+
+The incremental route's loss of setup at the tracker is not gone, only repaired after it. Why the incremental
+router detours rerouted nets where a fresh route does not was not traced further.
+
+Detailed routing and the ECO stage
+----------------------------------
+
+Detailed routing ran the router's 25 passes (DRT_END_ITER 24) in 84.4 minutes and left 25 violations to the ECO
+stage (82,081 after the first pass, 315 after the eighth, 25 to 35 from the twelfth on). The ECO stage's three
+rounds took 85.1 minutes, each on its own extraction (reports/eco_timing_N.txt):
+
+=======================  =============  =============  =============
+ECO round                setup (ns)     hold (ns)      nets rerouted
+=======================  =============  =============  =============
+1, before its edits      +0.135         -0.093
+1, after its edits       +0.157         -0.086         160
+2, before its edits      +0.155         -0.314
+2, after its edits       +0.155         +0.020         1,032
+3, before its edits      +0.142         +0.018
+3, after its edits       +0.142         +0.021         28
+=======================  =============  =============  =============
+
+The first round added 21 long-wire buffers and 39 clock buffers for the slew limit and moved 11 port registers to
+leaves nearer the mean clock arrival. Its reroute cost 0.23 ns of hold, which the second round's hold repair took
+back. Slew over the limit is left on the tree's upper levels, as in R39: the third round's extraction still lists
+clock pins such as clkbuf_7_80_0_clk_regs/X at 1.27 ns and long-wire buffer inputs up to 2.01 ns (wire11665/A).
+
+Antennas and the final stage
+----------------------------
+
+The antenna stage took 81.3 minutes: 221 nets over the ratio after the ECO stage, then 21, 1, 1 and 1 after its
+repair rounds, and none at the sixth session's check. The final stage wrote the database, DEF, netlist, SPEF at
+three corners and GDS in 3.7 minutes.

@@ -2,13 +2,13 @@
 
 deint turns each coded field of 1080i 4:2:2 video into a progressive frame. It takes the decoder's vectors over a 64-bit side link, reads windows of the two opposite-parity reference fields and the current field over a 128-bit AXI4 read port, refines each vector over nine half-pel candidates by SAD, and blends a motion-compensated sample with an edge-directed intra-field estimate for every missing line. The frame leaves on a 64-bit AXI4-Stream. The block is closed flat on sky130hd at 80 MHz with eight OpenRAM macros and only the fab's approved subset of sky130_fd_sc_hd.
 
-![Routed layout of run R39, drawn from its final database: window banks WC0 to WC3 and line store LS0 and LS1 in two columns, vector caches VC0 and VC1 in the middle column, logic in the two horizontal channels and the two vertical ways](runs/r39/routed_layout.png)
+![Routed layout of run R48, drawn from its final GDS: window banks WC0 to WC3 and line store LS0 and LS1 in two columns, vector caches VC0 and VC1 in the middle column, logic in the two horizontal channels and the two vertical ways](runs/r48/routed_layout.png)
 
-The picture is the routed layout of run R39 (runs/r38.rst), made from commit cd9d6bc before the RTL mends described below, drawn by flow/layout_picture.py from the run's final DEF, with the supply grid drawn faintly under the signal wiring. The block is **not signed off** and **misses its outline**. The frozen outline (2,130.9 x 1,725.4 um) did not route in three floorplans: the first (R07), the three tiers (R10 to R13, 13,215 to 44,755 overflow) and the third, macro columns around an open spine (R14, 31,826). Only met5 crosses a macro, and the macros leave 40% of the core, so the die-area target stays in signoff/pending and the block is closed in the smallest 1.25:1 outline that run R14's measured crossings call for, a core of 2,325.76 x 1,860.48 um and a die of 2,391.40 x 1,913.12 um (doc/plan.rst, Outline step).
+The picture is the routed layout of run R48 (runs/r48.rst), made from commit ca8eb3f with the RTL of commit 62a3c44, drawn by flow/layout_picture.py. The block is **not signed off** and **misses its outline**. The frozen outline (2,130.9 x 1,725.4 um) did not route in three floorplans: the first (R07), the three tiers (R10 to R13, 13,215 to 44,755 overflow) and the third, macro columns around an open spine (R14, 31,826). Only met5 crosses a macro, and the macros leave 40% of the core, so the die-area target stays in signoff/pending and the block is closed in the smallest 1.25:1 outline that run R14's measured crossings call for, a core of 2,325.76 x 1,860.48 um and a die of 2,391.40 x 1,913.12 um (doc/plan.rst, Outline step).
 
-The RTL changed after run R39, at commits 31bd3e5 and 62a3c44 (RTL freeze, below): the burst tracker holds 72 bursts behind a registered head, a beat taken at the edge of an AR handshake is not counted against that burst, and the descriptor registers load from select flops that reg_rst_n cannot pulse. The current RTL has no finished layout yet. Runs R40 to R42 (runs/r40_r41.rst) laid it out from an empty build as far as the global-route stage, whose first route overflowed (169 in R41). With the AXI, side and stream pins at an even pitch over their spans and the east lower bay's mouth kept for wires, the first route has no overflow (runs R43 and R45, runs/r43_r47.rst). R43's hold repair on the global-routing estimate took about 78 minutes for 2,871 buffers and left 32 congested gcells, and the stage stopped with EST-0005 after antenna repair on that route. R45 repairs hold on the route's parasitics read back (2,218 buffers in seconds, the stage in 18.6 minutes), but on the stage's last estimate setup was -1.808 ns and hold -1.134 ns, and the route gate refused the route; a fresh route of the same database reads setup -0.524 ns and hold -0.897 ns at the slow corner, and a trial of that stage (R46) shows that the incremental route after hold repair and legalization, not the repair, loses the 1.66 ns of setup; routing the design afresh after hold repair and repairing again (trial R47) brings hold to +0.001 ns but leaves setup at -1.290 ns, below the gate's -1.0 ns, at the tracker's read_pointer to head path. The global-routing estimate clocks the ungated register tree 0.65 ns later than the placement estimate that the tree is built on, and the gated trees about 0.3 ns later, which sets the hold repair and the worst paths. No run of the current RTL has reached detailed routing. Until a run of the current RTL ends, the layout and sign-off figures below are run R39's, made from commit cd9d6bc, whose RTL is that before the mends. R39's verdict is **SIGNOFF FAIL** (signoff 1.6d, runs/r38.rst, runs/signoff.csv, runs/r39/signoff_excerpt.txt) on the slack class's pending row alone, which that run made needless and which signoff/pending no longer lists. 26 classes pass, among them slack (setup +0.089 ns at ss, hold +0.010 ns at ff, in both modes at every corner), clocks (port skew 0.362 ns against 0.5, clock slew 130.32 ps against 150), the supply grid, static IR drop (0.569%), DRC, LVS, routing and antennas, and the own checks passed 6 of 6. Two are open, so the block is not signed off: electrical (84 pins over the 0.75 ns slew limit at ss and 2 at tt, 51 of them clock-tree pins on the upper levels of the tree, and one SRAM output 0.13 fF over its capacitance limit) and the die-area goal. signoff/pending gives each open item's figure and cause.
+The RTL changed after run R39, at commits 31bd3e5 and 62a3c44 (RTL freeze, below): the burst tracker holds 72 bursts behind a registered head, a beat taken at the edge of an AR handshake is not counted against that burst, and the descriptor registers load from select flops that reg_rst_n cannot pulse. Run R48 (runs/r48.rst) lays out that RTL with the flow of commit ca8eb3f, which routes with layers assigned by their resistance and repairs the global route in two rounds; before it, the route gate refused every global route of the current RTL (runs R40 to R47, runs/r40_r41.rst and runs/r43_r47.rst). Its global route passed the route gate (setup -0.088 ns, hold +0.043 ns on the stage's last estimate, no overflow), detailed routing left 25 violations to the ECO stage, whose three rounds ended at setup +0.142 ns and hold +0.021 ns on their own extraction, and the antenna stage ended with no net over the ratio. Its sign-off run had not ended when this was written, so the layout and sign-off figures below are still run R39's, made from commit cd9d6bc, whose RTL is that before the mends. R39's verdict is **SIGNOFF FAIL** (signoff 1.6d, runs/r38.rst, runs/signoff.csv, runs/r39/signoff_excerpt.txt) on the slack class's pending row alone, which that run made needless and which signoff/pending no longer lists; two items are open, electrical (slew and one capacitance limit) and the die-area goal. signoff/pending gives each open item's figure and cause.
 
-The runs that led to R39's figures, and what each decided, are recorded in runs/ (runs/index.rst lists them). The stage times of each run are in flow/README.md (Stage times).
+The runs that led to R48's figures, and what each decided, are recorded in runs/ (runs/index.rst lists them). The stage times of each run are in flow/README.md (Stage times).
 
 ## Targets and results
 

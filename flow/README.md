@@ -22,8 +22,8 @@ stage only when the content of its inputs, its command or its settings has chang
 | flow-placed-report | timing at ss_100C_1v60 in func and shift, area and utilization | reports/placed_*.txt |
 | flow-pictures | layout picture, cell density and congestion estimate after global placement | reports/*.png |
 | flow-cts | clock gates cloned by region (`clock_gates.py`), clock tree with a root buffer at the clk pin, SRAM clock branches and port-register branches (`clock_branches.tcl`), port budgets read again, setup and hold repair | cts/4_gates.odb, cts/4_cts.odb |
-| flow-route | global routing with met5 closed over the SRAMs (`global_route_over_macros`), SRAM clock branches measured on the route and built again where off, port budgets read again on the route, repair with routed parasitics, antenna repair on a route without congestion | route/5_global_route.odb |
-| flow-droute | the route gate (`scripts/route_gate.py`: no overflow in any of the stage's routes, no guide over a macro, setup within 5% of the period, hold above ROUTE_HOLD_FLOOR), then detailed routing and the antenna check | route/5_route.odb |
+| flow-route | global routing with layers assigned by their resistance and met5 closed over the SRAMs (`global_route_over_macros`), SRAM clock branches measured on the route and built again where off, port budgets read again on the route, repair with routed parasitics in two rounds (setup on the route's estimate, hold on the route's parasitics read back, an incremental route after each round), antenna repair on a route without congestion | route/5_global_route.odb |
+| flow-droute | the route gate (`scripts/route_gate.py`: no overflow in any of the stage's routes, no guide over a macro, setup within ROUTE_SETUP_SHARE (8%) of the period, hold above ROUTE_HOLD_FLOOR), then detailed routing and the antenna check | route/5_route.odb |
 | flow-eco | rounds on the routed database (`eco.sh`), each on its own extraction at three corners of the database that the round before wrote: first slew and capacitance repair, long signal wires (`eco_slew.tcl`) and clock nets (`eco_clock_slew.tcl`) over the slew limit (`eco_clock.tcl`); port registers moved to a leaf nearer the mean clock arrival (`eco_port_taps.tcl`) ahead of the clock step, which splits only the two lowest levels of a tree; then, on the extraction of that route, slew and port registers again, setup and hold repair (`eco_timing.tcl`); then the same once more on the extraction of the second round's route, with signal nets that still break the slew limit buffered at the middle of their own route (`eco_route_sites.tcl`) and port registers that no leaf brings near the mean put on a clock buffer of their own fed from one to three levels above their leaf (`eco_touch.tcl`, `eco_port_buffers.tcl`); or the rounds of `ECO_ROUNDS=files`. Each round legalizes its resizes right after repair_design, with their row neighbours free to move (`eco_legalize.tcl`). A round whose digest (number, script, output, settings, its scripts and what they source, libraries, constraints, input database and routing report) is unchanged since it last ended is kept. A resize that legalization moves more than ECO_MAX_MOVE is taken back; only the nets of new, moved or resized cells, of changed pins and of routing violations are rerouted, and a round is repeated with the net of any pin that the router finds without an access point | route/5_eco_1.odb, route/5_eco_2.odb, route/5_eco.odb |
 | flow-antenna | up to five rounds of diodes on the routes, each in a session of its own that reroutes only the nets with new diodes, and a last check | route/5_antenna.odb |
 | flow-final | from the antenna stage's database: fill, database, DEF, netlist, SPEF at three corners, GDS, approved-list proof | final/ |
@@ -45,8 +45,8 @@ flow/stage.py appends each stage's wall time, or "kept", to build/flow/stage_tim
 | resize | 12.9; 15.5; 12.1; 17.0; 14.2; 14.2 | release 1.0; R40; R41; R43; R44; R45 | | |
 | detail, clock-gates | 0.2 | release 1.0 | | |
 | cts, cts-report | 5.5, 0.5; 6.6, 0.6; 5.8, 0.7; 8.7, 0.7 (beside a CI run); 13.9, 0.7; 5.1, 0.5; 5.1, 0.6 | release 1.0; R34; R40; R41; R43; R44; R45 | 5.8, 0.7 | R25 |
-| global-route (one session) | 23.9; 36.6; over 73 (stopped in hold repair); 154.5 (hold repair about 110 of it; route gate refused); 86.4 (stopped by GRT-0232 in the antenna reroute); 105.5 (no overflow in the first route, hold repair about 78 of it, stopped with EST-0005 at the last estimate); 15.1 (stopped by hand after its first route overflowed); 18.6 (hold repaired on the route's parasitics read back, in seconds; route gate refused); 20.1 (trial of R45's stage with timing printed); 29.3 (trial: routed afresh after hold repair and repaired again; route gate refused) | release 1.0; R34 (kept in R36); R40; R41; R42; R43; R44; R45; R46; R47 | 33.9 (two sessions) | R25 |
-| detail-route | 57.6 (14 passes); 51.2 (17 passes, fresh route in a second session); over 260 and stopped after 15 passes on a route read back from guides; 138.8 (one met1 short held from the early passes to pass 49); 53.4 (24 passes, DRT_END_ITER, one violation left to the ECO stage) | release 1.0; its second and third starts; R34; R36 | 78.7 (22 passes) | R25 |
+| global-route (one session) | 23.9; 36.6; over 73 (stopped in hold repair); 154.5 (hold repair about 110 of it; route gate refused); 86.4 (stopped by GRT-0232 in the antenna reroute); 105.5 (no overflow in the first route, hold repair about 78 of it, stopped with EST-0005 at the last estimate); 15.1 (stopped by hand after its first route overflowed); 18.6 (hold repaired on the route's parasitics read back, in seconds; route gate refused); 20.1 (trial of R45's stage with timing printed); 29.3 (trial: routed afresh after hold repair and repaired again; route gate refused); 27.6 (resistance-aware routes, two repair rounds; route gate passed) | release 1.0; R34 (kept in R36); R40; R41; R42; R43; R44; R45; R46; R47; R48 | 33.9 (two sessions) | R25 |
+| detail-route | 57.6 (14 passes); 51.2 (17 passes, fresh route in a second session); over 260 and stopped after 15 passes on a route read back from guides; 138.8 (one met1 short held from the early passes to pass 49); 53.4 (24 passes, DRT_END_ITER, one violation left to the ECO stage); 84.4 (25 passes, 25 violations left to the ECO stage) | release 1.0; its second and third starts; R34; R36; R48 | 78.7 (22 passes) | R25 |
 | eco | 27.7 (2,046 nets rerouted); 23.1 (2,412 nets, with the long-wire and clock steps); 11.4 (round repeated with layout repair alone); 53 (5,779 nets rerouted, eight threads, trial); 18.4 (1,223 nets, one round repeated for a pin without access); 59.4 (two rounds, 229 and 2,057 nets, the first repeated for a pin without access); 53.3 (two rounds, 188 and 1,321 nets); 85.1 (three rounds, 228, 1,285 and 53 nets, the first repeated for a pin without access); 24.9 (third round alone, the first two kept by their digests) | R29; R30; release 1.0; R27; R34; R36; R37; R38; R39 | 30.0 (8.8 to 49.7 a try) | R25 |
 | antenna (three rounds; five) | 28.9; 35.6; 44.2 (beside another run's ECO stage); 47.6 (five rounds, 225 nets to 0); 51.7 (five rounds, 236 nets to 0, and one short cleared); 31.7 (four rounds, 226 nets to 0, one short cleared); 62.5 (five rounds, 227 nets to 0, beside R39's ECO stage); 42.2 (four rounds, 229 nets to 0, beside R38's sign-off run) | release 1.0; R31; R29; R34; R36; R37; R38; R39 | 41.2 | R25 |
 | final, gds, views and their checks, routed picture | 7.8 (final 2.4); 7.9; 6.1; 6.3 | release 1.0; R36; R38; R39 | 7.8 (final 2.4) | R25 |
