@@ -59,7 +59,7 @@ R44   scan chains by clock domain     global route    -         -         -     
 R45   side pins, hold on route SPEF   global route    -1.808    -4.274    -1.134     0         -        -
 R46   R45, timing after incr. route   global route    -1.809    -         -1.172     0         -        -
 R47   R46, routed afresh, repaired    global route    -1.290    -9.596    +0.001     0         -        -
-R48   resistance-aware routes (ca8)  GDS             +0.142    0         +0.021     0         25       -
+R48   resistance-aware routes         GDS             +0.142    0         +0.021     0         25       -
 ====  ==============================  ==============  ========  ========  =========  ========  =======  ==================
 
 WNS, TNS and hold are the flow's own figures (flow SDC, slow corner for setup, fast for hold) at the stage reached,
