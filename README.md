@@ -74,7 +74,7 @@ Entries 44 to 47 of half 0 never chosen after the pointer wraps (rtl/tile_first_
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which CI runs from `.ci/run`: cases, model tests, every run of `tb/run_bench.sh` with its bound checks, the bench's planted faults, the descriptor reset check, sign-off function checks (lock, design, bench, coverage, mutants), flow through global placement, four-state reset check, `signoff --early`, the floorplan check and the supply feed points. The bench and its planted faults run beside the other steps and share one testbench build, which is rebuilt whenever the stamp of its flags, tools and sources changes. A clean run of commit ecda81b took 963 s (16.1 minutes, against the aim of 20) on 15 cores beside a 12-thread layout run, and the testbench build (946 s) set that time |
+| `make ci` | the test command, which CI runs from `.ci/run`: cases, model tests, every run of `tb/run_bench.sh` with its bound checks, the bench's planted faults, the descriptor reset check, sign-off function checks (lock, design, bench, coverage, mutants), flow through global placement, four-state reset check, `signoff --early`, the floorplan check and the supply feed points. The bench and its planted faults run beside the other steps and share one testbench build, which is rebuilt whenever the stamp of its flags, tools and sources changes. Clean runs took 963 s on commit ecda81b and 879 s on 7c6e32a (16.1 and 14.7 minutes, against the aim of 20), on 15 cores beside a 12-thread layout run, and the testbench build (946 and 870 s) set that time |
 | `make cases` | regenerates the bench's cases from the reference model (`make check-cases` compares them) |
 | `bash tb/run_bench.sh` | builds the testbench with Verilator and runs its twenty-six runs, with the SRAM pin checks bound into the macro models, the window order check into the sequencer and the window cache, and a check of the interpolator's registered clock-gate enables against their combinational form into the top |
 | `make bench-faults` | drives one bad burst for each burst check of the bench's memory model, then runs the edges test clean, with the search's context misread and with one current-lines request hidden from the window order check, and fails unless the clean run passes and every check fails on its fault |
