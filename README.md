@@ -6,7 +6,7 @@ deint turns each coded field of 1080i 4:2:2 video into a progressive frame. It t
 
 The picture is the routed layout of run R48 (runs/r48.rst), made from commit ca8eb3f with the RTL of commit 62a3c44, drawn by flow/layout_picture.py. The block is **not signed off** and **misses its outline**. The frozen outline (2,130.9 x 1,725.4 um) did not route in three floorplans: the first (R07), the three tiers (R10 to R13, 13,215 to 44,755 overflow) and the third, macro columns around an open spine (R14, 31,826). Only met5 crosses a macro, and the macros leave 40% of the core, so the die-area target stays in signoff/pending and the block is closed in the smallest 1.25:1 outline that run R14's measured crossings call for, a core of 2,325.76 x 1,860.48 um and a die of 2,391.40 x 1,913.12 um (doc/plan.rst, Outline step).
 
-The RTL changed after run R39, at commits 31bd3e5 and 62a3c44 (RTL freeze, below): the burst tracker holds 72 bursts behind a registered head, a beat taken at the edge of an AR handshake is not counted against that burst, and the descriptor registers load from select flops that reg_rst_n cannot pulse. Run R48 (runs/r48.rst) lays out that RTL with the flow of commit ca8eb3f, which routes with layers assigned by their resistance and repairs the global route in two rounds; before it, the route gate refused every global route of the current RTL (runs R40 to R47, runs/r40_r41.rst and runs/r43_r47.rst). Its global route passed the route gate (setup -0.088 ns, hold +0.043 ns on the stage's last estimate, no overflow), detailed routing left 25 violations to the ECO stage, whose three rounds ended at setup +0.142 ns and hold +0.021 ns on their own extraction, and the antenna stage ended with no net over the ratio. Its sign-off run had not ended when this was written, so the layout and sign-off figures below are still run R39's, made from commit cd9d6bc, whose RTL is that before the mends. R39's verdict is **SIGNOFF FAIL** (signoff 1.6d, runs/r38.rst, runs/signoff.csv, runs/r39/signoff_excerpt.txt) on the slack class's pending row alone, which that run made needless and which signoff/pending no longer lists; two items are open, electrical (slew and one capacitance limit) and the die-area goal. signoff/pending gives each open item's figure and cause.
+The RTL changed after run R39, at commits 31bd3e5 and 62a3c44 (RTL freeze, below): the burst tracker holds 72 bursts behind a registered head, a beat taken at the edge of an AR handshake is not counted against that burst, and the descriptor registers load from select flops that reg_rst_n cannot pulse. Run R48 (runs/r48.rst) lays out that RTL with the flow of commit ca8eb3f, which routes with layers assigned by their resistance and repairs the global route in two rounds; before it, the route gate refused every global route of the current RTL (runs R40 to R47, runs/r40_r41.rst and runs/r43_r47.rst). Its global route passed the route gate (setup -0.088 ns, hold +0.043 ns on the stage's last estimate, no overflow), detailed routing left 25 violations to the ECO stage, whose three rounds ended at setup +0.142 ns and hold +0.021 ns on their own extraction, and the antenna stage ended with no net over the ratio. Its sign-off run (signoff 1.6d) fails: hold in mode shift at tt and ff at the register port's data inputs (27 endpoints at ff, worst -0.035 ns, csr_wdata[1] to u_csr.wdata_pin[1]) and the port skew of one register (u_interpolator.u_blend.weight_d[1][4], 0.513 ns against 0.5 at ss); setup passes at every corner in both modes, and electrical is open on its pending rows (111 pins over the slew limit at ss, 27 at tt, and wire1590/X at 518 fF against 495.3 at ss). DRC and routing had not ended when this was written, and the own checks had not run, so the layout and sign-off figures below are still run R39's, made from commit cd9d6bc, whose RTL is that before the mends. R39's verdict is **SIGNOFF FAIL** (signoff 1.6d, runs/r38.rst, runs/signoff.csv, runs/r39/signoff_excerpt.txt) on the slack class's pending row alone, which that run made needless and which signoff/pending no longer lists; two items are open, electrical (slew and one capacitance limit) and the die-area goal. signoff/pending gives each open item's figure and cause.
 
 The runs that led to R48's figures, and what each decided, are recorded in runs/ (runs/index.rst lists them). The stage times of each run are in flow/README.md (Stage times).
 
