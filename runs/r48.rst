@@ -93,3 +93,39 @@ Antennas and the final stage
 The antenna stage took 81.3 minutes: 221 nets over the ratio after the ECO stage, then 21, 1, 1 and 1 after its
 repair rounds, and none at the sixth session's check. The final stage wrote the database, DEF, netlist, SPEF at
 three corners and GDS in 3.7 minutes.
+
+Sign-off
+--------
+
+``make signoff`` ran the sign-off run (signoff 1.6d, ``-j 12``, about 53 minutes) and then the own checks
+(runs/r48/signoff_excerpt.txt):
+
+::
+
+    SIGNOFF FAIL deint (not signed off): 25 passed; failed: slack, clocks; open: electrical, goals
+    fail hold/shift/ff_n40C_1v95: -0.035284 ns (at least 0), csr_wdata[1] to u_csr.wdata_pin[1]$_DFF_P_/D;
+      27 of 57763 endpoints miss, by 0.3702 ns in all
+    fail hold/shift/tt_025C_1v80: -0.024449 ns, the same path; 6 endpoints miss
+    fail port_skew/func/ss_100C_1v60/clk: 0.51335 ns (at most 0.5),
+      u_interpolator.u_blend.weight_d[1][4]$_SDFF_PN1_/CLK at 5.552, mean 6.065; 1 of 325 port registers over
+
+==========================  ========================  ========================
+sign-off                    R39 (cd9d6bc)             R48 (ca8eb3f)
+==========================  ========================  ========================
+setup, ss                   +0.089 ns                 +0.116 ns
+hold, worst                 +0.010 ns (ff)            -0.035 ns (ff, shift)
+port skew, ss               0.362 ns                  0.513 ns
+clock slew, tt              130.32 ps                 135.44 ps
+slew, pins over at ss, tt   84, 2                     111, 27
+DRC, LVS, routing           pass                      pass
+IR drop, power              0.569%, 177.4 mW          0.567%, 175.9 mW
+verdict                     FAIL (a needless row)     FAIL (slack, clocks)
+==========================  ========================  ========================
+
+Setup passes in both modes at every corner, and hold passes in mode func at every corner (+0.004 ns at ff). The
+hold misses are the register port's data inputs in mode shift at tt and ff, and the ECO stage's hold repair left
+them; why was not traced. The port register u_interpolator.u_blend.weight_d[1][4] lies 0.513 ns early of the mean
+at ss, where the ECO rounds left five port registers outside their window. Electrical and the die-area goal stay
+open on their rows of signoff/pending, updated to this run's figures.
+
+What was not done: an ECO round on this routed database for the two failures, and a second sign-off run.

@@ -6,23 +6,23 @@ deint turns each coded field of 1080i 4:2:2 video into a progressive frame. It t
 
 The picture is the routed layout of run R48 (runs/r48.rst), made from commit ca8eb3f with the RTL of commit 62a3c44, drawn by flow/layout_picture.py. The block is **not signed off** and **misses its outline**. The frozen outline (2,130.9 x 1,725.4 um) did not route in three floorplans: the first (R07), the three tiers (R10 to R13, 13,215 to 44,755 overflow) and the third, macro columns around an open spine (R14, 31,826). Only met5 crosses a macro, and the macros leave 40% of the core, so the die-area target stays in signoff/pending and the block is closed in the smallest 1.25:1 outline that run R14's measured crossings call for, a core of 2,325.76 x 1,860.48 um and a die of 2,391.40 x 1,913.12 um (doc/plan.rst, Outline step).
 
-The RTL changed after run R39, at commits 31bd3e5 and 62a3c44 (RTL freeze, below): the burst tracker holds 72 bursts behind a registered head, a beat taken at the edge of an AR handshake is not counted against that burst, and the descriptor registers load from select flops that reg_rst_n cannot pulse. Run R48 (runs/r48.rst) lays out that RTL with the flow of commit ca8eb3f, which routes with layers assigned by their resistance and repairs the global route in two rounds; before it, the route gate refused every global route of the current RTL (runs R40 to R47, runs/r40_r41.rst and runs/r43_r47.rst). Its global route passed the route gate (setup -0.088 ns, hold +0.043 ns on the stage's last estimate, no overflow), detailed routing left 25 violations to the ECO stage, whose three rounds ended at setup +0.142 ns and hold +0.021 ns on their own extraction, and the antenna stage ended with no net over the ratio. Its sign-off run (signoff 1.6d) fails: hold in mode shift at tt and ff at the register port's data inputs (27 endpoints at ff, worst -0.035 ns, csr_wdata[1] to u_csr.wdata_pin[1]) and the port skew of one register (u_interpolator.u_blend.weight_d[1][4], 0.513 ns against 0.5 at ss); setup passes at every corner in both modes, and electrical is open on its pending rows (111 pins over the slew limit at ss, 27 at tt, and wire1590/X at 518 fF against 495.3 at ss). DRC and routing had not ended when this was written, and the own checks had not run, so the layout and sign-off figures below are still run R39's, made from commit cd9d6bc, whose RTL is that before the mends. R39's verdict is **SIGNOFF FAIL** (signoff 1.6d, runs/r38.rst, runs/signoff.csv, runs/r39/signoff_excerpt.txt) on the slack class's pending row alone, which that run made needless and which signoff/pending no longer lists; two items are open, electrical (slew and one capacitance limit) and the die-area goal. signoff/pending gives each open item's figure and cause.
+The RTL changed after run R39, at commits 31bd3e5 and 62a3c44 (RTL freeze, below): the burst tracker holds 72 bursts behind a registered head, a beat taken at the edge of an AR handshake is not counted against that burst, and the descriptor registers load from select flops that reg_rst_n cannot pulse. Run R48 (runs/r48.rst) lays out that RTL with the flow of commit ca8eb3f, which routes with layers assigned by their resistance and repairs the global route in two rounds; before it, the route gate refused every global route of the current RTL (runs R40 to R47, runs/r40_r41.rst and runs/r43_r47.rst). Its global route passed the route gate (setup -0.088 ns, hold +0.043 ns on the stage's last estimate, no overflow), detailed routing left 25 violations to the ECO stage, whose three rounds ended at setup +0.142 ns and hold +0.021 ns on their own extraction, and the antenna stage ended with no net over the ratio. Its sign-off run gives **SIGNOFF FAIL** (signoff 1.6d, runs/r48/signoff_excerpt.txt): hold fails in mode shift at tt and ff at the register port's data inputs (27 endpoints at ff, worst -0.035 ns, csr_wdata[1] to u_csr.wdata_pin[1]), and the port skew of one register (u_interpolator.u_blend.weight_d[1][4], 0.513 ns against 0.5 at ss). 25 classes pass, among them setup in both modes at every corner (+0.116 ns at ss), DRC, LVS, routing, antennas, the supply grid and static IR drop (0.567%). Electrical is open on its pending rows (111 pins over the slew limit at ss and 27 at tt, and wire1590/X at 518 fF against 495.3 at ss), and so is the die-area goal, so the block is not signed off. signoff/pending gives each open item's figure and cause.
 
 The runs that led to R48's figures, and what each decided, are recorded in runs/ (runs/index.rst lists them). The stage times of each run are in flow/README.md (Stage times).
 
 ## Targets and results
 
-Sign-off figures are from run R39 (signoff 1.6d, runs/r38.rst, runs/signoff.csv), whose RTL is that before commits 31bd3e5 and 62a3c44: `make signoff` of commit cd9d6bc on twelve threads, the stages up to detailed routing and the ECO stage's first two rounds kept by their digests. Verdict: SIGNOFF FAIL on the slack class's pending row alone (every slack item passes; the row is gone from signoff/pending), otherwise open; not signed off. Figures marked R34 are the previous quoted run's (commit 0e49dee, runs/r33_r34.rst). Figures marked REL4 are release 1.0's (commit ee93c63, runs/release_1_0.rst). Figures marked R36 and R37 are those runs' (commits 66371ab and 2352a9b, runs/r36.rst); those marked R38 are run R38's (commit 900d06e, the ECO stage's first three-round run, runs/r38.rst, runs/r38/signoff_excerpt.txt). Cycles per MB are the time from the last beat of MB row 0 to the last beat of the field, divided by the number of MBs after row 0, with every port at full rate and a fixed read latency.
+Sign-off figures are from run R48 (signoff 1.6d, runs/r48.rst, runs/signoff.csv, runs/r48/signoff_excerpt.txt): `make signoff` of commit ca8eb3f on twelve threads, the stages up to the clock tree kept from run R45 by their digests. Verdict: SIGNOFF FAIL on slack (hold in mode shift at the register port) and clocks (one port register's skew), with electrical and the die-area goal open; not signed off. Rows marked R39 give the figures of the RTL before commits 31bd3e5 and 62a3c44 (commit cd9d6bc, runs/r38.rst). Figures from the own checks are R39's until R48's own checks are recorded. Cycles per MB are the time from the last beat of MB row 0 to the last beat of the field, divided by the number of MBs after row 0, with every port at full rate and a fixed read latency.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock (func, ss_100C_1v60) | 12.5 ns, 375 ps setup uncertainty, 5% OCV | sign-off setup WNS +0.089 ns, met at every endpoint (worst u_refine_search.step[2] to column_sum[4][8]); the interpolator path that missed from R29 to R38 (R34: -0.129 ns; R37: -0.374; R38: -0.087) lost a chain of 19 single-fanout buffers laid along an early route (2,978 um of hops for 684 um) | R39, cd9d6bc |
-| hold (func and shift, three corners) | not negative | passes: +0.010 ns at ff, +0.023 ns at tt, +0.071 ns at ss, in both modes; the ECO stage's three rounds added 635 and 15 hold buffers on top of the earlier stages'; R34: -0.004 ns at tt | R39, cd9d6bc |
-| scan shift (shift) | 50 ns | setup met in shift at every corner; hold as above | R39, cd9d6bc |
-| register clock | 40 ns, asynchronous | crossings pass; sdc, constrained and exceptions pass | R39, cd9d6bc |
-| port budgets and skew | AXI 6.8 ns, side 5.0 ns, register port 16 ns, stream 5.6 ns; port registers within 0.5 ns of the mean (func) | output and input setup met; sign-off port skew 0.362 ns at ss (0 of 323 over; u_line_store.odd_word[29], which the ECO stage's third round put on a clock buffer of its own fed two levels above its leaf); the own clock report counts the same 323 and gives 0.367 ns; R34: 0.692 ns at 2; R37: 0.693 ns at 1; R38: 0.352 ns | R39, cd9d6bc |
-| clock slew | 150 ps at the registers | passes: 130.32 ps at tt at u_interpolator.current_slot[468], 0 of 17,891 pins over; R34: 156.66 ps at 9 | R39, cd9d6bc |
-| slew, capacitance | 0.75 ns, Liberty limits | 84 pins over the slew limit at ss and 2 at tt (none at ff), worst 1.237 ns at wire819/A, a long-wire buffer on a two-pin net across the middle row of macros (a miss; 51 of the 84 are clock-tree pins on levels above the two that the ECO clock step splits, 20 antenna diodes); one SRAM output over its capacitance limit at ss (u_line_store.u_ls0 dout0[3], 27.69 fF against 27.56, a miss); R34: 172 pins at ss, 21 at tt, 12 at ff; R38: 77 at ss, none at tt or ff | R39, cd9d6bc |
+| core clock (func, ss_100C_1v60) | 12.5 ns, 375 ps setup uncertainty, 5% OCV | sign-off setup WNS +0.116 ns, met at every endpoint in both modes at every corner (worst u_refine_search.load_token[34] to a column sum of search group 0); R39, the RTL before the mends: +0.089 ns | R48, ca8eb3f |
+| hold (func and shift, three corners) | not negative | **fails** in mode shift: -0.035 ns at ff (27 of 57,763 endpoints, 0.370 ns in all) and -0.024 ns at tt (6 endpoints), worst csr_wdata[1] to u_csr.wdata_pin[1], the register port's data inputs; +0.041 ns at ss in shift; func passes at every corner (+0.004 ns at ff, +0.015 ns at tt, +0.107 ns at ss); why the ECO stage's hold repair left them is not traced | R48, ca8eb3f |
+| scan shift (shift) | 50 ns | setup met in shift at every corner (+22.788 ns at ss); hold as above | R48, ca8eb3f |
+| register clock | 40 ns, asynchronous | crossings pass; sdc, constrained and exceptions pass | R48, ca8eb3f |
+| port budgets and skew | AXI 6.8 ns, side 5.0 ns, register port 16 ns, stream 5.6 ns; port registers within 0.5 ns of the mean (func) | output and input setup met; **port skew fails** at ss by one register: u_interpolator.u_blend.weight_d[1][4] at 5.552 ns against a mean of 6.065 (0.513 ns, 1 of 325 over); 0.288 ns at tt and 0.183 ns at ff; reg_clk 0.077 ns of 1.2 | R48, ca8eb3f |
+| clock slew | 150 ps at the registers | passes: 135.44 ps at tt at u_interpolator.current_slot[159], 0 of 18,660 pins over | R48, ca8eb3f |
+| slew, capacitance | 0.75 ns, Liberty limits | 111 pins over the slew limit at ss and 27 at tt (none at ff), worst 1.697 ns at _103095_/C and the antenna diodes on its net (a miss, signoff/pending); one pin over its capacitance limit at ss, wire1590/X at 518 fF against 495.3 (a miss); R39: 84 pins at ss and 2 at tt, and an SRAM output 0.13 fF over | R48, ca8eb3f |
 | throughput | 128 cycles per MB sustained | 121.27 (workload), 121.77 at 135 cycles of latency | bench, 62a3c44 |
 | throughput, scattered vectors | 128 cycles per MB (a goal) | 121.70 with the beat-wide tile cache | bench run scattered, 62a3c44 |
 | throughput, scattered at 135 cycles of latency | 128 cycles per MB | 122.65 | bench run scattered at +latency=135, 62a3c44 |
@@ -37,14 +37,14 @@ Sign-off figures are from run R39 (signoff 1.6d, runs/r38.rst, runs/signoff.csv)
 | descriptor registers at reg_rst_n | an ignored write is never loaded, a write cut by the reset loads whole or not at all (interface note, Resets) | passes: all five registers load through a select flop that the reset can only lower; 366 trials of each case with no register wrong, 192 cut writes of case B loaded whole and 174 kept out; commit 6b311a0 fails on six reset flops in every load and on 11 trials of case A and 6 of case B | make descriptor-reset, 31bd3e5; make ci, 72beb61, b3ea3aa and 697a51c |
 | hold buffers | under 8% of cell area | 4,557 buffers, 2.05% of cell area | R39, cd9d6bc, own checks |
 | utilization | (the plan's 48% at synthesis) | 49.68% of the core less macros on the routed layout, 36.60% for the synthesized and scan-replaced cells alone | R39, cd9d6bc, own checks |
-| routing | met1 to met5, no overflow, no violation | passes: zero global-route overflow; detailed route in 24 passes with one met1 short left (R36's route, kept), which each ECO round routed again and the antenna stage's first round cleared by giving hold9304 a site of padding; the antenna rounds' reroutes at zero; 0 opens, 0 shorts in sign-off | R39, cd9d6bc |
-| antennas | no violation | passes: 229 nets after the ECO stage, 0 after the antenna stage's three repair rounds (229, 22, 2) | R39, cd9d6bc |
-| DRC, LVS | kit deck clean, layout matches | passes: 0 DRC hits (236 KLayout rules); LVS 291,522 instances, 0 opens, 0 shorts; macros are black boxes, density not checked | R39, cd9d6bc |
-| static IR drop, power | 3% per rail, 6 mW per SRAM | 0.569% on VGND and 0.557% on VPWR at 177.43 mW (workload, typical corner), pass | R39, cd9d6bc |
+| routing | met1 to met5, no overflow, no violation | passes: zero global-route overflow; detailed route in 25 passes with 25 violations left, which the ECO stage's reroutes cleared; 0 opens, 0 shorts, 0 violations in sign-off over 94,099 signal nets | R48, ca8eb3f |
+| antennas | no violation | passes: 221 nets after the ECO stage, 0 after the antenna stage's five repair rounds (221, 21, 1, 1, 1) and its check | R48, ca8eb3f |
+| DRC, LVS | kit deck clean, layout matches | passes: 0 DRC hits (236 KLayout rules); LVS 290,171 instances, 94,174 nets and 408 ports compared, 0 opens, 0 shorts; macros are black boxes, density not checked | R48, ca8eb3f |
+| static IR drop, power | 3% per rail, 6 mW per SRAM | 0.567% on VGND and 0.547% on VPWR at 175.9 mW (workload, typical corner), pass | R48, ca8eb3f |
 | function | bench, coverage, mutants | sign-off's bench (the twelve runs of design.json and the seven extra runs of signoff/deint.toml, without the binds) 16 of 16 items, coverage and mutants pass (survivors below); tb/run_bench.sh's 26 runs, with the SRAM same-address, window order and clock-gate enable checks bound in, pass | make ci, 72beb61, b3ea3aa and 697a51c |
-| gate-level simulation | bench on the synthesized and final netlists | passes, 24 of 24 | R39, cd9d6bc |
-| equivalence | final netlist equal to the synthesized one | passes (6 of 6) | R39, cd9d6bc |
-| RTL match | final netlist against the RTL | passes (6 of 6) | R39, cd9d6bc |
+| gate-level simulation | bench on the synthesized and final netlists | passes, 24 of 24 | R48, ca8eb3f |
+| equivalence | final netlist equal to the synthesized one | passes (6 of 6) | R48, ca8eb3f |
+| RTL match | final netlist against the RTL | passes (6 of 6) | R48, ca8eb3f |
 
 Figures through a macro are estimates, since the SRAM timing views are typical only and derated by 10%. The SRAM read and input paths of both modes at both corners are in the own checks' reports (sram_paths_CORNER_MODE.txt), also as estimates.
 
