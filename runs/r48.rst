@@ -123,8 +123,12 @@ verdict                     FAIL (a needless row)     FAIL (slack, clocks)
 ==========================  ========================  ========================
 
 Setup passes in both modes at every corner, and hold passes in mode func at every corner (+0.004 ns at ff). The
-hold misses are the register port's data inputs in mode shift at tt and ff, and the ECO stage's hold repair left
-them; why was not traced. The port register u_interpolator.u_blend.weight_d[1][4] lies 0.513 ns early of the mean
+hold misses are the register port's data inputs in mode shift at tt and ff. The flow repairs on
+constraints/flow.sdc, which cuts every path from the csr_* inputs to clk (REGISTER PORT IN THE FLOW), while in
+mode shift those flops run on clk through the clock mux and sign-off times their inputs at the tester's window
+with a minimum input delay of 0 (constraints/shift.sdc). No stage of the flow therefore repairs hold on them, and
+R39 passed them by margin alone. A mend is to repair hold on those inputs against the shift constraints, in the
+global-route stage and the ECO stage's timing round. The port register u_interpolator.u_blend.weight_d[1][4] lies 0.513 ns early of the mean
 at ss, where the ECO rounds left five port registers outside their window. Electrical and the die-area goal stay
 open on their rows of signoff/pending, updated to this run's figures.
 

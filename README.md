@@ -17,7 +17,7 @@ Sign-off figures are from run R48 (signoff 1.6d, runs/r48.rst, runs/signoff.csv,
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock (func, ss_100C_1v60) | 12.5 ns, 375 ps setup uncertainty, 5% OCV | sign-off setup WNS +0.116 ns, met at every endpoint in both modes at every corner (worst u_refine_search.load_token[34] to a column sum of search group 0); R39, the RTL before the mends: +0.089 ns | R48, ca8eb3f |
-| hold (func and shift, three corners) | not negative | **fails** in mode shift: -0.035 ns at ff (27 of 57,763 endpoints, 0.370 ns in all) and -0.024 ns at tt (6 endpoints), worst csr_wdata[1] to u_csr.wdata_pin[1], the register port's data inputs; +0.041 ns at ss in shift; func passes at every corner (+0.004 ns at ff, +0.015 ns at tt, +0.107 ns at ss); why the ECO stage's hold repair left them is not traced | R48, ca8eb3f |
+| hold (func and shift, three corners) | not negative | **fails** in mode shift: -0.035 ns at ff (27 of 57,763 endpoints, 0.370 ns in all) and -0.024 ns at tt (6 endpoints), worst csr_wdata[1] to u_csr.wdata_pin[1], the register port's data inputs; +0.041 ns at ss in shift; func passes at every corner (+0.004 ns at ff, +0.015 ns at tt, +0.107 ns at ss); the flow repairs on constraints/flow.sdc, which cuts the csr_* inputs from clk, the clock those flops run on in shift, so no stage repairs their hold (runs/r48.rst) | R48, ca8eb3f |
 | scan shift (shift) | 50 ns | setup met in shift at every corner (+22.788 ns at ss); hold as above | R48, ca8eb3f |
 | register clock | 40 ns, asynchronous | crossings pass; sdc, constrained and exceptions pass | R48, ca8eb3f |
 | port budgets and skew | AXI 6.8 ns, side 5.0 ns, register port 16 ns, stream 5.6 ns; port registers within 0.5 ns of the mean (func) | output and input setup met; **port skew fails** at ss by one register: u_interpolator.u_blend.weight_d[1][4] at 5.552 ns against a mean of 6.065 (0.513 ns, 1 of 325 over); 0.288 ns at tt and 0.183 ns at ff; reg_clk 0.077 ns of 1.2 | R48, ca8eb3f |
