@@ -2,8 +2,8 @@
 # printed for the route gate, and the SRAM branches are corrected on it with incremental routes.
 # Every route of the flow assigns layers by their resistance, since met1 and met2 carry about six times the
 # resistance per um of met3 and met4. On run R45's clock-tree database a route without it read hold -0.885 ns and
-# setup TNS -1,162 ns on its estimate, and one with it -0.304 ns and -381 ns, its worst detours over the burst
-# tracker and at the east lower bay gone from the clock nets.
+# setup TNS -1,162 ns on its estimate, and one with it -0.304 ns and -381 ns; the worst detour of a clock net, 3,263 um
+# over the burst tracker, was gone, and the second, 2,216 um near (1,819, 767) um, halved.
 global_route_over_macros -congestion_iterations 30 -allow_congestion -resistance_aware \
     -congestion_report_file $reports/congestion_branches.rpt -verbose
 
