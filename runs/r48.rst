@@ -133,3 +133,9 @@ at ss, where the ECO rounds left five port registers outside their window. Elect
 open on their rows of signoff/pending, updated to this run's figures.
 
 What was not done: an ECO round on this routed database for the two failures, and a second sign-off run.
+
+The own checks passed 6 of 6 (reports/own_*.txt): every one of the 96,960 standard cells on the approved list in
+the netlist and the database, 37,588 bits shifted through the eight chains (2,332 to 2,333 flops) on the routed
+netlist with no mismatch, control outputs known in all 64 cycles after reset, 50.64% utilization of the core less
+macros, hold buffers 1.74% of cell area (3,943), and the own clock report's 325 port registers with a skew of
+0.511 ns at ss, against sign-off's 0.513 ns.

@@ -12,7 +12,7 @@ The runs that led to R48's figures, and what each decided, are recorded in runs/
 
 ## Targets and results
 
-Sign-off figures are from run R48 (signoff 1.6d, runs/r48.rst, runs/signoff.csv, runs/r48/signoff_excerpt.txt): `make signoff` of commit ca8eb3f on twelve threads, the stages up to the clock tree kept from run R45 by their digests. Verdict: SIGNOFF FAIL on slack (hold in mode shift at the register port) and clocks (one port register's skew), with electrical and the die-area goal open; not signed off. Rows marked R39 give the figures of the RTL before commits 31bd3e5 and 62a3c44 (commit cd9d6bc, runs/r38.rst). Figures from the own checks are R39's until R48's own checks are recorded. Cycles per MB are the time from the last beat of MB row 0 to the last beat of the field, divided by the number of MBs after row 0, with every port at full rate and a fixed read latency.
+Sign-off figures are from run R48 (signoff 1.6d, runs/r48.rst, runs/signoff.csv, runs/r48/signoff_excerpt.txt): `make signoff` of commit ca8eb3f on twelve threads, the stages up to the clock tree kept from run R45 by their digests. Verdict: SIGNOFF FAIL on slack (hold in mode shift at the register port) and clocks (one port register's skew), with electrical and the die-area goal open; not signed off. Rows marked R39 give the figures of the RTL before commits 31bd3e5 and 62a3c44 (commit cd9d6bc, runs/r38.rst). The own checks passed 6 of 6 on R48's layout. Cycles per MB are the time from the last beat of MB row 0 to the last beat of the field, divided by the number of MBs after row 0, with every port at full rate and a fixed read latency.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -30,13 +30,13 @@ Sign-off figures are from run R48 (signoff 1.6d, runs/r48.rst, runs/signoff.csv,
 | throughput, 4096-byte stride | 128 cycles per MB | 121.58 | bench run pages_4096, 62a3c44 |
 | throughput, every window row cut at a page start (4096-byte stride, no window reused) | 128 cycles per MB at read latencies up to 135 cycles | 121.96 at 100, 120 and 135 cycles of latency (the 48-entry tracker before 31bd3e5: 122.39, 145.63 and 163.10) | bench runs page_start, 62a3c44 and 6b311a0 |
 | outline | 2,130.9 x 1,725.4 um frozen (at most 3,677,000 um2) | missed: no floorplan routed at the frozen outline (R07, R10 to R13, R14); the outline step gives a die of 2,391.40 x 1,913.12 um at 1.25:1, 4,575,035 um2 (doc/plan.rst, Outline step) | R14, c0b005d; R15; R19 |
-| size | about 36,000 cells estimated; the specification's limits plan 72,000, and sign-off's size check allows up to 108,000 | 70,990 cells after synthesis (sign-off's figure); 96,277 standard cells placed and routed, with buffers, hold buffers and diodes; the current RTL synthesizes to 72,004 cells, and sign-off's size check passes on it (71,905 without buffers and ties, at most 108,000) | R39, cd9d6bc; size check on R41's synthesis, 62a3c44 |
-| approved cells | every instance on the list | 96,277 of 96,277 standard cells approved on the routed netlist and database, and on the views' netlists (own check, views check) | R39, cd9d6bc, own checks |
-| scan | eight balanced chains, shift at 20 MHz | 8 chains of 2,236 to 2,237 flops; 36,053 bits shifted through all eight on the routed netlist with no mismatch (Icarus) | R39, cd9d6bc, own checks |
-| reset | no control output unknown after reset | control outputs known in all 64 cycles after reset (Icarus, four-state, routed netlist) | R39, cd9d6bc, own checks |
+| size | about 36,000 cells estimated; the specification's limits plan 72,000, and sign-off's size check allows up to 108,000 | 72,004 cells after synthesis; sign-off's size check passes (71,905 without buffers and ties, at most 108,000); 96,960 standard cells placed and routed, with buffers, hold buffers and diodes | R48, ca8eb3f |
+| approved cells | every instance on the list | 96,960 of 96,960 standard cells approved on the routed netlist and database, besides 8 macros and the fill and taps (own check), and on the views' netlists (views check) | R48, ca8eb3f, own checks |
+| scan | eight balanced chains, shift at 20 MHz | 8 chains of 2,332 to 2,333 flops; 37,588 bits shifted through all eight on the routed netlist with no mismatch (Icarus) | R48, ca8eb3f, own checks |
+| reset | no control output unknown after reset | control outputs known in all 64 cycles after reset (Icarus, four-state, routed netlist) | R48, ca8eb3f, own checks |
 | descriptor registers at reg_rst_n | an ignored write is never loaded, a write cut by the reset loads whole or not at all (interface note, Resets) | passes: all five registers load through a select flop that the reset can only lower; 366 trials of each case with no register wrong, 192 cut writes of case B loaded whole and 174 kept out; commit 6b311a0 fails on six reset flops in every load and on 11 trials of case A and 6 of case B | make descriptor-reset, 31bd3e5; make ci, 72beb61, b3ea3aa and 697a51c |
-| hold buffers | under 8% of cell area | 4,557 buffers, 2.05% of cell area | R39, cd9d6bc, own checks |
-| utilization | (the plan's 48% at synthesis) | 49.68% of the core less macros on the routed layout, 36.60% for the synthesized and scan-replaced cells alone | R39, cd9d6bc, own checks |
+| hold buffers | under 8% of cell area | 3,943 buffers, 1.74% of cell area | R48, ca8eb3f, own checks |
+| utilization | (the plan's 48% at synthesis) | 50.64% of the core less macros on the routed layout, 37.67% for the synthesized and scan-replaced cells alone | R48, ca8eb3f, own checks |
 | routing | met1 to met5, no overflow, no violation | passes: zero global-route overflow; detailed route in 25 passes with 25 violations left, which the ECO stage's reroutes cleared; 0 opens, 0 shorts, 0 violations in sign-off over 94,099 signal nets | R48, ca8eb3f |
 | antennas | no violation | passes: 221 nets after the ECO stage, 0 after the antenna stage's five repair rounds (221, 21, 1, 1, 1) and its check | R48, ca8eb3f |
 | DRC, LVS | kit deck clean, layout matches | passes: 0 DRC hits (236 KLayout rules); LVS 290,171 instances, 94,174 nets and 408 ports compared, 0 opens, 0 shorts; macros are black boxes, density not checked | R48, ca8eb3f |
