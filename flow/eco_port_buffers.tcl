@@ -11,8 +11,15 @@
 # split. The buffer stands at that nearest pin and drives the way to the register itself: in a trial on R37's second
 # round, with a clkbuf_4 beside the register, the upper net's wire to it made odd_word[29] +0.479 ns against the
 # +0.202 expected.
+# A port register that arrives earlier than the window instead gets clock buffers of its own in series between its
+# leaf net and its clock pin, each adding its delay, until it is within the window: no net above the leaf arrives
+# later. Run R48 signed off u_interpolator.u_blend.weight_d[1][4] 0.513 ns early at the slow corner, on a leaf of a
+# clock gate's tree (clknet_4_4_0_u_interpolator.u_blend.stage_clk_1) that arrives early as a whole, with no leaf
+# of its branch within reach nearer the mean; four more registers of that gate's trees were 0.397 to 0.496 ns early.
 set port_buffer_cell sky130_fd_sc_hd__clkbuf_8
 set port_buffer_levels 3
+set port_delay_cell sky130_fd_sc_hd__clkbuf_1
+set port_delay_stages 3
 set port_buffer_reach [expr {2 * $::env(TREE_LEAF_REACH) * $units}]
 
 # Mean of the latencies at the slow corner, with the taps that the step before made.
@@ -41,6 +48,7 @@ set report [open $::env(REPORT_DIR)/eco_port_buffers_$::env(ECO_ROUND).txt w]
 puts $report [format "clk at the slow corner: mean latency %.3f ns; window %.3f ns; levels 1 to %d above the leaf" \
     $mean $tap_window $port_buffer_levels]
 set buffered 0
+set delayed 0
 set left 0
 dict for {name clocks} $port_cells {
     if {"clk" ni $clocks || ![dict exists $arrival $name]} continue
@@ -49,6 +57,25 @@ dict for {name clocks} $port_cells {
     set inst [$block findInst $name]
     set clock_pin [$inst findITerm CLK]
     lassign [tap_xy $inst] x y
+    if {$off < -$tap_window} {
+        set leaf [[$clock_pin getNet] getName]
+        set now $off
+        set stages {}
+        while {$now < -$tap_window && [llength $stages] < $port_delay_stages} {
+            insert_buffer -buffer_cell $port_delay_cell -load_pins [list [sta::find_pin "$name/CLK"]] \
+                -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+                -buffer_name eco_port_delay_$::env(ECO_ROUND)_${delayed}_[llength $stages]
+            set new_net [$clock_pin getNet]
+            $new_net setSigType CLOCK
+            lappend stages [[[net_driver $new_net] getInst] getName]
+            sta::worst_slack_cmd max
+            set now [expr {[slow_latency $clock_pin] - $mean}]
+        }
+        puts $report [format "%-50s %+.3f ns on %s, %d %s of its own in series (%s): %+.3f ns on the estimate" \
+            $name $off $leaf [llength $stages] $port_delay_cell [join $stages " "] $now]
+        if {abs($now) <= $tap_window} { incr delayed } else { incr left }
+        continue
+    }
     # The leaf stage: the register's clock pin, the leaf buffer's input, and the delay between them.
     set net [$clock_pin getNet]
     set driver [net_driver $net]
@@ -105,4 +132,5 @@ dict for {name clocks} $port_cells {
     incr buffered
 }
 close $report
-puts "eco: $buffered port registers on a clock buffer of their own, $left left out of the window"
+puts "eco: $buffered late port registers on a clock buffer of their own, $delayed early ones behind buffers of\
+    their own, $left left out of the window"

@@ -316,8 +316,9 @@ FINAL_FILES := $(FINAL_DIR)/deint.odb $(FINAL_DIR)/deint.def $(FINAL_DIR)/deint.
 # Rounds on the routed database, each with its own extraction at the three corners of the database that the round
 # before wrote, each rerouting what it changed (flow/eco.sh): first the electrical edits, slew, capacitance, long
 # signal wires and clock nets over the slew limit (flow/eco_clock.tcl); then, on the extraction of that route,
-# slew again, the port registers furthest from the mean clock arrival, setup and hold (flow/eco_timing.tcl). Each
-# round also routes again the nets that the route before left with violations. A round whose edits leave more than
+# slew again, the port registers furthest from the mean clock arrival, setup and hold (flow/eco_timing.tcl); last,
+# the same again with port registers that no leaf brings near the mean given clock buffers of their own, and hold
+# at the register port's inputs as in mode shift (flow/eco_touch.tcl). Each round also routes again the nets that the route before left with violations. A round whose edits leave more than
 # ECO_MAX_NETS nets to reroute is repeated with layout repair alone (flow/eco.tcl). 4,000 since the round also
 # buffers long signal nets: on release 1.0's route, with a clock step as well, one round's edits came to 1,224 new
 # cells (1,093 hold buffers, 37 long-wire and 94 clock buffers) and 2,412 nets to reroute (run R30), and the round
@@ -336,7 +337,7 @@ ECO_NEIGHBOUR_REACH := 10
 PORT_TAP_WINDOW := 0.35
 ECO_SCRIPTS := flow/eco.sh flow/eco.tcl flow/eco_extract.tcl flow/eco_layout.tcl flow/eco_slew.tcl flow/eco_sites.tcl \
   flow/eco_clock_slew.tcl flow/eco_port_taps.tcl flow/eco_port_buffers.tcl flow/eco_legalize.tcl flow/eco_route_sites.tcl \
-  flow/eco_unchain.tcl flow/port_registers.tcl flow/hold_repair.tcl $(ECO_ROUNDS)
+  flow/eco_unchain.tcl flow/eco_shift_hold.tcl flow/port_registers.tcl flow/hold_repair.tcl $(ECO_ROUNDS)
 # Settings that each round reads: with its scripts, libraries, constraints and input, a round whose digest of these
 # is unchanged is kept (flow/eco.sh).
 ECO_SETTINGS := ECO_MAX_NETS ECO_DRT_END_ITER ECO_MAX_MOVE ECO_NEIGHBOUR_REACH PORT_TAP_WINDOW TREE_LEAF_REACH \
