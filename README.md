@@ -2,27 +2,27 @@
 
 deint turns each coded field of 1080i 4:2:2 video into a progressive frame. It takes the decoder's vectors over a 64-bit side link, reads windows of the two opposite-parity reference fields and the current field over a 128-bit AXI4 read port, refines each vector over nine half-pel candidates by SAD, and blends a motion-compensated sample with an edge-directed intra-field estimate for every missing line. The frame leaves on a 64-bit AXI4-Stream. The block is closed flat on sky130hd at 80 MHz with eight OpenRAM macros and only the fab's approved subset of sky130_fd_sc_hd.
 
-![Routed layout of run R48, drawn from its final GDS: window banks WC0 to WC3 and line store LS0 and LS1 in two columns, vector caches VC0 and VC1 in the middle column, logic in the two horizontal channels and the two vertical ways](runs/r48/routed_layout.png)
+![Routed layout of run R49, drawn from its final GDS: window banks WC0 to WC3 and line store LS0 and LS1 in two columns, vector caches VC0 and VC1 in the middle column, logic in the two horizontal channels and the two vertical ways](runs/r49/routed_layout.png)
 
-The picture is the routed layout of run R48 (runs/r48.rst), made from commit ca8eb3f with the RTL of commit 62a3c44, drawn by flow/layout_picture.py. The block is **not signed off** and **misses its outline**. The frozen outline (2,130.9 x 1,725.4 um) did not route in three floorplans: the first (R07), the three tiers (R10 to R13, 13,215 to 44,755 overflow) and the third, macro columns around an open spine (R14, 31,826). Only met5 crosses a macro, and the macros leave 40% of the core, so the die-area target stays in signoff/pending and the block is closed in the smallest 1.25:1 outline that run R14's measured crossings call for, a core of 2,325.76 x 1,860.48 um and a die of 2,391.40 x 1,913.12 um (doc/plan.rst, Outline step).
+The picture is the routed layout of run R49 (runs/r49.rst), made from commit 1b3cbd1 with the RTL of commit 62a3c44, drawn by flow/layout_picture.py. The block is **not signed off** and **misses its outline**. The frozen outline (2,130.9 x 1,725.4 um) did not route in three floorplans: the first (R07), the three tiers (R10 to R13, 13,215 to 44,755 overflow) and the third, macro columns around an open spine (R14, 31,826). Only met5 crosses a macro, and the macros leave 40% of the core, so the die-area target stays in signoff/pending and the block is closed in the smallest 1.25:1 outline that run R14's measured crossings call for, a core of 2,325.76 x 1,860.48 um and a die of 2,391.40 x 1,913.12 um (doc/plan.rst, Outline step).
 
-The RTL changed after run R39, at commits 31bd3e5 and 62a3c44 (RTL freeze, below): the burst tracker holds 72 bursts behind a registered head, a beat taken at the edge of an AR handshake is not counted against that burst, and the descriptor registers load from select flops that reg_rst_n cannot pulse. Run R48 (runs/r48.rst) lays out that RTL with the flow of commit ca8eb3f, which routes with layers assigned by their resistance and repairs the global route in two rounds; before it, the route gate refused every global route of the current RTL (runs R40 to R47, runs/r40_r41.rst and runs/r43_r47.rst). Its global route passed the route gate (setup -0.088 ns, hold +0.043 ns on the stage's last estimate, no overflow), detailed routing left 25 violations to the ECO stage, whose three rounds ended at setup +0.142 ns and hold +0.021 ns on their own extraction, and the antenna stage ended with no net over the ratio. Its sign-off run gives **SIGNOFF FAIL** (signoff 1.6d, runs/r48/signoff_excerpt.txt): hold fails in mode shift at tt and ff at the register port's data inputs (27 endpoints at ff, worst -0.035 ns, csr_wdata[1] to u_csr.wdata_pin[1]), and the port skew of one register (u_interpolator.u_blend.weight_d[1][4], 0.513 ns against 0.5 at ss). 25 classes pass, among them setup in both modes at every corner (+0.116 ns at ss), DRC, LVS, routing, antennas, the supply grid and static IR drop (0.567%). Electrical is open on its pending rows (111 pins over the slew limit at ss and 27 at tt, and wire1590/X at 518 fF against 495.3 at ss), and so is the die-area goal, so the block is not signed off. signoff/pending gives each open item's figure and cause.
+The RTL changed after run R39, at commits 31bd3e5 and 62a3c44 (RTL freeze, below): the burst tracker holds 72 bursts behind a registered head, a beat taken at the edge of an AR handshake is not counted against that burst, and the descriptor registers load from select flops that reg_rst_n cannot pulse. The current layout is run R49 (runs/r49.rst): the route of run R48 (runs/r48.rst, flow of commit ca8eb3f, which routes with layers assigned by their resistance and repairs the global route in two rounds), with the ECO stage's last round taken again by the flow of commit 1b3cbd1, which also repairs hold at the register port's inputs as they are timed in mode shift and puts port registers that arrive early behind clock buffers of their own. Its sign-off run gives **SIGNOFF OPEN** (signoff 1.6d, runs/r49/signoff_excerpt.txt): 27 classes pass, among them slack (setup +0.136 ns at ss, hold +0.011 ns at ff, both modes at every corner), clocks (port skew 0.381 ns at ss), DRC, LVS, routing, antennas, the supply grid and static IR drop (0.567%). Electrical is open on its pending rows (113 pins over the slew limit at ss and 27 at tt, and wire1590/X at 516.7 fF against 495.3 at ss), and so is the die-area goal, so the block is not signed off. signoff/pending gives each open item's figure and cause.
 
-The runs that led to R48's figures, and what each decided, are recorded in runs/ (runs/index.rst lists them). The stage times of each run are in flow/README.md (Stage times).
+The runs that led to R49's figures, and what each decided, are recorded in runs/ (runs/index.rst lists them). The stage times of each run are in flow/README.md (Stage times).
 
 ## Targets and results
 
-Sign-off figures are from run R48 (signoff 1.6d, runs/r48.rst, runs/signoff.csv, runs/r48/signoff_excerpt.txt): `make signoff` of commit ca8eb3f on twelve threads, the stages up to the clock tree kept from run R45 by their digests. Verdict: SIGNOFF FAIL on slack (hold in mode shift at the register port) and clocks (one port register's skew), with electrical and the die-area goal open; not signed off. Rows marked R39 give the figures of the RTL before commits 31bd3e5 and 62a3c44 (commit cd9d6bc, runs/r38.rst). The own checks passed 6 of 6 on R48's layout. Cycles per MB are the time from the last beat of MB row 0 to the last beat of the field, divided by the number of MBs after row 0, with every port at full rate and a fixed read latency.
+Sign-off figures are from run R49 (signoff 1.6d, runs/r49.rst, runs/signoff.csv, runs/r49/signoff_excerpt.txt): `make signoff` of commit 1b3cbd1 on twelve threads, in a copy of run R48's build, with R48's stages up to detailed routing and the ECO stage's first two rounds kept. Verdict: SIGNOFF OPEN, with electrical and the die-area goal open on their pending rows; not signed off. Rows marked R39 give the figures of the RTL before commits 31bd3e5 and 62a3c44 (commit cd9d6bc, runs/r38.rst). The own checks passed 6 of 6 on R49's layout. Cycles per MB are the time from the last beat of MB row 0 to the last beat of the field, divided by the number of MBs after row 0, with every port at full rate and a fixed read latency.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock (func, ss_100C_1v60) | 12.5 ns, 375 ps setup uncertainty, 5% OCV | sign-off setup WNS +0.116 ns, met at every endpoint in both modes at every corner (worst u_refine_search.load_token[34] to a column sum of search group 0); R39, the RTL before the mends: +0.089 ns | R48, ca8eb3f |
-| hold (func and shift, three corners) | not negative | **fails** in mode shift: -0.035 ns at ff (27 of 57,763 endpoints, 0.370 ns in all) and -0.024 ns at tt (6 endpoints), worst csr_wdata[1] to u_csr.wdata_pin[1], the register port's data inputs; +0.041 ns at ss in shift; func passes at every corner (+0.004 ns at ff, +0.015 ns at tt, +0.107 ns at ss); the flow repairs on constraints/flow.sdc, which cuts the csr_* inputs from clk, the clock those flops run on in shift, so no stage repairs their hold (runs/r48.rst) | R48, ca8eb3f |
-| scan shift (shift) | 50 ns | setup met in shift at every corner (+22.788 ns at ss); hold as above | R48, ca8eb3f |
-| register clock | 40 ns, asynchronous | crossings pass; sdc, constrained and exceptions pass | R48, ca8eb3f |
-| port budgets and skew | AXI 6.8 ns, side 5.0 ns, register port 16 ns, stream 5.6 ns; port registers within 0.5 ns of the mean (func) | output and input setup met; **port skew fails** at ss by one register: u_interpolator.u_blend.weight_d[1][4] at 5.552 ns against a mean of 6.065 (0.513 ns, 1 of 325 over); 0.288 ns at tt and 0.183 ns at ff; reg_clk 0.077 ns of 1.2 | R48, ca8eb3f |
-| clock slew | 150 ps at the registers | passes: 135.44 ps at tt at u_interpolator.current_slot[159], 0 of 18,660 pins over | R48, ca8eb3f |
-| slew, capacitance | 0.75 ns, Liberty limits | 111 pins over the slew limit at ss and 27 at tt (none at ff), worst 1.697 ns at _103095_/C and the antenna diodes on its net (a miss, signoff/pending); one pin over its capacitance limit at ss, wire1590/X at 518 fF against 495.3 (a miss); R39: 84 pins at ss and 2 at tt, and an SRAM output 0.13 fF over | R48, ca8eb3f |
+| core clock (func, ss_100C_1v60) | 12.5 ns, 375 ps setup uncertainty, 5% OCV | sign-off setup WNS +0.136 ns, met at every endpoint in both modes at every corner (worst u_refine_search.load_token[34] to a column sum of search group 0); R39, the RTL before the mends: +0.089 ns | R49, 1b3cbd1 |
+| hold (func and shift, three corners) | not negative | passes in both modes at every corner: +0.011 ns at ff (u_side_intake.vc_write_data[30] to [28]), +0.029 ns at tt, +0.151 ns at ss; the register port's data inputs in mode shift, which the flow's constraints cut from clk and the ECO stage's last round repairs on their own (flow/eco_shift_hold.tcl), +0.030 ns at ff on the final database by the same constraints (runs/r49/shift_hold_final.txt); R48: -0.035 ns there | R49, 1b3cbd1 |
+| scan shift (shift) | 50 ns | setup met in shift at every corner (+22.794 ns at ss); hold as above | R49, 1b3cbd1 |
+| register clock | 40 ns, asynchronous | crossings pass; sdc, constrained and exceptions pass | R49, 1b3cbd1 |
+| port budgets and skew | AXI 6.8 ns, side 5.0 ns, register port 16 ns, stream 5.6 ns; port registers within 0.5 ns of the mean (func) | output and input setup met; port skew passes: 0.381 ns at ss (u_out_stream.m_axis_tdata[21] at 5.686 ns against a mean of 6.067, 0 of 325 over), 0.219 ns at tt, 0.154 ns at ff; reg_clk 0.078 ns of 1.2; R48: 0.513 ns at ss at u_interpolator.u_blend.weight_d[1][4], which the ECO stage's last round put behind a clock buffer of its own with four more early port registers | R49, 1b3cbd1 |
+| clock slew | 150 ps at the registers | passes: 131.92 ps at tt at u_interpolator.current_slot[152], 0 of 18,660 pins over | R49, 1b3cbd1 |
+| slew, capacitance | 0.75 ns, Liberty limits | 113 pins over the slew limit at ss and 27 at tt (none at ff), worst 1.691 ns at _103095_/C and the antenna diodes on its net (a miss, signoff/pending); one pin over its capacitance limit at ss, wire1590/X at 516.7 fF against 495.3 (a miss); R39: 84 pins at ss and 2 at tt, and an SRAM output 0.13 fF over | R49, 1b3cbd1 |
 | throughput | 128 cycles per MB sustained | 121.27 (workload), 121.77 at 135 cycles of latency | bench, 62a3c44 |
 | throughput, scattered vectors | 128 cycles per MB (a goal) | 121.70 with the beat-wide tile cache | bench run scattered, 62a3c44 |
 | throughput, scattered at 135 cycles of latency | 128 cycles per MB | 122.65 | bench run scattered at +latency=135, 62a3c44 |
@@ -30,21 +30,21 @@ Sign-off figures are from run R48 (signoff 1.6d, runs/r48.rst, runs/signoff.csv,
 | throughput, 4096-byte stride | 128 cycles per MB | 121.58 | bench run pages_4096, 62a3c44 |
 | throughput, every window row cut at a page start (4096-byte stride, no window reused) | 128 cycles per MB at read latencies up to 135 cycles | 121.96 at 100, 120 and 135 cycles of latency (the 48-entry tracker before 31bd3e5: 122.39, 145.63 and 163.10) | bench runs page_start, 62a3c44 and 6b311a0 |
 | outline | 2,130.9 x 1,725.4 um frozen (at most 3,677,000 um2) | missed: no floorplan routed at the frozen outline (R07, R10 to R13, R14); the outline step gives a die of 2,391.40 x 1,913.12 um at 1.25:1, 4,575,035 um2 (doc/plan.rst, Outline step) | R14, c0b005d; R15; R19 |
-| size | about 36,000 cells estimated; the specification's limits plan 72,000, and sign-off's size check allows up to 108,000 | 72,004 cells after synthesis; sign-off's size check passes (71,905 without buffers and ties, at most 108,000); 96,960 standard cells placed and routed, with buffers, hold buffers and diodes | R48, ca8eb3f |
-| approved cells | every instance on the list | 96,960 of 96,960 standard cells approved on the routed netlist and database, besides 8 macros and the fill and taps (own check), and on the views' netlists (views check) | R48, ca8eb3f, own checks |
-| scan | eight balanced chains, shift at 20 MHz | 8 chains of 2,332 to 2,333 flops; 37,588 bits shifted through all eight on the routed netlist with no mismatch (Icarus) | R48, ca8eb3f, own checks |
-| reset | no control output unknown after reset | control outputs known in all 64 cycles after reset (Icarus, four-state, routed netlist) | R48, ca8eb3f, own checks |
+| size | about 36,000 cells estimated; the specification's limits plan 72,000, and sign-off's size check allows up to 108,000 | 72,004 cells after synthesis; sign-off's size check passes (71,905 without buffers and ties, at most 108,000); 97,030 standard cells placed and routed, with buffers, hold buffers and diodes | R49, 1b3cbd1 |
+| approved cells | every instance on the list | 97,030 of 97,030 standard cells approved on the routed netlist and database, besides 8 macros and the fill and taps (own check), and on the views' netlists (views check) | R49, 1b3cbd1, own checks |
+| scan | eight balanced chains, shift at 20 MHz | 8 chains of 2,332 to 2,333 flops; 37,588 bits shifted through all eight on the routed netlist with no mismatch (Icarus) | R49, 1b3cbd1, own checks |
+| reset | no control output unknown after reset | control outputs known in all 64 cycles after reset (Icarus, four-state, routed netlist) | R49, 1b3cbd1, own checks |
 | descriptor registers at reg_rst_n | an ignored write is never loaded, a write cut by the reset loads whole or not at all (interface note, Resets) | passes: all five registers load through a select flop that the reset can only lower; 366 trials of each case with no register wrong, 192 cut writes of case B loaded whole and 174 kept out; commit 6b311a0 fails on six reset flops in every load and on 11 trials of case A and 6 of case B | make descriptor-reset, 31bd3e5; make ci, 72beb61, b3ea3aa and 697a51c |
-| hold buffers | under 8% of cell area | 3,943 buffers, 1.74% of cell area | R48, ca8eb3f, own checks |
-| utilization | (the plan's 48% at synthesis) | 50.64% of the core less macros on the routed layout, 37.67% for the synthesized and scan-replaced cells alone | R48, ca8eb3f, own checks |
-| routing | met1 to met5, no overflow, no violation | passes: zero global-route overflow; detailed route in 25 passes with 25 violations left, which the ECO stage's reroutes cleared; 0 opens, 0 shorts, 0 violations in sign-off over 94,099 signal nets | R48, ca8eb3f |
-| antennas | no violation | passes: 221 nets after the ECO stage, 0 after the antenna stage's five repair rounds (221, 21, 1, 1, 1) and its check | R48, ca8eb3f |
-| DRC, LVS | kit deck clean, layout matches | passes: 0 DRC hits (236 KLayout rules); LVS 290,171 instances, 94,174 nets and 408 ports compared, 0 opens, 0 shorts; macros are black boxes, density not checked | R48, ca8eb3f |
-| static IR drop, power | 3% per rail, 6 mW per SRAM | 0.567% on VGND and 0.547% on VPWR at 175.9 mW (workload, typical corner), pass | R48, ca8eb3f |
+| hold buffers | under 8% of cell area | 3,998 buffers, 1.77% of cell area | R49, 1b3cbd1, own checks |
+| utilization | (the plan's 48% at synthesis) | 50.65% of the core less macros on the routed layout, 37.67% for the synthesized and scan-replaced cells alone | R49, 1b3cbd1, own checks |
+| routing | met1 to met5, no overflow, no violation | passes: zero global-route overflow; detailed route in 25 passes with 25 violations left, which the ECO stage's reroutes cleared (R48); 0 opens, 0 shorts, 0 violations in sign-off over 94,159 signal nets | R49, 1b3cbd1 |
+| antennas | no violation | passes: 223 nets after the ECO stage, 0 after the antenna stage's five repair rounds (223, 16, 1, 1, 1) and its check | R49, 1b3cbd1 |
+| DRC, LVS | kit deck clean, layout matches | passes: 0 DRC hits (236 KLayout rules); LVS 290,199 instances, 94,234 nets and 408 ports compared, 0 opens, 0 shorts; macros are black boxes, density not checked | R49, 1b3cbd1 |
+| static IR drop, power | 3% per rail, 6 mW per SRAM | 0.567% on VGND and 0.547% on VPWR at 175.9 mW (workload, typical corner), pass | R49, 1b3cbd1 |
 | function | bench, coverage, mutants | sign-off's bench (the twelve runs of design.json and the seven extra runs of signoff/deint.toml, without the binds) 16 of 16 items, coverage and mutants pass (survivors below); tb/run_bench.sh's 26 runs, with the SRAM same-address, window order and clock-gate enable checks bound in, pass | make ci, 72beb61, b3ea3aa and 697a51c |
-| gate-level simulation | bench on the synthesized and final netlists | passes, 24 of 24 | R48, ca8eb3f |
-| equivalence | final netlist equal to the synthesized one | passes (6 of 6) | R48, ca8eb3f |
-| RTL match | final netlist against the RTL | passes (6 of 6) | R48, ca8eb3f |
+| gate-level simulation | bench on the synthesized and final netlists | passes, 24 of 24 | R49, 1b3cbd1 |
+| equivalence | final netlist equal to the synthesized one | passes (6 of 6) | R49, 1b3cbd1 |
+| RTL match | final netlist against the RTL | passes (6 of 6) | R49, 1b3cbd1 |
 
 Figures through a macro are estimates, since the SRAM timing views are typical only and derated by 10%. The SRAM read and input paths of both modes at both corners are in the own checks' reports (sram_paths_CORNER_MODE.txt), also as estimates.
 
@@ -74,7 +74,7 @@ Entries 44 to 47 of half 0 never chosen after the pointer wraps (rtl/tile_first_
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which CI runs from `.ci/run`: cases, model tests, every run of `tb/run_bench.sh` with its bound checks, the bench's planted faults, the descriptor reset check, sign-off function checks (lock, design, bench, coverage, mutants), flow through global placement, four-state reset check, `signoff --early`, the floorplan check and the supply feed points. The bench and its planted faults run beside the other steps and share one testbench build, which is rebuilt whenever the stamp of its flags, tools and sources changes. Clean runs took 963 s on commit ecda81b and 879 s on 7c6e32a (16.1 and 14.7 minutes, against the aim of 20), on 15 cores beside a 12-thread layout run, and the testbench build (946 and 870 s) set that time |
+| `make ci` | the test command, which CI runs from `.ci/run`: cases, model tests, every run of `tb/run_bench.sh` with its bound checks, the bench's planted faults, the descriptor reset check, sign-off function checks (lock, design, bench, coverage, mutants), flow through global placement, four-state reset check, `signoff --early`, the floorplan check and the supply feed points. The bench and its planted faults run beside the other steps and share one testbench build, which is rebuilt whenever the stamp of its flags, tools and sources changes. Clean runs took 963 s on commit ecda81b and 879 s on 7c6e32a (16.1 and 14.7 minutes, against the aim of 20), on 15 cores beside a 12-thread layout run, and the testbench build (946 and 870 s) set that time; 898 s on 1b3cbd1 (bench 889 s), beside the own checks' scan shift simulation |
 | `make cases` | regenerates the bench's cases from the reference model (`make check-cases` compares them) |
 | `bash tb/run_bench.sh` | builds the testbench with Verilator and runs its twenty-six runs, with the SRAM pin checks bound into the macro models, the window order check into the sequencer and the window cache, and a check of the interpolator's registered clock-gate enables against their combinational form into the top |
 | `make bench-faults` | drives one bad burst for each burst check of the bench's memory model, then runs the edges test clean, with the search's context misread and with one current-lines request hidden from the window order check, and fails unless the clean run passes and every check fails on its fault |
