@@ -12,7 +12,7 @@ The runs that led to R49's figures, and what each decided, are recorded in runs/
 
 ## Targets and results
 
-Sign-off figures are from run R49 (signoff 1.6d, runs/r49.rst, runs/signoff.csv, runs/r49/signoff_excerpt.txt): `make signoff` of commit 1b3cbd1 on twelve threads, in a copy of run R48's build, with R48's stages up to detailed routing and the ECO stage's first two rounds kept. Verdict: SIGNOFF OPEN, with electrical and the die-area goal open on their pending rows; not signed off. Rows marked R39 give the figures of the RTL before commits 31bd3e5 and 62a3c44 (commit cd9d6bc, runs/r38.rst). The own checks passed 6 of 6 on R49's layout. Cycles per MB are the time from the last beat of MB row 0 to the last beat of the field, divided by the number of MBs after row 0, with every port at full rate and a fixed read latency.
+Sign-off figures are from run R49 (signoff 1.6d, runs/r49.rst, runs/signoff.csv, runs/r49/signoff_excerpt.txt): `make signoff` of commit 1b3cbd1 on twelve threads, in a copy of run R48's build, with R48's stages up to detailed routing and the ECO stage's first two rounds kept; commit d21f6df had changed only a comment of a global-route input since R48, and that stage's stamp was re-keyed by runs/r49/rekey_stage.py, run at commit 1b3cbd1 and outside the build and CI (runs/r49.rst, Build). Verdict: SIGNOFF OPEN, with electrical and the die-area goal open on their pending rows; not signed off. Rows marked R39 give the figures of the RTL before commits 31bd3e5 and 62a3c44 (commit cd9d6bc, runs/r38.rst). The own checks passed 6 of 6 on R49's layout. Cycles per MB are the time from the last beat of MB row 0 to the last beat of the field, divided by the number of MBs after row 0, with every port at full rate and a fixed read latency.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
