@@ -62,12 +62,14 @@ signoff: flow-views flow-routed-picture
 
 # OWN CHECKS OF THE LAYOUT
 # What sign-off does not judge (Deinterlacer block plan, Verification): the approved-list proof of the netlist and
-# the database, the scan shift simulation and the four-state reset check of the netlist, utilization and the
-# hold-buffer share. Each writes own_CHECK.txt in the reports. OWN_ODB and OWN_NETLIST may name another layout.
+# the database, the scan shift simulation and the four-state reset check of the netlist, utilization, the
+# hold-buffer share and the antenna ratios measured on the GDS. Each writes own_CHECK.txt in the reports. OWN_ODB,
+# OWN_NETLIST and OWN_GDS may name another layout.
 # Two reports come first: clock latency at the port registers with the routed parasitics, and the SRAM read and
 # write paths of both modes at each corner (estimates, since the SRAM views are typical only).
 OWN_ODB ?= $(FINAL_DIR)/deint.odb
 OWN_NETLIST ?= $(FINAL_DIR)/deint.v
+OWN_GDS ?= $(FINAL_DIR)/deint.gds
 OWN_WORK ?= $(FLOW_DIR)/own_checks
 OWN_SIGNOFF ?= build/signoff/deint/report.json
 own-checks:
@@ -79,7 +81,7 @@ own-checks:
 	done; done
 	$(PYTHON) scripts/own_checks.py --odb $(OWN_ODB) --netlist $(OWN_NETLIST) --approved $(APPROVED) \
 	  --plan $(FLOORPLAN_DIR)/floorplan.json --chains $(SCAN_CHAINS) --reports $(REPORT_DIR) --work $(OWN_WORK) \
-	  --signoff $(OWN_SIGNOFF)
+	  --signoff $(OWN_SIGNOFF) --gds $(OWN_GDS) --tech-lef $(TECH_LEF)
 
 clean:
 	rm -rf build/*

@@ -3,6 +3,19 @@ set reports $::env(REPORT_DIR)
 set round $::env(ANTENNA_ROUND)
 load_design $::env(FLOW_INPUT) slow
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# DIODE MODEL
+# The kit's LEF gives the DIODE pin of diode_2 an ANTENNAGATEAREA equal to its diffusion, and check_antennas adds
+# it to the gate area of the net, so every diode lowered the ratio as if the gate had grown. A diode has no gate:
+# the pin of each antenna cell keeps its diffusion area only, and a diode raises only the allowed ratio.
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] ne "CORE_ANTENNACELL"} continue
+        foreach mterm [$master getMTerms] {
+            if {[$mterm hasDefaultAntennaModel]} { $mterm createDefaultAntennaModel }
+        }
+    }
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 

@@ -10,6 +10,7 @@ import time
 STEPS = [
     ("cases", "main", ["python3", "model/make_cases.py", "--check"]),
     ("model", "main", ["python3", "model/test_model.py"]),
+    ("antenna check", "main", ["python3", "tests/antenna_gds_test.py"]),
     ("bench", "bench", ["bash", "tb/run_bench.sh"]),
     ("bench-faults", "bench", ["make", "bench-faults"]),
     ("descriptor reset", "main", ["make", "descriptor-reset"]),

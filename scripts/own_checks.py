@@ -2,7 +2,7 @@
 """The project's own checks of a layout, for what sign-off does not judge: the approved-list proof of the netlist
 and the database, the scan shift simulation and the four-state reset check of the netlist, utilization by the
 plan's definition, the hold-buffer share of the database, and the own clock report's port registers against those
-that sign-off's port-skew items count.
+that sign-off's port-skew items count, and the partial antenna ratios measured on the GDS.
 
 Each check writes own_CHECK.txt in the report folder: the files it read, then one line for each figure with the
 file it was measured on and PASS or MISS against its target. A check that cannot run (a missing file or tool, a
@@ -24,7 +24,9 @@ UTILIZATION_TOLERANCE = 1.0
 # Sign-off's slow corner, where the own clock report is read.
 SIGNOFF_SLOW = "ss_100C_1v60"
 # Seconds for each tool run.
-TIMEOUT = {"approved": 3600, "scan": 4 * 3600, "reset": 3600, "figures": 1800}
+TIMEOUT = {"approved": 3600, "scan": 4 * 3600, "reset": 3600, "figures": 1800, "antenna": 3600}
+# Worst antenna violations copied into the own report; the full list is in the work folder.
+ANTENNA_LISTED = 20
 
 
 class Failure(Exception):
@@ -272,6 +274,38 @@ def port_registers(arguments):
     return [f"clock report {clock_report}", f"sign-off report {arguments.signoff}"], lines
 
 
+# ANTENNAS ON THE GDS
+# check_antennas counts the kit's diode_2 as gate area and cannot see inside the SRAMs, so the ratios are measured
+# again on the streamed GDS, with each layer's nets joined only through the layers below it.
+def antenna(arguments):
+    require(arguments.gds, arguments.tech_lef, arguments.odb)
+    report = os.path.join(arguments.work, "antenna_gds.txt")
+    data = os.path.join(arguments.work, "antenna_gds.json")
+    for path in (report, data):
+        if os.path.exists(path):
+            os.remove(path)
+    command = [sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "antenna_gds.py"),
+               "--gds", arguments.gds, "--top", "deint", "--tech-lef", arguments.tech_lef, "--odb", arguments.odb,
+               "--threads", "3", "--report", report, "--json", data]
+    status, output = run(command, TIMEOUT["antenna"])
+    if status not in (0, 1) or not os.path.isfile(data):
+        raise crashed("antenna_gds.py", status, output)
+    result = json.load(open(data))
+    violations = result.get("violations")
+    if violations is None or not result.get("layers"):
+        raise Failure(f"{data} gives no layers or violations")
+    if (status == 0) != (len(violations) == 0):
+        raise Failure(f"antenna_gds.py exit {status} with {len(violations)} violations in {data}")
+    layers = ", ".join(f"{stage} {count['violations']}" for stage, count in result["layers"].items()
+                       if count["violations"])
+    lines = [figure("antenna_violations", len(violations), f"partial ratio over the technology LEF's limit on "
+                    f"the GDS, by layer: {layers or 'none'}", "0", arguments.gds, not violations)]
+    lines += [f"  {line}" for line in open(report).read().splitlines()
+              if re.match(r"(li1|mcon|met\d|via\d?)\s+ratio", line)][:ANTENNA_LISTED]
+    return [f"GDS {arguments.gds}", f"database {arguments.odb}", f"technology LEF {arguments.tech_lef}",
+            f"report {report}"], lines
+
+
 CHECKS = [
     ("approved", approved),
     ("scan_shift", scan_shift),
@@ -279,6 +313,7 @@ CHECKS = [
     ("utilization", utilization),
     ("hold_buffers", hold_buffers),
     ("port_registers", port_registers),
+    ("antenna", antenna),
 ]
 
 
@@ -292,6 +327,8 @@ def main():
     parser.add_argument("--reports", required=True, help="folder for the reports")
     parser.add_argument("--work", required=True, help="folder for the simulations and figures")
     parser.add_argument("--signoff", required=True, help="report.json of the sign-off run on the same layout")
+    parser.add_argument("--gds", required=True, help="GDS streamed from the layout, with the macros' layout")
+    parser.add_argument("--tech-lef", required=True, help="technology LEF with the antenna rules")
     parser.add_argument("--only", help="comma-separated names of checks to run; the verdict is then PARTIAL")
     arguments = parser.parse_args()
 
