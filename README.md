@@ -74,7 +74,7 @@ Entries 44 to 47 of half 0 never chosen after the pointer wraps (rtl/tile_first_
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which CI runs from `.ci/run`: cases, model tests, every run of `tb/run_bench.sh` with its bound checks, the bench's planted faults, the descriptor reset check, sign-off function checks (lock, design, bench, coverage, mutants), flow through global placement, four-state reset check, `signoff --early`, the floorplan check and the supply feed points. The bench and its planted faults run beside the other steps and share one testbench build, which is rebuilt whenever the stamp of its flags, tools and sources changes. Clean runs took 963 s on commit ecda81b and 879 s on 7c6e32a (16.1 and 14.7 minutes, against the aim of 20), on 15 cores beside a 12-thread layout run, and the testbench build (946 and 870 s) set that time; 898 s on 1b3cbd1 (bench 889 s), beside the own checks' scan shift simulation |
+| `make ci` | the test command, which CI runs from `.ci/run`: cases, model tests, the antenna check's own tests, every run of `tb/run_bench.sh` with its bound checks, the bench's planted faults, the descriptor reset check, sign-off function checks (lock, design, bench, coverage, mutants), flow through global placement, four-state reset check, `signoff --early`, the floorplan check and the supply feed points. The bench and its planted faults run beside the other steps and share one testbench build, which is rebuilt whenever the stamp of its flags, tools and sources changes. Clean runs took 963 s on commit ecda81b and 879 s on 7c6e32a (16.1 and 14.7 minutes, against the aim of 20), on 15 cores beside a 12-thread layout run, and the testbench build (946 and 870 s) set that time; 898 s on 1b3cbd1 (bench 889 s), beside the own checks' scan shift simulation; 797 s on 662fca2, beside run R50's ECO stage |
 | `make cases` | regenerates the bench's cases from the reference model (`make check-cases` compares them) |
 | `bash tb/run_bench.sh` | builds the testbench with Verilator and runs its twenty-six runs, with the SRAM pin checks bound into the macro models, the window order check into the sequencer and the window cache, and a check of the interpolator's registered clock-gate enables against their combinational form into the top |
 | `make bench-faults` | drives one bad burst for each burst check of the bench's memory model, then runs the edges test clean, with the search's context misread and with one current-lines request hidden from the window order check, and fails unless the clean run passes and every check fails on its fault |
@@ -83,7 +83,7 @@ Entries 44 to 47 of half 0 never chosen after the pointer wraps (rtl/tile_first_
 | `make signoff` | the whole flow to GDS, hand-off views and the routed picture, then `signoff run signoff/deint.toml` and the project's own checks; on twelve threads from release 1.0 (stage times in flow/README.md; run R25 on eight took 5.8 minutes for the clock tree, 33.9 for global routing, 78.7 for detailed routing, 30.0 for the ECO stage, 41.2 for the antenna stage and 28.5 for the sign-off run) |
 | `make flow-correlation` | the global-route estimate against the detailed route and its extraction, by net class and layer (runs/r23_correlation.rst) |
 | `make views` | the hand-off views of build/flow/final under build/flow/views, with their checks (doc/integration.rst) |
-| `make own-checks` | the own checks of the routed layout: approved list, scan shift, four-state reset, utilization, hold-buffer share, port-register latency and the SRAM paths (estimates) |
+| `make own-checks` | the own checks of the routed layout: approved list, scan shift, four-state reset, utilization, hold-buffer share, port-register latency, antenna ratios on the GDS (`scripts/antenna_gds.py`) and the SRAM paths (estimates) |
 | `make model` | the Murphi models of the tile protocol (needs Debian's rumur; not in CI) |
 | `make flow-route` | the flow through the clock tree and global routing; detailed routing (`make flow-droute`) starts only from a global route without overflow and with setup within 8% of the period and hold above -0.2 ns, unless `ROUTE_MAX_OVERFLOW=N` lets a stated overflow through for a run whose record says why |
 

@@ -25,7 +25,7 @@ stage only when the content of its inputs, its command or its settings has chang
 | flow-route | global routing with layers assigned by their resistance and met5 closed over the SRAMs (`global_route_over_macros`), SRAM clock branches measured on the route and built again where off, port budgets read again on the route, repair with routed parasitics in two rounds (setup on the route's estimate, hold on the route's parasitics read back, an incremental route after each round), antenna repair on a route without congestion | route/5_global_route.odb |
 | flow-droute | the route gate (`scripts/route_gate.py`: no overflow in any of the stage's routes, no guide over a macro, setup within ROUTE_SETUP_SHARE (8%) of the period, hold above ROUTE_HOLD_FLOOR), then detailed routing and the antenna check | route/5_route.odb |
 | flow-eco | rounds on the routed database (`eco.sh`), each on its own extraction at three corners of the database that the round before wrote: first slew and capacitance repair, long signal wires (`eco_slew.tcl`) and clock nets (`eco_clock_slew.tcl`) over the slew limit (`eco_clock.tcl`); port registers moved to a leaf nearer the mean clock arrival (`eco_port_taps.tcl`) ahead of the clock step, which splits only the two lowest levels of a tree; then, on the extraction of that route, slew and port registers again, setup and hold repair (`eco_timing.tcl`); then the same once more on the extraction of the second round's route, with signal nets that still break the slew limit buffered at the middle of their own route (`eco_route_sites.tcl`) port registers that no leaf brings near the mean put on a clock buffer of their own fed from one to three levels above their leaf when late, or behind clkbuf_1 stages of their own on their leaf when early (`eco_touch.tcl`, `eco_port_buffers.tcl`), and, after hold repair, hold repaired again with the register port's inputs timed on clk as in mode shift, which the flow's constraints cut from clk (`eco_shift_hold.tcl`); or the rounds of `ECO_ROUNDS=files`. Each round legalizes its resizes right after repair_design, with their row neighbours free to move (`eco_legalize.tcl`). A round whose digest (number, script, output, settings, its scripts and what they source, libraries, constraints, input database and routing report) is unchanged since it last ended is kept. A resize that legalization moves more than ECO_MAX_MOVE is taken back; only the nets of new, moved or resized cells, of changed pins and of routing violations are rerouted, and a round is repeated with the net of any pin that the router finds without an access point | route/5_eco_1.odb, route/5_eco_2.odb, route/5_eco.odb |
-| flow-antenna | up to five rounds of diodes on the routes, each in a session of its own that reroutes only the nets with new diodes, and a last check | route/5_antenna.odb |
+| flow-antenna | up to five rounds of diodes on the routes, each in a session of its own that reroutes only the nets with new diodes, and a last check, with a diode counted as diffusion only (Antennas, below) | route/5_antenna.odb |
 | flow-final | from the antenna stage's database: fill, database, DEF, netlist, SPEF at three corners, GDS, approved-list proof | final/ |
 | flow-views | the flow to flow-final, then `make views` | views/ |
 | views | from final/ alone: GDS and SPEF copies, abstract LEF, netlists with and without physical cells, Liberty of mode func a corner (one session each), the top's SDC of each mode, and their checks | views/ |
@@ -108,6 +108,21 @@ after the ECO stage, in the antenna stage, one OpenROAD session a round: diodes 
 the nets that got one are removed, and the router routes those nets alone. Called again in the session that
 routed the design, the installed router routes every net again (run R24: 72,454 violations after its first pass,
 as many as the first route's).
+
+The kit's cell LEF gives the DIODE pin of diode_2 an ANTENNAGATEAREA of 0.4347, as large as its diffusion, and
+check_antennas adds it to the gate area of the net. Each diode then lowers the ratio that the check computes,
+while on the wafer it only raises the allowed ratio. The antenna stage therefore resets the antenna model of every
+antenna cell's pins when it loads the database, so that a diode keeps its diffusion area alone, and its check and
+repair judge the ratio as the GDS gives it. The stages before it (the repair after global routing and the checks
+after detailed routing and the ECO stage) still read the kit's figure. On the detailed route of run R50 the
+reset took the check from 203 nets to 248, and one trial repair round put 1,658 diodes on them, up to 22 on a net.
+
+The own check `antenna` (`scripts/antenna_gds.py`) measures the same partial ratios on the final GDS with
+KLayout, independently of OpenROAD: for each metal and cut layer the nets are joined only through the layers at
+or below it, so a driver or diode counts only from the layer that joins it, and gates and diffusion come from the
+drawn layout, the SRAMs' own metal and gates included, which check_antennas does not see. Rules come from the
+technology LEF and names from the database. On R50's detailed route it found 218 violations in 295 s on three
+processes; `tests/antenna_gds_test.py` checks it on small layouts built from the kit's cells.
 
 ## Cells
 
