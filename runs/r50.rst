@@ -1,0 +1,99 @@
+Run R50: antenna ratios as the GDS gives them, from an empty build
+==================================================================
+
+R50 builds the RTL of commit 62a3c44 from an empty build on twelve threads: the stages up to the ECO stage with
+the flow of commit a7b2d2a (`make flow-eco`, 21:11 to 01:20 UTC), then `make signoff` at commit b59b1b3, which
+kept those stages and ran the antenna stage and everything after it. The two commits differ in the antenna stage,
+the own checks, CI and documents only; no input of a stage before the antenna stage changed.
+
+Cause
+-----
+
+The kit's cell LEF gives the DIODE pin of sky130_fd_sc_hd__diode_2 an ANTENNAGATEAREA of 0.4347, as large as its
+diffusion. check_antennas adds it to the gate area of the net, so every diode that repair put on a net lowered
+the ratio that the check computes, as if the gate had grown. On the wafer a diode has no gate and only raises the
+allowed ratio. An antenna stage that reads the kit's figure can therefore end at 0 nets while nets with diodes
+still break the rule. On R50's detailed route, whose nets carry the diodes of the global-route stage's repair,
+23 nets pass check_antennas for that reason alone; u_side_intake.vc_write_data[8]$_DFF_P_/D is at 655.9 there
+and at 4242.3 against 2947.8 on the GDS. R49's final layout, which the same check passed, was not measured on its
+GDS here, since its build is not kept.
+
+The SRAM LEF copies already give every input pin an ANTENNAGATEAREA of 0.06 (flow/macro_views.py), and no input
+pin of the cell LEF lacks one.
+
+Fix
+---
+
+- flow/antenna.tcl resets the antenna model of every antenna cell's pins when it loads the database, so a diode
+  keeps its diffusion area alone; the stage's check and repair then judge the ratio as the GDS gives it.
+- scripts/antenna_gds.py measures the partial ratios on the GDS with KLayout, one extraction per metal layer with
+  the nets joined only through the layers at or below it, gates and diffusion from the drawn layout (the SRAMs'
+  own metal and gates included) and the rules of the technology LEF. It is the own check ``antenna``
+  (scripts/own_checks.py), on the final GDS; tests/antenna_gds_test.py (in ``make ci``) checks it on small
+  layouts built from the kit's cells, where it fails, as it must, when the driver joins a long met3 wire only
+  through met4.
+
+The detailed route
+------------------
+
+The stages up to the ECO stage give R48's figures again: the route gate's overflow 0, setup -0.088 ns and hold
++0.043 ns; 25 violations after detailed routing; the ECO stage's last round at setup +0.142 ns and hold +0.018 and
++0.021 ns before and after its edits, and 223 nets over the ratio by the kit's diode model. On the detailed route
+(route/5_route.odb), streamed to GDS outside the build:
+
+=========================================  =========  ===========================================
+check                                      nets       worst
+=========================================  =========  ===========================================
+check_antennas, kit's diode model          203
+check_antennas, diode as diffusion only    248
+antenna_gds.py (295 s, three processes)    218        7517 on met3 against 400,
+                                                      u_reg_clock_mux.u_cell/A1 (clknet_4_1__leaf_clk)
+=========================================  =========  ===========================================
+
+Of the nets that both checks flag, the allowed ratios agree and the ratios agree within 1% for 185 of 194 layer
+and net pairs. The GDS check flags fewer nets at the SRAM pins, whose drawn gate is about 0.6 um2 against the
+copy's 0.06, and more at diodes and at the block's pins, whose shapes add metal.
+
+Antenna stage
+-------------
+
+With a diode counted as diffusion only, the stage's check found 266 nets after the ECO stage (223 by the kit's
+model). Each round's repair (repair_antennas, diodes only, 30% margin) and the reroute of its nets:
+
+=====  ===================  ===============  ================  ====================================
+round  nets over the ratio  diodes inserted  nets rerouted     detailed route
+=====  ===================  ===============  ================  ====================================
+1      266                  1,680            554               40 minutes, 0 violations at the end
+2      52                   568              87                about 25 minutes, 0 violations
+3      20                   286              35                running at landing (28 violations)
+=====  ===================  ===============  ================  ====================================
+
+Each round warned GRT-0243 (no diode count found for some gate). Nets with diodes from an earlier round can still
+be over the ratio on a layer where the router joined the diodes only through a higher metal, or where the diodes
+are too few for the metal: after round 1, clknet_4_1__leaf_clk stood at 8914 on met3 against 5149 (6.4 um2 of
+diffusion joined), and the SRAM address net net6071 at 11600 on met4 against 5582, where the check counts the
+copy's 0.06 um2 at the SRAM pin against about 0.6 um2 drawn.
+
+Stage times
+-----------
+
+On twelve threads (build/flow/stage_times.txt): 32.6 minutes from synthesis to the clock-tree report (resize 16.3,
+clock tree 6.5), global route 26.5, detailed route 90.7, ECO stage 102.9 (three rounds, beside a CI run for its
+first 13 minutes), and the antenna stage's first two rounds about 48 minutes (01:20 to 02:08 UTC). The build had
+taken 5.7 hours to the antenna stage's third round, over the five hours that the closure plan allows for all of it.
+
+State at landing
+----------------
+
+The run was still in the antenna stage's third round, in its detailed route, when this record was written (02:51 UTC); the stages after
+it (final, GDS, views, sign-off and the own checks, among them the antenna check on the final GDS) had not run.
+The build folder keeps every finished stage, so ``make signoff`` at this commit resumes at the antenna stage.
+
+What was not done
+-----------------
+
+- The global-route stage's repair (jumpers and diodes) and the checks after detailed routing and the ECO stage
+  still read the kit's diode figure; changing the global-route stage redoes every stage after it (about five
+  hours), so it was left for a run of its own.
+- The SRAM copies' gate area of 0.06 um2 is a tenth of the drawn gate at the address pins, so the stage repairs
+  those nets well past what the GDS needs.
