@@ -60,13 +60,21 @@ Antenna stage
 With a diode counted as diffusion only, the stage's check found 266 nets after the ECO stage (223 by the kit's
 model). Each round's repair (repair_antennas, diodes only, 30% margin) and the reroute of its nets:
 
-=====  ===================  ===============  ================  ====================================
-round  nets over the ratio  diodes inserted  nets rerouted     detailed route
-=====  ===================  ===============  ================  ====================================
-1      266                  1,680            554               40 minutes, 0 violations at the end
-2      52                   568              87                about 25 minutes, 0 violations
-3      20                   286              35                running at landing (28 violations)
-=====  ===================  ===============  ================  ====================================
+=====  ===================  ===============  =============
+round  nets over the ratio  diodes inserted  nets rerouted
+=====  ===================  ===============  =============
+1      266                  1,680            554
+2      52                   568              87
+3      20                   286              35
+4      7                    175              18
+5      4                    125              15
+check  1
+=====  ===================  ===============  =============
+
+The stage took 133.3 minutes (round 1's detailed route about 40 of it), against 67.6 for R49's five rounds by the
+kit's model, and put 2,834 diodes on the routes. Its check leaves one net by check_antennas: net5936 at
+u_line_store.u_ls0.u_macro/web0, 16042 on met4 against 13233, where the check counts the SRAM copy's 0.06 um2 of
+gate at the pin.
 
 Each round warned GRT-0243 (no diode count found for some gate). Nets with diodes from an earlier round can still
 be over the ratio on a layer where the router joined the diodes only through a higher metal, or where the diodes
@@ -79,15 +87,24 @@ Stage times
 
 On twelve threads (build/flow/stage_times.txt): 32.6 minutes from synthesis to the clock-tree report (resize 16.3,
 clock tree 6.5), global route 26.5, detailed route 90.7, ECO stage 102.9 (three rounds, beside a CI run for its
-first 13 minutes), and the antenna stage's first two rounds about 48 minutes (01:20 to 02:08 UTC). The build had
-taken 5.7 hours to the antenna stage's third round, over the five hours that the closure plan allows for all of it.
+first 13 minutes), and the antenna stage 133.3 (01:20 to 03:34 UTC). The build took 6.4 hours to the final GDS, over the five hours
+that the closure plan allows for all of it.
+
+Antenna check on the GDS
+------------------------
+
+The own antenna check on the final GDS (runs/r50/antenna_gds_final.txt, 377 s on three processes) finds no
+violation on any layer. The worst ratio against its limit is 0.830 on met5 and at most 0.700 on every other layer,
+so the repair's 30% margin holds everywhere but on met5. Every net is within its limit, among them
+clknet_4_1__leaf_clk and net9575 (u_side_intake.vc_write_data[8]$_DFF_P_/D), both over it on the detailed route. net5936, which check_antennas still flags, passes here, since the
+SRAM's drawn gate at web0 is larger than the copy's 0.06 um2.
 
 State at landing
 ----------------
 
-The run was still in the antenna stage's third round, in its detailed route, when this record was written (02:51 UTC); the stages after
-it (final, GDS, views, sign-off and the own checks, among them the antenna check on the final GDS) had not run.
-The build folder keeps every finished stage, so ``make signoff`` at this commit resumes at the antenna stage.
+The antenna stage, the final stage and the GDS had finished when this was written (03:48 UTC); the views stage was
+running, and the sign-off run and the own checks had not given a verdict. The build folder keeps every finished
+stage, so ``make signoff`` at this commit resumes at the first stage not finished.
 
 What was not done
 -----------------
@@ -96,4 +113,5 @@ What was not done
   still read the kit's diode figure; changing the global-route stage redoes every stage after it (about five
   hours), so it was left for a run of its own.
 - The SRAM copies' gate area of 0.06 um2 is a tenth of the drawn gate at the address pins, so the stage repairs
-  those nets well past what the GDS needs.
+  those nets well past what the GDS needs, and check_antennas still flags net5936.
+- Timing, slew and capacitance after the 2,834 diodes (about 1 fF each) were not measured when this was written.

@@ -6,7 +6,7 @@ deint turns each coded field of 1080i 4:2:2 video into a progressive frame. It t
 
 The picture is the routed layout of run R49 (runs/r49.rst), made from commit 1b3cbd1 with the RTL of commit 62a3c44, drawn by flow/layout_picture.py. The block is **not signed off** and **misses its outline**. The frozen outline (2,130.9 x 1,725.4 um) did not route in three floorplans: the first (R07), the three tiers (R10 to R13, 13,215 to 44,755 overflow) and the third, macro columns around an open spine (R14, 31,826). Only met5 crosses a macro, and the macros leave 40% of the core, so the die-area target stays in signoff/pending and the block is closed in the smallest 1.25:1 outline that run R14's measured crossings call for, a core of 2,325.76 x 1,860.48 um and a die of 2,391.40 x 1,913.12 um (doc/plan.rst, Outline step).
 
-The RTL changed after run R39, at commits 31bd3e5 and 62a3c44 (RTL freeze, below): the burst tracker holds 72 bursts behind a registered head, a beat taken at the edge of an AR handshake is not counted against that burst, and the descriptor registers load from select flops that reg_rst_n cannot pulse. The current layout is run R49 (runs/r49.rst): the route of run R48 (runs/r48.rst, flow of commit ca8eb3f, which routes with layers assigned by their resistance and repairs the global route in two rounds), with the ECO stage's last round taken again by the flow of commit 1b3cbd1, which also repairs hold at the register port's inputs as they are timed in mode shift and puts port registers that arrive early behind clock buffers of their own. Its sign-off run gives **SIGNOFF OPEN** (signoff 1.6d, runs/r49/signoff_excerpt.txt): 27 classes pass, among them slack (setup +0.136 ns at ss, hold +0.011 ns at ff, both modes at every corner), clocks (port skew 0.381 ns at ss), DRC, LVS, routing, antennas, the supply grid and static IR drop (0.567%). Electrical is open on its pending rows (113 pins over the slew limit at ss and 27 at tt, and wire1590/X at 516.7 fF against 495.3 at ss), and so is the die-area goal, so the block is not signed off. signoff/pending gives each open item's figure and cause. R49's antenna pass does not hold on the GDS: check_antennas, which judged it, counts each of the kit's diodes as 0.4347 um2 of gate, so nets with diodes passed with their metal unchanged (flow/README.md, Antennas). Run R50 (runs/r50.rst) builds the same RTL from an empty build with the antenna stage of commit 662fca2, which counts a diode as diffusion only, and the own antenna check on the GDS; its state is given there.
+The RTL changed after run R39, at commits 31bd3e5 and 62a3c44 (RTL freeze, below): the burst tracker holds 72 bursts behind a registered head, a beat taken at the edge of an AR handshake is not counted against that burst, and the descriptor registers load from select flops that reg_rst_n cannot pulse. The current layout is run R49 (runs/r49.rst): the route of run R48 (runs/r48.rst, flow of commit ca8eb3f, which routes with layers assigned by their resistance and repairs the global route in two rounds), with the ECO stage's last round taken again by the flow of commit 1b3cbd1, which also repairs hold at the register port's inputs as they are timed in mode shift and puts port registers that arrive early behind clock buffers of their own. Its sign-off run gives **SIGNOFF OPEN** (signoff 1.6d, runs/r49/signoff_excerpt.txt): 27 classes pass, among them slack (setup +0.136 ns at ss, hold +0.011 ns at ff, both modes at every corner), clocks (port skew 0.381 ns at ss), DRC, LVS, routing, antennas, the supply grid and static IR drop (0.567%). Electrical is open on its pending rows (113 pins over the slew limit at ss and 27 at tt, and wire1590/X at 516.7 fF against 495.3 at ss), and so is the die-area goal, so the block is not signed off. signoff/pending gives each open item's figure and cause. R49's antenna pass does not hold on the GDS: check_antennas, which judged it, counts each of the kit's diodes as 0.4347 um2 of gate, so nets with diodes passed with their metal unchanged (flow/README.md, Antennas). Run R50 (runs/r50.rst) builds the same RTL from an empty build with the antenna stage of commit 662fca2, which counts a diode as diffusion only: the own antenna check finds no violation on its final GDS, and its sign-off run had not ended when this was written.
 
 The runs that led to R49's figures, and what each decided, are recorded in runs/ (runs/index.rst lists them). The stage times of each run are in flow/README.md (Stage times).
 
@@ -38,7 +38,7 @@ Sign-off figures are from run R49 (signoff 1.6d, runs/r49.rst, runs/signoff.csv,
 | hold buffers | under 8% of cell area | 3,998 buffers, 1.77% of cell area | R49, 1b3cbd1, own checks |
 | utilization | (the plan's 48% at synthesis) | 50.65% of the core less macros on the routed layout, 37.67% for the synthesized and scan-replaced cells alone | R49, 1b3cbd1, own checks |
 | routing | met1 to met5, no overflow, no violation | passes: zero global-route overflow; detailed route in 25 passes with 25 violations left, which the ECO stage's reroutes cleared (R48); 0 opens, 0 shorts, 0 violations in sign-off over 94,159 signal nets | R49, 1b3cbd1 |
-| antennas | no violation | not shown: sign-off's check_antennas passes R49 (223 nets after the ECO stage, 0 after the antenna stage's five rounds, 223, 16, 1, 1, 1), but it counted the kit's diodes as gate area; R49's GDS was not measured by the own antenna check. R50 (in progress, runs/r50.rst): 266 nets after the ECO stage with a diode counted as diffusion only, then 52 and 20 after the antenna stage's first two rounds | R49, 1b3cbd1; R50, 662fca2 |
+| antennas | no violation | R50 (runs/r50.rst): the own check on the final GDS finds none on any layer (worst 0.830 of the limit on met5, at most 0.700 elsewhere; runs/r50/antenna_gds_final.txt), after the antenna stage counted a diode as diffusion only (266 nets after the ECO stage, 52, 20, 7, 4 and 1 after its five rounds, 2,834 diodes); check_antennas still flags one SRAM pin net (net5936 at u_line_store.u_ls0.u_macro/web0), where it counts the copy's 0.06 um2 of gate against the larger drawn gate. R49: sign-off's check_antennas passed it with the kit's diodes counted as gate area, and its GDS was not measured | R50, b59b1b3, own check; R49, 1b3cbd1 |
 | DRC, LVS | kit deck clean, layout matches | passes: 0 DRC hits (236 KLayout rules); LVS 290,199 instances, 94,234 nets and 408 ports compared, 0 opens, 0 shorts; macros are black boxes, density not checked | R49, 1b3cbd1 |
 | static IR drop, power | 3% per rail, 6 mW per SRAM | 0.567% on VGND and 0.547% on VPWR at 175.9 mW (workload, typical corner), pass | R49, 1b3cbd1 |
 | function | bench, coverage, mutants | sign-off's bench (the twelve runs of design.json and the seven extra runs of signoff/deint.toml, without the binds) 16 of 16 items, coverage and mutants pass (survivors below); tb/run_bench.sh's 26 runs, with the SRAM same-address, window order and clock-gate enable checks bound in, pass | make ci, 72beb61, b3ea3aa and 697a51c |
