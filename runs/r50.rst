@@ -99,6 +99,9 @@ so the repair's 30% margin holds everywhere but on met5. Every net is within its
 clknet_4_1__leaf_clk and net9575 (u_side_intake.vc_write_data[8]$_DFF_P_/D), both over it on the detailed route. net5936, which check_antennas still flags, passes here, since the
 SRAM's drawn gate at web0 is larger than the copy's 0.06 um2.
 
+The routed picture of the final GDS, drawn by flow/layout_picture.py in the routed-picture stage, is
+runs/r50/routed_layout.png.
+
 State at landing
 ----------------
 
