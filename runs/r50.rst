@@ -99,6 +99,17 @@ so the repair's 30% margin holds everywhere but on met5. Every net is within its
 clknet_4_1__leaf_clk and net9575 (u_side_intake.vc_write_data[8]$_DFF_P_/D), both over it on the detailed route. net5936, which check_antennas still flags, passes here, since the
 SRAM's drawn gate at web0 is larger than the copy's 0.06 um2.
 
+Own checks
+----------
+
+Beside the sign-off run, the own checks other than the port-register check (which reads sign-off's report) ran
+by hand with ``scripts/own_checks.py --only approved,scan_shift,reset_xcheck,utilization,hold_buffers`` on the final
+database and netlist, with their reports in a scratch folder; all five pass: 98,888 of 98,888 standard cells
+approved in the netlist and the database (8 macros, the rest fill and taps), 37,588 bits shifted through the
+eight chains (2,332 to 2,333 flops) with no mismatch, control outputs known in all 64 cycles after reset,
+utilization 50.86% of the core less macros, and hold buffers 1.76% of cell area (3,998). The antenna check is the
+run of scripts/antenna_gds.py above.
+
 The routed picture of the final GDS, drawn by flow/layout_picture.py in the routed-picture stage, is
 runs/r50/routed_layout.png.
 
