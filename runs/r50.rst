@@ -113,12 +113,39 @@ run of scripts/antenna_gds.py above.
 The routed picture of the final GDS, drawn by flow/layout_picture.py in the routed-picture stage, is
 runs/r50/routed_layout.png.
 
+Sign-off
+--------
+
+``make signoff`` started the sign-off run (signoff 1.6d, ``-j 12``) at about 03:49 UTC. When this was written
+(04:43 UTC) it had not given its verdict; the checks it had judged (its log):
+
+::
+
+    FAIL  antenna      0 of 1 items passed
+      fail nets: 1 nets break an antenna rule: net5936 on met5 at u_line_store.u_ls0.u_macro/web0
+        (ratio 16041.60, at most 13232.60)
+    FAIL  slack        41 of 45 items passed
+      fail hold/func/tt_025C_1v80: -0.013106 ns, u_refine_search.block_slot[975]$_DFF_P_/Q to
+        u_refine_search.block_slot[47]$_DFF_P_/SCD; 2 of 38332 endpoints miss
+      fail hold/func/ff_n40C_1v95: -0.011599 ns, the same path; 3 of 38332 endpoints miss
+      (the same two in mode shift)
+    FAIL  electrical   15 of 20 items passed
+      fail pending/capacitance/*: nothing fails under the pending row deint:electrical:capacitance/*
+      fail slew/func/ss_100C_1v60: 132 pins over; worst ANTENNA_2019/DIODE 1.277 ns (at most 0.75)
+      fail slew/func/tt_025C_1v80: 11 pins over; worst ANTENNA_2019/DIODE 0.7776 ns
+      (the same two in mode shift)
+    PASS  lock, design, size, structure, bench, coverage, equiv, gatesim, mutants, placement, rtl, grid,
+          crossings, lvs, parasitics, macros, corners, power, drc
+
+Clocks, routing, IR drop and the goals had not been judged. The hold misses are new against R49 (+0.011 ns at ff
+on the same route before the antenna stage); the antenna stage runs no timing repair after its diodes, and the
+cause is not traced. signoff/pending now lists the antenna net and the hold items with these figures, gives the
+slew row R50's figures and drops the capacitance row, which nothing fails.
+
 State at landing
 ----------------
 
-The antenna stage, the final stage and the GDS had finished when this was written (03:48 UTC); the views stage was
-running, and the sign-off run and the own checks had not given a verdict. The build folder keeps every finished
-stage, so ``make signoff`` at this commit resumes at the first stage not finished.
+The build folder keeps every finished stage; the sign-off run and the own port-register check had not ended.
 
 What was not done
 -----------------
