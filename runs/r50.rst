@@ -116,8 +116,9 @@ runs/r50/routed_layout.png.
 Sign-off
 --------
 
-``make signoff`` started the sign-off run (signoff 1.6d, ``-j 12``) at about 03:49 UTC. When this was written
-(04:43 UTC) it had not given its verdict; the checks it had judged (its log):
+``make signoff`` ran the sign-off run (signoff 1.6d, ``-j 12``, about 03:49 to 04:50 UTC, runs/signoff.csv by
+``--record``). Its verdict, judged against the pending list of commit b59b1b3: ``SIGNOFF FAIL deint (not signed
+off): 25 passed; failed: antenna, slack, electrical; open: goals``. The failures, from its log:
 
 ::
 
@@ -137,7 +138,7 @@ Sign-off
     PASS  lock, design, size, structure, bench, coverage, equiv, gatesim, mutants, placement, rtl, grid,
           crossings, lvs, parasitics, macros, corners, power, drc
 
-Clocks, routing, IR drop and the goals had not been judged. The hold misses are new against R49 (+0.011 ns at ff
+Clocks, routing, sdc, constrained and exceptions pass as well; the goals stay open on the die-area row. The hold misses are new against R49 (+0.011 ns at ff
 on the same route before the antenna stage); the antenna stage runs no timing repair after its diodes, and the
 cause is not traced. signoff/pending now lists the antenna net and the hold items with these figures, gives the
 slew row R50's figures and drops the capacitance row, which nothing fails.
@@ -145,7 +146,8 @@ slew row R50's figures and drops the capacitance row, which nothing fails.
 State at landing
 ----------------
 
-The build folder keeps every finished stage; the sign-off run and the own port-register check had not ended.
+The build folder keeps every finished stage. make signoff's own checks were still running at landing, and the
+own port-register check, which reads sign-off's report, had not run.
 
 What was not done
 -----------------

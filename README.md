@@ -6,7 +6,7 @@ deint turns each coded field of 1080i 4:2:2 video into a progressive frame. It t
 
 The picture is the routed layout of run R49 (runs/r49.rst), made from commit 1b3cbd1 with the RTL of commit 62a3c44, drawn by flow/layout_picture.py. The block is **not signed off** and **misses its outline**. The frozen outline (2,130.9 x 1,725.4 um) did not route in three floorplans: the first (R07), the three tiers (R10 to R13, 13,215 to 44,755 overflow) and the third, macro columns around an open spine (R14, 31,826). Only met5 crosses a macro, and the macros leave 40% of the core, so the die-area target stays in signoff/pending and the block is closed in the smallest 1.25:1 outline that run R14's measured crossings call for, a core of 2,325.76 x 1,860.48 um and a die of 2,391.40 x 1,913.12 um (doc/plan.rst, Outline step).
 
-The RTL changed after run R39, at commits 31bd3e5 and 62a3c44 (RTL freeze, below): the burst tracker holds 72 bursts behind a registered head, a beat taken at the edge of an AR handshake is not counted against that burst, and the descriptor registers load from select flops that reg_rst_n cannot pulse. The current layout is run R49 (runs/r49.rst): the route of run R48 (runs/r48.rst, flow of commit ca8eb3f, which routes with layers assigned by their resistance and repairs the global route in two rounds), with the ECO stage's last round taken again by the flow of commit 1b3cbd1, which also repairs hold at the register port's inputs as they are timed in mode shift and puts port registers that arrive early behind clock buffers of their own. Its sign-off run gives **SIGNOFF OPEN** (signoff 1.6d, runs/r49/signoff_excerpt.txt): 27 classes pass, among them slack (setup +0.136 ns at ss, hold +0.011 ns at ff, both modes at every corner), clocks (port skew 0.381 ns at ss), DRC, LVS, routing, antennas, the supply grid and static IR drop (0.567%). Electrical is open on its pending rows (113 pins over the slew limit at ss and 27 at tt, and wire1590/X at 516.7 fF against 495.3 at ss), and so is the die-area goal, so the block is not signed off. signoff/pending gives each open item's figure and cause. R49's antenna pass does not hold on the GDS: check_antennas, which judged it, counts each of the kit's diodes as 0.4347 um2 of gate, so nets with diodes passed with their metal unchanged (flow/README.md, Antennas). Run R50 (runs/r50.rst) builds the same RTL from an empty build with the antenna stage of commit 662fca2, which counts a diode as diffusion only: the own antenna check finds no violation on its final GDS. Its sign-off run had not given a verdict when this was written, and had failed on hold (-0.013 ns at tt and -0.012 ns at ff on a scan path of the refine search, after the antenna stage's 2,834 diodes), on one antenna net at an SRAM pin (check_antennas with the SRAM copy's 0.06 um2 of gate) and on slew (132 pins at ss); signoff/pending lists them with R50's figures.
+The RTL changed after run R39, at commits 31bd3e5 and 62a3c44 (RTL freeze, below): the burst tracker holds 72 bursts behind a registered head, a beat taken at the edge of an AR handshake is not counted against that burst, and the descriptor registers load from select flops that reg_rst_n cannot pulse. The current layout is run R49 (runs/r49.rst): the route of run R48 (runs/r48.rst, flow of commit ca8eb3f, which routes with layers assigned by their resistance and repairs the global route in two rounds), with the ECO stage's last round taken again by the flow of commit 1b3cbd1, which also repairs hold at the register port's inputs as they are timed in mode shift and puts port registers that arrive early behind clock buffers of their own. Its sign-off run gives **SIGNOFF OPEN** (signoff 1.6d, runs/r49/signoff_excerpt.txt): 27 classes pass, among them slack (setup +0.136 ns at ss, hold +0.011 ns at ff, both modes at every corner), clocks (port skew 0.381 ns at ss), DRC, LVS, routing, antennas, the supply grid and static IR drop (0.567%). Electrical is open on its pending rows (113 pins over the slew limit at ss and 27 at tt, and wire1590/X at 516.7 fF against 495.3 at ss), and so is the die-area goal, so the block is not signed off. signoff/pending gives each open item's figure and cause. R49's antenna pass does not hold on the GDS: check_antennas, which judged it, counts each of the kit's diodes as 0.4347 um2 of gate, so nets with diodes passed with their metal unchanged (flow/README.md, Antennas). Run R50 (runs/r50.rst) builds the same RTL from an empty build with the antenna stage of commit 662fca2, which counts a diode as diffusion only: the own antenna check finds no violation on its final GDS. Its sign-off run gives **SIGNOFF FAIL** (25 classes pass), on hold (-0.013 ns at tt and -0.012 ns at ff on a scan path of the refine search, after the antenna stage's 2,834 diodes), on one antenna net at an SRAM pin (check_antennas with the SRAM copy's 0.06 um2 of gate) and on slew (132 pins at ss); signoff/pending lists them with R50's figures.
 
 The runs that led to R49's figures, and what each decided, are recorded in runs/ (runs/index.rst lists them). The stage times of each run are in flow/README.md (Stage times).
 
