@@ -150,7 +150,7 @@ OPENROAD_PYTHON = $(OPENROAD) -python -exit -no_splash -threads $(FLOW_THREADS)
 
 .PHONY: flow-libs flow-synth flow-scan flow-floorplan flow-pins flow-pdn flow-place flow-resize flow-detail \
         flow-placed-report flow-ci flow-pictures flow-cts flow-route flow-droute flow-fill flow-final flow-views \
-        flow-eco flow-antenna flow-correlation flow-routed-picture flow-all flow-clean
+        flow-eco flow-antenna flow-antenna-eco flow-correlation flow-routed-picture flow-all flow-clean
 
 # LIBRARIES
 flow-libs:
@@ -395,9 +395,29 @@ flow-antenna: flow-eco
 	      round=$$((round + 1)); \
 	    done; cp $$input $(ROUTE_DIR)/5_antenna.odb'
 
-flow-final: flow-antenna
+# ECO AFTER THE ANTENNA STAGE
+# One ECO round on the antenna stage's database, with its own extraction, and the antenna stage's rounds again on
+# its route (flow/antenna_eco.sh): the round buffers the SRAM pins that the antenna stage left over the ratio and
+# repairs slew, setup and hold on the route as the diodes left it (flow/eco_after_antenna.tcl). In run R50 the
+# antenna stage's reroutes took hold from +0.021 ns to -0.013 ns at sign-off, and no stage after it repaired
+# timing. The round's work and reports are in ANTENNA_ECO_DIR.
+ANTENNA_ECO_DIR := $(FLOW_DIR)/antenna_eco
+ANTENNA_ECO_FILES := flow/antenna_eco.sh flow/eco_after_antenna.tcl flow/antenna.tcl $(ECO_FILES)
+flow-antenna-eco: flow-antenna
+	@FLOW_INPUT=$(ROUTE_DIR)/5_antenna.odb FLOW_OUTPUT=$(ROUTE_DIR)/5_antenna_eco.odb ECO_MAX_NETS=$(ECO_MAX_NETS) \
+	  ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_MAX_MOVE=$(ECO_MAX_MOVE) \
+	  ECO_NEIGHBOUR_REACH=$(ECO_NEIGHBOUR_REACH) PORT_TAP_WINDOW=$(PORT_TAP_WINDOW) \
+	  $(STAGE) antenna-eco --inputs $(ANTENNA_ECO_FILES) $(ROUTE_DIR)/5_antenna.odb $(REPORT_DIR)/antenna_rounds.txt \
+	  --settings $(ECO_SETTINGS) MACROS \
+	  --outputs $(ROUTE_DIR)/5_antenna_eco.odb $(ANTENNA_ECO_DIR)/reports/antenna_rounds.txt \
+	  -- env OPENROAD_RUN="$(OPENROAD_RUN)" ECO_KEY_SETTINGS="OPENROAD_RUN $(ECO_SETTINGS)" \
+	    ECO_KEY_FILES="$(CORNER_INPUTS) $(SDC_INPUTS)" ANTENNA_ECO_DIR=$(ANTENNA_ECO_DIR) ECO_DRC=$(ECO_DRC) \
+	    ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) sh flow/antenna_eco.sh
+
+flow-final: flow-antenna-eco
 	@mkdir -p $(FINAL_DIR)
-	@FLOW_INPUT=$(ROUTE_DIR)/5_antenna.odb $(STAGE) final --inputs flow/final.tcl $(LIB_INPUTS) $(ROUTE_DIR)/5_antenna.odb \
+	@FLOW_INPUT=$(ROUTE_DIR)/5_antenna_eco.odb $(STAGE) final --inputs flow/final.tcl $(LIB_INPUTS) \
+	    $(ROUTE_DIR)/5_antenna_eco.odb \
 	  --outputs $(FINAL_FILES) -- $(OPENROAD_RUN) flow/final.tcl
 	@$(STAGE) gds --inputs flow/stream.py $(FINAL_DIR)/deint.def $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_GDS) \
 	    $(MACRO_GDS) --outputs $(FINAL_DIR)/deint.gds \
