@@ -402,7 +402,7 @@ flow-antenna: flow-eco
 # antenna stage's reroutes took hold from +0.021 ns to -0.013 ns at sign-off, and no stage after it repaired
 # timing. The round's work and reports are in ANTENNA_ECO_DIR.
 ANTENNA_ECO_DIR := $(FLOW_DIR)/antenna_eco
-ANTENNA_ECO_FILES := flow/antenna_eco.sh flow/eco_after_antenna.tcl flow/antenna.tcl $(ECO_FILES)
+ANTENNA_ECO_FILES := flow/antenna_eco.sh flow/eco_after_antenna.tcl flow/diode_names.tcl flow/antenna.tcl $(ECO_FILES)
 flow-antenna-eco: flow-antenna
 	@FLOW_INPUT=$(ROUTE_DIR)/5_antenna.odb FLOW_OUTPUT=$(ROUTE_DIR)/5_antenna_eco.odb ECO_MAX_NETS=$(ECO_MAX_NETS) \
 	  ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_MAX_MOVE=$(ECO_MAX_MOVE) \

@@ -26,7 +26,7 @@ stage only when the content of its inputs, its command or its settings has chang
 | flow-droute | the route gate (`scripts/route_gate.py`: no overflow in any of the stage's routes, no guide over a macro, setup within ROUTE_SETUP_SHARE (8%) of the period, hold above ROUTE_HOLD_FLOOR), then detailed routing and the antenna check | route/5_route.odb |
 | flow-eco | rounds on the routed database (`eco.sh`), each on its own extraction at three corners of the database that the round before wrote: first slew and capacitance repair, long signal wires (`eco_slew.tcl`) and clock nets (`eco_clock_slew.tcl`) over the slew limit (`eco_clock.tcl`); port registers moved to a leaf nearer the mean clock arrival (`eco_port_taps.tcl`) ahead of the clock step, which splits only the two lowest levels of a tree; then, on the extraction of that route, slew and port registers again, setup and hold repair (`eco_timing.tcl`); then the same once more on the extraction of the second round's route, with signal nets that still break the slew limit buffered at the middle of their own route (`eco_route_sites.tcl`) port registers that no leaf brings near the mean put on a clock buffer of their own fed from one to three levels above their leaf when late, or behind clkbuf_1 stages of their own on their leaf when early (`eco_touch.tcl`, `eco_port_buffers.tcl`), and, after hold repair, hold repaired again with the register port's inputs timed on clk as in mode shift, which the flow's constraints cut from clk (`eco_shift_hold.tcl`); or the rounds of `ECO_ROUNDS=files`. Each round legalizes its resizes right after repair_design, with their row neighbours free to move (`eco_legalize.tcl`). A round whose digest (number, script, output, settings, its scripts and what they source, libraries, constraints, input database and routing report) is unchanged since it last ended is kept. A resize that legalization moves more than ECO_MAX_MOVE is taken back; only the nets of new, moved or resized cells, of changed pins and of routing violations are rerouted, and a round is repeated with the net of any pin that the router finds without an access point | route/5_eco_1.odb, route/5_eco_2.odb, route/5_eco.odb |
 | flow-antenna | up to five rounds of diodes on the routes, each in a session of its own that reroutes only the nets with new diodes, and a last check, with a diode counted as diffusion only (Antennas, below) | route/5_antenna.odb |
-| flow-antenna-eco | one ECO round on the antenna stage's database (`antenna_eco.sh`, `eco_after_antenna.tcl`), run by `eco.sh` in a folder of its own on its own extraction: the SRAM pins that the antenna stage's last check names get a buf_8 of their own beside them and their nets lose their diodes, then slew, setup and hold repair with a hold margin of 0.04 ns, and hold again with the register port's inputs as in mode shift; then the antenna stage's rounds on that round's route | route/5_antenna_eco.odb, antenna_eco/ |
+| flow-antenna-eco | one ECO round on the antenna stage's database (`antenna_eco.sh`, `eco_after_antenna.tcl`), run by `eco.sh` in a folder of its own on its own extraction: the SRAM pins that the antenna stage's last check names get a buf_8 of their own beside them and their nets lose their diodes, then slew, setup and hold repair with a hold margin of 0.04 ns, and hold again with the register port's inputs as in mode shift; then, with the diodes' names closed up where the round removed some (`diode_names.tcl`, since repair_antennas crashes at a gap), the antenna stage's rounds on that round's route | route/5_antenna_eco.odb, antenna_eco/ |
 | flow-final | from the database of the ECO round after the antenna stage: fill, database, DEF, netlist, SPEF at three corners, GDS, approved-list proof | final/ |
 | flow-views | the flow to flow-final, then `make views` | views/ |
 | views | from final/ alone: GDS and SPEF copies, abstract LEF, netlists with and without physical cells, Liberty of mode func a corner (one session each), the top's SDC of each mode, and their checks | views/ |
