@@ -61,7 +61,8 @@ R46   R45, timing after incr. route   global route    -1.809    -         -1.172
 R47   R46, routed afresh, repaired    global route    -1.290    -9.596    +0.001     0         -        -
 R48   resistance-aware routes         GDS, sign-off   +0.116    0         -0.035     0         0        1,133,520 (routed)
 R49   ECO: shift hold, early taps     GDS, sign-off   +0.136    0         +0.011     0         0        1,133,840 (routed)
-R50   empty build, diode model        antenna stage   +0.142    0         +0.021     0         0        -
+R50   empty build, diode model        GDS, sign-off   +0.169    0         -0.013     0         0        1,138,490 (routed)
+R51   ECO and antennas after antenna  GDS, sign-off   +0.169    0         +0.040     0         0        1,140,040 (routed)
 ====  ==============================  ==============  ========  ========  =========  ========  =======  ==================
 
 WNS, TNS and hold are the flow's own figures (flow SDC, slow corner for setup, fast for hold) at the stage reached,
@@ -88,5 +89,5 @@ estimate (EST-0005); its hold figure is that of its hold repair. R36 takes main'
 R34's global route (runs/r36.rst); its figures are sign-off's, as for R29, and so are those of R37, the ECO stage of
 commit 2352a9b on R36's detailed route, whose hold passes at every corner. R38 and R39 (runs/r38.rst) take main's
 ECO stage, in three rounds, on the same detailed route; R39 keeps R38's first two rounds by their digests and makes the
-third anew. Their figures are sign-off's, as for R29; R39 is the first whose setup and hold pass at every corner. R40 to R42 (runs/r40_r41.rst) lay out the RTL mends of commits 31bd3e5 and 62a3c44 from an empty build; R40's figures are the global-route stage's after setup repair, with the hold figure at the start of its hold repair and the overflow of its first route. R41's are the route gate's, which refused it. R42's are those after setup repair and after hold repair on the placement estimate, with its first route's overflow; it stopped in antenna repair (GRT-0232). R43 to R47 (runs/r43_r47.rst) take the current RTL through the global-route stage. R43's figures are its global-route stage's after setup and hold repair, with the overflow of its first route and the congested gcells after its hold repair; the stage then stopped at its last estimate (EST-0005). R44's overflow is its first route's, where it was stopped. R45's are the route gate's, which refused it, with the overflow of its first route. R46 is a trial of R45's stage whose figures are those of the estimate after its incremental route, before antenna repair. R47 is a trial that routes the design afresh after hold repair and repairs again; its figures are the route gate's, which refused it. R48 (runs/r48.rst) takes the current RTL through every stage with the flow of commit ca8eb3f; its figures are sign-off's, as for R29 (hold is the worst of mode shift at ff; func's hold is +0.004 ns). R49 (runs/r49.rst) takes the ECO stage's third round again on R48's route with the flow of commit 1b3cbd1, in a copy of R48's build; its figures are sign-off's, as for R29 (hold the same in both modes at ff). R50 (runs/r50.rst) builds the same RTL from an empty build and runs the antenna stage of commit 662fca2, which counts a diode as diffusion only; its figures are the ECO stage's last round after its edits, with the detailed route's violation count after the ECO stage's reroutes, until the run's sign-off figures replace them.
+third anew. Their figures are sign-off's, as for R29; R39 is the first whose setup and hold pass at every corner. R40 to R42 (runs/r40_r41.rst) lay out the RTL mends of commits 31bd3e5 and 62a3c44 from an empty build; R40's figures are the global-route stage's after setup repair, with the hold figure at the start of its hold repair and the overflow of its first route. R41's are the route gate's, which refused it. R42's are those after setup repair and after hold repair on the placement estimate, with its first route's overflow; it stopped in antenna repair (GRT-0232). R43 to R47 (runs/r43_r47.rst) take the current RTL through the global-route stage. R43's figures are its global-route stage's after setup and hold repair, with the overflow of its first route and the congested gcells after its hold repair; the stage then stopped at its last estimate (EST-0005). R44's overflow is its first route's, where it was stopped. R45's are the route gate's, which refused it, with the overflow of its first route. R46 is a trial of R45's stage whose figures are those of the estimate after its incremental route, before antenna repair. R47 is a trial that routes the design afresh after hold repair and repairs again; its figures are the route gate's, which refused it. R48 (runs/r48.rst) takes the current RTL through every stage with the flow of commit ca8eb3f; its figures are sign-off's, as for R29 (hold is the worst of mode shift at ff; func's hold is +0.004 ns). R49 (runs/r49.rst) takes the ECO stage's third round again on R48's route with the flow of commit 1b3cbd1, in a copy of R48's build; its figures are sign-off's, as for R29 (hold the same in both modes at ff). R50 (runs/r50.rst) builds the same RTL from an empty build and runs the antenna stage of commit 662fca2, which counts a diode as diffusion only; its figures are sign-off's, as for R29 (hold the worst of both modes at tt). R51 (runs/r51.rst) runs the antenna-ECO stage of commits 6883d22 and 9200334 on R50's antenna-stage database, in R50's build; its figures are sign-off's, as for R29 (hold the same in both modes at ff).
 

@@ -2,27 +2,27 @@
 
 deint turns each coded field of 1080i 4:2:2 video into a progressive frame. It takes the decoder's vectors over a 64-bit side link, reads windows of the two opposite-parity reference fields and the current field over a 128-bit AXI4 read port, refines each vector over nine half-pel candidates by SAD, and blends a motion-compensated sample with an edge-directed intra-field estimate for every missing line. The frame leaves on a 64-bit AXI4-Stream. The block is closed flat on sky130hd at 80 MHz with eight OpenRAM macros and only the fab's approved subset of sky130_fd_sc_hd.
 
-![Routed layout of run R49, drawn from its final GDS: window banks WC0 to WC3 and line store LS0 and LS1 in two columns, vector caches VC0 and VC1 in the middle column, logic in the two horizontal channels and the two vertical ways](runs/r49/routed_layout.png)
+![Routed layout of run R51, drawn from its final GDS: window banks WC0 to WC3 and line store LS0 and LS1 in two columns, vector caches VC0 and VC1 in the middle column, logic in the two horizontal channels and the two vertical ways](runs/r51/routed_layout.png)
 
-The picture is the routed layout of run R49 (runs/r49.rst), made from commit 1b3cbd1 with the RTL of commit 62a3c44, drawn by flow/layout_picture.py. The block is **not signed off** and **misses its outline**. The frozen outline (2,130.9 x 1,725.4 um) did not route in three floorplans: the first (R07), the three tiers (R10 to R13, 13,215 to 44,755 overflow) and the third, macro columns around an open spine (R14, 31,826). Only met5 crosses a macro, and the macros leave 40% of the core, so the die-area target stays in signoff/pending and the block is closed in the smallest 1.25:1 outline that run R14's measured crossings call for, a core of 2,325.76 x 1,860.48 um and a die of 2,391.40 x 1,913.12 um (doc/plan.rst, Outline step).
+The picture is the routed layout of run R51 (runs/r51.rst), made from commit 9200334 with the RTL of commit 62a3c44, drawn by flow/layout_picture.py. The block is **not signed off** and **misses its outline**. The frozen outline (2,130.9 x 1,725.4 um) did not route in three floorplans: the first (R07), the three tiers (R10 to R13, 13,215 to 44,755 overflow) and the third, macro columns around an open spine (R14, 31,826). Only met5 crosses a macro, and the macros leave 40% of the core, so the die-area target stays in signoff/pending and the block is closed in the smallest 1.25:1 outline that run R14's measured crossings call for, a core of 2,325.76 x 1,860.48 um and a die of 2,391.40 x 1,913.12 um (doc/plan.rst, Outline step).
 
-The RTL changed after run R39, at commits 31bd3e5 and 62a3c44 (RTL freeze, below): the burst tracker holds 72 bursts behind a registered head, a beat taken at the edge of an AR handshake is not counted against that burst, and the descriptor registers load from select flops that reg_rst_n cannot pulse. The current layout is run R49 (runs/r49.rst): the route of run R48 (runs/r48.rst, flow of commit ca8eb3f, which routes with layers assigned by their resistance and repairs the global route in two rounds), with the ECO stage's last round taken again by the flow of commit 1b3cbd1, which also repairs hold at the register port's inputs as they are timed in mode shift and puts port registers that arrive early behind clock buffers of their own. Its sign-off run gives **SIGNOFF OPEN** (signoff 1.6d, runs/r49/signoff_excerpt.txt): 27 classes pass, among them slack (setup +0.136 ns at ss, hold +0.011 ns at ff, both modes at every corner), clocks (port skew 0.381 ns at ss), DRC, LVS, routing, antennas, the supply grid and static IR drop (0.567%). Electrical is open on its pending rows (113 pins over the slew limit at ss and 27 at tt, and wire1590/X at 516.7 fF against 495.3 at ss), and so is the die-area goal, so the block is not signed off. signoff/pending gives each open item's figure and cause. R49's antenna pass does not hold on the GDS: check_antennas, which judged it, counts each of the kit's diodes as 0.4347 um2 of gate, so nets with diodes passed with their metal unchanged (flow/README.md, Antennas). Run R50 (runs/r50.rst) builds the same RTL from an empty build with the antenna stage of commit 662fca2, which counts a diode as diffusion only: the own antenna check finds no violation on its final GDS. Its sign-off run gives **SIGNOFF FAIL** (25 classes pass), on hold (-0.013 ns at tt and -0.012 ns at ff on a scan path of the refine search, after the antenna stage's 2,834 diodes), on one antenna net at an SRAM pin (check_antennas with the SRAM copy's 0.06 um2 of gate) and on slew (132 pins at ss); signoff/pending lists them with R50's figures.
+The RTL changed after run R39, at commits 31bd3e5 and 62a3c44 (RTL freeze, below): the burst tracker holds 72 bursts behind a registered head, a beat taken at the edge of an AR handshake is not counted against that burst, and the descriptor registers load from select flops that reg_rst_n cannot pulse. The current layout is run R51 (runs/r51.rst): run R50's empty build (runs/r50.rst), whose antenna stage counts a diode as diffusion only (commit 662fca2), followed by the antenna-ECO stage of commits 6883d22 and 9200334, which gives the SRAM pins that the antenna stage leaves over the ratio a buffer of their own, repairs slew, setup and hold on the route as the diodes left it, and runs the antenna rounds again. Its sign-off run gives **SIGNOFF OPEN** (signoff 1.6d, runs/r51/signoff_excerpt.txt): 27 classes pass, among them slack (setup +0.169 ns at ss, hold +0.040 ns at ff, both modes at every corner), antenna, clocks (port skew 0.357 ns at ss), DRC, LVS, routing, the supply grid and static IR drop (0.567%). Electrical is open on its pending row (115 pins over the slew limit at ss and 11 at tt), and so is the die-area goal, so the block is not signed off. signoff/pending gives each open item's figure and cause. The own antenna check finds no violation on R51's GDS (worst 0.751 of the limit, on met5).
 
-The runs that led to R49's figures, and what each decided, are recorded in runs/ (runs/index.rst lists them). The stage times of each run are in flow/README.md (Stage times).
+The runs that led to R51's figures, and what each decided, are recorded in runs/ (runs/index.rst lists them). The stage times of each run are in flow/README.md (Stage times).
 
 ## Targets and results
 
-Sign-off figures are from run R49 (signoff 1.6d, runs/r49.rst, runs/signoff.csv, runs/r49/signoff_excerpt.txt): `make signoff` of commit 1b3cbd1 on twelve threads, in a copy of run R48's build, with R48's stages up to detailed routing and the ECO stage's first two rounds kept; commit d21f6df had changed only a comment of a global-route input since R48, and that stage's stamp was re-keyed by runs/r49/rekey_stage.py, run at commit 1b3cbd1 and outside the build and CI (runs/r49.rst, Build). Verdict: SIGNOFF OPEN, with electrical and the die-area goal open on their pending rows; not signed off. Rows marked R39 give the figures of the RTL before commits 31bd3e5 and 62a3c44 (commit cd9d6bc, runs/r38.rst). The own checks passed 6 of 6 on R49's layout. Cycles per MB are the time from the last beat of MB row 0 to the last beat of the field, divided by the number of MBs after row 0, with every port at full rate and a fixed read latency.
+Sign-off figures are from run R51 (signoff 1.6d, runs/r51.rst, runs/signoff.csv, runs/r51/signoff_excerpt.txt): `make signoff` of commit 9200334 on twelve threads in run R50's build, with R50's stages up to the antenna stage kept, and a second sign-off run of the same layout at commit cad1c8e, whose pending list drops the antenna and hold rows that R51 no longer fails. Verdict: SIGNOFF OPEN, with electrical and the die-area goal open on their pending rows; not signed off. Rows marked R39 give the figures of the RTL before commits 31bd3e5 and 62a3c44 (commit cd9d6bc, runs/r38.rst). The own checks passed 7 of 7 on R51's layout. Cycles per MB are the time from the last beat of MB row 0 to the last beat of the field, divided by the number of MBs after row 0, with every port at full rate and a fixed read latency.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock (func, ss_100C_1v60) | 12.5 ns, 375 ps setup uncertainty, 5% OCV | sign-off setup WNS +0.136 ns, met at every endpoint in both modes at every corner (worst u_refine_search.load_token[34] to a column sum of search group 0); R39, the RTL before the mends: +0.089 ns | R49, 1b3cbd1 |
-| hold (func and shift, three corners) | not negative | passes in both modes at every corner: +0.011 ns at ff (u_side_intake.vc_write_data[30] to [28]), +0.029 ns at tt, +0.151 ns at ss; the register port's data inputs in mode shift, which the flow's constraints cut from clk and the ECO stage's last round repairs on their own (flow/eco_shift_hold.tcl), +0.030 ns at ff on the final database by the same constraints (runs/r49/shift_hold_final.txt); R48: -0.035 ns there | R49, 1b3cbd1 |
-| scan shift (shift) | 50 ns | setup met in shift at every corner (+22.794 ns at ss); hold as above | R49, 1b3cbd1 |
-| register clock | 40 ns, asynchronous | crossings pass; sdc, constrained and exceptions pass | R49, 1b3cbd1 |
-| port budgets and skew | AXI 6.8 ns, side 5.0 ns, register port 16 ns, stream 5.6 ns; port registers within 0.5 ns of the mean (func) | output and input setup met; port skew passes: 0.381 ns at ss (u_out_stream.m_axis_tdata[21] at 5.686 ns against a mean of 6.067, 0 of 325 over), 0.219 ns at tt, 0.154 ns at ff; reg_clk 0.078 ns of 1.2; R48: 0.513 ns at ss at u_interpolator.u_blend.weight_d[1][4], which the ECO stage's last round put behind a clock buffer of its own with four more early port registers | R49, 1b3cbd1 |
-| clock slew | 150 ps at the registers | passes: 131.92 ps at tt at u_interpolator.current_slot[152], 0 of 18,660 pins over | R49, 1b3cbd1 |
-| slew, capacitance | 0.75 ns, Liberty limits | 113 pins over the slew limit at ss and 27 at tt (none at ff), worst 1.691 ns at _103095_/C and the antenna diodes on its net (a miss, signoff/pending); one pin over its capacitance limit at ss, wire1590/X at 516.7 fF against 495.3 (a miss); R39: 84 pins at ss and 2 at tt, and an SRAM output 0.13 fF over | R49, 1b3cbd1 |
+| core clock (func, ss_100C_1v60) | 12.5 ns, 375 ps setup uncertainty, 5% OCV | sign-off setup WNS +0.169 ns, met at every endpoint in both modes at every corner (worst u_refine_search.load_token[34] to a column sum of search group 0); R39, the RTL before the mends: +0.089 ns | R51, 9200334 |
+| hold (func and shift, three corners) | not negative | passes in both modes at every corner: +0.040 ns at ff (u_tile_tags.col[136] to update_hits[44]), +0.046 ns at tt, +0.187 ns at ss; mode shift times the register port's data inputs on clk, which the flow's constraints cut from clk and the ECO rounds repair on their own (flow/eco_shift_hold.tcl) | R51, 9200334 |
+| scan shift (shift) | 50 ns | setup met in shift at every corner (+22.789 ns at ss); hold as above | R51, 9200334 |
+| register clock | 40 ns, asynchronous | crossings pass; sdc, constrained and exceptions pass | R51, 9200334 |
+| port budgets and skew | AXI 6.8 ns, side 5.0 ns, register port 16 ns, stream 5.6 ns; port registers within 0.5 ns of the mean (func) | output and input setup met; port skew passes: 0.357 ns at ss (u_out_stream.m_axis_tdata[21] at 5.692 ns against a mean of 6.049, 0 of 325 over), 0.209 ns at tt, 0.146 ns at ff; reg_clk 0.077 ns of 1.2 | R51, 9200334 |
+| clock slew | 150 ps at the registers | passes: 131.77 ps at tt at u_interpolator.current_slot[152], 0 of 18,660 pins over | R51, 9200334 |
+| slew, capacitance | 0.75 ns, Liberty limits | 115 pins over the slew limit at ss and 11 at tt (none at ff), worst 1.278 ns at ANTENNA_2019/DIODE and eco_clock_1_2812519/A on the register tree's level-7 net clknet_7_81_0_clk_regs (a miss, signoff/pending); capacitance passes at every corner | R51, 9200334 |
 | throughput | 128 cycles per MB sustained | 121.27 (workload), 121.77 at 135 cycles of latency | bench, 62a3c44 |
 | throughput, scattered vectors | 128 cycles per MB (a goal) | 121.70 with the beat-wide tile cache | bench run scattered, 62a3c44 |
 | throughput, scattered at 135 cycles of latency | 128 cycles per MB | 122.65 | bench run scattered at +latency=135, 62a3c44 |
@@ -30,21 +30,21 @@ Sign-off figures are from run R49 (signoff 1.6d, runs/r49.rst, runs/signoff.csv,
 | throughput, 4096-byte stride | 128 cycles per MB | 121.58 | bench run pages_4096, 62a3c44 |
 | throughput, every window row cut at a page start (4096-byte stride, no window reused) | 128 cycles per MB at read latencies up to 135 cycles | 121.96 at 100, 120 and 135 cycles of latency (the 48-entry tracker before 31bd3e5: 122.39, 145.63 and 163.10) | bench runs page_start, 62a3c44 and 6b311a0 |
 | outline | 2,130.9 x 1,725.4 um frozen (at most 3,677,000 um2) | missed: no floorplan routed at the frozen outline (R07, R10 to R13, R14); the outline step gives a die of 2,391.40 x 1,913.12 um at 1.25:1, 4,575,035 um2 (doc/plan.rst, Outline step) | R14, c0b005d; R15; R19 |
-| size | about 36,000 cells estimated; the specification's limits plan 72,000, and sign-off's size check allows up to 108,000 | 72,004 cells after synthesis; sign-off's size check passes (71,905 without buffers and ties, at most 108,000); 97,030 standard cells placed and routed, with buffers, hold buffers and diodes | R49, 1b3cbd1 |
-| approved cells | every instance on the list | 97,030 of 97,030 standard cells approved on the routed netlist and database, besides 8 macros and the fill and taps (own check), and on the views' netlists (views check) | R49, 1b3cbd1, own checks |
-| scan | eight balanced chains, shift at 20 MHz | 8 chains of 2,332 to 2,333 flops; 37,588 bits shifted through all eight on the routed netlist with no mismatch (Icarus) | R49, 1b3cbd1, own checks |
-| reset | no control output unknown after reset | control outputs known in all 64 cycles after reset (Icarus, four-state, routed netlist) | R49, 1b3cbd1, own checks |
+| size | about 36,000 cells estimated; the specification's limits plan 72,000, and sign-off's size check allows up to 108,000 | 72,004 cells after synthesis; sign-off's size check passes (71,905 without buffers and ties, at most 108,000); 99,202 standard cells placed and routed, with buffers, hold buffers and diodes | R51, 9200334 |
+| approved cells | every instance on the list | 99,202 of 99,202 standard cells approved on the routed netlist and database, besides 8 macros and the fill and taps (own check), and on the views' netlists (views check) | R51, 9200334, own checks |
+| scan | eight balanced chains, shift at 20 MHz | 8 chains of 2,332 to 2,333 flops; 37,588 bits shifted through all eight on the routed netlist with no mismatch (Icarus) | R51, 9200334, own checks |
+| reset | no control output unknown after reset | control outputs known in all 64 cycles after reset (Icarus, four-state, routed netlist) | R51, 9200334, own checks |
 | descriptor registers at reg_rst_n | an ignored write is never loaded, a write cut by the reset loads whole or not at all (interface note, Resets) | passes: all five registers load through a select flop that the reset can only lower; 366 trials of each case with no register wrong, 192 cut writes of case B loaded whole and 174 kept out; commit 6b311a0 fails on six reset flops in every load and on 11 trials of case A and 6 of case B | make descriptor-reset, 31bd3e5; make ci, 72beb61, b3ea3aa and 697a51c |
-| hold buffers | under 8% of cell area | 3,998 buffers, 1.77% of cell area | R49, 1b3cbd1, own checks |
-| utilization | (the plan's 48% at synthesis) | 50.65% of the core less macros on the routed layout, 37.67% for the synthesized and scan-replaced cells alone | R49, 1b3cbd1, own checks |
-| routing | met1 to met5, no overflow, no violation | passes: zero global-route overflow; detailed route in 25 passes with 25 violations left, which the ECO stage's reroutes cleared (R48); 0 opens, 0 shorts, 0 violations in sign-off over 94,159 signal nets | R49, 1b3cbd1 |
-| antennas | no violation | R50 (runs/r50.rst): the own check on the final GDS finds none on any layer (worst 0.830 of the limit on met5, at most 0.700 elsewhere; runs/r50/antenna_gds_final.txt), after the antenna stage counted a diode as diffusion only (266 nets after the ECO stage, 52, 20, 7, 4 and 1 after its five rounds, 2,834 diodes); check_antennas still flags one SRAM pin net (net5936 at u_line_store.u_ls0.u_macro/web0), where it counts the copy's 0.06 um2 of gate against the larger drawn gate. R49: sign-off's check_antennas passed it with the kit's diodes counted as gate area, and its GDS was not measured | R50, b59b1b3, own check; R49, 1b3cbd1 |
-| DRC, LVS | kit deck clean, layout matches | passes: 0 DRC hits (236 KLayout rules); LVS 290,199 instances, 94,234 nets and 408 ports compared, 0 opens, 0 shorts; macros are black boxes, density not checked | R49, 1b3cbd1 |
-| static IR drop, power | 3% per rail, 6 mW per SRAM | 0.567% on VGND and 0.547% on VPWR at 175.9 mW (workload, typical corner), pass | R49, 1b3cbd1 |
+| hold buffers | under 8% of cell area | 4,284 buffers, 1.88% of cell area | R51, 9200334, own checks |
+| utilization | (the plan's 48% at synthesis) | 50.93% of the core less macros on the routed layout, 37.67% for the synthesized and scan-replaced cells alone | R51, 9200334, own checks |
+| routing | met1 to met5, no overflow, no violation | passes: zero global-route overflow; detailed route in 25 passes with 25 violations left, which the ECO stage's reroutes cleared; 0 opens, 0 shorts, 0 violations in sign-off over 94,448 signal nets | R51, 9200334 |
+| antennas | no violation | passes: sign-off's check (check_antennas, with the SRAM LEF copies' 0.06 um2 of gate at each input pin) finds 0 nets; the own check on the final GDS finds none on any layer, worst 0.751 of the limit on met5 and at most 0.700 elsewhere (runs/r51/antenna_gds_final.txt), a diode counted as diffusion only in the antenna stage and the antenna-ECO stage (flow/README.md, Antennas) | R51, 9200334, own check |
+| DRC, LVS | kit deck clean, layout matches | passes: 0 DRC hits (236 KLayout rules); LVS 291,594 instances, 94,523 nets and 408 ports compared, 0 opens, 0 shorts; macros are black boxes, density not checked | R51, 9200334 |
+| static IR drop, power | 3% per rail, 6 mW per SRAM | 0.567% on VGND and 0.548% on VPWR at 175.9 mW (workload, typical corner), pass | R51, 9200334 |
 | function | bench, coverage, mutants | sign-off's bench (the twelve runs of design.json and the seven extra runs of signoff/deint.toml, without the binds) 16 of 16 items, coverage and mutants pass (survivors below); tb/run_bench.sh's 26 runs, with the SRAM same-address, window order and clock-gate enable checks bound in, pass | make ci, 72beb61, b3ea3aa and 697a51c |
-| gate-level simulation | bench on the synthesized and final netlists | passes, 24 of 24 | R49, 1b3cbd1 |
-| equivalence | final netlist equal to the synthesized one | passes (6 of 6) | R49, 1b3cbd1 |
-| RTL match | final netlist against the RTL | passes (6 of 6) | R49, 1b3cbd1 |
+| gate-level simulation | bench on the synthesized and final netlists | passes, 24 of 24 | R51, 9200334 |
+| equivalence | final netlist equal to the synthesized one | passes (6 of 6) | R51, 9200334 |
+| RTL match | final netlist against the RTL | passes (6 of 6) | R51, 9200334 |
 
 Figures through a macro are estimates, since the SRAM timing views are typical only and derated by 10%. The SRAM read and input paths of both modes at both corners are in the own checks' reports (sram_paths_CORNER_MODE.txt), also as estimates.
 

@@ -49,12 +49,13 @@ flow/stage.py appends each stage's wall time, or "kept", to build/flow/stage_tim
 | global-route (one session) | 23.9; 36.6; over 73 (stopped in hold repair); 154.5 (hold repair about 110 of it; route gate refused); 86.4 (stopped by GRT-0232 in the antenna reroute); 105.5 (no overflow in the first route, hold repair about 78 of it, stopped with EST-0005 at the last estimate); 15.1 (stopped by hand after its first route overflowed); 18.6 (hold repaired on the route's parasitics read back, in seconds; route gate refused); 20.1 (trial of R45's stage with timing printed); 29.3 (trial: routed afresh after hold repair and repaired again; route gate refused); 27.6 (resistance-aware routes, two repair rounds; route gate passed) | release 1.0; R34 (kept in R36); R40; R41; R42; R43; R44; R45; R46; R47; R48 | 33.9 (two sessions) | R25 |
 | detail-route | 57.6 (14 passes); 51.2 (17 passes, fresh route in a second session); over 260 and stopped after 15 passes on a route read back from guides; 138.8 (one met1 short held from the early passes to pass 49); 53.4 (24 passes, DRT_END_ITER, one violation left to the ECO stage); 84.4 (25 passes, 25 violations left to the ECO stage) | release 1.0; its second and third starts; R34; R36; R48 | 78.7 (22 passes) | R25 |
 | eco | 27.7 (2,046 nets rerouted); 23.1 (2,412 nets, with the long-wire and clock steps); 11.4 (round repeated with layout repair alone); 53 (5,779 nets rerouted, eight threads, trial); 18.4 (1,223 nets, one round repeated for a pin without access); 59.4 (two rounds, 229 and 2,057 nets, the first repeated for a pin without access); 53.3 (two rounds, 188 and 1,321 nets); 85.1 (three rounds, 228, 1,285 and 53 nets, the first repeated for a pin without access); 24.9 (third round alone, the first two kept by their digests); 85.1 (three rounds, 160, 1,032 and 28 nets); 28.0 (third round alone, 147 nets, the first two kept by their digests) | R29; R30; release 1.0; R27; R34; R36; R37; R38; R39; R48; R49 | 30.0 (8.8 to 49.7 a try) | R25 |
-| antenna (three rounds; five) | 28.9; 35.6; 44.2 (beside another run's ECO stage); 47.6 (five rounds, 225 nets to 0); 51.7 (five rounds, 236 nets to 0, and one short cleared); 31.7 (four rounds, 226 nets to 0, one short cleared); 62.5 (five rounds, 227 nets to 0, beside R39's ECO stage); 42.2 (four rounds, 229 nets to 0, beside R38's sign-off run); 81.3 (five rounds, 221 nets to 0); 67.6 (five rounds, 223 nets to 0) | release 1.0; R31; R29; R34; R36; R37; R38; R39; R48; R49 | 41.2 | R25 |
-| final, gds, views and their checks, routed picture | 7.8 (final 2.4); 7.9; 6.1; 6.3; 11.3 (final 3.7); 11.2 (final 3.1) | release 1.0; R36; R38; R39; R48; R49 | 7.8 (final 2.4) | R25 |
+| antenna (three rounds; five) | 28.9; 35.6; 44.2 (beside another run's ECO stage); 47.6 (five rounds, 225 nets to 0); 51.7 (five rounds, 236 nets to 0, and one short cleared); 31.7 (four rounds, 226 nets to 0, one short cleared); 62.5 (five rounds, 227 nets to 0, beside R39's ECO stage); 42.2 (four rounds, 229 nets to 0, beside R38's sign-off run); 81.3 (five rounds, 221 nets to 0); 67.6 (five rounds, 223 nets to 0); 133.3 (five rounds, 266 nets to 1, a diode counted as diffusion only) | release 1.0; R31; R29; R34; R36; R37; R38; R39; R48; R49; R50 | 41.2 | R25 |
+| antenna-eco (one ECO round, antenna rounds) | 57.2 in all: the round 29.5 with its extraction (572 nets rerouted), then 27.7 for the diode renaming, one antenna round (7 nets, 80 diodes, 19 nets rerouted) and the check; the two tries that stopped took 6.2 and 30.3 | R51 | | |
+| final, gds, views and their checks, routed picture | 7.8 (final 2.4); 7.9; 6.1; 6.3; 11.3 (final 3.7); 11.2 (final 3.1); 11.7 (final 3.2) | release 1.0; R36; R38; R39; R48; R49; R51 | 7.8 (final 2.4) | R25 |
 | sign-off run (`-j 12`) | 32.7 (beside a 12-thread trial for its last 20 minutes); about 31 (beside another run's stages); 28; 22; about 23 (beside R39's antenna stage); about 23 (beside R38's own checks); about 53; 50.7 | release 1.0; R29; R34; R36; R38; R39; R48; R49 | 28.5 (`-j 10`) | R25 |
 | own checks | 30 (scan shift simulation about 24); 29; about 20; about 30 (beside R39's stages); 46.9 (scan shift simulation 40.6, beside a CI run for 15 minutes of it) | release 1.0; R34; R36; R38; R49 | 27 (scan shift simulation 22) | R25 |
 
-The RTL of commit 62a3c44 does not build within the five hours that the closure plan allows. Run R48 (runs/r48.rst) took, on twelve threads, 27.6 minutes for global routing, 84.4 for detailed routing (25 passes, beside a CI run for part of it), 85.1 for the ECO stage's three rounds (beside a CI run for its first 15 minutes), 81.3 for the antenna stage (five repair rounds), 11.3 for the final stage, GDS, views and the routed picture, and about 53 for the sign-off run; with R45's stages before global routing (about 23 minutes, runs/r43_r47.rst) and about 25 for the own checks, an empty build would take about 6.5 hours. Run R49 (runs/r49.rst), in a copy of R48's build, ran only the ECO stage's third round (28.0 minutes with its extraction; R48's took about 23), the antenna stage (67.6, five repair rounds), the final stage, GDS, views and picture (11.2) and the sign-off run (50.7), so an empty build of commit 1b3cbd1 would take about as long as R48's. The detailed route, the ECO stage and the antenna stage took 84, 85 and 81 minutes, against 53 (R36), 85 (R38) and 32 to 63 (R37 to R39) on the RTL before the mends. Earlier runs of this RTL: its first global route overflowed in run R41 (169; that stage took 154.5 minutes and the route gate refused it, runs/r40_r41.rst); with the pins spread and the east lower bay's mouth kept for wires it has none (runs R43 and R45, runs/r43_r47.rst), and hold repair on the route's parasitics read back (commit 81d682b) took the stage from 105.5 minutes (R43) to 18.6 (R45), whose route the gate refused. The estimates that follow are for the RTL before commit 31bd3e5. With R38's stages, an empty build would take about 16 minutes to the clock tree, 7 for the tree, 37 for global routing, 53 for detailed routing, about 90 for the ECO stage's three rounds (85.1 in R38, of which about 10 were the first round's repeat for a pin without an access point; R39's third round took 24.9), about 35 for the antenna stage alone (R37: 31.7; R38's 62.5 ran beside another run), 6 for the final stage and views, 23 for the sign-off run and about 25 for the own checks: about 4.9 hours, inside the five hours that the closure plan allows but with little to spare. With R36's stages, an empty build would take about 16 minutes to the clock tree, 7 for the tree, 37 for global routing, 53 for detailed routing, 59 for the ECO stage, 52 for the antenna stage, 8 for the final stage and views, 22 for the sign-off run and about 20 for the own checks: about 4.6 hours, inside the five hours that the closure plan allows (R36 ran from detailed routing, with the earlier stages kept from R34). R34's `make signoff` took 5.2 hours from the clock-tree stage (10:37 to 15:50 UTC, stages before it kept), of which 138.8 minutes were detailed routing held by one met1 short until pass 49; with the 16 minutes of the stages before the tree, an empty build would take about 5.5 hours, over the five hours that the closure plan allows. `make signoff` from an empty build took about 3.6 hours on twelve threads in release 1.0: 151 minutes of flow
+The RTL of commit 62a3c44 does not build within the five hours that the closure plan allows. Run R50 (runs/r50.rst), from an empty build, reached the final GDS in 6.4 hours (global route 26.5 minutes, detailed route 90.7, ECO stage 102.9, antenna stage 133.3); run R51 (runs/r51.rst) adds the antenna-ECO stage, 57.2 minutes, so an empty build now takes about 7.4 hours to the final GDS, about 8.4 with the sign-off run (about 60 minutes) and 9 or more with the own checks: over an eight-hour session, so `make signoff` from an empty build has to be resumed from the stages that the build keeps. Run R48 (runs/r48.rst) took, on twelve threads, 27.6 minutes for global routing, 84.4 for detailed routing (25 passes, beside a CI run for part of it), 85.1 for the ECO stage's three rounds (beside a CI run for its first 15 minutes), 81.3 for the antenna stage (five repair rounds), 11.3 for the final stage, GDS, views and the routed picture, and about 53 for the sign-off run; with R45's stages before global routing (about 23 minutes, runs/r43_r47.rst) and about 25 for the own checks, an empty build would take about 6.5 hours. Run R49 (runs/r49.rst), in a copy of R48's build, ran only the ECO stage's third round (28.0 minutes with its extraction; R48's took about 23), the antenna stage (67.6, five repair rounds), the final stage, GDS, views and picture (11.2) and the sign-off run (50.7), so an empty build of commit 1b3cbd1 would take about as long as R48's. The detailed route, the ECO stage and the antenna stage took 84, 85 and 81 minutes, against 53 (R36), 85 (R38) and 32 to 63 (R37 to R39) on the RTL before the mends. Earlier runs of this RTL: its first global route overflowed in run R41 (169; that stage took 154.5 minutes and the route gate refused it, runs/r40_r41.rst); with the pins spread and the east lower bay's mouth kept for wires it has none (runs R43 and R45, runs/r43_r47.rst), and hold repair on the route's parasitics read back (commit 81d682b) took the stage from 105.5 minutes (R43) to 18.6 (R45), whose route the gate refused. The estimates that follow are for the RTL before commit 31bd3e5. With R38's stages, an empty build would take about 16 minutes to the clock tree, 7 for the tree, 37 for global routing, 53 for detailed routing, about 90 for the ECO stage's three rounds (85.1 in R38, of which about 10 were the first round's repeat for a pin without an access point; R39's third round took 24.9), about 35 for the antenna stage alone (R37: 31.7; R38's 62.5 ran beside another run), 6 for the final stage and views, 23 for the sign-off run and about 25 for the own checks: about 4.9 hours, inside the five hours that the closure plan allows but with little to spare. With R36's stages, an empty build would take about 16 minutes to the clock tree, 7 for the tree, 37 for global routing, 53 for detailed routing, 59 for the ECO stage, 52 for the antenna stage, 8 for the final stage and views, 22 for the sign-off run and about 20 for the own checks: about 4.6 hours, inside the five hours that the closure plan allows (R36 ran from detailed routing, with the earlier stages kept from R34). R34's `make signoff` took 5.2 hours from the clock-tree stage (10:37 to 15:50 UTC, stages before it kept), of which 138.8 minutes were detailed routing held by one met1 short until pass 49; with the 16 minutes of the stages before the tree, an empty build would take about 5.5 hours, over the five hours that the closure plan allows. `make signoff` from an empty build took about 3.6 hours on twelve threads in release 1.0: 151 minutes of flow
 stages, 33 of sign-off and 30 of own checks. The stages up to the clock tree ran at 22:40 UTC and the rest from
 23:16 UTC in the same build folder, after the clone was brought to the release commit (runs/release_1_0.rst).
 
